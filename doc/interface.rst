@@ -447,6 +447,10 @@ requester then sends one retried request again with ``allow_retry`` = 0, and
 that request always allocates the reserved entry. A requester below its quota
 therefore waits for at most three grants to other requesters.
 
+The decision uses the state of the cycle before it. A request can therefore
+be retried in the cycle after an entry frees, and in the cycle in which its
+requester receives PCrdGrant.
+
 A request with ``allow_retry`` = 0 from a requester that holds no
 reservation raises ``err_protocol`` and is handled as if ``allow_retry`` were
 1.
@@ -506,6 +510,10 @@ failed requester, that finds no dirty line, does not read memory and completes
 with NDERR and zero data, because the failed requester may hold the only dirty
 copy of the line.
 
+Requests from a failed requester are handled as usual. The timeout register
+is compared with the elapsed count of every outstanding snoop, so a lowered
+timeout also acts on snoops already sent.
+
 Errors
 ------
 
@@ -519,7 +527,7 @@ err_parity    a read-out of a written byte whose        CompData DERR on that
 err_axi       RRESP or BRESP not OKAY                   CompData DERR for a
                                                         read, Comp NDERR for
                                                         a write
-err_snoop_    see Snoop timeout                         NDERR
+err_snoop\_   see Snoop timeout                         NDERR
 timeout
 err_protocol  unknown opcode, rejected CfgWrite, flit   Comp NDERR for a
               without credit, CompAck or data for an    request. Others are
@@ -532,6 +540,13 @@ err_protocol  unknown opcode, rejected CfgWrite, flit   Comp NDERR for a
 Parity is checked only at read-out from the data buffer, on the bytes that
 were written: every byte for a line going to a requester, the byte enables
 for a line going to memory.
+
+A poisoned write beat has its parity inverted as it enters the buffer, so its
+read-out raises ``err_parity`` like any other parity error. The data bits of a
+CompData beat with DERR are not defined.
+
+A SnpUnique response with ``pass_dirty`` and ``resp`` SC is dropped, so the
+entry ends by the snoop timeout and the sender is marked failed.
 
 Resets
 ------
@@ -565,6 +580,9 @@ memory with CompData NDERR, keeps every write with its entry and buffer line,
 and issues those writes again, in their order, once the memory side is out of
 reset. New memory work waits for the memory side too. Requests keep being
 accepted and snooped meanwhile.
+
+A read completed this way carries resp I. The requester ends in I and sends
+CompAck, except after ReadNoSnp.
 
 ``rst_mem_n`` must also reset the AXI subordinate and any interconnect
 between, so that every transaction outstanding when it was asserted is
