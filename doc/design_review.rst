@@ -1,0 +1,169 @@
+Merced-HN design review
+=======================
+
+The plan was checked against the requirements by working concrete cases
+through it, in ordinary operation, at its limits, under errors and mode
+changes, and against its budgets. Every fault below was shown with a failing case, and the plan was
+corrected for each one. A second reading of the corrected plan found six more
+cases (C1 to C6). Each row names the testbench run (``+test=NAME``), the model
+switch (see the specification, section Model checking) or the flow run that
+would fail without the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Only entry 31 is free. Two requests reach P2 in consecutive cycles, and
+       the second uses free-entry and quota flags computed before the first
+       was written, so both take entry 31. A requester at 7 of 8 sending twice
+       in a row passes its quota the same way.
+     - high
+     - Precompute the lowest free entries and the quota flags at count, count
+       plus one and count plus two, and correct them with the previous
+       cycle's decisions.
+     - ``+test=retry``, model switch ``FIX_R1``
+   * - R2
+     - A DMA with a quota of 1 is retried in the cycle its only entry frees.
+       Grants came only at frees, so no grant ever comes and the idle node
+       hangs. Grants given to a requester at quota let it exceed the quota.
+     - high
+     - Decide grants every cycle from the current state, only for requesters
+       below quota, and count reservations against the quota.
+     - ``+test=retry``, model switches ``FIX_R2A`` and ``FIX_R2B``
+   * - R3
+     - A ReadUnique times out and its entry is freed while the dirty snooper
+       has not answered. The next request to the line snoops, the late line is
+       dropped, memory is read and stale data goes out with OK.
+     - high
+     - Complete the requester with NDERR at the timeout but keep the entry and
+       the line until every response and beat is in, and write a late dirty
+       line to memory.
+     - ``+test=timeout``, model switch ``FIX_R3``
+   * - R4
+     - A write-back of a line snooped to shared is in flight when
+       ``rst_mem_n`` asserts. Completing it with an error reaches nobody, and
+       memory keeps the stale line.
+     - high
+     - Complete only reads with NDERR. Keep writes with their entries and
+       buffer lines and issue them again after the memory reset.
+     - ``+test=reset_mem``, model switch ``FIX_R4``
+   * - R5
+     - A busy port at quota with two ``txrsp`` credits. P2 retries a request
+       every cycle while other responses also need ``txrsp``, the credits run
+       out, and a RetryAck for a consumed flit is lost.
+     - high
+     - A response queue per port, and a port joins P1 only while the queue
+       has room for a RetryAck for each of its requests in P1 and P2.
+     - ``+test=retry``
+   * - R6
+     - A dirty snooper's response arrives but its line waits on the shared
+       ``snp_rxdat`` behind another line. DBIDResp goes out, the requester's
+       partial write is merged, and the old line is then written over it.
+     - high
+     - Send DBIDResp only after every forwarded beat has been written, by the
+       entry's data-valid bits.
+     - ``+test=writes``, model switch ``FIX_R6``
+   * - R7
+     - A dirty line forwarded for ReadShared is being written back when
+       CompAck frees the entry. The next ReadShared snoops clean and reads
+       memory, and AXI4 may serve the read before the write.
+     - high
+     - Keep an entry that writes memory, and its same-line chain, until
+       BRESP, and its buffer slot until the last W beat is read.
+     - ``+test=ordering``, model switch ``FIX_R7``
+   * - R8
+     - Entry 3 completes in the cycle a request to its line is in P2. The
+       request links behind entry 3 and waits for a completion that has
+       already happened, so the line hangs without an error.
+     - high
+     - Leave entries that complete in the P2 cycle out of the compare.
+     - ``+test=ordering``, model switch ``FIX_R8``
+   * - R9
+     - The first WriteNoSnpPtl into a buffer row after power-up writes only
+       its enabled bytes, and the read-out checked parity on all sixteen,
+       raising false parity errors.
+     - medium
+     - Check parity only on written bytes, by the byte mask.
+     - ``+test=writes``, four-state simulation (``scripts/fourstate.sh``)
+   * - R10
+     - The size table left out the clock, scan-enable and reset fanout trees
+       that IHP's fanout limit of 8 needs for 13,000 flops, and the tie and
+       hold delay cells, about 6,600 to 7,500 cells.
+     - medium
+     - Count the 31,000 on the synthesized netlist without buffers and ties,
+       and budget the rest in area and outline.
+     - First synthesis (``logic_cells``), outline from measured area at RTL
+       freeze
+   * - R11
+     - The SRAM inputs need up to about 1.1 ns of hold at the slow corner. A
+       flop beside the pins launches in about 0.35 ns, so about 900 inputs
+       fail hold by about 0.7 ns.
+     - high
+     - A delay cell on every macro input in the pin channels, or launch on the
+       falling edge.
+     - Hold at both corners at placement and after the clock tree, channel
+       height in ``scripts/check_floorplan.py``
+   * - R12
+     - The throughput figure counted consumed flits, so a tracker that retried
+       everything passed. Macro A was also written at allocation and read at
+       completion, which allows one allocation every two cycles.
+     - high
+     - Count requests accepted without RetryAck over dataless requests to
+       distinct lines, and keep completion fields in flops.
+     - ``+test=workload`` (``req_per_kcycle``), a retry-everything mutant must
+       fail it
+   * - C1
+     - Two SC sharers both send CleanUnique. The first wins and stores. The
+       second's snoop gets the dirty line, which is dropped, so the store is
+       lost.
+     - high
+     - Write the forwarded line to memory, answer Comp with UC, and free the
+       entry at CompAck and not before BRESP.
+     - ``+test=ordering``, model switch ``FIX_C1``
+   * - C2
+     - WriteUniquePtl of 4 bytes to a line held dirty elsewhere. The requester's
+       per-beat mask overwrites the full mask of the forwarded line, and memory
+       gets only 4 of the 64 bytes.
+     - high
+     - A full-line flag per entry in flops, set by a forwarded line and kept
+       through the merge. Without it the mask is written per beat, all 16 bits.
+     - ``+test=writes``, model switch ``FIX_C2``
+   * - C3
+     - An entry frees while a requester has a retried request. In the next
+       cycle the grant reserves that entry while a new request in P2 takes it
+       from the registered list.
+     - high
+     - Treat a grant as an allocation ahead of P2, correct the precomputed
+       list for both previous decisions, and retry a request whose requester
+       gets a grant in the same cycle.
+     - ``+test=retry``, model switch ``FIX_C3``
+   * - C4
+     - Single-port context macros written and read for every request would
+       halve the allocation rate or starve memory issue under full-rate
+       traffic.
+     - medium
+     - Write macro A only for requests that move data and macro B only for
+       partial lines. Memory issue reads use the cycles that remain.
+     - ``+test=retry`` (memory-bound requests inside full-rate upgrades),
+       ``+test=workload``
+   * - C5
+     - One requester stops answering snoops. Its snoop credits run out and no
+       snoop to any line can be sent, so the whole node hangs.
+     - high
+     - Mark a requester that misses a timed-out snoop as failed and leave it
+       out of later snoops. Reads that find no dirty line then complete with
+       NDERR.
+     - ``+test=timeout``
+   * - C6
+     - Only the AXI master is reset by ``rst_mem_n``. The subordinate takes
+       the beats of a re-issued write as the rest of the old burst.
+     - high
+     - ``rst_mem_n`` must also reset the subordinate and any interconnect
+       between (integration notes, section Resets).
+     - ``+test=reset_mem``
