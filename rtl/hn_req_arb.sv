@@ -1,0 +1,65 @@
+// Round-robin pick of one request a cycle among the four queue heads (stage P1)
+module hn_req_arb
+  import hn_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic [3:0]                      request_valid,
+  input  logic [3:0][REQ_FLIT_WIDTH-1:0]  request_flit,
+  input  logic [3:0][2:0]                 early_room,
+  output logic [3:0]                      request_pop,
+  output logic                            pick_valid,
+  output logic [1:0]                      pick_port,
+  output logic [REQ_FLIT_WIDTH-1:0]       pick_flit
+);
+
+  logic [3:0] eligible;
+  logic [1:0] last;
+  logic [1:0] winner;
+  logic       found;
+  logic       config_ahead;
+
+  // A port needs room for a RetryAck for the request in P2 and for this one
+  for (genvar p = 0; p < 4; p++) begin : g_eligible
+    logic in_flight;
+
+    assign in_flight = pick_valid && (pick_port == 2'(p));
+    assign eligible[p] = request_valid[p] && (early_room[p] > {2'b00, in_flight});
+  end
+
+  // No pick behind a CfgWrite, so that the quota flags precomputed for the next request
+  // already see the new quota
+  assign config_ahead = pick_valid && (pick_flit[REQ_OPCODE_LSB +: 6] == OP_CFG_WRITE);
+
+  always_comb begin
+    found = 1'b0;
+    winner = last;
+    for (int k = 1; k <= 4; k++) begin
+      if (!found && eligible[2'(last + 2'(k))]) begin
+        found = 1'b1;
+        winner = 2'(last + 2'(k));
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_pop
+    assign request_pop[p] = found && !config_ahead && (winner == 2'(p));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last <= 2'd3;
+      pick_valid <= 1'b0;
+      pick_port <= '0;
+      pick_flit <= '0;
+    end else begin
+      pick_valid <= found && !config_ahead;
+      if (found && !config_ahead) begin
+        last <= winner;
+        pick_port <= winner;
+        pick_flit <= request_flit[winner];
+      end
+    end
+  end
+
+endmodule

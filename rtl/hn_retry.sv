@@ -1,0 +1,196 @@
+// Quota counts, retry decision inputs and protocol credit grants
+//
+// Entry and quota counts are kept as counters; flags computed from them are registered,
+// so that P2 only corrects them with the two decisions it has not seen yet (last cycle's
+// allocation and grant) and with this cycle's grant. Reservations are counts: a grant
+// holds one free entry back for its requester, and the credited request then takes the
+// lowest free entry. The grant wins over a same-cycle allocation of the last free entry.
+module hn_retry #(
+  parameter int TRACKER_DEPTH = 32
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         retire_valid,
+  input  logic                         retire_counts,
+  input  logic [1:0]                   retire_requester,
+  input  logic                         release_valid,
+  input  logic [1:0]                   release_requester,
+  input  logic [3:0][6:0]              quota,
+  input  logic                         quota_written,
+  input  logic                         retry_valid,
+  input  logic                         allocate_normal,
+  input  logic                         allocate_credited,
+  input  logic [1:0]                   decision_port,
+  output logic [3:0]                   accept_ok,
+  output logic [3:0]                   has_reservation,
+  output logic                         grant,
+  output logic [1:0]                   grant_port
+);
+
+  localparam int COUNT_WIDTH = 7;
+
+  // Counters kept exactly
+  logic [3:0][COUNT_WIDTH-1:0] reserved;
+  logic [3:0][7:0]             retried;
+  logic [COUNT_WIDTH-1:0]      reserved_total;
+
+  always_comb begin
+    reserved_total = '0;
+    for (int r = 0; r < 4; r++) begin
+      reserved_total = reserved_total + reserved[r];
+    end
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_counters
+    logic granted_here;
+    logic credited_here;
+    logic retried_here;
+
+    assign granted_here = grant && (grant_port == 2'(r));
+    assign credited_here = allocate_credited && (decision_port == 2'(r));
+    assign retried_here = retry_valid && (decision_port == 2'(r));
+    assign has_reservation[r] = (reserved[r] != '0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        reserved[r] <= '0;
+        retried[r] <= '0;
+      end else begin
+        reserved[r] <= reserved[r] + COUNT_WIDTH'(granted_here) - COUNT_WIDTH'(credited_here);
+        retried[r] <= retried[r] + 8'(retried_here) - 8'(granted_here);
+      end
+    end
+  end
+
+  // Entries in use, and entries that count against each requester's quota
+  logic [COUNT_WIDTH-1:0]      used;
+  logic [3:0][COUNT_WIDTH-1:0] held;
+  logic                        allocate;
+
+  assign allocate = allocate_normal || allocate_credited;
+
+  // Retirements and releases of this edge are counted at once, so a freed entry can be
+  // granted in the next cycle; the allocation of this edge is corrected for in P2 instead.
+  logic [COUNT_WIDTH-1:0]      used_after;
+  logic [3:0][COUNT_WIDTH-1:0] held_after;
+
+  assign used_after = used - COUNT_WIDTH'(retire_valid);
+
+  for (genvar r = 0; r < 4; r++) begin : g_held_after
+    assign held_after[r] = held[r] - COUNT_WIDTH'(retire_valid && retire_counts && (retire_requester == 2'(r)))
+                         - COUNT_WIDTH'(release_valid && (release_requester == 2'(r)));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      used <= '0;
+      held <= '0;
+    end else begin
+      used <= used_after + COUNT_WIDTH'(allocate);
+      for (int r = 0; r < 4; r++) begin
+        held[r] <= held_after[r] + COUNT_WIDTH'(allocate && (decision_port == 2'(r)));
+      end
+    end
+  end
+
+  // Flags one cycle old
+  logic [COUNT_WIDTH-1:0] free_unreserved;
+  logic [4:1]             free_at_least;
+  logic [3:0][3:0]        below_quota;
+
+  assign free_unreserved = COUNT_WIDTH'(TRACKER_DEPTH) - used_after - reserved_total;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_at_least <= '0;
+      below_quota <= '0;
+    end else begin
+      for (int k = 1; k <= 4; k++) begin
+        free_at_least[k] <= (free_unreserved >= COUNT_WIDTH'(k));
+      end
+      for (int r = 0; r < 4; r++) begin
+        for (int k = 0; k < 4; k++) begin
+          below_quota[r][k] <= (held_after[r] + reserved[r] + COUNT_WIDTH'(k) < quota[r]);
+        end
+      end
+    end
+  end
+
+  // Decisions of last cycle that the flags have not seen
+  logic       last_normal;
+  logic [1:0] last_normal_port;
+  logic       last_grant;
+  logic [1:0] last_grant_port;
+  logic       quota_changed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_normal <= 1'b0;
+      last_normal_port <= '0;
+      last_grant <= 1'b0;
+      last_grant_port <= '0;
+      quota_changed <= 1'b0;
+    end else begin
+      last_normal <= allocate_normal;
+      last_normal_port <= decision_port;
+      last_grant <= grant;
+      last_grant_port <= grant_port;
+      quota_changed <= quota_written;
+    end
+  end
+
+  logic [1:0]      free_taken;
+  logic [3:0][1:0] quota_taken;
+
+  assign free_taken = 2'(last_normal) + 2'(last_grant);
+
+  for (genvar r = 0; r < 4; r++) begin : g_taken
+    assign quota_taken[r] = 2'(last_normal && (last_normal_port == 2'(r))) + 2'(last_grant && (last_grant_port == 2'(r)));
+  end
+
+  // Round-robin grant
+  logic [3:0] wanting;
+  logic [1:0] grant_last;
+  logic       grant_found;
+  logic [1:0] grant_winner;
+  logic       grant_room;
+
+  assign grant_room = free_at_least[3'(free_taken) + 3'd1] && !quota_changed;
+
+  for (genvar r = 0; r < 4; r++) begin : g_wanting
+    assign wanting[r] = (retried[r] != '0) && below_quota[r][quota_taken[r]];
+  end
+
+  always_comb begin
+    grant_found = 1'b0;
+    grant_winner = grant_last;
+    for (int k = 1; k <= 4; k++) begin
+      if (!grant_found && wanting[2'(grant_last + 2'(k))]) begin
+        grant_found = 1'b1;
+        grant_winner = 2'(grant_last + 2'(k));
+      end
+    end
+  end
+
+  assign grant = grant_room && grant_found;
+  assign grant_port = grant_winner;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_last <= 2'd3;
+    end else if (grant) begin
+      grant_last <= grant_winner;
+    end
+  end
+
+  // Room for a request that comes without a credit
+  for (genvar r = 0; r < 4; r++) begin : g_accept
+    logic [2:0] free_needed;
+    logic [2:0] quota_index;
+
+    assign free_needed = 3'(free_taken) + 3'(grant) + 3'd1;
+    assign quota_index = 3'(quota_taken[r]) + 3'(grant && (grant_port == 2'(r)));
+    assign accept_ok[r] = free_at_least[free_needed] && below_quota[r][quota_index[1:0]];
+  end
+
+endmodule

@@ -1,0 +1,295 @@
+// Read scheduling of the data buffer and routing of the beats read out
+//
+// One beat is read a cycle, either for the W stream of the write being issued or for a
+// requester, the two taking turns when both wait. A forwarded beat that is being written
+// this cycle can be read in the next one (the stream path), which is what holds the
+// forward latency. Beats come out of the buffer three cycles after the decision, are
+// parity checked on the bytes that were written, and go to txdat or the W queue.
+module hn_rsp
+  import hn_pkg::*;
+#(
+  parameter int TRACKER_DEPTH = 32
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+  input  logic                              memory_up,
+
+  // Entries ready to send data
+  input  logic [TRACKER_DEPTH-1:0]          data_ready,
+  input  logic [TRACKER_DEPTH-1:0][1:0]     data_beat,
+  input  logic [TRACKER_DEPTH-1:0]          data_zero,
+  input  logic [TRACKER_DEPTH-1:0][2:0]     data_state,
+  input  logic [TRACKER_DEPTH-1:0][1:0]     data_error,
+  input  logic [TRACKER_DEPTH-1:0]          stream_ok,
+  input  logic [TRACKER_DEPTH-1:0][1:0]     entry_requester,
+  input  logic [TRACKER_DEPTH-1:0][11:0]    entry_txnid,
+  output logic                              data_sent,
+  output logic [5:0]                        data_sent_index,
+  output logic                              data_finished,
+  output logic [5:0]                        data_finished_index,
+
+  // Forwarded beat written this cycle
+  input  logic                              forward_written,
+  input  logic [5:0]                        forward_index,
+  input  logic [1:0]                        forward_dataid,
+
+  // txdat credits of the ports
+  input  logic [3:0]                        port_credit,
+  output logic [3:0]                        port_credit_take,
+
+  // W stream of the write being issued
+  input  logic                              stream_valid,
+  input  logic [5:0]                        stream_index,
+  input  logic                              stream_slot,
+  input  logic [1:0]                        stream_beat,
+  input  logic [15:0]                       stream_strobe,
+  output logic                              stream_take,
+
+  // Buffer read
+  output logic                              read_valid,
+  output logic [5:0]                        read_index,
+  output logic                              read_slot,
+  output logic [1:0]                        read_dataid,
+  input  logic [143:0]                      out_data,
+
+  // Beats out
+  output logic [3:0]                        txdat_valid,
+  output logic [3:0][RDAT_FLIT_WIDTH-1:0]   txdat_flit,
+  output logic                              wr_beat_valid,
+  input  logic                              wr_beat_ready,
+  output logic [127:0]                      wr_beat_data,
+  output logic [15:0]                       wr_beat_strb,
+  output logic [15:0]                       wr_beat_parity,
+  output logic                              wr_beat_last,
+
+  output logic                              parity_error
+);
+
+  localparam int DEPTH = TRACKER_DEPTH;
+  localparam int W_DEPTH = 4;
+
+  typedef struct packed {
+    logic        to_memory;
+    logic [1:0]  port;
+    logic [11:0] txnid;
+    logic [5:0]  dbid;
+    logic [1:0]  dataid;
+    logic [2:0]  state;
+    logic [1:0]  error;
+    logic        zero;
+    logic [15:0] strobe;
+  } tag_t;
+
+  // Requester candidates, round robin from the last one sent
+  logic [DEPTH-1:0] candidate;
+  logic [DEPTH-1:0] upper;
+  logic [5:0]       pointer;
+  logic             upper_found;
+  logic [5:0]       upper_index;
+  logic             any_found;
+  logic [5:0]       any_index;
+  logic [5:0]       general_index;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_candidate
+    assign candidate[e] = data_ready[e] && port_credit[entry_requester[e]];
+    assign upper[e] = candidate[e] && (6'(e) >= pointer);
+  end
+
+  always_comb begin
+    upper_found = 1'b0;
+    upper_index = '0;
+    any_found = 1'b0;
+    any_index = '0;
+    for (int e = DEPTH - 1; e >= 0; e--) begin
+      if (upper[e]) begin
+        upper_found = 1'b1;
+        upper_index = 6'(e);
+      end
+      if (candidate[e]) begin
+        any_found = 1'b1;
+        any_index = 6'(e);
+      end
+    end
+  end
+
+  assign general_index = upper_found ? upper_index : any_index;
+
+  // Stream path for a forwarded beat being written now
+  logic fast;
+
+  assign fast = forward_written && stream_ok[forward_index] && (data_beat[forward_index] == forward_dataid)
+             && port_credit[entry_requester[forward_index]];
+
+  // W stream room, counting beats still in the read pipeline
+  logic [2:0] w_fill;
+  logic [2:0] w_in_flight;
+  logic       w_room;
+  logic       want_memory;
+  logic       want_requester;
+  logic       memory_turn;
+  logic       choose_memory;
+
+  assign w_room = (w_fill + w_in_flight) < 3'(W_DEPTH);
+  assign want_memory = stream_valid && w_room && memory_up;
+  assign want_requester = fast || any_found;
+  assign choose_memory = want_memory && (memory_turn || !want_requester);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_turn <= 1'b0;
+      pointer <= '0;
+    end else begin
+      if (want_memory && want_requester) begin
+        memory_turn <= !choose_memory;
+      end
+      if (!choose_memory && !fast && any_found) begin
+        pointer <= (general_index == 6'(DEPTH - 1)) ? '0 : general_index + 6'd1;
+      end
+    end
+  end
+
+  // The read of this cycle and its tag
+  logic [5:0] requester_index;
+  tag_t       tag;
+
+  assign requester_index = fast ? forward_index : general_index;
+  assign stream_take = choose_memory;
+  assign data_sent = want_requester && !choose_memory;
+  assign data_sent_index = requester_index;
+
+  assign read_valid = choose_memory || want_requester;
+  assign read_index = choose_memory ? stream_index : requester_index;
+  assign read_slot = choose_memory ? stream_slot : SLOT_OUTBOUND;
+  assign read_dataid = choose_memory ? stream_beat : data_beat[requester_index];
+
+  for (genvar p = 0; p < 4; p++) begin : g_take
+    assign port_credit_take[p] = data_sent && (entry_requester[requester_index] == 2'(p));
+  end
+
+  always_comb begin
+    tag.to_memory = choose_memory;
+    tag.port = entry_requester[requester_index];
+    tag.txnid = entry_txnid[requester_index];
+    tag.dbid = requester_index;
+    tag.dataid = read_dataid;
+    tag.state = data_state[requester_index];
+    tag.error = fast ? ERR_OK : data_error[requester_index];
+    tag.zero = !choose_memory && !fast && data_zero[requester_index];
+    tag.strobe = choose_memory ? stream_strobe : 16'hFFFF;
+  end
+
+  // Tag pipeline alongside the buffer read
+  logic [2:0] stage_valid;
+  tag_t       stage_tag [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      for (int s = 0; s < 3; s++) begin
+        stage_tag[s] <= '0;
+      end
+    end else begin
+      stage_valid[0] <= read_valid && !(choose_memory && !memory_up);
+      stage_valid[1] <= stage_valid[0] && !(stage_tag[0].to_memory && !memory_up);
+      stage_valid[2] <= stage_valid[1] && !(stage_tag[1].to_memory && !memory_up);
+      stage_tag[0] <= tag;
+      stage_tag[1] <= stage_tag[0];
+      stage_tag[2] <= stage_tag[1];
+    end
+  end
+
+  always_comb begin
+    w_in_flight = '0;
+    for (int s = 0; s < 3; s++) begin
+      w_in_flight = w_in_flight + 3'(stage_valid[s] && stage_tag[s].to_memory);
+    end
+  end
+
+  // Read-out: parity checked on the bytes that were written
+  tag_t         out_tag;
+  logic [127:0] beat_data;
+  logic [15:0]  beat_parity;
+  logic [15:0]  mismatch;
+  logic         bad;
+
+  assign out_tag = stage_tag[2];
+  assign beat_data = out_tag.zero ? '0 : out_data[127:0];
+  assign beat_parity = out_tag.zero ? '0 : out_data[143:128];
+  assign mismatch = (byte_parity(beat_data) ^ beat_parity) & out_tag.strobe;
+  assign bad = stage_valid[2] && (mismatch != '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parity_error <= 1'b0;
+    end else begin
+      parity_error <= bad;
+    end
+  end
+
+  assign data_finished = stage_valid[2] && !out_tag.to_memory && (out_tag.dataid == 2'd3);
+  assign data_finished_index = out_tag.dbid;
+
+  for (genvar p = 0; p < 4; p++) begin : g_txdat
+    always_comb begin
+      txdat_valid[p] = stage_valid[2] && !out_tag.to_memory && (out_tag.port == 2'(p));
+      txdat_flit[p] = {(bad && (out_tag.error == ERR_OK)) ? ERR_DERR : out_tag.error,
+                       out_tag.state, out_tag.dbid, out_tag.txnid, out_tag.dataid, beat_parity, beat_data};
+    end
+  end
+
+  // W queue toward the bridge
+  logic [W_DEPTH-1:0][160:0] w_slot;
+  logic [1:0]   w_write;
+  logic [1:0]   w_read;
+  logic         w_push;
+  logic         w_pop;
+
+  assign w_push = stage_valid[2] && out_tag.to_memory && memory_up;
+  assign w_pop = wr_beat_valid && wr_beat_ready;
+  assign wr_beat_valid = (w_fill != '0) && memory_up;
+  assign {wr_beat_last, wr_beat_strb, wr_beat_parity, wr_beat_data} = w_slot[w_read];
+
+  for (genvar s = 0; s < W_DEPTH; s++) begin : g_w_slot
+    logic         slot_clock;
+    logic [160:0] stored;
+
+    hn_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (w_push && (w_write == 2'(s))),
+      .scan_en (scan_en),
+      .gclk    (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= {(out_tag.dataid == 2'd3), out_tag.strobe, beat_parity, beat_data};
+      end
+    end
+
+    assign w_slot[s] = stored;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_write <= '0;
+      w_read <= '0;
+      w_fill <= '0;
+    end else if (!memory_up) begin
+      w_write <= '0;
+      w_read <= '0;
+      w_fill <= '0;
+    end else begin
+      if (w_push) begin
+        w_write <= w_write + 2'd1;
+      end
+      if (w_pop) begin
+        w_read <= w_read + 2'd1;
+      end
+      w_fill <= w_fill + 3'(w_push) - 3'(w_pop);
+    end
+  end
+
+endmodule

@@ -1,0 +1,506 @@
+// One tracker entry: the request's fields and the flags of its progress
+//
+// An entry runs the steps of its opcode as a set of flags: snoop, collect, read memory,
+// send data, wait for CompAck, send a response, take write data, write memory. Each step
+// clears its own flag in the same edge that sets the next one, so the entry is done in the
+// first cycle in which no flag is set, and the tracker then retires it.
+module hn_tracker_entry
+  import hn_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // Allocation in P2
+  input  logic        allocate,
+  input  request_class_t allocate_class,
+  input  logic [1:0]  allocate_requester,
+  input  logic [11:0] allocate_txnid,
+  input  logic [39:6] allocate_address,
+  input  logic [6:0]  allocate_attributes,
+  input  logic        allocate_linked,
+  input  logic [5:0]  allocate_predecessor,
+  input  logic        linked_behind,
+
+  // Retirement, own and of the predecessor
+  input  logic        retire,
+  input  logic        release_quota,
+  input  logic        retire_valid,
+  input  logic [5:0]  retire_index,
+
+  // Snoop
+  input  logic        snoop_sent,
+  input  logic [3:0]  snoop_expect,
+  input  logic        snoop_partial,
+  input  logic [3:0]  snoop_response,
+  input  logic        snoop_pass_dirty,
+  input  logic        forward_beat,
+  input  logic [1:0]  forward_dataid,
+  input  logic [15:0] timeout,
+
+  // Memory read
+  input  logic        memory_up,
+  input  logic        read_issued,
+  input  logic        read_beat,
+  input  logic [1:0]  read_dataid,
+  input  logic        read_error,
+
+  // Requester data and responses
+  input  logic        data_sent,
+  input  logic        data_finished,
+  input  logic        response_sent,
+  input  logic        comp_ack,
+  input  logic        write_beat,
+  input  logic [1:0]  write_dataid,
+  input  logic        write_dirty,
+
+  // Memory write
+  input  logic        write_pushed,
+  input  logic        bresp,
+  input  logic        bresp_error,
+
+  // State seen by the tracker
+  output logic        valid,
+  output logic        done,
+  output logic        compare_enable,
+  output logic        counts,
+  output logic        wants_release,
+  output logic [39:6] address,
+  output logic [1:0]  requester,
+  output logic [11:0] txnid,
+  output request_class_t kind,
+  output logic [6:0]  attributes,
+  output logic        wants_snoop,
+  output logic [1:0]  snoop_opcode,
+  output logic [3:0]  response_wait,
+  output logic        collecting,
+  output logic        forward_slot,
+  output logic        stream_ok,
+  output logic        timed_out_now,
+  output logic        wants_read,
+  output logic        read_outstanding,
+  output logic [3:0]  out_valid,
+  output logic        data_ready,
+  output logic [1:0]  data_beat,
+  output logic        data_zero,
+  output logic [2:0]  data_state,
+  output logic [1:0]  data_error,
+  output logic        response_pending,
+  output logic [3:0]  response_opcode,
+  output logic [2:0]  response_state,
+  output logic [1:0]  response_error,
+  output logic        expects_ack,
+  output logic        expects_data,
+  output logic [3:0]  in_valid,
+  output logic        wants_write,
+  output logic        write_slot,
+  output logic        write_full,
+  output logic        write_partial
+);
+
+  // Fields written at allocation
+  logic static_clock;
+  logic attribute_clock;
+
+  hn_clock_gate u_static_gate (
+    .clk     (clk),
+    .enable  (allocate),
+    .scan_en (scan_en),
+    .gclk    (static_clock)
+  );
+
+  always_ff @(posedge static_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= '0;
+      requester <= '0;
+      txnid <= '0;
+      kind <= '0;
+    end else begin
+      address <= allocate_address;
+      requester <= allocate_requester;
+      txnid <= allocate_txnid;
+      kind <= allocate_class;
+    end
+  end
+
+  // Only a CleanUnique keeps its attributes here, because it does not write context macro A
+  hn_clock_gate u_attribute_gate (
+    .clk     (clk),
+    .enable  (allocate && allocate_class.clean_unique),
+    .scan_en (scan_en),
+    .gclk    (attribute_clock)
+  );
+
+  always_ff @(posedge attribute_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      attributes <= '0;
+    end else begin
+      attributes <= allocate_attributes;
+    end
+  end
+
+  // Request class, taken from the allocation in its own cycle
+  request_class_t class_now;
+  logic       read_no_snoop;
+  logic       read_shared;
+  logic       read_unique;
+  logic       clean_unique;
+  logic       evict;
+  logic       write_no_snoop;
+  logic       write_unique;
+  logic       write_back;
+  logic       coherent;
+
+  assign class_now = allocate ? allocate_class : kind;
+  assign read_no_snoop = class_now.read_no_snoop;
+  assign read_shared = class_now.read_shared;
+  assign read_unique = class_now.read_unique;
+  assign clean_unique = class_now.clean_unique;
+  assign evict = class_now.evict;
+  assign write_no_snoop = class_now.write_no_snoop;
+  assign write_unique = class_now.write_unique;
+  assign write_back = class_now.write_back;
+  assign coherent = read_shared || read_unique || clean_unique || write_unique;
+
+  // Progress flags
+  logic        waiting;
+  logic [5:0]  predecessor;
+  logic        tail;
+  logic        snoop_request;
+  logic        partial;
+  logic        dirty;
+  logic [3:0]  forward_valid;
+  logic        timed_out;
+  logic [15:0] timer;
+  logic        read_request;
+  logic        memory_error;
+  logic        sending;
+  logic [2:0]  sent;
+  logic        send_zero;
+  logic        finished;
+  logic [3:0]  beat_error;
+  logic        release_wanted;
+  logic [2:0]  send_state;
+  logic [1:0]  send_error;
+  logic        ack_wait;
+  logic        data_wait;
+  logic        write_back_dirty;
+  logic        write_need;
+  logic        write_queued;
+  logic        full;
+
+  logic start;
+  logic complete;
+  logic fire;
+  logic busy;
+  logic [3:0] in_valid_next;
+  logic data_complete;
+
+  assign start = (allocate && !allocate_linked) || (valid && waiting && retire_valid && (retire_index == predecessor));
+  assign complete = collecting && (response_wait == '0) && (!dirty || (forward_valid == 4'hF));
+  assign fire = collecting && !timed_out && (timeout != '0) && (timer >= timeout) && !complete;
+  assign in_valid_next = in_valid | ({3'b000, write_beat} << write_dataid);
+  assign data_complete = data_wait && (in_valid_next == 4'hF);
+
+  assign busy = waiting || snoop_request || collecting || read_request || read_outstanding
+             || (sending && !finished) || ack_wait || response_pending || data_wait
+             || write_need || write_queued;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= 1'b0;
+      counts <= 1'b0;
+      release_wanted <= 1'b0;
+      tail <= 1'b0;
+      waiting <= 1'b0;
+      predecessor <= '0;
+      snoop_request <= 1'b0;
+      collecting <= 1'b0;
+      response_wait <= '0;
+      partial <= 1'b0;
+      dirty <= 1'b0;
+      forward_valid <= '0;
+      timed_out <= 1'b0;
+      timer <= '0;
+      read_request <= 1'b0;
+      read_outstanding <= 1'b0;
+      memory_error <= 1'b0;
+      out_valid <= '0;
+      sending <= 1'b0;
+      sent <= '0;
+      finished <= 1'b0;
+      send_zero <= 1'b0;
+      send_state <= STATE_I;
+      send_error <= ERR_OK;
+      beat_error <= '0;
+      ack_wait <= 1'b0;
+      response_pending <= 1'b0;
+      response_opcode <= '0;
+      response_state <= STATE_I;
+      response_error <= ERR_OK;
+      data_wait <= 1'b0;
+      in_valid <= '0;
+      write_back_dirty <= 1'b0;
+      write_need <= 1'b0;
+      write_queued <= 1'b0;
+      full <= 1'b0;
+    end else if (allocate) begin
+      valid <= 1'b1;
+      counts <= 1'b1;
+      release_wanted <= 1'b0;
+      tail <= 1'b1;
+      waiting <= allocate_linked;
+      predecessor <= allocate_predecessor;
+      snoop_request <= start && coherent;
+      collecting <= 1'b0;
+      response_wait <= '0;
+      partial <= 1'b0;
+      dirty <= 1'b0;
+      forward_valid <= '0;
+      timed_out <= 1'b0;
+      timer <= '0;
+      read_request <= start && read_no_snoop;
+      read_outstanding <= 1'b0;
+      memory_error <= 1'b0;
+      out_valid <= '0;
+      sending <= 1'b0;
+      sent <= '0;
+      finished <= 1'b0;
+      send_zero <= 1'b0;
+      send_state <= STATE_I;
+      send_error <= ERR_OK;
+      beat_error <= '0;
+      ack_wait <= 1'b0;
+      response_pending <= start && (evict || write_no_snoop || write_back);
+      response_opcode <= write_back ? RSP_COMP_DBID_RESP : (write_no_snoop ? RSP_DBID_RESP : RSP_COMP);
+      response_state <= STATE_I;
+      response_error <= ERR_OK;
+      data_wait <= 1'b0;
+      in_valid <= '0;
+      write_back_dirty <= 1'b0;
+      write_need <= 1'b0;
+      write_queued <= 1'b0;
+      full <= (write_no_snoop || write_unique || write_back) && !class_now.partial;
+    end else if (retire) begin
+      valid <= 1'b0;
+      counts <= 1'b0;
+      tail <= 1'b0;
+    end else if (valid) begin
+      if (linked_behind) begin
+        tail <= 1'b0;
+      end
+
+      if (release_quota) begin
+        counts <= 1'b0;
+      end
+
+      // Start behind a retired predecessor
+      if (start) begin
+        waiting <= 1'b0;
+        if (coherent) begin
+          snoop_request <= 1'b1;
+        end
+        if (read_no_snoop) begin
+          read_request <= 1'b1;
+        end
+        if (evict || write_no_snoop || write_back) begin
+          response_pending <= 1'b1;
+        end
+      end
+
+      // Snoop issue and collection
+      if (snoop_sent) begin
+        snoop_request <= 1'b0;
+        collecting <= 1'b1;
+        response_wait <= snoop_expect;
+        partial <= snoop_partial;
+        timer <= '0;
+      end
+
+      if (collecting) begin
+        response_wait <= response_wait & ~snoop_response;
+        if (timer != 16'hFFFF) begin
+          timer <= timer + 16'd1;
+        end
+      end
+
+      if (snoop_pass_dirty || forward_beat) begin
+        dirty <= 1'b1;
+      end
+
+      if (forward_beat) begin
+        forward_valid[forward_dataid] <= 1'b1;
+        if (read_shared || read_unique) begin
+          out_valid[forward_dataid] <= 1'b1;
+          if (!sending && !timed_out) begin
+            sending <= 1'b1;
+            send_state <= read_shared ? STATE_SC : STATE_UD;
+          end
+        end
+      end
+
+      if (complete) begin
+        collecting <= 1'b0;
+        if (timed_out) begin
+          if (dirty) begin
+            write_need <= 1'b1;
+            full <= 1'b1;
+          end
+        end else if (read_shared || read_unique) begin
+          ack_wait <= 1'b1;
+          if (dirty) begin
+            write_need <= read_shared;
+            full <= 1'b1;
+          end else if (partial) begin
+            sending <= 1'b1;
+            send_zero <= 1'b1;
+            send_state <= STATE_I;
+            send_error <= ERR_NDERR;
+          end else begin
+            read_request <= 1'b1;
+          end
+        end else if (clean_unique) begin
+          ack_wait <= 1'b1;
+          response_pending <= 1'b1;
+          response_opcode <= RSP_COMP;
+          response_state <= STATE_UC;
+          if (dirty) begin
+            write_need <= 1'b1;
+            full <= 1'b1;
+          end
+        end else begin
+          response_pending <= 1'b1;
+          response_opcode <= RSP_DBID_RESP;
+          if (dirty) begin
+            full <= 1'b1;
+          end
+        end
+      end
+
+      // Snoop timeout: complete the requester now, keep collecting
+      if (fire) begin
+        timed_out <= 1'b1;
+        if (read_shared || read_unique) begin
+          ack_wait <= 1'b1;
+          sending <= 1'b1;
+          send_zero <= 1'b1;
+          send_state <= STATE_I;
+          send_error <= ERR_NDERR;
+        end else begin
+          ack_wait <= clean_unique;
+          response_pending <= 1'b1;
+          response_opcode <= RSP_COMP;
+          response_state <= STATE_I;
+          response_error <= ERR_NDERR;
+        end
+      end
+
+      // Memory read
+      if (read_issued) begin
+        read_request <= 1'b0;
+        read_outstanding <= 1'b1;
+        sending <= 1'b1;
+        send_state <= read_no_snoop ? STATE_I : (read_shared ? STATE_SC : STATE_UC);
+      end
+
+      if (read_beat) begin
+        out_valid[read_dataid] <= 1'b1;
+        beat_error[read_dataid] <= read_error;
+        if (read_dataid == 2'd3) begin
+          read_outstanding <= 1'b0;
+        end
+      end
+
+      if (read_outstanding && !memory_up) begin
+        read_outstanding <= 1'b0;
+        memory_error <= 1'b1;
+      end
+
+      // Data to the requester
+      if (data_sent) begin
+        sent <= sent + 3'd1;
+      end
+
+      if (data_finished) begin
+        finished <= 1'b1;
+      end
+
+      if (comp_ack) begin
+        ack_wait <= 1'b0;
+        if (timed_out) begin
+          release_wanted <= 1'b1;
+        end
+      end
+
+      // Responses
+      if (response_sent) begin
+        response_pending <= 1'b0;
+        if ((response_opcode == RSP_DBID_RESP) || (response_opcode == RSP_COMP_DBID_RESP)) begin
+          data_wait <= 1'b1;
+        end
+        if (timed_out && write_unique) begin
+          release_wanted <= 1'b1;
+        end
+      end
+
+      // Write data from the requester
+      if (write_beat) begin
+        in_valid[write_dataid] <= 1'b1;
+        if (write_dirty) begin
+          write_back_dirty <= 1'b1;
+        end
+      end
+
+      if (data_complete) begin
+        data_wait <= 1'b0;
+        write_need <= !write_back || write_back_dirty || write_dirty;
+      end
+
+      // Memory write
+      if (write_pushed) begin
+        write_need <= 1'b0;
+        write_queued <= 1'b1;
+      end
+
+      if (bresp) begin
+        write_queued <= 1'b0;
+        if ((write_no_snoop || write_unique) && !timed_out) begin
+          response_pending <= 1'b1;
+          response_opcode <= RSP_COMP;
+          response_state <= STATE_I;
+          response_error <= bresp_error ? ERR_NDERR : ERR_OK;
+        end
+      end
+    end
+  end
+
+  // Outputs
+  logic zero_now;
+
+  assign done = valid && !busy;
+  assign compare_enable = valid && tail && busy;
+  assign wants_release = valid && counts && release_wanted && !done;
+  assign wants_snoop = valid && snoop_request;
+  assign snoop_opcode = read_shared ? SNP_SHARED : SNP_UNIQUE;
+  assign forward_slot = (read_shared || read_unique) ? SLOT_OUTBOUND : SLOT_INBOUND;
+  // CompData waits for every snoop response, counting those that arrive this cycle
+  assign stream_ok = valid && (read_shared || read_unique) && collecting && !timed_out
+                  && ((response_wait & ~snoop_response) == '0);
+  assign timed_out_now = valid && fire;
+  assign wants_read = valid && read_request && memory_up;
+
+  assign data_beat = sent[1:0];
+  assign zero_now = send_zero || (memory_error && !out_valid[data_beat]);
+  assign data_ready = valid && sending && !sent[2] && (zero_now || (out_valid[data_beat] && (response_wait == '0)));
+  assign data_zero = zero_now;
+  assign data_state = memory_error ? STATE_I : (sending ? send_state : (read_shared ? STATE_SC : STATE_UD));
+  assign data_error = zero_now ? ERR_NDERR : (beat_error[data_beat] ? ERR_DERR : send_error);
+
+  assign expects_ack = valid && ack_wait;
+  assign expects_data = valid && data_wait;
+  assign wants_write = valid && write_need;
+  assign write_slot = forward_slot;
+  assign write_full = full;
+  assign write_partial = kind.partial;
+
+endmodule

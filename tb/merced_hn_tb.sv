@@ -1,0 +1,4143 @@
+// Self-checking top-level testbench of merced_hn, written from the interface alone.
+// Four requester models (caches with link credits and snoop responders), an AXI4
+// memory and a scoreboard surround the design. The scoreboard follows every
+// request from its flit to the freeing of its tracker entry and checks states,
+// data, responses, ordering, quotas, credits and error flags on every cycle.
+`timescale 1ns/1ps
+
+module merced_hn_tb;
+  import hn_tb_pkg::*;
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  real core_period = 7.5;
+  real mem_period = 10.0;
+  bit verbose = 1'b0;
+
+  logic clk_core = 1'b0;
+  logic clk_mem = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_mem_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 7.5;
+    #(core_period / 2.0);
+    forever begin
+      clk_core = 1'b1;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("mem_period_ns=%f", mem_period))
+      mem_period = 10.0;
+    #(mem_period / 3.0);
+    forever begin
+      clk_mem = 1'b1;
+      #(mem_period / 2.0);
+      clk_mem = 1'b0;
+      #(mem_period / 2.0);
+    end
+  end
+
+  // Requester ports
+  logic          rxreq_flitv [PORTS];
+  req_flit_t     rxreq_flit [PORTS];
+  logic          rxreq_lcrdv [PORTS];
+  logic          txrsp_flitv [PORTS];
+  rsp_flit_t     txrsp_flit [PORTS];
+  logic          txrsp_lcrdv [PORTS];
+  logic          rxrsp_flitv [PORTS];
+  rsp_flit_t     rxrsp_flit [PORTS];
+  logic          rxrsp_lcrdv [PORTS];
+  logic          rxdat_flitv [PORTS];
+  wdat_flit_t    rxdat_flit [PORTS];
+  logic          rxdat_lcrdv [PORTS];
+  logic          txdat_flitv [PORTS];
+  rdat_flit_t    txdat_flit [PORTS];
+  logic          txdat_lcrdv [PORTS];
+
+  // Snoop bus
+  logic          snp_txsnp_flitv;
+  snp_flit_t     snp_txsnp_flit;
+  logic [3:0]    snp_txsnp_lcrdv;
+  logic          snp_rxrsp_flitv [PORTS];
+  snp_rsp_flit_t snp_rxrsp_flit [PORTS];
+  logic          snp_rxrsp_lcrdv [PORTS];
+  logic          snp_rxdat_flitv;
+  fwd_flit_t     snp_rxdat_flit;
+  logic          snp_rxdat_lcrdv;
+
+  // AXI
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [5:0]   axi_awid;
+  logic [39:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic [3:0]   axi_awcache;
+  logic [2:0]   axi_awprot;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [127:0] axi_wdata;
+  logic [15:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic [15:0]  axi_wuser;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [5:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [5:0]   axi_arid;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic [3:0]   axi_arcache;
+  logic [2:0]   axi_arprot;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [5:0]   axi_rid;
+  logic [127:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic [15:0]  axi_ruser;
+
+  // Test and error pins
+  logic       scan_en = 1'b0;
+  logic       test_mode = 1'b0;
+  logic [7:0] scan_in = 8'd0;
+  logic [7:0] scan_out;
+  logic       err_snoop_timeout;
+  logic       err_parity;
+  logic       err_axi;
+  logic       err_protocol;
+
+  merced_hn dut (
+    .clk_core           (clk_core),
+    .clk_mem            (clk_mem),
+    .rst_core_n         (rst_core_n),
+    .rst_mem_n          (rst_mem_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out),
+    .err_snoop_timeout  (err_snoop_timeout),
+    .err_parity         (err_parity),
+    .err_axi            (err_axi),
+    .err_protocol       (err_protocol),
+    .rn0_rxreq_flitv    (rxreq_flitv[0]),
+    .rn0_rxreq_flit     (rxreq_flit[0]),
+    .rn0_rxreq_lcrdv    (rxreq_lcrdv[0]),
+    .rn0_txrsp_flitv    (txrsp_flitv[0]),
+    .rn0_txrsp_flit     (txrsp_flit[0]),
+    .rn0_txrsp_lcrdv    (txrsp_lcrdv[0]),
+    .rn0_rxrsp_flitv    (rxrsp_flitv[0]),
+    .rn0_rxrsp_flit     (rxrsp_flit[0]),
+    .rn0_rxrsp_lcrdv    (rxrsp_lcrdv[0]),
+    .rn0_rxdat_flitv    (rxdat_flitv[0]),
+    .rn0_rxdat_flit     (rxdat_flit[0]),
+    .rn0_rxdat_lcrdv    (rxdat_lcrdv[0]),
+    .rn0_txdat_flitv    (txdat_flitv[0]),
+    .rn0_txdat_flit     (txdat_flit[0]),
+    .rn0_txdat_lcrdv    (txdat_lcrdv[0]),
+    .rn1_rxreq_flitv    (rxreq_flitv[1]),
+    .rn1_rxreq_flit     (rxreq_flit[1]),
+    .rn1_rxreq_lcrdv    (rxreq_lcrdv[1]),
+    .rn1_txrsp_flitv    (txrsp_flitv[1]),
+    .rn1_txrsp_flit     (txrsp_flit[1]),
+    .rn1_txrsp_lcrdv    (txrsp_lcrdv[1]),
+    .rn1_rxrsp_flitv    (rxrsp_flitv[1]),
+    .rn1_rxrsp_flit     (rxrsp_flit[1]),
+    .rn1_rxrsp_lcrdv    (rxrsp_lcrdv[1]),
+    .rn1_rxdat_flitv    (rxdat_flitv[1]),
+    .rn1_rxdat_flit     (rxdat_flit[1]),
+    .rn1_rxdat_lcrdv    (rxdat_lcrdv[1]),
+    .rn1_txdat_flitv    (txdat_flitv[1]),
+    .rn1_txdat_flit     (txdat_flit[1]),
+    .rn1_txdat_lcrdv    (txdat_lcrdv[1]),
+    .rn2_rxreq_flitv    (rxreq_flitv[2]),
+    .rn2_rxreq_flit     (rxreq_flit[2]),
+    .rn2_rxreq_lcrdv    (rxreq_lcrdv[2]),
+    .rn2_txrsp_flitv    (txrsp_flitv[2]),
+    .rn2_txrsp_flit     (txrsp_flit[2]),
+    .rn2_txrsp_lcrdv    (txrsp_lcrdv[2]),
+    .rn2_rxrsp_flitv    (rxrsp_flitv[2]),
+    .rn2_rxrsp_flit     (rxrsp_flit[2]),
+    .rn2_rxrsp_lcrdv    (rxrsp_lcrdv[2]),
+    .rn2_rxdat_flitv    (rxdat_flitv[2]),
+    .rn2_rxdat_flit     (rxdat_flit[2]),
+    .rn2_rxdat_lcrdv    (rxdat_lcrdv[2]),
+    .rn2_txdat_flitv    (txdat_flitv[2]),
+    .rn2_txdat_flit     (txdat_flit[2]),
+    .rn2_txdat_lcrdv    (txdat_lcrdv[2]),
+    .rn3_rxreq_flitv    (rxreq_flitv[3]),
+    .rn3_rxreq_flit     (rxreq_flit[3]),
+    .rn3_rxreq_lcrdv    (rxreq_lcrdv[3]),
+    .rn3_txrsp_flitv    (txrsp_flitv[3]),
+    .rn3_txrsp_flit     (txrsp_flit[3]),
+    .rn3_txrsp_lcrdv    (txrsp_lcrdv[3]),
+    .rn3_rxrsp_flitv    (rxrsp_flitv[3]),
+    .rn3_rxrsp_flit     (rxrsp_flit[3]),
+    .rn3_rxrsp_lcrdv    (rxrsp_lcrdv[3]),
+    .rn3_rxdat_flitv    (rxdat_flitv[3]),
+    .rn3_rxdat_flit     (rxdat_flit[3]),
+    .rn3_rxdat_lcrdv    (rxdat_lcrdv[3]),
+    .rn3_txdat_flitv    (txdat_flitv[3]),
+    .rn3_txdat_flit     (txdat_flit[3]),
+    .rn3_txdat_lcrdv    (txdat_lcrdv[3]),
+    .snp_txsnp_flitv    (snp_txsnp_flitv),
+    .snp_txsnp_flit     (snp_txsnp_flit),
+    .snp_txsnp_lcrdv    (snp_txsnp_lcrdv),
+    .snp_rxrsp0_flitv   (snp_rxrsp_flitv[0]),
+    .snp_rxrsp0_flit    (snp_rxrsp_flit[0]),
+    .snp_rxrsp0_lcrdv   (snp_rxrsp_lcrdv[0]),
+    .snp_rxrsp1_flitv   (snp_rxrsp_flitv[1]),
+    .snp_rxrsp1_flit    (snp_rxrsp_flit[1]),
+    .snp_rxrsp1_lcrdv   (snp_rxrsp_lcrdv[1]),
+    .snp_rxrsp2_flitv   (snp_rxrsp_flitv[2]),
+    .snp_rxrsp2_flit    (snp_rxrsp_flit[2]),
+    .snp_rxrsp2_lcrdv   (snp_rxrsp_lcrdv[2]),
+    .snp_rxrsp3_flitv   (snp_rxrsp_flitv[3]),
+    .snp_rxrsp3_flit    (snp_rxrsp_flit[3]),
+    .snp_rxrsp3_lcrdv   (snp_rxrsp_lcrdv[3]),
+    .snp_rxdat_flitv    (snp_rxdat_flitv),
+    .snp_rxdat_flit     (snp_rxdat_flit),
+    .snp_rxdat_lcrdv    (snp_rxdat_lcrdv),
+    .axi_awvalid        (axi_awvalid),
+    .axi_awready        (axi_awready),
+    .axi_awid           (axi_awid),
+    .axi_awaddr         (axi_awaddr),
+    .axi_awlen          (axi_awlen),
+    .axi_awsize         (axi_awsize),
+    .axi_awburst        (axi_awburst),
+    .axi_awcache        (axi_awcache),
+    .axi_awprot         (axi_awprot),
+    .axi_wvalid         (axi_wvalid),
+    .axi_wready         (axi_wready),
+    .axi_wdata          (axi_wdata),
+    .axi_wstrb          (axi_wstrb),
+    .axi_wlast          (axi_wlast),
+    .axi_wuser          (axi_wuser),
+    .axi_bvalid         (axi_bvalid),
+    .axi_bready         (axi_bready),
+    .axi_bid            (axi_bid),
+    .axi_bresp          (axi_bresp),
+    .axi_arvalid        (axi_arvalid),
+    .axi_arready        (axi_arready),
+    .axi_arid           (axi_arid),
+    .axi_araddr         (axi_araddr),
+    .axi_arlen          (axi_arlen),
+    .axi_arsize         (axi_arsize),
+    .axi_arburst        (axi_arburst),
+    .axi_arcache        (axi_arcache),
+    .axi_arprot         (axi_arprot),
+    .axi_rvalid         (axi_rvalid),
+    .axi_rready         (axi_rready),
+    .axi_rid            (axi_rid),
+    .axi_rdata          (axi_rdata),
+    .axi_rresp          (axi_rresp),
+    .axi_rlast          (axi_rlast),
+    .axi_ruser          (axi_ruser)
+  );
+
+  hn_tb_memory u_memory (
+    .clk     (clk_mem),
+    .rst_n   (rst_mem_n),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awid    (axi_awid),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awsize  (axi_awsize),
+    .awburst (axi_awburst),
+    .awcache (axi_awcache),
+    .awprot  (axi_awprot),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .wuser   (axi_wuser),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .arcache (axi_arcache),
+    .arprot  (axi_arprot),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast),
+    .ruser   (axi_ruser)
+  );
+
+  // Credits the requesters give on the channels they receive
+  logic       link_up [PORTS];
+  logic [3:0] txrsp_limit [PORTS];
+  logic [3:0] txdat_limit [PORTS];
+  logic [3:0] txsnp_limit [PORTS];
+  logic       txrsp_hold [PORTS];
+  logic       txdat_hold [PORTS];
+  logic       txsnp_hold [PORTS];
+  logic       txsnp_exempt [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : requester
+    hn_tb_credit_sink #(.NAME("txrsp"), .INDEX(p)) u_txrsp (
+      .clk     (clk_core),
+      .rst_n   (rst_core_n),
+      .link_up (link_up[p]),
+      .flitv   (txrsp_flitv[p]),
+      .limit   (txrsp_limit[p]),
+      .hold    (txrsp_hold[p]),
+      .exempt  (1'b0),
+      .lcrdv   (txrsp_lcrdv[p])
+    );
+
+    hn_tb_credit_sink #(.NAME("txdat"), .INDEX(p)) u_txdat (
+      .clk     (clk_core),
+      .rst_n   (rst_core_n),
+      .link_up (link_up[p]),
+      .flitv   (txdat_flitv[p]),
+      .limit   (txdat_limit[p]),
+      .hold    (txdat_hold[p]),
+      .exempt  (1'b0),
+      .lcrdv   (txdat_lcrdv[p])
+    );
+
+    hn_tb_credit_sink #(.NAME("snp_txsnp"), .INDEX(p)) u_txsnp (
+      .clk     (clk_core),
+      .rst_n   (rst_core_n),
+      .link_up (link_up[p]),
+      .flitv   (snp_txsnp_flitv),
+      .limit   (txsnp_limit[p]),
+      .hold    (txsnp_hold[p]),
+      .exempt  (txsnp_exempt[p]),
+      .lcrdv   (snp_txsnp_lcrdv[p])
+    );
+  end
+
+  // Requests as the requesters see them, indexed by port * 4096 + txnid
+  typedef struct packed {
+    logic         live;
+    logic         done;
+    logic [1:0]   port;
+    logic [11:0]  txnid;
+    logic [5:0]   opcode;
+    logic         no_line;
+    logic [13:0]  line;
+    logic [39:0]  raw_addr;
+    logic [3:0]   memattr;
+    logic [2:0]   prot;
+    logic         allow_retry;
+    logic         illegal_no_retry;
+    logic         sent;
+    logic         retried;
+    logic         granted;
+    logic         counted;
+    logic         snooped;
+    logic [5:0]   snoop_entry;
+    logic         bound;
+    logic [5:0]   entry;
+    logic [2:0]   beats;
+    logic         dbid_seen;
+    logic         nderr;
+    logic         had_sc;
+    logic [63:0]  unique_seen;
+    logic         mem_reset_seen;
+    logic         window;
+    logic         wb_dirty;
+    logic [31:0]  issue_cycle;
+    logic [31:0]  send_cycle;
+    logic [31:0]  done_cycle;
+    logic [511:0] wdata;
+    logic [63:0]  wbe;
+    logic [3:0]   poison;
+    logic [63:0]  bad_parity;
+  } txn_t;
+
+  // Tracker entries as the pins show them
+  typedef struct packed {
+    logic         busy;
+    logic [13:0]  line;
+    logic         bound;
+    logic [13:0]  key;
+    logic         snooped;
+    logic [1:0]   snoop_op;
+    logic [31:0]  snoop_cycle;
+    logic [31:0]  timeout_low;
+    logic [3:0]   rsp_pending;
+    logic         forwarded;
+    logic [1:0]   forwarder;
+    logic [3:0]   fwd_sent;
+    logic [511:0] fwd_data;
+    logic [63:0]  fwd_bad;
+    logic [31:0]  all_in_cycle;
+    logic         failed_present;
+    logic         timed_out;
+    logic         ar_seen;
+    logic         ar_cut;
+    logic [3:0]   r_beats;
+    logic [3:0]   r_bad;
+    logic         r_error;
+    logic [3:0]   ax_cache;
+    logic [2:0]   ax_prot;
+    logic         aw_seen;
+    logic         b_done;
+    logic         b_error;
+    logic         requester_done;
+    logic         stuck;
+  } entry_t;
+
+  typedef struct packed {
+    logic [13:0] key;
+    logic [31:0] ready;
+  } send_item_t;
+
+  typedef struct packed {
+    rsp_flit_t   flit;
+    logic [31:0] ready;
+    logic [13:0] key;
+    logic        ack;
+    logic        forced;
+  } rsp_item_t;
+
+  typedef struct packed {
+    wdat_flit_t  flit;
+    logic [31:0] ready;
+    logic [13:0] key;
+    logic        forced;
+  } dat_item_t;
+
+  typedef struct packed {
+    snp_rsp_flit_t flit;
+    logic [31:0]   ready;
+    logic [13:0]   line;
+    logic [1:0]    final_state;
+    logic          change;
+    logic          illegal;
+  } snp_item_t;
+
+  typedef struct packed {
+    fwd_flit_t   flit;
+    logic [31:0] ready;
+  } fwd_item_t;
+
+  // Lines
+  line_t line_addr [LINES];
+  int line_lookup [line_t];
+  int line_count = 0;
+  logic [511:0] golden [LINES];
+  logic [63:0] golden_bad [LINES];
+  bit line_unknown [LINES];
+  bit line_resync [LINES];
+  logic [1:0] cache_state [PORTS][LINES];
+  int line_txn [PORTS][LINES];
+  logic [3:0] snoop_busy [LINES];
+  int line_entry [LINES];
+  logic [31:0] last_bound_send [PORTS][LINES];
+
+  txn_t txns [PORTS * 4096];
+  entry_t entries [64];
+
+  // Requester state
+  send_item_t send_queue [PORTS][$];
+  rsp_item_t rsp_queue [PORTS][$];
+  dat_item_t dat_queue [PORTS][$];
+  snp_item_t snp_queue [PORTS][$];
+  fwd_item_t fwd_queue [PORTS][$];
+  int retry_queue [PORTS][$];
+  int live_keys [PORTS][$];
+  int held_req [PORTS];
+  int held_rsp [PORTS];
+  int held_dat [PORTS];
+  int held_snp [PORTS];
+  int held_fwd = 0;
+  int got_req [PORTS];
+  int got_rsp [PORTS];
+  int got_dat [PORTS];
+  int got_snp [PORTS];
+  int got_fwd = 0;
+  int outstanding [PORTS];
+  int lower_count [PORTS];
+  int retry_owed [PORTS];
+  int grants_passed [PORTS];
+  longint retry_seen_cycle [PORTS];
+  int quota [PORTS];
+  int quota_check [PORTS];
+  int quota_pending [PORTS];
+  int snoop_timeout = DEFAULT_TIMEOUT;
+  int timeout_low_now = DEFAULT_TIMEOUT;
+  bit failed [PORTS];
+  bit silent [PORTS];
+  int fwd_pointer = 0;
+
+  // Requester behaviour, set by the tests
+  int rsp_delay_min [PORTS];
+  int rsp_delay_max [PORTS];
+  int fwd_delay_min [PORTS];
+  int fwd_delay_max [PORTS];
+  int ack_delay_min [PORTS];
+  int ack_delay_max [PORTS];
+  int data_gap_percent [PORTS];
+  int special_rsp_line [PORTS];
+  int special_rsp_delay [PORTS];
+  int special_fwd_delay [PORTS];
+  logic [63:0] fwd_bad_next [PORTS];
+  bit illegal_answer_next [PORTS];
+  int credit_hold_percent = 0;
+
+  // Cycle count and figures
+  longint cycle = 0;
+  longint core_reset_cycle = 0;
+  longint last_progress = 0;
+  bit core_in_reset = 1'b1;
+  int reset_edges = 0;
+  real core_reset_ps = 0.0;
+  int snoop_latency = -1;
+  int forward_latency = -1;
+  bit measure_latency = 1'b0;
+  longint window_start = -1;
+  longint window_end = -1;
+  int window_tries = 0;
+  int window_retries = 0;
+  int window_beats_in = 0;
+  int window_beats_out = 0;
+  int window_credit_stalls = 0;
+  longint fwd_sample_cycle [64][4];
+
+  // Error flags: a flag may rise once its cause has happened and must rise by its deadline
+  bit flag_allowed [4];
+  real flag_deadline_ps [4];
+  bit flag_was_high [4];
+  bit permanent_block = 1'b0;
+
+  // AXI transactions that are outstanding at the pins, by id
+  bit axi_write_open [64];
+  bit axi_read_open [64];
+  bit old_write [64];
+  bit old_read [64];
+  line_t axi_write_line [64];
+  int old_count = 0;
+
+  localparam int FLAG_TIMEOUT = 0;
+  localparam int FLAG_PARITY = 1;
+  localparam int FLAG_AXI = 2;
+  localparam int FLAG_PROTOCOL = 3;
+
+  function automatic string flag_name(input int flag);
+    case (flag)
+      FLAG_TIMEOUT: return "err_snoop_timeout";
+      FLAG_PARITY: return "err_parity";
+      FLAG_AXI: return "err_axi";
+      default: return "err_protocol";
+    endcase
+  endfunction
+
+  function automatic void fail(input string message);
+    error_cycle = longint'(cycle);
+    report_error(message);
+  endfunction
+
+  function automatic void note(input string message);
+    if (verbose)
+      $display("%0t cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  function automatic int key_of(input int port, input int txnid);
+    return port * 4096 + txnid;
+  endfunction
+
+  function automatic string describe(input int key);
+    txn_t t;
+    t = txns[key];
+    if (t.no_line)
+      return $sformatf("%s from requester %0d txnid 0x%03h", opcode_name(t.opcode), t.port, t.txnid);
+    return $sformatf("%s from requester %0d txnid 0x%03h line 0x%09h", opcode_name(t.opcode), t.port,
+                     t.txnid, line_addr[t.line]);
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    if (high <= low)
+      return low;
+    return int'($urandom_range(high, low));
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return percent > 0 && int'($urandom_range(99, 0)) < percent;
+  endfunction
+
+  function automatic logic [127:0] random_128();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic logic [511:0] random_line();
+    return {random_128(), random_128(), random_128(), random_128()};
+  endfunction
+
+  // Lines
+  function automatic int add_line(input line_t address);
+    int index;
+    if (line_lookup.exists(address))
+      return line_lookup[address];
+    index = line_count;
+    line_count++;
+    line_addr[index] = address;
+    line_lookup[address] = index;
+    golden[index] = u_memory.peek_data(address);
+    golden_bad[index] = u_memory.peek_parity(address) ^ line_parity(golden[index]);
+    line_unknown[index] = 1'b0;
+    line_resync[index] = 1'b0;
+    snoop_busy[index] = 4'd0;
+    line_entry[index] = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      cache_state[p][index] = ST_I;
+      line_txn[p][index] = -1;
+      last_bound_send[p][index] = 0;
+    end
+    return index;
+  endfunction
+
+  longint address_counter = 1;
+
+  function automatic int new_line();
+    line_t address;
+    do begin
+      address = line_t'(mix64(64'(address_counter) ^ 64'h5A5A_0000_1234_0000));
+      address_counter++;
+    end while (line_lookup.exists(address));
+    return add_line(address);
+  endfunction
+
+  function automatic int find_line(input line_t address, input string what);
+    if (!line_lookup.exists(address)) begin
+      fail($sformatf("%s names line 0x%09h, which no request used", what, address));
+      return -1;
+    end
+    return line_lookup[address];
+  endfunction
+
+  // Error flags
+  function automatic void allow_flag(input int flag);
+    flag_allowed[flag] = 1'b1;
+  endfunction
+
+  function automatic void expect_flag(input int flag, input real deadline_ps);
+    flag_allowed[flag] = 1'b1;
+    if (!flag_was_high[flag] && (flag_deadline_ps[flag] == 0.0 || deadline_ps < flag_deadline_ps[flag]))
+      flag_deadline_ps[flag] = deadline_ps;
+  endfunction
+
+  function automatic real cycles_ps(input int count);
+    return $realtime * 1000.0 + real'(count) * core_period * 1000.0;
+  endfunction
+
+  function automatic void check_flags();
+    logic [3:0] flags;
+    flags = {err_protocol, err_axi, err_parity, err_snoop_timeout};
+    for (int f = 0; f < 4; f++) begin
+      if (flags[f] && !flag_allowed[f])
+        fail($sformatf("%s raised without a cause", flag_name(f)));
+      if (flag_was_high[f] && !flags[f])
+        fail($sformatf("%s fell without rst_core_n", flag_name(f)));
+      if (!flags[f] && flag_deadline_ps[f] != 0.0 && $realtime * 1000.0 > flag_deadline_ps[f]) begin
+        fail($sformatf("%s not raised in time", flag_name(f)));
+        flag_deadline_ps[f] = 0.0;
+      end
+      if (flags[f])
+        flag_deadline_ps[f] = 0.0;
+      flag_was_high[f] = flags[f];
+    end
+  endfunction
+
+  // Coherence: one owner, or any number of sharers
+  function automatic void check_coherence(input int line);
+    int owners;
+    int sharers;
+    owners = 0;
+    sharers = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (cache_state[p][line] == ST_SC)
+        sharers++;
+      if (cache_state[p][line] == ST_UC || cache_state[p][line] == ST_UD)
+        owners++;
+    end
+    if (owners > 1 || (owners == 1 && sharers > 0))
+      fail($sformatf("line 0x%09h held by %0d owners and %0d sharers (states %0d %0d %0d %0d)",
+                     line_addr[line], owners, sharers, cache_state[0][line], cache_state[1][line],
+                     cache_state[2][line], cache_state[3][line]));
+  endfunction
+
+  // Quota: counted from the first response or the grant to completion at the requester
+  function automatic void count_in(input int port);
+    lower_count[port]++;
+    if (lower_count[port] > quota_check[port])
+      fail($sformatf("requester %0d holds %0d entries, over its quota of %0d", port, lower_count[port],
+                     quota_check[port]));
+  endfunction
+
+  // Entries that the home node still counts against a requester, seen from above
+  function automatic int upper_count(input int port);
+    int count;
+    count = 0;
+    foreach (live_keys[port][i]) begin
+      txn_t t;
+      t = txns[live_keys[port][i]];
+      if (!t.live || t.no_line)
+        continue;
+      if (t.granted && !t.bound)
+        count++;
+      else if (t.sent && !t.retried && !(t.done && t.nderr))
+        count++;
+    end
+    return count;
+  endfunction
+
+  // A lowered quota binds once no request that the old one admitted can still appear
+  function automatic void settle_quota(input int port);
+    if (quota_pending[port] >= 0 && lower_count[port] <= quota_pending[port]
+        && upper_count(port) <= quota_pending[port]) begin
+      quota_check[port] = quota_pending[port];
+      quota_pending[port] = -1;
+    end
+  endfunction
+
+  function automatic void count_out(input int port);
+    lower_count[port]--;
+    settle_quota(port);
+  endfunction
+
+  function automatic void touch_line(input int entry, input int line, input string what);
+    if (line_entry[line] >= 0 && line_entry[line] != entry)
+      fail($sformatf("%s: entry %0d acts on line 0x%09h while entry %0d still holds it", what, entry,
+                     line_addr[line], line_entry[line]));
+    line_entry[line] = entry;
+  endfunction
+
+  function automatic void open_entry(input int entry, input int line);
+    entry_t fresh;
+    fresh = '0;
+    fresh.busy = 1'b1;
+    fresh.line = 14'(line);
+    entries[entry] = fresh;
+  endfunction
+
+  function automatic void release_txn(input int key);
+    int port;
+    port = txns[key].port;
+    txns[key].live = 1'b0;
+    foreach (live_keys[port][i])
+      if (live_keys[port][i] == key) begin
+        live_keys[port].delete(i);
+        break;
+      end
+  endfunction
+
+  // An entry is free once everything that the pins show about it has happened
+  function automatic void try_free(input int entry);
+    entry_t e;
+    txn_t t;
+    bit needs_write;
+    e = entries[entry];
+    if (!e.busy || !e.requester_done || e.rsp_pending != 4'd0)
+      return;
+    if (e.forwarded && e.fwd_sent != 4'hf)
+      return;
+    t = txns[e.key];
+    needs_write = 1'b0;
+    if (e.forwarded && (t.opcode == OP_READ_SHARED || t.opcode == OP_CLEAN_UNIQUE || e.timed_out))
+      needs_write = 1'b1;
+    if (t.opcode == OP_WRITE_BACK_FULL && t.wb_dirty)
+      needs_write = 1'b1;
+    if (needs_write && !(e.aw_seen && e.b_done))
+      return;
+    entries[entry].busy = 1'b0;
+    if (line_entry[e.line] == entry)
+      line_entry[e.line] = -1;
+    release_txn(e.key);
+    last_progress = cycle;
+  endfunction
+
+  function automatic void finish_txn(input int key);
+    txn_t t;
+    t = txns[key];
+    txns[key].done = 1'b1;
+    txns[key].done_cycle = 32'(cycle);
+    outstanding[t.port]--;
+    last_progress = cycle;
+    if (t.counted) begin
+      txns[key].counted = 1'b0;
+      count_out(t.port);
+    end
+    if (!t.no_line && line_txn[t.port][t.line] == key)
+      line_txn[t.port][t.line] = -1;
+    if (t.bound) begin
+      entries[t.entry].requester_done = 1'b1;
+      try_free(t.entry);
+    end else begin
+      release_txn(key);
+    end
+  endfunction
+
+  // A request meets its entry at its first response
+  function automatic bit bind_txn(input int key, input int entry, input string what);
+    txn_t t;
+    entry_t e;
+    t = txns[key];
+    if (t.bound) begin
+      if (t.entry != 6'(entry)) begin
+        fail($sformatf("%s for %s carries dbid %0d, earlier responses carried %0d", what, describe(key), entry,
+                       t.entry));
+        return 1'b0;
+      end
+      return 1'b1;
+    end
+    if (entry >= TRACKER_DEPTH) begin
+      fail($sformatf("%s for %s carries dbid %0d, beyond the tracker", what, describe(key), entry));
+      return 1'b0;
+    end
+    e = entries[entry];
+    if (e.busy && e.bound) begin
+      fail($sformatf("%s for %s uses entry %0d, which still holds %s", what, describe(key), entry,
+                     describe(e.key)));
+      return 1'b0;
+    end
+    if (e.busy && e.line != t.line) begin
+      fail($sformatf("%s for %s uses entry %0d, which is working on line 0x%09h", what, describe(key), entry,
+                     line_addr[e.line]));
+      return 1'b0;
+    end
+    if (!e.busy)
+      open_entry(entry, t.line);
+    e = entries[entry];
+
+    if (is_coherent(t.opcode)) begin
+      if (!e.snooped)
+        fail($sformatf("%s for %s came without a snoop", what, describe(key)));
+      else if (e.snoop_op != snoop_for(t.opcode))
+        fail($sformatf("%s for %s follows a snoop of type %0d", what, describe(key), e.snoop_op));
+      if (t.snooped && t.snoop_entry != 6'(entry))
+        fail($sformatf("%s for %s carries dbid %0d but its snoop used entry %0d", what, describe(key), entry,
+                       t.snoop_entry));
+    end else if (e.snooped) begin
+      fail($sformatf("%s for %s: a snoop was sent for it", what, describe(key)));
+    end
+    touch_line(entry, t.line, what);
+
+    // Requests of one port to one line are served in the order sent
+    if (last_bound_send[t.port][t.line] > t.send_cycle)
+      fail($sformatf("%s for %s: a later request of the same port to the line was served first", what,
+                     describe(key)));
+    else
+      last_bound_send[t.port][t.line] = t.send_cycle;
+
+    // Memory accesses that came before the first response
+    if (e.ar_seen) begin
+      if (!is_read(t.opcode))
+        fail($sformatf("%s for %s: memory was read for it", what, describe(key)));
+      if (e.ax_cache != t.memattr || e.ax_prot != t.prot)
+        fail($sformatf("%s: arcache %0d arprot %0d, the request had memattr %0d prot %0d", describe(key),
+                       e.ax_cache, e.ax_prot, t.memattr, t.prot));
+    end
+    if (e.aw_seen) begin
+      if (!(t.opcode == OP_READ_SHARED || t.opcode == OP_CLEAN_UNIQUE || e.timed_out))
+        fail($sformatf("%s for %s: memory was written for it", what, describe(key)));
+      if (e.ax_cache != t.memattr || e.ax_prot != t.prot)
+        fail($sformatf("%s: awcache %0d awprot %0d, the request had memattr %0d prot %0d", describe(key),
+                       e.ax_cache, e.ax_prot, t.memattr, t.prot));
+    end
+
+    entries[entry].bound = 1'b1;
+    entries[entry].key = 14'(key);
+    txns[key].bound = 1'b1;
+    txns[key].entry = 6'(entry);
+    txns[key].snooped = is_coherent(t.opcode);
+    txns[key].snoop_entry = 6'(entry);
+    if (!t.granted) begin
+      txns[key].counted = 1'b1;
+      count_in(t.port);
+    end
+    return 1'b1;
+  endfunction
+
+  // Timeout: the home node may give up once the snoop has waited for the lowest timeout of its life
+  function automatic bit timeout_possible(input int entry);
+    entry_t e;
+    longint waited;
+    e = entries[entry];
+    if (!e.snooped || e.timeout_low == 0)
+      return 1'b0;
+    waited = cycle - longint'(e.snoop_cycle);
+    if (waited < longint'(e.timeout_low) - 2)
+      return 1'b0;
+    if (e.all_in_cycle != 0 && longint'(e.all_in_cycle) < longint'(e.snoop_cycle) + longint'(e.timeout_low) - 3)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void mark_timed_out(input int entry);
+    entry_t e;
+    e = entries[entry];
+    if (e.timed_out)
+      return;
+    entries[entry].timed_out = 1'b1;
+    expect_flag(FLAG_TIMEOUT, cycles_ps(4));
+    for (int p = 0; p < PORTS; p++)
+      if (e.rsp_pending[p] && !failed[p]) begin
+        failed[p] = 1'b1;
+        txsnp_exempt[p] = 1'b1;
+        txsnp_hold[p] = 1'b1;
+        note($sformatf("requester %0d marked failed by entry %0d", p, entry));
+      end
+  endfunction
+
+  function automatic void respond_to_snoop(input int port, input int entry, input int line, input logic [1:0] op,
+                                           input int mode);
+    logic [1:0] state;
+    int key;
+    snp_item_t item;
+    int delay;
+    state = cache_state[port][line];
+    key = line_txn[port][line];
+    item = '0;
+    item.flit.txnid = 6'(entry);
+    item.line = 14'(line);
+    item.flit.resp = ST_I;
+    item.flit.pass_dirty = 1'b0;
+    item.change = 1'b0;
+
+    if (key >= 0 && txns[key].opcode == OP_CLEAN_UNIQUE && op == SNP_UNIQUE)
+      txns[key].unique_seen[entry] = 1'b1;
+
+    // mode 0 own snoop, 1 maybe own, 2 another requester's
+    if (mode == 0) begin
+      item.flit.resp = state == ST_SC ? ST_SC : ST_I;
+    end else if (mode == 1) begin
+      if (state != ST_I) begin
+        item.change = 1'b1;
+        item.final_state = ST_I;
+      end
+    end else begin
+      case (state)
+        ST_SC: begin
+          if (op == SNP_SHARED) begin
+            item.flit.resp = ST_SC;
+          end else begin
+            item.change = 1'b1;
+            item.final_state = ST_I;
+          end
+        end
+        ST_UC, ST_UD: begin
+          item.change = 1'b1;
+          item.final_state = op == SNP_SHARED ? ST_SC : ST_I;
+          item.flit.resp = item.final_state;
+          item.flit.pass_dirty = state == ST_UD;
+          if (illegal_answer_next[port] && state == ST_UD && op == SNP_UNIQUE) begin
+            item.flit.resp = ST_SC;
+            item.illegal = 1'b1;
+            illegal_answer_next[port] = 1'b0;
+          end
+        end
+        default: ;
+      endcase
+    end
+
+    delay = random_range(rsp_delay_min[port], rsp_delay_max[port]);
+    if (special_rsp_line[port] == line) begin
+      delay = special_rsp_delay[port];
+      special_rsp_line[port] = -1;
+    end
+    item.ready = 32'(cycle + longint'(delay));
+    snp_queue[port].push_back(item);
+    snoop_busy[line][port] = 1'b1;
+
+    if (item.flit.pass_dirty) begin
+      int forward_delay;
+      logic [511:0] data;
+      data = golden[line];
+      forward_delay = random_range(fwd_delay_min[port], fwd_delay_max[port]);
+      if (special_fwd_delay[port] >= 0) begin
+        forward_delay = special_fwd_delay[port];
+        special_fwd_delay[port] = -1;
+      end
+      entries[entry].forwarded = !item.illegal;
+      entries[entry].forwarder = 2'(port);
+      entries[entry].fwd_data = data;
+      entries[entry].fwd_bad = fwd_bad_next[port];
+      if (fwd_bad_next[port] != 0)
+        allow_flag(FLAG_PARITY);
+      for (int b = 0; b < 4; b++) begin
+        fwd_item_t beat;
+        beat.flit.srcid = 2'(port);
+        beat.flit.txnid = 6'(entry);
+        beat.flit.dataid = 2'(b);
+        beat.flit.data = data[128*b +: 128];
+        beat.flit.parity = byte_parity(beat.flit.data) ^ fwd_bad_next[port][16*b +: 16];
+        beat.ready = 32'(cycle + longint'(forward_delay));
+        fwd_queue[port].push_back(beat);
+      end
+      fwd_bad_next[port] = '0;
+    end
+  endfunction
+
+  function automatic void observe_snoop(input snp_flit_t flit);
+    int entry;
+    int line;
+    int candidates [PORTS];
+    int count;
+    int only;
+    entry_t fresh;
+    entry = flit.txnid;
+    if (flit.opcode != SNP_SHARED && flit.opcode != SNP_UNIQUE) begin
+      fail($sformatf("snoop with opcode %0d", flit.opcode));
+      return;
+    end
+    if (entry >= TRACKER_DEPTH) begin
+      fail($sformatf("snoop txnid %0d is not a tracker entry", entry));
+      return;
+    end
+    line = find_line(flit.addr, "snoop");
+    if (line < 0)
+      return;
+    if (entries[entry].busy) begin
+      fail($sformatf("snoop for line 0x%09h uses entry %0d, which is still in use for line 0x%09h",
+                     flit.addr, entry, line_addr[entries[entry].line]));
+      return;
+    end
+
+    fresh = '0;
+    fresh.busy = 1'b1;
+    fresh.line = 14'(line);
+    fresh.snooped = 1'b1;
+    fresh.snoop_op = flit.opcode;
+    fresh.snoop_cycle = 32'(cycle);
+    fresh.timeout_low = 32'(timeout_low_now);
+    for (int p = 0; p < PORTS; p++) begin
+      fresh.rsp_pending[p] = !failed[p];
+      if (failed[p])
+        fresh.failed_present = 1'b1;
+    end
+    entries[entry] = fresh;
+    touch_line(entry, line, "snoop");
+
+    count = 0;
+    only = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      int key;
+      candidates[p] = 0;
+      key = line_txn[p][line];
+      if (key >= 0) begin
+        txn_t t;
+        t = txns[key];
+        if (t.live && !t.done && t.sent && !t.retried && !t.snooped && !t.bound && is_coherent(t.opcode)
+            && snoop_for(t.opcode) == flit.opcode) begin
+          candidates[p] = 1;
+          count++;
+          only = key;
+        end
+      end
+    end
+    if (count == 0) begin
+      fail($sformatf("snoop type %0d for line 0x%09h entry %0d, but no such request is waiting", flit.opcode,
+                     flit.addr, entry));
+    end else if (count == 1) begin
+      txns[only].snooped = 1'b1;
+      txns[only].snoop_entry = 6'(entry);
+      if (measure_latency) begin
+        int latency;
+        latency = int'(cycle - longint'(txns[only].send_cycle));
+        if (latency > snoop_latency)
+          snoop_latency = latency;
+      end
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      if (failed[p] || silent[p])
+        continue;
+      if (candidates[p] == 1)
+        respond_to_snoop(p, entry, line, flit.opcode, count == 1 ? 0 : 1);
+      else
+        respond_to_snoop(p, entry, line, flit.opcode, 2);
+    end
+  endfunction
+
+  // Bytes of the beats marked poisoned
+  function automatic logic [63:0] poison_mask(input logic [3:0] poison);
+    logic [63:0] mask;
+    for (int b = 0; b < 4; b++)
+      mask[16*b +: 16] = poison[b] ? 16'hffff : 16'h0000;
+    return mask;
+  endfunction
+
+  // Write data, sent after DBIDResp or CompDBIDResp
+  function automatic void queue_write_data(input int key, input bit copy_back);
+    txn_t t;
+    int gap;
+    int ready;
+    t = txns[key];
+    ready = int'(cycle);
+    // The home node checks parity as the line leaves its buffer, before the W beat is seen
+    if ((t.bad_parity & t.wbe) != 0 || (poison_mask(t.poison) & t.wbe) != 0)
+      allow_flag(FLAG_PARITY);
+    for (int b = 0; b < 4; b++) begin
+      dat_item_t item;
+      item = '0;
+      item.key = 14'(key);
+      item.flit.txnid = {6'd0, t.entry};
+      item.flit.dataid = 2'(b);
+      item.flit.be = t.wbe[16*b +: 16];
+      item.flit.data = t.wdata[128*b +: 128];
+      item.flit.parity = byte_parity(item.flit.data) ^ t.bad_parity[16*b +: 16];
+      item.flit.resp_err = t.poison[b] ? ERR_DERR : ERR_OK;
+      if (copy_back) begin
+        item.flit.opcode = DAT_COPY_BACK;
+        item.flit.resp = t.wb_dirty ? ST_UD : ST_I;
+      end else begin
+        item.flit.opcode = DAT_NON_COPY_BACK;
+        item.flit.resp = ST_I;
+      end
+      gap = chance(data_gap_percent[t.port]) ? random_range(1, 3) : 0;
+      ready += gap;
+      item.ready = 32'(ready);
+      dat_queue[t.port].push_back(item);
+    end
+  endfunction
+
+  function automatic void queue_comp_ack(input int key);
+    rsp_item_t item;
+    txn_t t;
+    t = txns[key];
+    item = '0;
+    item.key = 14'(key);
+    item.ack = 1'b1;
+    item.flit.opcode = RSP_COMP_ACK;
+    item.flit.txnid = {6'd0, t.entry};
+    item.ready = 32'(cycle + longint'(random_range(ack_delay_min[t.port], ack_delay_max[t.port])));
+    rsp_queue[t.port].push_back(item);
+  endfunction
+
+  function automatic void apply_config(input int key);
+    txn_t t;
+    int register;
+    int value;
+    t = txns[key];
+    register = int'(t.raw_addr[3:0]);
+    value = int'(t.raw_addr[31:16]);
+    if (register < PORTS) begin
+      quota[register] = value;
+      if (value >= quota_check[register]) begin
+        quota_check[register] = value;
+        quota_pending[register] = -1;
+      end else begin
+        quota_pending[register] = value;
+        settle_quota(register);
+      end
+    end else begin
+      snoop_timeout = value;
+    end
+  endfunction
+
+  function automatic bit config_legal(input txn_t t);
+    int register;
+    int value;
+    register = int'(t.raw_addr[3:0]);
+    value = int'(t.raw_addr[31:16]);
+    if (t.port != 3)
+      return 1'b0;
+    if (register < PORTS)
+      return value >= 1 && value <= TRACKER_DEPTH;
+    return register == 4;
+  endfunction
+
+  function automatic void observe_response(input int port, input rsp_flit_t flit);
+    int key;
+    txn_t t;
+    entry_t e;
+    key = key_of(port, flit.txnid);
+
+    if (flit.opcode == RSP_PCRD_GRANT) begin
+      int granted;
+      if (flit.txnid != 0 || flit.dbid != 0 || flit.resp != 0 || flit.resp_err != 0)
+        fail($sformatf("PCrdGrant to requester %0d carries txnid %0d dbid %0d resp %0d resp_err %0d", port,
+                       flit.txnid, flit.dbid, flit.resp, flit.resp_err));
+      if (retry_owed[port] == 0) begin
+        fail($sformatf("PCrdGrant to requester %0d, which has no retried request", port));
+        return;
+      end
+      for (int q = 0; q < PORTS; q++)
+        if (q != port && retry_owed[q] > 0 && cycle > retry_seen_cycle[q] + 4
+            && upper_count(q) < quota_check[q] && quota_pending[q] < 0) begin
+          grants_passed[q]++;
+          if (grants_passed[q] > 3)
+            fail($sformatf("requester %0d, below its quota, waits while a fourth grant goes to another", q));
+        end
+      retry_owed[port]--;
+      grants_passed[port] = 0;
+      granted = retry_queue[port].pop_front();
+      if (retry_queue[port].size() > 0)
+        retry_seen_cycle[port] = cycle;
+      txns[granted].granted = 1'b1;
+      txns[granted].counted = 1'b1;
+      txns[granted].allow_retry = 1'b0;
+      count_in(port);
+      send_queue[port].push_front('{key: 14'(granted), ready: 32'(cycle)});
+      last_progress = cycle;
+      return;
+    end
+
+    t = txns[key];
+    if (!t.live || t.done || !t.sent || t.retried) begin
+      fail($sformatf("%s to requester %0d txnid 0x%03h, which has no request waiting", response_name(flit.opcode),
+                     port, flit.txnid));
+      return;
+    end
+
+    case (flit.opcode)
+      RSP_RETRY_ACK: begin
+        if (t.bound || t.no_line)
+          fail($sformatf("RetryAck for %s, which was already accepted or takes no entry", describe(key)));
+        if (!t.allow_retry && !t.illegal_no_retry)
+          fail($sformatf("RetryAck for %s, sent with a protocol credit", describe(key)));
+        if (t.snooped)
+          fail($sformatf("RetryAck for %s after it was snooped", describe(key)));
+        if (flit.dbid != 0 || flit.resp != 0 || flit.resp_err != 0)
+          fail($sformatf("RetryAck for %s carries dbid %0d resp %0d resp_err %0d", describe(key), flit.dbid,
+                         flit.resp, flit.resp_err));
+        txns[key].retried = 1'b1;
+        txns[key].sent = 1'b0;
+        settle_quota(port);
+        if (t.window)
+          window_retries++;
+        if (retry_owed[port] == 0) begin
+          retry_seen_cycle[port] = cycle;
+          grants_passed[port] = 0;
+        end
+        retry_owed[port]++;
+        retry_queue[port].push_back(key);
+      end
+
+      RSP_COMP: begin
+        if (t.no_line) begin
+          bit legal;
+          legal = t.opcode == OP_CFG_WRITE && config_legal(t);
+          if (flit.resp_err != (legal ? ERR_OK : ERR_NDERR))
+            fail($sformatf("Comp for %s (register %0d value %0d) has resp_err %0d", describe(key),
+                           t.raw_addr[3:0], t.raw_addr[31:16], flit.resp_err));
+          if (legal)
+            apply_config(key);
+          finish_txn(key);
+          return;
+        end
+        if (!bind_txn(key, flit.dbid, "Comp"))
+          return;
+        e = entries[flit.dbid];
+        case (t.opcode)
+          OP_CLEAN_UNIQUE: begin
+            if (flit.resp_err == ERR_NDERR && timeout_possible(flit.dbid)) begin
+              mark_timed_out(flit.dbid);
+              txns[key].nderr = 1'b1;
+              cache_state[port][t.line] = ST_I;
+            end else begin
+              if (flit.resp_err != ERR_OK)
+                fail($sformatf("Comp for %s has resp_err %0d", describe(key), flit.resp_err));
+              if (e.rsp_pending != 0)
+                fail($sformatf("Comp for %s before every snoop response arrived (waiting for %b)", describe(key),
+                               e.rsp_pending));
+              if (flit.resp != ST_UC)
+                fail($sformatf("Comp for %s grants state %0d, expected UC", describe(key), flit.resp));
+              if (t.had_sc && (t.unique_seen & ~(64'd1 << flit.dbid)) == 64'd0) begin
+                cache_state[port][t.line] = ST_UC;
+                check_coherence(t.line);
+              end else begin
+                cache_state[port][t.line] = ST_I;
+              end
+            end
+            queue_comp_ack(key);
+          end
+
+          OP_EVICT: begin
+            if (flit.resp_err != ERR_OK || flit.resp != ST_I)
+              fail($sformatf("Comp for %s has resp %0d resp_err %0d", describe(key), flit.resp, flit.resp_err));
+            finish_txn(key);
+          end
+
+          OP_WRITE_NO_SNP_FULL, OP_WRITE_NO_SNP_PTL, OP_WRITE_UNIQUE_FULL, OP_WRITE_UNIQUE_PTL: begin
+            if (flit.resp != ST_I)
+              fail($sformatf("Comp for %s grants state %0d", describe(key), flit.resp));
+            if (!t.dbid_seen) begin
+              // A snoop timeout completes a WriteUnique in place of its DBIDResp
+              if (!(is_coherent(t.opcode) && flit.resp_err == ERR_NDERR && timeout_possible(flit.dbid)))
+                fail($sformatf("Comp for %s before DBIDResp", describe(key)));
+              else
+                mark_timed_out(flit.dbid);
+              txns[key].nderr = 1'b1;
+            end else if (!e.b_done) begin
+              fail($sformatf("Comp for %s before BRESP of its write", describe(key)));
+            end else if (e.b_error) begin
+              if (flit.resp_err != ERR_NDERR)
+                fail($sformatf("Comp for %s has resp_err %0d after an AXI write error", describe(key),
+                               flit.resp_err));
+            end else begin
+              logic [63:0] written_bad;
+              logic [511:0] memory_data;
+              if (flit.resp_err != ERR_OK)
+                fail($sformatf("Comp for %s has resp_err %0d", describe(key), flit.resp_err));
+              golden[t.line] = merge_line(golden[t.line], t.wdata, t.wbe);
+              written_bad = t.bad_parity;
+              for (int b = 0; b < 4; b++)
+                if (t.poison[b])
+                  written_bad[16*b +: 16] = ~written_bad[16*b +: 16];
+              if (e.forwarded)
+                golden_bad[t.line] = merge_mask(e.fwd_bad, written_bad, t.wbe);
+              else
+                golden_bad[t.line] = merge_mask(golden_bad[t.line], written_bad, t.wbe);
+              memory_data = u_memory.peek_data(line_addr[t.line]);
+              if (!line_unknown[t.line] && memory_data != golden[t.line])
+                fail($sformatf("after %s memory holds %h, expected %h", describe(key), memory_data,
+                               golden[t.line]));
+            end
+            finish_txn(key);
+          end
+
+          default: fail($sformatf("Comp for %s", describe(key)));
+        endcase
+      end
+
+      RSP_DBID_RESP: begin
+        if (!is_write(t.opcode) || t.dbid_seen) begin
+          fail($sformatf("DBIDResp for %s", describe(key)));
+          return;
+        end
+        if (!bind_txn(key, flit.dbid, "DBIDResp"))
+          return;
+        e = entries[flit.dbid];
+        if (flit.resp_err != ERR_OK || flit.resp != ST_I)
+          fail($sformatf("DBIDResp for %s has resp %0d resp_err %0d", describe(key), flit.resp, flit.resp_err));
+        if (is_coherent(t.opcode)) begin
+          if (e.rsp_pending != 0)
+            fail($sformatf("DBIDResp for %s before every snoop response arrived (waiting for %b)",
+                           describe(key), e.rsp_pending));
+          if (e.forwarded && e.fwd_sent != 4'hf)
+            fail($sformatf("DBIDResp for %s before the forwarded line was in (beats %b)", describe(key),
+                           e.fwd_sent));
+        end
+        txns[key].dbid_seen = 1'b1;
+        queue_write_data(key, 1'b0);
+      end
+
+      RSP_COMP_DBID_RESP: begin
+        if (t.opcode != OP_WRITE_BACK_FULL || t.dbid_seen) begin
+          fail($sformatf("CompDBIDResp for %s", describe(key)));
+          return;
+        end
+        if (!bind_txn(key, flit.dbid, "CompDBIDResp"))
+          return;
+        if (flit.resp_err != ERR_OK || flit.resp != ST_I)
+          fail($sformatf("CompDBIDResp for %s has resp %0d resp_err %0d", describe(key), flit.resp,
+                         flit.resp_err));
+        txns[key].dbid_seen = 1'b1;
+        txns[key].wb_dirty = cache_state[port][t.line] == ST_UD;
+        if (cache_state[port][t.line] == ST_UD)
+          txns[key].wdata = golden[t.line];
+        else
+          txns[key].wdata = '0;
+        txns[key].wbe = '1;
+        cache_state[port][t.line] = ST_I;
+        queue_write_data(key, 1'b1);
+      end
+
+      default: fail($sformatf("%s on txrsp of requester %0d", response_name(flit.opcode), port));
+    endcase
+  endfunction
+
+  function automatic void observe_data(input int port, input rdat_flit_t flit);
+    int key;
+    txn_t t;
+    entry_t e;
+    int beat;
+    logic [127:0] expected;
+    key = key_of(port, flit.txnid);
+    t = txns[key];
+    beat = flit.dataid;
+    if (!t.live || t.done || !t.sent || t.retried || !is_read(t.opcode)) begin
+      fail($sformatf("CompData to requester %0d txnid 0x%03h, which has no read waiting", port, flit.txnid));
+      return;
+    end
+    if (beat != t.beats) begin
+      fail($sformatf("CompData beat %0d for %s, expected beat %0d", beat, describe(key), t.beats));
+      return;
+    end
+    if (!bind_txn(key, flit.dbid, "CompData"))
+      return;
+    e = entries[flit.dbid];
+    if (window_start >= 0 && cycle >= window_start && cycle < window_end)
+      window_beats_out++;
+
+    // Forwarded beats measure the latency through the buffer
+    if (measure_latency && e.forwarded && e.fwd_sent[beat]) begin
+      int latency;
+      latency = int'(cycle - fwd_sample_cycle[flit.dbid][beat]);
+      if (latency > forward_latency)
+        forward_latency = latency;
+    end
+
+    expected = golden[t.line][128*beat +: 128];
+    case (flit.resp_err)
+      ERR_OK, ERR_DERR: begin
+        bit source_bad;
+        if (is_coherent(t.opcode) && e.rsp_pending != 0)
+          fail($sformatf("CompData for %s before every snoop response arrived (waiting for %b)", describe(key),
+                         e.rsp_pending));
+        if (e.forwarded) begin
+          if (!e.fwd_sent[beat])
+            fail($sformatf("CompData beat %0d for %s before that forwarded beat arrived", beat, describe(key)));
+          source_bad = e.fwd_bad[16*beat +: 16] != 16'd0;
+        end else begin
+          if (!e.r_beats[beat])
+            fail($sformatf("CompData beat %0d for %s before memory returned it", beat, describe(key)));
+          source_bad = e.r_bad[beat] || e.r_error;
+          if (e.failed_present && t.opcode != OP_READ_NO_SNP)
+            fail($sformatf("CompData for %s read memory while a failed requester may hold the line",
+                           describe(key)));
+        end
+        if (flit.resp_err == ERR_OK) begin
+          if (source_bad)
+            fail($sformatf("CompData beat %0d for %s is OK, but its source had a parity or AXI error", beat,
+                           describe(key)));
+          if (!line_unknown[t.line] && flit.data != expected)
+            fail($sformatf("CompData beat %0d for %s has data %h, expected %h", beat, describe(key), flit.data,
+                           expected));
+          if (flit.parity != byte_parity(flit.data))
+            fail($sformatf("CompData beat %0d for %s has parity %h for its data", beat, describe(key),
+                           flit.parity));
+        end else begin
+          if (!source_bad)
+            fail($sformatf("CompData beat %0d for %s has DERR without a cause", beat, describe(key)));
+          if (e.forwarded || e.r_bad[beat])
+            expect_flag(FLAG_PARITY, cycles_ps(4));
+        end
+        case (t.opcode)
+          OP_READ_NO_SNP: if (flit.resp != ST_I)
+            fail($sformatf("CompData for %s grants state %0d", describe(key), flit.resp));
+          OP_READ_SHARED: if (flit.resp != ST_SC)
+            fail($sformatf("CompData for %s grants state %0d, expected SC", describe(key), flit.resp));
+          default: if (flit.resp != (e.forwarded ? ST_UD : ST_UC))
+            fail($sformatf("CompData for %s grants state %0d, expected %s", describe(key), flit.resp,
+                           e.forwarded ? "UD" : "UC"));
+        endcase
+      end
+
+      ERR_NDERR: begin
+        if (t.beats == 0 && is_coherent(t.opcode) && timeout_possible(flit.dbid)) begin
+          mark_timed_out(flit.dbid);
+        end else if (e.timed_out) begin
+        end else if (e.failed_present && !e.forwarded && e.rsp_pending == 0) begin
+        end else if (!(t.mem_reset_seen || e.ar_cut)) begin
+          fail($sformatf("CompData beat %0d for %s has NDERR without a cause", beat, describe(key)));
+        end
+        if ((e.timed_out || e.failed_present) && !t.mem_reset_seen && flit.data != '0)
+          fail($sformatf("CompData beat %0d for %s has NDERR but data %h, expected zero", beat, describe(key),
+                         flit.data));
+        txns[key].nderr = 1'b1;
+      end
+
+      default: fail($sformatf("CompData beat %0d for %s has resp_err %0d", beat, describe(key), flit.resp_err));
+    endcase
+
+    txns[key].beats = t.beats + 1;
+    if (beat == 3) begin
+      if (t.opcode == OP_READ_NO_SNP) begin
+        finish_txn(key);
+      end else begin
+        if (txns[key].nderr) begin
+          cache_state[port][t.line] = ST_I;
+        end else begin
+          cache_state[port][t.line] = t.opcode == OP_READ_SHARED ? ST_SC : (e.forwarded ? ST_UD : ST_UC);
+          check_coherence(t.line);
+        end
+        queue_comp_ack(key);
+      end
+    end
+  endfunction
+
+  // Memory side
+  function automatic real grace_ps();
+    return 4.0 * mem_period * 1000.0;
+  endfunction
+
+  function automatic void resync_lines();
+    for (int line = 0; line < line_count; line++)
+      if (line_resync[line]) begin
+        golden[line] = u_memory.peek_data(line_addr[line]);
+        golden_bad[line] = u_memory.peek_parity(line_addr[line]) ^ line_parity(golden[line]);
+        line_resync[line] = 1'b0;
+      end
+  endfunction
+
+  function automatic void close_old(input int id, input bit write);
+    if (write)
+      old_write[id] = 1'b0;
+    else
+      old_read[id] = 1'b0;
+    old_count--;
+    if (old_count == 0)
+      resync_lines();
+  endfunction
+
+  function automatic void check_write_burst(input int id, input axi_event_t event_item);
+    entry_t e;
+    txn_t t;
+    logic [511:0] data;
+    logic [63:0] strb;
+    logic [63:0] user;
+    logic [63:0] source_bad;
+    e = entries[id];
+    if (!e.busy || !e.aw_seen) begin
+      fail($sformatf("AXI write data for id %0d without its request", id));
+      return;
+    end
+    t = txns[e.key];
+    if (e.forwarded && !(e.bound && is_write(t.opcode))) begin
+      data = e.fwd_data;
+      strb = '1;
+      user = line_parity(e.fwd_data) ^ e.fwd_bad;
+      source_bad = e.fwd_bad;
+    end else if (e.bound && t.opcode == OP_WRITE_BACK_FULL) begin
+      data = t.wdata;
+      strb = '1;
+      user = line_parity(t.wdata);
+      source_bad = '0;
+    end else if (e.bound && is_write(t.opcode)) begin
+      logic [63:0] written_user;
+      written_user = line_parity(t.wdata) ^ t.bad_parity;
+      for (int b = 0; b < 4; b++)
+        if (t.poison[b])
+          written_user[16*b +: 16] = ~written_user[16*b +: 16];
+      if (e.forwarded) begin
+        data = merge_line(e.fwd_data, t.wdata, t.wbe);
+        strb = '1;
+        user = merge_mask(line_parity(e.fwd_data) ^ e.fwd_bad, written_user, t.wbe);
+        source_bad = merge_mask(e.fwd_bad, t.bad_parity | poison_mask(t.poison), t.wbe);
+      end else begin
+        data = t.wdata;
+        strb = t.wbe;
+        user = written_user;
+        source_bad = (t.bad_parity | poison_mask(t.poison)) & t.wbe;
+      end
+    end else begin
+      fail($sformatf("AXI write data for entry %0d, which has nothing to write", id));
+      return;
+    end
+
+    if (event_item.strb != strb)
+      fail($sformatf("AXI write to line 0x%09h has strobes %h, expected %h", event_item.line, event_item.strb,
+                     strb));
+    for (int i = 0; i < 64; i++)
+      if (strb[i] && event_item.strb[i]) begin
+        if (event_item.data[8*i +: 8] != data[8*i +: 8]) begin
+          fail($sformatf("AXI write to line 0x%09h has %h, expected %h", event_item.line, event_item.data, data));
+          break;
+        end
+        if (event_item.user[i] != user[i]) begin
+          fail($sformatf("AXI write to line 0x%09h has wuser %h, expected %h", event_item.line, event_item.user,
+                         user));
+          break;
+        end
+      end
+    if (source_bad != 0)
+      expect_flag(FLAG_PARITY, real'(event_item.time_ps) + core_period * 1000.0);
+  endfunction
+
+  function automatic void process_axi_event(input axi_event_t event_item);
+    int id;
+    int line;
+    entry_t e;
+    txn_t t;
+    id = event_item.id;
+    case (event_item.kind)
+      EV_AW: begin
+        if (real'(event_item.valid_ps) < core_reset_ps + grace_ps()) begin
+          old_write[id] = 1'b1;
+          old_count++;
+          return;
+        end
+        if (old_count > 0)
+          fail($sformatf("AXI write for entry %0d issued before the transactions cut by rst_core_n were answered",
+                         id));
+        axi_write_open[id] = 1'b1;
+        axi_write_line[id] = event_item.line;
+        line = find_line(event_item.line, "AXI write");
+        if (line < 0)
+          return;
+        e = entries[id];
+        if (!e.busy || e.line != line) begin
+          fail($sformatf("AXI write for entry %0d line 0x%09h, which the entry is not working on", id,
+                         event_item.line));
+          return;
+        end
+        touch_line(id, line, "AXI write");
+        if (e.bound) begin
+          t = txns[e.key];
+          if (!(is_write(t.opcode) || (t.opcode == OP_WRITE_BACK_FULL && t.wb_dirty)
+                || ((t.opcode == OP_READ_SHARED || t.opcode == OP_CLEAN_UNIQUE) && e.forwarded)
+                || (e.timed_out && e.forwarded)))
+            fail($sformatf("AXI write for %s", describe(e.key)));
+          if (event_item.cache != t.memattr || event_item.prot != t.prot)
+            fail($sformatf("AXI write for %s has awcache %0d awprot %0d, the request had memattr %0d prot %0d",
+                           describe(e.key), event_item.cache, event_item.prot, t.memattr, t.prot));
+        end else if (!e.forwarded) begin
+          fail($sformatf("AXI write for entry %0d, whose snoop found no dirty line", id));
+        end
+        entries[id].ax_cache = event_item.cache;
+        entries[id].ax_prot = event_item.prot;
+        entries[id].aw_seen = 1'b1;
+        entries[id].b_done = 1'b0;
+        entries[id].b_error = 1'b0;
+      end
+
+      EV_W_BURST: begin
+        if (old_write[id]) begin
+          for (int b = 0; b < 4; b++)
+            if (real'(event_item.beat_ps[64*b +: 64]) > core_reset_ps + grace_ps() && event_item.strb[16*b +: 16] != 0)
+              fail($sformatf("AXI write beat %0d of entry %0d carries strobes after rst_core_n", b, id));
+          return;
+        end
+        check_write_burst(id, event_item);
+      end
+
+      EV_B: begin
+        if (old_write[id]) begin
+          close_old(id, 1'b1);
+          return;
+        end
+        axi_write_open[id] = 1'b0;
+        e = entries[id];
+        if (!e.busy || !e.aw_seen) begin
+          fail($sformatf("AXI B for id %0d without a write", id));
+          return;
+        end
+        entries[id].b_done = 1'b1;
+        entries[id].b_error = event_item.resp != AXI_OKAY;
+        if (event_item.resp != AXI_OKAY) begin
+          expect_flag(FLAG_AXI, real'(event_item.time_ps) + 9.0 * core_period * 1000.0);
+        end else begin
+          t = txns[e.key];
+          if (e.forwarded && !(e.bound && is_write(t.opcode))) begin
+            if (u_memory.peek_data(line_addr[e.line]) != e.fwd_data)
+              fail($sformatf("memory line 0x%09h does not hold the written-back line after BRESP",
+                             line_addr[e.line]));
+            golden_bad[e.line] = e.fwd_bad;
+          end else if (e.bound && t.opcode == OP_WRITE_BACK_FULL) begin
+            if (u_memory.peek_data(line_addr[e.line]) != t.wdata)
+              fail($sformatf("memory line 0x%09h does not hold the WriteBackFull data after BRESP",
+                             line_addr[e.line]));
+            golden_bad[e.line] = '0;
+          end
+        end
+        try_free(id);
+      end
+
+      EV_AR: begin
+        if (real'(event_item.valid_ps) < core_reset_ps + grace_ps()) begin
+          old_read[id] = 1'b1;
+          old_count++;
+          return;
+        end
+        if (old_count > 0)
+          fail($sformatf("AXI read for entry %0d issued before the transactions cut by rst_core_n were answered",
+                         id));
+        axi_read_open[id] = 1'b1;
+        line = find_line(event_item.line, "AXI read");
+        if (line < 0)
+          return;
+        e = entries[id];
+        if (e.busy) begin
+          if (e.line != line) begin
+            fail($sformatf("AXI read for entry %0d line 0x%09h, which the entry is not working on", id,
+                           event_item.line));
+            return;
+          end
+          if (e.snooped) begin
+            if (e.rsp_pending != 0)
+              fail($sformatf("AXI read of line 0x%09h before every snoop response arrived (waiting for %b)",
+                             event_item.line, e.rsp_pending));
+            if (e.forwarded)
+              fail($sformatf("AXI read of line 0x%09h although a dirty line was forwarded", event_item.line));
+            if (e.failed_present)
+              fail($sformatf("AXI read of line 0x%09h while a failed requester may hold it dirty",
+                             event_item.line));
+          end
+          if (e.ar_seen)
+            fail($sformatf("second AXI read for entry %0d%s", id, e.ar_cut ? " after rst_mem_n" : ""));
+          if (e.bound) begin
+            t = txns[e.key];
+            if (!is_read(t.opcode))
+              fail($sformatf("AXI read for %s", describe(e.key)));
+            if (event_item.cache != t.memattr || event_item.prot != t.prot)
+              fail($sformatf("AXI read for %s has arcache %0d arprot %0d, the request had memattr %0d prot %0d",
+                             describe(e.key), event_item.cache, event_item.prot, t.memattr, t.prot));
+          end
+        end else begin
+          open_entry(id, line);
+        end
+        touch_line(id, line, "AXI read");
+        entries[id].ar_seen = 1'b1;
+        entries[id].ax_cache = event_item.cache;
+        entries[id].ax_prot = event_item.prot;
+        entries[id].r_beats = '0;
+        entries[id].r_bad = '0;
+        entries[id].r_error = 1'b0;
+      end
+
+      EV_R_BEAT: begin
+        if (old_read[id]) begin
+          if (event_item.beat == 3)
+            close_old(id, 1'b0);
+          return;
+        end
+        e = entries[id];
+        if (!e.busy || !e.ar_seen) begin
+          fail($sformatf("AXI R beat for id %0d without a read", id));
+          return;
+        end
+        entries[id].r_beats[event_item.beat] = 1'b1;
+        entries[id].r_bad[event_item.beat] = event_item.beat_user != byte_parity(event_item.beat_data);
+        if (event_item.beat_user != byte_parity(event_item.beat_data))
+          allow_flag(FLAG_PARITY);
+        if (event_item.resp != AXI_OKAY) begin
+          entries[id].r_error = 1'b1;
+          expect_flag(FLAG_AXI, real'(event_item.time_ps) + 9.0 * core_period * 1000.0);
+        end
+        if (event_item.beat == 3)
+          axi_read_open[id] = 1'b0;
+      end
+
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void drain_memory_events();
+    while (u_memory.events.size() > 0)
+      process_axi_event(u_memory.events.pop_front());
+  endfunction
+
+  always @(negedge clk_mem)
+    drain_memory_events();
+
+  // Pin values for the next cycle, driven at the falling edge
+  logic          rxreq_flitv_next [PORTS];
+  req_flit_t     rxreq_flit_next [PORTS];
+  logic          rxrsp_flitv_next [PORTS];
+  rsp_flit_t     rxrsp_flit_next [PORTS];
+  logic          rxdat_flitv_next [PORTS];
+  wdat_flit_t    rxdat_flit_next [PORTS];
+  logic          snp_rxrsp_flitv_next [PORTS];
+  snp_rsp_flit_t snp_rxrsp_flit_next [PORTS];
+  logic          snp_rxdat_flitv_next = 1'b0;
+  fwd_flit_t     snp_rxdat_flit_next = '0;
+  req_flit_t     forced_req [PORTS][$];
+  bit            garbage_in_reset = 1'b0;
+  bit            hold_requests [PORTS];
+
+  always @(negedge clk_core) begin
+    for (int p = 0; p < PORTS; p++) begin
+      rxreq_flitv[p] <= rxreq_flitv_next[p];
+      rxreq_flit[p] <= rxreq_flit_next[p];
+      rxrsp_flitv[p] <= rxrsp_flitv_next[p];
+      rxrsp_flit[p] <= rxrsp_flit_next[p];
+      rxdat_flitv[p] <= rxdat_flitv_next[p];
+      rxdat_flit[p] <= rxdat_flit_next[p];
+      snp_rxrsp_flitv[p] <= snp_rxrsp_flitv_next[p];
+      snp_rxrsp_flit[p] <= snp_rxrsp_flit_next[p];
+    end
+    snp_rxdat_flitv <= snp_rxdat_flitv_next;
+    snp_rxdat_flit <= snp_rxdat_flit_next;
+  end
+
+  function automatic req_flit_t request_flit(input int key);
+    req_flit_t flit;
+    txn_t t;
+    t = txns[key];
+    flit.opcode = t.opcode;
+    flit.txnid = t.txnid;
+    flit.addr = t.no_line ? t.raw_addr : {line_addr[t.line], 6'd0};
+    flit.allow_retry = t.allow_retry;
+    flit.memattr = t.memattr;
+    flit.prot = t.prot;
+    return flit;
+  endfunction
+
+  function automatic void snoop_part_in(input int entry);
+    entry_t e;
+    e = entries[entry];
+    if (e.rsp_pending == 0 && (!e.forwarded || e.fwd_sent == 4'hf))
+      entries[entry].all_in_cycle = 32'(cycle + 1);
+    try_free(entry);
+  endfunction
+
+  // Idle flits carry random bits, so that nothing may be read from a flit without its valid
+  function automatic void drive_idle(input bit garbage);
+    for (int p = 0; p < PORTS; p++) begin
+      rxreq_flitv_next[p] = garbage ? 1'($urandom) : 1'b0;
+      rxreq_flit_next[p] = req_flit_t'({$urandom, $urandom, $urandom});
+      rxrsp_flitv_next[p] = garbage ? 1'($urandom) : 1'b0;
+      rxrsp_flit_next[p] = rsp_flit_t'($urandom);
+      rxdat_flitv_next[p] = garbage ? 1'($urandom) : 1'b0;
+      rxdat_flit_next[p] = wdat_flit_t'({random_128(), $urandom, $urandom});
+      snp_rxrsp_flitv_next[p] = garbage ? 1'($urandom) : 1'b0;
+      snp_rxrsp_flit_next[p] = snp_rsp_flit_t'($urandom);
+    end
+    snp_rxdat_flitv_next = garbage ? 1'($urandom) : 1'b0;
+    snp_rxdat_flit_next = fwd_flit_t'({random_128(), $urandom});
+  endfunction
+
+  function automatic void drive();
+    drive_idle(1'b0);
+    for (int p = 0; p < PORTS; p++) begin
+      // Requests
+      if (forced_req[p].size() > 0) begin
+        rxreq_flitv_next[p] = 1'b1;
+        rxreq_flit_next[p] = forced_req[p].pop_front();
+      end else if (!hold_requests[p] && send_queue[p].size() > 0 && send_queue[p][0].ready <= 32'(cycle + 1)
+                   && held_req[p] > 0) begin
+        send_item_t item;
+        int key;
+        item = send_queue[p].pop_front();
+        key = item.key;
+        held_req[p]--;
+        rxreq_flitv_next[p] = 1'b1;
+        rxreq_flit_next[p] = request_flit(key);
+        txns[key].sent = 1'b1;
+        txns[key].retried = 1'b0;
+        txns[key].send_cycle = 32'(cycle + 1);
+        if (txns[key].allow_retry && !txns[key].granted && window_start >= 0 && cycle + 1 >= window_start
+            && cycle + 1 < window_end && !txns[key].no_line) begin
+          txns[key].window = 1'b1;
+          window_tries++;
+        end
+      end
+
+      // CompAck and other responses
+      if (rsp_queue[p].size() > 0 && rsp_queue[p][0].ready <= 32'(cycle + 1) && held_rsp[p] > 0) begin
+        rsp_item_t item;
+        item = rsp_queue[p].pop_front();
+        held_rsp[p]--;
+        rxrsp_flitv_next[p] = 1'b1;
+        rxrsp_flit_next[p] = item.flit;
+        if (item.ack && !item.forced)
+          finish_txn(item.key);
+      end
+
+      // Write data
+      if (dat_queue[p].size() > 0 && dat_queue[p][0].ready <= 32'(cycle + 1) && held_dat[p] > 0) begin
+        dat_item_t item;
+        item = dat_queue[p].pop_front();
+        held_dat[p]--;
+        rxdat_flitv_next[p] = 1'b1;
+        rxdat_flit_next[p] = item.flit;
+        if (window_start >= 0 && cycle + 1 >= window_start && cycle + 1 < window_end)
+          window_beats_in++;
+        if (!item.forced && item.flit.dataid == 2'd3 && item.flit.opcode == DAT_COPY_BACK)
+          finish_txn(item.key);
+      end
+
+      // Snoop responses
+      if (snp_queue[p].size() > 0 && snp_queue[p][0].ready <= 32'(cycle + 1) && held_snp[p] > 0) begin
+        snp_item_t item;
+        int entry;
+        item = snp_queue[p].pop_front();
+        held_snp[p]--;
+        snp_rxrsp_flitv_next[p] = 1'b1;
+        snp_rxrsp_flit_next[p] = item.flit;
+        entry = item.flit.txnid;
+        if (item.change)
+          cache_state[p][item.line] = item.final_state;
+        snoop_busy[item.line][p] = 1'b0;
+        if (item.illegal) begin
+          // The home node drops this answer, so the entry waits for it until the end
+          entries[entry].stuck = 1'b1;
+          line_unknown[item.line] = 1'b1;
+          expect_flag(FLAG_PROTOCOL, cycles_ps(40));
+        end else begin
+          entries[entry].rsp_pending[p] = 1'b0;
+          snoop_part_in(entry);
+        end
+      end
+    end
+
+    // Forwarded beats share one pool of credits, granted in turn
+    if (held_fwd == 0 && window_start >= 0 && cycle + 1 >= window_start && cycle + 1 < window_end)
+      for (int q = 0; q < PORTS; q++)
+        if (fwd_queue[q].size() > 0 && fwd_queue[q][0].ready <= 32'(cycle + 1)) begin
+          window_credit_stalls++;
+          break;
+        end
+    if (held_fwd > 0) begin
+      for (int i = 0; i < PORTS; i++) begin
+        int q;
+        q = (fwd_pointer + i) % PORTS;
+        if (fwd_queue[q].size() > 0 && fwd_queue[q][0].ready <= 32'(cycle + 1)) begin
+          fwd_item_t item;
+          int entry;
+          int beat;
+          item = fwd_queue[q].pop_front();
+          held_fwd--;
+          fwd_pointer = (q + 1) % PORTS;
+          snp_rxdat_flitv_next = 1'b1;
+          snp_rxdat_flit_next = item.flit;
+          entry = item.flit.txnid;
+          beat = item.flit.dataid;
+          entries[entry].fwd_sent[beat] = 1'b1;
+          fwd_sample_cycle[entry][beat] = cycle + 1;
+          if (window_start >= 0 && cycle + 1 >= window_start && cycle + 1 < window_end)
+            window_beats_in++;
+          snoop_part_in(entry);
+          break;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void observe_credits();
+    for (int p = 0; p < PORTS; p++) begin
+      if (rxreq_lcrdv[p]) begin
+        held_req[p]++;
+        got_req[p]++;
+      end
+      if (rxrsp_lcrdv[p]) begin
+        held_rsp[p]++;
+        got_rsp[p]++;
+      end
+      if (rxdat_lcrdv[p]) begin
+        held_dat[p]++;
+        got_dat[p]++;
+      end
+      if (snp_rxrsp_lcrdv[p]) begin
+        held_snp[p]++;
+        got_snp[p]++;
+      end
+      if (held_req[p] > LINK_CREDITS || held_rsp[p] > LINK_CREDITS || held_dat[p] > LINK_CREDITS
+          || held_snp[p] > LINK_CREDITS)
+        fail($sformatf("requester %0d holds more credits than the receive queues (req %0d rsp %0d dat %0d snp %0d)",
+                       p, held_req[p], held_rsp[p], held_dat[p], held_snp[p]));
+      if (rxreq_lcrdv[p] || rxrsp_lcrdv[p] || rxdat_lcrdv[p] || snp_rxrsp_lcrdv[p])
+        link_up[p] = 1'b1;
+    end
+    if (snp_rxdat_lcrdv) begin
+      held_fwd++;
+      got_fwd++;
+      if (held_fwd > LINK_CREDITS)
+        fail($sformatf("the snp_rxdat pool holds %0d credits", held_fwd));
+    end
+  endfunction
+
+  function automatic void check_quiet_outputs();
+    for (int p = 0; p < PORTS; p++)
+      if (rxreq_lcrdv[p] || rxrsp_lcrdv[p] || rxdat_lcrdv[p] || snp_rxrsp_lcrdv[p] || txrsp_flitv[p]
+          || txdat_flitv[p])
+        fail($sformatf("requester port %0d is active during rst_core_n", p));
+    if (snp_txsnp_flitv || snp_rxdat_lcrdv)
+      fail("snoop bus is active during rst_core_n");
+    if (err_snoop_timeout || err_parity || err_axi || err_protocol)
+      fail("error flag set during rst_core_n");
+  endfunction
+
+  function automatic void dump_state();
+    for (int p = 0; p < PORTS; p++)
+      foreach (live_keys[p][i]) begin
+        txn_t t;
+        t = txns[live_keys[p][i]];
+        if (t.live && !t.done)
+          $display("  waiting: %s sent %0d retried %0d granted %0d bound %0d entry %0d beats %0d dbid %0d",
+                   describe(live_keys[p][i]), t.sent, t.retried, t.granted, t.bound, t.entry, t.beats,
+                   t.dbid_seen);
+      end
+    for (int e = 0; e < TRACKER_DEPTH; e++)
+      if (entries[e].busy)
+        $display("  entry %0d: line 0x%09h bound %0d snooped %0d pending %b forwarded %0d beats %b done %0d aw %0d b %0d",
+                 e, line_addr[entries[e].line], entries[e].bound, entries[e].snooped, entries[e].rsp_pending,
+                 entries[e].forwarded, entries[e].fwd_sent, entries[e].requester_done, entries[e].aw_seen,
+                 entries[e].b_done);
+    for (int p = 0; p < PORTS; p++)
+      $display("  requester %0d: queued %0d acks %0d data %0d snoop responses %0d forwards %0d credits %0d %0d %0d %0d retries owed %0d",
+               p, send_queue[p].size(), rsp_queue[p].size(), dat_queue[p].size(), snp_queue[p].size(),
+               fwd_queue[p].size(), held_req[p], held_rsp[p], held_dat[p], held_snp[p], retry_owed[p]);
+    $display("  snp_rxdat credits %0d, memory outstanding %0d", held_fwd, u_memory.outstanding_count);
+  endfunction
+
+  function automatic int total_outstanding();
+    int total;
+    total = 0;
+    for (int p = 0; p < PORTS; p++)
+      total += outstanding[p];
+    return total;
+  endfunction
+
+  function automatic void check_entries();
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      entry_t e;
+      e = entries[i];
+      if (!e.busy || !e.snooped || e.timed_out || e.requester_done)
+        continue;
+      if (e.rsp_pending == 0 && (!e.forwarded || e.fwd_sent == 4'hf))
+        continue;
+      if (e.timeout_low != 0 && cycle >= longint'(e.snoop_cycle) + longint'(e.timeout_low) - 2)
+        allow_flag(FLAG_TIMEOUT);
+      if (snoop_timeout != 0 && cycle > longint'(e.snoop_cycle) + longint'(snoop_timeout) + 40) begin
+        fail($sformatf("entry %0d (line 0x%09h) waited %0d cycles for snoop responses without timing out", i,
+                       line_addr[e.line], cycle - longint'(e.snoop_cycle)));
+        entries[i].timed_out = 1'b1;
+      end
+    end
+  endfunction
+
+  int stall_limit = 3000;
+
+  function automatic void check_progress();
+    if (total_outstanding() > 0 && cycle - last_progress > longint'(stall_limit)) begin
+      fail($sformatf("no request finished for %0d cycles", stall_limit));
+      dump_state();
+      last_progress = cycle;
+    end
+  endfunction
+
+  // Issuing requests
+  logic [63:0] next_byte_enable = '0;
+  bit use_next_byte_enable = 1'b0;
+
+  function automatic int free_txnid(input int port);
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      int txnid;
+      txnid = random_range(0, 4095);
+      if (!txns[key_of(port, txnid)].live)
+        return txnid;
+    end
+    for (int txnid = 0; txnid < 4096; txnid++)
+      if (!txns[key_of(port, txnid)].live)
+        return txnid;
+    fail($sformatf("requester %0d ran out of txnids", port));
+    return 0;
+  endfunction
+
+  function automatic logic [63:0] partial_enable();
+    logic [63:0] enable;
+    int first;
+    int last;
+    case (random_range(0, 3))
+      0: begin
+        enable = {$urandom, $urandom};
+      end
+      1: begin
+        first = random_range(0, 63);
+        last = random_range(first, 63);
+        enable = '0;
+        for (int i = first; i <= last; i++)
+          enable[i] = 1'b1;
+      end
+      2: begin
+        enable = '0;
+        enable[4*random_range(0, 15) +: 4] = 4'hf;
+      end
+      default: begin
+        enable = {$urandom, $urandom} & {$urandom, $urandom};
+      end
+    endcase
+    return enable;
+  endfunction
+
+  function automatic int issue(input int port, input logic [5:0] opcode, input int line, input int delay = 0);
+    int key;
+    txn_t t;
+    key = key_of(port, free_txnid(port));
+    t = '0;
+    t.live = 1'b1;
+    t.port = 2'(port);
+    t.txnid = 12'(key % 4096);
+    t.opcode = opcode;
+    t.line = 14'(line);
+    t.memattr = 4'($urandom);
+    t.prot = 3'($urandom);
+    t.allow_retry = 1'b1;
+    t.issue_cycle = 32'(cycle);
+    if (opcode == OP_CLEAN_UNIQUE)
+      t.had_sc = cache_state[port][line] == ST_SC;
+    if (is_write(opcode)) begin
+      t.wdata = random_line();
+      if (opcode == OP_WRITE_NO_SNP_FULL || opcode == OP_WRITE_UNIQUE_FULL)
+        t.wbe = '1;
+      else if (use_next_byte_enable)
+        t.wbe = next_byte_enable;
+      else
+        t.wbe = partial_enable();
+      use_next_byte_enable = 1'b0;
+    end
+    if (opcode == OP_EVICT)
+      cache_state[port][line] = ST_I;
+    if (is_coherent(opcode) || opcode == OP_EVICT || opcode == OP_WRITE_BACK_FULL) begin
+      if (line_txn[port][line] >= 0)
+        fail($sformatf("bench: requester %0d already has a request for line 0x%09h", port, line_addr[line]));
+      line_txn[port][line] = key;
+    end
+    txns[key] = t;
+    send_queue[port].push_back('{key: 14'(key), ready: 32'(cycle + longint'(delay))});
+    outstanding[port]++;
+    live_keys[port].push_back(key);
+    return key;
+  endfunction
+
+  // Requests that take no entry: configuration and unknown opcodes
+  function automatic int issue_raw(input int port, input logic [5:0] opcode, input logic [39:0] address);
+    int key;
+    txn_t t;
+    key = key_of(port, free_txnid(port));
+    t = '0;
+    t.live = 1'b1;
+    t.port = 2'(port);
+    t.txnid = 12'(key % 4096);
+    t.opcode = opcode;
+    t.no_line = 1'b1;
+    t.raw_addr = address;
+    t.memattr = 4'($urandom);
+    t.prot = 3'($urandom);
+    t.allow_retry = 1'b1;
+    t.issue_cycle = 32'(cycle);
+    txns[key] = t;
+    send_queue[port].push_back('{key: 14'(key), ready: 32'(cycle)});
+    outstanding[port]++;
+    live_keys[port].push_back(key);
+    return key;
+  endfunction
+
+  function automatic int issue_config(input int port, input int register, input int value);
+    int key;
+    key = issue_raw(port, OP_CFG_WRITE, {8'd0, 16'(value), 12'd0, 4'(register)});
+    if (config_legal(txns[key])) begin
+      if (register < PORTS && value > quota_check[register]) begin
+        quota_check[register] = value;
+        quota_pending[register] = -1;
+      end
+      if (register == 4 && value != 0 && (timeout_low_now == 0 || value < timeout_low_now)) begin
+        timeout_low_now = value;
+        for (int e = 0; e < TRACKER_DEPTH; e++)
+          if (entries[e].busy && entries[e].snooped && (entries[e].timeout_low == 0 || value < entries[e].timeout_low))
+            entries[e].timeout_low = 32'(value);
+      end
+    end else begin
+      expect_flag(FLAG_PROTOCOL, cycles_ps(40));
+    end
+    return key;
+  endfunction
+
+  function automatic bit can_store(input int port, input int line);
+    return (cache_state[port][line] == ST_UC || cache_state[port][line] == ST_UD) && !snoop_busy[line][port]
+           && (line_txn[port][line] < 0 || txns[line_txn[port][line]].opcode != OP_WRITE_BACK_FULL);
+  endfunction
+
+  function automatic void store(input int port, input int line);
+    logic [511:0] data;
+    if (!can_store(port, line)) begin
+      fail($sformatf("bench: requester %0d cannot store to line 0x%09h", port, line_addr[line]));
+      return;
+    end
+    data = golden[line];
+    data[128*random_range(0, 3) +: 128] = random_128();
+    data[8*random_range(0, 63) +: 8] = 8'($urandom);
+    golden[line] = data;
+    cache_state[port][line] = ST_UD;
+  endfunction
+
+  // Random traffic
+  bit gen_on [PORTS];
+  int gen_rate [PORTS];
+  int gen_max [PORTS];
+  int gen_first = 0;
+  int gen_count = 0;
+  int gen_nc_first = 0;
+  int gen_nc_count = 0;
+  int gen_nc_percent = 20;
+
+  function automatic void generate_one(input int port);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      int line;
+      int pick;
+      pick = random_range(0, 99);
+      if (gen_nc_count > 0 && (gen_count == 0 || chance(gen_nc_percent))) begin
+        line = gen_nc_first + random_range(0, gen_nc_count - 1);
+        if (pick < 50)
+          void'(issue(port, OP_READ_NO_SNP, line));
+        else if (pick < 75)
+          void'(issue(port, OP_WRITE_NO_SNP_FULL, line));
+        else
+          void'(issue(port, OP_WRITE_NO_SNP_PTL, line));
+        return;
+      end
+      if (gen_count == 0)
+        return;
+      line = gen_first + random_range(0, gen_count - 1);
+      if (line_txn[port][line] >= 0 || snoop_busy[line][port])
+        continue;
+      case (cache_state[port][line])
+        ST_I: begin
+          if (pick < 35)
+            void'(issue(port, OP_READ_SHARED, line));
+          else if (pick < 65)
+            void'(issue(port, OP_READ_UNIQUE, line));
+          else if (pick < 82)
+            void'(issue(port, OP_WRITE_UNIQUE_FULL, line));
+          else
+            void'(issue(port, OP_WRITE_UNIQUE_PTL, line));
+        end
+        ST_SC: begin
+          if (pick < 55)
+            void'(issue(port, OP_CLEAN_UNIQUE, line));
+          else if (pick < 85)
+            void'(issue(port, OP_EVICT, line));
+          else
+            cache_state[port][line] = ST_I;
+        end
+        ST_UC: begin
+          if (pick < 50)
+            store(port, line);
+          else
+            void'(issue(port, OP_EVICT, line));
+        end
+        default: begin
+          if (pick < 55)
+            store(port, line);
+          else
+            void'(issue(port, OP_WRITE_BACK_FULL, line));
+        end
+      endcase
+      return;
+    end
+  endfunction
+
+  function automatic void step_generator();
+    for (int p = 0; p < PORTS; p++)
+      if (gen_on[p] && !silent[p] && outstanding[p] < gen_max[p] && chance(gen_rate[p]))
+        generate_one(p);
+  endfunction
+
+  // Bench state that rst_core_n clears
+  function automatic void clear_requesters();
+    for (int key = 0; key < PORTS * 4096; key++)
+      txns[key] = '0;
+    for (int e = 0; e < 64; e++) begin
+      entries[e] = '0;
+      for (int b = 0; b < 4; b++)
+        fwd_sample_cycle[e][b] = 0;
+    end
+    for (int line = 0; line < line_count; line++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        cache_state[p][line] = ST_I;
+        line_txn[p][line] = -1;
+        last_bound_send[p][line] = 0;
+      end
+      snoop_busy[line] = 4'd0;
+      line_entry[line] = -1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      send_queue[p].delete();
+      rsp_queue[p].delete();
+      dat_queue[p].delete();
+      snp_queue[p].delete();
+      fwd_queue[p].delete();
+      retry_queue[p].delete();
+      live_keys[p].delete();
+      forced_req[p].delete();
+      held_req[p] = 0;
+      held_rsp[p] = 0;
+      held_dat[p] = 0;
+      held_snp[p] = 0;
+      got_req[p] = 0;
+      got_rsp[p] = 0;
+      got_dat[p] = 0;
+      got_snp[p] = 0;
+      outstanding[p] = 0;
+      lower_count[p] = 0;
+      retry_owed[p] = 0;
+      grants_passed[p] = 0;
+      retry_seen_cycle[p] = 0;
+      quota[p] = DEFAULT_QUOTA;
+      quota_check[p] = DEFAULT_QUOTA;
+      quota_pending[p] = -1;
+      failed[p] = 1'b0;
+      silent[p] = 1'b0;
+      link_up[p] = 1'b0;
+      txsnp_exempt[p] = 1'b0;
+      txsnp_hold[p] = 1'b0;
+      hold_requests[p] = 1'b0;
+      special_rsp_line[p] = -1;
+      special_fwd_delay[p] = -1;
+      fwd_bad_next[p] = '0;
+      illegal_answer_next[p] = 1'b0;
+    end
+    held_fwd = 0;
+    got_fwd = 0;
+    fwd_pointer = 0;
+    snoop_timeout = DEFAULT_TIMEOUT;
+    timeout_low_now = DEFAULT_TIMEOUT;
+    for (int f = 0; f < 4; f++) begin
+      flag_allowed[f] = 1'b0;
+      flag_deadline_ps[f] = 0.0;
+      flag_was_high[f] = 1'b0;
+    end
+    permanent_block = 1'b0;
+  endfunction
+
+  // The requesters' caches reset with the interconnect, so every line is again what memory holds
+  function automatic void core_reset_begin();
+    drain_memory_events();
+    core_reset_ps = $realtime * 1000.0;
+    for (int id = 0; id < 64; id++) begin
+      if (axi_write_open[id]) begin
+        old_write[id] = 1'b1;
+        old_count++;
+        if (line_lookup.exists(axi_write_line[id]))
+          line_resync[line_lookup[axi_write_line[id]]] = 1'b1;
+      end
+      if (axi_read_open[id]) begin
+        old_read[id] = 1'b1;
+        old_count++;
+      end
+      axi_write_open[id] = 1'b0;
+      axi_read_open[id] = 1'b0;
+    end
+    clear_requesters();
+    for (int line = 0; line < line_count; line++) begin
+      golden[line] = u_memory.peek_data(line_addr[line]);
+      golden_bad[line] = u_memory.peek_parity(line_addr[line]) ^ line_parity(golden[line]);
+    end
+    if (old_count == 0)
+      resync_lines();
+  endfunction
+
+  // rst_mem_n: reads in flight end with NDERR, writes are sent again
+  function automatic void mem_reset_begin();
+    drain_memory_events();
+    for (int id = 0; id < 64; id++) begin
+      if (axi_read_open[id] && entries[id].busy)
+        entries[id].ar_cut = 1'b1;
+      if (axi_write_open[id] && entries[id].busy) begin
+        entries[id].aw_seen = 1'b0;
+        entries[id].b_done = 1'b0;
+      end
+      axi_write_open[id] = 1'b0;
+      axi_read_open[id] = 1'b0;
+      old_write[id] = 1'b0;
+      old_read[id] = 1'b0;
+    end
+    if (old_count > 0) begin
+      old_count = 0;
+      resync_lines();
+    end
+    for (int p = 0; p < PORTS; p++)
+      foreach (live_keys[p][i])
+        txns[live_keys[p][i]].mem_reset_seen = 1'b1;
+  endfunction
+
+  always @(posedge clk_core) begin
+    cycle++;
+    error_cycle = longint'(cycle);
+    drain_memory_events();
+    if (!rst_core_n) begin
+      reset_edges++;
+      core_in_reset = 1'b1;
+      if (reset_edges > 1)
+        check_quiet_outputs();
+      for (int p = 0; p < PORTS; p++) begin
+        held_req[p] = 0;
+        held_rsp[p] = 0;
+        held_dat[p] = 0;
+        held_snp[p] = 0;
+        link_up[p] = 1'b0;
+      end
+      held_fwd = 0;
+      drive_idle(garbage_in_reset);
+    end else begin
+      if (core_in_reset) begin
+        core_in_reset = 1'b0;
+        core_reset_cycle = cycle;
+        reset_edges = 0;
+      end
+      observe_credits();
+      for (int p = 0; p < PORTS; p++) begin
+        if (txrsp_flitv[p])
+          observe_response(p, txrsp_flit[p]);
+        if (txdat_flitv[p])
+          observe_data(p, txdat_flit[p]);
+      end
+      if (snp_txsnp_flitv)
+        observe_snoop(snp_txsnp_flit);
+      check_flags();
+      check_entries();
+      check_progress();
+      if (cycle == core_reset_cycle + 12)
+        for (int p = 0; p < PORTS; p++)
+          if (got_req[p] < LINK_CREDITS || got_rsp[p] < LINK_CREDITS || got_dat[p] < LINK_CREDITS
+              || got_snp[p] < LINK_CREDITS || got_fwd < LINK_CREDITS)
+            fail($sformatf("port %0d did not get its credits within 12 cycles of reset (req %0d rsp %0d dat %0d snp %0d fwd %0d)",
+                           p, got_req[p], got_rsp[p], got_dat[p], got_snp[p], got_fwd));
+      step_generator();
+      drive();
+    end
+    quiet_now = quiet();
+  end
+
+  // Tests reach the model through one class method. Verilator copies a function into
+  // every place that calls it, and the tests call these from hundreds of places.
+  typedef enum {
+    CALL_SEND,
+    CALL_RAW,
+    CALL_CONFIG,
+    CALL_LINE,
+    CALL_NAMED_LINE,
+    CALL_HOLD,
+    CALL_MODIFY,
+    CALL_CORE_RESET,
+    CALL_MEM_RESET,
+    CALL_CHECK_MEMORY,
+    CALL_DUMP,
+    CALL_FAIL
+  } call_kind_t;
+
+  localparam int NEW_LINE = -1;
+  int call_port;
+  logic [5:0] call_opcode;
+  int call_line;
+  int call_delay;
+  int call_value;
+  logic [39:0] call_address;
+  string call_text;
+  int last_key = 0;
+  int last_line = 0;
+  int scratch_line = 0;
+  bit quiet_now = 1'b0;
+
+  class model_call;
+    static function void run(input call_kind_t kind);
+      int line;
+      line = call_line;
+      if (line == NEW_LINE && kind inside {CALL_SEND, CALL_LINE, CALL_HOLD})
+        line = new_line();
+      last_line = line;
+      case (kind)
+        CALL_SEND: last_key = issue(call_port, call_opcode, line, call_delay);
+        CALL_RAW: last_key = issue_raw(call_port, call_opcode, call_address);
+        CALL_CONFIG: last_key = issue_config(call_port, call_line, call_value);
+        CALL_NAMED_LINE: last_line = add_line(line_t'(call_address));
+        CALL_HOLD: warm(call_port, line, 2'(call_value));
+        CALL_MODIFY: store(call_port, line);
+        CALL_CORE_RESET: core_reset_begin();
+        CALL_MEM_RESET: mem_reset_begin();
+        CALL_CHECK_MEMORY: check_memory();
+        CALL_DUMP: dump_state();
+        CALL_FAIL: fail($sformatf("%s %s", describe(call_line), call_text));
+        default: ;
+      endcase
+    endfunction
+  endclass
+
+  task automatic call_model(input call_kind_t kind);
+    model_call::run(kind);
+  endtask
+
+  task automatic send(input int port, input logic [5:0] opcode, input int line, input int delay = 0);
+    call_port = port;
+    call_opcode = opcode;
+    call_line = line;
+    call_delay = delay;
+    call_model(CALL_SEND);
+  endtask
+
+  task automatic send_raw(input int port, input logic [5:0] opcode, input logic [39:0] address);
+    call_port = port;
+    call_opcode = opcode;
+    call_address = address;
+    call_model(CALL_RAW);
+  endtask
+
+  task automatic send_config(input int port, input int register, input int value);
+    call_port = port;
+    call_line = register;
+    call_value = value;
+    call_model(CALL_CONFIG);
+  endtask
+
+  task automatic make_line(output int line);
+    call_line = NEW_LINE;
+    call_model(CALL_LINE);
+    line = last_line;
+  endtask
+
+  task automatic name_line(input line_t address, output int line);
+    call_address = {6'd0, address};
+    call_model(CALL_NAMED_LINE);
+    line = last_line;
+  endtask
+
+  task automatic hold(input int port, input int line, input logic [1:0] state);
+    call_port = port;
+    call_line = line;
+    call_value = state;
+    call_model(CALL_HOLD);
+  endtask
+
+  task automatic modify(input int port, input int line);
+    call_port = port;
+    call_line = line;
+    call_model(CALL_MODIFY);
+  endtask
+
+  task automatic fail_about(input int key, input string text);
+    call_line = key;
+    call_text = text;
+    call_model(CALL_FAIL);
+  endtask
+
+  // Test support
+  function automatic void phase(input string name);
+    $display("-- %s (cycle %0d)", name, cycle);
+  endfunction
+
+  task automatic tick(input int count = 1);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  function automatic bit finished(input int key);
+    return txns[key].done || !txns[key].live;
+  endfunction
+
+  task automatic wait_done(input int key, input int limit = 2000);
+    int waited;
+    waited = 0;
+    while (!finished(key) && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (!finished(key)) begin
+      fail_about(key, $sformatf("did not finish within %0d cycles", limit));
+      call_model(CALL_DUMP);
+    end
+  endtask
+
+  function automatic bit stuck_entry(input int entry);
+    if (entries[entry].stuck)
+      return 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      if (entries[entry].rsp_pending[p] && silent[p])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit quiet();
+    if (total_outstanding() != 0 || held_fwd < 0)
+      return 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      if (send_queue[p].size() != 0 || rsp_queue[p].size() != 0 || dat_queue[p].size() != 0
+          || (!silent[p] && snp_queue[p].size() != 0) || fwd_queue[p].size() != 0 || forced_req[p].size() != 0)
+        return 1'b0;
+    for (int e = 0; e < TRACKER_DEPTH; e++)
+      if (entries[e].busy && !stuck_entry(e))
+        return 1'b0;
+    return u_memory.idle() && old_count == 0;
+  endfunction
+
+  task automatic wait_quiet(input int limit = 5000);
+    int waited;
+    waited = 0;
+    while (!quiet_now && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (!quiet_now) begin
+      fail($sformatf("traffic did not drain within %0d cycles", limit));
+      call_model(CALL_DUMP);
+    end
+  endtask
+
+  // Every credit home, and memory as the scoreboard expects it
+  task automatic check_idle_state();
+    int waited;
+    waited = 0;
+    while (waited < 20) begin
+      bit full;
+      full = held_fwd == LINK_CREDITS;
+      for (int p = 0; p < PORTS; p++)
+        if (held_req[p] != LINK_CREDITS || held_rsp[p] != LINK_CREDITS || held_dat[p] != LINK_CREDITS
+            || (held_snp[p] != LINK_CREDITS && !silent[p]))
+          full = 1'b0;
+      if (full)
+        break;
+      tick();
+      waited++;
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (held_req[p] != LINK_CREDITS || held_rsp[p] != LINK_CREDITS || held_dat[p] != LINK_CREDITS
+          || (held_snp[p] != LINK_CREDITS && !silent[p]))
+        fail($sformatf("requester %0d holds credits req %0d rsp %0d dat %0d snp %0d when idle, expected %0d each",
+                       p, held_req[p], held_rsp[p], held_dat[p], held_snp[p], LINK_CREDITS));
+    if (held_fwd != LINK_CREDITS)
+      fail($sformatf("snp_rxdat pool holds %0d credits when idle", held_fwd));
+    for (int p = 0; p < PORTS; p++)
+      if (retry_owed[p] != 0)
+        fail($sformatf("requester %0d still waits for %0d grants", p, retry_owed[p]));
+    call_model(CALL_CHECK_MEMORY);
+  endtask
+
+  function automatic void check_memory();
+    int mismatches;
+    mismatches = 0;
+    for (int line = 0; line < line_count; line++) begin
+      bit dirty;
+      logic [511:0] data;
+      logic [63:0] bad;
+      dirty = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        if (cache_state[p][line] == ST_UD)
+          dirty = 1'b1;
+      if (dirty || line_unknown[line] || line_resync[line] || line_entry[line] >= 0)
+        continue;
+      data = u_memory.peek_data(line_addr[line]);
+      bad = u_memory.peek_parity(line_addr[line]) ^ line_parity(data);
+      if ((data != golden[line] || bad != golden_bad[line]) && mismatches < 4) begin
+        fail($sformatf("memory line 0x%09h holds %h (bad parity %h), expected %h (bad parity %h)", line_addr[line],
+                       data, bad, golden[line], golden_bad[line]));
+        mismatches++;
+      end
+    end
+  endfunction
+
+  function automatic real reset_length();
+    return 4.0 * (core_period > mem_period ? core_period : mem_period);
+  endfunction
+
+  task automatic wait_links(input int limit = 40);
+    int waited;
+    bit up;
+    waited = 0;
+    do begin
+      tick();
+      waited++;
+      up = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        if (!link_up[p] || held_req[p] == 0)
+          up = 1'b0;
+    end while (!up && waited < limit);
+    if (!up)
+      fail($sformatf("link credits missing %0d cycles after reset", limit));
+  endtask
+
+  task automatic power_up();
+    rst_core_n = 1'b0;
+    rst_mem_n = 1'b0;
+    call_model(CALL_CORE_RESET);
+    #(reset_length() * 2.0 + 3.3);
+    rst_mem_n = 1'b1;
+    #(mem_period * 1.7);
+    rst_core_n = 1'b1;
+    wait_links();
+  endtask
+
+  // Reset pulses start a quarter period after a rising edge of clk_core
+  task automatic core_reset(input real length);
+    @(posedge clk_core);
+    #(core_period / 4.0);
+    rst_core_n = 1'b0;
+    call_model(CALL_CORE_RESET);
+    #(length);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic mem_reset(input real length);
+    @(posedge clk_core);
+    #(core_period / 4.0);
+    rst_mem_n = 1'b0;
+    call_model(CALL_MEM_RESET);
+    #(length);
+    rst_mem_n = 1'b1;
+  endtask
+
+  task automatic both_reset(input real length);
+    @(posedge clk_core);
+    #(core_period / 4.0);
+    rst_core_n = 1'b0;
+    rst_mem_n = 1'b0;
+    call_model(CALL_MEM_RESET);
+    call_model(CALL_CORE_RESET);
+    #(length);
+    rst_core_n = 1'b1;
+    rst_mem_n = 1'b1;
+  endtask
+
+  function automatic void default_behaviour();
+    for (int p = 0; p < PORTS; p++) begin
+      rsp_delay_min[p] = 0;
+      rsp_delay_max[p] = 0;
+      fwd_delay_min[p] = 0;
+      fwd_delay_max[p] = 0;
+      ack_delay_min[p] = 0;
+      ack_delay_max[p] = 0;
+      data_gap_percent[p] = 0;
+      txrsp_limit[p] = 4'd15;
+      txdat_limit[p] = 4'd15;
+      txsnp_limit[p] = 4'd15;
+      txrsp_hold[p] = 1'b0;
+      txdat_hold[p] = 1'b0;
+      gen_on[p] = 1'b0;
+      gen_rate[p] = 0;
+      gen_max[p] = 0;
+    end
+    credit_hold_percent = 0;
+    gen_first = 0;
+    gen_count = 0;
+    gen_nc_first = 0;
+    gen_nc_count = 0;
+    gen_nc_percent = 20;
+    u_memory.read_latency_min = 2;
+    u_memory.read_latency_max = 2;
+    u_memory.write_latency_min = 2;
+    u_memory.write_latency_max = 2;
+    u_memory.ready_percent = 100;
+    u_memory.gap_percent = 0;
+    u_memory.reorder = 1'b0;
+  endfunction
+
+  // Random requester behaviour: delays, credits, gaps and memory timing
+  function automatic void random_behaviour();
+    for (int p = 0; p < PORTS; p++) begin
+      rsp_delay_min[p] = 0;
+      rsp_delay_max[p] = random_range(0, 12);
+      fwd_delay_min[p] = 0;
+      fwd_delay_max[p] = random_range(0, 12);
+      ack_delay_min[p] = 0;
+      ack_delay_max[p] = random_range(0, 6);
+      data_gap_percent[p] = random_range(0, 30);
+      txrsp_limit[p] = 4'(random_range(2, 15));
+      txdat_limit[p] = 4'(random_range(2, 15));
+      txsnp_limit[p] = 4'(random_range(2, 15));
+    end
+    credit_hold_percent = random_range(0, 20);
+    u_memory.read_latency_min = random_range(1, 4);
+    u_memory.read_latency_max = random_range(4, 30);
+    u_memory.write_latency_min = random_range(1, 4);
+    u_memory.write_latency_max = random_range(4, 40);
+    u_memory.ready_percent = random_range(50, 100);
+    u_memory.gap_percent = random_range(0, 30);
+    u_memory.reorder = 1'b1;
+  endfunction
+
+  // Requesters withhold credits at random when asked to
+  always @(posedge clk_core) begin
+    if (credit_hold_percent > 0)
+      for (int p = 0; p < PORTS; p++) begin
+        txrsp_hold[p] <= chance(credit_hold_percent);
+        txdat_hold[p] <= chance(credit_hold_percent);
+      end
+  end
+
+  function automatic void init_settings();
+    for (int id = 0; id < 64; id++) begin
+      axi_write_open[id] = 1'b0;
+      axi_read_open[id] = 1'b0;
+      old_write[id] = 1'b0;
+      old_read[id] = 1'b0;
+      axi_write_line[id] = '0;
+    end
+    old_count = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      rxreq_flitv_next[p] = 1'b0;
+      rxrsp_flitv_next[p] = 1'b0;
+      rxdat_flitv_next[p] = 1'b0;
+      snp_rxrsp_flitv_next[p] = 1'b0;
+      rxreq_flitv[p] = 1'b0;
+      rxrsp_flitv[p] = 1'b0;
+      rxdat_flitv[p] = 1'b0;
+      snp_rxrsp_flitv[p] = 1'b0;
+      rxreq_flit[p] = '0;
+      rxrsp_flit[p] = '0;
+      rxdat_flit[p] = '0;
+      snp_rxrsp_flit[p] = '0;
+      txsnp_hold[p] = 1'b0;
+      txsnp_exempt[p] = 1'b0;
+    end
+    snp_rxdat_flitv = 1'b0;
+    snp_rxdat_flit = '0;
+    default_behaviour();
+  endfunction
+
+  // Tests
+  function automatic void warm(input int port, input int line, input logic [1:0] state);
+    // The home node keeps no record of sharers, so caches that hold a coherent set of
+    // states over memory's contents are a state that it can meet after any history.
+    cache_state[port][line] = state;
+    if (state == ST_UD)
+      golden[line] = random_line();
+    check_coherence(line);
+  endfunction
+
+  task automatic wait_snooped(input int key, input int limit);
+    int waited;
+    waited = 0;
+    while (!txns[key].snooped && !finished(key) && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (!txns[key].snooped && !finished(key))
+      fail_about(key, $sformatf("was not snooped within %0d cycles", limit));
+  endtask
+
+  task automatic wait_all(ref int keys [$], input int limit = 3000);
+    foreach (keys[i])
+      wait_done(keys[i], limit);
+    keys.delete();
+  endtask
+
+  function automatic int holder_of(input int line);
+    for (int p = 0; p < PORTS; p++)
+      if (cache_state[p][line] == ST_UD)
+        return p;
+    return -1;
+  endfunction
+
+  function automatic bit line_free(input int line);
+    for (int p = 0; p < PORTS; p++)
+      if (line_txn[p][line] >= 0 || snoop_busy[line][p])
+        return 1'b0;
+    return line_entry[line] < 0;
+  endfunction
+
+  // Figures: latency of lone requests, then the two sustained rates
+  task automatic latency_probes();
+    int key;
+    int line;
+    measure_latency = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 3; i++) begin
+        make_line(line);
+        hold(p, line, ST_SC);
+        send(p, OP_CLEAN_UNIQUE, line);
+        key = last_key;
+        wait_done(key);
+        tick(6);
+        make_line(line);
+        send(p, OP_READ_SHARED, line);
+        key = last_key;
+        wait_done(key);
+        tick(6);
+        make_line(line);
+        hold((p + 1) % PORTS, line, ST_UD);
+        send(p, OP_READ_UNIQUE, line);
+        key = last_key;
+        wait_done(key);
+        tick(6);
+      end
+    measure_latency = 1'b0;
+  endtask
+
+  task automatic measure_requests(output int figure);
+    int lines_per_port;
+    int first [PORTS];
+    int next [PORTS];
+    int evict_next [PORTS];
+    lines_per_port = 720;
+    for (int p = 0; p < PORTS; p++) begin
+      first[p] = line_count;
+      next[p] = 0;
+      evict_next[p] = 0;
+      for (int i = 0; i < lines_per_port; i++)
+        hold(p, NEW_LINE, ST_SC);
+    end
+    window_tries = 0;
+    window_retries = 0;
+    window_start = cycle + 300;
+    window_end = window_start + 4000;
+    while (cycle < window_end + 8) begin
+      for (int p = 0; p < PORTS; p++) begin
+        while (send_queue[p].size() < 3 && next[p] < lines_per_port) begin
+          int evict_line;
+          evict_line = first[p] + evict_next[p];
+          if (evict_next[p] < next[p] && cache_state[p][evict_line] == ST_UC && line_txn[p][evict_line] < 0) begin
+            send(p, OP_EVICT, evict_line);
+            evict_next[p]++;
+          end else begin
+            send(p, OP_CLEAN_UNIQUE, first[p] + next[p]);
+            next[p]++;
+          end
+        end
+      end
+      tick();
+    end
+    wait_quiet();
+    figure = (window_tries - window_retries) * 1000 / 4000;
+    $display("requests: %0d first tries in the window, %0d retried", window_tries, window_retries);
+    window_start = -1;
+    window_end = -1;
+  endtask
+
+  task automatic measure_beats(output int figure);
+    int pool;
+    int first;
+    int next;
+    pool = 256;
+    first = line_count;
+    for (int i = 0; i < pool; i++)
+      hold(i % PORTS, NEW_LINE, ST_UD);
+    next = 0;
+    window_beats_in = 0;
+    window_beats_out = 0;
+    window_credit_stalls = 0;
+    window_start = cycle + 300;
+    window_end = window_start + 4000;
+    while (cycle < window_end + 8) begin
+      for (int n = 0; n < 4; n++) begin
+        int line;
+        int holder;
+        int requester;
+        line = first + next;
+        holder = holder_of(line);
+        if (holder < 0 || !line_free(line))
+          break;
+        requester = (holder + 1) % PORTS;
+        if (outstanding[requester] >= DEFAULT_QUOTA || send_queue[requester].size() >= 3)
+          break;
+        send(requester, OP_READ_UNIQUE, line);
+        next = (next + 1) % pool;
+      end
+      // New owners store now and then, so that forwarded lines keep changing
+      if (chance(30)) begin
+        int line;
+        int holder;
+        line = first + random_range(0, pool - 1);
+        holder = holder_of(line);
+        if (holder >= 0 && can_store(holder, line) && line_free(line))
+          modify(holder, line);
+      end
+      tick();
+    end
+    wait_quiet();
+    $display("beats: %0d in, %0d out in the window, %0d cycles with a beat waiting for a snp_rxdat credit",
+             window_beats_in, window_beats_out, window_credit_stalls);
+    figure = (window_beats_in < window_beats_out ? window_beats_in : window_beats_out) * 1000 / 4000;
+    window_start = -1;
+    window_end = -1;
+  endtask
+
+  task automatic mixed_traffic(input int cycles, input int coherent_lines, input int other_lines,
+                               input bit with_config);
+    gen_first = line_count;
+    for (int i = 0; i < coherent_lines; i++)
+      make_line(scratch_line);
+    gen_count = coherent_lines;
+    gen_nc_first = line_count;
+    for (int i = 0; i < other_lines; i++)
+      make_line(scratch_line);
+    gen_nc_count = other_lines;
+    for (int p = 0; p < PORTS; p++) begin
+      gen_on[p] = 1'b1;
+      gen_rate[p] = 60;
+      gen_max[p] = DEFAULT_QUOTA;
+    end
+    for (int i = 0; i < cycles; i++) begin
+      if (with_config && i % 700 == 350) begin
+        int register;
+        register = random_range(0, 4);
+        send_config(3, register, register == 4 ? DEFAULT_TIMEOUT : quota[register]);
+      end
+      tick();
+    end
+    for (int p = 0; p < PORTS; p++)
+      gen_on[p] = 1'b0;
+    wait_quiet();
+    gen_count = 0;
+    gen_nc_count = 0;
+  endtask
+
+  task automatic test_workload();
+    int requests;
+    int beats;
+    latency_probes();
+    measure_requests(requests);
+    measure_beats(beats);
+    mixed_traffic(3000, 96, 32, 1'b1);
+    $display("FIGURE req_per_kcycle %0d", requests);
+    $display("FIGURE beats_per_kcycle %0d", beats);
+    $display("FIGURE snoop_latency %0d", snoop_latency < 0 ? 9999 : snoop_latency);
+    $display("FIGURE forward_latency %0d", forward_latency < 0 ? 9999 : forward_latency);
+  endtask
+
+  // Ordering: one line at a time, in the order of the pick
+  task automatic test_ordering();
+    int keys [$];
+    int lines [8];
+    int key;
+
+    phase("Same-line contention from every requester");
+    random_behaviour();
+    gen_first = line_count;
+    for (int i = 0; i < 4; i++)
+      make_line(scratch_line);
+    gen_count = 4;
+    gen_nc_first = line_count;
+    for (int i = 0; i < 2; i++)
+      make_line(scratch_line);
+    gen_nc_count = 2;
+    for (int p = 0; p < PORTS; p++) begin
+      gen_on[p] = 1'b1;
+      gen_rate[p] = 40;
+      gen_max[p] = 4;
+    end
+    tick(1500);
+    for (int p = 0; p < PORTS; p++)
+      gen_on[p] = 1'b0;
+    wait_quiet();
+    gen_count = 0;
+    gen_nc_count = 0;
+    default_behaviour();
+
+    phase("One port's non-coherent requests to one line, back to back, against reordering memory");
+    u_memory.reorder = 1'b1;
+    u_memory.read_latency_min = 1;
+    u_memory.read_latency_max = 3;
+    u_memory.write_latency_min = 10;
+    u_memory.write_latency_max = 40;
+    for (int round = 0; round < 4; round++) begin
+      int line;
+      make_line(line);
+      send(2, OP_WRITE_NO_SNP_FULL, line);
+      keys.push_back(last_key);
+      send(2, OP_READ_NO_SNP, line);
+      keys.push_back(last_key);
+      send(2, OP_WRITE_NO_SNP_PTL, line);
+      keys.push_back(last_key);
+      send(0, OP_READ_NO_SNP, line);
+      keys.push_back(last_key);
+      send(2, OP_READ_NO_SNP, line);
+      keys.push_back(last_key);
+      send(2, OP_WRITE_NO_SNP_PTL, line);
+      keys.push_back(last_key);
+      send(1, OP_WRITE_NO_SNP_PTL, line);
+      keys.push_back(last_key);
+      send(2, OP_READ_NO_SNP, line);
+      keys.push_back(last_key);
+    end
+    wait_all(keys);
+
+    phase("A write-back of a snooped dirty line holds the line until BRESP, while memory serves reads first (R7)");
+    u_memory.write_latency_min = 60;
+    u_memory.write_latency_max = 60;
+    for (int round = 0; round < 4; round++) begin
+      int line;
+      make_line(line);
+      hold(1, line, ST_UD);
+      send(0, OP_READ_SHARED, line);
+      keys.push_back(last_key);
+      send(2, OP_READ_SHARED, line, 1);
+      keys.push_back(last_key);
+      send(3, OP_READ_UNIQUE, line, 2);
+      keys.push_back(last_key);
+      wait_all(keys);
+    end
+    default_behaviour();
+
+    phase("A CompAck and a request to its line meet in P2, swept over offsets (R8)");
+    for (int offset = -4; offset <= 10; offset++) begin
+      int line;
+      int first;
+      make_line(line);
+      ack_delay_min[0] = 6;
+      ack_delay_max[0] = 6;
+      send(0, OP_READ_SHARED, line);
+      first = last_key;
+      while (txns[first].beats < 4 && !finished(first))
+        tick();
+      send(1, OP_READ_SHARED, line, offset + 6 > 0 ? offset + 6 : 0);
+      keys.push_back(last_key);
+      keys.push_back(first);
+      wait_all(keys, 500);
+      tick(3);
+    end
+    ack_delay_min[0] = 0;
+    ack_delay_max[0] = 0;
+
+    phase("Two sharers upgrade together; the first stores, the second's snoop takes the dirty line");
+    for (int round = 0; round < 6; round++) begin
+      int line;
+      int a;
+      int b;
+      int first_key;
+      int second_key;
+      int winner;
+      make_line(line);
+      a = round % PORTS;
+      b = (round + 1 + round / 4) % PORTS;
+      hold(a, line, ST_SC);
+      hold(b, line, ST_SC);
+      rsp_delay_max[a] = round;
+      send(a, OP_CLEAN_UNIQUE, line);
+      first_key = last_key;
+      send(b, OP_CLEAN_UNIQUE, line);
+      second_key = last_key;
+      winner = -1;
+      for (int i = 0; i < 400 && winner < 0; i++) begin
+        if (cache_state[a][line] == ST_UC)
+          winner = a;
+        else if (cache_state[b][line] == ST_UC)
+          winner = b;
+        else
+          tick();
+      end
+      if (winner < 0) begin
+        fail("neither CleanUnique of the pair was granted");
+      end else begin
+        modify(winner, line);
+        wait_done(first_key);
+        wait_done(second_key);
+        if (cache_state[winner == a ? b : a][line] != ST_I)
+          fail("the second CleanUnique of the pair left its requester holding the line");
+        if (cache_state[winner][line] != ST_I)
+          fail("the first CleanUnique's owner kept the line after the second's snoop");
+        wait_quiet();
+        send(winner == a ? b : a, OP_READ_UNIQUE, line);
+        key = last_key;
+        wait_done(key);
+      end
+      rsp_delay_max[a] = 0;
+    end
+
+    phase("Lines that differ in one address bit are not the same line");
+    rsp_delay_min[3] = 40;
+    rsp_delay_max[3] = 40;
+    for (int group = 0; group < 34; group += 8) begin
+      int slow [8];
+      int fast [8];
+      for (int i = 0; i < 8 && group + i < 34; i++) begin
+        line_t address;
+        address = line_t'(mix64(64'(group + i) + 64'h77));
+        address[group + i] = 1'b0;
+        name_line(address, lines[i]);
+        hold(3, lines[i], ST_UD);
+        send(0, OP_READ_UNIQUE, lines[i]);
+        slow[i] = last_key;
+      end
+      tick(6);
+      for (int i = 0; i < 8 && group + i < 34; i++) begin
+        line_t address;
+        address = line_t'(mix64(64'(group + i) + 64'h77));
+        address[group + i] = 1'b1;
+        name_line(address, scratch_line);
+        send(1, OP_READ_UNIQUE, scratch_line);
+        fast[i] = last_key;
+      end
+      for (int i = 0; i < 8 && group + i < 34; i++)
+        wait_snooped(fast[i], 30);
+      for (int i = 0; i < 8 && group + i < 34; i++) begin
+        keys.push_back(slow[i]);
+        keys.push_back(fast[i]);
+      end
+      wait_all(keys);
+    end
+    default_behaviour();
+    wait_quiet();
+  endtask
+
+  // Retries, quotas and grants
+  function automatic int count_retried(ref int keys [$]);
+    int count;
+    count = 0;
+    foreach (keys[i])
+      if (txns[keys[i]].retried || txns[keys[i]].granted)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int count_snooped(ref int keys [$]);
+    int count;
+    count = 0;
+    foreach (keys[i])
+      if (txns[keys[i]].snooped && !txns[keys[i]].granted)
+        count++;
+    return count;
+  endfunction
+
+  task automatic set_quota(input int port, input int value);
+    int key;
+    send_config(3, port, value);
+    key = last_key;
+    wait_done(key);
+  endtask
+
+  task automatic clean_uniques(input int port, input int count, ref int keys [$]);
+    for (int i = 0; i < count; i++) begin
+      int line;
+      make_line(line);
+      hold(port, line, ST_SC);
+      send(port, OP_CLEAN_UNIQUE, line);
+      keys.push_back(last_key);
+    end
+  endtask
+
+  // Dataless traffic from SC lines that the requesters hold
+  task automatic upgrade_traffic(input int cycles, input int ports_mask, input int per_port);
+    for (int i = 0; i < cycles; i++) begin
+      for (int p = 0; p < PORTS; p++)
+        if (ports_mask[p] && send_queue[p].size() < 2 && outstanding[p] < per_port) begin
+          int line;
+          make_line(line);
+          hold(p, line, ST_SC);
+          send(p, chance(80) ? OP_CLEAN_UNIQUE : OP_READ_SHARED, line);
+        end
+      tick();
+    end
+  endtask
+
+  task automatic test_retry();
+    int keys [$];
+    int more [$];
+    int key;
+
+    phase("Fill the tracker back to back while the snoops wait (R1)");
+    rsp_delay_min[3] = 50;
+    rsp_delay_max[3] = 50;
+    for (int p = 0; p < PORTS; p++)
+      clean_uniques(p, 10, keys);
+    tick(45);
+    if (count_snooped(keys) != TRACKER_DEPTH)
+      fail($sformatf("%0d requests took entries while the tracker filled, expected %0d", count_snooped(keys),
+                     TRACKER_DEPTH));
+    wait_all(keys);
+
+    phase("One below quota and one entry left, two requests in a row (R1)");
+    for (int p = 0; p < PORTS; p++)
+      clean_uniques(p, p == 3 ? DEFAULT_QUOTA - 1 : DEFAULT_QUOTA, keys);
+    tick(40);
+    clean_uniques(3, 2, more);
+    tick(30);
+    if (count_retried(more) != 1)
+      fail($sformatf("%0d of two requests were retried with one entry left, expected 1", count_retried(more)));
+    wait_all(keys);
+    wait_all(more);
+    clean_uniques(0, 3, keys);
+    tick(20);
+    clean_uniques(0, DEFAULT_QUOTA - 3 + 2, more);
+    tick(40);
+    if (count_retried(more) != 2)
+      fail($sformatf("requester 0 at %0d of %0d sent %0d more, %0d retried, expected 2", 3, DEFAULT_QUOTA,
+                     DEFAULT_QUOTA - 1, count_retried(more)));
+    wait_all(keys);
+    wait_all(more);
+    default_behaviour();
+
+    phase("Quota of one: a request retried as the only entry frees still gets its grant (R2)");
+    set_quota(2, 1);
+    for (int i = 0; i < 12; i++) begin
+      send(2, OP_READ_NO_SNP, NEW_LINE);
+      keys.push_back(last_key);
+      if (i % 3 == 2)
+        send(2, OP_WRITE_NO_SNP_FULL, NEW_LINE);
+        keys.push_back(last_key);
+    end
+    wait_all(keys);
+    set_quota(2, DEFAULT_QUOTA);
+
+    phase("A requester at quota gets no grant while others free entries (R2)");
+    set_quota(0, 2);
+    rsp_delay_min[1] = 30;
+    rsp_delay_max[1] = 30;
+    clean_uniques(0, 10, keys);
+    for (int i = 0; i < 300; i++) begin
+      for (int p = 2; p < PORTS; p++)
+        if (outstanding[p] < 6)
+          send(p, OP_READ_NO_SNP, NEW_LINE);
+      tick();
+    end
+    wait_all(keys);
+    wait_quiet();
+    set_quota(0, DEFAULT_QUOTA);
+    default_behaviour();
+
+    phase("One busy port with a single txrsp credit, at quota (R5)");
+    core_reset(reset_length());
+    txrsp_limit[2] = 4'd1;
+    wait_links();
+    set_quota(2, 2);
+    rsp_delay_max[0] = 8;
+    clean_uniques(2, 24, keys);
+    for (int i = 0; i < 200; i++) begin
+      if (outstanding[1] < 4)
+        send(1, OP_READ_NO_SNP, NEW_LINE);
+      if (outstanding[0] < 4)
+        send(0, OP_WRITE_NO_SNP_FULL, NEW_LINE);
+      tick();
+    end
+    wait_all(keys, 5000);
+    wait_quiet();
+    default_behaviour();
+    core_reset(reset_length());
+    wait_links();
+
+    phase("Quotas that sum to twice the tracker, a full tracker, grants meeting new requests (case 3)");
+    for (int p = 0; p < PORTS; p++)
+      set_quota(p, 16);
+    for (int p = 0; p < PORTS; p++) begin
+      rsp_delay_min[p] = 0;
+      rsp_delay_max[p] = 20;
+    end
+    upgrade_traffic(2500, 4'hf, 16);
+    wait_quiet();
+    default_behaviour();
+    for (int p = 0; p < PORTS; p++)
+      set_quota(p, DEFAULT_QUOTA);
+
+    phase("Memory-bound requests keep moving inside full-rate upgrades (case 4)");
+    key = -1;
+    for (int i = 0; i < 2500; i++) begin
+      for (int p = 0; p < PORTS; p++)
+        if (p != 2 && send_queue[p].size() < 2 && outstanding[p] < DEFAULT_QUOTA) begin
+          int line;
+          make_line(line);
+          hold(p, line, ST_SC);
+          send(p, OP_CLEAN_UNIQUE, line);
+        end
+      if (outstanding[2] == 0) begin
+        if (key >= 0 && !finished(key))
+          fail("bench: memory request lost");
+        send(2, chance(50) ? OP_READ_NO_SNP : OP_WRITE_NO_SNP_PTL, NEW_LINE);
+        key = last_key;
+        more.push_back(key);
+      end else if (key >= 0 && cycle - longint'(txns[key].issue_cycle) > 400) begin
+        fail_about(key, "waited over 400 cycles among full-rate upgrades");
+        break;
+      end
+      tick();
+    end
+    if (more.size() < 25)
+      fail($sformatf("only %0d memory requests finished among full-rate upgrades", more.size()));
+    more.delete();
+    wait_quiet();
+  endtask
+
+  // Configuration packets
+  task automatic quota_probe(input int port, input int sent, input int expected);
+    int keys [$];
+    for (int p = 0; p < PORTS; p++)
+      if (p != port) begin
+        rsp_delay_min[p] = 60;
+        rsp_delay_max[p] = 60;
+      end
+    clean_uniques(port, sent, keys);
+    tick(55);
+    if (count_snooped(keys) != expected)
+      fail($sformatf("requester %0d holds %0d entries, its quota is %0d", port, count_snooped(keys), expected));
+    wait_all(keys);
+    default_behaviour();
+  endtask
+
+  task automatic test_config();
+    int key;
+    int keys [$];
+    int line;
+
+    phase("Reset quota, then quotas written from port 3");
+    quota_probe(1, 12, DEFAULT_QUOTA);
+    set_quota(1, 3);
+    quota_probe(1, 12, 3);
+    set_quota(1, TRACKER_DEPTH);
+    quota_probe(1, TRACKER_DEPTH + 4, TRACKER_DEPTH);
+    set_quota(1, 1);
+    quota_probe(1, 4, 1);
+    set_quota(1, DEFAULT_QUOTA);
+    quota_probe(1, 12, DEFAULT_QUOTA);
+
+    phase("A packet acts on the requests picked after it");
+    send_config(3, 3, 1);
+    key = last_key;
+    clean_uniques(3, 4, keys);
+    tick(30);
+    if (count_retried(keys) < 3)
+      fail($sformatf("only %0d of 4 requests after a quota of 1 were retried", count_retried(keys)));
+    wait_all(keys);
+    wait_done(key);
+    set_quota(3, DEFAULT_QUOTA);
+
+    phase("Illegal packets change nothing");
+    send_config(0, 0, 2);
+    key = last_key;
+    wait_done(key);
+    send_config(2, 4, 5);
+    key = last_key;
+    wait_done(key);
+    send_config(3, 5, 3);
+    key = last_key;
+    wait_done(key);
+    send_config(3, 7, 3);
+    key = last_key;
+    wait_done(key);
+    send_config(3, 2, 0);
+    key = last_key;
+    wait_done(key);
+    send_config(3, 2, TRACKER_DEPTH + 1);
+    key = last_key;
+    wait_done(key);
+    send_config(3, 0, 16'hffff);
+    key = last_key;
+    wait_done(key);
+    quota_probe(0, 12, DEFAULT_QUOTA);
+    quota_probe(2, 12, DEFAULT_QUOTA);
+
+    phase("Timeout above a slow response, and switched off");
+    set_quota(0, DEFAULT_QUOTA);
+    send_config(3, 4, 200);
+    key = last_key;
+    wait_done(key);
+    make_line(line);
+    hold(1, line, ST_UD);
+    special_rsp_line[1] = line;
+    special_rsp_delay[1] = 150;
+    send(0, OP_READ_UNIQUE, line);
+    key = last_key;
+    wait_done(key, 600);
+    send_config(3, 4, 0);
+    key = last_key;
+    wait_done(key);
+    make_line(line);
+    hold(2, line, ST_UD);
+    special_rsp_line[2] = line;
+    special_rsp_delay[2] = DEFAULT_TIMEOUT + 200;
+    send(3, OP_READ_SHARED, line);
+    key = last_key;
+    wait_done(key, DEFAULT_TIMEOUT + 600);
+    send_config(3, 4, DEFAULT_TIMEOUT);
+    key = last_key;
+    wait_done(key);
+    wait_quiet();
+  endtask
+
+  // Snoop timeout and failed requesters
+  task automatic test_timeout();
+    int keys [$];
+    int key;
+    int line;
+    int blocked;
+    int late;
+    int entry;
+
+    phase("A late dirty snooper keeps its line blocked after the timeout, with a request queued behind (R3)");
+    make_line(line);
+    hold(3, line, ST_UD);
+    special_rsp_line[3] = line;
+    special_rsp_delay[3] = 320;
+    special_fwd_delay[3] = 330;
+    send(0, OP_READ_UNIQUE, line);
+    late = last_key;
+    wait_snooped(late, 40);
+    send(1, OP_READ_SHARED, line);
+    blocked = last_key;
+    tick(10);
+    send_config(3, 4, 100);
+    key = last_key;
+    wait_done(key);
+    wait_done(late, 300);
+    if (!txns[late].nderr)
+      fail("the ReadUnique behind a silent snooper did not complete with NDERR");
+    if (!failed[3])
+      fail("requester 3 was not marked failed");
+    tick(100);
+    if (finished(blocked))
+      fail("a request to the line finished while the late snooper still held it");
+    wait_done(blocked, 600);
+    if (!txns[blocked].nderr)
+      fail("a ReadShared snooped without the failed requester, finding no dirty line, completed without NDERR");
+    send(2, OP_READ_NO_SNP, line);
+    key = last_key;
+    wait_done(key);
+    wait_quiet();
+
+    phase("Forwarded beats that come after the timeout");
+    core_reset(reset_length());
+    wait_links();
+    send_config(3, 4, 60);
+    key = last_key;
+    wait_done(key);
+    make_line(line);
+    hold(2, line, ST_UD);
+    special_fwd_delay[2] = 150;
+    send(0, OP_READ_UNIQUE, line);
+    late = last_key;
+    wait_done(late, 300);
+    if (!txns[late].nderr)
+      fail("a ReadUnique whose forwarded beats came late did not complete with NDERR");
+    wait_quiet();
+    send(1, OP_READ_NO_SNP, line);
+    key = last_key;
+    wait_done(key);
+    send(2, OP_READ_SHARED, NEW_LINE);
+    key = last_key;
+    wait_done(key);
+    wait_quiet();
+
+    phase("A requester stops answering: the others go on, and reads that find no dirty line get NDERR");
+    core_reset(reset_length());
+    wait_links();
+    send_config(3, 4, 64);
+    key = last_key;
+    wait_done(key);
+    silent[2] = 1'b1;
+    txsnp_hold[2] = 1'b1;
+    txsnp_exempt[2] = 1'b1;
+    snp_queue[2].delete();
+    make_line(line);
+    hold(0, line, ST_SC);
+    send(0, OP_CLEAN_UNIQUE, line);
+    key = last_key;
+    wait_done(key, 300);
+    if (!txns[key].nderr)
+      fail("a CleanUnique snooped while requester 2 was silent did not complete with NDERR");
+    if (!failed[2])
+      fail("requester 2 was not marked failed");
+    gen_first = line_count;
+    for (int i = 0; i < 24; i++)
+      make_line(scratch_line);
+    gen_count = 24;
+    gen_nc_first = line_count;
+    for (int i = 0; i < 8; i++)
+      make_line(scratch_line);
+    gen_nc_count = 8;
+    for (int p = 0; p < PORTS; p++)
+      if (p != 2) begin
+        gen_on[p] = 1'b1;
+        gen_rate[p] = 40;
+        gen_max[p] = 6;
+        rsp_delay_max[p] = 6;
+      end
+    tick(2000);
+    for (int p = 0; p < PORTS; p++)
+      gen_on[p] = 1'b0;
+    wait_quiet();
+    gen_count = 0;
+    gen_nc_count = 0;
+    default_behaviour();
+  endtask
+
+  // Writes
+  task automatic test_writes();
+    int keys [$];
+    int key;
+    int lines [$];
+
+    phase("Partial writes into entries that were never written (R9)");
+    for (int i = 0; i < 8; i++)
+      send(i % PORTS, OP_WRITE_NO_SNP_PTL, NEW_LINE);
+      keys.push_back(last_key);
+    for (int i = 0; i < 8; i++)
+      send(i % PORTS, OP_WRITE_UNIQUE_PTL, NEW_LINE);
+      keys.push_back(last_key);
+    wait_all(keys);
+
+    phase("Four bytes into a line that another requester holds dirty: memory gets the merged line");
+    for (int round = 0; round < 4; round++) begin
+      int line;
+      make_line(line);
+      hold((round + 1) % PORTS, line, ST_UD);
+      next_byte_enable = 64'hf << (4 * random_range(0, 15));
+      use_next_byte_enable = 1'b1;
+      send(round % PORTS, OP_WRITE_UNIQUE_PTL, line);
+      key = last_key;
+      wait_done(key);
+    end
+
+    phase("Four bytes into rows whose last user wrote a full line: memory gets only those bytes");
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < TRACKER_DEPTH / PORTS; i++)
+        send(p, OP_WRITE_NO_SNP_FULL, NEW_LINE);
+        keys.push_back(last_key);
+    wait_all(keys);
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < TRACKER_DEPTH / PORTS; i++) begin
+        int line;
+        make_line(line);
+        if (i % 2 == 1)
+          hold((p + 1) % PORTS, line, ST_SC);
+        next_byte_enable = 64'hf << (4 * random_range(0, 15));
+        use_next_byte_enable = 1'b1;
+        send(p, OP_WRITE_UNIQUE_PTL, line);
+        keys.push_back(last_key);
+      end
+    wait_all(keys);
+
+    phase("DBIDResp waits for a forwarded line held up behind another snooper's line (R6)");
+    for (int round = 0; round < 4; round++) begin
+      int slow_line;
+      int other_line;
+      make_line(slow_line);
+      make_line(other_line);
+      hold(1, slow_line, ST_UD);
+      hold(3, other_line, ST_UD);
+      special_fwd_delay[1] = 12 + 4 * round;
+      fwd_delay_max[3] = 0;
+      send(0, OP_READ_UNIQUE, other_line);
+      keys.push_back(last_key);
+      send(2, round % 2 == 0 ? OP_WRITE_UNIQUE_PTL : OP_WRITE_UNIQUE_FULL, slow_line, 1);
+      keys.push_back(last_key);
+      wait_all(keys);
+    end
+
+    phase("WriteBackFull, and one whose line was snooped away first");
+    for (int round = 0; round < 4; round++) begin
+      int line;
+      int reader;
+      make_line(line);
+      hold(round % PORTS, line, ST_UD);
+      modify(round % PORTS, line);
+      send(round % PORTS, OP_WRITE_BACK_FULL, line);
+      keys.push_back(last_key);
+      wait_all(keys);
+      make_line(line);
+      hold(round % PORTS, line, ST_UD);
+      reader = (round + 1) % PORTS;
+      rsp_delay_min[round % PORTS] = 6;
+      rsp_delay_max[round % PORTS] = 6;
+      send(reader, round < 2 ? OP_READ_UNIQUE : OP_READ_SHARED, line);
+      key = last_key;
+      wait_snooped(key, 40);
+      send(round % PORTS, OP_WRITE_BACK_FULL, line);
+      keys.push_back(last_key);
+      keys.push_back(key);
+      wait_all(keys);
+      default_behaviour();
+    end
+
+    phase("Whole-line writes over sharers, over nothing, and partial non-coherent writes");
+    for (int round = 0; round < 8; round++) begin
+      int line;
+      make_line(line);
+      if (round % 2 == 0) begin
+        hold((round + 1) % PORTS, line, ST_SC);
+        hold((round + 2) % PORTS, line, ST_SC);
+      end
+      send(round % PORTS, OP_WRITE_UNIQUE_FULL, line);
+      keys.push_back(last_key);
+      make_line(line);
+      send(round % PORTS, OP_WRITE_NO_SNP_PTL, line);
+      keys.push_back(last_key);
+      send((round + 1) % PORTS, OP_READ_NO_SNP, line, 2);
+      keys.push_back(last_key);
+    end
+    wait_all(keys);
+
+    phase("Writes with random timing everywhere");
+    random_behaviour();
+    gen_first = line_count;
+    for (int i = 0; i < 32; i++)
+      make_line(scratch_line);
+    gen_count = 32;
+    gen_nc_first = line_count;
+    for (int i = 0; i < 16; i++)
+      make_line(scratch_line);
+    gen_nc_count = 16;
+    gen_nc_percent = 40;
+    for (int p = 0; p < PORTS; p++) begin
+      gen_on[p] = 1'b1;
+      gen_rate[p] = 50;
+      gen_max[p] = 8;
+    end
+    tick(2500);
+    for (int p = 0; p < PORTS; p++)
+      gen_on[p] = 1'b0;
+    wait_quiet();
+    gen_count = 0;
+    gen_nc_count = 0;
+    default_behaviour();
+  endtask
+
+  // Error responses and flags; a core reset between cases clears the sticky flags
+  task automatic fresh_start();
+    wait_quiet();
+    core_reset(reset_length());
+    wait_links();
+    default_behaviour();
+  endtask
+
+  task automatic test_errors();
+    int keys [$];
+    int key;
+    int line;
+    rsp_item_t bogus;
+    dat_item_t bogus_data;
+
+    phase("Unknown opcodes");
+    for (int p = 0; p < PORTS; p++) begin
+      logic [5:0] opcode;
+      opcode = p == 0 ? 6'h00 : (p == 1 ? 6'h0B : (p == 2 ? 6'h20 : 6'h3E));
+      make_line(scratch_line);
+      send_raw(p, opcode, {line_addr[scratch_line], 6'd0});
+      keys.push_back(last_key);
+      expect_flag(FLAG_PROTOCOL, cycles_ps(60));
+    end
+    wait_all(keys);
+    send(0, OP_READ_SHARED, NEW_LINE);
+    keys.push_back(last_key);
+    wait_all(keys);
+
+    phase("A request without a credit is dropped");
+    fresh_start();
+    txrsp_limit[1] = 4'd1;
+    core_reset(reset_length());
+    wait_links();
+    txrsp_hold[1] = 1'b1;
+    clean_uniques(1, 40, keys);
+    for (int i = 0; i < 200 && held_req[1] != 0; i++)
+      tick();
+    tick(20);
+    if (held_req[1] != 0) begin
+      fail("bench: requester 1 still holds request credits");
+    end else begin
+      req_flit_t flit;
+      flit = '0;
+      flit.opcode = OP_READ_NO_SNP;
+      flit.txnid = 12'hfff;
+      make_line(scratch_line);
+      flit.addr = {line_addr[scratch_line], 6'd0};
+      flit.allow_retry = 1'b1;
+      forced_req[1].push_back(flit);
+      expect_flag(FLAG_PROTOCOL, cycles_ps(40));
+    end
+    tick(60);
+    txrsp_hold[1] = 1'b0;
+    wait_all(keys);
+    txrsp_limit[1] = 4'd15;
+
+    phase("CompAck and data for entries that wait for none, and txnids out of range");
+    for (int round = 0; round < 4; round++) begin
+      fresh_start();
+      if (round < 3) begin
+        bogus = '0;
+        bogus.forced = 1'b1;
+        bogus.flit.opcode = RSP_COMP_ACK;
+        bogus.flit.txnid = round == 0 ? 12'd5 : (round == 1 ? 12'(TRACKER_DEPTH + 3) : 12'h0c5);
+        bogus.ready = 32'(cycle);
+        rsp_queue[round].push_back(bogus);
+      end else begin
+        for (int b = 0; b < 4; b++) begin
+          bogus_data = '0;
+          bogus_data.forced = 1'b1;
+          bogus_data.flit.opcode = DAT_NON_COPY_BACK;
+          bogus_data.flit.txnid = 12'd7;
+          bogus_data.flit.dataid = 2'(b);
+          bogus_data.flit.be = '1;
+          bogus_data.flit.data = random_128();
+          bogus_data.flit.parity = byte_parity(bogus_data.flit.data);
+          bogus_data.ready = 32'(cycle);
+          dat_queue[3].push_back(bogus_data);
+        end
+      end
+      expect_flag(FLAG_PROTOCOL, cycles_ps(40));
+      tick(50);
+      send(round, OP_READ_UNIQUE, NEW_LINE);
+      keys.push_back(last_key);
+      send((round + 1) % PORTS, OP_WRITE_NO_SNP_FULL, NEW_LINE);
+      keys.push_back(last_key);
+      wait_all(keys);
+    end
+
+    phase("allow_retry 0 without a grant is taken as a first try");
+    fresh_start();
+    make_line(line);
+    hold(2, line, ST_SC);
+    send(2, OP_CLEAN_UNIQUE, line);
+    key = last_key;
+    txns[key].allow_retry = 1'b0;
+    txns[key].illegal_no_retry = 1'b1;
+    expect_flag(FLAG_PROTOCOL, cycles_ps(40));
+    wait_done(key);
+
+    phase("AXI read and write errors");
+    fresh_start();
+    make_line(line);
+    u_memory.read_error[line_addr[line]] = AXI_SLVERR;
+    send(1, OP_READ_NO_SNP, line);
+    key = last_key;
+    wait_done(key);
+    make_line(line);
+    u_memory.read_error[line_addr[line]] = AXI_DECERR;
+    send(2, OP_READ_SHARED, line);
+    key = last_key;
+    wait_done(key);
+    fresh_start();
+    make_line(line);
+    u_memory.write_error[line_addr[line]] = AXI_SLVERR;
+    send(3, OP_WRITE_NO_SNP_FULL, line);
+    key = last_key;
+    wait_done(key);
+
+    phase("Bad parity from a requester goes to memory unchanged and comes back as DERR");
+    fresh_start();
+    make_line(line);
+    send(0, OP_WRITE_NO_SNP_FULL, line);
+    key = last_key;
+    txns[key].bad_parity = 64'h20;
+    wait_done(key);
+    send(1, OP_READ_NO_SNP, line);
+    key = last_key;
+    wait_done(key);
+
+    phase("Bad parity on a forwarded beat");
+    fresh_start();
+    make_line(line);
+    hold(3, line, ST_UD);
+    fwd_bad_next[3] = 64'h0004_0000_0000_0000;
+    send(0, OP_READ_UNIQUE, line);
+    key = last_key;
+    wait_done(key);
+
+    phase("Bad parity from memory");
+    fresh_start();
+    make_line(line);
+    u_memory.ruser_flip[line_addr[line]] = 64'h0100_0000_0000_0000;
+    send(2, OP_READ_NO_SNP, line);
+    key = last_key;
+    wait_done(key);
+
+    phase("A poisoned beat reaches memory with every parity bit inverted, raises err_parity and comes back as DERR");
+    fresh_start();
+    make_line(line);
+    send(1, OP_WRITE_NO_SNP_FULL, line);
+    key = last_key;
+    txns[key].poison = 4'b1000;
+    wait_done(key);
+    send(3, OP_READ_NO_SNP, line);
+    key = last_key;
+    wait_done(key);
+
+    phase("A SnpUnique answer with pass_dirty and resp SC is dropped, and the entry ends by the timeout");
+    fresh_start();
+    send_config(3, 4, 60);
+    wait_done(last_key);
+    make_line(line);
+    hold(3, line, ST_UD);
+    illegal_answer_next[3] = 1'b1;
+    send(0, OP_READ_UNIQUE, line);
+    key = last_key;
+    wait_done(key, 300);
+    if (!txns[key].nderr)
+      fail("a ReadUnique whose snooper answered illegally did not complete with NDERR");
+    if (!failed[3])
+      fail("the requester that answered illegally was not marked failed");
+    send(1, OP_READ_SHARED, NEW_LINE);
+    wait_done(last_key);
+    wait_quiet();
+  endtask
+
+  // Resets
+  task automatic start_traffic(input int coherent_lines, input int other_lines, input int rate);
+    gen_first = line_count;
+    for (int i = 0; i < coherent_lines; i++)
+      make_line(scratch_line);
+    gen_count = coherent_lines;
+    gen_nc_first = line_count;
+    for (int i = 0; i < other_lines; i++)
+      make_line(scratch_line);
+    gen_nc_count = other_lines;
+    gen_nc_percent = 40;
+    for (int p = 0; p < PORTS; p++) begin
+      gen_on[p] = 1'b1;
+      gen_rate[p] = rate;
+      gen_max[p] = 6;
+    end
+  endtask
+
+  task automatic stop_traffic();
+    for (int p = 0; p < PORTS; p++)
+      gen_on[p] = 1'b0;
+    wait_quiet();
+    gen_count = 0;
+    gen_nc_count = 0;
+  endtask
+
+  // A request in the first cycle that a credit allows after the reset
+  task automatic first_access(input int port, input logic [5:0] opcode);
+    int key;
+    send(port, opcode, NEW_LINE);
+    key = last_key;
+    wait_done(key);
+  endtask
+
+  // After each reset the same line is written and read back
+  task automatic check_line_after_reset();
+    int line;
+    int keys [$];
+    make_line(line);
+    send(1, OP_WRITE_NO_SNP_PTL, line);
+    keys.push_back(last_key);
+    send(1, OP_READ_NO_SNP, line);
+    keys.push_back(last_key);
+    send(3, OP_READ_SHARED, line, 4);
+    keys.push_back(last_key);
+    wait_all(keys);
+  endtask
+
+  // kind 0: rst_core_n, 1: rst_mem_n, 2: both
+  task automatic reset_sweep(input int kind, input int offsets);
+    for (int offset = 0; offset < offsets; offset++)
+      for (int write = 0; write < 2; write++) begin
+        int key;
+        int line;
+        make_line(line);
+        send(2, write == 1 ? OP_WRITE_NO_SNP_FULL : OP_READ_NO_SNP, line);
+        key = last_key;
+        while (!txns[key].sent && !finished(key))
+          tick();
+        tick(offset);
+        case (kind)
+          0: core_reset(reset_length());
+          1: mem_reset(reset_length());
+          default: both_reset(reset_length());
+        endcase
+        if (kind == 1) begin
+          wait_done(key, 400);
+        end else begin
+          wait_links();
+          first_access(0, OP_READ_NO_SNP);
+        end
+        wait_quiet(800);
+        check_line_after_reset();
+        call_model(CALL_CHECK_MEMORY);
+      end
+  endtask
+
+  task automatic test_reset_core();
+    phase("Mid-traffic, with garbage on every input while the reset is low");
+    for (int round = 0; round < 3; round++) begin
+      start_traffic(32, 16, 50);
+      tick(random_range(200, 500));
+      garbage_in_reset = 1'b1;
+      core_reset(reset_length() + real'(round) * 13.0);
+      garbage_in_reset = 1'b0;
+      gen_count = 0;
+      gen_nc_count = 0;
+      for (int p = 0; p < PORTS; p++)
+        gen_on[p] = 1'b0;
+      first_access(round % PORTS, OP_READ_SHARED);
+      wait_quiet();
+      check_idle_state();
+      check_line_after_reset();
+    end
+
+    phase("Reset swept over a transfer between the clocks");
+    reset_sweep(0, 40);
+    start_traffic(32, 16, 40);
+    tick(800);
+    stop_traffic();
+  endtask
+
+  task automatic test_reset_mem();
+    int keys [$];
+    int key;
+    int line;
+
+    phase("rst_mem_n in mid-traffic");
+    for (int round = 0; round < 3; round++) begin
+      start_traffic(32, 24, 50);
+      u_memory.write_latency_min = 5;
+      u_memory.write_latency_max = 60;
+      tick(random_range(200, 500));
+      mem_reset(reset_length() + real'(round) * 17.0);
+      tick(200);
+      stop_traffic();
+      check_idle_state();
+      default_behaviour();
+    end
+
+    phase("A write-back of a snooped dirty line and a WriteBackFull cut by the reset (R4)");
+    u_memory.write_latency_min = 80;
+    u_memory.write_latency_max = 80;
+    for (int round = 0; round < 4; round++) begin
+      make_line(line);
+      hold(1, line, ST_UD);
+      if (round % 2 == 0) begin
+        send(0, OP_READ_SHARED, line);
+        key = last_key;
+      end else begin
+        modify(1, line);
+        send(1, OP_WRITE_BACK_FULL, line);
+        key = last_key;
+      end
+      wait_done(key);
+      for (int i = 0; i < 100 && u_memory.outstanding_count == 0; i++)
+        tick();
+      tick(round * 5);
+      mem_reset(reset_length());
+      wait_quiet();
+      send(2, OP_READ_SHARED, line);
+      keys.push_back(last_key);
+      wait_all(keys);
+    end
+
+    phase("Writes outstanding when the reset comes, then every line read back (case 6)");
+    for (int round = 0; round < 2; round++) begin
+      int written [$];
+      for (int i = 0; i < 12; i++) begin
+        make_line(line);
+        written.push_back(line);
+        send(i % PORTS, i % 3 == 0 ? OP_WRITE_NO_SNP_PTL : OP_WRITE_NO_SNP_FULL, line);
+        keys.push_back(last_key);
+      end
+      send(0, OP_READ_NO_SNP, NEW_LINE);
+      keys.push_back(last_key);
+      tick(40 + 10 * round);
+      mem_reset(reset_length());
+      wait_all(keys);
+      foreach (written[i])
+        send(i % PORTS, OP_READ_NO_SNP, written[i]);
+        keys.push_back(last_key);
+      wait_all(keys);
+    end
+    default_behaviour();
+
+    phase("The first cycle after the reset: a write waits in the core side and goes out at once");
+    for (int round = 0; round < 4; round++) begin
+      @(posedge clk_core);
+      #(core_period / 4.0);
+      rst_mem_n = 1'b0;
+      call_model(CALL_MEM_RESET);
+      make_line(line);
+      send(round, OP_WRITE_NO_SNP_FULL, line);
+      keys.push_back(last_key);
+      #(reset_length() + 7.0 * real'(round));
+      rst_mem_n = 1'b1;
+      send((round + 1) % PORTS, OP_READ_NO_SNP, NEW_LINE);
+      keys.push_back(last_key);
+      wait_all(keys);
+      send(round, OP_READ_NO_SNP, line);
+      keys.push_back(last_key);
+      wait_all(keys);
+    end
+
+    phase("Reset swept over a transfer between the clocks");
+    reset_sweep(1, 40);
+  endtask
+
+  task automatic test_reset_both();
+    phase("Both at the minimum length, from random traffic at a random time");
+    for (int round = 0; round < 4; round++) begin
+      random_behaviour();
+      start_traffic(32, 16, 50);
+      tick(random_range(100, 600));
+      #(real'(random_range(0, 99)) * core_period / 100.0);
+      rst_core_n = 1'b0;
+      rst_mem_n = 1'b0;
+      call_model(CALL_MEM_RESET);
+      call_model(CALL_CORE_RESET);
+      gen_count = 0;
+      gen_nc_count = 0;
+      for (int p = 0; p < PORTS; p++)
+        gen_on[p] = 1'b0;
+      #(reset_length());
+      rst_core_n = 1'b1;
+      rst_mem_n = 1'b1;
+      default_behaviour();
+      wait_links();
+      first_access(round, OP_WRITE_NO_SNP_FULL);
+      wait_quiet();
+      check_idle_state();
+    end
+
+    phase("Each alone at the minimum length");
+    core_reset(reset_length());
+    wait_links();
+    first_access(1, OP_READ_UNIQUE);
+    mem_reset(reset_length());
+    first_access(2, OP_READ_NO_SNP);
+
+    phase("Reset swept over a transfer between the clocks");
+    reset_sweep(2, 40);
+    start_traffic(32, 16, 40);
+    tick(600);
+    stop_traffic();
+  endtask
+
+  task automatic test_random();
+    random_behaviour();
+    start_traffic(48, 16, 45);
+    for (int p = 0; p < PORTS; p++)
+      gen_max[p] = random_range(3, 12);
+    for (int i = 0; i < 6000; i++) begin
+      if (i % 1500 == 700) begin
+        int register;
+        register = random_range(0, 3);
+        send_config(3, register, random_range(2, 12));
+      end
+      if (i % 1500 == 1400)
+        random_behaviour();
+      tick();
+    end
+    stop_traffic();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "ordering": test_ordering();
+      "retry": test_retry();
+      "config": test_config();
+      "timeout": test_timeout();
+      "writes": test_writes();
+      "errors": test_errors();
+      "reset_core": test_reset_core();
+      "reset_mem": test_reset_mem();
+      "reset_both": test_reset_both();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // Watchdog
+  longint cycle_limit = 400000;
+
+  always @(posedge clk_core)
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+      dump_state();
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    init_settings();
+    $display("merced_hn_tb: test %s seed %0d clk_core %0.3f ns clk_mem %0.3f ns", test_name, seed, core_period,
+             mem_period);
+    power_up();
+    run_test();
+    wait_quiet();
+    check_idle_state();
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
