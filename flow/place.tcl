@@ -1,0 +1,32 @@
+# Repair and legal placement
+source $::env(FLOW_DIR)/load.tcl
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement -max_displacement {1000 200}
+optimize_mirroring
+check_placement -verbose
+
+# Timing at placement
+# SRAM inputs must keep hold at both corners with their delay cells
+estimate_parasitics -placement
+file mkdir $::env(REPORT_DIR)
+report_design_area
+report_tns
+report_wns
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*" *] -filter "direction == input"]
+foreach scene {slow fast} {
+    set report $::env(REPORT_DIR)/place_timing_$scene.txt
+    report_checks -path_delay max -scenes $scene -format slack_only > $report
+    report_checks -path_delay min -scenes $scene -format slack_only >> $report
+    report_checks -path_delay min -to $sram_inputs -scenes $scene -format end -group_path_count 5 >> $report
+}
+
+report_checks -path_delay max -scenes slow -format end -group_path_count 40 > $::env(REPORT_DIR)/place_setup_endpoints.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout capacitance slew} \
+    > $::env(REPORT_DIR)/place_setup_paths.txt
+report_checks -path_delay min -scenes fast -format end -group_path_count 40 > $::env(REPORT_DIR)/place_hold_endpoints.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/place_electrical.txt
+
+write_db $::env(ODB_OUT)
