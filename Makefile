@@ -135,7 +135,7 @@ signoff-early: $(BUILD_DIR)/3_1_gplace.odb
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 ci: ci-place check-floorplan signoff-early
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants
 
 # Models and sign-off
 model:

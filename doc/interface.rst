@@ -410,6 +410,22 @@ A read completes at the requester only with CompAck. A ReadNoSnp needs no
 CompAck. An entry that writes memory keeps its line blocked until BRESP
 arrives, because AXI4 does not order a later read against an earlier write.
 
+Corner cases
+~~~~~~~~~~~~
+
+- A CleanUnique that writes back a forwarded line uses its own request's
+  memory attributes.
+- When the snoop timeout expires after some beats of a line were already sent
+  to the requester, the remaining beats go out with zero data, NDERR and
+  resp I.
+- When ``rst_mem_n`` cuts off a read after some R beats have arrived, those
+  beats are sent with their data and the missing ones with zero data and
+  NDERR.
+- Writes issued again after ``rst_mem_n`` keep the order of their first AW.
+  A write that already had its BRESP is not issued again.
+- A CopyBackWrData line is written to memory when any of its beats carries
+  resp UD.
+
 Data order and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -451,6 +467,12 @@ The decision uses the state of the cycle before it. A request can therefore
 be retried in the cycle after an entry frees, and in the cycle in which its
 requester receives PCrdGrant.
 
+An entry that completes is seen by the grant decision some cycles later. A
+requester therefore counts as below its quota, for the bound of three grants,
+from the sixth cycle after the event that completed its entry was sampled at
+the pins or sent (the CompAck sampled, the last CompData beat or the Comp
+sent).
+
 A request with ``allow_retry`` = 0 from a requester that holds no
 reservation raises ``err_protocol`` and is handled as if ``allow_retry`` were
 1.
@@ -491,7 +513,9 @@ complete.
 Snoop timeout
 -------------
 
-The timeout counts from the cycle the snoop is sent. When it expires before
+The timeout counts from the cycle the snoop is sent. The entries are scanned
+for expiry two at a time, so a snoop with timeout T expires between T and
+T + TRACKER_DEPTH / 2 + 2 cycles after it was sent, never before T. When it expires before
 all four responses and every announced forwarded beat have arrived, the
 requester gets its completion at once with NDERR, and ``err_snoop_timeout``
 is raised. For a read this is four CompData beats with zero data, for

@@ -809,10 +809,22 @@ the 31,000. The fanout trees alone are large, because IHP's fanout limit of 8
 needs about 5,600 buffers for the clock, scan-enable and reset nets of 13,000
 flops.
 
-The tracker depth moves the count most, by about 330 cells and 100 flops an
-entry. The first synthesis of the full design at 32 entries measures the
-count, and ``TRACKER_DEPTH`` is then set within 24 to 48 to come nearest
-31,000 instances. The per-cycle rates do not change with the depth.
+The plan expected the tracker depth to move the count by about 330 cells and
+100 flops an entry, and ``TRACKER_DEPTH`` to be set within 24 to 48 from the
+first synthesis so as to come nearest 31,000 instances. The per-cycle rates do
+not change with the depth.
+
+The first synthesis of the full design measured far more. At 32 entries it
+gave 79,104 logic cells and 16,902 flops (run S1), and after the first round
+of area work 72,687 at 32 entries and 61,992 at 24 (run S2). An entry costs
+about 1,100 cells, more than three times the estimate, because each entry
+decodes the shared event buses itself. The depth that comes nearest 31,000 is
+therefore the smallest allowed, and ``TRACKER_DEPTH`` is 24, which gives a
+default quota of 6 for each requester. At that depth the block is still twice
+its planned size. The excess lies in the tracker entries, in the port queues
+and in flops without a reset, each of which costs a tie cell, and it is open
+work on the RTL. The outline is set from the measured area, so it is larger
+than the plan's first outline (run P2).
 
 A depth of 24 to 48 keeps the sizes above valid. The entry index needs 6 bits
 (AXI IDs and dbid), the buffer needs at most 192 of its 256 rows, and the

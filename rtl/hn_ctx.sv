@@ -3,7 +3,7 @@
 //
 // Both macros are single-port and their writes go first. A is written in P3 for requests
 // that move data, and read when such an entry issues to memory. B is written with each
-// beat of a partial write, and read once before its memory write; the buffer write port
+// beat of a partial write and read once before its memory write. The buffer write port
 // holds back requester beats while a B read waits, so that read is granted at once.
 module hn_ctx (
   input  logic        clk,

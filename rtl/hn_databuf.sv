@@ -1,7 +1,7 @@
 // Data buffer: two banks of three 256x48 macros, one beat in and one beat out a cycle
 //
 // A beat goes to bank dataid[0], row {entry, slot, dataid[1]}. Each cycle one write beat is
-// chosen (forwarded data first, then memory read data, then the ports in turn) and the
+// chosen, the forwarded data, the memory read data and the ports taking turns, and the
 // read command registered by the scheduler is issued. When both fall on one bank the read
 // goes first and the write waits in that bank's two-slot queue, which drains whenever the
 // bank is not read. A read whose row sits in the queue takes those bytes from the queue.
@@ -90,7 +90,7 @@ module hn_databuf
   logic [1:0]        queue_older;
   logic [1:0][1:0][7:0]   queue_row;
   logic [1:0][1:0][143:0] queue_data;
-  logic [1:0][1:0][143:0] queue_mask;
+  logic [1:0][1:0][15:0]  queue_enable;
   logic [1:0][1:0]        queue_whole;
   logic [1:0]             hit_now;
   logic                   whole_hit;
@@ -138,9 +138,48 @@ module hn_databuf
 
   assign port_head = port_flit[port_winner];
   assign port_txnid = port_head[WDAT_TXNID_LSB +: 12];
-  assign forward_take = forward_valid && bank_accept[forward_dataid[0]];
-  assign memory_take = memory_valid && bank_accept[memory_dataid[0]] && !forward_take;
-  assign take_port = port_found && !forward_take && !memory_take;
+  // The three sources take turns when more than one has a beat ready
+  logic       forward_ready;
+  logic       memory_ready;
+  logic [1:0] source_last;
+
+  assign forward_ready = forward_valid && bank_accept[forward_dataid[0]];
+  assign memory_ready = memory_valid && bank_accept[memory_dataid[0]];
+
+  always_comb begin
+    forward_take = 1'b0;
+    memory_take = 1'b0;
+    take_port = 1'b0;
+    case (source_last)
+      SOURCE_FORWARD: begin
+        memory_take = memory_ready;
+        take_port = !memory_ready && port_found;
+        forward_take = !memory_ready && !port_found && forward_ready;
+      end
+      SOURCE_MEMORY: begin
+        take_port = port_found;
+        forward_take = !port_found && forward_ready;
+        memory_take = !port_found && !forward_ready && memory_ready;
+      end
+      default: begin
+        forward_take = forward_ready;
+        memory_take = !forward_ready && memory_ready;
+        take_port = !forward_ready && !memory_ready && port_found;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      source_last <= SOURCE_PORT;
+    end else if (forward_take) begin
+      source_last <= SOURCE_FORWARD;
+    end else if (memory_take) begin
+      source_last <= SOURCE_MEMORY;
+    end else if (take_port) begin
+      source_last <= SOURCE_PORT;
+    end
+  end
 
   for (genvar p = 0; p < 4; p++) begin : g_pop
     assign port_pop[p] = (take_port && (port_winner == 2'(p))) || (port_valid[p] && !port_legal[p]);
@@ -158,7 +197,7 @@ module hn_databuf
   logic         write_bank;
   logic [7:0]   write_row;
   logic [143:0] write_data;
-  logic [143:0] write_mask;
+  logic [15:0]  write_enable;
   logic         write_whole;
 
   always_comb begin
@@ -170,7 +209,7 @@ module hn_databuf
     written_dirty = (port_head[WDAT_OPCODE_LSB +: 3] == WDAT_COPY_BACK) && (port_head[WDAT_RESP_LSB +: 3] == WDAT_RESP_UD);
     write_row = {port_txnid[5:0], SLOT_INBOUND, port_head[WDAT_DATAID_LSB + 1]};
     write_data = {written_error ? ~port_head[143:128] : port_head[143:128], port_head[127:0]};
-    write_mask = beat_mask(port_head[WDAT_BE_LSB +: 16]);
+    write_enable = port_head[WDAT_BE_LSB +: 16];
     if (forward_take) begin
       written_source = SOURCE_FORWARD;
       written_index = forward_index;
@@ -179,7 +218,7 @@ module hn_databuf
       written_dirty = 1'b0;
       write_row = {forward_index, forward_slot, forward_dataid[1]};
       write_data = {forward_parity, forward_data};
-      write_mask = '1;
+      write_enable = '1;
     end else if (memory_take) begin
       written_source = SOURCE_MEMORY;
       written_index = memory_index;
@@ -188,10 +227,10 @@ module hn_databuf
       written_dirty = 1'b0;
       write_row = {memory_index, SLOT_OUTBOUND, memory_dataid[1]};
       write_data = {memory_parity, memory_data};
-      write_mask = '1;
+      write_enable = '1;
     end
     write_bank = written_dataid[0];
-    write_whole = forward_take || memory_take || (&port_head[WDAT_BE_LSB +: 16]);
+    write_whole = &write_enable;
   end
 
   assign written_valid = write_valid;
@@ -234,7 +273,7 @@ module hn_databuf
     assign macro_write[b] = drain || direct;
     assign macro_row[b] = bank_read[b] ? command_row : (drain ? queue_row[b][drain_slot] : write_row);
     assign macro_data[b] = drain ? queue_data[b][drain_slot] : write_data;
-    assign macro_mask[b] = drain ? queue_mask[b][drain_slot] : write_mask;
+    assign macro_mask[b] = beat_mask(drain ? queue_enable[b][drain_slot] : write_enable);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -266,26 +305,26 @@ module hn_databuf
 
       logic [7:0]   row;
       logic [143:0] data;
-      logic [143:0] mask;
+      logic [15:0]  enable;
       logic         whole;
 
       always_ff @(posedge slot_clock or negedge rst_n) begin
         if (!rst_n) begin
           row <= '0;
           data <= '0;
-          mask <= '0;
+          enable <= '0;
           whole <= 1'b0;
         end else begin
           row <= write_row;
           data <= write_data;
-          mask <= write_mask;
+          enable <= write_enable;
           whole <= write_whole;
         end
       end
 
       assign queue_row[b][s] = row;
       assign queue_data[b][s] = data;
-      assign queue_mask[b][s] = mask;
+      assign queue_enable[b][s] = enable;
       assign queue_whole[b][s] = whole;
     end
   end
@@ -397,9 +436,9 @@ module hn_databuf
   // cannot drain before this edge, because their bank was busy with the read.
   logic [1:0][143:0] capture;
   logic [143:0]      bypass_data;
-  logic [143:0]      bypass_mask;
+  logic [15:0]       bypass_enable;
   logic [143:0]      merged_data;
-  logic [143:0]      merged_mask;
+  logic [15:0]       merged_enable;
   logic              capture_bank;
 
   for (genvar b = 0; b < 2; b++) begin : g_capture
@@ -430,16 +469,16 @@ module hn_databuf
     logic older;
     newer = !read_stage_older;
     older = read_stage_older;
-    merged_mask = '0;
+    merged_enable = '0;
     merged_data = '0;
     if (read_stage_hit[older]) begin
-      merged_mask = queue_mask[read_stage_bank][older];
+      merged_enable = queue_enable[read_stage_bank][older];
       merged_data = queue_data[read_stage_bank][older];
     end
     if (read_stage_hit[newer]) begin
-      merged_mask = merged_mask | queue_mask[read_stage_bank][newer];
-      merged_data = (queue_data[read_stage_bank][newer] & queue_mask[read_stage_bank][newer])
-                  | (merged_data & ~queue_mask[read_stage_bank][newer]);
+      merged_enable = merged_enable | queue_enable[read_stage_bank][newer];
+      merged_data = (queue_data[read_stage_bank][newer] & beat_mask(queue_enable[read_stage_bank][newer]))
+                  | (merged_data & ~beat_mask(queue_enable[read_stage_bank][newer]));
     end
   end
 
@@ -455,10 +494,10 @@ module hn_databuf
   always_ff @(posedge bypass_clock or negedge rst_n) begin
     if (!rst_n) begin
       bypass_data <= '0;
-      bypass_mask <= '0;
+      bypass_enable <= '0;
     end else begin
       bypass_data <= read_stage_whole ? whole_data : merged_data;
-      bypass_mask <= read_stage_whole ? '1 : merged_mask;
+      bypass_enable <= read_stage_whole ? '1 : merged_enable;
     end
   end
 
@@ -474,7 +513,7 @@ module hn_databuf
     end
   end
 
-  assign out_data = bypass_used ? ((bypass_data & bypass_mask) | (capture[capture_bank] & ~bypass_mask))
+  assign out_data = bypass_used ? ((bypass_data & beat_mask(bypass_enable)) | (capture[capture_bank] & ~beat_mask(bypass_enable)))
                                 : capture[capture_bank];
 
 endmodule

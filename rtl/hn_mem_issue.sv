@@ -1,11 +1,9 @@
 // Memory issue: AR and AW commands, write order, W streams and AXI responses
 //
-// Reads go out in any order. Writes enter an order ring when their data is complete and
-// are issued from it in that order. A BRESP completes its entry at once and marks its ring
-// slot, and the ring drops marked slots from its old end. When the memory side resets, the
-// issue pointer goes back to the oldest unmarked slot, so every write that has no BRESP yet
-// is issued again in its old order; reads that had gone toward memory are failed by their
-// entries.
+// Reads go out in any order. Writes enter an order ring when their data is complete and are
+// issued from it in that order, and a BRESP completes its entry and marks its ring slot. When
+// the memory side resets, the issue pointer goes back to the oldest unmarked slot, so every
+// write without a BRESP is issued again in its old order.
 module hn_mem_issue
   import hn_pkg::*;
 #(

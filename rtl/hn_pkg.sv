@@ -16,7 +16,6 @@ package hn_pkg;
   localparam int REQ_ADDR_LSB = 18;
   localparam int REQ_ALLOW_RETRY = 58;
   localparam int REQ_MEMATTR_LSB = 59;
-  localparam int REQ_PROT_LSB = 63;
 
   // Response flit fields
   localparam int RSP_OPCODE_LSB = 0;
@@ -26,7 +25,6 @@ package hn_pkg;
   localparam int RSP_ERR_LSB = 25;
 
   // Write data flit fields
-  localparam int WDAT_PARITY_LSB = 128;
   localparam int WDAT_BE_LSB = 144;
   localparam int WDAT_DATAID_LSB = 160;
   localparam int WDAT_TXNID_LSB = 162;
@@ -78,7 +76,6 @@ package hn_pkg;
   localparam logic [1:0] ERR_NDERR = 2'd3;
 
   // Write data opcodes and CopyBack states
-  localparam logic [2:0] WDAT_NON_COPY_BACK = 3'd1;
   localparam logic [2:0] WDAT_COPY_BACK = 3'd2;
   localparam logic [2:0] WDAT_RESP_UD = 3'd3;
 

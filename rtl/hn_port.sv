@@ -1,8 +1,8 @@
 // Link layer of one requester port
 //
 // The three receive channels land in credited queues at the pins. txrsp is driven from a
-// register fed by three sources in fixed priority: tracker responses, the queue of RetryAck
-// and immediate Comp flits from P2, and pending PCrdGrants. txdat is a register loaded
+// register fed by three sources in fixed priority: the queue of RetryAck and immediate Comp
+// flits from P2, PCrdGrants, and tracker responses. txdat is a register loaded
 // from the buffer read-out, whose credits the read scheduler takes when it issues the read.
 module hn_port
   import hn_pkg::*;
@@ -173,7 +173,7 @@ module hn_port
     end
   end
 
-  // Grants waiting for a txrsp credit
+  // Grants waiting for txrsp
   logic [5:0] grants_pending;
   logic       grant_send;
 
@@ -190,10 +190,13 @@ module hn_port
   logic [RSP_FLIT_WIDTH-1:0] grant_flit;
 
   assign credit = (txrsp_credits != '0);
-  assign tracker_ready = credit;
-  assign tracker_take = credit && tracker_valid;
-  assign early_pop = credit && !tracker_valid && (early_fill != '0);
-  assign grant_send = credit && !tracker_valid && (early_fill == '0) && (grants_pending != '0);
+  // A RetryAck must reach the pins before the grant that answers it. Grants then go ahead of
+  // tracker responses, so that a grant is never held back behind this port's own responses
+  // while grants to the other ports go out.
+  assign early_pop = credit && (early_fill != '0);
+  assign grant_send = credit && (early_fill == '0) && ((grants_pending != '0) || grant);
+  assign tracker_ready = credit && (early_fill == '0) && (grants_pending == '0);
+  assign tracker_take = credit && tracker_valid && !early_pop && !grant_send;
   assign send = tracker_take || early_pop || grant_send;
 
   always_comb begin
@@ -221,12 +224,12 @@ module hn_port
   always_ff @(posedge txrsp_clock or negedge rst_n) begin
     if (!rst_n) begin
       txrsp_flit <= '0;
-    end else if (tracker_take) begin
-      txrsp_flit <= tracker_flit;
     end else if (early_pop) begin
       txrsp_flit <= early_slot[early_read];
-    end else begin
+    end else if (grant_send) begin
       txrsp_flit <= grant_flit;
+    end else begin
+      txrsp_flit <= tracker_flit;
     end
   end
 

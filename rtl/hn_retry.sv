@@ -1,7 +1,7 @@
 // Quota counts, retry decision inputs and protocol credit grants
 //
-// Entry and quota counts are kept as counters; flags computed from them are registered,
-// so that P2 only corrects them with the two decisions it has not seen yet (last cycle's
+// Entry and quota counts are counters, and the flags computed from them are registered, so
+// that P2 only corrects them with the two decisions it has not seen yet (last cycle's
 // allocation and grant) and with this cycle's grant. Reservations are counts: a grant
 // holds one free entry back for its requester, and the credited request then takes the
 // lowest free entry. The grant wins over a same-cycle allocation of the last free entry.
@@ -70,7 +70,7 @@ module hn_retry #(
   assign allocate = allocate_normal || allocate_credited;
 
   // Retirements and releases of this edge are counted at once, so a freed entry can be
-  // granted in the next cycle; the allocation of this edge is corrected for in P2 instead.
+  // granted in the next cycle. The allocation of this edge is corrected for in P2 instead.
   logic [COUNT_WIDTH-1:0]      used_after;
   logic [3:0][COUNT_WIDTH-1:0] held_after;
 

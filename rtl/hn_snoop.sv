@@ -3,7 +3,7 @@
 // One entry that wants a snoop is picked a cycle, round robin from the last one sent, and
 // its flit is registered onto the north pins while every requester that is not marked
 // failed has a snoop credit. The four response channels are checked against the entries
-// and passed on; forwarded beats go to the buffer write port.
+// and passed on, and forwarded beats go to the buffer write port.
 module hn_snoop
   import hn_pkg::*;
 #(
@@ -30,6 +30,11 @@ module hn_snoop
   input  logic [TRACKER_DEPTH-1:0]          collecting,
   input  logic [TRACKER_DEPTH-1:0]          forward_slot,
   input  logic [TRACKER_DEPTH-1:0]          timed_out_now,
+  input  logic [TRACKER_DEPTH-1:0][16:0]    snoop_time,
+  input  logic [15:0]                       timeout,
+  output logic [16:0]                       snoop_now,
+  output logic [1:0]                        expired_valid,
+  output logic [1:0][5:0]                   expired_index,
   input  logic                              address_request,
   input  logic [5:0]                        address_index,
   output logic [39:6]                       address_value,
@@ -209,6 +214,43 @@ module hn_snoop
   assign forward_slot_out = forward_slot[index_forward];
   assign forward_data = forward_head[127:0];
   assign forward_parity = forward_head[FWD_PARITY_LSB +: 16];
+
+  // Timeout scan. Every entry keeps the time its snoop was sent, and two scanners, each over
+  // half of the entries, compare one elapsed time each a cycle with the timeout register, so
+  // a snoop expires at most DEPTH/2 + 1 cycles after its timeout, never before it.
+  localparam int HALF = (DEPTH + 1) / 2;
+  localparam int SCAN_WIDTH = $clog2(HALF);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snoop_now <= '0;
+    end else begin
+      snoop_now <= snoop_now + 17'd1;
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_scan
+    logic [SCAN_WIDTH-1:0] position;
+    logic [5:0]            index;
+    logic [16:0]           elapsed;
+    logic                  expired;
+
+    assign index = 6'(s * HALF) + 6'(position);
+    assign elapsed = snoop_now - snoop_time[index];
+    assign expired = (index < 6'(DEPTH)) && collecting[index] && (timeout != '0) && (elapsed >= {1'b0, timeout});
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        position <= '0;
+        expired_valid[s] <= 1'b0;
+        expired_index[s] <= '0;
+      end else begin
+        position <= (position == SCAN_WIDTH'(HALF - 1)) ? '0 : position + 1'b1;
+        expired_valid[s] <= expired;
+        expired_index[s] <= index;
+      end
+    end
+  end
 
   // Timeouts mark every requester that has not answered
   logic [3:0] unanswered;

@@ -36,7 +36,8 @@ module hn_tracker_entry
   input  logic        snoop_pass_dirty,
   input  logic        forward_beat,
   input  logic [1:0]  forward_dataid,
-  input  logic [15:0] timeout,
+  input  logic [16:0] snoop_now,
+  input  logic        timeout_expired,
 
   // Memory read
   input  logic        memory_up,
@@ -74,6 +75,7 @@ module hn_tracker_entry
   output logic [1:0]  snoop_opcode,
   output logic [3:0]  response_wait,
   output logic        collecting,
+  output logic [16:0] snoop_time,
   output logic        forward_slot,
   output logic        stream_ok,
   output logic        timed_out_now,
@@ -139,6 +141,24 @@ module hn_tracker_entry
     end
   end
 
+  // Time of the snoop, read by the timeout scan
+  logic snoop_clock;
+
+  hn_clock_gate u_snoop_gate (
+    .clk     (clk),
+    .enable  (snoop_sent),
+    .scan_en (scan_en),
+    .gclk    (snoop_clock)
+  );
+
+  always_ff @(posedge snoop_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      snoop_time <= '0;
+    end else begin
+      snoop_time <= snoop_now;
+    end
+  end
+
   // Request class, taken from the allocation in its own cycle
   request_class_t class_now;
   logic       read_no_snoop;
@@ -171,7 +191,6 @@ module hn_tracker_entry
   logic        dirty;
   logic [3:0]  forward_valid;
   logic        timed_out;
-  logic [15:0] timer;
   logic        read_request;
   logic        memory_error;
   logic        sending;
@@ -198,7 +217,7 @@ module hn_tracker_entry
 
   assign start = (allocate && !allocate_linked) || (valid && waiting && retire_valid && (retire_index == predecessor));
   assign complete = collecting && (response_wait == '0) && (!dirty || (forward_valid == 4'hF));
-  assign fire = collecting && !timed_out && (timeout != '0) && (timer >= timeout) && !complete;
+  assign fire = collecting && !timed_out && timeout_expired && !complete;
   assign in_valid_next = in_valid | ({3'b000, write_beat} << write_dataid);
   assign data_complete = data_wait && (in_valid_next == 4'hF);
 
@@ -221,7 +240,6 @@ module hn_tracker_entry
       dirty <= 1'b0;
       forward_valid <= '0;
       timed_out <= 1'b0;
-      timer <= '0;
       read_request <= 1'b0;
       read_outstanding <= 1'b0;
       memory_error <= 1'b0;
@@ -258,7 +276,6 @@ module hn_tracker_entry
       dirty <= 1'b0;
       forward_valid <= '0;
       timed_out <= 1'b0;
-      timer <= '0;
       read_request <= start && read_no_snoop;
       read_outstanding <= 1'b0;
       memory_error <= 1'b0;
@@ -314,14 +331,10 @@ module hn_tracker_entry
         collecting <= 1'b1;
         response_wait <= snoop_expect;
         partial <= snoop_partial;
-        timer <= '0;
       end
 
       if (collecting) begin
         response_wait <= response_wait & ~snoop_response;
-        if (timer != 16'hFFFF) begin
-          timer <= timer + 16'd1;
-        end
       end
 
       if (snoop_pass_dirty || forward_beat) begin

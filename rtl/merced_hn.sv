@@ -3,11 +3,11 @@
 // Four requester ports feed one request a cycle into the tracker, which orders every access
 // to a line, snoops the four caches on the shared snoop bus and moves the data through the
 // two-bank data buffer. Memory is reached through an AXI4 master on clk_mem behind
-// asynchronous FIFOs; everything else runs on clk_core.
+// asynchronous FIFOs, and everything else runs on clk_core.
 module merced_hn
   import hn_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 24
 ) (
   input  logic         rn0_rxreq_flitv,
   input  logic [65:0]  rn0_rxreq_flit,
@@ -433,6 +433,10 @@ module merced_hn
   logic [DEPTH-1:0]            collecting;
   logic [DEPTH-1:0]            forward_slot;
   logic [DEPTH-1:0]            timed_out_now;
+  logic [DEPTH-1:0][16:0]      snoop_time;
+  logic [16:0]                 snoop_now;
+  logic [1:0]                  expired_valid;
+  logic [1:0][5:0]             expired_index;
   logic                        snoop_sent;
   logic [5:0]                  snoop_index;
   logic [3:0]                  snoop_expect;
@@ -494,7 +498,10 @@ module merced_hn
     .config_register          (config_register),
     .config_value             (config_value),
     .config_legal             (config_legal),
-    .timeout                  (timeout),
+    .snoop_now                (snoop_now),
+    .expired_valid            (expired_valid),
+    .expired_index            (expired_index),
+    .snoop_time               (snoop_time),
     .early_valid              (early_valid),
     .early_flit               (early_flit),
     .response_valid           (response_valid),
@@ -577,6 +584,9 @@ module merced_hn
   logic         forward_take;
   logic         timeout_error;
   logic         snoop_error;
+  logic         address_request;
+  logic [5:0]   address_index;
+  logic [39:6]  address_value;
 
   hn_snoop #(.TRACKER_DEPTH(DEPTH)) u_snoop (
     .clk                  (clk_core),
@@ -598,6 +608,11 @@ module merced_hn
     .collecting           (collecting),
     .forward_slot         (forward_slot),
     .timed_out_now        (timed_out_now),
+    .snoop_time           (snoop_time),
+    .timeout              (timeout),
+    .snoop_now            (snoop_now),
+    .expired_valid        (expired_valid),
+    .expired_index        (expired_index),
     .address_request      (address_request),
     .address_index        (address_index),
     .address_value        (address_value),
@@ -625,9 +640,6 @@ module merced_hn
   logic        context_read_grant;
   logic        context_valid;
   logic [40:0] context_data;
-  logic        address_request;
-  logic [5:0]  address_index;
-  logic [39:6] address_value;
   logic        mask_read_request;
   logic [5:0]  mask_read_index;
   logic        mask_read_grant;

@@ -4,7 +4,7 @@
 package hn_tb_pkg;
 
   // Sizes
-  localparam int TRACKER_DEPTH = 32;
+  localparam int TRACKER_DEPTH = 24;
   localparam int PORTS = 4;
   localparam int LINES = 8192;
   localparam int LINK_CREDITS = 4;

@@ -1,4 +1,4 @@
-// Self-checking top-level testbench of merced_hn, written from the interface alone.
+// Self-checking top-level testbench of merced_hn, which sees the design only at its pins.
 // Four requester models (caches with link credits and snoop responders), an AXI4
 // memory and a scoreboard surround the design. The scoreboard follows every
 // request from its flit to the freeing of its tracker entry and checks states,
@@ -463,6 +463,7 @@ module merced_hn_tb;
   fwd_item_t fwd_queue [PORTS][$];
   int retry_queue [PORTS][$];
   int live_keys [PORTS][$];
+  longint released [PORTS][$];
   int held_req [PORTS];
   int held_rsp [PORTS];
   int held_dat [PORTS];
@@ -525,7 +526,6 @@ module merced_hn_tb;
   bit flag_allowed [4];
   real flag_deadline_ps [4];
   bit flag_was_high [4];
-  bit permanent_block = 1'b0;
 
   // AXI transactions that are outstanding at the pins, by id
   bit axi_write_open [64];
@@ -694,7 +694,10 @@ module merced_hn_tb;
   // Entries that the home node still counts against a requester, seen from above
   function automatic int upper_count(input int port);
     int count;
-    count = 0;
+    // An entry counts against its requester until the sixth cycle after the event that completes it
+    while (released[port].size() > 0 && cycle - released[port][0] > 6)
+      void'(released[port].pop_front());
+    count = released[port].size();
     foreach (live_keys[port][i]) begin
       txn_t t;
       t = txns[live_keys[port][i]];
@@ -740,6 +743,8 @@ module merced_hn_tb;
   function automatic void release_txn(input int key);
     int port;
     port = txns[key].port;
+    if (txns[key].bound && !txns[key].no_line)
+      released[port].push_back(cycle);
     txns[key].live = 1'b0;
     foreach (live_keys[port][i])
       if (live_keys[port][i] == key) begin
@@ -883,7 +888,7 @@ module merced_hn_tb;
     if (!e.snooped || e.timeout_low == 0)
       return 1'b0;
     waited = cycle - longint'(e.snoop_cycle);
-    if (waited < longint'(e.timeout_low) - 2)
+    if (waited < longint'(e.timeout_low))
       return 1'b0;
     if (e.all_in_cycle != 0 && longint'(e.all_in_cycle) < longint'(e.snoop_cycle) + longint'(e.timeout_low) - 3)
       return 1'b0;
@@ -1180,11 +1185,13 @@ module merced_hn_tb;
         return;
       end
       for (int q = 0; q < PORTS; q++)
-        if (q != port && retry_owed[q] > 0 && cycle > retry_seen_cycle[q] + 4
+        // Grants can wait in another port's response queue, so count only those seen well after the retry
+        if (q != port && retry_owed[q] > 0 && cycle > retry_seen_cycle[q] + 16
             && upper_count(q) < quota_check[q] && quota_pending[q] < 0) begin
           grants_passed[q]++;
           if (grants_passed[q] > 3)
-            fail($sformatf("requester %0d, below its quota, waits while a fourth grant goes to another", q));
+            fail($sformatf("requester %0d (at most %0d of %0d entries, retried %0d cycles ago) waits while a fourth grant goes to another",
+                           q, upper_count(q), quota_check[q], cycle - retry_seen_cycle[q]));
         end
       retry_owed[port]--;
       grants_passed[port] = 0;
@@ -1752,7 +1759,6 @@ module merced_hn_tb;
   fwd_flit_t     snp_rxdat_flit_next = '0;
   req_flit_t     forced_req [PORTS][$];
   bit            garbage_in_reset = 1'b0;
-  bit            hold_requests [PORTS];
 
   always @(negedge clk_core) begin
     for (int p = 0; p < PORTS; p++) begin
@@ -1813,7 +1819,7 @@ module merced_hn_tb;
       if (forced_req[p].size() > 0) begin
         rxreq_flitv_next[p] = 1'b1;
         rxreq_flit_next[p] = forced_req[p].pop_front();
-      end else if (!hold_requests[p] && send_queue[p].size() > 0 && send_queue[p][0].ready <= 32'(cycle + 1)
+      end else if (send_queue[p].size() > 0 && send_queue[p][0].ready <= 32'(cycle + 1)
                    && held_req[p] > 0) begin
         send_item_t item;
         int key;
@@ -1996,9 +2002,10 @@ module merced_hn_tb;
         continue;
       if (e.rsp_pending == 0 && (!e.forwarded || e.fwd_sent == 4'hf))
         continue;
-      if (e.timeout_low != 0 && cycle >= longint'(e.snoop_cycle) + longint'(e.timeout_low) - 2)
+      if (e.timeout_low != 0 && cycle >= longint'(e.snoop_cycle) + longint'(e.timeout_low) - 1)
         allow_flag(FLAG_TIMEOUT);
-      if (snoop_timeout != 0 && cycle > longint'(e.snoop_cycle) + longint'(snoop_timeout) + 40) begin
+      if (snoop_timeout != 0
+          && cycle > longint'(e.snoop_cycle) + longint'(snoop_timeout) + TRACKER_DEPTH / 2 + 2 + 8) begin
         fail($sformatf("entry %0d (line 0x%09h) waited %0d cycles for snoop responses without timing out", i,
                        line_addr[e.line], cycle - longint'(e.snoop_cycle)));
         entries[i].timed_out = 1'b1;
@@ -2007,6 +2014,40 @@ module merced_hn_tb;
   endfunction
 
   int stall_limit = 3000;
+  int grant_wait [PORTS];
+  int entries_in_use = 0;
+
+  // A retried requester below its quota gets its grant soon while entries are certainly free
+  function automatic void check_grants();
+    int used;
+    // Entries the home node may be using: busy ones, plus requests and grants not yet seen in one
+    used = 0;
+    for (int e = 0; e < TRACKER_DEPTH; e++)
+      if (entries[e].busy)
+        used++;
+    for (int p = 0; p < PORTS; p++) begin
+      while (released[p].size() > 0 && cycle - released[p][0] > 6)
+        void'(released[p].pop_front());
+      used += released[p].size();
+      foreach (live_keys[p][i]) begin
+        txn_t t;
+        t = txns[live_keys[p][i]];
+        if (t.live && !t.no_line && !t.bound && !t.snooped && (t.granted || (t.sent && !t.retried)))
+          used++;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (retry_owed[p] > 0 && used < TRACKER_DEPTH - 2 && upper_count(p) < quota_check[p]
+          && quota_pending[p] < 0 && !txrsp_hold[p] && txrsp_limit[p] >= 4)
+        grant_wait[p]++;
+      else
+        grant_wait[p] = 0;
+      entries_in_use = used;
+      if (grant_wait[p] == 24)
+        fail($sformatf("requester %0d, below its quota with at most %0d entries in use, waited 24 cycles for a grant",
+                       p, used));
+    end
+  endfunction
 
   function automatic void check_progress();
     if (total_outstanding() > 0 && cycle - last_progress > longint'(stall_limit)) begin
@@ -2259,6 +2300,7 @@ module merced_hn_tb;
       fwd_queue[p].delete();
       retry_queue[p].delete();
       live_keys[p].delete();
+      released[p].delete();
       forced_req[p].delete();
       held_req[p] = 0;
       held_rsp[p] = 0;
@@ -2273,6 +2315,7 @@ module merced_hn_tb;
       retry_owed[p] = 0;
       grants_passed[p] = 0;
       retry_seen_cycle[p] = 0;
+      grant_wait[p] = 0;
       quota[p] = DEFAULT_QUOTA;
       quota_check[p] = DEFAULT_QUOTA;
       quota_pending[p] = -1;
@@ -2281,7 +2324,6 @@ module merced_hn_tb;
       link_up[p] = 1'b0;
       txsnp_exempt[p] = 1'b0;
       txsnp_hold[p] = 1'b0;
-      hold_requests[p] = 1'b0;
       special_rsp_line[p] = -1;
       special_fwd_delay[p] = -1;
       fwd_bad_next[p] = '0;
@@ -2297,7 +2339,6 @@ module merced_hn_tb;
       flag_deadline_ps[f] = 0.0;
       flag_was_high[f] = 1'b0;
     end
-    permanent_block = 1'b0;
   endfunction
 
   // The requesters' caches reset with the interconnect, so every line is again what memory holds
@@ -2387,6 +2428,7 @@ module merced_hn_tb;
       check_flags();
       check_entries();
       check_progress();
+      check_grants();
       if (cycle == core_reset_cycle + 12)
         for (int p = 0; p < PORTS; p++)
           if (got_req[p] < LINK_CREDITS || got_rsp[p] < LINK_CREDITS || got_dat[p] < LINK_CREDITS
@@ -2984,7 +3026,7 @@ module merced_hn_tb;
   // Ordering: one line at a time, in the order of the pick
   task automatic test_ordering();
     int keys [$];
-    int lines [8];
+    int lines [12];
     int key;
 
     phase("Same-line contention from every requester");
@@ -3075,7 +3117,7 @@ module merced_hn_tb;
     ack_delay_min[0] = 0;
     ack_delay_max[0] = 0;
 
-    phase("Two sharers upgrade together; the first stores, the second's snoop takes the dirty line");
+    phase("Two sharers upgrade together, the first stores and the second's snoop takes the dirty line");
     for (int round = 0; round < 6; round++) begin
       int line;
       int a;
@@ -3123,10 +3165,10 @@ module merced_hn_tb;
     phase("Lines that differ in one address bit are not the same line");
     rsp_delay_min[3] = 40;
     rsp_delay_max[3] = 40;
-    for (int group = 0; group < 34; group += 8) begin
-      int slow [8];
-      int fast [8];
-      for (int i = 0; i < 8 && group + i < 34; i++) begin
+    for (int group = 0; group < 34; group += DEFAULT_QUOTA) begin
+      int slow [12];
+      int fast [12];
+      for (int i = 0; i < DEFAULT_QUOTA && group + i < 34; i++) begin
         line_t address;
         address = line_t'(mix64(64'(group + i) + 64'h77));
         address[group + i] = 1'b0;
@@ -3136,7 +3178,7 @@ module merced_hn_tb;
         slow[i] = last_key;
       end
       tick(6);
-      for (int i = 0; i < 8 && group + i < 34; i++) begin
+      for (int i = 0; i < DEFAULT_QUOTA && group + i < 34; i++) begin
         line_t address;
         address = line_t'(mix64(64'(group + i) + 64'h77));
         address[group + i] = 1'b1;
@@ -3144,9 +3186,15 @@ module merced_hn_tb;
         send(1, OP_READ_UNIQUE, scratch_line);
         fast[i] = last_key;
       end
-      for (int i = 0; i < 8 && group + i < 34; i++)
+      for (int i = 0; i < DEFAULT_QUOTA && group + i < 34; i++) begin
         wait_snooped(fast[i], 30);
-      for (int i = 0; i < 8 && group + i < 34; i++) begin
+        if (!txns[fast[i]].snooped && !finished(fast[i]) && txns[fast[i]].retried)
+          $display("  it was retried while its requester held at most %0d entries and %0d were in use, and no grant came",
+                   upper_count(1), entries_in_use);
+        else if (!txns[fast[i]].snooped && !finished(fast[i]))
+          $display("  that line differs from a busy line in address bit %0d only", group + i + 6);
+      end
+      for (int i = 0; i < DEFAULT_QUOTA && group + i < 34; i++) begin
         keys.push_back(slow[i]);
         keys.push_back(fast[i]);
       end
@@ -3255,6 +3303,25 @@ module merced_hn_tb;
     wait_all(keys);
     set_quota(2, DEFAULT_QUOTA);
 
+    phase("Quota of one: the next request meets the free of the only entry, swept over offsets (R2)");
+    set_quota(2, 1);
+    for (int offset = 0; offset <= 12; offset++) begin
+      int first;
+      ack_delay_min[2] = 4;
+      ack_delay_max[2] = 4;
+      send(2, OP_READ_SHARED, NEW_LINE);
+      first = last_key;
+      while (txns[first].beats < 4 && !finished(first))
+        tick();
+      send(2, OP_READ_SHARED, NEW_LINE, offset);
+      keys.push_back(last_key);
+      keys.push_back(first);
+      wait_all(keys, 500);
+    end
+    ack_delay_min[2] = 0;
+    ack_delay_max[2] = 0;
+    set_quota(2, DEFAULT_QUOTA);
+
     phase("A requester at quota gets no grant while others free entries (R2)");
     set_quota(0, 2);
     rsp_delay_min[1] = 30;
@@ -3303,6 +3370,28 @@ module merced_hn_tb;
     default_behaviour();
     for (int p = 0; p < PORTS; p++)
       set_quota(p, DEFAULT_QUOTA);
+
+    phase("The quota holds whichever entries the requester gets");
+    for (int base = 0; base + DEFAULT_QUOTA <= TRACKER_DEPTH; base += DEFAULT_QUOTA) begin
+      int background [$];
+      rsp_delay_min[3] = 60;
+      rsp_delay_max[3] = 60;
+      for (int i = 0; i < base; i++) begin
+        make_line(scratch_line);
+        hold(1 + i % 3, scratch_line, ST_SC);
+        send(1 + i % 3, OP_CLEAN_UNIQUE, scratch_line);
+        background.push_back(last_key);
+      end
+      tick(base + 12);
+      clean_uniques(0, DEFAULT_QUOTA + 2, keys);
+      tick(30);
+      if (count_snooped(keys) != DEFAULT_QUOTA)
+        fail($sformatf("requester 0 took %0d entries beside %0d others, its quota is %0d", count_snooped(keys),
+                       base, DEFAULT_QUOTA));
+      wait_all(keys);
+      wait_all(background);
+      default_behaviour();
+    end
 
     phase("Memory-bound requests keep moving inside full-rate upgrades (case 4)");
     key = -1;
@@ -3435,7 +3524,6 @@ module merced_hn_tb;
     int line;
     int blocked;
     int late;
-    int entry;
 
     phase("A late dirty snooper keeps its line blocked after the timeout, with a request queued behind (R3)");
     make_line(line);
@@ -3490,6 +3578,33 @@ module merced_hn_tb;
     key = last_key;
     wait_done(key);
     wait_quiet();
+
+    phase("Every entry times out once, behind one slow requester");
+    core_reset(reset_length());
+    wait_links();
+    send_config(3, 4, 40);
+    wait_done(last_key);
+    rsp_delay_min[1] = 160;
+    rsp_delay_max[1] = 160;
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      int port;
+      int line;
+      port = i % PORTS == 1 ? 0 : i % PORTS;
+      make_line(line);
+      case (i % 4)
+        0: begin
+          hold(port, line, ST_SC);
+          send(port, OP_CLEAN_UNIQUE, line);
+        end
+        1: send(port, OP_READ_SHARED, line);
+        2: send(port, OP_READ_UNIQUE, line);
+        default: send(port, OP_WRITE_UNIQUE_PTL, line);
+      endcase
+      keys.push_back(last_key);
+    end
+    wait_all(keys, 600);
+    wait_quiet();
+    default_behaviour();
 
     phase("A requester stops answering: the others go on, and reads that find no dirty line get NDERR");
     core_reset(reset_length());
@@ -3639,6 +3754,34 @@ module merced_hn_tb;
       keys.push_back(last_key);
     end
     wait_all(keys);
+
+    phase("Forwarded lines, memory reads and writes through the buffer together");
+    begin
+      int pool;
+      int first;
+      pool = 64;
+      first = line_count;
+      for (int i = 0; i < pool; i++) begin
+        make_line(scratch_line);
+        hold(i % 3 == 2 ? 3 : i % 3, scratch_line, ST_UD);
+      end
+      for (int i = 0; i < 1500; i++) begin
+        int line;
+        int holder;
+        line = first + random_range(0, pool - 1);
+        holder = holder_of(line);
+        if (holder >= 0 && line_free(line)) begin
+          int reader;
+          reader = holder == 0 ? 1 : (holder == 1 ? 3 : 0);
+          if (outstanding[reader] < DEFAULT_QUOTA && line_txn[reader][line] < 0)
+            send(reader, OP_READ_UNIQUE, line);
+        end
+        if (outstanding[2] < DEFAULT_QUOTA)
+          send(2, chance(50) ? OP_READ_NO_SNP : OP_WRITE_NO_SNP_PTL, NEW_LINE);
+        tick();
+      end
+      wait_quiet();
+    end
 
     phase("Writes with random timing everywhere");
     random_behaviour();
