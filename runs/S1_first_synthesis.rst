@@ -12,13 +12,13 @@ cells                              83,183        76,739        66,044
 buffers                            49            53            53
 tie cells                          4,030         3,999         3,999
 logic_cells (no buffers or ties)   79,104        72,687        61,992
-flops                              16,902        17,535        
+flops                              16,902        17,535        not counted
 cell area (um2)                    1,407,982     1,369,001     1,236,807
 =================================  ============  ============  ============
 
 S1 is the RTL as it stood at 21:15, S2 the RTL after the first round of
 area work (counters in place of popcounts in the retry unit, address and
-attributes moved to context macro A, fewer response selectors). The planned
+attributes moved to context macro A, fewer response selectors). The synthesis of commit 6088859 gives the same figures as S2. The planned
 figure is about 31,000 logic cells with about 13,000 flops.
 
 A hierarchical count of S1 (``synth -run :fine`` with the hierarchy kept)
