@@ -70,7 +70,7 @@ $(BUILD_DIR)/gplace.inputs: FORCE
 
 $(BUILD_DIR)/place.inputs: FORCE
 	$(call stamp,flow/load.tcl flow/place.tcl $(SDC_FILE),\
-	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_REPAIR_ENDPOINTS) $(PLACE_REPAIR_PASSES))
+	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_MAX_SLEW) $(PLACE_REPAIR_ENDPOINTS) $(PLACE_REPAIR_PASSES))
 
 $(BUILD_DIR)/cts.inputs: FORCE
 	$(call stamp,flow/load.tcl flow/cts.tcl $(SDC_FILE),\

@@ -55,6 +55,48 @@ Each reset may be asserted alone at any time. A memory reset costs the reads tha
 complete with an error, but no write.
 
 
+Clock and reset crossings
+-------------------------
+
+Every crossing between ``clk_core`` and ``clk_mem`` is inside the AXI bridge
+(``u_axi``), so the chip adds no synchronizer for the block. The five FIFOs
+carry commands and write beats toward memory and read beats and write
+responses back. Their pointers and the two flags of the reset handshake cross
+through two-flop synchronizers, and the FIFO rows are read in the other domain
+only under a synchronized pointer. Each crossing path is bounded to one
+``clk_core`` period (7.5 ns), with hold ignored. The sign-off run checks in
+functional mode that every crossing has the structure of its scheme.
+
+===================  ================  ==================================  ====================================
+Crossing             Scheme            Registers                           Reason
+===================  ================  ==================================  ====================================
+FIFO pointers        ``synchroniser``  ``u_*_fifo.read_gray`` and          Gray code, so only one bit changes
+                                       ``write_gray``, into                at each step
+                                       ``u_read_pointer_sync`` and
+                                       ``u_write_pointer_sync``
+Reset handshake      ``synchroniser``  ``core_waiting`` into               Levels, each held until the other
+                                       ``u_mem.u_core_waiting_sync``,      side has answered
+                                       ``mem_ready`` into
+                                       ``u_core.u_mem_ready_sync``
+``rst_core_n``       ``reset``         ``u_core_reset`` in ``clk_core``,   Asserted asynchronously, released
+                                       ``u_mem.u_core_reset`` in           at a clock edge of each domain
+                                       ``clk_mem``
+``rst_mem_n``        ``reset``         ``u_mem.u_mem_reset``               As for ``rst_core_n``, in
+                                                                           ``clk_mem`` only
+AW, AR and W rows    ``qualified``     ``g_row[*].row_data`` into the      A row is loaded only after the
+                                       AXI output registers                synchronized write pointer has
+                                                                           passed it
+R and B rows         ``qualified``     ``g_row[*].row_data`` into          The read mux alone lies between
+                                       ``u_core.r_hold`` and               row and register, whose clock gate
+                                       ``u_core.b_hold``                   opens only for a row behind the
+                                                                           synchronized write pointer
+===================  ================  ==================================  ====================================
+
+In test mode the reset synchronizers are bypassed and both resets are held
+high while the chains shift. Shift mode moves only the scan chains, so it has
+no crossing to check.
+
+
 Pins and layers
 ---------------
 

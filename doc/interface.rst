@@ -9,7 +9,7 @@ fully enough to build a testbench from it. All names are from the home node's
 side: ``rx`` channels come in, ``tx`` channels go out.
 
 The top module is ``merced_hn`` with one parameter, ``TRACKER_DEPTH``
-(default 32, allowed 24 to 48). Everything except the AXI port, ``clk_mem``
+(default 24, allowed 24 to 48). Everything except the AXI port, ``clk_mem``
 and ``rst_mem_n`` is in the ``clk_core`` domain.
 
 Ports

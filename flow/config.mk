@@ -42,6 +42,8 @@ export MACRO_M5_PITCH  := 15.12
 export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := Metal5
 export PLACE_DENSITY     := 0.62
+# Slew limit in ns for the buffering after placement (run P6: 1.0 took WNS from -10.53 to -7.51 ns)
+export PLACE_MAX_SLEW    := 1.0
 # Timing-driven global placement took 16 of 24 minutes at 84,000 cells, too slow for the landing check,
 # so timing is left to the repair steps after placement
 export GPL_TIMING_DRIVEN := 0

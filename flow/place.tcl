@@ -1,6 +1,11 @@
 # Repair and legal placement
 source $::env(FLOW_DIR)/load.tcl
 
+# Buffering for a slew limit well below the kit's 2.5 ns
+# repair_design buffers only to the limits it is given, and at the kit's own it left sg13g2_buf_1 trees
+# driving 0.2 pF with 1.3 ns edges on the worst paths (run P5). The flow's own limit makes it size
+# and split those nets, and sign-off still judges the kit's.
+set_max_transition $::env(PLACE_MAX_SLEW) [current_design]
 estimate_parasitics -placement
 repair_design
 

@@ -36,3 +36,78 @@ reason = "scan flops are swapped and chains stitched after global placement; the
 what = "constant_output"
 names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_arlen", "axi_arsize", "axi_arburst"]
 reason = "every burst is one whole line of four 16-byte INCR beats"
+
+# Line addresses
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+         "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "every access is a whole 64-byte line, so address bits 5:0 are zero"
+
+# Entry index, top bit
+[[allow]]
+what = "constant_output"
+names = ["axi_arid[5]", "rn*_txrsp_flit[21]", "rn*_txdat_flit[163]", "snp_txsnp_flit[7]"]
+reason = "bit 5 of the six-bit entry index (dbid, snoop txnid, ARID) is zero because TRACKER_DEPTH is 24. A depth over 32 uses it, and these names must then leave the list"
+
+# Request address bits 5:4
+[[allow]]
+what = "unread_input"
+names = ["rn*_rxreq_flit[22]", "rn*_rxreq_flit[23]"]
+reason = "addr[5:4] of a request is zero for every line request, and a CfgWrite takes its register from addr[3:0] and its value from addr[31:16]"
+
+# CompAck fields
+[[allow]]
+what = "unread_input"
+names = ["rn*_rxrsp_flit[16]", "rn*_rxrsp_flit[17]", "rn*_rxrsp_flit[18]", "rn*_rxrsp_flit[19]",
+         "rn*_rxrsp_flit[20]", "rn*_rxrsp_flit[21]", "rn*_rxrsp_flit[22]", "rn*_rxrsp_flit[23]",
+         "rn*_rxrsp_flit[24]", "rn*_rxrsp_flit[25]", "rn*_rxrsp_flit[26]"]
+reason = "CompAck is the only flit on rxrsp and names its entry in the txnid field, so its dbid, resp and resp_err fields carry nothing"
+
+# Forwarding requester
+[[allow]]
+what = "unread_input"
+names = ["snp_rxdat_flit[152]", "snp_rxdat_flit[153]"]
+reason = "srcid of a forwarded beat is not needed because the beat's txnid names the entry and only one requester can hold the line dirty"
+
+# FIFO pointers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi.u_*_fifo.read_gray", "u_axi.u_*_fifo.u_write_pointer_sync.d",
+        "u_axi.u_ar_fifo.read_binary[2]", "u_axi.u_aw_fifo.read_binary[2]", "u_axi.u_b_fifo.read_binary[2]",
+        "u_axi.u_r_fifo.read_binary[3]", "u_axi.u_w_fifo.read_binary[3]"]
+reason = "Gray-coded pointer into a two-flop synchronizer. Synthesis merges the top Gray bit with the top binary bit, and the write pointer flops take the name of the synchronizer's input"
+
+# Reset handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi.core_waiting", "u_axi.mem_ready"]
+reason = "handshake level into a two-flop synchronizer, held until the far side has answered"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_reset.reset_stage*", "u_axi.u_mem.u_core_reset.reset_stage*"]
+reason = "asserted asynchronously and released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_mem_n"]
+to = ["u_axi.u_mem.u_mem_reset.reset_stage*"]
+reason = "asserted asynchronously and released through a reset synchronizer in clk_mem"
+
+# FIFO rows toward memory
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi.u_aw_fifo.g_row[*].row_data", "u_axi.u_ar_fifo.g_row[*].row_data", "u_axi.u_w_fifo.g_row[*].row_data"]
+reason = "a row is loaded into the AXI output registers only once the synchronized write pointer has passed it, and is not written again before the synchronized read pointer has left it"
+
+# FIFO rows back to the core
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi.u_r_fifo.g_row[*].row_data", "u_axi.u_b_fifo.g_row[*].row_data"]
+to = ["u_axi.u_core.r_hold", "u_axi.u_core.b_hold"]
+reason = "a row reaches r_hold or b_hold through the read mux alone, and their clock gates open only for a row behind the synchronized write pointer"
