@@ -186,8 +186,9 @@ OWN_CHECKS := scan-shift fourstate utilization clock-tree topmetal2 rc-correlati
 signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	$(MAKE) -k signoff-run $(OWN_CHECKS)
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 scan-shift:
 	@mkdir -p $(CHECK_DIR)
