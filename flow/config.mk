@@ -48,8 +48,9 @@ export PLACE_MAX_SLEW    := 1.0
 # so timing is left to the repair steps after placement
 export GPL_TIMING_DRIVEN := 0
 # Setup repair covers this percentage of the violating endpoints, with this many passes on each.
-# At 63,557 cells 5% took 2.7 minutes and gave 2.2 ns more than 1% (run P5)
-export PLACE_REPAIR_ENDPOINTS := 5
+# With the slew limit in, a further repair of 50% after P6's 5% took 11 minutes on one thread and
+# gave WNS -2.61 ns and TNS -476 ns, against -7.51 and -8,936 (run record P6)
+export PLACE_REPAIR_ENDPOINTS := 50
 export PLACE_REPAIR_PASSES    := 5
 
 # Clock tree

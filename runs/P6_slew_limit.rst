@@ -60,4 +60,23 @@ Count  Sum (ns)    Worst (ns)  Start and end
 52     -159.3      -3.94       the arbiter's pick (``config_port``) to ``pick_flit``
 =====  ==========  ==========  ========================================================
 
-These cones are the next RTL work. The goal of -0.375 ns is not reached.
+Wider repair
+------------
+
+With the slew limit in, the capped repair no longer stalls. Two further
+repairs of P6's database before legal placement, on one thread, each
+starting from the 5% repair:
+
+=============================  ==========  ==========  =========  ==========  =========
+Further repair                 WNS         TNS         Failing    Area        Time
+=============================  ==========  ==========  =========  ==========  =========
+none (P6)                      -7.51 ns    -8,936 ns   3,634      2,192,883   -
+20% of the failing endpoints   -3.17 ns    -1,475 ns   1,419      2,199,366   6.6 min
+50% of the failing endpoints   -2.61 ns    -476 ns     719        2,202,456   10.6 min
+=============================  ==========  ==========  =========  ==========  =========
+
+The 50% repair resized 1,793 cells upward, inserted 353 buffers, removed 168
+and swapped pins on 335 cells, for 0.4% more area. The placement stage now
+repairs 50% of the failing endpoints. The worst endpoint after it is the snoop
+timeout scan (``u_snoop`` into ``expired_valid``), and the cones above are
+still the RTL work. The goal of -0.375 ns is not reached.
