@@ -76,6 +76,11 @@ P3     Snoop selection, context write                               n+3
 P4     Snoop flit on the north pins, sampled by the requesters      n+4
 =====  ===========================================================  ============
 
+In P3 the snoop of the entry allocated in P2 leaves from the tracker's
+registered copy of the request. Entries that wait to snoop, behind a finished
+predecessor or a busy snoop bus, are picked round robin a cycle ahead, so
+under contention a snoop can leave a cycle later than n+4.
+
 P2 is the critical stage and must not be split, because its result (the
 entry and the quota counts) is what the next request in P2 depends on. To fit
 it in 7.5 ns we compute most of its inputs a cycle early. In the cycle before
@@ -101,8 +106,25 @@ Because the list is one cycle old, an entry that completes in cycle t is not
 a candidate before cycle t+2. This costs at most one cycle of extra retry
 after the tracker has been full, and it never lets an entry be taken twice.
 
+Comp, DBIDResp and CompDBIDResp of the entries leave through one registered
+selector for each port, a cycle after the entry asks. The entry picked last is
+left out of the next pick. Entries that ask to write memory join the write
+order ring through a register, so AW and W can leave a cycle later than the
+entry's request to write. Neither timing is fixed at the pins.
+
+Entries that are done retire one a cycle, lowest index first, and the choice
+is registered. The chosen entry retires at the next edge, and P2 may allocate
+it at that same edge, so the free list and the quota counts see it a cycle
+earlier than its own flags do. The grant decision and the quota flags count
+an entry that retires at the next edge as gone already, which keeps the
+six-cycle bound of the interface for a requester that drops below its quota.
+
 A request that matches one or more entries is allocated an entry linked
-behind the youngest of them and waits until that entry completes. An entry
+behind the youngest of them and waits until that entry completes. It starts
+in the cycle in which that entry retires, which is at least one cycle after
+the entry is done. An entry that was busy in P2 cannot retire in P3, so the
+link found in P2 always reaches a live entry (an assertion in the RTL checks
+this). An entry
 that completes in the P2 cycle is left out of the compare, so that no
 request links behind an entry that has already gone (R8). If it did, the new
 entry would wait for a completion that has happened, and the line would hang
@@ -135,10 +157,13 @@ The round-robin order lets at most three grants to other requesters pass
 before a requester below its quota gets its own. Quotas may add up to more than the
 tracker holds, which is the normal setting (6 each at 24 entries).
 
-Each port keeps a response queue for ``txrsp``. A port takes part in P1 only
-while its queue has room for a RetryAck for each of its requests in P1 and
-P2, so a retry never waits for a ``txrsp`` credit and no request flit is
-lost (R5). Every request flit is therefore consumed in the cycle after it
+RetryAck, and the Comp of a packet that takes no entry, are registered after
+P2 and reach the port's response queue one cycle later. Each port keeps a
+response queue for ``txrsp``. A port takes part in P1 only while its queue has
+room for a RetryAck for each of its requests in P1, in P2 and in that
+register, so a retry never waits for a ``txrsp`` credit and no request flit is
+lost (R5). The retry counts take a RetryAck from the register, so that no
+PCrdGrant can pass the RetryAck it answers. Every request flit is therefore consumed in the cycle after it
 reaches the head of the arbiter, whether it is accepted or retried.
 
 Configuration packets (CfgWrite) go through P1 and P2 like other requests but
@@ -454,7 +479,13 @@ the cycle is chosen from the heads of the source queues (forwarded data, the
 AXI R register and the four ports' write data) into a write stage, and only
 for a bank whose queue will have room in the next cycle. In the next cycle the
 staged beat is checked against its entry, written or queued, and reported to
-the entry, so no entry or macro input waits on the choice itself. When a
+the entry, so no entry or macro input waits on the choice itself. The choice
+sees each bank's room from registers and from the row compares of the
+registered read command, never from the read decision. The write stage loads
+only the control fields. The 144 data bits are taken in the write cycle by a
+registered one-hot pick from the source queues, which still show the payload
+of the head they gave up in the previous cycle. A beat from memory waits for
+room in both banks, because its beat number is known late. When a
 write and a read meet on one bank, the read goes first and the write waits in
 a two-entry queue of that bank. A read that finds its beat in the queue takes
 it from there. Two entries are enough, because the next write beat goes to
@@ -478,7 +509,9 @@ a context read (R12). Macro B is written with each write beat of a partial
 line and read once before the memory write. Full lines do not use it, since
 the full-line flag stands for the mask.
 
-Each macro has one port, and its writes take priority. Its reads still find
+Each macro has one port, and its writes take priority. Macro B is written a
+cycle after the buffer has checked the beat against its entry, from
+registers, so a read of macro B is granted within two cycles. Its reads still find
 free cycles, because memory-bound transactions finish no faster than AXI
 carries them. The R and W channels each move one beat per ``clk_mem`` cycle,
 which is at most 0.19 lines per ``clk_core`` cycle each way. A memory-bound

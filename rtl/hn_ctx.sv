@@ -4,7 +4,7 @@
 // Both macros are single-port and their writes go first. A is written in P3 for requests
 // that move data, and read when such an entry issues to memory. B is written with each
 // beat of a partial write and read once before its memory write. The buffer write port
-// holds back requester beats while a B read waits, so that read is granted at once.
+// holds back requester beats while a B read waits, so that read is granted within two cycles.
 module hn_ctx (
   input  logic        clk,
   input  logic        rst_n,
@@ -46,21 +46,42 @@ module hn_ctx (
     .rdata  (context_out)
   );
 
-  // Macro B, sixteen mask bits a beat
+  // Macro B, sixteen mask bits a beat. A mask write goes to the macro one cycle after the
+  // buffer's entry check, from registers, so that check stays off the macro inputs. The mask
+  // of an entry is read only after its entry has seen the last beat and queued its write,
+  // which is two cycles later at the earliest.
+  logic        mask_store_valid;
+  logic [5:0]  mask_store_index;
+  logic [1:0]  mask_store_dataid;
+  logic [15:0] mask_store_enable;
   logic [63:0] mask_wdata;
   logic [63:0] mask_wmask;
   logic [63:0] mask_out;
   logic        mask_read_stage;
 
-  assign mask_read_grant = mask_read_request && !mask_write_valid;
-  assign mask_wdata = {4{mask_write_enable}};
-  assign mask_wmask = 64'hFFFF << {mask_write_dataid, 4'b0000};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_store_valid <= 1'b0;
+      mask_store_index <= '0;
+      mask_store_dataid <= '0;
+      mask_store_enable <= '0;
+    end else begin
+      mask_store_valid <= mask_write_valid;
+      mask_store_index <= mask_write_index;
+      mask_store_dataid <= mask_write_dataid;
+      mask_store_enable <= mask_write_enable;
+    end
+  end
+
+  assign mask_read_grant = mask_read_request && !mask_store_valid;
+  assign mask_wdata = {4{mask_store_enable}};
+  assign mask_wmask = 64'hFFFF << {mask_store_dataid, 4'b0000};
 
   hn_sram_64x64 u_ctx_b (
     .clk    (clk),
-    .enable (mask_write_valid || mask_read_request),
-    .write  (mask_write_valid),
-    .addr   (mask_write_valid ? mask_write_index : mask_read_index),
+    .enable (mask_store_valid || mask_read_request),
+    .write  (mask_store_valid),
+    .addr   (mask_store_valid ? mask_store_index : mask_read_index),
     .wdata  (mask_wdata),
     .wmask  (mask_wmask),
     .rdata  (mask_out)

@@ -80,18 +80,23 @@ module hn_databuf
   localparam logic [1:0] SOURCE_MEMORY = 2'd1;
   localparam logic [1:0] SOURCE_PORT = 2'd2;
 
-  // Registered read command
+  // Registered read command. The bank is also kept one-hot with the valid, for the bank
+  // read that the choice waits on. It is not the same function as the bank flop, so synthesis
+  // keeps it apart from the wide bypass select.
   logic       command_valid;
   logic       command_bank;
+  logic [1:0] command_to;
   logic [7:0] command_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
       command_bank <= 1'b0;
+      command_to <= '0;
       command_row <= '0;
     end else begin
       command_valid <= read_valid;
+      command_to <= {read_valid && read_dataid[0], read_valid && !read_dataid[0]};
       if (read_valid) begin
         command_bank <= read_dataid[0];
         command_row <= {read_index, read_slot, read_dataid[1]};
@@ -109,18 +114,24 @@ module hn_databuf
   logic [1:0][1:0][143:0] queue_data;
   logic [1:0][1:0][15:0]  queue_enable;
   logic [1:0][1:0]        queue_whole;
-  logic [1:0]             hit_now;
   logic                   whole_hit;
-  logic                   newer_hit;
+  logic [1:0][1:0]        bank_hit;
+  logic [1:0]             bank_whole;
+  logic [1:0]             bank_newer;
 
   // A read whose row sits in the queue with every byte takes it from there and leaves the
-  // bank free, so the queue can drain in the same cycle
-  for (genvar s = 0; s < 2; s++) begin : g_hit
-    assign hit_now[s] = queue_valid[command_bank][s] && (queue_row[command_bank][s] == command_row);
+  // bank free, so the queue can drain in the same cycle. The hits are worked out in both banks
+  // and picked by the command bank last, which keeps that flop off the row compares.
+  for (genvar b = 0; b < 2; b++) begin : g_hit
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+      assign bank_hit[b][s] = queue_valid[b][s] && (queue_row[b][s] == command_row);
+    end
+
+    assign bank_whole[b] = (bank_hit[b] != 2'b00) && ((bank_hit[b] & ~queue_whole[b]) == 2'b00);
+    assign bank_newer[b] = bank_hit[b][!queue_older[b]] ? !queue_older[b] : queue_older[b];
   end
 
-  assign whole_hit = command_valid && (hit_now != 2'b00) && ((hit_now & ~queue_whole[command_bank]) == 2'b00);
-  assign newer_hit = hit_now[!queue_older[command_bank]] ? !queue_older[command_bank] : queue_older[command_bank];
+  assign whole_hit = command_valid && (command_bank ? bank_whole[1] : bank_whole[0]);
 
   // Write stage
   logic                   stage_valid;
@@ -130,117 +141,93 @@ module hn_databuf
   logic [DEPTH-1:0]       stage_entry;
   logic [1:0]             stage_dataid;
   logic [3:0]             stage_beat;
-  logic [143:0]           stage_data;
+  logic [3:0]             port_beat_staged;
+  logic [5:0]             stage_pick;
+  logic                   stage_poison;
+  logic [143:0]           memory_word;
   logic [15:0]            stage_enable;
   logic                   stage_error;
   logic                   stage_dirty;
 
   // A new beat is chosen only for a bank whose queue will have a free slot in the next
   // cycle, counting the beat in the stage now, so the stage never has to wait. The staged beat
-  // counts before its entry check, which keeps the check out of the choice.
+  // counts before its entry check, which keeps the check out of the choice. A queue drains in
+  // this cycle unless its bank is read, and the bank read comes from registers and the row
+  // compares alone. Forwarded lines often bring one beat number after another to one bank, and
+  // then every beat passes through the queue while the read takes it from there.
   for (genvar b = 0; b < 2; b++) begin : g_room
     logic staged;
+    logic read_now;
 
     assign staged = stage_valid && (stage_dataid[0] == 1'(b));
+    assign read_now = command_to[b] && !bank_whole[b];
 
     always_comb begin
-      case ({queue_valid[b][0], queue_valid[b][1]})
+      case (queue_valid[b])
         2'b00: bank_room[b] = 1'b1;
-        2'b11: bank_room[b] = drain[b] && !staged;
-        default: bank_room[b] = drain[b] || !staged;
+        2'b11: bank_room[b] = !read_now && !staged;
+        default: bank_room[b] = !read_now || !staged;
       endcase
     end
   end
 
   // Choice among the sources: the ports round robin, then forward, memory and port data
-  // taking turns when more than one has a beat ready. The room of the two banks comes last,
-  // so the choice is made for each of its four values and picked by it.
-  typedef struct packed {
-    logic       forward;
-    logic       memory;
-    logic       port;
-    logic [1:0] winner;
-  } choice_t;
+  // taking turns when more than one has a beat ready, each take one-hot. A memory beat waits
+  // for room in both banks, because its beat number comes late from the entry's data-valid
+  // bits.
+  logic [1:0] port_last;
+  logic [1:0] source_last;
+  logic [3:0] port_bank;
+  logic [3:0] port_ready;
+  logic [3:0] port_grant;
+  logic       port_found;
+  logic       forward_ok;
+  logic       memory_ok;
+  logic       take_port;
+  logic [1:0] port_winner;
 
-  function automatic choice_t choose(input logic [1:0] room, input logic forward_in, input logic forward_bank,
-                                     input logic memory_in, input logic memory_bank, input logic [3:0] port_in,
-                                     input logic [3:0] port_bank, input logic [1:0] last_port,
-                                     input logic [1:0] last_source);
-    choice_t    result;
-    logic [3:0] ready;
-    logic       found;
-    logic       forward_ok;
-    logic       memory_ok;
+  for (genvar p = 0; p < 4; p++) begin : g_port_ready
+    assign port_bank[p] = port_flit[p][WDAT_DATAID_LSB];
+    assign port_ready[p] = port_valid[p] && !port_hold && bank_room[port_bank[p]];
+  end
 
-    ready = port_in & ((port_bank & {4{room[1]}}) | (~port_bank & {4{room[0]}}));
-    found = 1'b0;
-    result.winner = last_port;
+  always_comb begin
+    port_grant = '0;
+    port_found = 1'b0;
+    port_winner = port_last;
     for (int k = 1; k <= 4; k++) begin
-      if (!found && ready[2'(last_port + 2'(k))]) begin
-        found = 1'b1;
-        result.winner = 2'(last_port + 2'(k));
+      if (!port_found && port_ready[2'(port_last + 2'(k))]) begin
+        port_found = 1'b1;
+        port_grant[2'(port_last + 2'(k))] = 1'b1;
+        port_winner = 2'(port_last + 2'(k));
       end
     end
+  end
 
-    forward_ok = forward_in && room[forward_bank];
-    memory_ok = memory_in && room[memory_bank];
-    case (last_source)
+  assign forward_ok = forward_valid && bank_room[forward_dataid[0]];
+  assign memory_ok = memory_valid && (&bank_room);
+
+  always_comb begin
+    case (source_last)
       SOURCE_FORWARD: begin
-        result.memory = memory_ok;
-        result.port = !memory_ok && found;
-        result.forward = !memory_ok && !found && forward_ok;
+        memory_take = memory_ok;
+        take_port = !memory_ok && port_found;
+        forward_take = !memory_ok && !port_found && forward_ok;
       end
       SOURCE_MEMORY: begin
-        result.port = found;
-        result.forward = !found && forward_ok;
-        result.memory = !found && !forward_ok && memory_ok;
+        take_port = port_found;
+        forward_take = !port_found && forward_ok;
+        memory_take = !port_found && !forward_ok && memory_ok;
       end
       default: begin
-        result.forward = forward_ok;
-        result.memory = !forward_ok && memory_ok;
-        result.port = !forward_ok && !memory_ok && found;
+        forward_take = forward_ok;
+        memory_take = !forward_ok && memory_ok;
+        take_port = !forward_ok && !memory_ok && port_found;
       end
     endcase
-    return result;
-  endfunction
-
-  logic [1:0]   port_last;
-  logic [1:0]   source_last;
-  logic [3:0]   port_offer;
-  logic [3:0]   port_bank;
-  logic [1:0]   port_winner;
-  logic         take_port;
-  choice_t      choice_for [4];
-  choice_t      choice;
-
-  for (genvar p = 0; p < 4; p++) begin : g_port_offer
-    assign port_offer[p] = port_valid[p] && !port_hold;
-    assign port_bank[p] = port_flit[p][WDAT_DATAID_LSB];
   end
 
-  for (genvar r = 0; r < 4; r++) begin : g_choice
-    assign choice_for[r] = choose(2'(r), forward_valid, forward_dataid[0], memory_valid, memory_dataid[0],
-                                  port_offer, port_bank, port_last, source_last);
-  end
-
-  assign choice = choice_for[bank_room];
-  assign forward_take = choice.forward;
-  assign memory_take = choice.memory;
-  assign take_port = choice.port;
-  assign port_winner = choice.winner;
-
-  // Entry of each source's head, one-hot
-  logic [DEPTH-1:0]       forward_entry;
-  logic [DEPTH-1:0]       memory_entry;
-  logic [3:0][DEPTH-1:0]  port_entry;
-
-  for (genvar e = 0; e < DEPTH; e++) begin : g_head_entry
-    assign forward_entry[e] = (forward_index == 6'(e));
-    assign memory_entry[e] = (memory_index == 6'(e));
-    for (genvar p = 0; p < 4; p++) begin : g_port
-      assign port_entry[p][e] = (port_flit[p][WDAT_TXNID_LSB +: 12] == 12'(e));
-    end
-  end
+  assign port_pop = port_grant & {4{take_port}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -254,10 +241,6 @@ module hn_databuf
     end
   end
 
-  for (genvar p = 0; p < 4; p++) begin : g_pop
-    assign port_pop[p] = take_port && (port_winner == 2'(p));
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_last <= 2'd3;
@@ -266,21 +249,82 @@ module hn_databuf
     end
   end
 
-  // Stage load
-  logic [WDAT_FLIT_WIDTH-1:0] port_head;
-  logic                       port_error;
-  logic                       stage_load;
-  logic                       stage_clock;
+  // Fields of every source head, ahead of the choice
+  logic [DEPTH-1:0]      forward_entry;
+  logic [DEPTH-1:0]      memory_entry;
+  logic [3:0][DEPTH-1:0] port_entry;
+  logic [3:0]            port_error;
+  logic [3:0]            port_dirty;
 
-  assign port_head = port_flit[port_winner];
-  assign port_error = (port_head[WDAT_ERR_LSB +: 2] != ERR_OK);
+  for (genvar e = 0; e < DEPTH; e++) begin : g_head_entry
+    assign forward_entry[e] = (forward_index == 6'(e));
+    assign memory_entry[e] = (memory_index == 6'(e));
+    for (genvar p = 0; p < 4; p++) begin : g_port
+      assign port_entry[p][e] = (port_flit[p][WDAT_TXNID_LSB +: 12] == 12'(e));
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_port_fields
+    assign port_error[p] = (port_flit[p][WDAT_ERR_LSB +: 2] != ERR_OK);
+    assign port_dirty[p] = (port_flit[p][WDAT_OPCODE_LSB +: 3] == WDAT_COPY_BACK)
+                        && (port_flit[p][WDAT_RESP_LSB +: 3] == WDAT_RESP_UD);
+  end
+
+  // Stage load. Only the fields that the entry check and the bank need are loaded here, as an
+  // AND-OR of the sources by their one-hot takes. The 144 data bits of a forwarded or port
+  // beat are taken in the next cycle from the queue that it left, which shows the payload of
+  // its last head for one more cycle, so the takes never reach the data bits. Memory data sit
+  // in a register that only its own clock gate loads.
+  logic                   stage_load;
+  logic                   stage_clock;
+  logic                   memory_clock;
+  logic [1:0]             load_source;
+  logic [1:0]             load_port;
+  logic [5:0]             load_index;
+  logic [DEPTH-1:0]       load_entry;
+  logic [DEPTH-1:0]       load_port_entry;
+  logic [1:0]             load_dataid;
+  logic [3:0]             load_beat;
+  logic [3:0]             load_port_beat;
+  logic [15:0]            load_enable;
+  logic                   load_error;
+  logic                   load_poison;
+  logic                   load_dirty;
+
   assign stage_load = forward_take || memory_take || take_port;
+
+  always_comb begin
+    load_source = forward_take ? SOURCE_FORWARD : (memory_take ? SOURCE_MEMORY : SOURCE_PORT);
+    load_port = port_winner & {2{take_port}};
+    load_index = ({6{forward_take}} & forward_index) | ({6{memory_take}} & memory_index);
+    load_port_entry = '0;
+    load_dataid = ({2{forward_take}} & forward_dataid) | ({2{memory_take}} & memory_dataid);
+    load_beat = ({4{forward_take}} & (4'b0001 << forward_dataid)) | ({4{memory_take}} & (4'b0001 << memory_dataid));
+    load_port_beat = '0;
+    load_enable = {16{forward_take || memory_take}};
+    load_poison = 1'b0;
+    load_dirty = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      load_index = load_index | ({6{port_pop[p]}} & port_flit[p][WDAT_TXNID_LSB +: 6]);
+      load_port_entry = load_port_entry | ({DEPTH{port_pop[p]}} & port_entry[p]);
+      load_dataid = load_dataid | ({2{port_pop[p]}} & port_flit[p][WDAT_DATAID_LSB +: 2]);
+      load_port_beat = load_port_beat | ({4{port_pop[p]}} & (4'b0001 << port_flit[p][WDAT_DATAID_LSB +: 2]));
+      load_enable = load_enable | ({16{port_pop[p]}} & port_flit[p][WDAT_BE_LSB +: 16]);
+      load_poison = load_poison | (port_pop[p] && port_error[p]);
+      load_dirty = load_dirty | (port_pop[p] && port_dirty[p]);
+    end
+    load_beat = load_beat | load_port_beat;
+    load_error = (memory_take && memory_error) || load_poison;
+    load_entry = ({DEPTH{forward_take}} & forward_entry) | ({DEPTH{memory_take}} & memory_entry) | load_port_entry;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
+      stage_pick <= '0;
     end else begin
       stage_valid <= stage_load;
+      stage_pick <= {port_pop, memory_take, forward_take};
     end
   end
 
@@ -291,7 +335,9 @@ module hn_databuf
     .gclk    (stage_clock)
   );
 
-  // Poisoned requester beats get inverted parity, so that the read-out reports them
+  // The entries' repeat check reads port_beat_staged, the port beat again and zero for other
+  // sources. It is not the same function as the beat, so synthesis keeps it apart from the
+  // beat's wide fanout to the tracker.
   always_ff @(posedge stage_clock or negedge rst_n) begin
     if (!rst_n) begin
       stage_source <= SOURCE_PORT;
@@ -300,44 +346,51 @@ module hn_databuf
       stage_entry <= '0;
       stage_dataid <= '0;
       stage_beat <= '0;
-      stage_data <= '0;
+      port_beat_staged <= '0;
       stage_enable <= '0;
       stage_error <= 1'b0;
-      stage_dirty <= 1'b0;
-    end else if (forward_take) begin
-      stage_source <= SOURCE_FORWARD;
-      stage_port <= '0;
-      stage_index <= forward_index;
-      stage_entry <= forward_entry;
-      stage_dataid <= forward_dataid;
-      stage_beat <= 4'b0001 << forward_dataid;
-      stage_data <= {forward_parity, forward_data};
-      stage_enable <= '1;
-      stage_error <= 1'b0;
-      stage_dirty <= 1'b0;
-    end else if (memory_take) begin
-      stage_source <= SOURCE_MEMORY;
-      stage_port <= '0;
-      stage_index <= memory_index;
-      stage_entry <= memory_entry;
-      stage_dataid <= memory_dataid;
-      stage_beat <= 4'b0001 << memory_dataid;
-      stage_data <= {memory_parity, memory_data};
-      stage_enable <= '1;
-      stage_error <= memory_error;
+      stage_poison <= 1'b0;
       stage_dirty <= 1'b0;
     end else begin
-      stage_source <= SOURCE_PORT;
-      stage_port <= port_winner;
-      stage_index <= port_head[WDAT_TXNID_LSB +: 6];
-      stage_entry <= port_entry[port_winner];
-      stage_dataid <= port_head[WDAT_DATAID_LSB +: 2];
-      stage_beat <= 4'b0001 << port_head[WDAT_DATAID_LSB +: 2];
-      stage_data <= {port_error ? ~port_head[143:128] : port_head[143:128], port_head[127:0]};
-      stage_enable <= port_head[WDAT_BE_LSB +: 16];
-      stage_error <= port_error;
-      stage_dirty <= (port_head[WDAT_OPCODE_LSB +: 3] == WDAT_COPY_BACK) && (port_head[WDAT_RESP_LSB +: 3] == WDAT_RESP_UD);
+      stage_source <= load_source;
+      stage_port <= load_port;
+      stage_index <= load_index;
+      stage_entry <= load_entry;
+      stage_dataid <= load_dataid;
+      stage_beat <= load_beat;
+      port_beat_staged <= load_port_beat;
+      stage_enable <= load_enable;
+      stage_error <= load_error;
+      stage_poison <= load_poison;
+      stage_dirty <= load_dirty;
     end
+  end
+
+  hn_clock_gate u_memory_gate (
+    .clk     (clk),
+    .enable  (memory_take),
+    .scan_en (scan_en),
+    .gclk    (memory_clock)
+  );
+
+  always_ff @(posedge memory_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_word <= '0;
+    end else begin
+      memory_word <= {memory_parity, memory_data};
+    end
+  end
+
+  // Data of the staged beat. Poisoned requester beats get inverted parity, so that the
+  // read-out reports them.
+  logic [143:0] stage_data;
+
+  always_comb begin
+    stage_data = ({144{stage_pick[0]}} & {forward_parity, forward_data}) | ({144{stage_pick[1]}} & memory_word);
+    for (int p = 0; p < 4; p++) begin
+      stage_data = stage_data | ({144{stage_pick[2 + p]}} & port_flit[p][143:0]);
+    end
+    stage_data[143:128] = stage_data[143:128] ^ {16{stage_poison}};
   end
 
   // The staged entry again, one vector for each source and cleared when no beat is staged, so
@@ -354,7 +407,7 @@ module hn_databuf
     end else begin
       forward_staged <= forward_entry & {DEPTH{forward_take}};
       memory_staged <= memory_entry & {DEPTH{memory_take}};
-      port_staged <= port_entry[port_winner] & {DEPTH{take_port}};
+      port_staged <= load_port_entry;
     end
   end
 
@@ -375,7 +428,7 @@ module hn_databuf
     assign written_forward[e] = forward_staged[e] && collecting[e];
     assign written_memory[e] = memory_staged[e] && read_outstanding[e] && memory_up;
     assign written_port[e] = port_staged[e] && expects_data[e]
-                          && (entry_requester[e] == stage_port) && ((in_valid[e] & stage_beat) == '0);
+                          && (entry_requester[e] == stage_port) && ((in_valid[e] & port_beat_staged) == '0);
   end
 
   assign stage_slot = stage_forward ? |(stage_entry & forward_slot) : stage_memory;
@@ -403,7 +456,7 @@ module hn_databuf
   assign write_whole = &stage_enable;
 
   // Byte mask of partial lines
-  assign mask_write_valid = stage_port_beat && write_valid && stage_partial;
+  assign mask_write_valid = stage_port_beat && (|written_port) && stage_partial;
   assign mask_write_index = stage_index;
   assign mask_write_dataid = stage_dataid;
   assign mask_write_enable = stage_enable;
@@ -416,8 +469,17 @@ module hn_databuf
   logic [1:0][143:0]      macro_mask;
   logic [1:0][143:0]      macro_out;
 
+  // The macro takes its data, mask and write row from the queue whenever the queue holds a
+  // beat, because a write then can only be a drain. That select and the slot to drain are kept
+  // again in registers of their own, so the wide data and mask selects neither wait for the
+  // read command nor load the flops that the choice reads.
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic       new_write;
+    logic       queued;
+    logic       held;
+    logic       held_slot;
+    logic [1:0] valid_next;
+    logic       older_next;
     logic       direct;
     logic       enqueue;
     logic       drain_slot;
@@ -425,10 +487,11 @@ module hn_databuf
     logic [1:0] slot_load;
     logic       other_remains;
 
-    assign bank_read[b] = command_valid && (command_bank == 1'(b)) && !whole_hit;
+    assign bank_read[b] = command_to[b] && !bank_whole[b];
     assign new_write = write_valid && (write_bank == 1'(b));
-    assign drain[b] = !bank_read[b] && (|queue_valid[b]);
-    assign direct = !bank_read[b] && !(|queue_valid[b]) && new_write;
+    assign queued = |queue_valid[b];
+    assign drain[b] = !bank_read[b] && queued;
+    assign direct = !bank_read[b] && !queued && new_write;
     assign enqueue = new_write && !direct;
     assign drain_slot = (&queue_valid[b]) ? queue_older[b] : queue_valid[b][1];
     assign free_slot = !queue_valid[b][0] ? 1'b0 : (!queue_valid[b][1] ? 1'b1 : drain_slot);
@@ -436,27 +499,29 @@ module hn_databuf
     assign slot_load[0] = enqueue && (free_slot == 1'b0);
     assign slot_load[1] = enqueue && (free_slot == 1'b1);
 
-    assign macro_enable[b] = bank_read[b] || drain[b] || direct;
-    assign macro_write[b] = drain[b] || direct;
-    assign macro_row[b] = bank_read[b] ? command_row : (drain[b] ? queue_row[b][drain_slot] : write_row);
-    assign macro_data[b] = drain[b] ? queue_data[b][drain_slot] : write_data;
-    assign macro_mask[b] = beat_mask(drain[b] ? queue_enable[b][drain_slot] : write_enable);
+    assign macro_enable[b] = bank_read[b] || queued || new_write;
+    assign macro_write[b] = !bank_read[b] && (queued || new_write);
+    assign macro_row[b] = bank_read[b] ? command_row : (held ? queue_row[b][held_slot] : write_row);
+    assign macro_data[b] = held ? queue_data[b][held_slot] : write_data;
+    assign macro_mask[b] = beat_mask(held ? queue_enable[b][held_slot] : write_enable);
+
+    for (genvar s = 0; s < 2; s++) begin : g_next
+      assign valid_next[s] = slot_load[s] || (queue_valid[b][s] && !(drain[b] && (drain_slot == 1'(s))));
+    end
+
+    assign older_next = enqueue ? (other_remains ? !free_slot : free_slot) : queue_older[b];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         queue_valid[b] <= '0;
         queue_older[b] <= 1'b0;
+        held <= 1'b0;
+        held_slot <= 1'b0;
       end else begin
-        for (int s = 0; s < 2; s++) begin
-          if (slot_load[s]) begin
-            queue_valid[b][s] <= 1'b1;
-          end else if (drain[b] && (drain_slot == 1'(s))) begin
-            queue_valid[b][s] <= 1'b0;
-          end
-        end
-        if (enqueue) begin
-          queue_older[b] <= other_remains ? !free_slot : free_slot;
-        end
+        queue_valid[b] <= valid_next;
+        queue_older[b] <= older_next;
+        held <= |valid_next;
+        held_slot <= (&valid_next) ? older_next : valid_next[1];
       end
     end
 
@@ -557,14 +622,25 @@ module hn_databuf
     .rdata  (macro_out[1][143:96])
   );
 
-  // Queue hits of the read, taken at the read edge
-  logic         read_stage_valid;
-  logic         read_stage_bank;
-  logic [1:0]   read_stage_hit;
-  logic         read_stage_older;
-  logic         read_stage_whole;
-  logic [143:0] whole_data;
-  logic         whole_clock;
+  // Queue hits of the read, taken at the read edge. A partial hit is kept as one-hot slot
+  // selects, the older slot first and the newer one written over it, so that the merge in
+  // the next cycle is an AND-OR of registered selects.
+  logic                 read_stage_valid;
+  logic                 read_stage_bank;
+  logic                 read_stage_whole;
+  logic [1:0][1:0]      read_first;
+  logic [1:0][1:0]      read_second;
+  logic [1:0][1:0]      first_next;
+  logic [1:0][1:0]      second_next;
+  logic [143:0]         whole_data;
+  logic                 whole_clock;
+
+  for (genvar b = 0; b < 2; b++) begin : g_partial
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+      assign first_next[b][s] = command_to[b] && !bank_whole[b] && bank_hit[b][s] && (queue_older[b] == 1'(s));
+      assign second_next[b][s] = command_to[b] && !bank_whole[b] && bank_hit[b][s] && (queue_older[b] != 1'(s));
+    end
+  end
 
   hn_clock_gate u_whole_gate (
     .clk     (clk),
@@ -577,7 +653,7 @@ module hn_databuf
     if (!rst_n) begin
       whole_data <= '0;
     end else begin
-      whole_data <= queue_data[command_bank][newer_hit];
+      whole_data <= command_bank ? queue_data[1][bank_newer[1]] : queue_data[0][bank_newer[0]];
     end
   end
 
@@ -585,15 +661,15 @@ module hn_databuf
     if (!rst_n) begin
       read_stage_valid <= 1'b0;
       read_stage_bank <= 1'b0;
-      read_stage_hit <= '0;
-      read_stage_older <= 1'b0;
       read_stage_whole <= 1'b0;
+      read_first <= '0;
+      read_second <= '0;
     end else begin
       read_stage_valid <= command_valid;
+      read_first <= first_next;
+      read_second <= second_next;
       if (command_valid) begin
         read_stage_bank <= command_bank;
-        read_stage_hit <= whole_hit ? 2'b00 : hit_now;
-        read_stage_older <= queue_older[command_bank];
         read_stage_whole <= whole_hit;
       end
     end
@@ -631,29 +707,34 @@ module hn_databuf
     assign capture[b] = captured;
   end
 
+  logic [143:0] first_data;
+  logic [143:0] second_data;
+  logic [15:0]  second_enable;
+  logic         partial_hit;
+
   always_comb begin
-    logic newer;
-    logic older;
-    newer = !read_stage_older;
-    older = read_stage_older;
+    first_data = '0;
+    second_data = '0;
+    second_enable = '0;
     merged_enable = '0;
-    merged_data = '0;
-    if (read_stage_hit[older]) begin
-      merged_enable = queue_enable[read_stage_bank][older];
-      merged_data = queue_data[read_stage_bank][older];
+    for (int b = 0; b < 2; b++) begin
+      for (int s = 0; s < 2; s++) begin
+        first_data = first_data | ({144{read_first[b][s]}} & queue_data[b][s]);
+        second_data = second_data | ({144{read_second[b][s]}} & queue_data[b][s]);
+        second_enable = second_enable | ({16{read_second[b][s]}} & queue_enable[b][s]);
+        merged_enable = merged_enable | ({16{read_first[b][s] || read_second[b][s]}} & queue_enable[b][s]);
+      end
     end
-    if (read_stage_hit[newer]) begin
-      merged_enable = merged_enable | queue_enable[read_stage_bank][newer];
-      merged_data = (queue_data[read_stage_bank][newer] & beat_mask(queue_enable[read_stage_bank][newer]))
-                  | (merged_data & ~beat_mask(queue_enable[read_stage_bank][newer]));
-    end
+    merged_data = (second_data & beat_mask(second_enable)) | (first_data & ~beat_mask(second_enable));
   end
+
+  assign partial_hit = (read_first != '0) || (read_second != '0);
 
   logic bypass_clock;
 
   hn_clock_gate u_bypass_gate (
     .clk     (clk),
-    .enable  (read_stage_valid && ((read_stage_hit != 2'b00) || read_stage_whole)),
+    .enable  (partial_hit || (read_stage_valid && read_stage_whole)),
     .scan_en (scan_en),
     .gclk    (bypass_clock)
   );
@@ -676,7 +757,7 @@ module hn_databuf
       bypass_used <= 1'b0;
     end else begin
       capture_bank <= read_stage_bank;
-      bypass_used <= read_stage_valid && ((read_stage_hit != 2'b00) || read_stage_whole);
+      bypass_used <= partial_hit || (read_stage_valid && read_stage_whole);
     end
   end
 

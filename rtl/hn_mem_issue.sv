@@ -199,15 +199,29 @@ module hn_mem_issue
   logic [6:0]            ring_issued;
   logic                  push_found;
   logic [DEPTH-1:0]      push_first;
-  logic [5:0]            push_pick;
   logic                  push;
+  logic                  pushed;
+  logic [DEPTH-1:0]      pushed_entry;
+  logic [5:0]            pushed_index;
 
+  // The pick among the entries is registered one-hot before it goes into the ring, because
+  // the entries' flags arrive late. The ring counts the registered push as taken.
   assign push_found = |wants_write;
   assign push_first = DEPTH'(lowest_bit(64'(wants_write)));
-  assign push_pick = one_hot_index(64'(push_first));
-  assign ring_full = (ring_unissued + ring_issued) == 7'(DEPTH);
+  assign ring_full = (ring_unissued + ring_issued + 7'(pushed)) == 7'(DEPTH);
   assign push = push_found && !ring_full;
   assign write_pushed = push_first & {DEPTH{push}};
+  assign pushed_index = one_hot_index(64'(pushed_entry));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pushed <= 1'b0;
+      pushed_entry <= '0;
+    end else begin
+      pushed <= push;
+      pushed_entry <= write_pushed;
+    end
+  end
 
   function automatic logic [RING_WIDTH-1:0] ring_next(input logic [RING_WIDTH-1:0] position);
     return (position == RING_WIDTH'(DEPTH - 1)) ? '0 : position + 1'b1;
@@ -233,6 +247,8 @@ module hn_mem_issue
   logic       load;
   logic       stream_busy;
   logic [2:0] stream_count;
+  logic       stream_taken;
+  logic [2:0] stream_position;
   logic [63:0] stream_mask;
   logic        stream_full;
   logic        retire_now;
@@ -246,7 +262,7 @@ module hn_mem_issue
   assign context_read_index = write_wants_context && (write_turn || !read_wants_context) ? prepare_index : read_index;
   assign prepare_ready = prepare_busy && (prepare_need_context ? prepare_have_context : prepare_have_address)
                       && (!prepare_need_mask || prepare_have_mask);
-  assign load = prepare_ready && !stream_busy && (!wr_cmd_valid || wr_cmd_ready);
+  assign load = prepare_ready && !stream_valid && (!wr_cmd_valid || wr_cmd_ready);
   assign address_request = prepare_busy && !prepare_need_context && !prepare_have_address;
   assign address_index = prepare_index;
 
@@ -265,11 +281,16 @@ module hn_mem_issue
       ring_unissued <= '0;
       ring_issued <= '0;
     end else begin
-      if (push) begin
-        ring[ring_tail] <= push_pick;
+      if (pushed) begin
+        ring[ring_tail] <= pushed_index;
         ring_done[ring_tail] <= 1'b0;
-        slot_of[push_pick] <= ring_tail;
         ring_tail <= ring_next(ring_tail);
+      end
+
+      for (int e = 0; e < DEPTH; e++) begin
+        if (pushed_entry[e]) begin
+          slot_of[e] <= ring_tail;
+        end
       end
 
       if (bresp_valid) begin
@@ -282,13 +303,13 @@ module hn_mem_issue
 
       if (!memory_up) begin
         ring_issue <= retire_now ? ring_next(ring_retire) : ring_retire;
-        ring_unissued <= ring_unissued + ring_issued + 7'(push) - 7'(retire_now);
+        ring_unissued <= ring_unissued + ring_issued + 7'(pushed) - 7'(retire_now);
         ring_issued <= '0;
       end else begin
         if (skip || load) begin
           ring_issue <= ring_next(ring_issue);
         end
-        ring_unissued <= ring_unissued + 7'(push) - 7'(skip || load);
+        ring_unissued <= ring_unissued + 7'(pushed) - 7'(skip || load);
         ring_issued <= ring_issued + 7'(skip || load) - 7'(retire_now);
       end
     end
@@ -352,7 +373,13 @@ module hn_mem_issue
     end
   end
 
-  // AW command and W stream
+  // AW command and W stream. The read scheduler's take comes late in the cycle, so it is only
+  // registered, and the beat count adds it in the next cycle.
+  assign stream_position = stream_count + 3'(stream_taken);
+  assign stream_valid = stream_busy && (stream_position != 3'd4);
+  assign stream_beat = stream_position[1:0];
+  assign stream_strobe = stream_full ? 16'hFFFF : stream_mask[16*stream_beat +: 16];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_cmd_valid <= 1'b0;
@@ -362,6 +389,7 @@ module hn_mem_issue
       wr_cmd_prot <= '0;
       stream_busy <= 1'b0;
       stream_count <= '0;
+      stream_taken <= 1'b0;
       stream_index <= '0;
       stream_slot <= 1'b0;
       stream_mask <= '0;
@@ -369,6 +397,7 @@ module hn_mem_issue
     end else if (!memory_up) begin
       wr_cmd_valid <= 1'b0;
       stream_busy <= 1'b0;
+      stream_taken <= 1'b0;
     end else begin
       if (wr_cmd_valid && wr_cmd_ready) begin
         wr_cmd_valid <= 1'b0;
@@ -382,22 +411,20 @@ module hn_mem_issue
         wr_cmd_prot <= prepare_attributes[6:4];
         stream_busy <= 1'b1;
         stream_count <= '0;
+        stream_taken <= 1'b0;
         stream_index <= prepare_index;
         stream_slot <= write_slot[prepare_index];
         stream_mask <= mask_data;
         stream_full <= write_full[prepare_index] || !prepare_need_mask;
-      end else if (stream_take) begin
-        stream_count <= stream_count + 3'd1;
-        if (stream_count == 3'd3) begin
+      end else begin
+        stream_taken <= stream_take;
+        stream_count <= stream_position;
+        if (stream_position == 3'd4) begin
           stream_busy <= 1'b0;
         end
       end
     end
   end
-
-  assign stream_valid = stream_busy;
-  assign stream_beat = stream_count[1:0];
-  assign stream_strobe = stream_full ? 16'hFFFF : stream_mask[16*stream_beat +: 16];
 
   // Read data and write responses. The beat in the buffer's write stage has not reached its
   // entry's out_valid yet, so it counts as arrived here. The buffer drops beats of entries

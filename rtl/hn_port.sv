@@ -115,8 +115,18 @@ module hn_port
   logic       credit_next;
   logic       read_credit_next;
 
-  // Each count keeps a flag of being nonzero, which is what the choices read. The flags are
-  // worked out with the take of this cycle last.
+  // Each count keeps a flag of being nonzero, which is what the choices read. The counts and
+  // flags are worked out with the take of this cycle last, because it comes late.
+  logic [3:0] txrsp_spent;
+  logic [3:0] txrsp_kept;
+  logic [3:0] txdat_spent;
+  logic [3:0] txdat_kept;
+
+  assign txrsp_spent = txrsp_credit_in ? txrsp_credits : txrsp_credits - 4'd1;
+  assign txrsp_kept = txrsp_credit_in ? txrsp_credits + 4'd1 : txrsp_credits;
+  assign txdat_spent = txdat_credit_in ? txdat_credits : txdat_credits - 4'd1;
+  assign txdat_kept = txdat_credit_in ? txdat_credits + 4'd1 : txdat_credits;
+
   assign credit_next = !send ? (txrsp_credit_in || credit)
                              : (txrsp_credit_in ? credit : (txrsp_credits[3:1] != '0));
   assign read_credit_next = !read_credit_take ? (txdat_credit_in || read_credit)
@@ -133,16 +143,8 @@ module hn_port
     end else begin
       txrsp_credit_in <= txrsp_lcrdv;
       txdat_credit_in <= txdat_lcrdv;
-      case ({txrsp_credit_in, send})
-        2'b10: txrsp_credits <= txrsp_credits + 4'd1;
-        2'b01: txrsp_credits <= txrsp_credits - 4'd1;
-        default: txrsp_credits <= txrsp_credits;
-      endcase
-      case ({txdat_credit_in, read_credit_take})
-        2'b10: txdat_credits <= txdat_credits + 4'd1;
-        2'b01: txdat_credits <= txdat_credits - 4'd1;
-        default: txdat_credits <= txdat_credits;
-      endcase
+      txrsp_credits <= send ? txrsp_spent : txrsp_kept;
+      txdat_credits <= read_credit_take ? txdat_spent : txdat_kept;
       credit <= credit_next;
       read_credit <= read_credit_next;
     end
@@ -181,6 +183,11 @@ module hn_port
     assign early_slot[i] = stored;
   end
 
+  // The P2 decision that writes this queue comes late, so it only selects
+  logic [2:0] early_left;
+
+  assign early_left = early_fill - 3'(early_pop);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       early_write <= '0;
@@ -188,10 +195,10 @@ module hn_port
       early_fill <= '0;
       early_empty <= 1'b1;
     end else begin
-      early_write <= early_write + 2'(early_valid);
+      early_write <= early_valid ? early_write + 2'd1 : early_write;
       early_read <= early_read + 2'(early_pop);
-      early_fill <= early_fill + 3'(early_valid) - 3'(early_pop);
-      early_empty <= !early_valid && (early_empty || ((early_fill == 3'd1) && early_pop));
+      early_fill <= early_valid ? early_left + 3'd1 : early_left;
+      early_empty <= !early_valid && (early_left == 3'd0);
     end
   end
 

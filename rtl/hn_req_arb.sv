@@ -7,9 +7,11 @@ module hn_req_arb
   input  logic [3:0]                      request_valid,
   input  logic [3:0][REQ_FLIT_WIDTH-1:0]  request_flit,
   input  logic [3:0][2:0]                 early_room,
+  input  logic [3:0]                      early_pending,
   output logic [3:0]                      request_pop,
   output logic                            pick_valid,
   output logic [1:0]                      pick_port,
+  output logic [3:0]                      pick_select,
   output logic [REQ_FLIT_WIDTH-1:0]       pick_flit
 );
 
@@ -19,12 +21,13 @@ module hn_req_arb
   logic       found;
   logic       config_ahead;
 
-  // A port needs room for a RetryAck for the request in P2 and for this one
+  // A port needs room for a RetryAck for the request in P2, for the one registered after P2
+  // and for this one
   for (genvar p = 0; p < 4; p++) begin : g_eligible
-    logic in_flight;
+    logic [2:0] in_flight;
 
-    assign in_flight = pick_valid && (pick_port == 2'(p));
-    assign eligible[p] = request_valid[p] && (early_room[p] > {2'b00, in_flight});
+    assign in_flight = 3'(pick_select[p]) + 3'(early_pending[p]);
+    assign eligible[p] = request_valid[p] && (early_room[p] > in_flight);
   end
 
   // No pick behind a CfgWrite, so that the quota flags precomputed for the next request
@@ -51,9 +54,11 @@ module hn_req_arb
       last <= 2'd3;
       pick_valid <= 1'b0;
       pick_port <= '0;
+      pick_select <= '0;
       pick_flit <= '0;
     end else begin
       pick_valid <= found && !config_ahead;
+      pick_select <= request_pop;
       if (found && !config_ahead) begin
         last <= winner;
         pick_port <= winner;

@@ -2,9 +2,10 @@
 //
 // Entry and quota counts are counters, and the flags computed from them are registered, so
 // that P2 only corrects them with the two decisions it has not seen yet (last cycle's
-// allocation and grant) and with this cycle's grant. Reservations are counts: a grant
-// holds one free entry back for its requester, and the credited request then takes the
-// lowest free entry. The grant wins over a same-cycle allocation of the last free entry.
+// allocation and grant), with the retirement of the next edge and with this cycle's grant.
+// Reservations are counts: a grant holds one free entry back for its requester, and the
+// credited request then takes the lowest free entry. The grant wins over a same-cycle
+// allocation of the last free entry.
 module hn_retry #(
   parameter int TRACKER_DEPTH = 32
 ) (
@@ -41,6 +42,21 @@ module hn_retry #(
     end
   end
 
+  // A RetryAck reaches its port's response queue a cycle after P2, and the retried count
+  // follows it, so that no grant can go out ahead of the RetryAck it answers
+  logic       retry_last;
+  logic [1:0] retry_last_port;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retry_last <= 1'b0;
+      retry_last_port <= '0;
+    end else begin
+      retry_last <= retry_valid;
+      retry_last_port <= decision_port;
+    end
+  end
+
   for (genvar r = 0; r < 4; r++) begin : g_counters
     logic granted_here;
     logic credited_here;
@@ -48,7 +64,7 @@ module hn_retry #(
 
     assign granted_here = grant && (grant_port == 2'(r));
     assign credited_here = allocate_credited && (decision_port == 2'(r));
-    assign retried_here = retry_valid && (decision_port == 2'(r));
+    assign retried_here = retry_last && (retry_last_port == 2'(r));
     assign has_reservation[r] = (reserved[r] != '0);
     assign retried_next[r] = retried[r] + 8'(retried_here) - 8'(granted_here);
 
@@ -109,9 +125,10 @@ module hn_retry #(
   // and then picked, so that the retirement choice stays out of the comparators.
   logic [COUNT_WIDTH-1:0]  free_unreserved;
   logic [4:0]              free_compare;
-  logic [4:1]              free_at_least;
-  logic [3:0][5:0]         quota_compare;
-  logic [3:0][3:0]         below_quota;
+  logic [4:1]              free_flags;
+  logic [4:0]              free_at_least;
+  logic [3:0][6:0]         quota_compare;
+  logic [3:0][4:0]         below_quota;
 
   assign free_unreserved = COUNT_WIDTH'(TRACKER_DEPTH) - used - reserved_total;
 
@@ -126,27 +143,30 @@ module hn_retry #(
 
     assign taken = 8'(held[r]) + 8'(reserved[r]);
 
-    // Offset j stands for j - 2 more entries held
-    for (genvar j = 0; j < 6; j++) begin : g_offset
-      assign quota_compare[r][j] = (taken + 8'(j)) < (8'(quota[r]) + 8'd2);
+    // Offset j stands for j - 3 more entries held
+    for (genvar j = 0; j < 7; j++) begin : g_offset
+      assign quota_compare[r][j] = (taken + 8'(j)) < (8'(quota[r]) + 8'd3);
     end
   end
 
+  // Flag k of a requester stands for k - 1 more entries held
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_at_least <= '0;
+      free_flags <= '0;
       below_quota <= '0;
     end else begin
       for (int k = 1; k <= 4; k++) begin
-        free_at_least[k] <= retire_valid ? free_compare[k - 1] : free_compare[k];
+        free_flags[k] <= retire_valid ? free_compare[k - 1] : free_compare[k];
       end
       for (int r = 0; r < 4; r++) begin
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < 5; k++) begin
           below_quota[r][k] <= quota_compare[r][k + 2 - int'(leaving[r])];
         end
       end
     end
   end
+
+  assign free_at_least = {free_flags, 1'b1};
 
   // Decisions of last cycle that the flags have not seen
   logic       last_normal;
@@ -171,13 +191,16 @@ module hn_retry #(
     end
   end
 
-  logic [1:0]      free_taken;
-  logic [3:0][1:0] quota_taken;
+  // The entry that retires at the next edge is counted as gone already. Its retirement was
+  // chosen a cycle after it was done, and this gives the decisions that cycle back.
+  logic [2:0]      free_needed;
+  logic [3:0][2:0] quota_offset;
 
-  assign free_taken = 2'(last_normal) + 2'(last_grant);
+  assign free_needed = 3'(last_normal) + 3'(last_grant) + 3'd1 - 3'(retire_valid);
 
   for (genvar r = 0; r < 4; r++) begin : g_taken
-    assign quota_taken[r] = 2'(last_normal && (last_normal_port == 2'(r))) + 2'(last_grant && (last_grant_port == 2'(r)));
+    assign quota_offset[r] = 3'(last_normal && (last_normal_port == 2'(r))) + 3'(last_grant && (last_grant_port == 2'(r)))
+                           + 3'd1 - 3'(retire_of[r]);
   end
 
   // Round-robin grant
@@ -187,10 +210,10 @@ module hn_retry #(
   logic [1:0] grant_winner;
   logic       grant_room;
 
-  assign grant_room = free_at_least[3'(free_taken) + 3'd1] && !quota_changed;
+  assign grant_room = free_at_least[free_needed] && !quota_changed;
 
   for (genvar r = 0; r < 4; r++) begin : g_wanting
-    assign wanting[r] = retried_any[r] && below_quota[r][quota_taken[r]];
+    assign wanting[r] = retried_any[r] && below_quota[r][quota_offset[r]];
   end
 
   always_comb begin
@@ -221,18 +244,18 @@ module hn_retry #(
   logic free_one_more;
   logic free_two_more;
 
-  assign free_one_more = free_at_least[3'(free_taken) + 3'd1];
-  assign free_two_more = free_at_least[3'(free_taken) + 3'd2];
+  assign free_one_more = free_at_least[free_needed];
+  assign free_two_more = free_at_least[free_needed + 3'd1];
 
   for (genvar r = 0; r < 4; r++) begin : g_accept
-    logic [1:0] next_quota;
+    logic [2:0] next_quota;
     logic       without_grant;
     logic       other_grant;
     logic       own_grant;
 
-    assign next_quota = quota_taken[r] + 2'd1;
-    assign without_grant = free_one_more && below_quota[r][quota_taken[r]];
-    assign other_grant = free_two_more && below_quota[r][quota_taken[r]];
+    assign next_quota = quota_offset[r] + 3'd1;
+    assign without_grant = free_one_more && below_quota[r][quota_offset[r]];
+    assign other_grant = free_two_more && below_quota[r][quota_offset[r]];
     assign own_grant = free_two_more && below_quota[r][next_quota];
     assign accept_ok[r] = !grant ? without_grant : ((grant_port == 2'(r)) ? own_grant : other_grant);
   end

@@ -81,16 +81,15 @@ module hn_rsp
   } tag_t;
 
   // Requester candidates, round robin from the last one sent (the entries above it are kept
-  // as a mask). The pick is made among the entries that were ready in the last cycle and did
-  // not send then, and is checked against the entry and its port's credit now. That keeps
-  // the entries' flags out of the round robin, at one cycle of latency.
+  // as a mask). The pick is made among the entries that were ready (with port credit) in the
+  // last cycle and did not send then, and is checked against the entry and its port's credit
+  // now. That keeps the entries' flags out of the round robin, at one cycle of latency.
   logic [DEPTH-1:0] credit_ok;
   logic [DEPTH-1:0] ready_now;
   logic [DEPTH-1:0] candidate;
   logic [DEPTH-1:0] upper;
   logic [DEPTH-1:0] upper_mask;
   logic [DEPTH-1:0] general_pick;
-  logic             any_found;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_candidate
     assign credit_ok[e] = port_credit[entry_requester[e]];
@@ -99,17 +98,58 @@ module hn_rsp
   end
 
   assign general_pick = DEPTH'((upper != '0) ? lowest_bit(64'(upper)) : lowest_bit(64'(candidate)));
-  assign any_found = |(general_pick & ready_now);
 
-  // Stream path for a forwarded beat being written now
-  logic [DEPTH-1:0] fast_ok;
-  logic             fast;
+  // Stream path for a forwarded beat being written now. Only one entry is written a cycle,
+  // so its port's credit is checked once after the entries are gathered, and not in every
+  // entry.
+  logic [DEPTH-1:0] stream_hit;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_fast
-    assign fast_ok[e] = forward_written[e] && stream_ok[e] && forward_beat[data_beat[e]] && credit_ok[e];
+    assign stream_hit[e] = forward_written[e] && stream_ok[e] && forward_beat[data_beat[e]];
   end
 
-  assign fast = |fast_ok;
+  // Fields of both picks, selected side by side
+  logic [1:0]  general_port;
+  logic [11:0] general_txnid;
+  logic [1:0]  general_beat;
+  logic [2:0]  general_state;
+  logic [1:0]  general_error;
+  logic        general_zero;
+  logic        general_ready;
+  logic [1:0]  forward_port;
+  logic [11:0] forward_txnid;
+  logic [2:0]  forward_state;
+
+  always_comb begin
+    general_port = '0;
+    general_txnid = '0;
+    general_beat = '0;
+    general_state = '0;
+    general_error = '0;
+    general_zero = 1'b0;
+    general_ready = 1'b0;
+    forward_port = '0;
+    forward_txnid = '0;
+    forward_state = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      general_port = general_port | ({2{general_pick[e]}} & entry_requester[e]);
+      general_txnid = general_txnid | ({12{general_pick[e]}} & entry_txnid[e]);
+      general_beat = general_beat | ({2{general_pick[e]}} & data_beat[e]);
+      general_state = general_state | ({3{general_pick[e]}} & data_state[e]);
+      general_error = general_error | ({2{general_pick[e]}} & data_error[e]);
+      general_zero = general_zero | (general_pick[e] && data_zero[e]);
+      general_ready = general_ready | (general_pick[e] && data_ready[e]);
+      forward_port = forward_port | ({2{forward_written[e]}} & entry_requester[e]);
+      forward_txnid = forward_txnid | ({12{forward_written[e]}} & entry_txnid[e]);
+      forward_state = forward_state | ({3{forward_written[e]}} & data_state[e]);
+    end
+  end
+
+  logic any_found;
+  logic fast;
+
+  assign any_found = general_ready && port_credit[general_port];
+  assign fast = (stream_hit != '0) && port_credit[forward_port];
 
   // W stream room, counting beats still in the read pipeline
   logic [2:0] w_fill;
@@ -119,11 +159,17 @@ module hn_rsp
   logic       want_requester;
   logic       memory_turn;
   logic       choose_memory;
+  logic       memory_first;
+  logic       send_fast;
+  logic       send_general;
 
   assign w_room = (w_fill + w_in_flight) < 3'(W_DEPTH);
   assign want_memory = stream_valid && w_room && memory_up;
   assign want_requester = fast || any_found;
   assign choose_memory = want_memory && (memory_turn || !want_requester);
+  assign memory_first = want_memory && memory_turn;
+  assign send_fast = fast && !memory_first;
+  assign send_general = any_found && !fast && !memory_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,57 +181,20 @@ module hn_rsp
       if (want_memory && want_requester) begin
         memory_turn <= !choose_memory;
       end
-      if (!choose_memory && !fast && any_found) begin
+      if (send_general) begin
         upper_mask <= DEPTH'(any_below(64'(general_pick)));
       end
     end
   end
 
-  // The read of this cycle and its tag. The fields of the round-robin pick and of the
-  // forwarded beat's entry are selected side by side, and the stream path picks between them
-  // last.
-  logic [DEPTH-1:0] requester_pick;
-  logic [5:0]       requester_index;
-  logic             sending;
-  logic [1:0]       general_port;
-  logic [11:0]      general_txnid;
-  logic [1:0]       general_beat;
-  logic [2:0]       general_state;
-  logic [1:0]       general_error;
-  logic             general_zero;
-  logic [1:0]       forward_port;
-  logic [11:0]      forward_txnid;
-  logic [2:0]       forward_state;
-  logic [1:0]       pick_port;
-  logic [11:0]      pick_txnid;
-  logic [1:0]       pick_beat;
-  logic [2:0]       pick_state;
-  tag_t             tag;
+  // The read of this cycle and its tag
+  logic [5:0]  requester_index;
+  logic [1:0]  pick_port;
+  logic [11:0] pick_txnid;
+  logic [1:0]  pick_beat;
+  logic [2:0]  pick_state;
+  tag_t        tag;
 
-  always_comb begin
-    general_port = '0;
-    general_txnid = '0;
-    general_beat = '0;
-    general_state = '0;
-    general_error = '0;
-    general_zero = 1'b0;
-    forward_port = '0;
-    forward_txnid = '0;
-    forward_state = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      general_port = general_port | ({2{general_pick[e]}} & entry_requester[e]);
-      general_txnid = general_txnid | ({12{general_pick[e]}} & entry_txnid[e]);
-      general_beat = general_beat | ({2{general_pick[e]}} & data_beat[e]);
-      general_state = general_state | ({3{general_pick[e]}} & data_state[e]);
-      general_error = general_error | ({2{general_pick[e]}} & data_error[e]);
-      general_zero = general_zero | (general_pick[e] && data_zero[e]);
-      forward_port = forward_port | ({2{forward_written[e]}} & entry_requester[e]);
-      forward_txnid = forward_txnid | ({12{forward_written[e]}} & entry_txnid[e]);
-      forward_state = forward_state | ({3{forward_written[e]}} & data_state[e]);
-    end
-  end
-
-  assign requester_pick = fast ? fast_ok : general_pick;
   assign requester_index = fast ? one_hot_index(64'(forward_written)) : one_hot_index(64'(general_pick));
   assign pick_port = fast ? forward_port : general_port;
   assign pick_txnid = fast ? forward_txnid : general_txnid;
@@ -193,8 +202,7 @@ module hn_rsp
   assign pick_state = fast ? forward_state : general_state;
 
   assign stream_take = choose_memory;
-  assign sending = want_requester && !choose_memory;
-  assign data_sent = requester_pick & {DEPTH{sending}};
+  assign data_sent = (stream_hit & {DEPTH{send_fast}}) | (general_pick & {DEPTH{send_general}});
 
   assign read_valid = choose_memory || want_requester;
   assign read_index = choose_memory ? stream_index : requester_index;
@@ -202,7 +210,7 @@ module hn_rsp
   assign read_dataid = choose_memory ? stream_beat : pick_beat;
 
   for (genvar p = 0; p < 4; p++) begin : g_take
-    assign port_credit_take[p] = sending && (pick_port == 2'(p));
+    assign port_credit_take[p] = (send_fast && (forward_port == 2'(p))) || (send_general && (general_port == 2'(p)));
   end
 
   always_comb begin

@@ -1,7 +1,16 @@
 // Receive queue of one credited link channel
+//
+// Slots are written in turn and read through a one-hot read pointer. In a data queue the head
+// bits from CONTROL_LSB up are the fields that the consumer decides on, and they come from a
+// register that follows the head. The payload bits below them show the slot of the head of the
+// cycle before, so that a consumer can take a beat's payload in the cycle after its pop, from
+// registers and without a select of its own. That slot cannot be written again before then,
+// because its credit is returned at the pop at the earliest.
 module hn_rx_queue #(
   parameter int WIDTH = 66,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  // Flits wider than one beat carry their 144 data and parity bits at the bottom
+  parameter int CONTROL_LSB = (WIDTH > 144) ? 144 : WIDTH
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,22 +26,25 @@ module hn_rx_queue #(
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+  localparam int CONTROL_WIDTH = WIDTH - CONTROL_LSB;
 
   logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [DEPTH-1:0]         read_select;
+  logic [DEPTH-1:0]         next_select;
   logic [COUNT_WIDTH-1:0]   fill;
   logic [COUNT_WIDTH-1:0]   granted;
   logic [COUNT_WIDTH-1:0]   to_return;
   logic [WIDTH-1:0]         slot [DEPTH];
+  logic [WIDTH-1:0]         head_slot;
+  logic [WIDTH-1:0]         following;
   logic                     accept;
-  logic                     give;
+  logic                     take;
+  logic                     returning;
 
   assign accept = flitv && (granted != '0);
-
-  // A slot freed this cycle returns its credit at once
-  assign give = (to_return != '0) || (pop && head_valid);
+  assign take = pop && head_valid;
   assign head_valid = (fill != '0);
-  assign head = slot[read_pointer];
+  assign next_select = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
 
   // Slots, each behind its own clock gate
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
@@ -61,26 +73,79 @@ module hn_rx_queue #(
     assign slot[i] = stored;
   end
 
+  // Head and the slot behind it
+  always_comb begin
+    head_slot = '0;
+    following = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_slot = head_slot | ({WIDTH{read_select[i]}} & slot[i]);
+      following = following | ({WIDTH{next_select[i]}} & slot[i]);
+    end
+  end
+
+  // Control fields of the head. After a pop the head is the next slot, or the flit arriving
+  // now when the queue runs empty, because that slot is written at this edge.
+  if (CONTROL_WIDTH > 0) begin : g_control
+    logic [CONTROL_WIDTH-1:0] control;
+    logic                     from_flit;
+    logic [DEPTH-1:0]         last_select;
+    logic [CONTROL_LSB-1:0]   payload;
+
+    assign from_flit = take ? (fill == COUNT_WIDTH'(1)) : (fill == '0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        control <= '0;
+      end else if (from_flit) begin
+        control <= flit[WIDTH-1:CONTROL_LSB];
+      end else if (take) begin
+        control <= following[WIDTH-1:CONTROL_LSB];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_select <= DEPTH'(1);
+      end else begin
+        last_select <= read_select;
+      end
+    end
+
+    always_comb begin
+      payload = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        payload = payload | ({CONTROL_LSB{last_select[i]}} & slot[i][CONTROL_LSB-1:0]);
+      end
+    end
+
+    assign head = {control, payload};
+  end else begin : g_direct
+    assign head = head_slot;
+  end
+
   // Pointers and fill
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= DEPTH'(1);
       fill <= '0;
     end else begin
       if (accept) begin
         write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
 
-      if (pop && head_valid) begin
-        read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      if (take) begin
+        read_select <= next_select;
       end
 
-      fill <= fill + COUNT_WIDTH'(accept) - COUNT_WIDTH'(pop && head_valid);
+      fill <= take ? (fill + COUNT_WIDTH'(accept) - 1'b1) : (fill + COUNT_WIDTH'(accept));
     end
   end
 
-  // Credits: all of them one a cycle after reset, then one for each slot freed
+  // Credits: all of them one a cycle after reset, then one for each slot freed. A slot freed
+  // this cycle returns its credit at once.
+  assign returning = (to_return != '0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       to_return <= COUNT_WIDTH'(DEPTH);
@@ -88,9 +153,10 @@ module hn_rx_queue #(
       lcrdv <= 1'b0;
       error <= 1'b0;
     end else begin
-      to_return <= to_return - COUNT_WIDTH'(give) + COUNT_WIDTH'(pop && head_valid);
-      granted <= granted + COUNT_WIDTH'(give) - COUNT_WIDTH'(accept);
-      lcrdv <= give;
+      to_return <= take ? to_return : (to_return - COUNT_WIDTH'(returning));
+      granted <= take ? (granted + 1'b1 - COUNT_WIDTH'(accept))
+                      : (granted + COUNT_WIDTH'(returning) - COUNT_WIDTH'(accept));
+      lcrdv <= take || returning;
       error <= flitv && !accept;
     end
   end

@@ -1,9 +1,10 @@
 // Snoop issue, response collection and forwarded data intake
 //
-// One entry that wants a snoop is picked a cycle, round robin from the last one sent, and
-// its flit is registered onto the north pins while every requester that is not marked
-// failed has a snoop credit. The four response channels are checked against the entries
-// and passed on, and forwarded beats go to the buffer write port.
+// One snoop is sent a cycle while every requester that is not marked failed has a snoop
+// credit. Entries that wait for a snoop are picked round robin a cycle ahead into a register,
+// and the entry that P2 allocated in the last cycle goes straight out from its own copy of
+// the request when no picked entry is waiting. The four response channels are checked
+// against the entries and passed on, and forwarded beats go to the buffer write port.
 module hn_snoop
   import hn_pkg::*;
 #(
@@ -23,6 +24,11 @@ module hn_snoop
   input  logic [FWD_FLIT_WIDTH-1:0]         snp_rxdat_flit,
   output logic                              snp_rxdat_lcrdv,
 
+  input  logic                              fresh_valid,
+  input  logic                              fresh_linked,
+  input  logic [5:0]                        fresh_index,
+  input  logic [1:0]                        fresh_opcode,
+  input  logic [39:6]                       fresh_address,
   input  logic [TRACKER_DEPTH-1:0]          wants_snoop,
   input  logic [TRACKER_DEPTH-1:0][1:0]     snoop_opcode,
   input  logic [TRACKER_DEPTH-1:0][39:6]    entry_address,
@@ -83,29 +89,52 @@ module hn_snoop
     end
   end
 
-  // Round-robin pick of the next snoop, one-hot. The entries above the last one sent are kept
-  // as a mask.
+  // Round-robin pick for the next cycle, one-hot. The entries above the last one sent are
+  // kept as a mask. The entry sent now is left out, because its flag clears at this edge.
   logic [DEPTH-1:0] upper_mask;
+  logic [DEPTH-1:0] candidate;
   logic [DEPTH-1:0] upper;
+  logic [DEPTH-1:0] next_pick;
   logic [DEPTH-1:0] round_pick;
+  logic             round_valid;
+  logic [5:0]       round_index;
+  logic             issue_round;
+
+  assign candidate = wants_snoop & ~(round_pick & {DEPTH{issue_round}});
+  assign upper = candidate & upper_mask;
+  assign next_pick = DEPTH'((upper != '0) ? lowest_bit(64'(upper)) : lowest_bit(64'(candidate)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_pick <= '0;
+      round_valid <= 1'b0;
+      round_index <= '0;
+    end else begin
+      round_pick <= next_pick;
+      round_valid <= |candidate;
+      round_index <= one_hot_index(64'(next_pick));
+    end
+  end
+
+  // Issue. A CleanUnique write-back reads its address through the entry mux and takes the
+  // cycle.
   logic [DEPTH-1:0] address_pick;
   logic [DEPTH-1:0] chosen_pick;
-  logic             any_found;
-  logic [5:0]       chosen;
+  logic [DEPTH-1:0] fresh_pick;
   logic [1:0]       chosen_opcode;
-
-  assign upper = wants_snoop & upper_mask;
-  assign round_pick = DEPTH'((upper != '0) ? lowest_bit(64'(upper)) : lowest_bit(64'(wants_snoop)));
-  assign any_found = |wants_snoop;
+  logic             go;
+  logic             issue_fresh;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_address_pick
     assign address_pick[e] = (address_index == 6'(e));
+    assign fresh_pick[e] = (fresh_index == 6'(e));
   end
 
-  // A CleanUnique write-back reads its address through this mux and takes the cycle
   assign chosen_pick = address_request ? address_pick : round_pick;
-  assign chosen = one_hot_index(64'(chosen_pick));
-  assign issue = any_found && (&credit_ok) && !address_request;
+  assign go = (&credit_ok) && !address_request;
+  assign issue_round = go && round_valid;
+  assign issue_fresh = go && !round_valid && fresh_valid && !fresh_linked;
+  assign issue = issue_round || issue_fresh;
 
   always_comb begin
     address_value = '0;
@@ -116,7 +145,7 @@ module hn_snoop
     end
   end
 
-  assign snoop_sent = chosen_pick & {DEPTH{issue}};
+  assign snoop_sent = (round_pick & {DEPTH{issue_round}}) | (fresh_pick & {DEPTH{issue_fresh}});
   assign snoop_expect = ~failed;
   assign snoop_partial = |failed;
 
@@ -135,8 +164,8 @@ module hn_snoop
       snp_txsnp_flitv <= 1'b0;
     end else begin
       snp_txsnp_flitv <= issue;
-      if (issue) begin
-        upper_mask <= DEPTH'(any_below(64'(chosen_pick)));
+      if (issue_round) begin
+        upper_mask <= DEPTH'(any_below(64'(round_pick)));
       end
     end
   end
@@ -144,8 +173,10 @@ module hn_snoop
   always_ff @(posedge flit_clock or negedge rst_n) begin
     if (!rst_n) begin
       snp_txsnp_flit <= '0;
+    end else if (issue_round) begin
+      snp_txsnp_flit <= {address_value, round_index, chosen_opcode};
     end else begin
-      snp_txsnp_flit <= {address_value, chosen, chosen_opcode};
+      snp_txsnp_flit <= {fresh_address, fresh_index, fresh_opcode};
     end
   end
 
@@ -215,8 +246,11 @@ module hn_snoop
   assign forward_parity = forward_head[FWD_PARITY_LSB +: 16];
 
   // Timeout scan. Every entry keeps the time its snoop was sent, and two scanners, each over
-  // half of the entries, compare one elapsed time each a cycle with the timeout register, so
-  // a snoop expires at most DEPTH/2 + 1 cycles after its timeout, never before it.
+  // half of the entries, check one entry each a cycle against the timeout register, so a
+  // snoop expires at most DEPTH/2 + 1 cycles after its timeout, never before it. The time
+  // read out is registered and compared with the counter of the next cycle, which keeps
+  // those bounds. The entry must be collecting at both steps, because a snoop sent in the
+  // cycle of the read writes its time only at the edge where the old one is taken.
   localparam int HALF = (DEPTH + 1) / 2;
   localparam int SCAN_WIDTH = $clog2(HALF);
 
@@ -231,22 +265,35 @@ module hn_snoop
   for (genvar s = 0; s < 2; s++) begin : g_scan
     logic [SCAN_WIDTH-1:0] position;
     logic [5:0]            index;
+    logic                  read_valid;
+    logic                  read_collecting;
+    logic [5:0]            read_index;
+    logic [16:0]           read_time;
     logic [16:0]           elapsed;
     logic                  expired;
 
     assign index = 6'(s * HALF) + 6'(position);
-    assign elapsed = snoop_now - snoop_time[index];
-    assign expired = (index < 6'(DEPTH)) && collecting[index] && (timeout != '0) && (elapsed >= {1'b0, timeout});
+    assign elapsed = snoop_now - read_time;
+    assign expired = read_valid && read_collecting && collecting[read_index] && (timeout != '0)
+                  && (elapsed >= {1'b0, timeout});
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         position <= '0;
+        read_valid <= 1'b0;
+        read_collecting <= 1'b0;
+        read_index <= '0;
+        read_time <= '0;
         expired_valid[s] <= 1'b0;
         expired_index[s] <= '0;
       end else begin
         position <= (position == SCAN_WIDTH'(HALF - 1)) ? '0 : position + 1'b1;
+        read_valid <= (index < 6'(DEPTH));
+        read_collecting <= collecting[index];
+        read_index <= index;
+        read_time <= snoop_time[index];
         expired_valid[s] <= expired;
-        expired_index[s] <= index;
+        expired_index[s] <= read_index;
       end
     end
   end

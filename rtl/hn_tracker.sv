@@ -3,9 +3,8 @@
 // P2 compares the picked request's line address with every entry in full, decides retry
 // or allocation with the flags that hn_retry precomputed, and writes the new entry, all in
 // one cycle. The free entry comes from the two lowest free entries found a cycle earlier,
-// skipping the one that last cycle's allocation took, or else is the entry that retired at
-// the last edge. A request that hits a live entry of its line is linked behind the youngest
-// one (the tail) and starts when that one retires.
+// skipping the one that last cycle's allocation took. A request that hits a live entry of
+// its line is linked behind the youngest one (the tail) and starts when that one retires.
 module hn_tracker
   import hn_pkg::*;
 #(
@@ -19,6 +18,7 @@ module hn_tracker
   // P1 register
   input  logic                               pick_valid,
   input  logic [1:0]                         pick_port,
+  input  logic [3:0]                         pick_select,
   input  logic [REQ_FLIT_WIDTH-1:0]          pick_flit,
 
   // Retry unit
@@ -60,6 +60,11 @@ module hn_tracker
   output logic [40:0]                        context_write_data,
 
   // Snoop unit
+  output logic                               fresh_valid,
+  output logic                               fresh_linked,
+  output logic [5:0]                         fresh_index,
+  output logic [1:0]                         fresh_opcode,
+  output logic [39:6]                        fresh_address,
   output logic [TRACKER_DEPTH-1:0]           wants_snoop,
   output logic [TRACKER_DEPTH-1:0][1:0]      snoop_opcode,
   output logic [TRACKER_DEPTH-1:0][39:6]     entry_address,
@@ -128,7 +133,6 @@ module hn_tracker
   logic [DEPTH-1:0]       entry_counts;
   logic [DEPTH-1:0]       wants_release;
   logic [DEPTH-1:0]       entry_done;
-  logic [5:0]             retire_index;
   logic [DEPTH-1:0]       compare_enable;
   logic [DEPTH-1:0]       response_pending;
   logic [DEPTH-1:0][3:0]  response_opcode;
@@ -159,8 +163,10 @@ module hn_tracker
 
   assign known = (request_opcode >= OP_READ_NO_SNP) && (request_opcode <= OP_WRITE_BACK_FULL);
   assign is_config = (request_opcode == OP_CFG_WRITE);
-  assign credited = !request_allow_retry && has_reservation[pick_port];
-  assign allocate = pick_valid && known && (credited || accept_ok[pick_port]) && index_valid;
+  // The decision selects by the one-hot copy of the port, because the binary one also
+  // carries the requester into every entry
+  assign credited = !request_allow_retry && |(pick_select & has_reservation);
+  assign allocate = pick_valid && known && (credited || |(pick_select & accept_ok)) && index_valid;
   assign retry = pick_valid && known && !allocate;
 
   assign retry_valid = retry;
@@ -174,22 +180,35 @@ module hn_tracker
   assign config_register = pick_flit[REQ_ADDR_LSB +: 4];
   assign config_value = pick_flit[REQ_ADDR_LSB + 16 +: 16];
 
-  // Immediate responses: RetryAck, and Comp for packets that take no entry
-  logic [1:0] early_error;
-  logic       early_send;
+  // Immediate responses: RetryAck, and Comp for packets that take no entry. They are
+  // registered here and reach the port's response queue a cycle after P2, which the
+  // arbiter counts when it checks the queue's room.
+  logic [1:0]                early_error;
+  logic                      early_send;
+  logic [RSP_FLIT_WIDTH-1:0] early_next;
+  logic [RSP_FLIT_WIDTH-1:0] early_stored;
 
   assign early_send = retry || (pick_valid && !known);
   assign early_error = (is_config && config_legal) ? ERR_OK : ERR_NDERR;
 
-  for (genvar p = 0; p < 4; p++) begin : g_early
-    always_comb begin
-      early_valid[p] = early_send && (pick_port == 2'(p));
-      early_flit[p] = '0;
-      early_flit[p][RSP_OPCODE_LSB +: 4] = retry ? RSP_RETRY_ACK : RSP_COMP;
-      early_flit[p][RSP_TXNID_LSB +: 12] = request_txnid;
-      early_flit[p][RSP_ERR_LSB +: 2] = retry ? ERR_OK : early_error;
+  always_comb begin
+    early_next = '0;
+    early_next[RSP_OPCODE_LSB +: 4] = retry ? RSP_RETRY_ACK : RSP_COMP;
+    early_next[RSP_TXNID_LSB +: 12] = request_txnid;
+    early_next[RSP_ERR_LSB +: 2] = retry ? ERR_OK : early_error;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_valid <= '0;
+      early_stored <= '0;
+    end else begin
+      early_valid <= pick_select & {4{early_send}};
+      early_stored <= early_next;
     end
   end
+
+  assign early_flit = {4{early_stored}};
 
   // Full address compare with every live tail
   logic [DEPTH-1:0] hit;
@@ -225,7 +244,8 @@ module hn_tracker
     end
   end
 
-  // Two lowest free entries, one cycle old
+  // Two lowest free entries, one cycle old. An entry that retires at the next edge counts as
+  // free already, because no allocation can take it before that edge.
   logic       free_first_valid;
   logic [5:0] free_first;
   logic       free_second_valid;
@@ -234,24 +254,32 @@ module hn_tracker
   logic [5:0] last_index;
   logic [5:0] allocate_index;
 
-  logic [DEPTH-1:0] retire_pick;
+  logic [DEPTH-1:0] retiring;
   logic [DEPTH-1:0] free_now;
+  logic [DEPTH-1:0] free_below_any;
+  logic [DEPTH-1:0] free_below_many;
   logic [DEPTH-1:0] first_pick;
-  logic [DEPTH-1:0] free_rest;
   logic [DEPTH-1:0] second_pick;
-  logic             first_found;
-  logic [5:0]       first;
-  logic             second_found;
-  logic [5:0]       second;
 
-  assign free_now = ~entry_valid;
-  assign first_pick = DEPTH'(lowest_bit(64'(free_now)));
-  assign free_rest = free_now & ~first_pick;
-  assign first_found = |free_now;
-  assign first = one_hot_index(64'(first_pick));
-  assign second_found = |free_rest;
-  assign second_pick = DEPTH'(lowest_bit(64'(free_rest)));
-  assign second = one_hot_index(64'(second_pick));
+  assign free_now = ~entry_valid | retiring;
+
+  // For each entry, whether one or more and whether two or more lower entries are free, as
+  // one parallel prefix, so that the second pick does not wait for the first
+  always_comb begin
+    logic [DEPTH-1:0] any;
+    logic [DEPTH-1:0] many;
+    any = free_now << 1;
+    many = '0;
+    for (int step = 1; step < DEPTH; step = step * 2) begin
+      many = many | (many << step) | (any & (any << step));
+      any = any | (any << step);
+    end
+    free_below_any = any;
+    free_below_many = many;
+  end
+
+  assign first_pick = free_now & ~free_below_any;
+  assign second_pick = free_now & free_below_any & ~free_below_many;
 
   // Both are kept one-hot too, for the entries' write enables
   logic [DEPTH-1:0] free_first_pick;
@@ -268,38 +296,26 @@ module hn_tracker
       free_second <= '0;
       free_second_pick <= '0;
     end else begin
-      free_first_valid <= first_found;
-      free_first <= first;
+      free_first_valid <= |first_pick;
+      free_first <= one_hot_index(64'(first_pick));
       free_first_pick <= first_pick;
-      free_second_valid <= second_found;
-      free_second <= second;
+      free_second_valid <= |second_pick;
+      free_second <= one_hot_index(64'(second_pick));
       free_second_pick <= second_pick;
     end
   end
 
-  // The entry that retired at the last edge was still valid when the two were found
-  logic             retired_valid;
-  logic [5:0]       retired_index;
-  logic [DEPTH-1:0] retired_pick;
-  logic             use_retired;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      retired_valid <= 1'b0;
-      retired_index <= '0;
-      retired_pick <= '0;
-    end else begin
-      retired_valid <= retire_valid;
-      retired_index <= retire_index;
-      retired_pick <= retire_pick;
-    end
-  end
+  // The entry that retires at the next edge was still busy when the two were found. An
+  // allocation may take it at that same edge, because its retirement clears what the
+  // allocation does not write.
+  logic [5:0] retiring_index;
+  logic       use_retiring;
 
   assign take_second = last_allocate && (last_index == free_first);
-  assign use_retired = take_second ? !free_second_valid : !free_first_valid;
-  assign allocate_index = use_retired ? retired_index : (take_second ? free_second : free_first);
-  assign allocate_pick = use_retired ? retired_pick : (take_second ? free_second_pick : free_first_pick);
-  assign index_valid = !use_retired || retired_valid;
+  assign use_retiring = take_second ? !free_second_valid : !free_first_valid;
+  assign allocate_index = use_retiring ? retiring_index : (take_second ? free_second : free_first);
+  assign allocate_pick = use_retiring ? retiring : (take_second ? free_second_pick : free_first_pick);
+  assign index_valid = !use_retiring || retire_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -310,6 +326,28 @@ module hn_tracker
       last_index <= allocate_index;
     end
   end
+
+  // Copy of the new entry's snoop, so that P3 can send it without the entry mux
+  logic request_coherent;
+
+  assign request_coherent = request_class.read_shared || request_class.read_unique
+                         || request_class.clean_unique || request_class.write_unique;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh_valid <= 1'b0;
+      fresh_index <= '0;
+      fresh_opcode <= '0;
+      fresh_address <= '0;
+    end else begin
+      fresh_valid <= allocate && request_coherent;
+      fresh_index <= allocate_index;
+      fresh_opcode <= request_class.read_shared ? SNP_SHARED : SNP_UNIQUE;
+      fresh_address <= request_address;
+    end
+  end
+
+  assign fresh_linked = linked_last;
 
   // P3 register for the context write
   logic data_moving;
@@ -330,15 +368,33 @@ module hn_tracker
     end
   end
 
-  // Retirement, one done entry a cycle, and the early quota release of a timed-out entry
+  // Retirement, one done entry a cycle, and the early quota release of a timed-out entry.
+  // The choice is registered and the entry retires at the edge after it, so that the entries
+  // and counters that follow a retirement see a flop and not the picker.
+  logic [DEPTH-1:0] retire_candidate;
   logic [DEPTH-1:0] release_pick;
 
-  assign retire_pick = DEPTH'(lowest_bit(64'(entry_done)));
-  assign release_pick = DEPTH'(lowest_bit(64'(wants_release)));
-  assign retire_valid = |entry_done;
-  assign retire_index = one_hot_index(64'(retire_pick));
+  assign retire_candidate = entry_done & ~retiring;
 
-  // Quota counts leaving each requester at this edge
+  logic [DEPTH-1:0] retire_next;
+
+  assign retire_next = DEPTH'(lowest_bit(64'(retire_candidate)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retiring <= '0;
+      retiring_index <= '0;
+      retire_valid <= 1'b0;
+    end else begin
+      retiring <= retire_next;
+      retiring_index <= one_hot_index(64'(retire_next));
+      retire_valid <= |retire_candidate;
+    end
+  end
+
+  assign release_pick = DEPTH'(lowest_bit(64'(wants_release)));
+
+  // Quota counts leaving each requester at the next edge, registered with the choice
   for (genvar r = 0; r < 4; r++) begin : g_leaving
     logic [DEPTH-1:0] mine;
 
@@ -346,7 +402,14 @@ module hn_tracker
       assign mine[e] = (entry_requester[e] == 2'(r));
     end
 
-    assign retire_of[r] = |(retire_pick & entry_counts & mine);
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        retire_of[r] <= 1'b0;
+      end else begin
+        retire_of[r] <= |(retire_next & entry_counts & mine);
+      end
+    end
+
     assign release_of[r] = |(release_pick & mine);
   end
 
@@ -370,22 +433,25 @@ module hn_tracker
   end
 
   // Responses to the ports: one selector a port, taking the lowest pending entry of its
-  // requester. The candidates are registered state only, so the port's own choice of what to
-  // send comes after the selection.
+  // requester. The pick and its flit are registered, so the port sees flops. The entry picked
+  // last is left out of the next pick whether or not the port took it, because its own
+  // response flag clears only at the edge after the take.
   logic [3:0][DEPTH-1:0] response_pick;
 
   for (genvar p = 0; p < 4; p++) begin : g_response_port
     logic [DEPTH-1:0] candidate;
+    logic [DEPTH-1:0] next_pick;
+    logic [RSP_FLIT_WIDTH-1:0] next_flit;
     logic [3:0]       opcode;
     logic [11:0]      txnid;
     logic [2:0]       state;
     logic [1:0]       error;
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_candidate
-      assign candidate[e] = response_pending[e] && (entry_requester[e] == 2'(p));
+      assign candidate[e] = response_pending[e] && (entry_requester[e] == 2'(p)) && !response_pick[p][e];
     end
 
-    assign response_pick[p] = DEPTH'(lowest_bit(64'(candidate)));
+    assign next_pick = DEPTH'(lowest_bit(64'(candidate)));
 
     always_comb begin
       opcode = '0;
@@ -393,21 +459,32 @@ module hn_tracker
       state = '0;
       error = '0;
       for (int e = 0; e < DEPTH; e++) begin
-        opcode = opcode | ({4{response_pick[p][e]}} & response_opcode[e]);
-        txnid = txnid | ({12{response_pick[p][e]}} & entry_txnid[e]);
-        state = state | ({3{response_pick[p][e]}} & response_state[e]);
-        error = error | ({2{response_pick[p][e]}} & response_error[e]);
+        opcode = opcode | ({4{next_pick[e]}} & response_opcode[e]);
+        txnid = txnid | ({12{next_pick[e]}} & entry_txnid[e]);
+        state = state | ({3{next_pick[e]}} & response_state[e]);
+        error = error | ({2{next_pick[e]}} & response_error[e]);
       end
     end
 
     always_comb begin
-      response_valid[p] = |candidate;
-      response_flit[p] = '0;
-      response_flit[p][RSP_OPCODE_LSB +: 4] = opcode;
-      response_flit[p][RSP_TXNID_LSB +: 12] = txnid;
-      response_flit[p][RSP_DBID_LSB +: 6] = one_hot_index(64'(response_pick[p]));
-      response_flit[p][RSP_RESP_LSB +: 3] = state;
-      response_flit[p][RSP_ERR_LSB +: 2] = error;
+      next_flit = '0;
+      next_flit[RSP_OPCODE_LSB +: 4] = opcode;
+      next_flit[RSP_TXNID_LSB +: 12] = txnid;
+      next_flit[RSP_DBID_LSB +: 6] = one_hot_index(64'(next_pick));
+      next_flit[RSP_RESP_LSB +: 3] = state;
+      next_flit[RSP_ERR_LSB +: 2] = error;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        response_pick[p] <= '0;
+        response_valid[p] <= 1'b0;
+        response_flit[p] <= '0;
+      end else begin
+        response_pick[p] <= next_pick;
+        response_valid[p] <= |candidate;
+        response_flit[p] <= next_flit;
+      end
     end
   end
 
@@ -451,9 +528,9 @@ module hn_tracker
       .linked_last          (linked_last),
       .predecessor_last     (predecessor_last),
       .linked_behind        (allocate && hit[e]),
-      .retire               (retire_pick[e]),
+      .retire               (retiring[e]),
       .release_quota        (release_pick[e]),
-      .retire_pick          (retire_pick),
+      .retire_pick          (retiring),
       .snoop_sent           (snoop_sent[e]),
       .snoop_expect         (snoop_expect),
       .snoop_partial        (snoop_partial),

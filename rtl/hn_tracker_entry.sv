@@ -309,8 +309,9 @@ module hn_tracker_entry
         write_back_dirty <= 1'b0;
       end else if (valid) begin
         // An entry allocated as if it started at once learns in P3 whether P2 linked it behind
-        // a live entry. It then waits, unless that entry retires in this same cycle.
-        if (held && !retire_pick[predecessor_last]) begin
+        // a live entry, and then waits. That entry was busy in P2, and a retirement is chosen
+        // a cycle after the entry is done, so it cannot retire in P3.
+        if (held) begin
           waiting <= 1'b1;
           predecessor <= predecessor_last;
           snoop_request <= 1'b0;
@@ -501,7 +502,8 @@ module hn_tracker_entry
         end
       end
 
-      // An allocation only takes an entry that is neither valid nor retiring, so it comes last
+      // An allocation takes a free entry or the one that retires at this edge, so it comes last
+      // and wins over the clears of the retirement
       if (allocate) begin
         valid <= 1'b1;
         counts <= 1'b1;
@@ -516,6 +518,12 @@ module hn_tracker_entry
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (held) begin
+      assert (!retire_pick[predecessor_last]);
+    end
+  end
+
   // Outputs
   logic zero_now;
 
@@ -524,7 +532,8 @@ module hn_tracker_entry
   assign wants_release = valid && counts && release_wanted && !done;
   // The progress flags are clear whenever the entry is not valid, so the outputs below need
   // not test valid
-  assign wants_snoop = snoop_request && !held;
+  // In P3 the snoop unit sends the new entry from its own copy of the request
+  assign wants_snoop = snoop_request && !fresh;
   assign snoop_opcode = read_shared ? SNP_SHARED : SNP_UNIQUE;
   assign forward_slot = (read_shared || read_unique) ? SLOT_OUTBOUND : SLOT_INBOUND;
   // CompData waits for every snoop response. A response sampled with the forwarded beat is

@@ -371,6 +371,7 @@ module merced_hn
   // P1
   logic                      pick_valid;
   logic [1:0]                pick_port;
+  logic [3:0]                pick_select;
   logic [REQ_FLIT_WIDTH-1:0] pick_flit;
 
   hn_req_arb u_req_arb (
@@ -379,9 +380,11 @@ module merced_hn
     .request_valid (request_valid),
     .request_flit  (request_flit),
     .early_room    (early_room),
+    .early_pending (early_valid),
     .request_pop   (request_pop),
     .pick_valid    (pick_valid),
     .pick_port     (pick_port),
+    .pick_select   (pick_select),
     .pick_flit     (pick_flit)
   );
 
@@ -439,6 +442,11 @@ module merced_hn
   logic                        context_write_valid;
   logic [5:0]                  context_write_index;
   logic [40:0]                 context_write_data;
+  logic                        fresh_valid;
+  logic                        fresh_linked;
+  logic [5:0]                  fresh_index;
+  logic [1:0]                  fresh_opcode;
+  logic [39:6]                 fresh_address;
   logic [DEPTH-1:0]            wants_snoop;
   logic [DEPTH-1:0][1:0]       snoop_opcode;
   logic [DEPTH-1:0][39:6]      entry_address;
@@ -502,6 +510,7 @@ module merced_hn
     .scan_en                  (scan_en),
     .pick_valid               (pick_valid),
     .pick_port                (pick_port),
+    .pick_select              (pick_select),
     .pick_flit                (pick_flit),
     .accept_ok                (accept_ok),
     .has_reservation          (has_reservation),
@@ -529,6 +538,11 @@ module merced_hn
     .context_write_valid      (context_write_valid),
     .context_write_index      (context_write_index),
     .context_write_data       (context_write_data),
+    .fresh_valid              (fresh_valid),
+    .fresh_linked             (fresh_linked),
+    .fresh_index              (fresh_index),
+    .fresh_opcode             (fresh_opcode),
+    .fresh_address            (fresh_address),
     .wants_snoop              (wants_snoop),
     .snoop_opcode             (snoop_opcode),
     .entry_address            (entry_address),
@@ -608,6 +622,11 @@ module merced_hn
     .snp_rxdat_flitv      (snp_rxdat_flitv),
     .snp_rxdat_flit       (snp_rxdat_flit),
     .snp_rxdat_lcrdv      (snp_rxdat_lcrdv),
+    .fresh_valid          (fresh_valid),
+    .fresh_linked         (fresh_linked),
+    .fresh_index          (fresh_index),
+    .fresh_opcode         (fresh_opcode),
+    .fresh_address        (fresh_address),
     .wants_snoop          (wants_snoop),
     .snoop_opcode         (snoop_opcode),
     .entry_address        (entry_address),

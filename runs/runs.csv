@@ -13,3 +13,4 @@ B2,2026-12-25,3f89182,24,bench coverage mutants (CI rehearsal on a clean clone),
 P5,2026-12-25,3f89182,24,placement (repair on 5% of the violating endpoints),63557,1277160,-10.61,-15009,,,,53,P3_P4_retimed_placements.rst
 B3,2026-12-25,21ccb01 (RTL of 3f89182),24,bench coverage mutants (clean clone),63557,1277160,,,,,,,"twelve runs pass; lines 99.37%, branches 98.91%; mutants 26 of 30 (bar 26), control 19 of 20"
 P6,2026-12-25,9bf9c06 (RTL of 3f89182),24,placement (1.0 ns slew limit for buffering; repair on 5%),63557,1277160,-7.58,-9070,,,,54,P6_slew_limit.rst
+P7,2026-12-25,08082dd with the registered picks (next commit),24,placement (repair on 50%; one thread),66286,1322185,-2.93,-192,,,,54,P7_P8_registered_picks.rst
