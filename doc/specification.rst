@@ -109,8 +109,10 @@ after the tracker has been full, and it never lets an entry be taken twice.
 Comp, DBIDResp and CompDBIDResp of the entries leave through one registered
 selector for each port, a cycle after the entry asks. The entry picked last is
 left out of the next pick. Entries that ask to write memory join the write
-order ring through a register, so AW and W can leave a cycle later than the
-entry's request to write. Neither timing is fixed at the pins.
+order ring through a register, and the memory issue reads the entry's fields
+a cycle after it takes a ring slot, so AW and W can leave up to two cycles
+later than the entry's request to write. Neither timing is fixed at the pins,
+and the order of writes is unchanged.
 
 Entries that are done retire one a cycle, lowest index first, and the choice
 is registered. The chosen entry retires at the next edge, and P2 may allocate

@@ -76,9 +76,6 @@ module hn_databuf
 );
 
   localparam int DEPTH = TRACKER_DEPTH;
-  localparam logic [1:0] SOURCE_FORWARD = 2'd0;
-  localparam logic [1:0] SOURCE_MEMORY = 2'd1;
-  localparam logic [1:0] SOURCE_PORT = 2'd2;
 
   // Registered read command. The bank is also kept one-hot with the valid, for the bank
   // read that the choice waits on. It is not the same function as the bank flop, so synthesis
@@ -104,6 +101,19 @@ module hn_databuf
     end
   end
 
+  // The row again for the queue compares, which the bank room waits on, so that the long
+  // wires of the macro address do not load it. It loads in every cycle, which keeps it apart
+  // from command_row in synthesis, and its compares count only with a command.
+  logic [7:0] hit_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_row <= '0;
+    end else begin
+      hit_row <= {read_index, read_slot, read_dataid[1]};
+    end
+  end
+
   // Bank queues
   logic [1:0]             bank_read;
   logic [1:0]             bank_room;
@@ -124,7 +134,7 @@ module hn_databuf
   // and picked by the command bank last, which keeps that flop off the row compares.
   for (genvar b = 0; b < 2; b++) begin : g_hit
     for (genvar s = 0; s < 2; s++) begin : g_slot
-      assign bank_hit[b][s] = queue_valid[b][s] && (queue_row[b][s] == command_row);
+      assign bank_hit[b][s] = queue_valid[b][s] && (queue_row[b][s] == hit_row);
     end
 
     assign bank_whole[b] = (bank_hit[b] != 2'b00) && ((bank_hit[b] & ~queue_whole[b]) == 2'b00);
@@ -135,10 +145,8 @@ module hn_databuf
 
   // Write stage
   logic                   stage_valid;
-  logic [1:0]             stage_source;
   logic [1:0]             stage_port;
   logic [5:0]             stage_index;
-  logic [DEPTH-1:0]       stage_entry;
   logic [1:0]             stage_dataid;
   logic [3:0]             stage_beat;
   logic [3:0]             port_beat_staged;
@@ -174,11 +182,13 @@ module hn_databuf
   // Choice among the sources: the ports round robin, then forward, memory and port data
   // taking turns when more than one has a beat ready, each take one-hot. A memory beat waits
   // for room in both banks, because its beat number comes late from the entry's data-valid
-  // bits.
-  logic [1:0] port_last;
-  logic [1:0] source_last;
+  // bits. The round robin keeps the ports after the last winner as a mask, and the turn of
+  // the sources is one-hot, so the choice is a few gates after the room.
+  logic [3:0] port_upper;
+  logic [2:0] turn;
   logic [3:0] port_bank;
   logic [3:0] port_ready;
+  logic [3:0] port_first;
   logic [3:0] port_grant;
   logic       port_found;
   logic       forward_ok;
@@ -186,66 +196,50 @@ module hn_databuf
   logic       take_port;
   logic [1:0] port_winner;
 
+  localparam int TURN_FORWARD = 0;
+  localparam int TURN_MEMORY = 1;
+  localparam int TURN_PORT = 2;
+
   for (genvar p = 0; p < 4; p++) begin : g_port_ready
     assign port_bank[p] = port_flit[p][WDAT_DATAID_LSB];
     assign port_ready[p] = port_valid[p] && !port_hold && bank_room[port_bank[p]];
+    assign port_first[p] = port_ready[p] && port_upper[p];
   end
 
-  always_comb begin
-    port_grant = '0;
-    port_found = 1'b0;
-    port_winner = port_last;
-    for (int k = 1; k <= 4; k++) begin
-      if (!port_found && port_ready[2'(port_last + 2'(k))]) begin
-        port_found = 1'b1;
-        port_grant[2'(port_last + 2'(k))] = 1'b1;
-        port_winner = 2'(port_last + 2'(k));
-      end
-    end
-  end
+  assign port_grant = (port_first != '0) ? 4'(lowest_bit(64'(port_first))) : 4'(lowest_bit(64'(port_ready)));
+  assign port_found = |port_ready;
+  assign port_winner = {port_grant[3] || port_grant[2], port_grant[3] || port_grant[1]};
 
   assign forward_ok = forward_valid && bank_room[forward_dataid[0]];
   assign memory_ok = memory_valid && (&bank_room);
 
-  always_comb begin
-    case (source_last)
-      SOURCE_FORWARD: begin
-        memory_take = memory_ok;
-        take_port = !memory_ok && port_found;
-        forward_take = !memory_ok && !port_found && forward_ok;
-      end
-      SOURCE_MEMORY: begin
-        take_port = port_found;
-        forward_take = !port_found && forward_ok;
-        memory_take = !port_found && !forward_ok && memory_ok;
-      end
-      default: begin
-        forward_take = forward_ok;
-        memory_take = !forward_ok && memory_ok;
-        take_port = !forward_ok && !memory_ok && port_found;
-      end
-    endcase
-  end
-
+  // Order after a forwarded beat: memory, port, forward. After memory: port, forward, memory.
+  // After a port beat: forward, memory, port.
+  assign forward_take = forward_ok && (turn[TURN_PORT] || (turn[TURN_MEMORY] && !port_found)
+                                       || (turn[TURN_FORWARD] && !memory_ok && !port_found));
+  assign memory_take = memory_ok && (turn[TURN_FORWARD] || (turn[TURN_PORT] && !forward_ok)
+                                     || (turn[TURN_MEMORY] && !port_found && !forward_ok));
+  assign take_port = port_found && (turn[TURN_MEMORY] || (turn[TURN_FORWARD] && !memory_ok)
+                                    || (turn[TURN_PORT] && !forward_ok && !memory_ok));
   assign port_pop = port_grant & {4{take_port}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      source_last <= SOURCE_PORT;
+      turn <= 3'(1 << TURN_PORT);
     end else if (forward_take) begin
-      source_last <= SOURCE_FORWARD;
+      turn <= 3'(1 << TURN_FORWARD);
     end else if (memory_take) begin
-      source_last <= SOURCE_MEMORY;
+      turn <= 3'(1 << TURN_MEMORY);
     end else if (take_port) begin
-      source_last <= SOURCE_PORT;
+      turn <= 3'(1 << TURN_PORT);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_last <= 2'd3;
+      port_upper <= '0;
     end else if (take_port) begin
-      port_last <= port_winner;
+      port_upper <= 4'(any_below(64'(port_grant)));
     end
   end
 
@@ -278,10 +272,8 @@ module hn_databuf
   logic                   stage_load;
   logic                   stage_clock;
   logic                   memory_clock;
-  logic [1:0]             load_source;
   logic [1:0]             load_port;
   logic [5:0]             load_index;
-  logic [DEPTH-1:0]       load_entry;
   logic [DEPTH-1:0]       load_port_entry;
   logic [1:0]             load_dataid;
   logic [3:0]             load_beat;
@@ -294,7 +286,6 @@ module hn_databuf
   assign stage_load = forward_take || memory_take || take_port;
 
   always_comb begin
-    load_source = forward_take ? SOURCE_FORWARD : (memory_take ? SOURCE_MEMORY : SOURCE_PORT);
     load_port = port_winner & {2{take_port}};
     load_index = ({6{forward_take}} & forward_index) | ({6{memory_take}} & memory_index);
     load_port_entry = '0;
@@ -315,7 +306,6 @@ module hn_databuf
     end
     load_beat = load_beat | load_port_beat;
     load_error = (memory_take && memory_error) || load_poison;
-    load_entry = ({DEPTH{forward_take}} & forward_entry) | ({DEPTH{memory_take}} & memory_entry) | load_port_entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -340,10 +330,8 @@ module hn_databuf
   // beat's wide fanout to the tracker.
   always_ff @(posedge stage_clock or negedge rst_n) begin
     if (!rst_n) begin
-      stage_source <= SOURCE_PORT;
       stage_port <= '0;
       stage_index <= '0;
-      stage_entry <= '0;
       stage_dataid <= '0;
       stage_beat <= '0;
       port_beat_staged <= '0;
@@ -352,10 +340,8 @@ module hn_databuf
       stage_poison <= 1'b0;
       stage_dirty <= 1'b0;
     end else begin
-      stage_source <= load_source;
       stage_port <= load_port;
       stage_index <= load_index;
-      stage_entry <= load_entry;
       stage_dataid <= load_dataid;
       stage_beat <= load_beat;
       port_beat_staged <= load_port_beat;
@@ -381,16 +367,33 @@ module hn_databuf
     end
   end
 
-  // Data of the staged beat. Poisoned requester beats get inverted parity, so that the
+  // Data of the staged beat. The picks are kept again for each 48-bit channel of the banks,
+  // because each copy selects the data of its own channel only. Synthesis would merge the
+  // copies, so they are marked keep. Poisoned requester beats get inverted parity, so that the
   // read-out reports them.
-  logic [143:0] stage_data;
+  logic [2:0][5:0] channel_pick;
+  logic [143:0]    forward_word;
+  logic [143:0]    stage_data;
 
-  always_comb begin
-    stage_data = ({144{stage_pick[0]}} & {forward_parity, forward_data}) | ({144{stage_pick[1]}} & memory_word);
-    for (int p = 0; p < 4; p++) begin
-      stage_data = stage_data | ({144{stage_pick[2 + p]}} & port_flit[p][143:0]);
+  assign forward_word = {forward_parity, forward_data};
+
+  for (genvar k = 0; k < 3; k++) begin : g_channel
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        channel_pick[k] <= '0;
+      end else begin
+        channel_pick[k] <= {port_pop, memory_take, forward_take};
+      end
     end
-    stage_data[143:128] = stage_data[143:128] ^ {16{stage_poison}};
+
+    always_comb begin
+      stage_data[48*k +: 48] = ({48{channel_pick[k][0]}} & forward_word[48*k +: 48])
+                             | ({48{channel_pick[k][1]}} & memory_word[48*k +: 48]);
+      for (int p = 0; p < 4; p++) begin
+        stage_data[48*k +: 48] = stage_data[48*k +: 48] | ({48{channel_pick[k][2 + p]}} & port_flit[p][48*k +: 48]);
+      end
+    end
   end
 
   // The staged entry again, one vector for each source and cleared when no beat is staged, so
@@ -420,9 +423,9 @@ module hn_databuf
   logic stage_partial;
   logic write_valid;
 
-  assign stage_forward = stage_valid && (stage_source == SOURCE_FORWARD);
-  assign stage_memory = stage_valid && (stage_source == SOURCE_MEMORY) && memory_up;
-  assign stage_port_beat = stage_valid && (stage_source == SOURCE_PORT);
+  assign stage_forward = stage_pick[0];
+  assign stage_memory = stage_pick[1] && memory_up;
+  assign stage_port_beat = |stage_pick[5:2];
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_check
     assign written_forward[e] = forward_staged[e] && collecting[e];
@@ -431,8 +434,8 @@ module hn_databuf
                           && (entry_requester[e] == stage_port) && ((in_valid[e] & port_beat_staged) == '0);
   end
 
-  assign stage_slot = stage_forward ? |(stage_entry & forward_slot) : stage_memory;
-  assign stage_partial = |(stage_entry & partial_line);
+  assign stage_slot = stage_forward ? |(forward_staged & forward_slot) : stage_memory;
+  assign stage_partial = |(port_staged & partial_line);
 
   assign write_valid = |{written_forward, written_memory, written_port};
   assign written_index = stage_index;
@@ -441,7 +444,7 @@ module hn_databuf
   assign written_error = stage_error;
   assign written_dirty = stage_dirty;
   assign staged_memory = stage_memory;
-  assign written_illegal = stage_valid && !write_valid && (stage_source != SOURCE_MEMORY);
+  assign written_illegal = stage_valid && !write_valid && !stage_pick[1];
 
   logic         write_bank;
   logic [7:0]   write_row;
@@ -451,7 +454,7 @@ module hn_databuf
 
   assign write_bank = stage_dataid[0];
   assign write_row = {stage_index, stage_slot, stage_dataid[1]};
-  assign write_data = stage_data;
+  assign write_data = {stage_data[143:128] ^ {16{stage_poison}}, stage_data[127:0]};
   assign write_enable = stage_enable;
   assign write_whole = &stage_enable;
 
@@ -679,10 +682,8 @@ module hn_databuf
   // cannot drain before this edge, because their bank was busy with the read.
   logic [1:0][143:0] capture;
   logic [143:0]      bypass_data;
-  logic [15:0]       bypass_enable;
   logic [143:0]      merged_data;
   logic [15:0]       merged_enable;
-  logic              capture_bank;
 
   for (genvar b = 0; b < 2; b++) begin : g_capture
     logic capture_clock;
@@ -742,26 +743,40 @@ module hn_databuf
   always_ff @(posedge bypass_clock or negedge rst_n) begin
     if (!rst_n) begin
       bypass_data <= '0;
-      bypass_enable <= '0;
     end else begin
       bypass_data <= read_stage_whole ? whole_data : merged_data;
-      bypass_enable <= read_stage_whole ? '1 : merged_enable;
     end
   end
 
-  logic bypass_used;
+  // Read-out. The bytes that come from the queue are registered one flag a byte, and the bank
+  // of the capture is kept once for each 48-bit channel, so that no select of the read-out
+  // reaches all 144 bits. Synthesis would merge the copies, so they are marked keep.
+  logic [15:0]  byte_bypass;
+  logic [2:0]   channel_bank;
+  logic [143:0] bit_bypass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture_bank <= 1'b0;
-      bypass_used <= 1'b0;
+      byte_bypass <= '0;
     end else begin
-      capture_bank <= read_stage_bank;
-      bypass_used <= partial_hit || (read_stage_valid && read_stage_whole);
+      byte_bypass <= {16{partial_hit || (read_stage_valid && read_stage_whole)}} & (read_stage_whole ? 16'hFFFF : merged_enable);
     end
   end
 
-  assign out_data = bypass_used ? ((bypass_data & beat_mask(bypass_enable)) | (capture[capture_bank] & ~beat_mask(bypass_enable)))
-                                : capture[capture_bank];
+  for (genvar k = 0; k < 3; k++) begin : g_out
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        channel_bank[k] <= 1'b0;
+      end else begin
+        channel_bank[k] <= read_stage_bank;
+      end
+    end
+
+    assign out_data[48*k +: 48] = (bypass_data[48*k +: 48] & bit_bypass[48*k +: 48])
+                                | ((channel_bank[k] ? capture[1][48*k +: 48] : capture[0][48*k +: 48]) & ~bit_bypass[48*k +: 48]);
+  end
+
+  assign bit_bypass = beat_mask(byte_bypass);
 
 endmodule

@@ -230,6 +230,8 @@ module hn_mem_issue
   // Write preparation: address and attributes from macro A, mask from macro B. A CleanUnique
   // has its attributes in its entry and borrows the snoop unit's address read for one cycle.
   logic       prepare_busy;
+  logic       prepare_fresh;
+  logic       prepare_asking;
   logic [5:0] prepare_index;
   logic       prepare_need_context;
   logic       prepare_have_address;
@@ -256,14 +258,22 @@ module hn_mem_issue
   assign issue_entry = ring[ring_issue];
   assign skip = !prepare_busy && (ring_unissued != '0) && ring_done[ring_issue];
   assign take_slot = !prepare_busy && (ring_unissued != '0) && !ring_done[ring_issue] && memory_up;
-  assign write_wants_context = prepare_busy && prepare_need_context && !prepare_asked_context;
-  assign mask_read_request = prepare_busy && prepare_need_mask && !prepare_asked_mask;
+  // The entry's fields are read in the cycle after the slot is taken, from the registered index,
+  // because the ring read and the entry select in one cycle were too long. Nothing is asked for
+  // in that cycle.
+  assign prepare_asking = prepare_busy && !prepare_fresh;
+  assign write_wants_context = prepare_asking && prepare_need_context && !prepare_asked_context;
+  assign mask_read_request = prepare_asking && prepare_need_mask && !prepare_asked_mask;
   assign mask_read_index = prepare_index;
   assign context_read_index = write_wants_context && (write_turn || !read_wants_context) ? prepare_index : read_index;
-  assign prepare_ready = prepare_busy && (prepare_need_context ? prepare_have_context : prepare_have_address)
+  assign prepare_ready = prepare_asking && (prepare_need_context ? prepare_have_context : prepare_have_address)
                       && (!prepare_need_mask || prepare_have_mask);
   assign load = prepare_ready && !stream_valid && (!wr_cmd_valid || wr_cmd_ready);
-  assign address_request = prepare_busy && !prepare_need_context && !prepare_have_address;
+  // A CleanUnique asks for its address in the first cycle after its fields are read, which is
+  // known a cycle ahead, so the request to the snoop unit is a register.
+  logic address_asked;
+
+  assign address_request = address_asked;
   assign address_index = prepare_index;
 
   assign retire_now = (ring_issued != '0) && ring_done[ring_retire];
@@ -318,6 +328,8 @@ module hn_mem_issue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prepare_busy <= 1'b0;
+      prepare_fresh <= 1'b0;
+      address_asked <= 1'b0;
       prepare_index <= '0;
       prepare_need_context <= 1'b0;
       prepare_need_mask <= 1'b0;
@@ -330,18 +342,27 @@ module hn_mem_issue
       prepare_address <= '0;
     end else if (!memory_up) begin
       prepare_busy <= 1'b0;
+      prepare_fresh <= 1'b0;
+      address_asked <= 1'b0;
     end else begin
+      address_asked <= prepare_fresh && entry_kind[prepare_index].clean_unique;
+
       if (take_slot) begin
         prepare_busy <= 1'b1;
+        prepare_fresh <= 1'b1;
         prepare_index <= issue_entry;
-        prepare_need_context <= !entry_kind[issue_entry].clean_unique;
-        prepare_need_mask <= write_partial[issue_entry] && !write_full[issue_entry];
         prepare_asked_context <= 1'b0;
         prepare_asked_mask <= 1'b0;
         prepare_have_context <= 1'b0;
         prepare_have_mask <= 1'b0;
         prepare_have_address <= 1'b0;
-        prepare_attributes <= entry_attributes[issue_entry];
+      end
+
+      if (prepare_fresh) begin
+        prepare_fresh <= 1'b0;
+        prepare_need_context <= !entry_kind[prepare_index].clean_unique;
+        prepare_need_mask <= write_partial[prepare_index] && !write_full[prepare_index];
+        prepare_attributes <= entry_attributes[prepare_index];
       end
 
       if (address_request) begin

@@ -49,6 +49,16 @@ module hn_req_arb
     assign request_pop[p] = found && !config_ahead && (winner == 2'(p));
   end
 
+  // The flit is selected by the one-hot pop rather than by the index
+  logic [REQ_FLIT_WIDTH-1:0] flit_next;
+
+  always_comb begin
+    flit_next = '0;
+    for (int p = 0; p < 4; p++) begin
+      flit_next = flit_next | ({REQ_FLIT_WIDTH{request_pop[p]}} & request_flit[p]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last <= 2'd3;
@@ -62,7 +72,7 @@ module hn_req_arb
       if (found && !config_ahead) begin
         last <= winner;
         pick_port <= winner;
-        pick_flit <= request_flit[winner];
+        pick_flit <= flit_next;
       end
     end
   end

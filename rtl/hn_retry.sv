@@ -1,8 +1,8 @@
 // Quota counts, retry decision inputs and protocol credit grants
 //
-// Entry and quota counts are counters, and the flags computed from them are registered, so
-// that P2 only corrects them with the two decisions it has not seen yet (last cycle's
-// allocation and grant), with the retirement of the next edge and with this cycle's grant.
+// Entry and quota counts are counters, and the flags computed from them are registered with
+// the allocation and grant of the same edge already counted, so that P2 only corrects them
+// with the retirement of the next edge and with this cycle's grant.
 // Reservations are counts: a grant holds one free entry back for its requester, and the
 // credited request then takes the lowest free entry. The grant wins over a same-cycle
 // allocation of the last free entry.
@@ -121,14 +121,17 @@ module hn_retry #(
   end
 
   // Flags one cycle old
-  // Both are compared for every number of entries that can retire or release at this edge
-  // and then picked, so that the retirement choice stays out of the comparators.
+  // They are compared for every number of entries that can retire or release at this edge and
+  // for every number of decisions taken at it, and then picked, so that neither the
+  // retirement choice nor the decisions reach the comparators. Flag j of a requester is
+  // "below its quota with j - 1 more entries held", and free flag j is "j more entries free".
   logic [COUNT_WIDTH-1:0]  free_unreserved;
   logic [4:0]              free_compare;
-  logic [4:1]              free_flags;
-  logic [4:0]              free_at_least;
+  logic [2:0]              free_flags;
   logic [3:0][6:0]         quota_compare;
-  logic [3:0][4:0]         below_quota;
+  logic [3:0][2:0]         below_quota;
+  logic [1:0]              free_base;
+  logic [3:0][1:0]         quota_base;
 
   assign free_unreserved = COUNT_WIDTH'(TRACKER_DEPTH) - used - reserved_total;
 
@@ -149,58 +152,54 @@ module hn_retry #(
     end
   end
 
-  // Flag k of a requester stands for k - 1 more entries held
+  // Decisions of this edge that the counts do not show yet: a normal allocation and a grant
+  // take a free entry, and both count against their requester
+  assign free_base = 2'(allocate_normal) + 2'(grant);
+
+  for (genvar r = 0; r < 4; r++) begin : g_base
+    assign quota_base[r] = 2'(allocate_normal && (decision_port == 2'(r))) + 2'(grant && (grant_port == 2'(r)));
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_flags <= '0;
       below_quota <= '0;
     end else begin
-      for (int k = 1; k <= 4; k++) begin
-        free_flags[k] <= retire_valid ? free_compare[k - 1] : free_compare[k];
+      for (int j = 0; j < 3; j++) begin
+        free_flags[j] <= (int'(free_base) + j == 0) ? 1'b1
+                       : (retire_valid ? free_compare[int'(free_base) + j - 1] : free_compare[int'(free_base) + j]);
       end
       for (int r = 0; r < 4; r++) begin
-        for (int k = 0; k < 5; k++) begin
-          below_quota[r][k] <= quota_compare[r][k + 2 - int'(leaving[r])];
+        for (int j = 0; j < 3; j++) begin
+          below_quota[r][j] <= quota_compare[r][int'(quota_base[r]) + j + 2 - int'(leaving[r])];
         end
       end
     end
   end
 
-  assign free_at_least = {free_flags, 1'b1};
-
-  // Decisions of last cycle that the flags have not seen
-  logic       last_normal;
-  logic [1:0] last_normal_port;
-  logic       last_grant;
-  logic [1:0] last_grant_port;
-  logic       quota_changed;
+  logic quota_changed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_normal <= 1'b0;
-      last_normal_port <= '0;
-      last_grant <= 1'b0;
-      last_grant_port <= '0;
       quota_changed <= 1'b0;
     end else begin
-      last_normal <= allocate_normal;
-      last_normal_port <= decision_port;
-      last_grant <= grant;
-      last_grant_port <= grant_port;
       quota_changed <= quota_written;
     end
   end
 
   // The entry that retires at the next edge is counted as gone already. Its retirement was
   // chosen a cycle after it was done, and this gives the decisions that cycle back.
-  logic [2:0]      free_needed;
-  logic [3:0][2:0] quota_offset;
+  logic       free_one_more;
+  logic       free_two_more;
+  logic [3:0] room_now;
+  logic [3:0] room_next;
 
-  assign free_needed = 3'(last_normal) + 3'(last_grant) + 3'd1 - 3'(retire_valid);
+  assign free_one_more = retire_valid ? free_flags[0] : free_flags[1];
+  assign free_two_more = retire_valid ? free_flags[1] : free_flags[2];
 
-  for (genvar r = 0; r < 4; r++) begin : g_taken
-    assign quota_offset[r] = 3'(last_normal && (last_normal_port == 2'(r))) + 3'(last_grant && (last_grant_port == 2'(r)))
-                           + 3'd1 - 3'(retire_of[r]);
+  for (genvar r = 0; r < 4; r++) begin : g_room
+    assign room_now[r] = retire_of[r] ? below_quota[r][0] : below_quota[r][1];
+    assign room_next[r] = retire_of[r] ? below_quota[r][1] : below_quota[r][2];
   end
 
   // Round-robin grant
@@ -210,10 +209,10 @@ module hn_retry #(
   logic [1:0] grant_winner;
   logic       grant_room;
 
-  assign grant_room = free_at_least[free_needed] && !quota_changed;
+  assign grant_room = free_one_more && !quota_changed;
 
   for (genvar r = 0; r < 4; r++) begin : g_wanting
-    assign wanting[r] = retried_any[r] && below_quota[r][quota_offset[r]];
+    assign wanting[r] = retried_any[r] && room_now[r];
   end
 
   always_comb begin
@@ -241,22 +240,14 @@ module hn_retry #(
   // Room for a request that comes without a credit. It is worked out without this cycle's
   // grant, with a grant to another requester and with a grant to this one, and the grant
   // picks, so that the grant decision does not come first.
-  logic free_one_more;
-  logic free_two_more;
-
-  assign free_one_more = free_at_least[free_needed];
-  assign free_two_more = free_at_least[free_needed + 3'd1];
-
   for (genvar r = 0; r < 4; r++) begin : g_accept
-    logic [2:0] next_quota;
-    logic       without_grant;
-    logic       other_grant;
-    logic       own_grant;
+    logic without_grant;
+    logic other_grant;
+    logic own_grant;
 
-    assign next_quota = quota_offset[r] + 3'd1;
-    assign without_grant = free_one_more && below_quota[r][quota_offset[r]];
-    assign other_grant = free_two_more && below_quota[r][quota_offset[r]];
-    assign own_grant = free_two_more && below_quota[r][next_quota];
+    assign without_grant = free_one_more && room_now[r];
+    assign other_grant = free_two_more && room_now[r];
+    assign own_grant = free_two_more && room_next[r];
     assign accept_ok[r] = !grant ? without_grant : ((grant_port == 2'(r)) ? own_grant : other_grant);
   end
 

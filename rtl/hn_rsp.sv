@@ -30,6 +30,7 @@ module hn_rsp
 
   // Forwarded beat written this cycle, one strobe an entry
   input  logic [TRACKER_DEPTH-1:0]          forward_written,
+  input  logic [5:0]                        forward_index,
   input  logic [1:0]                        forward_dataid,
   input  logic [3:0]                        forward_beat,
 
@@ -80,28 +81,46 @@ module hn_rsp
     logic [15:0] strobe;
   } tag_t;
 
-  // Requester candidates, round robin from the last one sent (the entries above it are kept
-  // as a mask). The pick is made among the entries that were ready (with port credit) in the
-  // last cycle and did not send then, and is checked against the entry and its port's credit
-  // now. That keeps the entries' flags out of the round robin, at one cycle of latency.
+  // Requester pick, round robin from the last one sent (the entries above it are kept as a
+  // mask), made a cycle ahead among the entries that are ready with port credit and
+  // registered. The entries that may send in this cycle, the last pick and the entry of the
+  // forwarded beat, are left out, so that no late decision reaches the pick. An entry that is
+  // ready stays ready until it sends, and only its port's credit is checked again.
   logic [DEPTH-1:0] credit_ok;
-  logic [DEPTH-1:0] ready_now;
   logic [DEPTH-1:0] candidate;
   logic [DEPTH-1:0] upper;
   logic [DEPTH-1:0] upper_mask;
+  logic [DEPTH-1:0] next_pick;
   logic [DEPTH-1:0] general_pick;
+  logic             general_valid;
+  logic [5:0]       general_index;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_candidate
     assign credit_ok[e] = port_credit[entry_requester[e]];
-    assign ready_now[e] = data_ready[e] && credit_ok[e];
+    assign candidate[e] = data_ready[e] && credit_ok[e] && !general_pick[e] && !forward_written[e];
     assign upper[e] = candidate[e] && upper_mask[e];
   end
 
-  assign general_pick = DEPTH'((upper != '0) ? lowest_bit(64'(upper)) : lowest_bit(64'(candidate)));
+  assign next_pick = DEPTH'((upper != '0) ? lowest_bit(64'(upper)) : lowest_bit(64'(candidate)));
+
+  // A pick that had its credit but lost the cycle to the stream path or the W stream is kept,
+  // unless a forwarded beat of its own entry is being written, which may be the one sent
+  logic hold_pick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      general_pick <= '0;
+      general_valid <= 1'b0;
+      general_index <= '0;
+    end else if (!hold_pick) begin
+      general_pick <= next_pick;
+      general_valid <= |candidate;
+      general_index <= one_hot_index(64'(next_pick));
+    end
+  end
 
   // Stream path for a forwarded beat being written now. Only one entry is written a cycle,
-  // so its port's credit is checked once after the entries are gathered, and not in every
-  // entry.
+  // so its port's credit is checked once, after its fields are gathered.
   logic [DEPTH-1:0] stream_hit;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_fast
@@ -115,7 +134,6 @@ module hn_rsp
   logic [2:0]  general_state;
   logic [1:0]  general_error;
   logic        general_zero;
-  logic        general_ready;
   logic [1:0]  forward_port;
   logic [11:0] forward_txnid;
   logic [2:0]  forward_state;
@@ -127,7 +145,6 @@ module hn_rsp
     general_state = '0;
     general_error = '0;
     general_zero = 1'b0;
-    general_ready = 1'b0;
     forward_port = '0;
     forward_txnid = '0;
     forward_state = '0;
@@ -138,7 +155,6 @@ module hn_rsp
       general_state = general_state | ({3{general_pick[e]}} & data_state[e]);
       general_error = general_error | ({2{general_pick[e]}} & data_error[e]);
       general_zero = general_zero | (general_pick[e] && data_zero[e]);
-      general_ready = general_ready | (general_pick[e] && data_ready[e]);
       forward_port = forward_port | ({2{forward_written[e]}} & entry_requester[e]);
       forward_txnid = forward_txnid | ({12{forward_written[e]}} & entry_txnid[e]);
       forward_state = forward_state | ({3{forward_written[e]}} & data_state[e]);
@@ -148,7 +164,7 @@ module hn_rsp
   logic any_found;
   logic fast;
 
-  assign any_found = general_ready && port_credit[general_port];
+  assign any_found = general_valid && port_credit[general_port];
   assign fast = (stream_hit != '0) && port_credit[forward_port];
 
   // W stream room, counting beats still in the read pipeline
@@ -170,20 +186,20 @@ module hn_rsp
   assign memory_first = want_memory && memory_turn;
   assign send_fast = fast && !memory_first;
   assign send_general = any_found && !fast && !memory_first;
+  assign hold_pick = any_found && !send_general && ((general_pick & forward_written) == '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       memory_turn <= 1'b0;
       upper_mask <= '1;
-      candidate <= '0;
     end else begin
-      candidate <= ready_now & ~data_sent;
       if (want_memory && want_requester) begin
         memory_turn <= !choose_memory;
       end
       if (send_general) begin
         upper_mask <= DEPTH'(any_below(64'(general_pick)));
       end
+      assert (!send_general || ((general_pick & data_ready) != '0));
     end
   end
 
@@ -195,14 +211,23 @@ module hn_rsp
   logic [2:0]  pick_state;
   tag_t        tag;
 
-  assign requester_index = fast ? one_hot_index(64'(forward_written)) : one_hot_index(64'(general_pick));
+  assign requester_index = fast ? forward_index : general_index;
   assign pick_port = fast ? forward_port : general_port;
   assign pick_txnid = fast ? forward_txnid : general_txnid;
   assign pick_beat = fast ? forward_dataid : general_beat;
   assign pick_state = fast ? forward_state : general_state;
 
   assign stream_take = choose_memory;
-  assign data_sent = (stream_hit & {DEPTH{send_fast}}) | (general_pick & {DEPTH{send_general}});
+
+  // The entries learn of a beat sent from a register here, a cycle late, and add it to their
+  // count at once, so that the send decision does not reach every entry in its own cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_sent <= '0;
+    end else begin
+      data_sent <= (stream_hit & {DEPTH{send_fast}}) | (general_pick & {DEPTH{send_general}});
+    end
+  end
 
   assign read_valid = choose_memory || want_requester;
   assign read_index = choose_memory ? stream_index : requester_index;

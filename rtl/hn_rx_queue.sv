@@ -83,38 +83,57 @@ module hn_rx_queue #(
     end
   end
 
-  // Control fields of the head. After a pop the head is the next slot, or the flit arriving
-  // now when the queue runs empty, because that slot is written at this edge.
+  // Control fields of the head. They load after a pop, or while the queue is empty, from the
+  // next slot, or from the flit arriving now when at most one flit is held, because that slot
+  // is written at this edge. The late pop only opens the clock gate.
   if (CONTROL_WIDTH > 0) begin : g_control
     logic [CONTROL_WIDTH-1:0] control;
-    logic                     from_flit;
-    logic [DEPTH-1:0]         last_select;
+    logic                     control_load;
+    logic                     control_clock;
     logic [CONTROL_LSB-1:0]   payload;
 
-    assign from_flit = take ? (fill == COUNT_WIDTH'(1)) : (fill == '0);
+    assign control_load = take || (fill == '0);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    hn_clock_gate u_control_gate (
+      .clk     (clk),
+      .enable  (control_load),
+      .scan_en (scan_en),
+      .gclk    (control_clock)
+    );
+
+    always_ff @(posedge control_clock or negedge rst_n) begin
       if (!rst_n) begin
         control <= '0;
-      end else if (from_flit) begin
-        control <= flit[WIDTH-1:CONTROL_LSB];
-      end else if (take) begin
-        control <= following[WIDTH-1:CONTROL_LSB];
-      end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        last_select <= DEPTH'(1);
       end else begin
-        last_select <= read_select;
+        control <= (fill <= COUNT_WIDTH'(1)) ? flit[WIDTH-1:CONTROL_LSB] : following[WIDTH-1:CONTROL_LSB];
       end
     end
 
-    always_comb begin
-      payload = '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        payload = payload | ({CONTROL_LSB{last_select[i]}} & slot[i][CONTROL_LSB-1:0]);
+    // The last head's select is kept once for each group of 48 payload bits, because the
+    // payload goes to the three channels of the buffer. Synthesis would merge the copies, so
+    // they are marked keep.
+    localparam int GROUPS = (CONTROL_LSB + 47) / 48;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      localparam int LOW = 48 * g;
+      localparam int SIZE = (CONTROL_LSB - LOW < 48) ? CONTROL_LSB - LOW : 48;
+
+      logic [DEPTH-1:0] group_select;
+
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          group_select <= DEPTH'(1);
+        end else begin
+          group_select <= read_select;
+        end
+      end
+
+      always_comb begin
+        payload[LOW +: SIZE] = '0;
+        for (int i = 0; i < DEPTH; i++) begin
+          payload[LOW +: SIZE] = payload[LOW +: SIZE] | ({SIZE{group_select[i]}} & slot[i][LOW +: SIZE]);
+        end
       end
     end
 

@@ -89,40 +89,56 @@ module hn_snoop
     end
   end
 
-  // Round-robin pick for the next cycle, one-hot. The entries above the last one sent are
-  // kept as a mask. The entry sent now is left out, because its flag clears at this edge.
+  // Round-robin pick for the next cycle, one-hot, with the picked entry's address and opcode.
+  // The entries above the last one sent are kept as a mask. The entry picked last is left out
+  // whether or not it was sent, because a sent entry's flag clears only at this edge.
   logic [DEPTH-1:0] upper_mask;
   logic [DEPTH-1:0] candidate;
   logic [DEPTH-1:0] upper;
   logic [DEPTH-1:0] next_pick;
+  logic [39:6]      next_address;
+  logic [1:0]       next_opcode;
   logic [DEPTH-1:0] round_pick;
   logic             round_valid;
   logic [5:0]       round_index;
-  logic             issue_round;
+  logic [39:6]      round_address;
+  logic [1:0]       round_opcode;
 
-  assign candidate = wants_snoop & ~(round_pick & {DEPTH{issue_round}});
+  assign candidate = wants_snoop & ~round_pick;
   assign upper = candidate & upper_mask;
   assign next_pick = DEPTH'((upper != '0) ? lowest_bit(64'(upper)) : lowest_bit(64'(candidate)));
+
+  always_comb begin
+    next_address = '0;
+    next_opcode = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      next_address = next_address | ({34{next_pick[e]}} & entry_address[e]);
+      next_opcode = next_opcode | ({2{next_pick[e]}} & snoop_opcode[e]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       round_pick <= '0;
       round_valid <= 1'b0;
       round_index <= '0;
+      round_address <= '0;
+      round_opcode <= '0;
     end else begin
       round_pick <= next_pick;
       round_valid <= |candidate;
       round_index <= one_hot_index(64'(next_pick));
+      round_address <= next_address;
+      round_opcode <= next_opcode;
     end
   end
 
-  // Issue. A CleanUnique write-back reads its address through the entry mux and takes the
+  // Issue. A CleanUnique write-back reads its address through a mux of its own and takes the
   // cycle.
   logic [DEPTH-1:0] address_pick;
-  logic [DEPTH-1:0] chosen_pick;
   logic [DEPTH-1:0] fresh_pick;
-  logic [1:0]       chosen_opcode;
   logic             go;
+  logic             issue_round;
   logic             issue_fresh;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_address_pick
@@ -130,20 +146,17 @@ module hn_snoop
     assign fresh_pick[e] = (fresh_index == 6'(e));
   end
 
-  assign chosen_pick = address_request ? address_pick : round_pick;
+  always_comb begin
+    address_value = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      address_value = address_value | ({34{address_pick[e]}} & entry_address[e]);
+    end
+  end
+
   assign go = (&credit_ok) && !address_request;
   assign issue_round = go && round_valid;
   assign issue_fresh = go && !round_valid && fresh_valid && !fresh_linked;
   assign issue = issue_round || issue_fresh;
-
-  always_comb begin
-    address_value = '0;
-    chosen_opcode = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      address_value = address_value | ({34{chosen_pick[e]}} & entry_address[e]);
-      chosen_opcode = chosen_opcode | ({2{chosen_pick[e]}} & snoop_opcode[e]);
-    end
-  end
 
   assign snoop_sent = (round_pick & {DEPTH{issue_round}}) | (fresh_pick & {DEPTH{issue_fresh}});
   assign snoop_expect = ~failed;
@@ -174,7 +187,7 @@ module hn_snoop
     if (!rst_n) begin
       snp_txsnp_flit <= '0;
     end else if (issue_round) begin
-      snp_txsnp_flit <= {address_value, round_index, chosen_opcode};
+      snp_txsnp_flit <= {round_address, round_index, round_opcode};
     end else begin
       snp_txsnp_flit <= {fresh_address, fresh_index, fresh_opcode};
     end

@@ -244,24 +244,23 @@ module hn_tracker
     end
   end
 
-  // Two lowest free entries, one cycle old. An entry that retires at the next edge counts as
-  // free already, because no allocation can take it before that edge.
+  // Two lowest free entries, one cycle old. An entry that retires at the edge that registers
+  // them is counted as free.
   logic       free_first_valid;
   logic [5:0] free_first;
   logic       free_second_valid;
   logic [5:0] free_second;
-  logic       last_allocate;
-  logic [5:0] last_index;
   logic [5:0] allocate_index;
 
   logic [DEPTH-1:0] retiring;
+  logic [DEPTH-1:0] retiring_copy;
   logic [DEPTH-1:0] free_now;
   logic [DEPTH-1:0] free_below_any;
   logic [DEPTH-1:0] free_below_many;
   logic [DEPTH-1:0] first_pick;
   logic [DEPTH-1:0] second_pick;
 
-  assign free_now = ~entry_valid | retiring;
+  assign free_now = ~entry_valid | retiring_copy;
 
   // For each entry, whether one or more and whether two or more lower entries are free, as
   // one parallel prefix, so that the second pick does not wait for the first
@@ -311,19 +310,18 @@ module hn_tracker
   logic [5:0] retiring_index;
   logic       use_retiring;
 
-  assign take_second = last_allocate && (last_index == free_first);
   assign use_retiring = take_second ? !free_second_valid : !free_first_valid;
   assign allocate_index = use_retiring ? retiring_index : (take_second ? free_second : free_first);
   assign allocate_pick = use_retiring ? retiring : (take_second ? free_second_pick : free_first_pick);
   assign index_valid = !use_retiring || retire_valid;
 
+  // The entry allocated at this edge is compared with the new lowest one here, so that the
+  // choice in the next cycle reads a flop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_allocate <= 1'b0;
-      last_index <= '0;
+      take_second <= 1'b0;
     end else begin
-      last_allocate <= allocate;
-      last_index <= allocate_index;
+      take_second <= allocate && ((allocate_pick & first_pick) != '0);
     end
   end
 
@@ -372,12 +370,10 @@ module hn_tracker
   // The choice is registered and the entry retires at the edge after it, so that the entries
   // and counters that follow a retirement see a flop and not the picker.
   logic [DEPTH-1:0] retire_candidate;
+  logic [DEPTH-1:0] retire_next;
   logic [DEPTH-1:0] release_pick;
 
-  assign retire_candidate = entry_done & ~retiring;
-
-  logic [DEPTH-1:0] retire_next;
-
+  assign retire_candidate = entry_done & ~retiring_copy;
   assign retire_next = DEPTH'(lowest_bit(64'(retire_candidate)));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -389,6 +385,17 @@ module hn_tracker
       retiring <= retire_next;
       retiring_index <= one_hot_index(64'(retire_next));
       retire_valid <= |retire_candidate;
+    end
+  end
+
+  // A copy for the picker and the free list. `retiring` drives the clears of its entry and
+  // every entry's start, and synthesis would merge an unmarked copy back into it.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retiring_copy <= '0;
+    end else begin
+      retiring_copy <= retire_next;
     end
   end
 
@@ -439,13 +446,13 @@ module hn_tracker
   logic [3:0][DEPTH-1:0] response_pick;
 
   for (genvar p = 0; p < 4; p++) begin : g_response_port
-    logic [DEPTH-1:0] candidate;
-    logic [DEPTH-1:0] next_pick;
+    logic [DEPTH-1:0]          candidate;
+    logic [DEPTH-1:0]          next_pick;
     logic [RSP_FLIT_WIDTH-1:0] next_flit;
-    logic [3:0]       opcode;
-    logic [11:0]      txnid;
-    logic [2:0]       state;
-    logic [1:0]       error;
+    logic [3:0]                opcode;
+    logic [11:0]               txnid;
+    logic [2:0]                state;
+    logic [1:0]                error;
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_candidate
       assign candidate[e] = response_pending[e] && (entry_requester[e] == 2'(p)) && !response_pick[p][e];

@@ -518,12 +518,6 @@ module hn_tracker_entry
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (held) begin
-      assert (!retire_pick[predecessor_last]);
-    end
-  end
-
   // Outputs
   logic zero_now;
 
@@ -531,25 +525,53 @@ module hn_tracker_entry
   assign compare_enable = valid && tail && busy;
   assign wants_release = valid && counts && release_wanted && !done;
   // The progress flags are clear whenever the entry is not valid, so the outputs below need
-  // not test valid
-  // In P3 the snoop unit sends the new entry from its own copy of the request
+  // not test valid. A new entry stays out of the snoop, read and response choices in P3,
+  // where it learns whether it waits, and the snoop unit sends its snoop from its own copy
+  // of the request.
   assign wants_snoop = snoop_request && !fresh;
   assign snoop_opcode = read_shared ? SNP_SHARED : SNP_UNIQUE;
   assign forward_slot = (read_shared || read_unique) ? SLOT_OUTBOUND : SLOT_INBOUND;
-  // CompData waits for every snoop response. A response sampled with the forwarded beat is
-  // already counted when the beat leaves the buffer's write stage.
-  assign stream_ok = (read_shared || read_unique) && collecting && !timed_out && (response_wait == '0);
   assign timed_out_now = valid && fire;
-  assign wants_read = read_request && !held;
+  assign wants_read = read_request && !fresh;
 
-  assign data_beat = sent[1:0];
+  // CompData waits for every snoop response. A response sampled with the forwarded beat is
+  // already counted when the beat leaves the buffer's write stage. The flag is registered
+  // from the next values of the flags it reads, because the read scheduler's stream path
+  // has no time for the entry's own logic.
+  logic       stream_next;
+  logic       collecting_next;
+  logic [3:0] response_wait_next;
+
+  assign collecting_next = snoop_sent || (collecting && !complete);
+  assign response_wait_next = snoop_sent ? snoop_expect : (collecting ? (response_wait & ~snoop_response) : response_wait);
+  assign stream_next = (read_shared || read_unique) && collecting_next && !timed_out && !fire
+                    && (response_wait_next == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_ok <= 1'b0;
+    end else begin
+      stream_ok <= valid && !retire && stream_next;
+
+      // Checks of the registered flag and of the P3 link
+      assert (stream_ok == ((read_shared || read_unique) && collecting && !timed_out && (response_wait == '0)));
+      assert (!held || !retire_pick[predecessor_last]);
+    end
+  end
+
+  // The read scheduler reports a beat in the cycle after it sent it, from a register, and the
+  // count is read with that beat added
+  logic [2:0] sent_now;
+
+  assign sent_now = sent + 3'(data_sent);
+  assign data_beat = sent_now[1:0];
   assign zero_now = send_zero || (memory_error && !out_valid[data_beat]);
-  assign data_ready = sending && !sent[2] && (zero_now || (out_valid[data_beat] && (response_wait == '0)));
+  assign data_ready = sending && !sent_now[2] && (zero_now || (out_valid[data_beat] && (response_wait == '0)));
   assign data_zero = zero_now;
   assign data_state = memory_error ? STATE_I : (sending ? send_state : (read_shared ? STATE_SC : STATE_UD));
   assign data_error = zero_now ? ERR_NDERR : (beat_error[data_beat] ? ERR_DERR : send_error);
 
-  assign response_pending = response_due && !held;
+  assign response_pending = response_due && !fresh;
   assign expects_ack = valid && ack_wait;
   assign expects_data = valid && data_wait;
   assign wants_write = valid && write_need;

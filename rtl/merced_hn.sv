@@ -886,6 +886,7 @@ module merced_hn
     .data_finished    (data_finished),
     .data_finished_index (data_finished_index),
     .forward_written  (written_forward),
+    .forward_index    (written_index),
     .forward_dataid   (written_dataid),
     .forward_beat     (written_beat),
     .port_credit      (port_credit),

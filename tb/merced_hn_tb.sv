@@ -755,22 +755,27 @@ module merced_hn_tb;
       end
   endfunction
 
+  // Memory writes that an entry owes before it may retire
+  function automatic bit write_back_owed(input int entry);
+    entry_t e;
+    txn_t t;
+    e = entries[entry];
+    t = txns[e.key];
+    if (e.forwarded && (t.opcode == OP_READ_SHARED || t.opcode == OP_CLEAN_UNIQUE || e.timed_out))
+      return 1'b1;
+    return t.opcode == OP_WRITE_BACK_FULL && t.wb_dirty;
+  endfunction
+
   // An entry is free once everything that the pins show about it has happened
   function automatic void try_free(input int entry);
     entry_t e;
-    txn_t t;
     bit needs_write;
     e = entries[entry];
     if (!e.busy || !e.requester_done || e.rsp_pending != 4'd0)
       return;
     if (e.forwarded && e.fwd_sent != 4'hf)
       return;
-    t = txns[e.key];
-    needs_write = 1'b0;
-    if (e.forwarded && (t.opcode == OP_READ_SHARED || t.opcode == OP_CLEAN_UNIQUE || e.timed_out))
-      needs_write = 1'b1;
-    if (t.opcode == OP_WRITE_BACK_FULL && t.wb_dirty)
-      needs_write = 1'b1;
+    needs_write = write_back_owed(entry);
     if (needs_write && !(e.aw_seen && e.b_done))
       return;
     entries[entry].busy = 1'b0;
@@ -2488,6 +2493,7 @@ module merced_hn_tb;
     CALL_CORE_RESET,
     CALL_MEM_RESET,
     CALL_CHECK_MEMORY,
+    CALL_CHECK_OPEN,
     CALL_DUMP,
     CALL_FAIL
   } call_kind_t;
@@ -2522,6 +2528,7 @@ module merced_hn_tb;
         CALL_CORE_RESET: core_reset_begin();
         CALL_MEM_RESET: mem_reset_begin();
         CALL_CHECK_MEMORY: check_memory();
+        CALL_CHECK_OPEN: check_open(call_text);
         CALL_DUMP: dump_state();
         CALL_FAIL: fail($sformatf("%s %s", describe(call_line), call_text));
         default: ;
@@ -2644,6 +2651,8 @@ module merced_hn_tb;
     if (!quiet_now) begin
       fail($sformatf("traffic did not drain within %0d cycles", limit));
       call_model(CALL_DUMP);
+      call_text = "after the drain window";
+      call_model(CALL_CHECK_OPEN);
     end
   endtask
 
@@ -2675,6 +2684,49 @@ module merced_hn_tb;
         fail($sformatf("requester %0d still waits for %0d grants", p, retry_owed[p]));
     call_model(CALL_CHECK_MEMORY);
   endtask
+
+  // Work still open after a drain window, named item by item
+  function automatic void check_open(input string when);
+    for (int e = 0; e < TRACKER_DEPTH; e++) begin
+      entry_t entry;
+      string owner;
+      string what;
+      entry = entries[e];
+      if (!entry.busy || stuck_entry(e))
+        continue;
+      owner = entry.bound ? describe(entry.key) : "no request";
+      what = "";
+      if (entry.rsp_pending != 0)
+        what = {what, $sformatf(", snoop responses missing from %b", entry.rsp_pending)};
+      if (entry.forwarded && entry.fwd_sent != 4'hf)
+        what = {what, $sformatf(", forwarded beats %b", entry.fwd_sent)};
+      if (entry.bound && !entry.requester_done)
+        what = {what, ", requester not complete"};
+      if (entry.bound && write_back_owed(e) && !entry.aw_seen)
+        what = {what, ", write-back never issued on AXI"};
+      else if (entry.aw_seen && !entry.b_done)
+        what = {what, ", AXI write without BRESP"};
+      fail($sformatf("%s: entry %0d (line 0x%09h, %s) never retired%s", when, e, line_addr[entry.line], owner,
+                     what));
+    end
+
+    for (int p = 0; p < PORTS; p++)
+      foreach (live_keys[p][i]) begin
+        txn_t t;
+        t = txns[live_keys[p][i]];
+        if (!t.live || (t.bound && entries[t.entry].busy))
+          continue;
+        fail($sformatf("%s: %s still open (sent %0d retried %0d granted %0d done %0d)", when,
+                       describe(live_keys[p][i]), t.sent, t.retried, t.granted, t.done));
+      end
+
+    for (int id = 0; id < 64; id++) begin
+      if (axi_write_open[id])
+        fail($sformatf("%s: AXI write of id %0d to line 0x%09h has no BRESP", when, id, axi_write_line[id]));
+      if (axi_read_open[id])
+        fail($sformatf("%s: AXI read of id %0d is still open", when, id));
+    end
+  endfunction
 
   function automatic void check_memory();
     int mismatches;
@@ -3154,6 +3206,10 @@ module merced_hn_tb;
     ack_delay_min[0] = 0;
     ack_delay_max[0] = 0;
 
+    phase("CleanUnique finds the line dirty elsewhere: the forwarded line goes to memory and to a third reader");
+    for (int round = 0; round < PORTS; round++)
+      clean_unique_write_back(round, (round + 1) % PORTS, (round + 2) % PORTS);
+
     phase("Two sharers upgrade together, the first stores and the second's snoop takes the dirty line");
     for (int round = 0; round < 6; round++) begin
       int line;
@@ -3265,6 +3321,54 @@ module merced_hn_tb;
     send_config(3, port, value);
     key = last_key;
     wait_done(key);
+  endtask
+
+  task automatic clean_unique_write_back(input int upgrader, input int owner, input int reader);
+    int line;
+    int key;
+    int entry;
+    int waited;
+    logic [511:0] expected;
+    make_line(line);
+    hold(upgrader, line, ST_SC);
+    hold(owner, line, ST_SC);
+    send(owner, OP_CLEAN_UNIQUE, line);
+    wait_done(last_key);
+    modify(owner, line);
+    expected = golden[line];
+
+    send(upgrader, OP_CLEAN_UNIQUE, line);
+    key = last_key;
+    wait_done(key);
+    entry = txns[key].entry;
+    waited = 0;
+    while (entries[entry].busy && waited < 500) begin
+      tick();
+      waited++;
+    end
+    if (!txns[key].bound || txns[key].nderr) begin
+      fail_about(key, "did not complete normally");
+      return;
+    end
+    if (!entries[entry].forwarded || entries[entry].forwarder != 2'(owner) || entries[entry].fwd_data != expected)
+      fail_about(key, $sformatf("was not answered with requester %0d's dirty line", owner));
+    if (!entries[entry].aw_seen) begin
+      fail_about(key, $sformatf("entry %0d did not write the forwarded line back within 500 cycles of Comp", entry));
+      return;
+    end
+    if (!entries[entry].b_done || entries[entry].b_error)
+      fail_about(key, $sformatf("entry %0d got no OKAY BRESP for its write-back within 500 cycles", entry));
+    if (entries[entry].busy)
+      fail_about(key, $sformatf("entry %0d did not retire within 500 cycles of Comp", entry));
+    if (u_memory.peek_data(line_addr[line]) != expected)
+      fail_about(key, "left memory without the forwarded line");
+
+    // The reader's CompData is checked against the model's copy, which must still be the forwarded line
+    send(reader, OP_READ_SHARED, line);
+    key = last_key;
+    wait_done(key);
+    if (golden[line] != expected || txns[key].nderr || txns[key].beats != 3'd4)
+      fail_about(key, "did not return the written-back line");
   endtask
 
   task automatic clean_uniques(input int port, input int count, ref int keys [$]);
@@ -4642,6 +4746,8 @@ module merced_hn_tb;
     run_test();
     wait_quiet();
     check_idle_state();
+    call_text = "end of run";
+    call_model(CALL_CHECK_OPEN);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
