@@ -5,16 +5,16 @@ The first synthesis of the whole RTL (``make synth``: Yosys with
 ``read_slang``, flat, mapped at the slow corner with the delay-oriented ABC
 script) gave far more cells than the plan's size table.
 
-=================================  ============  ============  ============
-Figure                             S1 (depth 32)  S2 (depth 32) S2 (depth 24)
-=================================  ============  ============  ============
-cells                              83,183        76,739        66,044
-buffers                            49            53            53
-tie cells                          4,030         3,999         3,999
-logic_cells (no buffers or ties)   79,104        72,687        61,992
-flops                              16,902        17,535        not counted
-cell area (um2)                    1,407,982     1,369,001     1,236,807
-=================================  ============  ============  ============
+=================================  =============  =============  =============
+Figure                             S1 (depth 32)  S2 (depth 32)  S2 (depth 24)
+=================================  =============  =============  =============
+cells                              83,183         76,739         66,044
+buffers                            49             53             53
+tie cells                          4,030          3,999          3,999
+logic_cells (no buffers or ties)   79,104         72,687         61,992
+flops                              16,902         17,535         not counted
+cell area (um2)                    1,407,982      1,369,001      1,236,807
+=================================  =============  =============  =============
 
 S1 is the RTL as it stood at 21:15, S2 the RTL after the first round of
 area work (counters in place of popcounts in the retry unit, address and

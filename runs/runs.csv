@@ -13,4 +13,8 @@ B2,2026-12-25,3f89182,24,bench coverage mutants (CI rehearsal on a clean clone),
 P5,2026-12-25,3f89182,24,placement (repair on 5% of the violating endpoints),63557,1277160,-10.61,-15009,,,,53,P3_P4_retimed_placements.rst
 B3,2026-12-25,21ccb01 (RTL of 3f89182),24,bench coverage mutants (clean clone),63557,1277160,,,,,,,"twelve runs pass; lines 99.37%, branches 98.91%; mutants 26 of 30 (bar 26), control 19 of 20"
 P6,2026-12-25,9bf9c06 (RTL of 3f89182),24,placement (1.0 ns slew limit for buffering; repair on 5%),63557,1277160,-7.58,-9070,,,,54,P6_slew_limit.rst
-P7,2026-12-25,08082dd with the registered picks (next commit),24,placement (repair on 50%; one thread),66286,1322185,-2.93,-192,,,,54,P7_P8_registered_picks.rst
+P7,2026-12-25,RTL of 2f6a727 (flow of 08082dd),24,placement (repair on 50%; one thread),66286,1322185,-2.93,-192,,,,54,P7_P8_registered_picks.rst
+P8,2026-12-25,RTL of a9883cb without the per-byte read-out,24,placement (50% repair and a second repair on the legal placement),67959,1337248,-1.00,-17.8,,,,54,P7_P8_registered_picks.rst
+P9,2026-12-25,a9883cb,24,placement (50% repair and a second repair on the legal placement),68086,1339206,-1.25,-17.0,-0.06,,,54,P7_P8_registered_picks.rst
+R2,2026-12-25,9bf9c06 (RTL of 3f89182),24,make signoff from a clean checkout: routed GDS and full sign-off,63557,1277160,-21.18,,-1.15,11128,13859 router markers,59.18,R2_clean_checkout_pass.rst
+B4,2026-12-25,a9883cb,24,make ci on a clean clone with an empty HOME (20 min 15 s),68086,1339206,,,,,,,"lock design bench coverage mutants pass; 1000 1000 4 6; mutants 26 of 30 (bar 26), control 18 of 20; early run passes lock sdc constrained exceptions"

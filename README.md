@@ -8,78 +8,87 @@ buffer and reaches memory through a 128-bit AXI4 master on its own clock. It is 
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the first routed layout (run R1, drawn by `make picture`): the buffer and context
-macros in the centre column, standard cells and routing around them. It was built from the netlist
-of commit 738818d, before the retiming described below. Figures in this file come from the runs
-named in the tables; runs/ has the table of runs and a record of each.
+The picture is the routed layout of run R2 (drawn by `make picture`): the buffer and context macros
+in the centre column, standard cells and routing around them. R2 is `make signoff` from a clean
+checkout of commit 9bf9c06, whose RTL is that of commit 3f89182. The RTL has been retimed twice
+since and placed again (runs P7 to P9; doc/images/placed.png is P9), but not routed again. Figures
+in this file come from the runs named in the tables; runs/ has the table of runs and a record of each.
 
 ## Status
 
-**Not signed off.** The full design has been routed to GDS once (run R1, dirty) and `signoff` has run
-on that layout. At this landing the run had given its verdict on lock, design, size, structure,
-placement, crossings, antenna, grid, equiv, parasitics, electrical, slack, corners, lvs and power,
-and not yet on drc, routing, ir, clocks, gatesim, rtl and goals. The RTL has since been retimed (commit 3f89182) and placed again
-(runs P4 and P5), but not routed again.
+**Not signed off.** `make signoff` has run from a clean checkout once (run R2, 4 h 12 min on six
+cores): the full design to GDS, every `signoff` check and the project's own checks. Its verdict was
+SIGNOFF FAIL only because four pending rows had nothing left under them. Those rows are gone, and
+each check that fails stands in signoff/pending with its R2 figure.
 
 | Area | State |
 |---|---|
-| Specification, interface, integration notes, review table | written (doc/) |
+| Specification, interface, integration notes, review table | written (doc/); crossings and allowed ports documented |
 | Murphi models | pass with every fix; each fix switched off gives its counterexample (`make model`) |
 | Reference model | `python3 model/hn_ref.py --selftest`: 10 traces pass, each mutated trace fails |
-| RTL | every unit at full size; retimed with a registered buffer write, R/B FIFO registers and one-hot event decode; 63,557 logic cells at `TRACKER_DEPTH` = 24 (open: twice the planned 31,000) |
-| Testbench | twelve runs, all pass on commit 21ccb01 (RTL of 3f89182); coverage and mutants pass (run B3) |
+| RTL | every unit at full size, decisions registered before their broadcast; 68,086 logic cells at `TRACKER_DEPTH` = 24 (open: more than twice the planned 31,000) |
+| Testbench | twelve runs, all pass on commit a9883cb; coverage and mutants pass (run B4) |
 | Constraints | `func` and `shift`; `signoff --early` passes lock, sdc, constrained and exceptions |
-| Placement | retimed RTL placed (run P5): setup WNS -10.61 ns at the slow corner (open) |
-| Clock tree, routing, GDS | run once on the old netlist (run R1): 8,404 router markers, 1,189 antenna nets (open) |
-| Sign-off | full run on R1: fails in structure, crossings, antenna, electrical, slack, lvs and more (signoff/pending) |
-| RTL freeze | not declared: timing still needs RTL changes |
+| Placement | landed RTL placed (run P9): setup WNS -1.25 ns at the slow corner against -0.375 ns (open) |
+| Clock tree, routing, GDS | R2 on the RTL of 3f89182: 13,859 router markers, 1,174 antenna nets (open) |
+| Sign-off | R2: 21 checks pass; antenna, electrical, slack, lvs, clocks, routing, drc and rtl are open (signoff/pending) |
+| RTL freeze | not declared: placed timing still needs RTL changes |
 
 ## Targets against results
 
-| Target | Specification | Retimed RTL (commit 3f89182, runs P4, P5, B3) | Routed pass (R1, 738818d netlist) |
+| Target | Specification | Landed RTL (commit a9883cb, runs P9, B4) | Routed pass (R2, RTL of 3f89182) |
 |---|---|---|---|
-| Instances (logic cells) | about 31,000 | 63,557 | 61,992 |
-| `clk_core` setup at slow, OCV | 133 MHz (7.5 ns) | WNS -10.61 ns, TNS -15,009 ns at placement (P5) | WNS -36.96 ns routed (sign-off) |
-| Hold at slow / fast | met | -0.15 / -0.05 ns at placement, ideal clocks (P4) | -0.915 / -0.650 ns routed (sign-off) |
-| Reset recovery | met | +0.58 ns at placement (P4) | -7.62 ns routed (sign-off) |
-| Crossing bounds (7.5 ns) | met | +4.87 ns at placement (P4) | -12.15 ns at R1's placement, before the R/B registers |
-| `clk_mem` | 100 MHz | WNS +1.95 ns at placement (P4) | |
+| Instances (logic cells) | about 31,000 | 68,086 | 63,557 (sign-off `synth_cells` 67,626) |
+| `clk_core` setup at slow, OCV | 133 MHz (7.5 ns) | WNS -1.25 ns, TNS -17.0 ns at placement | WNS -21.18 ns routed (sign-off) |
+| Hold at slow / fast | met | fast -0.06 ns at placement, ideal clocks | -1.15 ns at slow, at the SRAM inputs (sign-off) |
+| Reset recovery | met | +1.32 ns at placement | -1.76 ns routed (sign-off) |
+| Crossing bounds (7.5 ns) | met | +5.30 ns at placement | within the failing setup item, not reported apart |
+| `clk_mem` | 100 MHz | WNS +2.82 ns at placement | |
 | `req_per_kcycle` | at least 995 | 1000 | 1000 |
 | `beats_per_kcycle` | at least 995 | 1000 | 1000 |
 | Snoop latency | at most 5 cycles | 4 | 4 |
-| Forward latency | at most 6 cycles | 6 | 5 |
-| Coverage, lines / branches | 90% | 99.37% / 98.91% (B3) | 99.4% / 99.2% (M2) |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 (B3) | 26 of 30 / 19 of 20 (M2) |
-| Utilization | 56% | | 58.27% (own check) |
-| Outline | rectangle 1.4:1 | 1,722 x 2,412 um die | 1.4:1 |
-| Scan | 8 chains, within 10% per domain | | 7 x 2,106 + 1 x 1,607; shift simulation passes |
-| Clock skew, `clk_core` | | | 1.52 ns at slow (insertion 3.51 to 5.02 ns) |
-| Static IR drop | 3% per rail | | see signoff/pending |
-| Layer RC | within 5% | | C -27% to -31% on Metal3 to Metal5 (own check fails) |
-| Stage margins | 8% / 4% | | 500 of 500 endpoints beyond (own check fails) |
-| DRC, LVS | clean | | 8,404 router markers; LVS 1,002 shorts |
+| Forward latency | at most 6 cycles | 6 | 6 |
+| Coverage, lines / branches | 90% | passes (B4) | passes (R2) |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 (B4) | 26 of 30 / 19 of 20 (R2) |
+| Utilization | 56% | 54% at placement | 59.18% (own check) |
+| Outline | rectangle 1.4:1 | 1,722 x 2,412 um die | same |
+| Scan | 8 chains, within 10% per domain | | 7 chains of about 2,197 on `clk_core`, 1 of 1,607 on `clk_mem`; shift simulation passes |
+| Clock skew, `clk_core` | port registers 0.5 ns | | 1.36 ns (sign-off); insertion 3.34 to 5.32 ns at slow (own check) |
+| Static IR drop | 3% per rail | | passes (sign-off) |
+| Power | | | 110.49 mW (sign-off) |
+| DRC, LVS | clean | | 13,859 router markers; LVS 1,309 shorts |
 
 ## Open items
 
-- Timing: placed setup is -10.61 ns at the slow corner against the goal of -0.375 ns (run P5). The worst
-  paths are 16 to 23 logic levels (forwarded stream path and its credit take, entries into the
-  response unit), most of whose delay is unsized fanout and long wires that the placement stage's
-  capped repair does not reach (run record P3/P4).
-- Size: 63,557 logic cells at the smallest allowed `TRACKER_DEPTH`, against about 31,000.
-- Routing: the macro column blocks north-south routing (overflow 5,667 in R1); the floorplan needs a
-  vertical channel in the column and room at its top edge (run record R1).
-- Antenna repair did not finish in R1; the reset fanout misses recovery after routing in R1.
-- Sign-off configuration: no `[[crossing]]` entries yet, and constant outputs and unread inputs of
-  the interface are not yet listed under `[[allow]]` with their reasons.
-- Own checks on R1: layer RC, net delay and stage margins fail; they judge an old, unrepaired layout.
-- Mutants: 26 of 30 on commit 21ccb01, exactly the bar. Survivors 9, 17, 28 and 33 (and 106 in
-  control) are argued, not proved, to be unreachable at the pins: the retry unit's last-grant flag
-  loads 0 during any reset, the data buffer drains during a clocked reset, the NDERR path hides an
-  entry's dirty flag, no R beat follows the last one, and an entry's full-line flag is read only
-  after it completes.
+- Timing: placed setup is -1.25 ns at the slow corner against the goal of -0.375 ns (run P9). The
+  worst cones are the retirement index into the retry unit, the txrsp response selector, the
+  read-out error field, the P1 flit mux across the four ports and the snoop's round-robin address
+  (run record P7 to P9). Routed timing has not been measured on this RTL.
+- Size: 68,086 logic cells at the smallest allowed `TRACKER_DEPTH`, against about 31,000.
+- Routing: global routing sends about 130 nets per buffer macro across it through gcells without
+  capacity (overflow 11,128 in R2), and the detailed router leaves 5,821 markers on Metal4 there.
+  Region adjustments and obstructions over the macros changed nothing, since the capacity there is
+  already zero. The next steps are hold cells fixed on their SRAM's pin side and per-channel copies
+  of the data buffer's shared control (run record R2).
+- Hold at the SRAM inputs after routing (-1.15 ns in R2) and the clock tree's port-register skew
+  (1.36 ns): the macro tree is balanced coarsely and no hold repair runs after global routing.
+- Antennas: no repair round has run; 1,174 nets in R2.
+- `rtl` check: 798 netlist registers have no RTL partner, because the synthesis script names flops
+  after their output nets once the design is flat; it fails 2,647 registers' next states in R2.
+  gatesim passes on the same netlist.
+- Electrical: later stages do not repair slew or capacitance (1,494 slew pins in R2).
+- Mutants: 26 of 30 on the landed RTL and bench (run B4), exactly the bar. Survivors: the error
+  field of port 1's response selector for entry 13, a round-robin mask bit of the data buffer's port
+  choice, one region reset copy, and one entry's out_valid bit; in control, the memory issue's
+  address flag and one entry's full flag. The bench's new forwarded CleanUnique case and end-of-run
+  open-work check fail when that address flag is held off by hand in the RTL, yet the drawn mutant
+  of the flag survives them; why is not yet known.
+- Bench weaknesses found by probing: the timeout run's latency probe of each entry can overlap its
+  filler reads, and the random runs hold a WriteBackFull whose data arrives marked I to the
+  six-cycle quota rule, which the interface does not list. Both pass on the landed RTL.
 - Not caught by any test: the data buffer's bypass with two queued writes to one row, and two
   quota releases for one requester in one cycle.
-- RTL freeze has not been declared, and `make signoff` has not run from a clean checkout.
+- RTL freeze has not been declared.
 
 ## Building and testing
 
