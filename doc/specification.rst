@@ -870,6 +870,10 @@ and in flops without a reset, each of which costs a tie cell, and it is open
 work on the RTL. The outline is set from the measured area, so it is larger
 than the plan's first outline (run P2).
 
+The timing work since then has added registers in front of every broadcast,
+and the netlist of commit a9883cb has 68,086 logic cells and 1,339,206 um2 of
+cell area (run P9).
+
 A depth of 24 to 48 keeps the sizes above valid. The entry index needs 6 bits
 (AXI IDs and dbid), the buffer needs at most 192 of its 256 rows, and the
 context macros at most 48 of their 64 rows.
