@@ -87,10 +87,12 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 check_placement
 
 # Antennas on the routed estimate
-# Each round reroutes the nets that it gave diodes, which took over 25 minutes a round on this congested
-# layout, so the rounds are a setting and the diodes beside the SRAMs stand in when it is zero.
+# Each round reroutes the nets that it changed. Without -allow_congestion that reroute fought the
+# column's overflow and had not ended after 40 minutes on R3's tree; with it the round took 3 minutes
+# there (995 violations, 217 jumpers, 1,008 diodes; run record R3). The rounds are a setting, and the
+# diodes beside the SRAMs stand in when it is zero.
 if {$::env(GRT_ANTENNA_ITERATIONS) > 0} {
-    repair_antennas sg13g2_antennanp -iterations $::env(GRT_ANTENNA_ITERATIONS)
+    repair_antennas sg13g2_antennanp -iterations $::env(GRT_ANTENNA_ITERATIONS) -allow_congestion
     check_placement
 }
 
