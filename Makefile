@@ -21,7 +21,7 @@ PYTHON_EXE      ?= python3
 
 .PHONY: all tech synth floorplan pdn gplace place cts groute droute final gds \
         picture ci ci-place check-floorplan signoff-early model signoff signoff-run \
-        scan-shift fourstate utilization extract clock-tree topmetal2 rc-correlation stage-margins clean FORCE
+        scan-shift fourstate utilization extract clock-tree topmetal2 rc-correlation stage-margins views clean FORCE
 
 all: place
 
@@ -186,7 +186,7 @@ CHECK_DIR  := $(BUILD_DIR)/checks
 OWN_CHECKS := scan-shift fourstate utilization clock-tree topmetal2 rc-correlation stage-margins
 
 signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
-	$(MAKE) -k signoff-run $(OWN_CHECKS)
+	$(MAKE) -k signoff-run $(OWN_CHECKS) views
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff-run:
@@ -216,6 +216,19 @@ clock-tree: extract
 	    REPORT_OUT=$(CHECK_DIR)/clock_tree_$$mode.tsv \
 	    $(OPENROAD) -log $(CHECK_DIR)/clock_tree_$$mode.log scripts/clock_tree.tcl || status=1; \
 	done; exit $${status:-0}
+
+# Hand-off views: abstract LEF, Liberty of each corner (each in its own session), extracted SPEF, the
+# final netlist and SDC (written by the final stage) and the GDS
+VIEW_DIR := $(BUILD_DIR)/views
+views: extract
+	@mkdir -p $(VIEW_DIR)
+	cp $(CHECK_DIR)/final.spef $(VIEW_DIR)/$(DESIGN).spef
+	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/final.sdc $(BUILD_DIR)/final.gds $(VIEW_DIR)/
+	for corner in slow typ fast; do \
+	  ODB_IN=$(BUILD_DIR)/final.odb SPEF=$(CHECK_DIR)/final.spef CORNER=$$corner VIEW_DIR=$(VIEW_DIR) \
+	    WRITE_LEF=$$([ $$corner = typ ] && echo 1 || echo 0) \
+	    $(OPENROAD) -log $(VIEW_DIR)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
 
 rc-correlation:
 	@mkdir -p $(CHECK_DIR)
