@@ -76,7 +76,7 @@ $(BUILD_DIR)/place.inputs: FORCE
 $(BUILD_DIR)/cts.inputs: FORCE
 	$(call stamp,flow/load.tcl flow/cts.tcl $(SDC_FILE),\
 	  $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CTS_REPAIR_ENDPOINTS) \
-	  $(CTS_REPAIR_PASSES) $(HOLD_MARGIN))
+	  $(CTS_REPAIR_PASSES) $(HOLD_MARGIN) $(CTS_SRAM_ON_LEAVES))
 
 $(BUILD_DIR)/groute.inputs: FORCE
 	$(call stamp,flow/load.tcl flow/groute.tcl $(SDC_FILE),\

@@ -66,6 +66,8 @@ export CTS_CLUSTER_DIAMETER := 60
 export CTS_BUFFER_DISTANCE  := 100
 export CTS_REPAIR_ENDPOINTS := 0.1
 export CTS_REPAIR_PASSES    := 3
+# The SRAM clock pins hang on register-tree leaves after the tree instead of on the builder's macro tree
+export CTS_SRAM_ON_LEAVES   := 1
 export HOLD_MARGIN          := 0.05
 
 # Global routing

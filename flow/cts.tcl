@@ -6,10 +6,116 @@ source $::env(FLOW_DIR)/load.tcl
 # no double-spacing rule, because repair_timing on such a tree can stop with ODB-0445. The SRAM clock
 # pins and the clock gates form the macro tree of each clock, whose latency the builder balances
 # against the register tree.
+# SRAM clock pins
+# With the SRAMs in the builder's macro tree, their branch crossed the macro column several times
+# (run R3: one wire from the west to the east side of the column and back, and one buffer in the context
+# channel driving three buffer macros over two macros), so on the routed estimate their clock came up
+# to 1.7 ns later than the tree's own figure and hold at their inputs failed by 0.95 ns. The SRAM clock
+# pins leave the root net before the tree is built. Afterwards each one gets a buffer of its own beside
+# the pin, fed from the net that feeds the nearest leaf buffer of the register tree, so that it shares
+# the registers' latency and its clock wire stays in its pin channel.
+set block [ord::get_db_block]
+set sram_clock_pins {}
+if {$::env(CTS_SRAM_ON_LEAVES)} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "CLOCK" || [llength [$net getBTerms]] == 0} {
+                continue
+            }
+            lappend sram_clock_pins [list $iterm [$net getName]]
+            $iterm disconnect
+        }
+    }
+    puts "[llength $sram_clock_pins] SRAM clock pins taken off the root nets for the tree"
+}
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none -repair_clock_nets
+
+# The leaf buffers of a root net's register tree: buffers, behind buffers only, that drive a flop's
+# clock pin
+proc register_leaf_buffers {net} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set out [[$inst findITerm X] getNet]
+        if {$out eq "NULL"} {
+            continue
+        }
+        set drives_flop 0
+        foreach load [$out getITerms] {
+            set master [[$load getInst] getMaster]
+            if {[$load getIoType] eq "INPUT" && [[$load getMTerm] getSigType] eq "CLOCK" && [$master isSequential]} {
+                set drives_flop 1
+            }
+        }
+        if {$drives_flop} {
+            lappend leaves $inst
+        }
+        lappend leaves {*}[register_leaf_buffers $out]
+    }
+    return $leaves
+}
+
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the net that feeds the nearest
+# leaf buffer, where that net has room under the fanout limit. The SRAM then sees the leaf's latency.
+set fanout_limit $::env(CTS_CLUSTER_SIZE)
+set dbu [$block getDbUnitsPerMicron]
+set sram_clock_master [[ord::get_db] findMaster $clock_root_buffer]
+set count 0
+foreach entry $sram_clock_pins {
+    lassign $entry iterm root_name
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set candidates {}
+    foreach leaf [register_leaf_buffers [$block findNet $root_name]] {
+        lassign [$leaf getLocation] lx ly
+        lappend candidates [list [expr {abs($lx - $px) + abs($ly - $py)}] $leaf]
+    }
+    set parent ""
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate distance leaf
+        set feed [[$leaf findITerm A] getNet]
+        # getITermCount counts the driver too
+        if {[$feed getITermCount] - 1 < $fanout_limit} {
+            set parent $feed
+            break
+        }
+    }
+    if {$parent eq ""} {
+        error "no register-tree net of $root_name with room for [[$iterm getInst] getName]"
+    }
+    set buffer [odb::dbInst_create $block $sram_clock_master "sram_clock_buf_$count"]
+    set pin_net [odb::dbNet_create $block "sram_clock_net_$count"]
+    $pin_net setSigType CLOCK
+    $buffer setLocation $px [expr {$py < ([[[$iterm getInst] getBBox] yMin] + [[[$iterm getInst] getBBox] yMax]) / 2 \
+        ? [[[$iterm getInst] getBBox] yMin] - [$sram_clock_master getHeight] - 2 * $dbu \
+        : [[[$iterm getInst] getBBox] yMax] + 2 * $dbu}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $pin_net
+    $iterm connect $pin_net
+    puts [format "%s/%s: buffer on %s, beside the leaf buffer %s %.1f um from the pin" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$parent getName] [$leaf getName] [expr {$distance / double($dbu)}]]
+    incr count
+}
+if {$count > 0} {
+    global_connect
+    detailed_placement -max_displacement {1000 200}
+}
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again now
 set_propagated_clock [all_clocks]
