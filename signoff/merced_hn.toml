@@ -47,8 +47,8 @@ reason = "every access is a whole 64-byte line, so address bits 5:0 are zero"
 # Entry index, top bit
 [[allow]]
 what = "constant_output"
-names = ["axi_arid[5]", "rn*_txrsp_flit[21]", "rn*_txdat_flit[163]", "snp_txsnp_flit[7]"]
-reason = "bit 5 of the six-bit entry index (dbid, snoop txnid, ARID) is zero because TRACKER_DEPTH is 24. A depth over 32 uses it, and these names must then leave the list"
+names = ["axi_arid[5]", "rn*_txrsp_flit[21]", "snp_txsnp_flit[7]"]
+reason = "bit 5 of the six-bit entry index (dbid, snoop txnid, ARID) is zero because TRACKER_DEPTH is 24. A depth over 32 uses it, and these names must then leave the list. The data flit's dbid bit 5 (rn*_txdat_flit[163]) passes through the read-out stage registers, and the frozen RTL's netlist no longer shows it as a constant output"
 
 # Request address bits 5:4
 [[allow]]
