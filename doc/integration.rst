@@ -2,7 +2,12 @@ Merced-HN integration notes
 ===========================
 
 Merced-HN is delivered as one hard block, ``merced_hn``, with its GDS, LEF,
-Liberty views at the slow and fast corners, netlist, SPEF and SDC. It connects
+Liberty views at the slow, typical and fast corners, netlist, SPEF and SDC
+(``make views``, in build/merced_hn/views). Each Liberty view is written in a
+session that loads only its own corner, so that the fast view carries the fast
+clock-to-output times that hold at the top depends on. The SPEF is extracted
+with the kit's nominal rules. Until the block is signed off, the views describe
+a layout that misses timing (see the README). It connects
 to the four requesters of the interconnect on its west edge, to the snoop bus
 on its north edge and to the memory system through an AXI4 master on its east
 edge. The pin-level behaviour is in the Merced-HN interface, and the design is

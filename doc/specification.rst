@@ -597,6 +597,15 @@ behind ``hn_clock_gate``, for wide registers that load rarely (entry fields,
 queue slots, FIFO rows). Its scan enable input is driven by ``scan_en``, so
 every gated flop is clocked while shifting.
 
+Each clock has a tree of ``sg13g2_buf_8`` leaves and branches (at most eight
+sinks a buffer, the kit's fanout limit) for its registers and clock gates. The
+SRAM clock pins are not left to the tree builder, which put them on one tree
+with the clock gates and drew its wires across the macro column. Each SRAM
+clock pin has a buffer of its own beside the pin, fed from the register-tree
+net nearest to it, so that the SRAM is clocked with the registers around it
+and its clock wire stays in its pin channel (runs P13 and R5: the
+SRAM clocks on the routed estimate spread 0.33 ns instead of 1.56 ns).
+
 Stage margins
 ~~~~~~~~~~~~~
 

@@ -24,3 +24,7 @@ R3a,2026-12-25,6dc2907 (RTL of 801e459),24,"placement stage of R3 (make signoff 
 P12,2026-12-25,a631d78 (RTL of 801e459),24,"placement (50% repair, repair on the legal placement, rebuffer chains, last repair with the last gasp), 3 threads",68074,1346100,-0.07,-0.07,-0.10,,,51,P11_rtl_freeze.rst
 R3,2026-12-25,6dc2907 (RTL of 801e459),24,"make signoff from a clean checkout, 8 threads; stopped in the groute stage's hold repair",68074,1346100,-3.98 (routed estimate; -1.31 after the tree),,-1.02 (routed estimate),6688,,,R3_frozen_rtl.rst
 B6,2026-12-25,b8e5497 (RTL of 801e459),24,make ci on a clean clone with an empty HOME (27 min 20 s on seven cores beside an eight-thread run),68074,1346100,,,,,,,"lock design bench coverage mutants pass; 1000 1000 4 6; mutants 30 of 30, control 16 of 20 (bar 14); early run passes lock sdc constrained exceptions"
+P13,2026-12-25,experiments on R3's databases (RTL of 801e459),24,"clock tree and global route on four to six threads: antenna round with -allow_congestion (3 min, 1,008 diodes); SRAM clock pins on own buffers (routed SRAM clock 4.44 to 4.77 ns against 4.43 to 5.99); feed buffers at the channel mouths (not taken); clock-gate delay and copies (not taken)",68074,1346100,-1.42 (after the tree),,"+0.77 and +0.21 at the two worst SRAM inputs of R3, routed estimate","6073 (SRAM clock buffers); 71583 (feed buffers)",,,P13_clock_and_antenna.rst
+R4,2026-12-25,0a77f9a advanced to b749f72 before global routing (RTL of 801e459),24,"make signoff from a clean checkout, 8 threads: routed, GDS; signoff run ended by the OOM killer after 63 min (no drc, levels, goals, faults)",68074,1346100,-6.77,-8107,-1.40,6650,"9847 router markers; 3095 shorts; LVS 1334 shorts",55.94,R4_R5_frozen_rtl_routed.rst
+B7,2026-12-26,4efaf16 (RTL of 801e459),24,make ci on a clean clone with an empty HOME (23 min 17 s beside R5's sign-off DRC),68074,1346100,,,,,,,"lock design bench coverage mutants pass; early run passes; control survivors 94 98 100 102 as before"
+R5,2026-12-26,743018a (sign-off configuration of 4efaf16; RTL of 801e459),24,"make signoff on a clean clone, 7 threads, restarted at the clock tree from R4's identical placement: routed, GDS, signoff run SIGNOFF FAIL (21 pass; routing antenna drc lvs slack clocks electrical open)",68074,1346100,-6.64,-9593,-0.83,6098,"9923 router markers; 2767 DRC markers; 3117 shorts; LVS 1342 shorts",56.11,R4_R5_frozen_rtl_routed.rst

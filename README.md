@@ -8,11 +8,10 @@ buffer and reaches memory through a 128-bit AXI4 master on its own clock. It is 
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed layout of run R2 (drawn by `make picture`), `make signoff` on a clean
-checkout of commit 9bf9c06, whose RTL is that of commit 3f89182. doc/images/placed.png is the
-placement of the frozen RTL with the landed flow (run P12), with the cell-free strips beside the
-buffer macros. Figures in this file come from the runs named in the tables; runs/ has the table of
-runs and a record of each.
+The picture is the routed layout of run R5 (drawn by `flow/picture.py`, as `make picture` does), the
+frozen RTL with the flow of commit 743018a. doc/images/placed.png is the placement of the frozen RTL
+(run P12), with the cell-free strips beside the buffer macros. Figures in this file come from the runs
+named in the tables; runs/ has the table of runs and a record of each.
 
 ## Status
 
@@ -21,71 +20,77 @@ report, a review or a failing test. The frozen RTL synthesizes to 68,074 logic c
 um2; the outline that gives 56% utilization with the growth measured up to global routing is a core
 of 1,802 by 2,525 um (die 1,814 by 2,540 um), as the specification derives in section Sizes.
 
-`make signoff` has run to the end from a clean checkout once, on older RTL (run R2, commit 9bf9c06):
-every `signoff` check and the project's own checks, with each failure in signoff/pending under its R2
-figure. Run R3 is the same command on a clean checkout of commit 6dc2907, the frozen RTL with the
-flow of that commit: it placed (setup -0.40 ns), built the clock trees
-(setup -1.31 ns, hold +0.06 ns slow and +0.03 ns fast) and routed globally (overflow 6,688, against
-11,128 in R2), and then made no progress for 70 minutes in the hold repair on the routed estimate. It
-was stopped there, so it has no detailed routing and no sign-off verdict (run record R3), and the
-groute stage now runs that hold repair only on request (GRT_HOLD_REPAIR).
+The frozen RTL has been routed, filled, streamed to GDS and judged by `signoff` twice (runs R4
+and R5). R4 is `make signoff` from a clean checkout (commit 0a77f9a, advanced before global routing to
+commit b749f72, which changes only the later stages); its `signoff run` was ended by the OOM killer
+after 63 minutes, so it lacks the drc, levels, goals and faults verdicts. R5 is `make signoff` on
+commit 743018a, the landed flow, restarted at the clock tree from R4's placement, whose inputs are the
+same; its figures below and in signoff/pending come from its `signoff run` (configuration of commit
+4efaf16). Every failing item stands in signoff/pending with its R5 figure.
 
 | Area | State |
 |---|---|
 | Specification, interface, integration notes, review table | written (doc/); crossings and allowed ports documented |
 | Murphi models | pass with every fix; each fix switched off gives its counterexample (`make model`) |
 | Reference model | `python3 model/hn_ref.py --selftest`: 10 traces pass, each mutated trace fails |
-| RTL | frozen at 801e459; every unit at full size; 68,074 logic cells at `TRACKER_DEPTH` = 24 (open: more than twice the planned 31,000) |
-| Testbench | twelve runs, all pass; coverage 99.9% of lines, 99.5% of branches; mutants 30 of 30 and 16 of 20 in control (runs B5, B6) |
-| Constraints | `func` and `shift`; `signoff --early` passes lock, sdc, constrained and exceptions (B5) |
-| Placement | frozen RTL: setup WNS -0.07 ns at the slow corner with the landed flow (run P12), against -0.375 ns |
-| Clock tree, routing, GDS | frozen RTL (R3): trees built, global route overflow 6,688; not routed in detail (stopped in the hold repair on the routed estimate). R2 (older RTL): 13,859 router markers, 1,174 antenna nets |
-| Sign-off | R2 (older RTL): 21 checks pass; antenna, electrical, slack, lvs, clocks, routing, drc and rtl open (signoff/pending) |
-| Flop names | every flop carries its RTL register bit's name (17,741 of 17,741), for the `rtl` check; not yet judged by a full run |
+| RTL | frozen at 801e459; every unit at full size; 68,074 logic cells at `TRACKER_DEPTH` = 24 (open: more than twice the planned 31,000); `rtl` check passes on R4's netlist |
+| Testbench | twelve runs, all pass; coverage 99.9% of lines, 99.5% of branches; mutants 30 of 30 and 16 of 20 in control (runs B5, B6; R5 passes bench, coverage and mutants) |
+| Constraints | `func` and `shift`; `signoff --early` passes lock, sdc, constrained and exceptions (B5); sdc, constrained and exceptions pass on R5 |
+| Placement | setup WNS -0.07 ns at the slow corner (P12, R4) |
+| Clock tree, routing, GDS | R5: trees built, global route overflow 6,098, detailed route 9,923 markers after three passes, fill, GDS; hand-off views by `make views` |
+| Sign-off | R5: SIGNOFF FAIL, 21 checks pass (bench, coverage, mutants, equiv, gatesim, crossings, structure, power, ir, grid, macros, sdc and more); routing, antenna, drc, lvs, slack, clocks and electrical open in signoff/pending; rtl failed only on its stale pending row, since removed (every compare point passes, 4 of 56,906 on 20,000 random cycles rather than a proof) |
 
 ## Targets against results
 
-| Target | Specification | Frozen RTL (801e459) | Routed pass R2 (RTL of 3f89182) |
+| Target | Specification | R5 (frozen RTL, commit 743018a) | R2 (RTL of 3f89182) |
 |---|---|---|---|
 | Instances (logic cells) | about 31,000 | 68,074 | 63,557 |
-| `clk_core` setup at slow, OCV | 133 MHz (7.5 ns) | WNS -0.07 ns at placement (P12); R3: -0.40 ns at placement, -1.31 ns after the tree, -3.98 ns on the routed estimate before its repair | WNS -21.18 ns routed (sign-off) |
-| Hold at slow / fast | met | R3 after the tree: +0.06 / +0.03 ns; -1.02 ns at slow on the routed estimate before its repair | -1.15 ns at slow, at the SRAM inputs (sign-off) |
-| Reset recovery | met | R3 after the tree: +0.82 ns | -1.76 ns routed (sign-off) |
-| `clk_mem` | 100 MHz | R3 after the tree: +0.94 ns | |
+| `clk_core` setup at slow, OCV | 133 MHz (7.5 ns) | -6.64 ns (5,481 endpoints); -0.07 ns at placement | -21.18 ns |
+| Setup at typ | met | -1.37 ns (136 endpoints) | |
+| Hold at slow / fast | met | -0.83 / -0.74 ns, at scan inputs behind gated clocks | -1.15 ns at slow, at the SRAM inputs |
+| Reset recovery / removal | met | recovery -1.93 ns at slow; removal met | -1.76 / -0.47 ns |
+| `clk_mem` | 100 MHz | met | |
 | `req_per_kcycle` | at least 995 | 1000 | 1000 |
 | `beats_per_kcycle` | at least 995 | 1000 | 1000 |
 | Snoop latency | at most 5 cycles | 4 | 4 |
 | Forward latency | at most 6 cycles | 6 | 6 |
-| Coverage, lines / branches | 90% | 99.9% / 99.5% (B5) | passes (R2) |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 16 of 20 (B5) | 26 of 30 / 19 of 20 (R2) |
-| Utilization | 56% | outline sized for 56% at freeze | 59.18% (own check) |
+| Coverage, lines / branches | 90% | passes (R5); 99.9% / 99.5% (B5) | passes |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 16 of 20 (B5); passes (R5) | 26 of 30 / 19 of 20 |
+| Utilization | 56% | 56.11% (own check) | 59.18% |
 | Outline | rectangle 1.4:1 | 1,814 x 2,540 um die | 1,722 x 2,412 um die |
-| Global-route overflow | none | 6,688 (R3) | 11,128 |
-| Clock skew, `clk_core` | port registers 0.5 ns | R3 after the tree: latency 1.43 to 4.30 ns (placement estimate) | 1.36 ns (sign-off) |
-| Static IR drop | 3% per rail | | passes (sign-off) |
-| Power | | | 110.49 mW (sign-off) |
-| DRC, LVS | clean | not routed in detail (R3) | 13,859 router markers; LVS 1,309 shorts |
+| Global-route overflow | none | 6,098 | 11,128 |
+| Clock skew, `clk_core` | port registers 0.5 ns | 0.62 ns at slow (168 of 6,128 port registers) | 1.36 ns |
+| Clock-pin slew | 150 ps at typ | 1,806 ps (465 of 17,868 pins) | 1,450 ps |
+| Static IR drop | 3% per rail | passes | passes |
+| Power | | 118.01 mW (sign-off) | 110.49 mW |
+| Antenna | none over the ratio | 147 nets (worst 286.85 at 200) | 1,174 nets |
+| DRC, LVS | clean | 2,767 DRC markers (M2.b 2,007, M4.b 483), all at router markers; 3,117 shorts; LVS 1,342 shorts | 13,859 router markers; LVS 1,309 shorts |
 
 ## Open items
 
-- Timing: placement of the frozen RTL meets the goal only with the landed flow's last repair
-  (P12); after the clock tree R3 reads -1.31 ns, because the tree spreads `clk_core` latency from
-  1.43 to 4.30 ns (gated data-buffer branches early, response stage late) and the stage repairs only
-  0.1% of the endpoints. Balancing the gated branches and a real repair after the tree come next.
-- Routing: nets between the SRAM pin channels cannot cross a macro (no Metal4 track is free over a
-  whole macro), and the global router's maze search does not reach the turn round the column. The
-  strips beside the column and the larger outline cut the overflow from 11,128 (R2) to 6,688 (R3),
-  3,069 of it still over the macros, mostly repair buffers placed inside a channel on the straight
-  line to a load in the next (run record P10). Keeping cross-channel logic out of the channels and
-  per-channel clock gates for the data buffer are the next steps.
-- Sign-off on the frozen RTL: R3 stopped before detailed routing (see Status), so no `signoff`
-  run has judged the frozen RTL's layout. The pending rows still hold R2's figures.
-- Antennas: the groute stage's antenna round on R3's tree found 995 violations and inserted 217
-  jumpers and 1,008 diodes, but its incremental reroute had not finished after 40 minutes (run
-  record R3). R2, without a round, had 1,174 nets over the ratio.
-- Hold after routing: the hold repair on the routed estimate, which took the P9 placement's SRAM
-  input hold from -0.16 to +0.07 ns (run P10), stalled on the frozen RTL (R3) and is switched off;
-  R3 read -1.02 ns at slow on the routed estimate before it. R2 failed -1.15 ns at the SRAM inputs.
+- Timing: the routed design misses setup by 6.64 ns at the slow corner. Placement meets the goal
+  (-0.07 ns), the tree costs 1.3 ns (clock gates of the data buffer and the tracker entries sit 1.6
+  ns ahead of their own registers, because one gate clocks registers across the macro column or
+  1,000 um of the tracker), and the routes that turn round the column cost 2 to 3 ns more, in long
+  wires with slews over 1 ns. Setup is repaired only on 0.1% of the endpoints after the tree and not
+  on the routed estimate. Copies of the clock gates near their registers were tried and not yet
+  judged (run record P13).
+- Hold: the hold repair on the routed estimate stalled in R3 and is switched off, so the tree
+  stage's repair on the placement estimate is the last; R5 misses hold by 0.83 ns at slow on 503
+  scan inputs. The SRAM inputs, which missed by up to 1.01 ns on R4's routed estimate, miss no
+  more than 0.61 ns on R5's since the SRAM clocks have their own buffers.
+- Routing: global-route overflow 6,098, most of it upright over the macro column (run record P10);
+  the detailed router leaves 9,923 markers and 3,117 shorts, most on Metal4 over the column. A feed
+  buffer at every channel mouth for all 2,602 nets with pins in a channel made it far worse (run
+  record P13); only the nets that the global router leaves over the macros should get one.
+- Electrical: 456 pins over the slew limit and 194 over the capacitance limit at slow, and four
+  clock buffers of the ports' txdat gated trees with a fanout of 16 against 8.
+- Antennas: 147 nets after one round on the routed estimate; no round after detailed routing.
+- Utilization: R5 is at 56.11%; R4, with the SRAMs on the macro tree, came to 55.94% and failed the
+  own check by 0.06 points, so the outline leaves no room for change.
+- The layer RC table and the stage margins fail their own checks (R4: Metal3 to Metal5
+  capacitance 28 to 32% under extraction; all 500 worst endpoints beyond the margins), so closure
+  cannot yet lean on them.
 - Size: 68,074 logic cells at the smallest allowed `TRACKER_DEPTH`, against about 31,000.
 - Mutants: 16 of 20 in control against a bar of 14 (B5). Survivor 94 only delays a CleanUnique
   write-back's AW by a cycle, which the interface leaves free; 98, 100 and 102 change nothing at the
@@ -97,6 +102,8 @@ groute stage now runs that hold repair only on request (GRT_HOLD_REPAIR).
   no test.
 - CI took 24 min 33 s on seven cores (B5) and 27 min 20 s beside an eight-thread run (B6, commit
   b8e5497), over the 20-minute aim.
+- Two `signoff run`s side by side with their DRC decks need more than the machine's 48 GB (R4 was
+  killed); run one at a time.
 
 ## Building and testing
 
@@ -112,12 +119,14 @@ CI ends with SIGNOFF PARTIAL while every failing item stands in signoff/pending.
 
 Other targets: `make place` (placement with capped timing repair and its reports), `make cts`,
 `make groute`, `make droute`, `make gds` (the later stages; each restarts only when the content of
-its inputs changes), `make picture` (pictures of the placed and the final layout), `make model`
+its inputs changes), `make views` (the hand-off views in build/merced_hn/views: abstract LEF, a Liberty
+model for each corner written in a session of its own, extracted SPEF, netlist, SDC and GDS), `make picture` (pictures of the placed and the final layout), `make model`
 (the Murphi models, needs Debian's `rumur`), and `make signoff`, which builds everything to GDS and
 runs `signoff run signoff/merced_hn.toml` together with the project's own checks (scan shift,
-four-state simulation, utilization, clock tree, TopMetal2, layer RC correlation, stage margins).
+four-state simulation, utilization, clock tree, TopMetal2, layer RC correlation, stage margins) and
+`make views`.
 `make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv, which is generated by `signoff`
-(the present file comes from run R2). `python3 model/hn_ref.py --selftest` runs the reference
+(the present file comes from run R5). `python3 model/hn_ref.py --selftest` runs the reference
 model's traces. The own checks that fail stand in signoff/pending under keys without a colon.
 
 The project's own checks stand beside `signoff` and judge only what it does not: the scan chains'
