@@ -23,25 +23,25 @@ detailed routing, fill, GDS and ``signoff run``. Both are
 Flow
 ----
 
-=====================  ==============================  ==============================
-Stage                  R4 (macro tree for the SRAMs)   R5 (SRAMs on own buffers)
-=====================  ==============================  ==============================
-Synthesis              68,074 logic cells, 1,346,100 um2 (same netlist)
-Placement (24 min)     setup -0.07 ns slow, hold -0.10 ns slow before the tree (same)
-Clock tree (7 min)     setup -1.31 ns; hold +0.10      setup -1.42 ns; hold +0.05
-                       slow, +0.04 fast                slow, +0.05 fast
-Global route           overflow 6,650; 14 min          overflow 6,098; 12 min
-Routed estimate        setup -4.68 ns, hold -1.02 /    setup -4.88 ns, hold -0.51 /
-before repair          -0.97 ns (slow / fast)          -0.60 ns
-After repair_design    setup -3.22 ns, hold -1.05 /    setup -3.60 ns, hold -0.61 /
-and antennas           -0.98 ns; 71 buffers; 983       -0.74 ns; 68 buffers; 967
-                       violations, 223 jumpers,        violations, 234 jumpers,
-                       1,029 diodes                    1,011 diodes
-Detailed route         52,458 / 11,629 / 9,847         50,720 / 11,455 / 9,923
-(passes 0 to 2)        markers, 57 min; 160 antenna    markers, 65 min; 147 antenna
-                       nets (router's check)           nets
-Fill, GDS              1 min, 1 min                    1 min, 1 min
-=====================  ==============================  ==============================
+================================  ====================================  ====================================
+Stage                             R4 (SRAMs on the macro tree)          R5 (SRAMs on own buffers)
+================================  ====================================  ====================================
+Synthesis                         68,074 logic cells, 1,346,100 um2     the same netlist
+Placement                         setup -0.07 ns slow, hold -0.10 ns    R4's placement
+                                  slow before the tree; 24 min
+Clock tree                        setup -1.31 ns; hold +0.10 ns slow,   setup -1.42 ns; hold +0.05 ns slow,
+                                  +0.04 ns fast; 7 min                  +0.05 ns fast; 7 min
+Global route                      overflow 6,650; 14 min for the stage  overflow 6,098; 12 min for the stage
+Routed estimate, before repair    setup -4.68 ns, hold -1.02 / -0.97    setup -4.88 ns, hold -0.51 / -0.60
+                                  ns (slow / fast)                      ns
+After repair_design and antennas  setup -3.22 ns, hold -1.05 / -0.98    setup -3.60 ns, hold -0.61 / -0.74
+                                  ns; 71 buffers; 983 violations, 223   ns; 68 buffers; 967 violations, 234
+                                  jumpers, 1,029 diodes                 jumpers, 1,011 diodes
+Detailed route, passes 0 to 2     52,458 / 11,629 / 9,847 markers, 57   50,720 / 11,455 / 9,923 markers, 65
+                                  min; 160 antenna nets (router's       min; 147 antenna nets
+                                  check)
+Fill, GDS                         1 min, 1 min                          1 min, 1 min
+================================  ====================================  ====================================
 
 The worst path on R5's routed estimate runs from u_req_arb.pick_select[0]
 through a hold delay cell that the tree stage's hold repair put on it (0.68 ns)
@@ -53,39 +53,41 @@ P13), and the SRAM write enables.
 Sign-off
 --------
 
-=================  ===========================================  ===========================================
-Check              R4                                           R5
-=================  ===========================================  ===========================================
-structure          fails: rn*_txdat_flit[163] listed as a        passes (commit 4efaf16)
-                   constant output but not found constant
-rtl                passes every compare; fails only because      the same, on the same netlist
-                   the pending row is now stale (4 of 56,906
-                   points rest on 20,000 random cycles)
-setup, slow        -6.77 ns, 4,241 of 36,764 endpoints           -6.64 ns, 5,481 endpoints
-setup, typ         -0.96 ns, 130 endpoints                       -1.37 ns, 136 endpoints
-hold, slow         -1.40 ns (scan input), 1,234 endpoints        -0.83 ns (scan input), 503 endpoints
-hold, fast         -0.94 ns, 3,925 endpoints                     -0.74 ns, 1,020 endpoints
-recovery, slow     -1.17 ns, 435 endpoints                       -1.93 ns, 1,626 endpoints
-removal, output    removal -0.34 ns fast, output hold -0.20 ns   pass
-hold
-clock skew         port registers 0.94 ns slow (7 registers)     0.62 ns slow (168 registers)
-clock-pin slew     1,798 ps at typ, 472 pins                     1,806 ps at typ, 465 pins
-electrical         slew 419 pins (7.01 ns), capacitance 188,     slew 456 pins (7.09 ns), capacitance 194
-                   fanout 4 clock buffers at 16                  (934 fF), fanout 4 clock buffers at 16
-antenna            160 nets (worst ratio 297.95 at 200)          147 nets (worst 286.85)
-routing            3,095 shorts; Metal4 shorts 4,092,            3,117 shorts; Metal4 shorts 4,007,
-                   Metal2 spacing 2,301                          Metal2 spacing 2,459
-lvs                1,334 shorts                                  1,342 shorts
-drc                not run (killed)                              2,767 markers: M2.b 2,007, M4.b 483, M5.b 95,
-                                                                M3.b 75, M4.e 69, V4.b 21, M5.e 9, M2.a 8, all
-                                                                at router markers; density not checked
-bench, coverage,   pass                                          pass
-mutants, equiv,
-gatesim, crossings,
-placement, macros,
-grid, power, ir,
-sdc, corners
-=================  ===========================================  ===========================================
+====================  ========================================  ========================================
+Check                 R4                                        R5
+====================  ========================================  ========================================
+structure             fails: rn*_txdat_flit[163] is listed as   passes (commit 4efaf16)
+                      a constant output but not found constant
+rtl                   passes every compare; fails only because  the same, on the same netlist
+                      the pending row is now stale (4 of
+                      56,906 points rest on 20,000 random
+                      cycles)
+setup, slow           -6.77 ns, 4,241 of 36,764 endpoints       -6.64 ns, 5,481 endpoints
+setup, typ            -0.96 ns, 130 endpoints                   -1.37 ns, 136 endpoints
+hold, slow            -1.40 ns (scan input), 1,234 endpoints    -0.83 ns (scan input), 503 endpoints
+hold, fast            -0.94 ns, 3,925 endpoints                 -0.74 ns, 1,020 endpoints
+recovery, slow        -1.17 ns, 435 endpoints                   -1.93 ns, 1,626 endpoints
+removal, output hold  removal -0.34 ns fast, output hold -0.20  pass
+                      ns fast
+clock skew            port registers 0.94 ns slow (7            0.62 ns slow (168 registers)
+                      registers)
+clock-pin slew        1,798 ps at typ, 472 pins                 1,806 ps at typ, 465 pins
+electrical            slew 419 pins (7.01 ns), capacitance      slew 456 pins (7.09 ns), capacitance 194
+                      188, fanout 4 clock buffers at 16         (934 fF), fanout 4 clock buffers at 16
+antenna               160 nets (worst ratio 297.95, at most     147 nets (worst 286.85)
+                      200)
+routing               3,095 shorts; Metal4 shorts 4,092,        3,117 shorts; Metal4 shorts 4,007,
+                      Metal2 spacing 2,301                      Metal2 spacing 2,459
+lvs                   1,334 shorts                              1,342 shorts
+drc                   not run (killed)                          2,767 markers: M2.b 2,007, M4.b 483,
+                                                                M5.b 95, M3.b 75, M4.e 69, V4.b 21, M5.e
+                                                                9, M2.a 8, all at router markers;
+                                                                density not checked
+other checks          bench, coverage, mutants, equiv,          the same pass, and structure and goals
+                      gatesim, crossings, placement, macros,
+                      grid, power, ir, sdc, corners,
+                      constrained, exceptions pass
+====================  ========================================  ========================================
 
 R5's verdict is SIGNOFF FAIL: 21 checks pass; routing, antenna, drc, lvs,
 slack, clocks and electrical are open under their pending rows; rtl fails only
@@ -103,20 +105,23 @@ fanout of 16 drive the ports' txdat gated trees.
 Own checks
 ----------
 
-=====================  ==========================================================  ==============
-Check                  R4                                                          R5
-=====================  ==========================================================  ==============
-scan shift             PASS: 8 chains of 1,607 to 2,323 flops, 17,868 flops        PASS, the same chains
-four-state             PASS                                                        PASS
-utilization            FAIL: 55.94% against at least 56% (cells 2,019,268 um2,     PASS: 56.11% (cells 2,026,855 um2)
-                       macros 526,078 um2, core 4,549,920 um2)
-clock tree             PASS (no clock-path slew limit in the SDC); clk_core         SEE_R5_CLK
-                       slow insertion 3.95 to 6.29 ns, skew 2.35 ns; clk_mem
-                       1.70 to 1.97 ns
-TopMetal2              PASS                                                        PASS
-RC correlation         FAIL: C -8.2% Metal2, -27.7% Metal3, -29.9% Metal4,         SEE_R5_RC
-                       -31.8% Metal5; 1,000 longest nets: placement 83.7% mean
-                       error, global route 30.8%
-stage margins          FAIL: all 500 worst endpoints (from -5.82 ns) beyond the    SEE_R5_MARGIN
-                       8% and 4% margins
-=====================  ==========================================================  ==============
+==============  ==========================================  ==========================================
+Check           R4                                          R5
+==============  ==========================================  ==========================================
+scan shift      PASS: 8 chains of 1,607 to 2,323 flops,     PASS, the same chains
+                17,868 flops
+four-state      PASS                                        PASS
+utilization     FAIL: 55.94% against at least 56% (cells    PASS: 56.11% (cells 2,026,855 um2)
+                2,019,268 um2, macros 526,078 um2, core
+                4,549,920 um2)
+clock tree      PASS (no clock-path slew limit in the       PASS; clk_core slow insertion 4.07 to 5.50
+                SDC); clk_core slow insertion 3.95 to 6.29  ns, skew 1.43 ns; clk_mem 1.73 to 1.94 ns
+                ns, skew 2.35 ns; clk_mem 1.70 to 1.97 ns
+TopMetal2       PASS                                        PASS
+RC correlation  FAIL: C -8.2% Metal2, -27.7% Metal3,        FAIL: C -8.2%, -27.7%, -30.0%, -32.0%;
+                -29.9% Metal4, -31.8% Metal5; 1,000         nets 83.6% and 30.8% mean error
+                longest nets: placement 83.7% mean error,
+                global route 30.8%
+stage margins   FAIL: all 500 worst endpoints (from -5.82   FAIL: all 500 (from -5.83 ns) beyond both
+                ns) beyond the 8% and 4% margins
+==============  ==========================================  ==========================================

@@ -88,7 +88,7 @@ same; its figures below and in signoff/pending come from its `signoff run` (conf
 - Antennas: 147 nets after one round on the routed estimate; no round after detailed routing.
 - Utilization: R5 is at 56.11%; R4, with the SRAMs on the macro tree, came to 55.94% and failed the
   own check by 0.06 points, so the outline leaves no room for change.
-- The layer RC table and the stage margins fail their own checks (R4: Metal3 to Metal5
+- The layer RC table and the stage margins fail their own checks (R5: Metal3 to Metal5
   capacitance 28 to 32% under extraction; all 500 worst endpoints beyond the margins), so closure
   cannot yet lean on them.
 - Size: 68,074 logic cells at the smallest allowed `TRACKER_DEPTH`, against about 31,000.
