@@ -125,3 +125,13 @@ RC correlation  FAIL: C -8.2% Metal2, -27.7% Metal3,        FAIL: C -8.2%, -27.7
 stage margins   FAIL: all 500 worst endpoints (from -5.82   FAIL: all 500 (from -5.83 ns) beyond both
                 ns) beyond the 8% and 4% margins
 ==============  ==========================================  ==========================================
+
+Hand-off views
+--------------
+
+R5's ``make signoff`` then ran ``make views``: abstract LEF (0.4 MB), Liberty
+models at slow, typical and fast (2.0 MB each, each written in a session that
+loaded only its corner; a clock-to-output arc of the first output reads 2.23 ns
+in the slow view and 0.97 ns in the fast one), the extracted SPEF, the final
+netlist, SDC and GDS. make ended with an error, as it does while any check
+fails.

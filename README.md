@@ -33,11 +33,11 @@ same; its figures below and in signoff/pending come from its `signoff run` (conf
 | Specification, interface, integration notes, review table | written (doc/); crossings and allowed ports documented |
 | Murphi models | pass with every fix; each fix switched off gives its counterexample (`make model`) |
 | Reference model | `python3 model/hn_ref.py --selftest`: 10 traces pass, each mutated trace fails |
-| RTL | frozen at 801e459; every unit at full size; 68,074 logic cells at `TRACKER_DEPTH` = 24 (open: more than twice the planned 31,000); `rtl` check passes on R4's netlist |
-| Testbench | twelve runs, all pass; coverage 99.9% of lines, 99.5% of branches; mutants 30 of 30 and 16 of 20 in control (runs B5, B6; R5 passes bench, coverage and mutants) |
+| RTL | frozen at 801e459; every unit at full size; 68,074 logic cells at `TRACKER_DEPTH` = 24 (open: more than twice the planned 31,000); `rtl` check passes on the netlist of R4 and R5 |
+| Testbench | twelve runs, all pass; coverage 99.9% of lines, 99.5% of branches; mutants 30 of 30 and 16 of 20 in control (runs B5, B6, B7; R5 passes bench, coverage and mutants) |
 | Constraints | `func` and `shift`; `signoff --early` passes lock, sdc, constrained and exceptions (B5); sdc, constrained and exceptions pass on R5 |
 | Placement | setup WNS -0.07 ns at the slow corner (P12, R4) |
-| Clock tree, routing, GDS | R5: trees built, global route overflow 6,098, detailed route 9,923 markers after three passes, fill, GDS; hand-off views by `make views` |
+| Clock tree, routing, GDS | R5: trees built, global route overflow 6,098, detailed route 9,923 markers after three passes, fill, GDS; hand-off views by `make views` (built for R5) |
 | Sign-off | R5: SIGNOFF FAIL, 21 checks pass (bench, coverage, mutants, equiv, gatesim, crossings, structure, power, ir, grid, macros, sdc and more); routing, antenna, drc, lvs, slack, clocks and electrical open in signoff/pending; rtl failed only on its stale pending row, since removed (every compare point passes, 4 of 56,906 on 20,000 random cycles rather than a proof) |
 
 ## Targets against results
@@ -100,8 +100,8 @@ same; its figures below and in signoff/pending come from its `signoff run` (conf
   beat) and the WriteBackFull quota event follow interface text added with them (commit ad90e8c); the bypass with
   two queued writes to one row and two quota releases for one requester in one cycle are caught by
   no test.
-- CI took 24 min 33 s on seven cores (B5) and 27 min 20 s beside an eight-thread run (B6, commit
-  b8e5497), over the 20-minute aim.
+- CI took 24 min 33 s on seven cores (B5), 27 min 20 s beside an eight-thread run (B6, commit
+  b8e5497) and 23 min 17 s beside R5's sign-off (B7, commit 4efaf16), over the 20-minute aim.
 - Two `signoff run`s side by side with their DRC decks need more than the machine's 48 GB (R4 was
   killed); run one at a time.
 
