@@ -69,8 +69,8 @@ $(BUILD_DIR)/gplace.inputs: FORCE
 	  $(SCAN_CHAINS_MEM) $(HOLD_CELL))
 
 $(BUILD_DIR)/place.inputs: FORCE
-	$(call stamp,flow/load.tcl flow/place.tcl $(SDC_FILE),\
-	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_MAX_SLEW) $(PLACE_REPAIR_ENDPOINTS) $(PLACE_REPAIR_PASSES) \
+	$(call stamp,flow/load.tcl flow/place.tcl flow/gate_clones.py $(SDC_FILE),\
+	  $(GATE_CLONE_SPAN) $(GATE_CLONE_MIN_SINKS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_MAX_SLEW) $(PLACE_REPAIR_ENDPOINTS) $(PLACE_REPAIR_PASSES) \
 	  $(PLACE_CHAIN_LIMIT))
 
 $(BUILD_DIR)/cts.inputs: FORCE
@@ -123,8 +123,16 @@ $(BUILD_DIR)/3_1_gplace.odb: $(BUILD_DIR)/2_pdn.odb $(BUILD_DIR)/gplace.inputs
 	  $(OPENROAD_PYTHON) -log $(LOG_DIR)/4_3_scan.log flow/scan.py
 
 # Repair and legal placement
+# Clock-gate copies go in first, when GATE_CLONE_SPAN is above zero, so that the repairs buffer the
+# enables that now reach them.
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_gplace.odb $(BUILD_DIR)/place.inputs
+ifneq ($(GATE_CLONE_SPAN),0)
+	ODB_IN=$< ODB_OUT=$(BUILD_DIR)/3_1_clones.odb \
+	  $(OPENROAD_PYTHON) -log $(LOG_DIR)/4_3_clones.log flow/gate_clones.py | tee $(LOG_DIR)/4_3_clones.txt
+	ODB_IN=$(BUILD_DIR)/3_1_clones.odb ODB_OUT=$@ $(OPENROAD) -log $(LOG_DIR)/4_4_place.log flow/place.tcl
+else
 	ODB_IN=$< ODB_OUT=$@ $(OPENROAD) -log $(LOG_DIR)/4_4_place.log flow/place.tcl
+endif
 
 # Clock tree
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/cts.inputs

@@ -22,8 +22,9 @@ export MACRO_BACK_GAP   := 6
 export MACRO_HALO       := 3
 export PORT_STRIP       := 0.2
 # Cell-free strip in um on each side of the buffer macros, for the nets between pin channels
-# (run P10: global-route overflow 12,293 without, 9,724 with 50 um)
-export COLUMN_SIDE_STRIP := 50
+# (run P10: global-route overflow 12,293 without, 9,724 with 50 um; run P14: 5,681 with 100 um
+# against 6,098 with 50)
+export COLUMN_SIDE_STRIP := 100
 
 # Pins
 export PIN_WEST_LAYER  := Metal3
@@ -51,6 +52,11 @@ export PLACE_MAX_SLEW    := 1.0
 # Timing-driven global placement took 16 of 24 minutes at 84,000 cells, too slow for the landing check,
 # so timing is left to the repair steps after placement
 export GPL_TIMING_DRIVEN := 0
+# Clock-gate copies
+# A gate whose registers spread wider than GATE_CLONE_SPAN um gets a copy for each square of that size
+# that holds GATE_CLONE_MIN_SINKS of them or more. 0 leaves the gates alone.
+export GATE_CLONE_SPAN      := 400
+export GATE_CLONE_MIN_SINKS := 8
 # Setup repair covers this percentage of the violating endpoints, with this many passes on each.
 # With the slew limit in, a further repair of 50% after P6's 5% took 11 minutes on one thread and
 # gave WNS -2.61 ns and TNS -476 ns, against -7.51 and -8,936 (run record P6)
@@ -78,8 +84,9 @@ export GRT_ADJUST_UPPER     := 0.15
 # Thirty rounds against overflow took 34 minutes at 90,000 nets and still left 4,125, so the rounds are few
 export GRT_CONGESTION_ITERATIONS := 8
 # Setup repair on the routed estimate is capped at this percentage of the violating endpoints, and hold
-# repair there is a switch; slew and capacitance are always repaired there
-export GRT_REPAIR_ENDPOINTS      := 0
+# repair there is a switch; slew and capacitance are always repaired there. With the layer RC of the
+# extraction, 30% took TNS from -4,402 to -1,421 ns in 22 minutes and left WNS (run P14).
+export GRT_REPAIR_ENDPOINTS      := 30
 export GRT_REPAIR_PASSES         := 3
 export GRT_HOLD_REPAIR           := 0
 export GRT_ANTENNA_ITERATIONS    := 1
