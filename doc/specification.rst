@@ -606,6 +606,14 @@ net nearest to it, so that the SRAM is clocked with the registers around it
 and its clock wire stays in its pin channel (runs P13 and R5: the
 SRAM clocks on the routed estimate spread 0.33 ns instead of 1.56 ns).
 
+A gate whose registers lie in several channels, or across 1,000 um of the
+tracker, would otherwise drive one tree over all of them and sit 1.6 ns ahead
+of its registers, which its enable path pays. Before the placement repairs,
+such a gate gets a copy for every 400 um square that holds eight or more of its
+registers, placed among them and wired to the gate's clock, enable and scan
+enable, so every copy passes the same edges (run P14: 146 copies of 73 gates,
+setup after the tree -1.33 ns instead of -2.42 ns before repair).
+
 Stage margins
 ~~~~~~~~~~~~~
 
@@ -820,7 +828,10 @@ The macros are not rotated, so their Metal4 supply pins stay upright and the
 Metal5 straps cross them. The port-side write select sits on the west end of
 each channel and the AXI read data enter from the east, so no 144-bit bus has
 to cross a macro. The macros block Metal1 to Metal4, so buses that pass the
-column run on Metal5 above it or through the channels.
+column run on Metal5 above it or through the channels. Nets between the
+channels and the tracker need upright tracks, which the macros do not have, so
+a strip of 100 um on each side of the buffer macros is kept free of cells for
+them (run P14).
 
 Pins and layers
 ~~~~~~~~~~~~~~~

@@ -28,3 +28,4 @@ P13,2026-12-25,experiments on R3's databases (RTL of 801e459),24,"clock tree and
 R4,2026-12-25,0a77f9a advanced to b749f72 before global routing (RTL of 801e459),24,"make signoff from a clean checkout, 8 threads: routed, GDS; signoff run ended by the OOM killer after 63 min (no drc, levels, goals, faults)",68074,1346100,-6.77,-8107,-1.40,6650,"9847 router markers; 3095 shorts; LVS 1334 shorts",55.94,R4_R5_frozen_rtl_routed.rst
 B7,2026-12-26,4efaf16 (RTL of 801e459),24,make ci on a clean clone with an empty HOME (23 min 17 s beside R5's sign-off DRC),68074,1346100,,,,,,,"lock design bench coverage mutants pass; early run passes; control survivors 94 98 100 102 as before"
 R5,2026-12-26,743018a (sign-off configuration of 4efaf16; RTL of 801e459),24,"make signoff on a clean clone, 7 threads, restarted at the clock tree from R4's identical placement: routed, GDS, signoff run SIGNOFF FAIL (21 pass; routing antenna drc lvs slack clocks electrical open)",68074,1346100,-6.64,-9593,-0.83,6098,"9923 router markers; 2767 DRC markers; 3117 shorts; LVS 1342 shorts",56.11,R4_R5_frozen_rtl_routed.rst
+P14,2026-12-26,886cc52 and 5dbd748 (RTL of 801e459),24,"synthesis to global routing on three to six threads: E1 (100 um strips, old layer RC), E6 (extracted layer RC), E4 (extracted RC, 100 um strips, 146 gate copies, 30% setup repair on the routed estimate)",68074,1346100,-4.74 (E4 routed estimate; E6 -5.14),-1513 (E4; E6 -5505),-0.89 (E4; E6 -1.05),5499 (E4); 6841 (E6); 5681 (E1),,,P14_layer_rc_and_gate_copies.rst

@@ -1,0 +1,131 @@
+P14: layer RC from extraction, clock-gate copies and wider strips
+=================================================================
+
+R5 left three gaps between the flow's figures and sign-off's: the routed
+estimate read setup -3.60 ns where sign-off read -6.64 ns, the clock tree cost
+1.3 ns because the data buffer's and the tracker's clock gates sit ahead of
+their registers, and global routing overflowed by 6,098, most of it upright
+over the macro column. P14 is the set of runs that decided commits 886cc52
+and 5dbd748. Each is named by its clone and ran beside run R6 on three to six
+threads, from a clean clone unless said.
+
+Layer RC
+--------
+
+R5's own RC check extracted the routed layout and found the table's
+capacitance 8 to 32% low on Metal2 to Metal5 (the table held minimum-width
+wires with neighbours one track apart, while the routed wires have more
+coupling). Resistance was within 3%. R5's global routes, timed again with the
+extracted values in place of the table's, read as follows.
+
+==========================  ================  ================  ============
+R5 global routes, slow      Table of R5       Extracted values  Sign-off R5
+==========================  ================  ================  ============
+Setup WNS                   -3.60 ns          -5.73 ns          -6.64 ns
+Setup TNS                   -2,807 ns         -10,301 ns        -9,593 ns
+Hold WNS                    -0.74 ns          -1.03 ns          -0.83 ns
+Slew and capacitance pins   25                414               456 (slew)
+==========================  ================  ================  ============
+
+So the flow had been repairing a design 2 ns easier than the real one, and
+its repair_design on the routed estimate never saw the slew misses that
+sign-off reports. Commit 886cc52 puts R5's extracted values in the table:
+
+=======  =====================  ======================
+Layer    Resistance (kohm/um)   Capacitance (pF/um)
+=======  =====================  ======================
+Metal2   4.531e-04              1.485e-04 (was 1.363)
+Metal3   4.488e-04              1.807e-04 (was 1.307)
+Metal4   4.410e-04              1.900e-04 (was 1.330)
+Metal5   4.418e-04              1.951e-04 (was 1.327)
+=======  =====================  ======================
+
+Sign-off notes that the kit's extraction rules are nominal only, and times
+the slow corner at 1.12 times the extracted capacitance and the fast corner at
+0.88 times. The table holds the nominal values, which is what the RC check
+compares against. Loading 1.12 and 0.88 times the table per corner in the flow
+is the next step and has not been run.
+
+Strips and gate copies
+----------------------
+
+The overflow over the macros is upright wire from the tracker and the
+western port region into the channels, and across the top macro pair: 259
+nets (in E1) each cross a macro pair on a layer that has no capacity there,
+since the SRAMs' own Metal4 supply pins and obstructions cover 93% of Metal4
+over them. A wider cell-free strip beside the buffer macros gives those nets
+upright tracks.
+
+The data buffer's slot gates and the tracker entries' static gates each
+clock registers across the column or 1,000 um of the tracker, so their trees
+have up to eight levels and the gate's own clock pin is 1.6 ns ahead of its
+registers (run P13). flow/gate_clones.py copies such a gate once for each
+400 um square holding eight or more of its registers, before the placement
+repairs, so that repair_design buffers the enable nets to the copies. The
+copies share the gate's clock, enable and scan-enable nets.
+
+All runs below are the same frozen RTL through synthesis to the groute stage.
+
+==========================  ==========  ==========  ==========  ==========  ==========
+Run                         R6          E1          E6          E4          E4, repair
+==========================  ==========  ==========  ==========  ==========  ==========
+Layer RC table              old         old         extracted   extracted   extracted
+Strip beside the column     50 um       100 um      50 um       100 um      100 um
+Gate copies                 none        none        none        146 of 73   146 of 73
+                                                                gates       gates
+Setup after tree, before    -1.91 ns    -2.23 ns    -2.42 ns    -1.33 ns    -1.33 ns
+repair (slow)
+Global-route overflow       6,098       5,681       6,841       5,499       5,499
+Routed estimate, setup      -3.60 ns    -4.11 ns    -5.14 ns    -4.68 ns    -4.74 ns
+Routed estimate, TNS        -2,807 ns               -5,505 ns   -4,414 ns   -1,513 ns
+Routed estimate, hold       -0.74 ns    -0.62 ns    -1.05 ns    -0.89 ns    -0.89 ns
+Hold TNS                                            -185 ns     -2,937 ns   -3,052 ns
+Design area (flow report)   2,552,933   2,541,257   2,593,149   2,550,181   2,561,932
+                            um2         um2         um2         um2         um2
+==========================  ==========  ==========  ==========  ==========  ==========
+
+R6 and E1 are timed with the old table and read about 2 ns better than they
+are, so only E6 and E4 compare on timing. With the same table, the copies and
+the wider strips gain 1.1 ns after the tree and 0.46 ns on the routed
+estimate, 20% less overflow and 1.6% less area. The wider strip alone (E1
+against R6, old table) took overflow from 6,098 to 5,681 but cost 0.32 ns
+after the tree and 0.51 ns on the routed estimate, because the cells beside the
+column moved out by another 50 um. Upright overflow over the macros was 3,599
+in R6 and 3,001 in E4, so most of it remains.
+
+The copies made hold worse on the routed estimate: 397 endpoints at the fast
+corner (scan inputs of the port receive slots and the AXI read FIFO rows,
+removal at port registers), TNS -2,937 ns against -185 ns. The tree stage
+repairs hold on the placement estimate only, and the groute stage's hold
+repair stays off (it stalled in R3), so these remain for a hold repair after
+routing.
+
+Setup repair on the routed estimate
+-----------------------------------
+
+E4's groute stage was run again with GRT_REPAIR_ENDPOINTS at 30:
+
+.. code-block:: text
+
+   groute       wns_ns       tns_ns
+   before       -4.428      -4401.6
+   after        -4.390      -1420.5
+   repair_timing 21.5 min on 30% of the violating endpoints, 3 passes each
+
+The worst path did not move. It runs from u_req_arb.pick_select[0] through
+the arbiter's flit mux to u_req_arb.pick_flit[48], and loses 1.2 to 1.5 ns in
+each of three gates that drive about 0.3 pF of routed wire (sg13g2_nand2b_2,
+sg13g2_a21oi_2, sg13g2_nand3_1); the mux gathers the four ports' flits from
+along the whole west edge. The rerouting of the repaired nets then took WNS
+back to -4.74 ns. Commit 5dbd748 takes the copies, the 100 um strips and the
+30% repair.
+
+Not run
+-------
+
+- E6 and E4 were not routed in detail by the time of this record, so nothing
+  here is a sign-off figure, and the copies have not yet been through the
+  equiv, rtl and structure checks.
+- More congestion rounds (30 instead of 8) on R6's tree were stopped after 15
+  rounds and 22 minutes without a figure.
+- Hold repair on the routed estimate was not tried again.
