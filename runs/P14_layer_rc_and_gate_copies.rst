@@ -120,12 +120,54 @@ along the whole west edge. The rerouting of the repaired nets then took WNS
 back to -4.74 ns. Commit 5dbd748 takes the copies, the 100 um strips and the
 30% repair.
 
+Detailed route and partial sign-off of E4
+------------------------------------------
+
+E4 went on through detailed routing (six threads, three passes), fill and GDS,
+and then through ``signoff run --only`` with parasitics, slack, clocks,
+electrical, equiv, rtl, structure, antenna, routing and placement, after R6's
+own ``signoff run`` had ended. DRC and LVS were not run on it.
+
+==========================  ======================  ======================
+Check                       R6 (flow of c107b37)    E4 (flow of 5dbd748)
+==========================  ======================  ======================
+Router markers, passes 0-2  50,720 / 11,455 /       49,928 / 10,146 /
+                            9,923                   8,346
+Setup, slow                 -6.64 ns, 5,481         -5.35 ns, 1,837
+                            endpoints, TNS -9,593   endpoints, TNS -1,575
+Setup, typ                  -1.37 ns, 136           -0.52 ns, 8
+Hold, slow / fast           -0.83 / -0.74 ns        -0.61 / -0.59 ns
+Hold endpoints, slow, fast  503 and 1,020           889 and 4,747
+Recovery, slow              -1.93 ns, 1,626         -1.89 ns, 347
+Removal, output hold        met                     -0.15 ns, -0.20 ns at
+                                                    rn2_rxreq_lcrdv (fast)
+Slew pins, slow             456 (7.09 ns)           105 (4.43 ns)
+Capacitance pins, slow      194                     33
+Antenna nets                147                     126
+Shorts (routing check)      3,117                   2,577
+equiv, structure,           pass                    pass
+placement
+Utilization (own check)     56.11%                  56.31%
+==========================  ======================  ======================
+
+The routed estimate of the groute stage now reads within 0.6 ns of sign-off
+(-4.74 against -5.35 ns), against 3 ns before (-3.60 against -6.64 ns). The
+equivalence check proves the netlist with the gate copies equal to the
+synthesized one. The copies moved the hold misses: the worst is 0.2 ns
+smaller, but more endpoints miss (889 against 503 at slow, 4,747 against 1,020
+at fast), most on scan inputs of the port receive slots, and two new kinds
+appear (removal at port registers, and output hold at
+rn2_rxreq_lcrdv). E4's own RC check passes on every layer (Metal2 +0.3%,
+Metal3 +0.1%, Metal4 +0.6%, Metal5 +0.7% against the extraction), and its
+1,000 longest nets are 80.4% off on the placement estimate and 13.3% on the
+global-route estimate (R6: 83.6% and 30.8%), so the net part still fails. The
+stage margins still fail on all 500 worst endpoints (from -4.62 ns).
+
 Not run
 -------
 
-- E6 and E4 were not routed in detail by the time of this record, so nothing
-  here is a sign-off figure, and the copies have not yet been through the
-  equiv, rtl and structure checks.
+- E6 and E1 were not routed in detail. E4 had no DRC, LVS, bench, gatesim,
+  power or crossings run, so the flow of 5dbd748 has no full sign-off yet.
 - More congestion rounds (30 instead of 8) on R6's tree were stopped after 15
   rounds and 22 minutes without a figure.
 - Hold repair on the routed estimate was not tried again.

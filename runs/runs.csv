@@ -28,4 +28,6 @@ P13,2026-12-25,experiments on R3's databases (RTL of 801e459),24,"clock tree and
 R4,2026-12-25,0a77f9a advanced to b749f72 before global routing (RTL of 801e459),24,"make signoff from a clean checkout, 8 threads: routed, GDS; signoff run ended by the OOM killer after 63 min (no drc, levels, goals, faults)",68074,1346100,-6.77,-8107,-1.40,6650,"9847 router markers; 3095 shorts; LVS 1334 shorts",55.94,R4_R5_frozen_rtl_routed.rst
 B7,2026-12-26,4efaf16 (RTL of 801e459),24,make ci on a clean clone with an empty HOME (23 min 17 s beside R5's sign-off DRC),68074,1346100,,,,,,,"lock design bench coverage mutants pass; early run passes; control survivors 94 98 100 102 as before"
 R5,2026-12-26,743018a (sign-off configuration of 4efaf16; RTL of 801e459),24,"make signoff on a clean clone, 7 threads, restarted at the clock tree from R4's identical placement: routed, GDS, signoff run SIGNOFF FAIL (21 pass; routing antenna drc lvs slack clocks electrical open)",68074,1346100,-6.64,-9593,-0.83,6098,"9923 router markers; 2767 DRC markers; 3117 shorts; LVS 1342 shorts",56.11,R4_R5_frozen_rtl_routed.rst
-P14,2026-12-26,886cc52 and 5dbd748 (RTL of 801e459),24,"synthesis to global routing on three to six threads: E1 (100 um strips, old layer RC), E6 (extracted layer RC), E4 (extracted RC, 100 um strips, 146 gate copies, 30% setup repair on the routed estimate)",68074,1346100,-4.74 (E4 routed estimate; E6 -5.14),-1513 (E4; E6 -5505),-0.89 (E4; E6 -1.05),5499 (E4); 6841 (E6); 5681 (E1),,,P14_layer_rc_and_gate_copies.rst
+R6,2026-12-26,c107b37 (RTL of 801e459),24,"make signoff from a clean checkout and an empty build folder, 8 threads: every stage, signoff run SIGNOFF OPEN (22 pass; routing antenna drc lvs slack clocks electrical open under pending rows), own checks and views; every figure equals R5",68074,1346100,-6.64,-9593,-0.83,6098,"9923 router markers; 2767 DRC markers; 3117 shorts; LVS 1342 shorts",56.11,R6_clean_checkout_signoff.rst
+B8,2026-12-26,b1d2ad5 (RTL of 801e459),24,make ci on a clean clone with an empty HOME (16 min 50 s with the machine otherwise idle but for two layout pictures),68074,1346100,,,,,,,"lock design bench coverage mutants pass; early run passes lock sdc constrained exceptions; control survivors 94 98 100 102"
+P14,2026-12-26,886cc52 and 5dbd748 (RTL of 801e459),24,"E1 (100 um strips, old layer RC) and E6 (extracted layer RC) to global routing; E4 (extracted RC, 100 um strips, 146 gate copies, 30% setup repair on the routed estimate) to GDS and a partial signoff run (no drc or lvs)",68074,1346100,-5.35 (E4 sign-off; E4 routed estimate -4.74; E6 estimate -5.14),-1575 (E4 sign-off),-0.61 (E4 sign-off; 4747 fast endpoints),5499 (E4); 6841 (E6); 5681 (E1),"8346 router markers (E4); 2577 shorts",56.31 (E4),P14_layer_rc_and_gate_copies.rst

@@ -8,10 +8,10 @@ buffer and reaches memory through a 128-bit AXI4 master on its own clock. It is 
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed layout of run R5 (drawn by `flow/picture.py`, as `make picture` does), the
-frozen RTL with the flow of commit 743018a. doc/images/placed.png is the placement of the frozen RTL
-(run P12), with the cell-free strips beside the buffer macros. Figures in this file come from the runs
-named in the tables; runs/ has the table of runs and a record of each.
+The picture is the routed layout of run R6 (drawn by `flow/picture.py`, as `make picture` does), the
+frozen RTL with the flow of commit c107b37. doc/images/routed_e4.png is run E4, the flow of commit
+5dbd748, and doc/images/placed.png the placement of the frozen RTL (run P12). Figures in this file
+come from the runs named in the tables; runs/ has the table of runs and a record of each.
 
 ## Status
 
@@ -20,88 +20,97 @@ report, a review or a failing test. The frozen RTL synthesizes to 68,074 logic c
 um2; the outline that gives 56% utilization with the growth measured up to global routing is a core
 of 1,802 by 2,525 um (die 1,814 by 2,540 um), as the specification derives in section Sizes.
 
-The frozen RTL has been routed, filled, streamed to GDS and judged by `signoff` twice (runs R4
-and R5). R4 is `make signoff` from a clean checkout (commit 0a77f9a, advanced before global routing to
-commit b749f72, which changes only the later stages); its `signoff run` was ended by the OOM killer
-after 63 minutes, so it lacks the drc, levels, goals and faults verdicts. R5 is `make signoff` on
-commit 743018a, the landed flow, restarted at the clock tree from R4's placement, whose inputs are the
-same; its figures below and in signoff/pending come from its `signoff run` (configuration of commit
-4efaf16). Every failing item stands in signoff/pending with its R5 figure.
+Run R6 is `make signoff` from a clean checkout of commit c107b37 with an empty build folder: every
+stage from synthesis to GDS, `signoff run signoff/merced_hn.toml` in both modes at every corner, the
+project's own checks and the hand-off views, in 4 h 10 min on eight threads. Its verdict is SIGNOFF
+OPEN: 22 checks pass and every failing item stands in signoff/pending with its figure. R6 repeats
+run R5, which had restarted at the clock tree, figure for figure.
+
+Two flow changes followed from R6's reports (run record P14). Commit 886cc52 gives the layer RC
+table the extracted values, which were 8 to 32% higher in capacitance. Commit 5dbd748 copies clock
+gates next to distant groups of their registers, keeps 100 um strips beside the macro column free
+of cells and repairs setup on the routed estimate. Run E4, with both, went to GDS and through a
+partial `signoff run` (timing, electrical, antenna, routing, equivalence, structure and placement;
+no DRC or LVS): setup -5.35 ns at slow instead of -6.64 ns, TNS -1,575 ns instead of -9,593 ns. A
+full `make signoff` of commit 5dbd748 has not been run.
 
 | Area | State |
 |---|---|
 | Specification, interface, integration notes, review table | written (doc/); crossings and allowed ports documented |
 | Murphi models | pass with every fix; each fix switched off gives its counterexample (`make model`) |
 | Reference model | `python3 model/hn_ref.py --selftest`: 10 traces pass, each mutated trace fails |
-| RTL | frozen at 801e459; every unit at full size; 68,074 logic cells at `TRACKER_DEPTH` = 24 (open: more than twice the planned 31,000); `rtl` check passes on the netlist of R4 and R5 |
-| Testbench | twelve runs, all pass; coverage 99.9% of lines, 99.5% of branches; mutants 30 of 30 and 16 of 20 in control (runs B5, B6, B7; R5 passes bench, coverage and mutants) |
-| Constraints | `func` and `shift`; `signoff --early` passes lock, sdc, constrained and exceptions (B5); sdc, constrained and exceptions pass on R5 |
-| Placement | setup WNS -0.07 ns at the slow corner (P12, R4) |
-| Clock tree, routing, GDS | R5: trees built, global route overflow 6,098, detailed route 9,923 markers after three passes, fill, GDS; hand-off views by `make views` (built for R5) |
-| Sign-off | R5: SIGNOFF FAIL, 21 checks pass (bench, coverage, mutants, equiv, gatesim, crossings, structure, power, ir, grid, macros, sdc and more); routing, antenna, drc, lvs, slack, clocks and electrical open in signoff/pending; rtl failed only on its stale pending row, since removed (every compare point passes, 4 of 56,906 on 20,000 random cycles rather than a proof) |
+| RTL | frozen at 801e459; every unit at full size; 68,074 logic cells at `TRACKER_DEPTH` = 24 (open: more than twice the planned 31,000); `rtl` check passes on R6's netlist |
+| Testbench | twelve runs, all pass; coverage 99.9% of lines, 99.5% of branches; mutants 30 of 30 and 16 of 20 in control (runs B5 to B8; R6 passes bench, coverage and mutants) |
+| Constraints | `func` and `shift`; `signoff --early` passes lock, sdc, constrained and exceptions (B8); sdc, constrained and exceptions pass on R6 |
+| Placement | setup WNS -0.07 ns at the slow corner (R6) |
+| Clock tree, routing, GDS | R6: trees built, global route overflow 6,098, detailed route 9,923 markers after three passes, fill, GDS, hand-off views; E4 (5dbd748): overflow 5,499, 8,346 markers |
+| Sign-off | R6: SIGNOFF OPEN, 22 checks pass (bench, coverage, mutants, equiv, rtl, gatesim, crossings, structure, power, ir, grid, macros, sdc and more); routing, antenna, drc, lvs, slack, clocks and electrical open in signoff/pending |
 
 ## Targets against results
 
-| Target | Specification | R5 (frozen RTL, commit 743018a) | R2 (RTL of 3f89182) |
+| Target | Specification | R6 (clean checkout of c107b37) | E4 (flow of 5dbd748, partial sign-off) |
 |---|---|---|---|
-| Instances (logic cells) | about 31,000 | 68,074 | 63,557 |
-| `clk_core` setup at slow, OCV | 133 MHz (7.5 ns) | -6.64 ns (5,481 endpoints); -0.07 ns at placement | -21.18 ns |
-| Setup at typ | met | -1.37 ns (136 endpoints) | |
-| Hold at slow / fast | met | -0.83 / -0.74 ns, at scan inputs behind gated clocks | -1.15 ns at slow, at the SRAM inputs |
-| Reset recovery / removal | met | recovery -1.93 ns at slow; removal met | -1.76 / -0.47 ns |
-| `clk_mem` | 100 MHz | met | |
-| `req_per_kcycle` | at least 995 | 1000 | 1000 |
-| `beats_per_kcycle` | at least 995 | 1000 | 1000 |
-| Snoop latency | at most 5 cycles | 4 | 4 |
-| Forward latency | at most 6 cycles | 6 | 6 |
-| Coverage, lines / branches | 90% | passes (R5); 99.9% / 99.5% (B5) | passes |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 16 of 20 (B5); passes (R5) | 26 of 30 / 19 of 20 |
-| Utilization | 56% | 56.11% (own check) | 59.18% |
-| Outline | rectangle 1.4:1 | 1,814 x 2,540 um die | 1,722 x 2,412 um die |
-| Global-route overflow | none | 6,098 | 11,128 |
-| Clock skew, `clk_core` | port registers 0.5 ns | 0.62 ns at slow (168 of 6,128 port registers) | 1.36 ns |
-| Clock-pin slew | 150 ps at typ | 1,806 ps (465 of 17,868 pins) | 1,450 ps |
-| Static IR drop | 3% per rail | passes | passes |
-| Power | | 118.01 mW (sign-off) | 110.49 mW |
-| Antenna | none over the ratio | 147 nets (worst 286.85 at 200) | 1,174 nets |
-| DRC, LVS | clean | 2,767 DRC markers (M2.b 2,007, M4.b 483), all at router markers; 3,117 shorts; LVS 1,342 shorts | 13,859 router markers; LVS 1,309 shorts |
+| Instances (logic cells) | about 31,000 | 68,074 | 68,074 |
+| `clk_core` setup at slow, OCV | 133 MHz (7.5 ns) | -6.64 ns (5,481 endpoints); -0.07 ns at placement | -5.35 ns (1,837 endpoints) |
+| Setup at typ | met | -1.37 ns (136 endpoints) | -0.52 ns (8) |
+| Hold at slow / fast | met | -0.83 / -0.74 ns, at scan inputs behind gated clocks | -0.61 / -0.59 ns (4,747 endpoints at fast) |
+| Reset recovery / removal | met | recovery -1.93 ns at slow; removal met | recovery -1.89 ns; removal -0.15 ns at fast |
+| Output hold | met | met | -0.20 ns at fast, rn2_rxreq_lcrdv |
+| `clk_mem` | 100 MHz | met | met |
+| `req_per_kcycle` | at least 995 | 1000 | not run |
+| `beats_per_kcycle` | at least 995 | 1000 | not run |
+| Snoop latency | at most 5 cycles | 4 | not run |
+| Forward latency | at most 6 cycles | 6 | not run |
+| Coverage, lines / branches | 90% | passes; 99.9% / 99.5% (B5) | not run |
+| Mutants, all / control | 26 of 30 / 14 of 20 | passes, 16 of 20 in control | not run |
+| Utilization | 56% | 56.11% (own check) | 56.31% (own check) |
+| Outline | rectangle 1.4:1 | 1,814 x 2,540 um die | the same |
+| Global-route overflow | none | 6,098 | 5,499 |
+| Clock skew, `clk_core` | port registers 0.5 ns | 0.62 ns at slow (168 of 6,128 port registers) | not judged |
+| Clock-pin slew | 150 ps at typ | 1,806 ps (465 of 17,868 pins) | not judged |
+| Static IR drop | 3% per rail | passes | not run |
+| Power | | 118.01 mW (sign-off) | not run |
+| Antenna | none over the ratio | 147 nets (worst 286.85 at 200) | 126 nets |
+| Layer RC | within 5% of extraction | Metal3 to Metal5 capacitance 28 to 32% low | every layer within 0.7% |
+| Net delay, 1,000 longest nets | 5% mean, 10% on 95% | 83.6% (placement), 30.8% (global route) | 80.4%, 13.3% |
+| DRC, LVS | clean | 2,767 DRC markers (M2.b 2,007, M4.b 483), all at router markers; 3,117 shorts; LVS 1,342 shorts | 2,577 shorts; DRC and LVS not run |
 
 ## Open items
 
-- Timing: the routed design misses setup by 6.64 ns at the slow corner. Placement meets the goal
-  (-0.07 ns), the tree costs 1.3 ns (clock gates of the data buffer and the tracker entries sit 1.6
-  ns ahead of their own registers, because one gate clocks registers across the macro column or
-  1,000 um of the tracker), and the routes that turn round the column cost 2 to 3 ns more, in long
-  wires with slews over 1 ns. Setup is repaired only on 0.1% of the endpoints after the tree and not
-  on the routed estimate. Copies of the clock gates near their registers were tried and not yet
-  judged (run record P13).
-- Hold: the hold repair on the routed estimate stalled in R3 and is switched off, so the tree
-  stage's repair on the placement estimate is the last; R5 misses hold by 0.83 ns at slow on 503
-  scan inputs. The SRAM inputs, which missed by up to 1.01 ns on R4's routed estimate, miss no
-  more than 0.61 ns on R5's since the SRAM clocks have their own buffers.
-- Routing: global-route overflow 6,098, most of it upright over the macro column (run record P10);
-  the detailed router leaves 9,923 markers and 3,117 shorts, most on Metal4 over the column. A feed
-  buffer at every channel mouth for all 2,602 nets with pins in a channel made it far worse (run
-  record P13); only the nets that the global router leaves over the macros should get one.
-- Electrical: 456 pins over the slew limit and 194 over the capacitance limit at slow, and four
-  clock buffers of the ports' txdat gated trees with a fanout of 16 against 8.
-- Antennas: 147 nets after one round on the routed estimate; no round after detailed routing.
-- Utilization: R5 is at 56.11%; R4, with the SRAMs on the macro tree, came to 55.94% and failed the
-  own check by 0.06 points, so the outline leaves no room for change.
-- The layer RC table and the stage margins fail their own checks (R5: Metal3 to Metal5
-  capacitance 28 to 32% under extraction; all 500 worst endpoints beyond the margins), so closure
-  cannot yet lean on them.
+- Timing: R6 misses setup by 6.64 ns at the slow corner; with the flow of 5dbd748 (E4) the miss is
+  5.35 ns on 1,837 endpoints. Placement meets the goal before the tree. The worst path runs through
+  the request arbiter's flit mux, which gathers the four ports' flits from the whole west edge, and
+  loses 1.2 to 1.5 ns in each of three gates driving about 0.3 pF of routed wire. The setup repair on
+  the routed estimate cut TNS by two thirds but left the worst path. The stage margins fail on all
+  500 worst endpoints.
+- Hold: the tree stage repairs hold on the placement estimate only, and the repair on the routed
+  estimate, which stalled in R3, stays off. R6 misses hold by 0.83 ns on 503 scan inputs at slow;
+  E4's clock-gate copies brought the worst to 0.61 ns but the fast-corner misses to 4,747, with new
+  removal and output-hold misses. A hold repair after routing, as an ECO stage, is the next step.
+- Routing: overflow 6,098 in R6 and 5,499 in E4, most of it upright over the macro column, where
+  the SRAMs leave no Metal4 tracks; the detailed router leaves 8,346 to 9,923 markers and 2,577 to
+  3,117 shorts. More congestion rounds were not judged (run record P14).
+- Electrical: R6 has 456 slew and 194 capacitance pins over at slow, E4 105 and 33, and SRAM data
+  inputs at 1.33 ns slew at typ against their 0.476 ns limit; four or five clock buffers of the
+  ports' txdat gated trees drive 16 sinks against 8.
+- Antennas: 147 nets in R6, 126 in E4, after one round on the routed estimate; no round after
+  detailed routing.
+- Layer RC: the table now holds R6's extracted values and E4 agrees within 0.7% on every layer, but
+  the longest nets' estimated delay is still 80% off at placement and 13% at global route. Sign-off
+  times the slow and fast corners at 1.12 and 0.88 times the nominal capacitance, which the flow's
+  table does not yet apply per corner.
+- Utilization: R6 is at 56.11% and E4 at 56.31%; the outline leaves little room for change.
 - Size: 68,074 logic cells at the smallest allowed `TRACKER_DEPTH`, against about 31,000.
-- Mutants: 16 of 20 in control against a bar of 14 (B5). Survivor 94 only delays a CleanUnique
-  write-back's AW by a cycle, which the interface leaves free; 98, 100 and 102 change nothing at the
-  pins by a reading of the RTL and simulated assertions, not by a proof (signoff's own proof left them
-  undecided).
+- Mutants: 16 of 20 in control against a bar of 14 (B5 to B8, R6). Survivor 94 only delays a
+  CleanUnique write-back's AW by a cycle, which the interface leaves free; 98, 100 and 102 change
+  nothing at the pins by a reading of the RTL and simulated assertions, not by a proof (signoff's own
+  proof left them undecided).
 - Bench weaknesses: the write-data order check (at most 12 other ports' beats ahead of a waiting
-  beat) and the WriteBackFull quota event follow interface text added with them (commit ad90e8c); the bypass with
-  two queued writes to one row and two quota releases for one requester in one cycle are caught by
-  no test.
-- CI took 24 min 33 s on seven cores (B5), 27 min 20 s beside an eight-thread run (B6, commit
-  b8e5497) and 23 min 17 s beside R5's sign-off (B7, commit 4efaf16), over the 20-minute aim.
+  beat) and the WriteBackFull quota event follow interface text added with them (commit ad90e8c); the
+  bypass with two queued writes to one row and two quota releases for one requester in one cycle are
+  caught by no test.
+- CI took 16 min 50 s on an otherwise idle machine (B8, commit b1d2ad5), under the 20-minute aim,
+  but 23 to 27 minutes beside a layout run (B5 to B7).
 - Two `signoff run`s side by side with their DRC decks need more than the machine's 48 GB (R4 was
   killed); run one at a time.
 
@@ -126,7 +135,7 @@ runs `signoff run signoff/merced_hn.toml` together with the project's own checks
 four-state simulation, utilization, clock tree, TopMetal2, layer RC correlation, stage margins) and
 `make views`.
 `make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv, which is generated by `signoff`
-(the present file comes from run R5). `python3 model/hn_ref.py --selftest` runs the reference
+(the present file comes from run R6). `python3 model/hn_ref.py --selftest` runs the reference
 model's traces. The own checks that fail stand in signoff/pending under keys without a colon.
 
 The project's own checks stand beside `signoff` and judge only what it does not: the scan chains'
