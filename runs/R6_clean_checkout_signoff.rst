@@ -36,7 +36,8 @@ restarted at the clock tree from R4's placement: global-route overflow, router
 markers, slack, DRC and LVS counts and power all agree, and
 ``--record`` rewrote runs/signoff.csv unchanged. At a fixed thread count the
 flow repeats exactly, so R5's figures now stand on a full build from a clean
-checkout.
+checkout. ``make picture`` on R6's final DEF drew doc/images/routed.png byte
+for byte as it stood from R5.
 
 Sign-off
 --------
@@ -67,6 +68,20 @@ drc           M2.b 2,007, M4.b 483, M5.b 95, M3.b 75, M4.e 69, V4.b 21, M5.e 9,
               M2.a 8; the SRAMs are black boxes and density is not checked
 lvs           1,342 shorts
 ============  ===================================================================
+
+Lines of the run's output, shortened:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -6.6401 ns (at least 0),
+        u_tracker.g_entry[7].u_entry.valid$_DFF_PN0_/Q to u_snoop.failed[0]$_DFF_PN0_/D;
+        5481 of 36764 endpoints miss, by 9593 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.73777 ns (at least 0),
+        u_databuf.g_capture[1].captured[119]$_DFF_PN0_/Q to
+        u_databuf.g_bank[1].g_slot[0].data[122]$_DFF_PN0_/SCD; 1020 of 36726 endpoints miss
+   fail rule/M2.b: 2007 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.'
+   SIGNOFF OPEN merced_hn (not signed off): 22 passed; open: routing, antenna, drc, lvs,
+        slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 The rtl check passes on R6's netlist; 4 of 56,906 compare points rest on
 20,000 random cycles instead of a proof, as signoff notes.
