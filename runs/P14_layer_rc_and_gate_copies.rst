@@ -168,6 +168,8 @@ Not run
 
 - E6 and E1 were not routed in detail. E4 had no DRC, LVS, bench, gatesim,
   power or crossings run, so the flow of 5dbd748 has no full sign-off yet.
+  E4 placed on three threads, routed globally on four and in detail on six,
+  so ``make signoff`` at eight threads will not repeat its figures exactly.
 - More congestion rounds (30 instead of 8) on R6's tree were stopped after 15
   rounds and 22 minutes without a figure.
 - Hold repair on the routed estimate was not tried again.

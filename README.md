@@ -26,10 +26,10 @@ project's own checks and the hand-off views, in 4 h 10 min on eight threads. Its
 OPEN: 22 checks pass and every failing item stands in signoff/pending with its figure. R6 repeats
 run R5, which had restarted at the clock tree, figure for figure.
 
-Two flow changes followed from R6's reports (run record P14). Commit 886cc52 gives the layer RC
+Two flow changes followed from the reports of R5 and R6 (run record P14). Commit 886cc52 gives the layer RC
 table the extracted values, which were 8 to 32% higher in capacitance. Commit 5dbd748 copies clock
 gates next to distant groups of their registers, keeps 100 um strips beside the macro column free
-of cells and repairs setup on the routed estimate. Run E4, with both, went to GDS and through a
+of cells and repairs setup on the routed estimate. Run E4 of that record, with both, went to GDS and through a
 partial `signoff run` (timing, electrical, antenna, routing, equivalence, structure and placement;
 no DRC or LVS): setup -5.35 ns at slow instead of -6.64 ns, TNS -1,575 ns instead of -9,593 ns. A
 full `make signoff` of commit 5dbd748 has not been run.
