@@ -126,7 +126,8 @@ Detailed route and partial sign-off of E4
 E4 went on through detailed routing (six threads, three passes), fill and GDS,
 and then through ``signoff run --only`` with parasitics, slack, clocks,
 electrical, equiv, rtl, structure, antenna, routing and placement, after R6's
-own ``signoff run`` had ended. DRC and LVS were not run on it.
+own ``signoff run`` had ended (SIGNOFF PARTIAL, 37 minutes). DRC and LVS were
+not run on it.
 
 ==========================  ======================  ======================
 Check                       R6 (flow of c107b37)    E4 (flow of 5dbd748)
@@ -145,7 +146,9 @@ Slew pins, slow             456 (7.09 ns)           105 (4.43 ns)
 Capacitance pins, slow      194                     33
 Antenna nets                147                     126
 Shorts (routing check)      3,117                   2,577
-equiv, structure,           pass                    pass
+Port-register skew, slow    0.62 ns, 168            0.75 ns, 1,198
+Clock-pin slew, typ         1,806 ps, 465 pins      1,017 ps, 105 pins
+equiv, rtl, structure,      pass                    pass
 placement
 Utilization (own check)     56.11%                  56.31%
 ==========================  ======================  ======================
@@ -153,7 +156,9 @@ Utilization (own check)     56.11%                  56.31%
 The routed estimate of the groute stage now reads within 0.6 ns of sign-off
 (-4.74 against -5.35 ns), against 3 ns before (-3.60 against -6.64 ns). The
 equivalence check proves the netlist with the gate copies equal to the
-synthesized one. The copies moved the hold misses: the worst is 0.2 ns
+synthesized one, and the rtl check passes on it. The copies' shallower trees
+cut the clock-pin slew, but the port registers now spread further from the
+mean arrival (1,198 over 0.5 ns). The copies moved the hold misses: the worst is 0.2 ns
 smaller, but more endpoints miss (889 against 503 at slow, 4,747 against 1,020
 at fast), most on scan inputs of the port receive slots, and two new kinds
 appear (removal at port registers, and output hold at

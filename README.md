@@ -30,8 +30,8 @@ Two flow changes followed from the reports of R5 and R6 (run record P14). Commit
 table the extracted values, which were 8 to 32% higher in capacitance. Commit 5dbd748 copies clock
 gates next to distant groups of their registers, keeps 100 um strips beside the macro column free
 of cells and repairs setup on the routed estimate. Run E4 of that record, with both, went to GDS and through a
-partial `signoff run` (timing, electrical, antenna, routing, equivalence, structure and placement;
-no DRC or LVS): setup -5.35 ns at slow instead of -6.64 ns, TNS -1,575 ns instead of -9,593 ns. A
+partial `signoff run` (timing, clocks, electrical, antenna, routing, equivalence, rtl, structure and
+placement; no DRC or LVS): setup -5.35 ns at slow instead of -6.64 ns, TNS -1,575 ns instead of -9,593 ns. A
 full `make signoff` of commit 5dbd748 has not been run.
 
 | Area | State |
@@ -66,8 +66,8 @@ full `make signoff` of commit 5dbd748 has not been run.
 | Utilization | 56% | 56.11% (own check) | 56.31% (own check) |
 | Outline | rectangle 1.4:1 | 1,814 x 2,540 um die | the same |
 | Global-route overflow | none | 6,098 | 5,499 |
-| Clock skew, `clk_core` | port registers 0.5 ns | 0.62 ns at slow (168 of 6,128 port registers) | not judged |
-| Clock-pin slew | 150 ps at typ | 1,806 ps (465 of 17,868 pins) | not judged |
+| Clock skew, `clk_core` | port registers 0.5 ns | 0.62 ns at slow (168 of 6,128 port registers) | 0.75 ns (1,198 port registers) |
+| Clock-pin slew | 150 ps at typ | 1,806 ps (465 of 17,868 pins) | 1,017 ps (105 pins) |
 | Static IR drop | 3% per rail | passes | not run |
 | Power | | 118.01 mW (sign-off) | not run |
 | Antenna | none over the ratio | 147 nets (worst 286.85 at 200) | 126 nets |
