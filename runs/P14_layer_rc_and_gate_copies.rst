@@ -168,6 +168,33 @@ Metal3 +0.1%, Metal4 +0.6%, Metal5 +0.7% against the extraction), and its
 global-route estimate (R6: 83.6% and 30.8%), so the net part still fails. The
 stage margins still fail on all 500 worst endpoints (from -4.62 ns).
 
+Hold repair on the routed estimate
+----------------------------------
+
+repair_timing -hold (margin 0.05 ns) on E4's groute database, on the routed
+estimate and without rerouting, ended in 15 minutes, where R3's had made no
+progress in 70:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 10706 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 6423 hold buffers.
+
+==========================  ==================  ==================
+E4 routed estimate          Before              After
+==========================  ==================  ==================
+Hold WNS / TNS              -0.89 / -3,052 ns   -0.63 / -29 ns
+Setup WNS / TNS             -4.74 / -1,513 ns   -4.98 / -3,781 ns
+Design area (flow report)   2,561,932 um2       2,666,847 um2
+==========================  ==================  ==================
+
+The worst hold endpoint stayed at u_port3.u_rxdat.g_slot[2].stored[155] (scan
+input), and the 6,423 delay cells cost 0.24 ns of setup and 4% of area, so
+GRT_HOLD_REPAIR stays 0. The misses left sit on the port registers, whose
+clock arrivals E4 spreads wider than R6 (port-register skew 0.75 ns), so the
+tree is the first place to look.
+
 Not run
 -------
 
@@ -177,4 +204,3 @@ Not run
   so ``make signoff`` at eight threads will not repeat its figures exactly.
 - More congestion rounds (30 instead of 8) on R6's tree were stopped after 15
   rounds and 22 minutes without a figure.
-- Hold repair on the routed estimate was not tried again.

@@ -83,8 +83,9 @@ full `make signoff` of commit 5dbd748 has not been run.
   loses 1.2 to 1.5 ns in each of three gates driving about 0.3 pF of routed wire. The setup repair on
   the routed estimate cut TNS by two thirds but left the worst path. The stage margins fail on all
   500 worst endpoints.
-- Hold: the tree stage repairs hold on the placement estimate only, and the repair on the routed
-  estimate, which stalled in R3, stays off. R6 misses hold by 0.83 ns on 503 scan inputs at slow;
+- Hold: the tree stage repairs hold on the placement estimate only. The repair on the routed
+  estimate, which stalled in R3, ended in 15 minutes on E4's (hold -0.89 to -0.63 ns with 6,423
+  delay cells, setup 0.24 ns worse, run record P14) and stays off. R6 misses hold by 0.83 ns on 503 scan inputs at slow;
   E4's clock-gate copies brought the worst to 0.61 ns but the fast-corner misses to 4,747, with new
   removal and output-hold misses. A hold repair after routing, as an ECO stage, is the next step.
 - Routing: overflow 6,098 in R6 and 5,499 in E4, most of it upright over the macro column, where
