@@ -917,6 +917,60 @@ A depth of 24 to 48 keeps the sizes above valid. The entry index needs 6 bits
 context macros at most 48 of their 64 rows.
 
 
+Technology set-up
+-----------------
+
+Every stage of the flow reads one technology set-up, which
+``flow/tech/generate.py`` writes into build/tech from the installed kit at
+the start of each build. It reads the kit's technology and cell LEF, the
+standard-cell Liberty of three corners and the views of the two SRAM macros,
+and it copies none of them into the repository. The set-up only takes cells
+out of use. The LEF, GDS, SRAM views and extraction rules are used as the kit
+ships them, so the kit's DRC and LVS decks and its extraction rules apply
+unchanged. The set-up tightens no limit itself. The one tighter limit of the
+flow, the 1.0 ns slew of the placement repair, is a flow setting of that
+stage.
+
+=========================  ==============================================  ===========================================
+Part                       What the set-up does                            Why
+=========================  ==============================================  ===========================================
+Standard-cell Liberty      Copies each corner's file and marks 11 more     No latch may come out of synthesis, and
+                           cells ``dont_use``: five latches and six        the design has no shared bus. A diff
+                           tri-state drivers                               against the kit shows only the 11 added
+                                                                           ``dont_use : true`` lines
+Don't-use list             Names 16 cells for synthesis and for            The kit's Liberty already marks five of
+                           ``set_dont_use`` in every stage                 them (``sg13g2_sdfbbp_1``, both clock
+                                                                           gates, ``sg13g2_sighold``, the diode)
+SRAM Liberty and LEF       Used as the kit ships them                      The design takes the macros as they are
+Corners                    slow 1.08 V 125 C, typ 1.20 V 25 C and fast     The kit's SRAM views exist only at
+                           1.32 V -40 C for the cells; the SRAMs' fast     -55 C at the fast supply, so the fast
+                           view is at 1.32 V -55 C                         corner pairs the nearest two views
+Routing tracks             Preferred-direction tracks at the kit's pitch   The router's grid, not a rule. The kit's
+                           and offset (0.48 um on the vertical Metal2 and  spacing rules are checked on every wire
+                           Metal4, 0.42 um on the horizontal Metal1,       as before
+                           Metal3 and Metal5). The other direction takes
+                           the other orientation's pitch, so every lower
+                           metal shares one grid with the 0.48 um site
+Layer RC                   ``set_layer_rc`` from flow/tech/layer_rc.tsv,   Estimates before extraction only. The
+                           and Metal2 to Metal3 for signal estimates,      correlation with the extraction is a
+                           Metal4 to Metal5 for clocks                     committed report of its own
+Cell roles                 Clock-tree, root, hold, tie, fill and scan      Each entry with its reason in
+                           flop lists                                      ``flow/tech/cell_lists.py``
+=========================  ==============================================  ===========================================
+
+The generator fails when a kit file is missing, when a listed cell is not in
+a corner's Liberty, when a fill cell has no LEF and when the vertical track
+pitch differs from the site width.
+
+Two lists state a plan rather than bind a tool. The hold list is not passed
+to the hold repair of the clock-tree stage, which chooses among all usable
+buffers and delay cells (in run E4 it used 3,395 ``sg13g2_dlygate4sd3_1``
+and one ``sg13g2_buf_1``), and the SRAM input hold step takes its cell from
+``HOLD_CELL``. The clock-tree builder keeps to its list for the tree
+buffers, but it adds balancing loads of its own choice (run E4: 1,238
+inverters and 142 buffers on the clock nets, with their outputs left open).
+
+
 Sign-off targets
 ----------------
 
