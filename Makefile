@@ -225,15 +225,22 @@ clock-tree: extract
 	    $(OPENROAD) -log $(CHECK_DIR)/clock_tree_$$mode.log scripts/clock_tree.tcl || status=1; \
 	done; exit $${status:-0}
 
-# Hand-off views: abstract LEF, Liberty of each corner (each in its own session), extracted SPEF, the
-# final netlist and SDC (written by the final stage) and the GDS
+# Hand-off views
+# GDS and netlists of the final stage, SDC of each mode, and for each corner its SPEF and Liberty
+# model, written in a session of its own. The abstract LEF comes with the typical corner.
 VIEW_DIR := $(BUILD_DIR)/views
 views: extract
 	@mkdir -p $(VIEW_DIR)
-	cp $(CHECK_DIR)/final.spef $(VIEW_DIR)/$(DESIGN).spef
-	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/final.sdc $(BUILD_DIR)/final.gds $(VIEW_DIR)/
+	cp $(BUILD_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
+	cp $(BUILD_DIR)/final_power.v $(VIEW_DIR)/$(DESIGN)_power.v
+	for mode in func shift; do \
+	  ODB_IN=$(BUILD_DIR)/final.odb SPEF=$(CHECK_DIR)/final.spef MODE_SDC=constraints/$$mode.sdc \
+	    SDC_OUT=$(VIEW_DIR)/$(DESIGN)_$$mode.sdc \
+	    $(OPENROAD) -log $(VIEW_DIR)/views_$$mode.log flow/views_sdc.tcl || exit 1; \
+	done
 	for corner in slow typ fast; do \
-	  ODB_IN=$(BUILD_DIR)/final.odb SPEF=$(CHECK_DIR)/final.spef CORNER=$$corner VIEW_DIR=$(VIEW_DIR) \
+	  ODB_IN=$(BUILD_DIR)/final.odb CORNER=$$corner VIEW_DIR=$(VIEW_DIR) \
 	    WRITE_LEF=$$([ $$corner = typ ] && echo 1 || echo 0) \
 	    $(OPENROAD) -log $(VIEW_DIR)/views_$$corner.log flow/views.tcl || exit 1; \
 	done
