@@ -21,7 +21,7 @@ PYTHON_EXE      ?= python3
 
 .PHONY: all tech synth floorplan pdn gplace place cts groute droute final gds \
         picture ci ci-place check-floorplan signoff-early model signoff signoff-run \
-        scan-shift fourstate utilization extract clock-tree topmetal2 rc-correlation stage-margins views clean FORCE
+        scan-shift fourstate utilization extract clock-tree topmetal2 rc-correlation stage-margins reports views clean FORCE
 
 all: place
 
@@ -245,14 +245,26 @@ views: extract
 	    $(OPENROAD) -log $(VIEW_DIR)/views_$$corner.log flow/views.tcl || exit 1; \
 	done
 
+# RC and margin tables
+# Each also writes a short reStructuredText form of its result, into the check folder, or into
+# doc/reports with make reports RUN=NAME, where RUN names the run that built the databases.
+FORM_DIR ?= $(CHECK_DIR)
+
 rc-correlation:
 	@mkdir -p $(CHECK_DIR)
 	ODB_IN=$(BUILD_DIR)/final.odb SDC=$(SDC_FILE) LAYER_RC=flow/tech/layer_rc.tsv NETS=1000 REPORT_DIR=$(CHECK_DIR)/rc \
+	  RUN=$(RUN) FORM_OUT=$(FORM_DIR)/layer_rc_correlation.rst \
 	  $(OPENROAD) -log $(CHECK_DIR)/rc_correlation.log scripts/rc_correlation.tcl
 
 stage-margins: extract
 	python3 scripts/stage_margins.py --place $(BUILD_DIR)/3_place.odb --cts $(BUILD_DIR)/4_cts.odb \
-	  --final $(BUILD_DIR)/final.odb --spef $(CHECK_DIR)/final.spef --sdc $(SDC_FILE) --out $(CHECK_DIR)/margins
+	  --groute $(BUILD_DIR)/5_groute.odb --final $(BUILD_DIR)/final.odb --spef $(CHECK_DIR)/final.spef \
+	  --sdc $(SDC_FILE) --out $(CHECK_DIR)/margins --run "$(RUN)" --form $(FORM_DIR)/stage_margins.rst
+
+# make fails here while either table misses, after writing both forms
+reports:
+	@test -n "$(RUN)" || { echo "reports: name the run that built the databases, for example RUN=E4"; exit 1; }
+	$(MAKE) -k rc-correlation stage-margins FORM_DIR=doc/reports RUN=$(RUN)
 
 clean:
 	rm -rf $(BUILD_DIR) $(TECH_DIR)

@@ -62,9 +62,11 @@ unset_timing_derate
 # Resistance in kohm/um (kohm a cut for vias) and capacitance in pF/um, as set_layer_rc takes them
 set table [open $::env(LAYER_RC)]
 gets $table
+set layers {}
 while {[gets $table line] >= 0} {
     lassign [split $line "\t"] layer resistance capacitance
     set planned($layer) [list $resistance $capacitance]
+    lappend layers $layer
 }
 close $table
 
@@ -138,13 +140,19 @@ estimate_parasitics -global_routing
 set global_route [lmap entry $longest {wire_delay $entry}]
 
 # Layer table
+set layer_rows {}
 set report [open $out_dir/layer_rc.tsv w]
 puts $report "layer\twire_um_or_vias\tplanned_r\textracted_r\tr_error_pct\tplanned_c\textracted_c\tc_error_pct"
-foreach layer [lsort [array names planned]] {
+foreach layer $layers {
     lassign $planned($layer) planned_r planned_c
     if {![info exists sum($layer)]} {
         puts $report "$layer\t0\t$planned_r\t-\t-\t$planned_c\t-\t-"
         lappend layer_figures "$layer no signal wire"
+        set shown_c $planned_c
+        if {$shown_c eq ""} {
+            set shown_c -
+        }
+        lappend layer_rows [list $layer 0 $planned_r - - $shown_c - - "no signal wire"]
         continue
     }
     lassign $sum($layer) length resistance capacitance
@@ -152,6 +160,8 @@ foreach layer [lsort [array names planned]] {
     set r_error [expr {100 * ($planned_r - $extracted_r) / $extracted_r}]
     set line "$layer\t[format %.1f $length]\t$planned_r\t[format %.4e $extracted_r]\t[format %.1f $r_error]"
     set figure "$layer R [format %+.1f $r_error]%"
+    set row [list $layer [format %.0f $length] $planned_r [format %.4e $extracted_r] [format %+.1f $r_error]]
+    set held [expr {abs($r_error) <= 5}]
     if {abs($r_error) > 5} {
         lappend failures "$layer resistance [format %.4e $planned_r] is [format %+.1f $r_error]% off the extracted [format %.4e $extracted_r]"
     }
@@ -160,14 +170,18 @@ foreach layer [lsort [array names planned]] {
         set c_error [expr {100 * ($planned_c - $extracted_c) / $extracted_c}]
         append line "\t$planned_c\t[format %.4e $extracted_c]\t[format %.1f $c_error]"
         append figure " C [format %+.1f $c_error]%"
+        lappend row $planned_c [format %.4e $extracted_c] [format %+.1f $c_error]
+        set held [expr {$held && abs($c_error) <= 5}]
         if {abs($c_error) > 5} {
             lappend failures "$layer capacitance [format %.4e $planned_c] is [format %+.1f $c_error]% off the extracted [format %.4e $extracted_c]"
         }
     } else {
         append line "\t-\t-\t-"
+        lappend row - - -
     }
     puts $report $line
     lappend layer_figures $figure
+    lappend layer_rows [lappend row [expr {$held ? "held" : "missed"}]]
 }
 close $report
 
@@ -176,6 +190,7 @@ set report [open $out_dir/net_delay.tsv w]
 puts $report "net\trouted_um\textracted_ns\tplacement_ns\tglobal_route_ns"
 set errors(placement) {}
 set errors(global_route) {}
+set delay_rows {}
 set untimed 0
 foreach entry $longest ext $extracted place $placement route $global_route {
     lassign $entry length name
@@ -203,17 +218,91 @@ foreach estimate {placement global_route} {
     }
     set mean [expr {$total / [llength $sorted]}]
     set percentile [lindex $sorted [expr {int(ceil(0.95 * [llength $sorted])) - 1}]]
-    lappend delay_figures [format "%s mean %.1f%%, 95%% within %.1f%%" $estimate $mean $percentile]
+    set within 0
+    foreach value $sorted {
+        if {$value <= 10} {
+            incr within
+        }
+    }
+    set share [expr {100.0 * $within / [llength $sorted]}]
+    lappend delay_figures [format "%s mean %.1f%%, %.1f%% of the nets within 10%%" $estimate $mean $share]
+    lappend delay_rows [list [dict get {placement Placement global_route "Global route"} $estimate] \
+        [llength $sorted] [format %.1f $mean] [format %.1f $share] \
+        [format %.1f $percentile] [expr {$mean <= 5 && $share >= 95 ? "held" : "missed"}]]
     if {$mean > 5} {
         lappend failures [format "%s estimate of net delay is %.1f%% off on average" $estimate $mean]
     }
-    if {$percentile > 10} {
-        lappend failures [format "%s estimate of net delay is within 10%% on fewer than 95%% of the nets (%.1f%%)" \
-            $estimate $percentile]
+    if {$share < 95} {
+        lappend failures [format "%s estimate of net delay is within 10%% on %.1f%% of the nets, fewer than 95%%" \
+            $estimate $share]
     }
 }
 
 set figures "layers: [join $layer_figures {, }]; $count longest nets: [join $delay_figures {, }]"
+set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+
+# Committed form of the report
+# reStructuredText simple table from a header and rows of equal length
+proc rst_table {header rows} {
+    set widths {}
+    foreach cell $header {
+        lappend widths [string length $cell]
+    }
+    foreach row $rows {
+        set index 0
+        foreach cell $row {
+            lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
+            incr index
+        }
+    }
+    set rule [join [lmap width $widths {string repeat = $width}] "  "]
+    set lines [list $rule]
+    foreach row [list $header {} {*}$rows] {
+        if {![llength $row]} {
+            lappend lines $rule
+            continue
+        }
+        set cells {}
+        foreach cell $row width $widths {
+            lappend cells [format "%-*s" $width $cell]
+        }
+        lappend lines [string trimright [join $cells "  "]]
+    }
+    lappend lines $rule
+    return [join $lines "\n"]
+}
+
+set run [expr {[info exists ::env(RUN)] && $::env(RUN) ne "" ? $::env(RUN) : "not named"}]
+set form_file [expr {[info exists ::env(FORM_OUT)] ? $::env(FORM_OUT) : "$out_dir/layer_rc_correlation.rst"}]
+file mkdir [file dirname $form_file]
+set form [open $form_file w]
+puts $form "Layer RC correlation"
+puts $form "===================="
+puts $form ""
+puts $form "Generated by scripts/rc_correlation.tcl (make rc-correlation) from run $run, database"
+puts $form "$::env(ODB_IN), with the layer RC table flow/tech/layer_rc.tsv. Regenerate it with"
+puts $form "make reports RUN=NAME rather than edit it."
+puts $form ""
+puts $form "Every estimate before routing takes its wire resistance and capacitance per um from the"
+puts $form "layer RC table. The routed layout is extracted with the kit's nominal rules, segment by"
+puts $form "segment, and each layer's totals over its signal and clock wires give the extracted"
+puts $form "figures per um (per cut for vias). A layer holds when the table is within 5% of both."
+puts $form ""
+puts $form [rst_table {Layer "Wire (um) or cuts" "R table (kohm/um)" "R extracted" "R error (%)" \
+    "C table (pF/um)" "C extracted" "C error (%)" Result} $layer_rows]
+puts $form ""
+puts $form "The $count longest signal nets with one driver, by routed length, are timed at the slow"
+puts $form "corner on the extracted parasitics, and again on the placement and the global-route"
+puts $form "estimates of the same database. The error of a net is the distance of its estimated"
+puts $form "worst wire delay, from driver to any load, from the extracted one, relative to the"
+puts $form "extracted one. An estimate holds when the mean error is at most 5% and 95% of the nets"
+puts $form "are within 10%."
+puts $form ""
+puts $form [rst_table {Estimate Nets "Mean error (%)" "Within 10% (%)" "95th percentile (%)" Result} $delay_rows]
+puts $form ""
+puts $form "Result: $verdict."
+close $form
+
 foreach failure $failures {
     puts "miss: $failure"
 }

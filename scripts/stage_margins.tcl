@@ -10,6 +10,9 @@ read_db $::env(ODB_IN)
 set stage $::env(STAGE)
 if {$stage eq "route"} {
     read_spef $::env(SPEF)
+} elseif {$stage eq "groute"} {
+    source $::env(TECH_DIR)/layer_rc.tcl
+    estimate_parasitics -global_routing
 } else {
     source $::env(TECH_DIR)/layer_rc.tcl
     estimate_parasitics -placement
