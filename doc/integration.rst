@@ -1,17 +1,91 @@
 Merced-HN integration notes
 ===========================
 
-Merced-HN is delivered as one hard block, ``merced_hn``, with its GDS, LEF,
-Liberty views at the slow, typical and fast corners, netlist, SPEF and SDC
-(``make views``, in build/merced_hn/views). Each Liberty view is written in a
-session that loads only its own corner, so that the fast view carries the fast
-clock-to-output times that hold at the top depends on. The SPEF is extracted
-with the kit's nominal rules. Until the block is signed off, the views describe
-a layout that misses timing (see the README). It connects
-to the four requesters of the interconnect on its west edge, to the snoop bus
-on its north edge and to the memory system through an AXI4 master on its east
-edge. The pin-level behaviour is in the Merced-HN interface, and the design is
-in the Merced-HN specification.
+Merced-HN is delivered as one hard block, ``merced_hn``, of 1,814.40 by
+2,540.16 um. It connects to the four requesters of the interconnect on its
+west edge, to the snoop bus on its north edge and to the memory system through
+an AXI4 master on its east edge. Clocks, resets, scan and the error flags
+enter and leave on the south edge. The pin-level behaviour is in the
+Merced-HN interface, and the design is in the Merced-HN specification.
+
+The block is not signed off yet, so the views describe a layout that still
+misses timing. What is open is listed in the README, section Open items.
+Figures marked R6 below come from run R6, the sign-off run of commit c107b37,
+and will change with the floorplan and the run that signs the block off.
+
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout into
+build/merced_hn/views. Each Liberty model is written in an OpenROAD session
+that loads only its own corner. With several corners loaded, the fast model
+takes the slow corner's clock-to-output times, which would hide hold misses
+at the top.
+
+=================  ===========================  ===================================================
+View               File                         How it is made
+=================  ===========================  ===================================================
+GDS                ``merced_hn.gds``            The final DEF streamed by KLayout with the kit's
+                                                layouts of the standard cells and the SRAMs
+Netlist            ``merced_hn.v``,             ``write_verilog`` of the final database, without
+                   ``merced_hn_power.v``        and with the supply pins
+Abstract           ``merced_hn.lef``            ``write_abstract_lef -bloat_occupied_layers``, so
+                                                every layer the block uses is blocked over the
+                                                whole block, apart from the pins
+Timing models      ``merced_hn_slow.lib``,      ``write_timing_model`` from the ``func`` constraints
+                   ``merced_hn_typ.lib``,       and that corner's SPEF, in a session of its own.
+                   ``merced_hn_fast.lib``       The SDC's ``set_driving_cell`` is left out there,
+                                                because the model would count the clock ports'
+                                                driver into every arc
+Parasitics         ``merced_hn_slow.spef``,     Extracted from the final layout with the kit's
+                   ``merced_hn_typ.spef``,      nominal rules, capacitance times 1.12 at slow and
+                   ``merced_hn_fast.spef``      0.88 at fast, as sign-off times those corners
+Constraints        ``merced_hn_func.sdc``,      ``write_sdc`` of each mode's constraints on the
+                   ``merced_hn_shift.sdc``      final database, so that every port budget names
+                                                the register whose clock arrives nearest the mean
+=================  ===========================  ===================================================
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C). The kit ships the SRAMs' fast view at -55 C only, and the
+fast corner uses it. The models cover functional mode, and shift mode is
+given by its SDC alone.
+
+Run R6 wrote its views with the earlier recipe, which had one nominal SPEF,
+kept the clock ports' driver in the models and shipped the flow's own SDC, in
+which ``scan_en`` is left free. The recipe above was run on a copy of run E4's
+final database, and no view of the final run exists yet.
+
+The SRAMs enter the GDS as the kit's layouts, but the timing, power and
+IR-drop figures see them only through the kit's LEF abstracts and Liberty
+models. The DRC deck treats them as black boxes, and the IR-drop analysis
+feeds their current at their supply pins without their own grid. Figures
+that rest on those models are marked as estimates below.
+
+
+Flow
+----
+
+The flow that built the block is delivered with it. Its technology set-up is
+generated from the installed kit at build time, and the specification, section
+Technology set-up, lists what it changes and why. The cell lists give a reason
+for every entry. The layer RC table has its correlation report, and the margin
+table its own report, both committed as the reports Layer RC correlation and
+Stage margins. Each report names the run that it was generated from, and
+``make reports RUN=NAME`` writes both again from the databases of the build
+folder. The committed ones come from run E4 and will be regenerated from the
+final run.
+
+============================  ================================================
+Report (E4)                   Result
+============================  ================================================
+Layer RC                      Metal2 to Metal5 within 0.7% of the extraction
+Net delay, placement          80.4% mean error, 0.3% of the nets within 10%
+Net delay, global route       13.3% mean error, 46.7% of the nets within 10%
+Margin at placement (8%)      Missed on all 500 worst endpoints
+Margin after the tree (4%)    Missed on 497
+Margin at global route (4%)   Missed on 2, by at most 7 ps
+============================  ================================================
 
 
 Clocks
@@ -30,10 +104,34 @@ Pin             Frequency      What the chip provides
                                AXI port is in this domain
 ==============  =============  ===============================================
 
-Both clocks enter on the south edge, ``clk_core`` near the west corner and
-``clk_mem`` near the east corner. The block's clock trees start at these
-pins. In scan shift both clocks must run at 25 MHz. The block contains its own
-clock gates, so the chip needs no gating for it.
+The block's clock trees start at its clock pins. In scan shift both clocks
+must run at 25 MHz. The block contains its own clock gates, so the chip needs
+no gating for it.
+
+The chip sees the following latency from each clock pin to the block's
+registers. Insertion is the earliest and the latest arrival at a register's
+clock pin, without OCV, from the project's clock-tree check. The mean arrival
+is the one that the port budgets are measured against, and the port-register
+spread is the largest distance of a port register's arrival from that mean,
+both from sign-off. A chip that balances its own tree to the block should aim
+at the mean arrival.
+
+============  ======  ====================  ============  ===================
+Clock         Corner  Insertion (ns)        Mean (ns)     Port-register
+                                                          spread (ns)
+============  ======  ====================  ============  ===================
+``clk_core``  slow    4.07 to 5.50          4.71          0.62
+``clk_core``  typ     2.68 to 3.92          2.99          0.35
+``clk_core``  fast    1.91 to 3.03          2.04          0.26
+``clk_mem``   slow    1.73 to 1.94          1.87          0.07
+``clk_mem``   typ     1.11 to 1.24          1.17          0.05
+``clk_mem``   fast    0.75 to 0.86          0.79          0.05
+============  ======  ====================  ============  ===================
+
+The figures are R6's, in functional mode. Shift mode reads the same trees.
+Sign-off allows 0.5 ns of port-register spread, and at slow 168 of the 6,128
+``clk_core`` port registers of R6 are further than that from the mean, with
+the latest at 5.33 ns (``u_port3.u_rxdat.g_control.control[1]``).
 
 
 Resets
@@ -42,22 +140,28 @@ Resets
 ``rst_core_n`` and ``rst_mem_n`` are active low. They may be asserted
 asynchronously, and each is released inside the block through a synchronizer
 in its own domain, so the chip need not synchronize the release. Each must be
-held low for the time that the interface gives in its section Resets, with
-both clocks running. Both must be asserted at power-up.
+held low for at least 4 cycles of ``clk_core`` and 4 of ``clk_mem`` with both
+clocks running (40 ns in functional mode, 160 ns in shift mode), as the
+interface gives in its section Resets. Both must be asserted at power-up.
 
 ``rst_core_n`` is the interconnect reset and must reset the link layers of
 the four requesters at the same time, because the block forgets every link
 credit while it is low. The memory side keeps running through it and answers
 or drains what is outstanding on AXI.
 
-``rst_mem_n`` must also reset the AXI subordinate and any interconnect
-between the block and the subordinate. After a memory reset the block issues
-its outstanding writes again from their first beat. A subordinate that was not
-reset would take those beats as the rest of the old burst and corrupt memory.
-The chip must therefore drive both ends of the AXI link from the same reset.
+``rst_mem_n`` resets the memory side alone, and it carries a rule for the
+chip. The same reset must also reach the AXI subordinate and every AXI
+component between the block and the subordinate (interconnect, register
+slices, clock-domain bridges), so that both ends of the link discard every
+outstanding transaction together. While ``rst_mem_n`` is low the block drives
+every AXI valid and ready low. Once it is released, the block issues its
+outstanding writes again, in their order and from their first beat, because a
+write-back may hold the only copy of a dirty line. A subordinate that was not
+reset would take those beats as the rest of the old burst and corrupt
+memory. Reads that had gone toward memory complete to their requesters with
+an error instead, so a memory reset costs reads but no write.
 
-Each reset may be asserted alone at any time. A memory reset costs the reads that had gone toward memory, which
-complete with an error, but no write.
+Each reset may be asserted alone at any time.
 
 
 Clock and reset crossings
@@ -105,22 +209,86 @@ no crossing to check.
 Pins and layers
 ---------------
 
-==============================  =======  ================  ====================================
-Pins                            Edge     Layers            Order
-==============================  =======  ================  ====================================
-``rn0_`` to ``rn3_``            West     Metal3            Port 0 at the north end, port 3 at
-                                                           the south end
-``snp_``                        North    Metal2, Metal4    Middle of the edge
-``axi_``                        East     Metal3
-``clk_``, ``rst_``, ``scan_``,  South    Metal2, Metal4    ``clk_core`` to the west,
-``test_mode``, ``err_``                                    ``clk_mem`` to the east
-==============================  =======  ================  ====================================
+The pins follow the current floorplan, as ``flow/pins.py`` places them with
+the layer settings of the flow (``PIN_WEST_LAYER``, ``PIN_EAST_LAYER``,
+``PIN_NORTH_LAYERS``, ``PIN_SOUTH_LAYERS``), and they will move with it. The
+table gives R6's pins. Positions are in um from the south-west corner of the
+die, along the edge.
 
-The block routes signals on Metal1 to Metal5. The supplies ``VDD`` and ``VSS``
-are TopMetal1 straps across the whole block, and the chip's grid connects to
-them from TopMetal2 above. The block draws nothing on TopMetal2, so the chip
-may route over it there. The static IR drop inside the block is held to 3% of
-each rail, and the chip's own drop to the block's TopMetal1 straps adds to it.
+=========================  =====  =====  ==================  ===================
+Pins                       Count  Edge   Layer               Position (um)
+=========================  =====  =====  ==================  ===================
+``rn0_``                   481    West   Metal3              2,515 to 1,931
+``rn1_``                   481    West   Metal3              1,880 to 1,296
+``rn2_``                   481    West   Metal3              1,245 to 661
+``rn3_``                   481    West   Metal3              609 to 26
+``snp_``                   247    North  Metal2 and Metal4   365 to 1,449
+``axi_`` AW, AR and B      146    East   Metal3              1,578 to 2,410
+``axi_`` W and R           318    East   Metal3              79 to 1,471
+South pins, core side      21     South  Metal2 and Metal4   61 to 303
+``clk_core``               1      South  Metal4              363
+``clk_mem``                1      South  Metal4              1,524
+South pins, memory side    3      South  Metal2 and Metal4   1,624 to 1,733
+``VDD`` and ``VSS``        36     Top    TopMetal1           Straps over the
+                           each                              core's height
+=========================  =====  =====  ==================  ===================
+
+The core-side south pins are ``rst_core_n``, ``scan_en``, ``test_mode``,
+``scan_in[6:0]``, ``scan_out[6:0]`` and the four ``err_`` flags. The
+memory-side ones are ``rst_mem_n`` and the ``clk_mem`` chain's ``scan_in[7]``
+and ``scan_out[7]``. Where a group has two layers, neighbouring
+pins alternate between them. Each request port takes a quarter of the west
+edge, port 0 at the north end. The AXI write and read data lie beside the
+macro column, and the address and response channels above it.
+
+The block routes signals on Metal1 to Metal5. The supplies are TopMetal1
+straps 2.2 um wide over the whole height of the core, 36 for each net at a
+pitch of 50.4 um, with each ``VSS`` strap 25.2 um west of a ``VDD`` strap.
+The chip's grid reaches them from TopMetal2. The block draws nothing on
+TopMetal2, so the chip may route over it there.
+
+
+Power and IR drop
+-----------------
+
+R6 draws 118.01 mW at the typical corner. Sign-off obtained the figure from
+the testbench's workload run on the final netlist, which gave the switching
+activity of every one of its 348,567 pins over 96.9 us at 7.5 ns on
+``clk_core`` and 10 ns on ``clk_mem``, with the parasitics extracted from the
+final layout. The run measures the latencies, the request rate with all four
+requesters busy and the beat rate of forwarded lines, and then runs 3,000
+cycles of mixed traffic. The activity comes from a simulation without cell
+delays, so glitches are not counted.
+
+=====================  ===========
+Part                   Power (mW)
+=====================  ===========
+Clock network          33.25
+Registers              51.14
+Combinational logic    25.13
+SRAM macros            8.49 (est.)
+Total                  118.01
+=====================  ===========
+
+The internal power is 81.87 mW, switching 36.11 mW and leakage 0.03 mW. The
+SRAMs' share is an estimate, since it comes from the kit's Liberty models of
+the macros.
+
+The IR-drop limit is shared between the block and the chip, because their
+drops add. The block's share is 3% of each rail (36 mV at 1.2 V), from its
+TopMetal1 pins to every cell, so the chip must hold its own grid's drop down
+to those pins within the rest of its budget. R6 measured the static drop at
+the workload's power, with the 36 straps of each net held at the supply.
+
+======  ===========  ===================  ==================================
+Net     Limit        Drop (R6, est.)      Worst place
+======  ===========  ===================  ==================================
+VDD     3% (36 mV)   0.21% (2.51 mV)      (871, 1,470) um, a clock-tree load
+VSS     3% (36 mV)   0.15% (1.82 mV)      (1,009, 1,467) um, a clock buffer
+======  ===========  ===================  ==================================
+
+Both drops are estimates, because the SRAMs' own supply grid is not in the
+analysis.
 
 
 Timing at the ports
@@ -136,7 +304,7 @@ Ports                       Clock        Input delay        Output delay
 ``rn*``                     clk_core     4.1 ns             4.1 ns
 ``snp_*``                   clk_core     3.4 ns             3.4 ns
 ``axi_*``                   clk_mem      4.0 ns             4.0 ns
-``err_*``                                                   4.1 ns
+``err_*``                   clk_core                        4.1 ns
 ==========================  ===========  =================  ==================
 
 Every input goes straight into a flop and every output comes straight from
@@ -144,6 +312,32 @@ one, so no path goes through the block from an input to an output. Inputs
 were timed with a ``sg13g2_buf_4`` driver and outputs with a 20 fF load. The
 resets are asynchronous inputs, and ``scan_en`` and ``test_mode`` are static
 in functional mode.
+
+
+SRAM tie-offs
+-------------
+
+The eight SRAM macros are wrapped by ``hn_sram_256x48`` (six, in
+``u_databuf``) and ``hn_sram_64x64`` (two, in ``u_ctx``). The wrappers drive
+the functional port and tie every other input to a constant, so no macro pin
+reaches the block's boundary.
+
+================================================  ======  ===========================================
+Macro input                                       Value   Reason
+================================================  ======  ===========================================
+``A_DLY``                                         1       Internal timing setting, tied to 1 as the
+                                                          kit's datasheet of the macros recommends
+``A_BIST_EN``                                     0       Selects the functional port at all times
+``A_BIST_CLK``                                    0       BIST port unused
+``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``    0       BIST port unused
+``A_BIST_ADDR``                                   all 0   8 bits on the 256x48 macros, 6 on the
+                                                          64x64
+``A_BIST_DIN``, ``A_BIST_BM``                     all 0   48 bits each on the 256x48 macros, 64 on
+                                                          the 64x64
+================================================  ======  ===========================================
+
+The chip therefore cannot run the macros' BIST, and the macros are not in the
+scan chains.
 
 
 Error flags
@@ -197,5 +391,6 @@ chip must hold ``scan_en`` and ``test_mode`` high and run both clocks at
 every flop's reset directly from the reset pins. In functional mode
 ``scan_en`` and ``test_mode`` must be held low.
 
-The flow stitches the chains by location after placement. The SRAM macros
-are not in the chains, and their BIST inputs are tied off inside the block.
+The flow stitches the chains by location after placement. In R6 they hold
+1,607 to 2,323 flops each (17,868 in all), and every bit shifts through in
+6,977 cycles.
