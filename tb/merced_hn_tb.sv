@@ -4015,6 +4015,98 @@ module merced_hn_tb;
     wait_links();
   endtask
 
+  // A timed-out read gives its quota back at its CompAck while the line stays blocked. Its
+  // CompAck and the CompAck of a second read of the same requester are swept against each
+  // other, so that in one round the release and the other entry's retirement reach the quota
+  // count in one cycle. The requester must then get exactly its quota, no more and no less.
+  // The second read goes first, because a requester answers snoops in order and the slow
+  // answer would otherwise hold up its snoop too.
+  task automatic release_pair_sweep();
+    for (int offset = -3; offset <= 3; offset++) begin
+      int line;
+      int timed;
+      int plain;
+      int probe [$];
+      core_reset(reset_length());
+      wait_links();
+      set_quota(0, 2);
+      send_config(3, 4, 24);
+      wait_done(last_key);
+
+      // Both CompAcks wait in the requester until they are timed below
+      ack_delay_min[0] = 5000;
+      ack_delay_max[0] = 5000;
+      make_line(line);
+      special_rsp_line[1] = line;
+      special_rsp_delay[1] = 180;
+      send(0, OP_READ_SHARED, NEW_LINE);
+      plain = last_key;
+      send(0, OP_READ_SHARED, line);
+      timed = last_key;
+      for (int i = 0; i < 200 && rsp_queue[0].size() < 2; i++)
+        tick();
+      if (rsp_queue[0].size() != 2) begin
+        fail($sformatf("bench: %0d CompAcks queued at requester 0, expected 2", rsp_queue[0].size()));
+        call_model(CALL_DUMP);
+        return;
+      end
+      if (!txns[timed].nderr)
+        fail_about(timed, "did not time out behind a snoop answered after 180 cycles");
+      if (txns[plain].nderr)
+        fail_about(plain, "ended with NDERR");
+
+      // The plain read's CompAck goes at edge T, the timed-out read's at T + offset
+      begin
+        rsp_item_t timed_ack;
+        rsp_item_t plain_ack;
+        int start;
+        timed_ack = rsp_queue[0][0].key == 14'(timed) ? rsp_queue[0][0] : rsp_queue[0][1];
+        plain_ack = rsp_queue[0][0].key == 14'(timed) ? rsp_queue[0][1] : rsp_queue[0][0];
+        start = int'(cycle) + 4;
+        plain_ack.ready = 32'(start);
+        timed_ack.ready = 32'(start + offset);
+        rsp_queue[0].delete();
+        if (offset < 0) begin
+          rsp_queue[0].push_back(timed_ack);
+          rsp_queue[0].push_back(plain_ack);
+        end else begin
+          rsp_queue[0].push_back(plain_ack);
+          rsp_queue[0].push_back(timed_ack);
+        end
+      end
+      ack_delay_min[0] = 0;
+      ack_delay_max[0] = 0;
+      wait_done(timed, 20);
+      wait_done(plain, 20);
+
+      // Requester 0 holds nothing now, while the timed-out entry still waits for requester 1
+      tick(8);
+      for (int round = 0; round < 2; round++) begin
+        rsp_delay_min[2] = 40;
+        rsp_delay_max[2] = 40;
+        clean_uniques(0, 4, probe);
+        tick(30);
+        if (count_snooped(probe) != 2 && round == 0)
+          fail($sformatf("CompAck offset %0d: requester 0 took %0d entries beside its timed-out entry, its quota is 2",
+                         offset, count_snooped(probe)));
+        else if (count_snooped(probe) != 2)
+          fail($sformatf("CompAck offset %0d: requester 0 took %0d entries after the timed-out one retired, its quota is 2",
+                         offset, count_snooped(probe)));
+        if (round == 0 && !entries[txns[timed].entry].busy)
+          fail_about(timed, "retired before the late snoop response");
+        wait_all(probe, 600);
+        rsp_delay_min[2] = 0;
+        rsp_delay_max[2] = 0;
+        for (int i = 0; i < 300 && entries[txns[timed].entry].busy; i++)
+          tick();
+        tick(8);
+      end
+      default_behaviour();
+    end
+    core_reset(reset_length());
+    wait_links();
+  endtask
+
   task automatic test_timeout();
     int keys [$];
     int key;
@@ -4152,11 +4244,90 @@ module merced_hn_tb;
     gen_nc_count = 0;
     default_behaviour();
 
+    phase("A timed-out read's quota release and another read's retirement in one cycle");
+    release_pair_sweep();
+
     phase("Every kind of transaction and a snoop timeout on every entry");
     entry_sweep();
   endtask
 
   // Writes
+  // Memory reads whose four R beats have been seen at the pins
+  function automatic int arrived_reads();
+    int count;
+    count = 0;
+    for (int e = 0; e < TRACKER_DEPTH; e++)
+      if (entries[e].busy && entries[e].ar_seen && entries[e].r_beats == 4'hf)
+        count++;
+    return count;
+  endfunction
+
+  // A partial write whose beats wait in a bank queue while the read-out takes the line. Reads
+  // of slow requesters fill every other entry, and their txdat credits are held until all the
+  // data are in the buffer. Once the credits come, each entry sends beat 0 in turn, so bank 0
+  // is read in every cycle for as many cycles as there are readers and its queue cannot drain.
+  // The WriteUniquePtl over a forwarded dirty line then sends its beats, swept against the
+  // credits, so that its W read-out meets its own beat 0 in the queue and merges the queued
+  // bytes over the forwarded line in the macro. Memory must get the requester's bytes over the
+  // forwarded line, the younger write over the older one.
+  task automatic queued_merge_sweep();
+    for (int offset = 0; offset <= 8; offset++) begin
+      int readers [$];
+      int line;
+      int key;
+      for (int p = 0; p < PORTS; p++)
+        txdat_hold[p] = 1'b1;
+      core_reset(reset_length());
+      wait_links();
+
+      make_line(line);
+      hold(3, line, ST_UD);
+      dat_hold[2] = 1'b1;
+      next_byte_enable = 64'h0ff0_3c3c_00ff_a5a5;
+      use_next_byte_enable = 1'b1;
+      send(2, OP_WRITE_UNIQUE_PTL, line);
+      key = last_key;
+      for (int i = 0; i < 200 && dat_queue[2].size() < 4; i++)
+        tick();
+      if (dat_queue[2].size() != 4)
+        fail_about(key, "bench: no DBIDResp within 200 cycles");
+
+      for (int i = 0; i < TRACKER_DEPTH - 2; i++) begin
+        send(i % PORTS, OP_READ_NO_SNP, NEW_LINE);
+        readers.push_back(last_key);
+      end
+      for (int i = 0; i < 600 && arrived_reads() < TRACKER_DEPTH - 2; i++)
+        tick();
+      if (arrived_reads() != TRACKER_DEPTH - 2)
+        fail($sformatf("bench: %0d of %0d reads returned their data within 600 cycles", arrived_reads(),
+                       TRACKER_DEPTH - 2));
+      tick(20);
+      foreach (readers[i])
+        if (txns[readers[i]].beats != 0)
+          fail_about(readers[i], "bench: sent data while its requester held no txdat credit");
+
+      fork
+        begin
+          for (int p = 0; p < PORTS; p++)
+            txdat_hold[p] = 1'b0;
+        end
+        begin
+          tick(offset);
+          dat_hold[2] = 1'b0;
+        end
+      join
+      wait_done(key, 400);
+      wait_all(readers, 400);
+      if (txns[key].nderr || !entries[txns[key].entry].forwarded)
+        fail_about(key, "did not merge over the forwarded line");
+    end
+    default_behaviour();
+    for (int p = 0; p < PORTS; p++)
+      txdat_hold[p] = 1'b0;
+    core_reset(reset_length());
+    wait_links();
+  endtask
+
   task automatic test_writes();
     int keys [$];
     int key;
@@ -4250,6 +4421,9 @@ module merced_hn_tb;
       keys.push_back(last_key);
       wait_all(keys);
     end
+
+    phase("Partial write beats held in a bank queue while the read-out takes their line");
+    queued_merge_sweep();
 
     phase("WriteBackFull, and one whose line was snooped away first");
     for (int round = 0; round < 4; round++) begin
