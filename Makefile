@@ -20,7 +20,7 @@ SIGNOFF_CONFIG  := signoff/merced_hn.toml
 PYTHON_EXE      ?= python3
 
 .PHONY: all tech synth floorplan pdn gplace place cts groute droute final gds \
-        picture ci ci-place check-floorplan signoff-early model signoff signoff-run \
+        picture ci ci-place check-floorplan signoff-early model formal signoff signoff-run \
         scan-shift fourstate utilization extract clock-tree topmetal2 rc-correlation stage-margins views clean FORCE
 
 all: place
@@ -185,6 +185,10 @@ ci: ci-place check-floorplan signoff-early
 # Models and sign-off
 model:
 	bash model/run_models.sh
+
+# Equivalence proofs of the surviving control mutants, outside CI
+formal:
+	$(PYTHON_EXE) tests/formal/mutant_proofs.py
 
 # Sign-off
 # The command and every check of the project's own run, and make fails at the end if any one failed.

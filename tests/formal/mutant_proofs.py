@@ -1,0 +1,241 @@
+#!/usr/bin/env python3
+"""Equivalence of a control mutant with the design, at the pins of merced_hn."""
+
+import argparse
+import os
+import pathlib
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+RTL = ROOT / "rtl"
+
+# Modules whose copies in the two designs are identical and are cut out. Their outputs become
+# inputs shared by both copies and their inputs become outputs that must match, so an
+# equivalence found with them cut out holds for any behaviour of theirs, the real one included.
+CUT = ["hn_axi_bridge", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist", "sg13g2_slgcp_1"]
+
+# Port lists of the two SRAM macros and of the clock-gate cell, for the cut. The gate cell is
+# left only inside the bridge, because the model turns every gate of the core into an enable.
+MACRO_STUB = """module RM_IHPSG13_1P_{rows}x{bits}_c2_bm_bist (
+  input A_CLK, input A_MEN, input A_WEN, input A_REN, input [{address}:0] A_ADDR, input [{top}:0] A_DIN,
+  input A_DLY, output [{top}:0] A_DOUT, input [{top}:0] A_BM, input A_BIST_CLK, input A_BIST_EN,
+  input A_BIST_MEN, input A_BIST_WEN, input A_BIST_REN, input [{address}:0] A_BIST_ADDR,
+  input [{top}:0] A_BIST_DIN, input [{top}:0] A_BIST_BM);
+endmodule
+"""
+
+# Each mutant is drawn in one tracker entry. The gate copy of the tracker passes the entry's
+# index to its entries, and only that entry takes the change. Number 0 is no mutant of the
+# draw but a change that the pins show within a few cycles, and its proof must fail.
+MUTANTS = {
+    0: {
+        "entry": 0,
+        "change": "entry 0 asks for a response in every cycle, which the proof must find",
+        "old": "  assign response_pending = response_due && !fresh;\n",
+        "new": "  assign response_pending = (response_due && !fresh) || MUTATED;\n",
+    },
+    98: {
+        "entry": 13,
+        "change": "u_entry.valid stuck at 1 as the condition of 'end else if (valid)' in the logic of "
+                  "next_beat_error (hn_tracker_entry.sv line 353)",
+        "old": "    // The flags that start, held and snoop_sent write are taken as if none came",
+        "insert": "    if (MUTATED && !retire && !valid && read_beat) begin\n"
+                  "      next_beat_error = (beat_error & ~read_beat_id) | (read_beat_id & {4{read_error}});\n"
+                  "    end\n\n",
+    },
+    100: {
+        "entry": 19,
+        "change": "bit 0 of next_send_error stuck at 1 after 'if (read_shared || read_unique)' in the "
+                  "timeout branch (hn_tracker_entry.sv line 455)",
+        "old": "      // Memory read\n",
+        "insert": "      if (MUTATED && fire) begin\n"
+                  "        next_send_error[0] = 1'b1;\n"
+                  "      end\n\n",
+    },
+    102: {
+        "entry": 5,
+        "change": "data_wait stuck at 0 as the held value of 'next_data_wait = 1'b1' after "
+                  "response_sent (hn_tracker_entry.sv line 511)",
+        "old": "        if (timed_out && write_unique) begin\n",
+        "insert": "        if (MUTATED && !((response_opcode == RSP_DBID_RESP) || (response_opcode == RSP_COMP_DBID_RESP))) begin\n"
+                  "          next_data_wait = 1'b0;\n"
+                  "        end\n",
+    },
+}
+
+
+def rtl_files():
+    return [line.strip() for line in (RTL / "files.txt").read_text().splitlines() if line.strip()]
+
+
+GATE = re.compile(r"hn_clock_gate\s+\w+\s*\(\s*\.clk\s*\((\w+)\)\s*,\s*\.enable\s*\((.*?)\)\s*,"
+                  r"\s*\.scan_en\s*\((\w+)\)\s*,\s*\.gclk\s*\((\w+)\)\s*\);", re.S)
+
+
+def gates_to_enables(text):
+    """Registers behind a clock gate become registers on the clock with the gate's enable.
+
+    The gate passes an edge exactly when its enable or scan_en is high before that edge, which
+    is what a load enable does, so both copies keep their cycle behaviour and the model needs
+    neither latches nor a second clock. The reset branch of each such register is followed by
+    a branch that holds the register while the enable is low.
+    """
+    for match in list(GATE.finditer(text)):
+        clock, enable, scan, gated = match.groups()
+        text = text.replace(match.group(0), f"logic {gated}_enable;\n  assign {gated}_enable = ({enable}) || {scan};", 1)
+        header = f"always_ff @(posedge {gated} or negedge"
+        count = text.count(header)
+        if count == 0:
+            sys.exit(f"no register found behind the clock gate of {gated}")
+        position = 0
+        for _ in range(count):
+            position = text.index(header, position)
+            text = text[:position] + f"always_ff @(posedge {clock} or negedge" + text[position + len(header):]
+            branch = text.index("end else", position)
+            text = text[:branch] + f"end else if (!{gated}_enable) begin\n    end else" + text[branch + len("end else"):]
+            position = branch
+        if f"posedge {gated}" in text:
+            sys.exit(f"a register behind {gated} has a form that the model does not take")
+    return text
+
+
+def write_copy(folder, mutant):
+    folder.mkdir(parents=True, exist_ok=True)
+    for name in rtl_files():
+        text = (ROOT / name).read_text()
+        if pathlib.Path(name).stem not in ("hn_async_fifo", "hn_axi_core", "hn_axi_mem"):
+            text = gates_to_enables(text)
+        (folder / pathlib.Path(name).name).write_text(text)
+    stubs = MACRO_STUB.format(rows=256, bits=48, address=7, top=47) + MACRO_STUB.format(rows=64, bits=64, address=5, top=63)
+    stubs += "module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);\nendmodule\n"
+    (folder / "macros.sv").write_text(stubs)
+    if mutant is None:
+        return
+    spec = MUTANTS[mutant]
+    entry = folder / "hn_tracker_entry.sv"
+    text = entry.read_text()
+    text = text.replace("  parameter int TRACKER_DEPTH = 32\n) (",
+                        "  parameter int TRACKER_DEPTH = 32,\n  parameter bit MUTATED = 1'b0\n) (", 1)
+    if text.count(spec["old"]) != 1:
+        sys.exit(f"mutant {mutant}: the place of the change was not found once in hn_tracker_entry.sv")
+    text = text.replace(spec["old"], spec.get("new", spec.get("insert", "") + spec["old"]))
+    entry.write_text(text)
+    tracker = folder / "hn_tracker.sv"
+    text = tracker.read_text()
+    old = "hn_tracker_entry #(.TRACKER_DEPTH(DEPTH)) u_entry ("
+    if text.count(old) != 1:
+        sys.exit("the tracker's entry instance was not found")
+    text = text.replace(old, f"hn_tracker_entry #(.TRACKER_DEPTH(DEPTH), .MUTATED(e == {spec['entry']})) u_entry (")
+    tracker.write_text(text)
+
+
+# Array reads beyond the last entry are undefined in the RTL. They are read as zero in both
+# copies alike, as synthesis does, because two undefined values would part the copies.
+def read_script(folder, name):
+    files = " ".join(str(folder / pathlib.Path(f).name) for f in rtl_files())
+    cut = " ".join(f"--blackboxed-module {module}" for module in CUT)
+    return f"""read_slang --top merced_hn {cut} {folder / "macros.sv"} {files}
+hierarchy -top merced_hn
+proc
+chformal -remove
+flatten
+setundef -zero
+expose -evert
+opt_clean
+rename merced_hn {name}
+"""
+
+
+def prepare(work, mutant):
+    work = work.resolve()
+    write_copy(work / "gold", None)
+    write_copy(work / "gate", mutant)
+    script = read_script(work / "gold", "gold") + "design -stash gold\n"
+    script += read_script(work / "gate", "gate") + "design -stash gate\n"
+    script += """design -copy-from gold -as gold gold
+design -copy-from gate -as gate gate
+miter -equiv -flatten -make_assert gold gate miter
+hierarchy -top miter
+memory_map
+opt -fast
+zinit -all
+stat
+write_rtlil miter.il
+"""
+    (work / "miter.ys").write_text(script)
+    work = work.resolve()
+    log = work / "miter.log"
+    with log.open("w") as out:
+        result = subprocess.run(["yosys", "-q", "-l", str(log), "-s", "miter.ys"], cwd=work, stdout=out,
+                                stderr=subprocess.STDOUT)
+    return result.returncode == 0
+
+
+def prove(work, engine, seconds):
+    (work / "proof.sby").write_text(f"""[options]
+mode prove
+timeout {seconds}
+aigsmt z3
+
+[engines]
+{engine}
+
+[script]
+read_rtlil miter.il
+prep -top miter
+
+[files]
+miter.il
+""")
+    start = time.time()
+    # The prover runs in a session of its own, so that a stop also ends the ABC process under it
+    process = subprocess.Popen(["sby", "-f", "proof.sby"], cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                               text=True, start_new_session=True)
+    try:
+        output, _ = process.communicate(timeout=seconds + 300)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGTERM)
+        output, _ = process.communicate()
+    (work / "sby.out").write_text(output)
+    verdict = re.findall(r"DONE \((\w+), rc=\d+\)", output)
+    verdict = verdict[-1] if verdict else "ERROR"
+    if verdict in ("TIMEOUT", "UNKNOWN"):
+        verdict = "UNDECIDED"
+    return verdict, time.time() - start
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("mutants", nargs="*", type=int, default=sorted(MUTANTS))
+    parser.add_argument("--out", default=str(ROOT / "build/formal"))
+    # Signal correspondence merges the registers that the two copies share before PDR starts,
+    # which takes 29,000 registers down to 11,000. It keeps a pass a pass, but a counterexample
+    # found after it is taken again without it. Its conflict limit is raised from 100, at which
+    # it gave up on most pairs and merged only 5%.
+    parser.add_argument("--engine", default="abc &get -n; &scorr -C 20000; &put; pdr")
+    parser.add_argument("--seconds", type=int, default=2400)
+    args = parser.parse_args()
+    failed = False
+    for mutant in args.mutants:
+        work = pathlib.Path(args.out) / f"mutant{mutant}"
+        shutil.rmtree(work, ignore_errors=True)
+        work.mkdir(parents=True)
+        if not prepare(work, mutant):
+            print(f"mutant {mutant}: ERROR building the miter, see {work / 'miter.log'}")
+            failed = True
+            continue
+        verdict, seconds = prove(work, args.engine, args.seconds)
+        print(f"mutant {mutant}, entry {MUTANTS[mutant]['entry']}, {MUTANTS[mutant]['change']}: {verdict} with "
+              f"{args.engine} in {seconds:.0f} s")
+        if verdict != "PASS":
+            failed = True
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
