@@ -4263,11 +4263,11 @@ module merced_hn_tb;
   endfunction
 
   // A partial write whose beats wait in a bank queue while the read-out takes the line. Reads
-  // of slow requesters fill every other entry, and their txdat credits are held until all the
-  // data are in the buffer. Once the credits come, each entry sends beat 0 in turn, so bank 0
-  // is read in every cycle for as many cycles as there are readers and its queue cannot drain.
-  // The WriteUniquePtl over a forwarded dirty line then sends its beats, swept against the
-  // credits, so that its W read-out meets its own beat 0 in the queue and merges the queued
+  // fill every other entry, and no requester gives a txdat credit until all their data are in
+  // the buffer. Once the credits come, each entry sends beat 0 in turn, so bank 0 is read in
+  // every cycle for as many cycles as there are readers and its queue cannot drain. The
+  // WriteUniquePtl over a forwarded dirty line then sends its beats, swept against the
+  // credits, so that its W read-out meets its own beat 0 or 2 in the queue and takes the queued
   // bytes over the forwarded line in the macro. Memory must get the requester's bytes over the
   // forwarded line, the younger write over the older one.
   task automatic queued_merge_sweep();
