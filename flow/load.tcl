@@ -14,7 +14,7 @@ read_db $::env(ODB_IN)
 set ::time_scan_paths 1
 read_sdc $::env(SDC_FILE)
 
-source $::env(TECH_DIR)/layer_rc.tcl
+source $::env(TECH_DIR)/corner_rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
