@@ -56,21 +56,21 @@ $(BUILD_DIR)/synth.inputs: FORCE | $(TECH_DIR)/setup.tcl
 $(BUILD_DIR)/floorplan.inputs: FORCE
 	$(call stamp,flow/floorplan.tcl flow/floorplan.py flow/pins.py flow/scan.py flow/netlist.py,\
 	  $(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(AREA_GROWTH) $(HOLD_CELL) \
-	  $(MACRO_COLUMN_TOP) $(MACRO_BACK_GAP) $(MACRO_HALO) $(PORT_STRIP) $(COLUMN_SIDE_STRIP) \
-	  $(PIN_WEST_LAYER) $(PIN_EAST_LAYER) $(PIN_NORTH_LAYERS) $(PIN_SOUTH_LAYERS) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_MEM))
+	  $(MACRO_COLUMN_TOP) $(CONTEXT_PAIR) $(CONTEXT_CHANNEL) $(MACRO_BACK_GAP) $(MACRO_HALO) $(PORT_STRIP) $(COLUMN_SIDE_STRIP) \
+	  $(PIN_WEST_LAYERS) $(PORT_PIN_SPAN) $(PIN_EAST_LAYER) $(PIN_NORTH_LAYERS) $(PIN_SOUTH_LAYERS) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_MEM))
 
 $(BUILD_DIR)/pdn.inputs: FORCE
 	$(call stamp,flow/pdn.tcl,$(RAIL_WIDTH) $(TM1_WIDTH) $(TM1_PITCH) $(MACRO_M5_WIDTH) $(MACRO_M5_PITCH))
 
 $(BUILD_DIR)/gplace.inputs: FORCE
-	$(call stamp,flow/load.tcl flow/sram_hold.py flow/gplace.tcl flow/scan.py flow/netlist.py \
-	  $(if $(filter 1,$(GPL_TIMING_DRIVEN)),$(SDC_FILE)),\
+	$(call stamp,flow/load.tcl flow/sram_hold.py flow/channel_groups.py flow/channels.py flow/gplace.tcl \
+	  flow/scan.py flow/netlist.py $(if $(filter 1,$(GPL_TIMING_DRIVEN)),$(SDC_FILE)),\
 	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(SCAN_CHAINS_CORE) \
-	  $(SCAN_CHAINS_MEM) $(HOLD_CELL))
+	  $(SCAN_CHAINS_MEM) $(HOLD_CELL) $(CHANNEL_DEPTH) $(CONTEXT_CHANNEL_DEPTH) $(CHANNEL_MARGIN))
 
 $(BUILD_DIR)/place.inputs: FORCE
-	$(call stamp,flow/load.tcl flow/place.tcl flow/gate_clones.py $(SDC_FILE),\
-	  $(GATE_CLONE_SPAN) $(GATE_CLONE_MIN_SINKS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_MAX_SLEW) $(PLACE_REPAIR_ENDPOINTS) $(PLACE_REPAIR_PASSES) \
+	$(call stamp,flow/load.tcl flow/place.tcl flow/channel_groups.py flow/channels.py flow/gate_clones.py $(SDC_FILE),\
+	  $(CHANNEL_DEPTH) $(CONTEXT_CHANNEL_DEPTH) $(CHANNEL_MARGIN) $(GATE_CLONE_SPAN) $(GATE_CLONE_MIN_SINKS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_MAX_SLEW) $(PLACE_REPAIR_ENDPOINTS) $(PLACE_REPAIR_PASSES) \
 	  $(PLACE_CHAIN_LIMIT))
 
 $(BUILD_DIR)/cts.inputs: FORCE
@@ -113,12 +113,16 @@ $(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/synth.v $(BUILD_DIR)/floorplan.inputs
 $(BUILD_DIR)/2_pdn.odb: $(BUILD_DIR)/1_floorplan.odb $(BUILD_DIR)/pdn.inputs
 	ODB_IN=$< ODB_OUT=$@ $(OPENROAD) -log $(LOG_DIR)/3_pdn.log flow/pdn.tcl
 
-# SRAM input hold cells, global placement and scan stitching
-# The hold cells go in first, so that the placer counts their area in the pin channels.
+# SRAM input hold cells, channel cells, global placement and scan stitching
+# The hold cells go in first, so that the channels take them in. Each channel's cells are then held in
+# their channel, which is blocked for the placer.
 $(BUILD_DIR)/3_1_gplace.odb: $(BUILD_DIR)/2_pdn.odb $(BUILD_DIR)/gplace.inputs
+	@mkdir -p $(REPORT_DIR)
 	ODB_IN=$< ODB_OUT=$(BUILD_DIR)/3_0_hold.odb \
 	  $(OPENROAD_PYTHON) -log $(LOG_DIR)/4_1_sram_hold.log flow/sram_hold.py
-	ODB_IN=$(BUILD_DIR)/3_0_hold.odb ODB_OUT=$(BUILD_DIR)/3_0_gplace.odb $(OPENROAD) -log $(LOG_DIR)/4_2_gplace.log flow/gplace.tcl
+	ODB_IN=$(BUILD_DIR)/3_0_hold.odb ODB_OUT=$(BUILD_DIR)/3_0_channels.odb CHANNEL_STEP=fix \
+	  $(OPENROAD_PYTHON) -log $(LOG_DIR)/4_1_channels.log flow/channel_groups.py | grep -v joins
+	ODB_IN=$(BUILD_DIR)/3_0_channels.odb ODB_OUT=$(BUILD_DIR)/3_0_gplace.odb $(OPENROAD) -log $(LOG_DIR)/4_2_gplace.log flow/gplace.tcl
 	ODB_IN=$(BUILD_DIR)/3_0_gplace.odb ODB_OUT=$@ \
 	  $(OPENROAD_PYTHON) -log $(LOG_DIR)/4_3_scan.log flow/scan.py
 
@@ -126,12 +130,16 @@ $(BUILD_DIR)/3_1_gplace.odb: $(BUILD_DIR)/2_pdn.odb $(BUILD_DIR)/gplace.inputs
 # Clock-gate copies go in first, when GATE_CLONE_SPAN is above zero, so that the repairs buffer the
 # enables that now reach them.
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_gplace.odb $(BUILD_DIR)/place.inputs
+	@mkdir -p $(REPORT_DIR)
+	ODB_IN=$< ODB_OUT=$(BUILD_DIR)/3_1_groups.odb CHANNEL_STEP=fence \
+	  $(OPENROAD_PYTHON) -log $(LOG_DIR)/4_3_channel_groups.log flow/channel_groups.py > $(REPORT_DIR)/channel_groups.txt
+	@grep -v joins $(REPORT_DIR)/channel_groups.txt
 ifneq ($(GATE_CLONE_SPAN),0)
-	ODB_IN=$< ODB_OUT=$(BUILD_DIR)/3_1_clones.odb \
+	ODB_IN=$(BUILD_DIR)/3_1_groups.odb ODB_OUT=$(BUILD_DIR)/3_1_clones.odb \
 	  $(OPENROAD_PYTHON) -log $(LOG_DIR)/4_3_clones.log flow/gate_clones.py | tee $(LOG_DIR)/4_3_clones.txt
 	ODB_IN=$(BUILD_DIR)/3_1_clones.odb ODB_OUT=$@ $(OPENROAD) -log $(LOG_DIR)/4_4_place.log flow/place.tcl
 else
-	ODB_IN=$< ODB_OUT=$@ $(OPENROAD) -log $(LOG_DIR)/4_4_place.log flow/place.tcl
+	ODB_IN=$(BUILD_DIR)/3_1_groups.odb ODB_OUT=$@ $(OPENROAD) -log $(LOG_DIR)/4_4_place.log flow/place.tcl
 endif
 
 # Clock tree

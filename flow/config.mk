@@ -18,6 +18,12 @@ export CORE_MARGIN      := 6
 export AREA_GROWTH      := 0.25
 export HOLD_CELL        := sg13g2_dlygate4sd3_1
 export MACRO_COLUMN_TOP := 0.58
+# The context pair at the bottom or the top of the column, and the context channel's height in um
+# (0 gives the four channels one height). Candidates B to D of run record P15 put the pair at the
+# top, nearest the tracker that writes it, and C and D gave its channel 205 um for the about 520
+# nets that leave by its east mouth. None of them routed better than E4, so E4's column stands.
+export CONTEXT_PAIR     := bottom
+export CONTEXT_CHANNEL  := 0
 export MACRO_BACK_GAP   := 6
 export MACRO_HALO       := 3
 export PORT_STRIP       := 0.2
@@ -27,7 +33,10 @@ export PORT_STRIP       := 0.2
 export COLUMN_SIDE_STRIP := 100
 
 # Pins
-export PIN_WEST_LAYER  := Metal3
+# The request ports share the top PORT_PIN_SPAN of the west edge, on the west layers in turn. Candidates
+# A to D of run record P15 put them in the top half on Metal3 and Metal5, three tracks apart a layer.
+export PIN_WEST_LAYERS := Metal3
+export PORT_PIN_SPAN   := 1.0
 export PIN_EAST_LAYER  := Metal3
 export PIN_NORTH_LAYERS := Metal2 Metal4
 export PIN_SOUTH_LAYERS := Metal2 Metal4
@@ -42,6 +51,16 @@ export TM1_WIDTH       := 2.2
 export TM1_PITCH       := 50.4
 export MACRO_M5_WIDTH  := 1.8
 export MACRO_M5_PITCH  := 15.12
+
+# Pin channels
+# A channel admits only the cells within CHANNEL_DEPTH nets of its own macros (CONTEXT_CHANNEL_DEPTH for
+# the context channel) that no other channel reaches within that depth + CHANNEL_MARGIN nets, and the
+# rest of the data buffer sits outside the column. A depth of 0 leaves the channels to the placer, as
+# up to E4. Candidates A to D of run record P15 (depths 3 and 5) moved the data buffer's shared logic
+# out of the channels, and global routing then overflowed by 14,700 to 54,000, so it stays off.
+export CHANNEL_DEPTH         := 0
+export CONTEXT_CHANNEL_DEPTH := 3
+export CHANNEL_MARGIN        := 2
 
 # Placement
 export MIN_ROUTING_LAYER := Metal2

@@ -114,7 +114,7 @@ foreach entry $sram_clock_pins {
 }
 if {$count > 0} {
     global_connect
-    detailed_placement -max_displacement {1000 200}
+    legalize
 }
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again now
@@ -137,7 +137,7 @@ foreach scene {slow fast} {
 # hold delay at the SRAM inputs must be in place whatever the logic becomes.
 repair_setup_capped cts $::env(CTS_REPAIR_ENDPOINTS) $::env(CTS_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -verbose
-detailed_placement -max_displacement {1000 200}
+legalize
 check_placement
 
 # Timing after the tree

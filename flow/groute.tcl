@@ -41,7 +41,7 @@ foreach entry $protected {
 }
 puts "$count antenna diodes beside the SRAM pins"
 global_connect
-detailed_placement -max_displacement {1000 200}
+legalize
 check_placement
 
 # Routing resources
@@ -82,7 +82,7 @@ if {$::env(GRT_HOLD_REPAIR)} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 }
 global_route -start_incremental
-detailed_placement -max_displacement {1000 200}
+legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/groute_congestion_repair.rpt
 check_placement
 

@@ -1,6 +1,11 @@
 # Repair and legal placement
 source $::env(FLOW_DIR)/load.tcl
 
+# Legal placement before the repairs, so that they see each channel's cells spread in their channel
+if {[llength [[ord::get_db_block] getRegions]] > 0} {
+    legalize
+}
+
 # Buffering for a slew limit well below the kit's 2.5 ns
 # repair_design buffers only to the limits it is given, and at the kit's own it left sg13g2_buf_1 trees
 # driving 0.2 pF with 1.3 ns edges on the worst paths (run P5). The flow's own limit makes it size
@@ -14,14 +19,14 @@ repair_design
 estimate_parasitics -placement
 repair_setup_capped place $::env(PLACE_REPAIR_ENDPOINTS) $::env(PLACE_REPAIR_PASSES)
 
-detailed_placement -max_displacement {1000 200}
+legalize
 
 # Second repair on the legal placement
 # Legalising after the first repair cost the worst path 0.6 ns (run P7). A repair of every failing
 # endpoint on the legal cells, then a second legalisation, took P7 from -2.93 to -2.30 ns.
 estimate_parasitics -placement
 repair_setup_capped place_legal 100 $::env(PLACE_REPAIR_PASSES)
-detailed_placement -max_displacement {1000 200}
+legalize
 
 # Rebuffer chains
 # The setup repair can string dozens of rebuffer cells along one side path and then fail on it. A
@@ -62,7 +67,7 @@ if {[llength $chained] > 0} {
     remove_buffers {*}$chained
     estimate_parasitics -placement
     repair_setup_capped place_chains 100 $::env(PLACE_REPAIR_PASSES)
-    detailed_placement -max_displacement {1000 200}
+    legalize
 }
 
 # Last repair, with the last gasp
@@ -71,7 +76,7 @@ if {[llength $chained] > 0} {
 # frozen RTL from -0.40 to -0.11 ns in under a minute (run record P11).
 estimate_parasitics -placement
 repair_setup_capped place_final 100 10 1
-detailed_placement -max_displacement {1000 200}
+legalize
 optimize_mirroring
 check_placement -verbose
 
