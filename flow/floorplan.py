@@ -74,8 +74,8 @@ design.evalTclString(
 design.evalTclString(f"source {os.environ['TECH_DIR']}/tracks.tcl")
 
 # Macro column
-# Context macros at the bottom, then one pair of buffer macros per slice, bank 0 below bank 1.
-# The lower macro of each pair is mirrored (MX) so that both face one pin channel.
+# One pair of buffer macros per slice, bank 0 below bank 1, and the context pair at the top or the
+# bottom. The lower macro of each pair is mirrored (MX) so that both face one pin channel.
 context = {}
 buffers = {}
 for macro in macros:
@@ -90,19 +90,35 @@ for macro in macros:
 if sorted(context) != ["a", "b"] or sorted(buffers) != [(s, b) for s in range(3) for b in range(2)]:
     fail(f"expected context macros a, b and buffer macros bank 0..1 x slice 0..2, found {sorted(context)} {sorted(buffers)}")
 
-stack = [(context["a"], "MX"), (context["b"], "R0")]
+stack = []
 for slice_index in range(3):
     stack += [(buffers[(slice_index, 0)], "MX"), (buffers[(slice_index, 1)], "R0")]
+context_pair = [(context["a"], "MX"), (context["b"], "R0")]
+if os.environ["CONTEXT_PAIR"] == "top":
+    stack = stack + context_pair
+elif os.environ["CONTEXT_PAIR"] == "bottom":
+    stack = context_pair + stack
+else:
+    fail(f"CONTEXT_PAIR {os.environ['CONTEXT_PAIR']} is neither top nor bottom")
 
 core = block.getCoreArea()
 row = row_height * dbu
 back_gap = math.ceil(setting("MACRO_BACK_GAP") * dbu / row) * row
 column_top = core.yMin() + setting("MACRO_COLUMN_TOP") * core.dy()
 macro_heights = sum(macro.getMaster().getHeight() for macro, _ in stack)
-channel = snap_down((column_top - core.yMin() - macro_heights - 3 * back_gap) / 4, row)
+# The context channel gets CONTEXT_CHANNEL um, because more of its nets leave by one mouth, and the
+# three buffer channels share the rest of the column
+# A CONTEXT_CHANNEL of 0 gives the four channels one height.
+free = column_top - core.yMin() - macro_heights - 3 * back_gap
+if setting("CONTEXT_CHANNEL") > 0:
+    context_channel = snap_down(setting("CONTEXT_CHANNEL") * dbu, row)
+    channel = snap_down((free - context_channel) / 3, row)
+else:
+    channel = context_channel = snap_down(free / 4, row)
 if channel < 40 * dbu:
     fail(f"pin channels of {channel / dbu:.1f} um are too low for the column below {setting('MACRO_COLUMN_TOP')} of the core")
-print(f"pin channels {channel / dbu:.2f} um, gaps between pairs {back_gap / dbu:.2f} um")
+print(f"pin channels {channel / dbu:.2f} um, context channel {context_channel / dbu:.2f} um,"
+      f" gaps between pairs {back_gap / dbu:.2f} um")
 
 center_x = (core.xMin() + core.xMax()) / 2
 site_dbu = round(site_width * dbu)
@@ -119,7 +135,7 @@ for position, (macro, orient) in enumerate(stack):
         fail(f"{macro.getName()} in {orient} has its pins at the {pin_side(macro)}, expected the {wanted}")
     y += master.getHeight()
     if position % 2 == 0:
-        y += channel
+        y += context_channel if macro in context.values() else channel
     elif position < len(stack) - 1:
         gaps.append((macro, stack[position + 1][0], y, y + back_gap))
         y += back_gap

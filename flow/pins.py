@@ -31,12 +31,15 @@ def channel_of(name, prefix, channels):
     fail(f"{name} belongs to no known channel")
 
 
-def spread(names, start, stop, pitch):
-    """Place names evenly between start and stop, on tracks of the given pitch."""
+def spread(names, start, stop, pitch, layers=1):
+    """Place names evenly between start and stop, on tracks of the given pitch.
+
+    With pins on several layers in turn, neighbours on one layer stand `layers` steps apart.
+    """
     if not names:
         return {}
     step = (stop - start) / len(names)
-    if step < 2 * pitch:
+    if step * layers < 2 * pitch:
         fail(f"{len(names)} pins do not fit between {start} and {stop} at two tracks each")
     first = math.ceil(start / pitch)
     return {name: (first + round((i + 0.5) * step / pitch)) * pitch for i, name in enumerate(names)}
@@ -68,23 +71,24 @@ def place(block, design):
     width, height = die.dx(), die.dy()
     strip = float(os.environ["PORT_STRIP"])
     core_chains = int(os.environ["SCAN_CHAINS_CORE"])
-    layer = {name: tech.findLayer(name) for name in ["Metal2", "Metal3", "Metal4"]}
     x_pitch = round(0.48 * dbu)
     y_pitch = round(0.42 * dbu)
     placed = {}
 
     names = [bterm.getName() for bterm in block.getBTerms()]
 
-    # West: one quarter of the height per request port, port 0 at the top
-    west_layer = tech.findLayer(os.environ["PIN_WEST_LAYER"])
+    # West: the request ports share the top PORT_PIN_SPAN of the edge, port 0 at the top, on the west
+    # layers in turn. Two layers halve the span, so the arbiter's gather of the four ports is short.
+    west_layers = [tech.findLayer(n) for n in os.environ["PIN_WEST_LAYERS"].split()]
+    span = float(os.environ["PORT_PIN_SPAN"]) * height
     for port in range(4):
         prefix = f"rn{port}_"
         group = sorted((n for n in names if n.startswith(prefix)),
                        key=lambda n: (channel_of(n, prefix, REQUEST_CHANNELS), bit_order(n)))
-        top = height - port * height / 4 - 0.01 * height
-        bottom = height - (port + 1) * height / 4 + 0.01 * height
-        for name, y in spread(list(reversed(group)), bottom, top, y_pitch).items():
-            placed[name] = (west_layer, "west", y)
+        top = height - port * span / 4 - 0.01 * height
+        bottom = height - (port + 1) * span / 4 + 0.01 * height
+        for i, (name, y) in enumerate(spread(list(reversed(group)), bottom, top, y_pitch, len(west_layers)).items()):
+            placed[name] = (west_layers[i % len(west_layers)], "west", y)
 
     # North: snoop bus over the middle of the edge, Metal2 and Metal4 in turn
     north_layers = [tech.findLayer(n) for n in os.environ["PIN_NORTH_LAYERS"].split()]

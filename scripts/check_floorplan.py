@@ -177,8 +177,9 @@ for bterm in block.getBTerms():
             else "south" if box.yMin() == die.yMin() else "north" if box.yMax() == die.yMax() else "inside")
     if name.startswith("rn"):
         port = int(name[2])
-        check(edge == "west" and layer == settings["PIN_WEST_LAYER"], f"{name} is on {edge} {layer}")
-        check(height - (port + 1) * height / 4 <= y <= height - port * height / 4, f"{name} is outside port {port}'s quarter")
+        span = float(settings["PORT_PIN_SPAN"]) * height
+        check(edge == "west" and layer in settings["PIN_WEST_LAYERS"].split(), f"{name} is on {edge} {layer}")
+        check(height - (port + 1) * span / 4 <= y <= height - port * span / 4, f"{name} is outside port {port}'s share of the edge")
     elif name.startswith("snp_"):
         check(edge == "north" and layer in settings["PIN_NORTH_LAYERS"].split(), f"{name} is on {edge} {layer}")
     elif name.startswith("axi_"):
