@@ -167,3 +167,80 @@ would fail without the fix.
      - ``rst_mem_n`` must also reset the subordinate and any interconnect
        between (integration notes, section Resets).
      - ``+test=reset_mem``
+
+Floorplan of the closure work
+-----------------------------
+
+The floorplan was redesigned after the first full passes: the pin channels of
+the macro column were to hold only their own cells (specification, section
+Pin channels). Its review had only the requirements and the new floorplan
+section, and worked cases through them. Six faults were shown. F1 and F3 came
+from the section naming the plan's first outline instead of the frozen one,
+and the section now states the frozen outline. F2 and F4 were borne out by the
+global routes of run P15, and the channel rule is off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The column top of 1,465 um, "0.58 of the height" and the channel
+       heights disagree on the first outline (0.58 of 2,060 um is 1,195 um,
+       which leaves 88 um channels and 559 usable mouth tracks for 775 nets).
+     - high
+     - State the frozen outline (core 1,802 by 2,525 um) and derive the
+       column from it: 841 um of macros, 23 um of gaps and four channels of
+       147 um.
+     - Floorplan log of every run; the flow fails below 40 um channels
+   * - F2
+     - Mouth capacity was judged on both mouths together. The context
+       channel's east mouth carries 469 to 522 nets against 439 to 451
+       usable tracks, and the nets between the shared logic on the two sides
+       of the column are not counted at all.
+     - high
+     - The flow's channel report counts nets by mouth. A 204 um context
+       channel (candidate C) held its mouth, but global routing still
+       overflowed by 14,747 on the placement, so the rule is off.
+     - Run P15, candidates A to D; open in signoff/pending (routing)
+   * - F3
+     - On the first outline the north half of the west edge (1,030 um) holds
+       only 1,634 pins at one pin every three tracks a layer.
+     - medium
+     - On the frozen outline the half edge is 1,270 um, and 1,000 pins a
+       layer need 1.27 um each, three tracks. The pin script fails below two
+       tracks.
+     - Floorplans of run P15; the landing check holds each port's pins to
+       its share of the edge
+   * - F4
+     - The shared logic at the mouths gets only 43 um beside the strips on
+       the first outline, and its nets to the other side of the column need
+       tracks that the section does not count.
+     - medium
+     - On the frozen outline 143 um lie on each side, but the nets across
+       the column overflowed (257 nets with pins on both sides below its
+       top in candidate B, against 28 in E4).
+     - Run P15; open with F2
+   * - F5
+     - Cells added later: a diode drives no load; a repair buffer placed in
+       a channel for a net to the shared logic is evicted up to 400 um and
+       undoes the repair; a full channel cannot take a hold buffer; a tie
+       cell shared by many BIST pins is never reached by the walk.
+     - medium
+     - A diode joins the channel of the cells on its net. A new cell joins a
+       channel only when it stands in it and all its loads lie in it. The
+       channels held 14 to 20% of cells after global placement, and the tie
+       cells drive about two BIST pins each and are members. Evictions still
+       cost 1.4 to 6 ns of setup at placement.
+     - Run P15 (legalisation displacement and the repair reports)
+   * - F6
+     - The output budget of 3.175 ns must hold the clock insertion delay to
+       the port registers, which the plan does not bound.
+     - low
+     - Open: the clock structure of the next floorplan, with its latency
+       budget, is part of the closure work that follows.
+     - signoff clocks and slack (pending)

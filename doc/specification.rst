@@ -815,23 +815,77 @@ Clock, reset, scan, errors   South edge, ``clk_core`` beside the port strip, ``c
                              under the AXI strip
 ===========================  ===============================================================
 
+The floorplan below is drawn on the outline frozen with the RTL (section RTL
+freeze): a core of 1,802 by 2,525 um in a die of 1,814 by 2,540 um.
+
 The macro column is a stack of facing pairs. The macros have their signal pins
 on one long edge, so the lower macro of each pair is mirrored about the x axis
 and both face one pin channel. At the bottom the two context macros face each
-other. Above them three pairs of buffer macros face each other, bank 0 below
-and bank 1 above in each pair. Channel k holds bits 48k to 48k+47 of both
-banks, with their output flops, the bank read mux, the write queue, the write
-select and the hold delay cells. The stack is 841 um of macros, so at 0.58 of
-the height (about 1,170 um) the four channels get about 80 um each.
+other (channel 0). Above them three pairs of buffer macros face each other,
+bank 0 below and bank 1 above in each pair, and channel k + 1 holds bits 48k
+to 48k+47 of both banks. The column rises from the south edge of the core to
+0.58 of its height, 1,465 um. Of that, the macros take 841 um and the three
+gaps between the backs of the pairs 23 um, which leaves four channels of
+147 um.
 
 The macros are not rotated, so their Metal4 supply pins stay upright and the
-Metal5 straps cross them. The port-side write select sits on the west end of
-each channel and the AXI read data enter from the east, so no 144-bit bus has
-to cross a macro. The macros block Metal1 to Metal4, so buses that pass the
-column run on Metal5 above it or through the channels. Nets between the
-channels and the tracker need upright tracks, which the macros do not have, so
-a strip of 100 um on each side of the buffer macros is kept free of cells for
-them (run P14).
+Metal5 straps cross them. The macros block Metal1 to Metal4, and the global
+router gives no upright capacity over them. A net with pins in two channels,
+or in a channel and above the column, must therefore leave by a channel mouth
+and turn round the column, and one that is routed across a macro shorts. A
+strip of 100 um on each side of the buffer macros is kept free of cells, so
+that such nets find upright tracks beside the column (run P14).
+
+Pin channels
+~~~~~~~~~~~~
+
+The column does not route yet. The netlist as the global placer leaves it
+routes with an overflow of 106, but the repairs after placement bring it to
+2,129 and the clock tree to 5,520 (E4, run P15). Most of it lies over the
+macros, on about 110 nets with pins on two sides of a macro: repair_design's
+wire and fanout buffers, the data buffer's gated clock trees and a few logic
+nets. In E4's placement the channels held about 2,500 cells each, and 583
+nets had pins in two or more channels.
+
+We tried to make every channel self-contained. The flow can hold each channel
+to the cells that serve its own two macros (settings ``CHANNEL_DEPTH``,
+``CONTEXT_CHANNEL_DEPTH``, ``CHANNEL_MARGIN``), found by walking the netlist
+from the macro pins through nets of at most 16 loads. A cell within the depth
+of one channel joins it unless another channel reaches it within two more
+nets. Before global placement the members are held in their channels, which
+are blocked for every other cell, and afterwards each channel is an exclusive
+region. A cell that a later stage adds joins a channel only when it stands in
+it and every load it drives lies in it.
+
+The rule moves the data buffer's shared logic (bank addresses and enables,
+write selects, read muxes and parity) out of the column, and every one of its
+nets then has to enter a channel through a mouth or cross the column. A mouth
+carries only Metal3 and Metal5, the two horizontal layers. The table counts
+the nets that leave each channel of candidate C by the mouth that faces the
+middle of their pins outside it, on its globally placed database, against the
+tracks of each mouth after the global router's adjustment of 0.5 on Metal3
+and 0.15 on Metal5. The flow prints the same table for every run that uses
+the rule (report channel_groups.txt).
+
+=========  ========  ===========  ===========  ======================  ===========
+Channel    Rows      Nets, west   Nets, east   Tracks in each mouth    Usable in
+           (um)      mouth        mouth        (Metal3, Metal5)        each mouth
+=========  ========  ===========  ===========  ======================  ===========
+0          193       251          522          460, 460                621
+1          117       250          219          280, 280                378
+2          117       249          219          280, 280                378
+3          121       328          171          289, 289                390
+=========  ========  ===========  ===========  ======================  ===========
+
+Each mouth holds its own nets, but the nets between the western and the
+eastern shared logic and the buffers that the repairs put on the straight line
+across the column do not fit. Global routing of the candidates overflowed
+by 14,700 to 54,000 against E4's 2,129 to 5,520, and placement lost 1.4 to
+6 ns of setup, so the rule is off and the column is as in E4 (run P15). The
+next floorplan gives the data buffer's shared logic its own place: either a
+column whose channels are tall enough to hold it (about 250 um each, which
+leaves too little room outside the column at 56% utilization), or the macros
+on the core's edges so that the core is one region.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -845,6 +899,14 @@ Pins                                        Edge     Layers
 ``clk_``, ``rst_``, ``scan_``,              South    Metal2, Metal4
 ``test_mode``, ``err_``
 ==========================================  =======  ===================
+
+The four request ports have about 2,000 pins, one port in each quarter of
+the west edge. The flow can put them on Metal3 and Metal5 in turn over a part
+of the edge (settings ``PIN_WEST_LAYERS`` and ``PORT_PIN_SPAN``), so that the
+request arbiter's gather of the four ports' flits, which E4's worst path ran
+through (run P14), is shorter. The candidates of run P15 put them in the
+north half, a pin every three tracks on each layer, but they were judged only
+together with the channel rule.
 
 Signals route on Metal2 to Metal5, with Metal1 inside the cells. The power
 grid is Metal1 rails along the rows, TopMetal1 straps across the die, which
@@ -890,11 +952,13 @@ of area work 72,687 at 32 entries and 61,992 at 24 (run S2). An entry costs
 about 1,100 cells, more than three times the estimate, because each entry
 decodes the shared event buses itself. The depth that comes nearest 31,000 is
 therefore the smallest allowed, and ``TRACKER_DEPTH`` is 24, which gives a
-default quota of 6 for each requester. At that depth the block is still twice
-its planned size. The excess lies in the tracker entries, in the port queues
-and in flops without a reset, each of which costs a tie cell, and it is open
-work on the RTL. The outline is set from the measured area, so it is larger
-than the plan's first outline (run P2).
+default quota of 6 for each requester. The outline is set from the measured
+area, so it is larger than the plan's first outline (run P2).
+
+The frozen RTL's 68,074 logic cells at a depth of 24 are the corrected planned
+size. The plan's 31,000 assumed about 330 cells an entry, and the measured
+entry is about 1,100 cells because each entry decodes the shared event buses
+itself. No cell is added or removed to move the count.
 
 The timing work since then has added registers in front of every broadcast,
 and the netlist of commit a9883cb has 68,086 logic cells and 1,339,206 um2 of
