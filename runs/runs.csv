@@ -33,3 +33,4 @@ B8,2026-12-26,b1d2ad5 (RTL of 801e459),24,make ci on a clean clone with an empty
 P14,2026-12-26,886cc52 and 5dbd748 (RTL of 801e459),24,"E1 (100 um strips, old layer RC) and E6 (extracted layer RC) to global routing; E4 (extracted RC, 100 um strips, 146 gate copies, 30% setup repair on the routed estimate) to GDS and a partial signoff run (no drc or lvs)",68074,1346100,-5.35 (E4 sign-off; E4 routed estimate -4.74; E6 estimate -5.14),-1575 (E4 sign-off),-0.61 (E4 sign-off; 4747 fast endpoints),5499 (E4); 6841 (E6); 5681 (E1),"8346 router markers (E4); 2577 shorts",56.31 (E4),P14_layer_rc_and_gate_copies.rst
 B9,2026-12-26,7cbd8bb (RTL of 801e459),24,"signoff run --only lock,design,bench,coverage,mutants on three cores (16 min 23 s beside layout runs); lines 100%, branches 99.68%; mutants 30 of 30, control 16 of 20 (bar 14)",68074,1346100,,,,,,,B9_directed_tests_and_mutants.rst
 P15,2026-12-26,203715e and 62f34fb (RTL of 801e459),24,"candidates A to C to the clock tree and routed globally without repair, D stopped in global placement (GPL-0305); none taken",68074,1346100,"-1.71 (C at placement; A -5.37, B -2.02; E4 -0.36)",,,"14747 (C at placement; A 42554, B 46968; E4 2129)",,,P15_pin_channels.rst
+G1,2026-12-26,sign-off configuration of 6ef8204 on E4's layout (RTL of 801e459),24,"signoff run --only lock,design,bench,structure,placement,goals: SIGNOFF PARTIAL, 6 pass; goals 5 of 5 (bench_snoop_latency 4, bench_forward_latency 6, req and beats 1000, die_area_um2 4608900)",68074,1346100,,,,,,,

@@ -31,16 +31,26 @@ table the extracted values, which were 8 to 32% higher in capacitance. Commit 5d
 gates next to distant groups of their registers, keeps 100 um strips beside the macro column free
 of cells and repairs setup on the routed estimate. Run E4 of that record, with both, went to GDS and through a
 partial `signoff run` (timing, clocks, electrical, antenna, routing, equivalence, rtl, structure and
-placement; no DRC or LVS): setup -5.35 ns at slow instead of -6.64 ns, TNS -1,575 ns instead of -9,593 ns. A
-full `make signoff` of commit 5dbd748 has not been run.
+placement; no DRC or LVS): setup -5.35 ns at slow instead of -6.64 ns, TNS -1,575 ns instead of -9,593 ns.
+
+Since then (commits up to the one that carries this file): every stage's estimate times the slow and
+fast corners at 1.12 and 0.88 times the nominal capacitance, as sign-off does (commit af7353a). The
+floorplan study of run P15 found that E4's netlist routes with an overflow of 106 after global
+placement, and that the repairs and the clock tree bring it to 5,520, most of it on about 110 nets
+with pins on two sides of a macro. Four candidates that held each pin channel to its own cells
+overflowed by 14,700 to 54,000, so that rule is an option that stays off and E4's floorplan stands.
+The bench has two new directed phases and the control mutant 98 is proved equivalent at the pins
+(run B9). The hand-off views, the RC correlation and margin reports (doc/reports, from E4) and the
+integration notes were brought up to the release. No full `make signoff` has been run since R6;
+the next is of the next floorplan.
 
 | Area | State |
 |---|---|
 | Specification, interface, integration notes, review table | written (doc/); crossings and allowed ports documented |
 | Murphi models | pass with every fix; each fix switched off gives its counterexample (`make model`) |
 | Reference model | `python3 model/hn_ref.py --selftest`: 10 traces pass, each mutated trace fails |
-| RTL | frozen at 801e459; every unit at full size; 68,074 logic cells at `TRACKER_DEPTH` = 24 (open: more than twice the planned 31,000); `rtl` check passes on R6's netlist |
-| Testbench | twelve runs, all pass; coverage 99.9% of lines, 99.5% of branches; mutants 30 of 30 and 16 of 20 in control (runs B5 to B8; R6 passes bench, coverage and mutants) |
+| RTL | frozen at 801e459; every unit at full size; 68,074 logic cells at `TRACKER_DEPTH` = 24, the corrected planned size (specification, section Sizes); `rtl` check passes on R6's netlist |
+| Testbench | twelve runs, all pass; coverage 100% of lines, 99.68% of branches; mutants 30 of 30 and 16 of 20 in control, of which 98 is proved equivalent at the pins (run B9; R6 passes bench, coverage and mutants) |
 | Constraints | `func` and `shift`; `signoff --early` passes lock, sdc, constrained and exceptions (B8); sdc, constrained and exceptions pass on R6 |
 | Placement | setup WNS -0.07 ns at the slow corner (R6) |
 | Clock tree, routing, GDS | R6: trees built, global route overflow 6,098, detailed route 9,923 markers after three passes, fill, GDS, hand-off views; E4 (5dbd748): overflow 5,499, 8,346 markers |
@@ -50,7 +60,7 @@ full `make signoff` of commit 5dbd748 has not been run.
 
 | Target | Specification | R6 (clean checkout of c107b37) | E4 (flow of 5dbd748, partial sign-off) |
 |---|---|---|---|
-| Instances (logic cells) | about 31,000 | 68,074 | 68,074 |
+| Instances (logic cells) | about 31,000; 68,074 is the corrected planned size | 68,074 | 68,074 |
 | `clk_core` setup at slow, OCV | 133 MHz (7.5 ns) | -6.64 ns (5,481 endpoints); -0.07 ns at placement | -5.35 ns (1,837 endpoints) |
 | Setup at typ | met | -1.37 ns (136 endpoints) | -0.52 ns (8) |
 | Hold at slow / fast | met | -0.83 / -0.74 ns, at scan inputs behind gated clocks | -0.61 / -0.59 ns (4,747 endpoints at fast) |
@@ -59,12 +69,12 @@ full `make signoff` of commit 5dbd748 has not been run.
 | `clk_mem` | 100 MHz | met | met |
 | `req_per_kcycle` | at least 995 | 1000 | not run |
 | `beats_per_kcycle` | at least 995 | 1000 | not run |
-| Snoop latency | at most 5 cycles | 4 | not run |
-| Forward latency | at most 6 cycles | 6 | not run |
-| Coverage, lines / branches | 90% | passes; 99.9% / 99.5% (B5) | not run |
-| Mutants, all / control | 26 of 30 / 14 of 20 | passes, 16 of 20 in control | not run |
+| Snoop latency | at most 5 cycles | 4 (bench figure; the goal named another figure then); goal passes in G1 | not run |
+| Forward latency | at most 6 cycles | 6 (bench figure; the goal named another figure then); goal passes in G1 | not run |
+| Coverage, lines / branches | 90% | passes; 99.9% / 99.5% (B5); 100% / 99.68% in B9 | not run |
+| Mutants, all / control | 26 of 30 / 14 of 20 | passes, 16 of 20 in control (B9: the same, 98 proved equivalent) | not run |
 | Utilization | 56% | 56.11% (own check) | 56.31% (own check) |
-| Outline | rectangle 1.4:1 | 1,814 x 2,540 um die | the same |
+| Outline | rectangle 1.4:1; die at most 4,620,000 um2 | 1,814 x 2,540 um die; goal passes in G1 (4,608,900 um2) | the same |
 | Global-route overflow | none | 6,098 | 5,499 |
 | Clock skew, `clk_core` | port registers 0.5 ns | 0.62 ns at slow (168 of 6,128 port registers) | 0.75 ns (1,198 port registers) |
 | Clock-pin slew | 150 ps at typ | 1,806 ps (465 of 17,868 pins) | 1,017 ps (105 pins) |
@@ -88,30 +98,46 @@ full `make signoff` of commit 5dbd748 has not been run.
   delay cells, setup 0.24 ns worse, run record P14) and stays off. R6 misses hold by 0.83 ns on 503 scan inputs at slow;
   E4's clock-gate copies brought the worst to 0.61 ns but the fast-corner misses to 4,747, with new
   removal and output-hold misses. A hold repair after routing, as an ECO stage, is the next step.
-- Routing: overflow 6,098 in R6 and 5,499 in E4, most of it upright over the macro column, where
-  the SRAMs leave no Metal4 tracks; the detailed router leaves 8,346 to 9,923 markers and 2,577 to
-  3,117 shorts. More congestion rounds were not judged (run record P14).
+- Routing and floorplan: overflow 6,098 in R6 and 5,499 in E4, most of it over the macro column;
+  the detailed router leaves 8,346 to 9,923 markers and 2,577 to 3,117 shorts. E4's netlist routes
+  with an overflow of 106 after global placement; the repairs bring it to 2,129 and the clock tree
+  to 5,520, on about 110 nets with pins on two sides of a macro (repair buffers on the straight line
+  across the column, the data buffer's gated trees). Holding each pin channel to its own cells moved
+  the data buffer's shared logic out of the column and raised the overflow to 14,700 to 54,000 (run
+  P15, candidates A to D), so no candidate was taken. A floorplan that gives that shared logic its
+  own place (macros on the core's edges, or taller channels on a larger outline) is the next step.
 - Electrical: R6 has 456 slew and 194 capacitance pins over at slow, E4 105 and 33, and SRAM data
   inputs at 1.33 ns slew at typ against their 0.476 ns limit; four or five clock buffers of the
   ports' txdat gated trees drive 16 sinks against 8.
 - Antennas: 147 nets in R6, 126 in E4, after one round on the routed estimate; no round after
   detailed routing.
-- Layer RC: the table now holds R6's extracted values and E4 agrees within 0.7% on every layer, but
-  the longest nets' estimated delay is still 80% off at placement and 13% at global route. Sign-off
-  times the slow and fast corners at 1.12 and 0.88 times the nominal capacitance, which the flow's
-  table does not yet apply per corner.
+- Layer RC: the table holds R6's extracted values and E4 agrees within 0.7% on every layer, but the
+  longest nets' estimated delay is 80.4% off at placement and 13.3% at global route, with 0.3% and
+  46.7% of them within 10% (doc/reports, generated from E4). The flow now loads the table at 1.12 and
+  0.88 times nominal capacitance for slow and fast, as sign-off does (commit af7353a); no routed run
+  has used it yet.
 - Utilization: R6 is at 56.11% and E4 at 56.31%; the outline leaves little room for change.
-- Size: 68,074 logic cells at the smallest allowed `TRACKER_DEPTH`, against about 31,000.
-- Mutants: 16 of 20 in control against a bar of 14 (B5 to B8, R6). Survivor 94 only delays a
-  CleanUnique write-back's AW by a cycle, which the interface leaves free; 98, 100 and 102 change
-  nothing at the pins by a reading of the RTL and simulated assertions, not by a proof (signoff's own
-  proof left them undecided).
+- Latency goals: the locked goals now name the bench's figures (`bench_snoop_latency`,
+  `bench_forward_latency`). Run G1, `signoff run --only lock,design,bench,structure,placement,goals`
+  of this configuration on E4's layout, passes all five goals (4 and 6 cycles, die 4,608,900 um2);
+  no full run has judged them yet.
+- Size: 68,074 logic cells at `TRACKER_DEPTH` = 24 are the corrected planned size, because each
+  tracker entry decodes the shared event buses itself (specification, section Sizes). The locked
+  outline goal holds the die to at most 4,620,000 um2 (G1: 4,608,900 um2).
+- Mutants: 16 of 20 in control against a bar of 14 (B5 to B9, R6). `make formal` (outside CI) proves
+  survivor 98 equivalent at the pins (abc pdr, 200 s); 100's proof is undecided after 40 minutes, so
+  `make formal` fails; 94 delays a CleanUnique write-back's AW by one cycle, which the interface
+  leaves free; 102 differs only after a write response that AXI4 forbids, for which the interface
+  gives no outcome (run record B9).
 - Bench weaknesses: the write-data order check (at most 12 other ports' beats ahead of a waiting
-  beat) and the WriteBackFull quota event follow interface text added with them (commit ad90e8c); the
-  bypass with two queued writes to one row and two quota releases for one requester in one cycle are
-  caught by no test.
+  beat) and the WriteBackFull quota event follow interface text added with them (commit ad90e8c).
+  Two quota releases for one requester in one cycle now have a directed phase in the `timeout` run.
+  Two queued writes to one row in a bank's queue cannot be reached from the pins (the queue is
+  strict first in, first out, and the writes to one row come in between), so the `writes` run
+  covers the nearest reachable case, a read-out that finds its beat in the queue (run record B9).
 - CI took 16 min 50 s on an otherwise idle machine (B8, commit b1d2ad5), under the 20-minute aim,
-  but 23 to 27 minutes beside a layout run (B5 to B7).
+  but 23 to 27 minutes beside a layout run (B5 to B7). The bench took 131 s in B9 against 135 s
+  before its new phases.
 - Two `signoff run`s side by side with their DRC decks need more than the machine's 48 GB (R4 was
   killed); run one at a time.
 
@@ -131,7 +157,9 @@ Other targets: `make place` (placement with capped timing repair and its reports
 `make groute`, `make droute`, `make gds` (the later stages; each restarts only when the content of
 its inputs changes), `make views` (the hand-off views in build/merced_hn/views: abstract LEF, a Liberty
 model for each corner written in a session of its own, extracted SPEF, netlist, SDC and GDS), `make picture` (pictures of the placed and the final layout), `make model`
-(the Murphi models, needs Debian's `rumur`), and `make signoff`, which builds everything to GDS and
+(the Murphi models, needs Debian's `rumur`), `make formal` (equivalence proofs of the surviving
+control mutants, outside CI), `make reports RUN=NAME` (the RC correlation and margin reports in
+doc/reports from the named run's databases), and `make signoff`, which builds everything to GDS and
 runs `signoff run signoff/merced_hn.toml` together with the project's own checks (scan shift,
 four-state simulation, utilization, clock tree, TopMetal2, layer RC correlation, stage margins) and
 `make views`.
@@ -148,7 +176,7 @@ tables. `signoff` itself is the sign-off; only its SIGNOFF PASS counts.
 The project needs, as installed on the build machine: `signoff` (the sign-off command; only its
 SIGNOFF PASS counts as signed off), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog,
 KLayout with its Python module, and the IHP SG13G2 PDK under `$PDK_ROOT`. `make model` also needs
-`rumur` from Debian.
+`rumur` from Debian, and `make formal` needs SBY with yosys-abc and Z3.
 
 ## Layout of the repository
 
