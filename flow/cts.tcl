@@ -38,6 +38,63 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none -repair_clock_nets
 
+# Fanout of the tree's inner nets
+# The builder holds its leaves to the cluster size but not its inner levels: each port's txdat tree
+# had two buffers driving 16 buffers (runs R6 and E4), against the kit's fanout limit of 8. Such a
+# buffer gets copies beside itself on the same input net, and its loads are shared out by position,
+# so every load keeps the same number of stages from the root.
+set fanout_limit $::env(CTS_CLUSTER_SIZE)
+set copies 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm getIoType] eq "INPUT"} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    set count [llength $loads]
+    if {$count <= $fanout_limit || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set feed [[$driver findITerm A] getNet]
+    set groups [expr {($count + $fanout_limit - 1) / $fanout_limit}]
+    # getITermCount counts the driver too
+    if {[$feed getITermCount] - 1 + $groups - 1 > $fanout_limit} {
+        puts "[$net getName]: $count loads, but [$feed getName] has no room for [expr {$groups - 1}] copies"
+        continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set size [expr {($count + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_copy$group"]
+        set copy_net [odb::dbNet_create $block "[$net getName]_copy$group"]
+        $copy_net setSigType CLOCK
+        lassign [$driver getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect $feed
+        [$copy findITerm X] connect $copy_net
+        foreach member $members {
+            set iterm [lindex $member 2]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        incr copies
+    }
+}
+puts "$copies copies of clock buffers over the fanout limit of $fanout_limit"
+if {$copies > 0} {
+    global_connect
+}
+
 # The leaf buffers of a root net's register tree: buffers, behind buffers only, that drive a flop's
 # clock pin
 proc register_leaf_buffers {net} {

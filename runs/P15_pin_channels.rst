@@ -150,6 +150,18 @@ cut the core, such as the macros on the core's edges, and must be judged
 first by the count of nets across the column that this record adds to the
 channel report.
 
+Clock fanout
+------------
+
+The tree builder keeps its leaves to eight sinks but not its inner levels:
+in R6 and E4 two buffers of each of ports 1 and 3's txdat trees drove 16
+buffers. The clock-tree stage now gives such a buffer copies beside it on the
+same input net and shares out its loads by position. Run T1, the stage alone
+on E4's placement with the flow of this record, made 4 copies and left no
+clock net over eight loads (E4's 4_cts.odb had four at 16). Setup after the
+tree read -1.83 ns at slow against E4's -1.48 ns, with the corner
+capacitance in place of the nominal table.
+
 Not run: detailed routing, sign-off and the own checks of any candidate; the
 candidates' routed-estimate setup (no global route with repair was run);
 the port pins in the north half on their own, without the channel rule.
