@@ -146,9 +146,18 @@ were compared with E4's floorplan database: macros, pins and blockages are
 the same). The corner capacitance in the estimates (commit af7353a) stays.
 The floorplan stays open in signoff/pending (routing). The next candidate
 should give the data buffer's shared logic a place of its own that does not
-cut the core, such as the macros on the core's edges, and must be judged
-first by the count of nets across the column that this record adds to the
-channel report.
+cut the core, and must be judged first by the count of nets across the
+column that this record adds to the channel report.
+
+Macros on the core's edges were counted but not run. Their long sides add up
+to 5,148 um (six of 596 um and two of 784 um). Unrotated, with their pins
+escaping upright, they fit only on the north and south edges, 3,604 um
+together, of which the snoop bus and the clock, reset and scan pins need
+about 300 um, so at most four buffer macros and the two context macros fit
+there. The other two buffer macros must turn on their side (R90) onto the
+east edge beside the AXI pins or the south half of the west edge, which
+needs a grid for Metal4 supply pins that then run across (the Metal5 straps
+run the same way), and each bank's address then reaches three edges.
 
 Clock fanout
 ------------

@@ -34,3 +34,4 @@ P14,2026-12-26,886cc52 and 5dbd748 (RTL of 801e459),24,"E1 (100 um strips, old l
 B9,2026-12-26,7cbd8bb (RTL of 801e459),24,"signoff run --only lock,design,bench,coverage,mutants on three cores (16 min 23 s beside layout runs); lines 100%, branches 99.68%; mutants 30 of 30, control 16 of 20 (bar 14)",68074,1346100,,,,,,,B9_directed_tests_and_mutants.rst
 P15,2026-12-26,203715e and 62f34fb (RTL of 801e459),24,"candidates A to C to the clock tree and routed globally without repair, D stopped in global placement (GPL-0305); none taken",68074,1346100,"-1.71 (C at placement; A -5.37, B -2.02; E4 -0.36)",,,"14747 (C at placement; A 42554, B 46968; E4 2129)",,,P15_pin_channels.rst
 G1,2026-12-26,sign-off configuration of 6ef8204 on E4's layout (RTL of 801e459),24,"signoff run --only lock,design,bench,structure,placement,goals: SIGNOFF PARTIAL, 6 pass; goals 5 of 5 (bench_snoop_latency 4, bench_forward_latency 6, req and beats 1000, die_area_um2 4608900)",68074,1346100,,,,,,,
+B10,2026-12-26,6ef8204 (RTL of 801e459),24,make ci through .ci/run on a clean clone with an empty HOME (21 min 34 s beside a clock-tree run and an ECO run; the aim is 20 min on an idle machine),68074,1346100,,,,,,,lock design bench coverage mutants pass; early run passes
