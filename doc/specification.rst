@@ -606,6 +606,12 @@ net nearest to it, so that the SRAM is clocked with the registers around it
 and its clock wire stays in its pin channel (runs P13 and R5: the
 SRAM clocks on the routed estimate spread 0.33 ns instead of 1.56 ns).
 
+The builder holds its leaves to eight sinks but not its inner levels, and
+each of ports 1 and 3's txdat trees had two buffers that drove 16. The
+clock-tree stage gives such a buffer copies beside it on the same input net
+and shares out its loads by position, so every sink keeps the same number of
+stages from the root (run P15, run T1).
+
 A gate whose registers lie in several channels, or across 1,000 um of the
 tracker, would otherwise drive one tree over all of them and sit 1.6 ns ahead
 of its registers, which its enable path pays. Before the placement repairs,

@@ -107,8 +107,9 @@ the next is of the next floorplan.
   P15, candidates A to D), so no candidate was taken. A floorplan that gives that shared logic its
   own place (macros on the core's edges, or taller channels on a larger outline) is the next step.
 - Electrical: R6 has 456 slew and 194 capacitance pins over at slow, E4 105 and 33, and SRAM data
-  inputs at 1.33 ns slew at typ against their 0.476 ns limit; four or five clock buffers of the
-  ports' txdat gated trees drive 16 sinks against 8.
+  inputs at 1.33 ns slew at typ against their 0.476 ns limit. Four clock buffers of the ports'
+  txdat gated trees drove 16 sinks against 8; the tree stage now copies them (run T1, no clock net
+  over 8 loads), which no routed run has used yet.
 - Antennas: 147 nets in R6, 126 in E4, after one round on the routed estimate; no round after
   detailed routing.
 - Layer RC: the table holds R6's extracted values and E4 agrees within 0.7% on every layer, but the
@@ -191,4 +192,4 @@ KLayout with its Python module, and the IHP SG13G2 PDK under `$PDK_ROOT`. `make 
 | model/ | Murphi models of the protocol and the tracker pipeline, and the Python reference model |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | the table of runs and a record of each run that decided something |
-| tests/ | unit benches, model traces (tests/cases) |
+| tests/ | unit benches, model traces (tests/cases), mutant equivalence proofs (tests/formal) |
