@@ -56,8 +56,9 @@ export MACRO_M5_PITCH  := 15.12
 # A channel admits only the cells within CHANNEL_DEPTH nets of its own macros (CONTEXT_CHANNEL_DEPTH for
 # the context channel) that no other channel reaches within that depth + CHANNEL_MARGIN nets, and the
 # rest of the data buffer sits outside the column. A depth of 0 leaves the channels to the placer, as
-# up to E4. Candidates A to D of run record P15 (depths 3 and 5) moved the data buffer's shared logic
-# out of the channels, and global routing then overflowed by 14,700 to 54,000, so it stays off.
+# up to E4. Candidates A to C of run record P15 (depth 3) moved the data buffer's shared logic out of
+# the channels, and global routing then overflowed by 14,700 to 54,000; D (depth 5, taller channels)
+# did not place. So it stays off.
 export CHANNEL_DEPTH         := 0
 export CONTEXT_CHANNEL_DEPTH := 3
 export CHANNEL_MARGIN        := 2

@@ -37,11 +37,12 @@ Since then (commits up to the one that carries this file): every stage's estimat
 fast corners at 1.12 and 0.88 times the nominal capacitance, as sign-off does (commit af7353a). The
 floorplan study of run P15 found that E4's netlist routes with an overflow of 106 after global
 placement, and that the repairs and the clock tree bring it to 5,520, most of it on about 110 nets
-with pins on two sides of a macro. Four candidates that held each pin channel to its own cells
-overflowed by 14,700 to 54,000, so that rule is an option that stays off and E4's floorplan stands.
+with pins on two sides of a macro. Three candidates that held each pin channel to its own cells
+overflowed by 14,700 to 54,000 and a fourth, with taller channels, did not place, so that rule is
+an option that stays off and E4's floorplan stands.
 The bench has two new directed phases and the control mutant 98 is proved equivalent at the pins
 (run B9). The hand-off views, the RC correlation and margin reports (doc/reports, from E4) and the
-integration notes were brought up to the release. No full `make signoff` has been run since R6;
+integration notes were completed for the hand-off. No full `make signoff` has been run since R6;
 the next is of the next floorplan.
 
 | Area | State |
@@ -104,7 +105,7 @@ the next is of the next floorplan.
   to 5,520, on about 110 nets with pins on two sides of a macro (repair buffers on the straight line
   across the column, the data buffer's gated trees). Holding each pin channel to its own cells moved
   the data buffer's shared logic out of the column and raised the overflow to 14,700 to 54,000 (run
-  P15, candidates A to D), so no candidate was taken. A floorplan that gives that shared logic its
+  P15, candidates A to C; D did not place), so no candidate was taken. A floorplan that gives that shared logic its
   own place (macros on the core's edges, or taller channels on a larger outline) is the next step.
 - Electrical: R6 has 456 slew and 194 capacitance pins over at slow, E4 105 and 33, and SRAM data
   inputs at 1.33 ns slew at typ against their 0.476 ns limit. Four clock buffers of the ports'
