@@ -19,7 +19,7 @@ OPENROAD_PYTHON := openroad -python -exit -threads $(THREADS)
 SIGNOFF_CONFIG  := signoff/merced_hn.toml
 PYTHON_EXE      ?= python3
 
-.PHONY: all tech synth floorplan pdn gplace place cts groute droute final gds \
+.PHONY: all tech synth floorplan pdn gplace place cts groute droute eco final gds \
         picture ci ci-place check-floorplan signoff-early model signoff signoff-run \
         scan-shift fourstate utilization extract clock-tree topmetal2 rc-correlation stage-margins views clean FORCE
 
@@ -34,6 +34,7 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 groute: $(BUILD_DIR)/5_groute.odb
 droute: $(BUILD_DIR)/6_droute.odb
+eco: $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -86,6 +87,12 @@ $(BUILD_DIR)/groute.inputs: FORCE
 
 $(BUILD_DIR)/droute.inputs: FORCE
 	$(call stamp,flow/load.tcl flow/droute.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DRT_END_ITERATION))
+
+$(BUILD_DIR)/eco.inputs: FORCE
+	$(call stamp,flow/load.tcl flow/eco.tcl flow/eco_typ.tcl $(SDC_FILE),\
+	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) \
+	  $(HOLD_MARGIN) $(ECO_SLOW_CAP_FACTOR) $(ECO_FAST_CAP_FACTOR) $(ECO_SRAM_BUFFER) $(ECO_DRT_END_ITERATION) \
+	  $(ECO_ANTENNA_ROUNDS))
 
 $(BUILD_DIR)/final.inputs: FORCE
 	$(call stamp,flow/load.tcl flow/final.tcl $(SDC_FILE))
@@ -145,8 +152,16 @@ $(BUILD_DIR)/5_groute.odb: $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/groute.inputs
 $(BUILD_DIR)/6_droute.odb: $(BUILD_DIR)/5_groute.odb $(BUILD_DIR)/droute.inputs
 	ODB_IN=$< ODB_OUT=$@ $(OPENROAD) -log $(LOG_DIR)/7_droute.log flow/droute.tcl
 
+# ECO on the routed database
+# The typical corner's SRAM input slew is read in sessions of its own, before and after, and the
+# database is removed when either fails.
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_droute.odb $(BUILD_DIR)/eco.inputs
+	ODB_IN=$< ODB_OUT=$@ $(OPENROAD) -log $(LOG_DIR)/7_eco.log flow/eco.tcl
+	ODB_IN=$< ECO_TAG=before $(OPENROAD) -log $(LOG_DIR)/7_eco_typ_before.log flow/eco_typ.tcl || { rm -f $@; exit 1; }
+	ODB_IN=$@ ECO_TAG=after $(OPENROAD) -log $(LOG_DIR)/7_eco_typ_after.log flow/eco_typ.tcl || { rm -f $@; exit 1; }
+
 # Fill and hand-off views
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/6_droute.odb $(BUILD_DIR)/final.inputs
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/final.inputs
 	ODB_IN=$< $(OPENROAD) -log $(LOG_DIR)/8_final.log flow/final.tcl
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(BUILD_DIR)/gds.inputs

@@ -95,3 +95,15 @@ export GRT_ANTENNA_ITERATIONS    := 1
 # The router stops after its pass of this number (the first is 0) and the markers left are counted. On the
 # congested layout each pass takes about 20 minutes, and the third left a few thousand markers.
 export DRT_END_ITERATION := 2
+
+# ECO
+# The routed database is timed on extracted parasitics, with the capacitance scaled per corner as
+# sign-off scales it, and repaired for hold, slew, capacitance and fanout.
+export ECO_SLOW_CAP_FACTOR := 1.12
+export ECO_FAST_CAP_FACTOR := 0.88
+# Drives the long wire to an SRAM input over its slew limit
+export ECO_SRAM_BUFFER     := sg13g2_buf_4
+# Last pass of the ECO's detailed route; empty runs the router to convergence
+export ECO_DRT_END_ITERATION :=
+# Rounds of antenna repair and detailed routing after the first route
+export ECO_ANTENNA_ROUNDS  := 3

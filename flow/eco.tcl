@@ -1,0 +1,306 @@
+# Routed ECO: hold, slew, capacitance and fanout on extracted parasitics, then an incremental reroute
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+set block [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)/eco
+file mkdir $report_dir
+set start [clock seconds]
+
+# Report readers
+# Every figure of the summary is read back from a report that a tool has just written. A report
+# without the lines that it must have stops the stage, so that a missing figure never reads as zero.
+proc read_report {file} {
+    if {![file isfile $file]} {
+        error "eco: $file was not written"
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# Endpoint slacks of report_check_types -format end, as {count wns tns}. The worst report (without
+# -violators) gives WNS and must hold a slack; the violator list gives the count and TNS.
+proc endpoint_figures {worst_file violator_file} {
+    set slacks {}
+    foreach line [split [read_report $worst_file] \n] {
+        if {[regexp {\s(-?[0-9]+\.[0-9]+) \((MET|VIOLATED)\)$} $line -> slack]} {
+            lappend slacks $slack
+        }
+    }
+    if {[llength $slacks] == 0} {
+        error "eco: no endpoint slack in $worst_file"
+    }
+    set wns [tcl::mathfunc::min {*}$slacks]
+    set count 0
+    set tns 0.0
+    foreach line [split [read_report $violator_file] \n] {
+        if {[regexp {\s(-?[0-9]+\.[0-9]+) \(VIOLATED\)$} $line -> slack] && $slack < 0} {
+            incr count
+            set tns [expr {$tns + $slack}]
+        }
+    }
+    if {$wns < 0 && $count == 0} {
+        error "eco: WNS $wns in $worst_file but no violator in $violator_file"
+    }
+    list $count $wns $tns
+}
+
+# Violators of each section of report_check_types -max_slew -max_capacitance -max_fanout, as a dict.
+# The worst report must show all three sections, whether or not anything violates.
+proc electrical_figures {worst_file violator_file} {
+    set text [read_report $worst_file]
+    foreach section {{max slew} {max capacitance} {max fanout}} {
+        if {![regexp -line "^$section\$" $text]} {
+            error "eco: no $section section in $worst_file"
+        }
+    }
+    set counts [dict create {max slew} 0 {max capacitance} 0 {max fanout} 0]
+    set section ""
+    foreach line [split [read_report $violator_file] \n] {
+        if {[dict exists $counts $line]} {
+            set section $line
+        } elseif {[string match "*(VIOLATED)" $line]} {
+            if {$section eq ""} {
+                error "eco: violator outside a section in $violator_file"
+            }
+            dict incr counts $section
+        }
+    }
+    return $counts
+}
+
+# Timing reports at both corners and the figures they give, as a dict
+proc timing_reports {tag} {
+    set dir $::report_dir
+    set options {-format end -digits 3 -no_line_splits}
+    report_check_types -max_delay -scenes slow {*}$options > $dir/${tag}_setup_slow_worst.txt
+    report_check_types -max_delay -scenes slow -violators {*}$options > $dir/${tag}_setup_slow.txt
+    foreach corner {slow fast} {
+        report_check_types -min_delay -scenes $corner {*}$options > $dir/${tag}_hold_${corner}_worst.txt
+        report_check_types -min_delay -scenes $corner -violators {*}$options > $dir/${tag}_hold_$corner.txt
+    }
+    set options {-max_slew -max_capacitance -max_fanout -digits 3 -no_line_splits}
+    report_check_types {*}$options > $dir/${tag}_electrical_worst.txt
+    report_check_types {*}$options -violators > $dir/${tag}_electrical.txt
+    report_design_area > $dir/${tag}_area.txt
+
+    set figures [dict create]
+    dict set figures setup_slow [endpoint_figures $dir/${tag}_setup_slow_worst.txt $dir/${tag}_setup_slow.txt]
+    foreach corner {slow fast} {
+        dict set figures hold_$corner [endpoint_figures $dir/${tag}_hold_${corner}_worst.txt $dir/${tag}_hold_$corner.txt]
+    }
+    dict set figures electrical [electrical_figures $dir/${tag}_electrical_worst.txt $dir/${tag}_electrical.txt]
+    if {![regexp {Design area ([0-9.]+) um\^2 ([0-9.]+)% utilization} [read_report $dir/${tag}_area.txt] -> area utilization]} {
+        error "eco: no design area in $dir/${tag}_area.txt"
+    }
+    dict set figures area [list $area $utilization]
+    return $figures
+}
+
+# Extracted parasitics at both corners
+# Sign-off scales the nominal extracted capacitance by 1.12 at the slow corner and 0.88 at the fast
+# one. adjust_rc scales from the extracted values at each call, not from the last scaling, which
+# the first net's total in each SPEF confirms.
+proc first_net_capacitance {file} {
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\*D_NET \S+ ([0-9.eE+-]+)} $line -> capacitance]} {
+            close $channel
+            return $capacitance
+        }
+    }
+    close $channel
+    error "eco: no *D_NET in $file"
+}
+
+define_process_corner -ext_model_index 0 nominal
+proc extract_corners {tag} {
+    set dir $::report_dir
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    write_spef $dir/${tag}_nominal.spef
+    set nominal [first_net_capacitance $dir/${tag}_nominal.spef]
+    foreach corner {slow fast} {
+        set factor $::env(ECO_[string toupper $corner]_CAP_FACTOR)
+        adjust_rc -cc_factor $factor -gndc_factor $factor
+        write_spef $dir/${tag}_$corner.spef
+        set ratio [expr {[first_net_capacitance $dir/${tag}_$corner.spef] / $nominal}]
+        if {abs($ratio - $factor) > 0.001} {
+            error "eco: $corner SPEF scaled by $ratio instead of $factor"
+        }
+        read_spef -corner $corner $dir/${tag}_$corner.spef
+    }
+}
+
+extract_corners before
+set before [timing_reports before]
+set instances_before [llength [$block getInsts]]
+puts "eco: extracted and timed in [expr {([clock seconds] - $start) / 60.0}] min"
+
+# Snapshot for the reroute
+# Every net whose pins change or whose cells move loses its wires below, so the placement and the
+# pin lists of the routed database are kept here.
+set cell_state [dict create]
+foreach inst [$block getInsts] {
+    dict set cell_state [$inst getId] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        dict set net_pins [$net getId] [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
+    }
+}
+
+# Routing resources as the global-route stage set them
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+# SRAM input drivers
+# The SRAM inputs over their slew limit are driven straight from a one-x gate across 400 to 600 um
+# of wire, because the setup repairs removed the delay cell that flow/sram_hold.py put beside
+# those pins. A buffer at the gate drives the long wire instead, which also takes delay off the
+# path.
+set sram_pins {}
+set section ""
+foreach line [split [read_report $report_dir/before_electrical.txt] \n] {
+    if {[regexp {^max } $line]} {
+        set section $line
+    } elseif {$section eq "max slew" && [regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1 && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            lappend sram_pins $pin
+        }
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+foreach pin $sram_pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set box ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [[$iterm getInst] getBBox]
+        }
+    }
+    if {$box eq ""} {
+        error "eco: no cell drives [get_full_name $pin]"
+    }
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    insert_buffer -buffer_cell $::env(ECO_SRAM_BUFFER) -net [get_nets -of_objects $pin] -location $location \
+        -buffer_name sram_drive_$count -net_name sram_drive_net_$count
+    puts "eco: [get_full_name $pin] gets sram_drive_$count at $location"
+    incr count
+}
+set sram_buffers $count
+
+# Repairs on extracted parasitics
+# Nets that the repairs create have no extracted values and are estimated from placement.
+repair_design -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+set repaired [timing_reports repaired]
+
+# Legalisation
+detailed_placement -max_displacement {1000 200}
+check_placement
+
+# Stale wires
+set changed {}
+foreach inst [$block getInsts] {
+    set id [$inst getId]
+    if {![dict exists $cell_state $id]} {
+        continue
+    }
+    if {[dict get $cell_state $id] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend changed $net
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    set id [$net getId]
+    if {[dict exists $net_pins $id]
+        && [dict get $net_pins $id] ne [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]} {
+        lappend changed $net
+    }
+}
+set rerouted 0
+foreach net [lsort -unique $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "eco: wires removed from $rerouted nets"
+
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion.rpt
+
+# Detailed routing
+# The router runs to convergence unless ECO_DRT_END_ITERATION caps it, which a layout that enters
+# with thousands of markers needs.
+set route_options [list -verbose 1]
+if {$::env(ECO_DRT_END_ITERATION) ne ""} {
+    lappend route_options -droute_end_iter $::env(ECO_DRT_END_ITERATION)
+}
+proc route_and_count {file} {
+    file delete $file
+    detailed_route {*}$::route_options -output_drc $file
+    regexp -all -line {^violation type:} [read_report $file]
+}
+set markers [route_and_count $report_dir/droute_drc_0.rpt]
+
+# Antennas after detailed routing
+proc antenna_nets {file} {
+    file delete $file
+    check_antennas -report_file $file
+    regexp -all -line {^Net:} [read_report $file]
+}
+set antennas [list [antenna_nets $report_dir/antenna_0.rpt]]
+set round 0
+while {[lindex $antennas end] > 0 && $round < $::env(ECO_ANTENNA_ROUNDS)} {
+    incr round
+    repair_antennas sg13g2_antennanp -allow_congestion
+    set markers [route_and_count $report_dir/droute_drc_$round.rpt]
+    lappend antennas [antenna_nets $report_dir/antenna_$round.rpt]
+}
+
+# Timing of the rerouted layout
+extract_corners after
+set after [timing_reports after]
+
+# Summary
+set summary [open $report_dir/eco.txt w]
+puts $summary [format "%-34s %12s %12s %12s" "" before repaired after]
+foreach {key label} {setup_slow {Setup, slow} hold_slow {Hold, slow} hold_fast {Hold, fast}} {
+    foreach {index figure format} {1 {WNS (ns)} %12.3f 2 {TNS (ns)} %12.1f 0 endpoints %12d} {
+        puts $summary [format "%-34s $format $format $format" "$label $figure" \
+            [lindex [dict get $before $key] $index] [lindex [dict get $repaired $key] $index] \
+            [lindex [dict get $after $key] $index]]
+    }
+}
+foreach {section label} {{max slew} {Slew violators}
+                         {max capacitance} {Capacitance violators}
+                         {max fanout} {Fanout violators}} {
+    puts $summary [format "%-34s %12d %12d %12d" $label [dict get $before electrical $section] \
+        [dict get $repaired electrical $section] [dict get $after electrical $section]]
+}
+puts $summary [format "%-34s %12.0f %12.0f %12.0f" "Design area (um2)" [lindex [dict get $before area] 0] \
+    [lindex [dict get $repaired area] 0] [lindex [dict get $after area] 0]]
+puts $summary [format "%-34s %12d %12s %12d" Instances $instances_before "" [llength [$block getInsts]]]
+puts $summary ""
+puts $summary "Buffers at SRAM input drivers: $sram_buffers"
+puts $summary "Nets rerouted: $rerouted"
+puts $summary "Router markers after the last route: $markers\
+    ([expr {$::env(ECO_DRT_END_ITERATION) eq "" ? "to convergence" : "passes capped at $::env(ECO_DRT_END_ITERATION)"}])"
+puts $summary "Antenna nets after each route: [join $antennas {, }] ($round repair rounds)"
+puts $summary "Stage time: [format %.0f [expr {([clock seconds] - $start) / 60.0}]] min"
+close $summary
+puts [read_report $report_dir/eco.txt]
+
+write_db $::env(ODB_OUT)
