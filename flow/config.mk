@@ -101,8 +101,11 @@ export DRT_END_ITERATION := 2
 # sign-off scales it, and repaired for hold, slew, capacitance and fanout.
 export ECO_SLOW_CAP_FACTOR := 1.12
 export ECO_FAST_CAP_FACTOR := 0.88
-# Drives the long wire to an SRAM input over its slew limit
-export ECO_SRAM_BUFFER     := sg13g2_buf_4
+# Drives the long wire of a net over its slew or capacitance limit, SRAM inputs first
+export ECO_DRIVER_BUFFER   := sg13g2_buf_4
+# Setup slack in ns that hold repair leaves on a path beyond the delay it adds at the fast corner,
+# about one delay cell's delay at the slow corner
+export ECO_HOLD_SETUP_MARGIN := 0.6
 # Last pass of the ECO's detailed route; empty runs the router to convergence
 export ECO_DRT_END_ITERATION :=
 # Rounds of antenna repair and detailed routing after the first route

@@ -83,7 +83,6 @@ proc timing_reports {tag} {
     set options {-max_slew -max_capacitance -max_fanout -digits 3 -no_line_splits}
     report_check_types {*}$options > $dir/${tag}_electrical_worst.txt
     report_check_types {*}$options -violators > $dir/${tag}_electrical.txt
-    report_design_area > $dir/${tag}_area.txt
 
     set figures [dict create]
     dict set figures setup_slow [endpoint_figures $dir/${tag}_setup_slow_worst.txt $dir/${tag}_setup_slow.txt]
@@ -91,10 +90,6 @@ proc timing_reports {tag} {
         dict set figures hold_$corner [endpoint_figures $dir/${tag}_hold_${corner}_worst.txt $dir/${tag}_hold_$corner.txt]
     }
     dict set figures electrical [electrical_figures $dir/${tag}_electrical_worst.txt $dir/${tag}_electrical.txt]
-    if {![regexp {Design area ([0-9.]+) um\^2 ([0-9.]+)% utilization} [read_report $dir/${tag}_area.txt] -> area utilization]} {
-        error "eco: no design area in $dir/${tag}_area.txt"
-    }
-    dict set figures area [list $area $utilization]
     return $figures
 }
 
@@ -132,6 +127,10 @@ proc extract_corners {tag} {
     }
 }
 
+# The resizer estimates the nets that it changes from placement and keeps the extracted values of
+# the rest. Without a placement estimate it falls back to wire-load models (EST-0027) and checks
+# slew and capacitance without wires, so repair_design missed every violation that the wire causes.
+estimate_parasitics -placement
 extract_corners before
 set before [timing_reports before]
 set instances_before [llength [$block getInsts]]
@@ -158,49 +157,77 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
+# Driver buffers
+# Puts a buffer at the driver of each net that holds a pin of the given sections of an electrical
+# report, so that the buffer drives the long wire. Returns the number of buffers.
+proc buffer_drivers {report sections prefix macros_only} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets [dict create]
+    set section ""
+    foreach line [split [read_report $report] \n] {
+        if {[regexp {^max } $line]} {
+            set section $line
+        } elseif {$section in $sections && [regexp {^(\S+/\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] != 1} {
+                error "eco: pin $name of $report not found"
+            }
+            set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$macros_only && ![$master isBlock] || [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            dict set nets [$net getName] [list $net $pin]
+        }
+    }
+    set count 0
+    dict for {name entry} $nets {
+        lassign $entry net pin
+        set box ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set box [[$iterm getInst] getBBox]
+            }
+        }
+        if {$box eq ""} {
+            puts "eco: $name is driven by a port and keeps its driver"
+            continue
+        }
+        set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+        insert_buffer -buffer_cell $::env(ECO_DRIVER_BUFFER) -net [get_nets -of_objects $pin] \
+            -location $location -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+        puts "eco: $name gets ${prefix}_$count at $location"
+        incr count
+    }
+    return $count
+}
+
 # SRAM input drivers
 # The SRAM inputs over their slew limit are driven straight from a one-x gate across 400 to 600 um
 # of wire, because the setup repairs removed the delay cell that flow/sram_hold.py put beside
 # those pins. A buffer at the gate drives the long wire instead, which also takes delay off the
 # path.
-set sram_pins {}
-set section ""
-foreach line [split [read_report $report_dir/before_electrical.txt] \n] {
-    if {[regexp {^max } $line]} {
-        set section $line
-    } elseif {$section eq "max slew" && [regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
-        set pin [get_pins -quiet $name]
-        if {[llength $pin] == 1 && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-            lappend sram_pins $pin
-        }
-    }
-}
-set dbu [$block getDbUnitsPerMicron]
-set count 0
-foreach pin $sram_pins {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set box ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set box [[$iterm getInst] getBBox]
-        }
-    }
-    if {$box eq ""} {
-        error "eco: no cell drives [get_full_name $pin]"
-    }
-    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-    insert_buffer -buffer_cell $::env(ECO_SRAM_BUFFER) -net [get_nets -of_objects $pin] -location $location \
-        -buffer_name sram_drive_$count -net_name sram_drive_net_$count
-    puts "eco: [get_full_name $pin] gets sram_drive_$count at $location"
-    incr count
-}
-set sram_buffers $count
+set sram_buffers [buffer_drivers $report_dir/before_electrical.txt {{max slew}} sram_drive 1]
 
 # Repairs on extracted parasitics
-# Nets that the repairs create have no extracted values and are estimated from placement.
+# repair_design leaves some nets over their limits, among them the reset bypass gate, whose output
+# is constant under the functional case analysis and reaches 18 loads across the die. The drivers of
+# what it leaves over the slew or capacitance limit get a buffer too.
 repair_design -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 -no_line_splits \
+    > $report_dir/repair_design_electrical.txt
+set leftover_buffers [buffer_drivers $report_dir/repair_design_electrical.txt {{max slew} {max capacitance}} eco_drive 0]
+set design [timing_reports design]
+set instances_design [llength [$block getInsts]]
+
+# Hold repair weighs setup slack against the delay that hold needs at the fast corner, but the
+# delay cell costs about twice that at the slow corner (sg13g2_dlygate4sd3_1, 0.24 against
+# 0.54 ns unloaded). ECO_HOLD_SETUP_MARGIN keeps that difference on setup paths.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -verbose
 set repaired [timing_reports repaired]
+set instances_repaired [llength [$block getInsts]]
+report_design_area
 
 # Legalisation
 detailed_placement -max_displacement {1000 200}
@@ -239,7 +266,10 @@ foreach net [lsort -unique $changed] {
 }
 puts "eco: wires removed from $rerouted nets"
 
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion.rpt
+# The rip-up rounds are capped as in the global-route stage. With the default count the reroute of
+# the changed nets fought the column's overflow for over 15 minutes.
+global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+    -congestion_report_file $report_dir/congestion.rpt
 
 # Detailed routing
 # The router runs to convergence unless ECO_DRT_END_ITERATION caps it, which a layout that enters
@@ -273,28 +303,30 @@ while {[lindex $antennas end] > 0 && $round < $::env(ECO_ANTENNA_ROUNDS)} {
 # Timing of the rerouted layout
 extract_corners after
 set after [timing_reports after]
+report_design_area
 
 # Summary
 set summary [open $report_dir/eco.txt w]
-puts $summary [format "%-34s %12s %12s %12s" "" before repaired after]
+puts $summary [format "%-34s %12s %12s %12s %12s" "" before design hold after]
 foreach {key label} {setup_slow {Setup, slow} hold_slow {Hold, slow} hold_fast {Hold, fast}} {
     foreach {index figure format} {1 {WNS (ns)} %12.3f 2 {TNS (ns)} %12.1f 0 endpoints %12d} {
-        puts $summary [format "%-34s $format $format $format" "$label $figure" \
-            [lindex [dict get $before $key] $index] [lindex [dict get $repaired $key] $index] \
-            [lindex [dict get $after $key] $index]]
+        puts $summary [format "%-34s $format $format $format $format" "$label $figure" \
+            [lindex [dict get $before $key] $index] [lindex [dict get $design $key] $index] \
+            [lindex [dict get $repaired $key] $index] [lindex [dict get $after $key] $index]]
     }
 }
 foreach {section label} {{max slew} {Slew violators}
                          {max capacitance} {Capacitance violators}
                          {max fanout} {Fanout violators}} {
-    puts $summary [format "%-34s %12d %12d %12d" $label [dict get $before electrical $section] \
-        [dict get $repaired electrical $section] [dict get $after electrical $section]]
+    puts $summary [format "%-34s %12d %12d %12d %12d" $label [dict get $before electrical $section] \
+        [dict get $design electrical $section] [dict get $repaired electrical $section] \
+        [dict get $after electrical $section]]
 }
-puts $summary [format "%-34s %12.0f %12.0f %12.0f" "Design area (um2)" [lindex [dict get $before area] 0] \
-    [lindex [dict get $repaired area] 0] [lindex [dict get $after area] 0]]
-puts $summary [format "%-34s %12d %12s %12d" Instances $instances_before "" [llength [$block getInsts]]]
+puts $summary [format "%-34s %12d %12d %12d %12d" Instances $instances_before $instances_design \
+    $instances_repaired [llength [$block getInsts]]]
 puts $summary ""
 puts $summary "Buffers at SRAM input drivers: $sram_buffers"
+puts $summary "Buffers at drivers that repair_design left over the limits: $leftover_buffers"
 puts $summary "Nets rerouted: $rerouted"
 puts $summary "Router markers after the last route: $markers\
     ([expr {$::env(ECO_DRT_END_ITERATION) eq "" ? "to convergence" : "passes capped at $::env(ECO_DRT_END_ITERATION)"}])"
