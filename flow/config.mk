@@ -101,7 +101,7 @@ export DRT_END_ITERATION := 2
 # sign-off scales it, and repaired for hold, slew, capacitance and fanout.
 export ECO_SLOW_CAP_FACTOR := 1.12
 export ECO_FAST_CAP_FACTOR := 0.88
-# Drives the long wire of a net over its slew or capacitance limit, SRAM inputs first
+# Buffer for nets over their slew or capacitance limit, beside SRAM inputs and at other drivers
 export ECO_DRIVER_BUFFER   := sg13g2_buf_4
 # Setup slack in ns that hold repair leaves on a path beyond the delay it adds at the fast corner,
 # about one delay cell's delay at the slow corner

@@ -157,10 +157,10 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# Driver buffers
-# Puts a buffer at the driver of each net that holds a pin of the given sections of an electrical
-# report, so that the buffer drives the long wire. Returns the number of buffers.
-proc buffer_drivers {report sections prefix macros_only} {
+# Buffers on nets over their limits
+# Puts a buffer on each net that holds a pin of the given sections of an electrical report, either
+# beside the listed pin (load) or at the net's driver (driver). Returns the number of buffers.
+proc buffer_nets {report sections prefix side macros_only} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set nets [dict create]
@@ -173,42 +173,49 @@ proc buffer_drivers {report sections prefix macros_only} {
             if {[llength $pin] != 1} {
                 error "eco: pin $name of $report not found"
             }
-            set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-            set net [[sta::sta_to_db_pin $pin] getNet]
-            if {$macros_only && ![$master isBlock] || [$net getSigType] eq "CLOCK"} {
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            if {$macros_only && ![[[$iterm getInst] getMaster] isBlock] || [$net getSigType] eq "CLOCK"} {
                 continue
             }
-            dict set nets [$net getName] [list $net $pin]
+            dict set nets [$net getName] [list $net $pin $iterm]
         }
     }
     set count 0
     dict for {name entry} $nets {
-        lassign $entry net pin
-        set box ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set box [[$iterm getInst] getBBox]
+        lassign $entry net pin iterm
+        if {$side eq "load"} {
+            set box [$iterm getBBox]
+            set options [list -load_pins $pin]
+        } else {
+            set box ""
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal]} {
+                    set box [[$driver getInst] getBBox]
+                }
             }
-        }
-        if {$box eq ""} {
-            puts "eco: $name is driven by a port and keeps its driver"
-            continue
+            if {$box eq ""} {
+                puts "eco: $name is driven by a port and keeps its driver"
+                continue
+            }
+            set options [list -net [get_nets -of_objects $pin]]
         }
         set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-        insert_buffer -buffer_cell $::env(ECO_DRIVER_BUFFER) -net [get_nets -of_objects $pin] \
-            -location $location -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+        insert_buffer -buffer_cell $::env(ECO_DRIVER_BUFFER) {*}$options -location $location \
+            -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
         puts "eco: $name gets ${prefix}_$count at $location"
         incr count
     }
     return $count
 }
 
-# SRAM input drivers
-# The SRAM inputs over their slew limit are driven straight from a one-x gate across 400 to 600 um
-# of wire, because the setup repairs removed the delay cell that flow/sram_hold.py put beside
-# those pins. A buffer at the gate drives the long wire instead, which also takes delay off the
-# path.
-set sram_buffers [buffer_drivers $report_dir/before_electrical.txt {{max slew}} sram_drive 1]
+# SRAM inputs
+# The SRAM inputs over their slew limit end long wires: 265 to 400 um from their delay cell, which
+# global placement moved out of the pin channel, 1.0 to 1.2 mm from a repair buffer, or 420 to
+# 620 um from a one-x gate where the setup repair at global routing removed the delay cell. A
+# buffer beside the pin drives the pin, and the long wire ends at the buffer's input, whose limit
+# is the standard cells' 2.5 ns instead of the macro's 0.6 ns.
+set sram_buffers [buffer_nets $report_dir/before_electrical.txt {{max slew}} sram_drive load 1]
 
 # Repairs on extracted parasitics
 # repair_design leaves some nets over their limits, among them the reset bypass gate, whose output
@@ -217,7 +224,8 @@ set sram_buffers [buffer_drivers $report_dir/before_electrical.txt {{max slew}} 
 repair_design -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 -no_line_splits \
     > $report_dir/repair_design_electrical.txt
-set leftover_buffers [buffer_drivers $report_dir/repair_design_electrical.txt {{max slew} {max capacitance}} eco_drive 0]
+set leftover_buffers [buffer_nets $report_dir/repair_design_electrical.txt {{max slew} {max capacitance}} eco_drive \
+    driver 0]
 set design [timing_reports design]
 set instances_design [llength [$block getInsts]]
 
@@ -325,7 +333,7 @@ foreach {section label} {{max slew} {Slew violators}
 puts $summary [format "%-34s %12d %12d %12d %12d" Instances $instances_before $instances_design \
     $instances_repaired [llength [$block getInsts]]]
 puts $summary ""
-puts $summary "Buffers at SRAM input drivers: $sram_buffers"
+puts $summary "Buffers beside SRAM inputs: $sram_buffers"
 puts $summary "Buffers at drivers that repair_design left over the limits: $leftover_buffers"
 puts $summary "Nets rerouted: $rerouted"
 puts $summary "Router markers after the last route: $markers\
