@@ -103,9 +103,10 @@ export ECO_SLOW_CAP_FACTOR := 1.12
 export ECO_FAST_CAP_FACTOR := 0.88
 # Buffer for nets over their slew or capacitance limit, beside SRAM inputs and at other drivers
 export ECO_DRIVER_BUFFER   := sg13g2_buf_4
-# Setup slack in ns that hold repair leaves on a path beyond the delay it adds at the fast corner,
-# about one delay cell's delay at the slow corner
-export ECO_HOLD_SETUP_MARGIN := 0.6
+# Setup slack in ns that hold repair must leave beyond the delay it adds. On E4, 0.6 ns (about one
+# delay cell at the slow corner) left 1,852 fast endpoints failing instead of 118 and cost setup
+# TNS just the same (run P16), so it stays 0.
+export ECO_HOLD_SETUP_MARGIN := 0
 # Last pass of the ECO's detailed route; empty runs the router to convergence
 export ECO_DRT_END_ITERATION :=
 # Rounds of antenna repair and detailed routing after the first route

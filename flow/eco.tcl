@@ -229,9 +229,9 @@ set leftover_buffers [buffer_nets $report_dir/repair_design_electrical.txt {{max
 set design [timing_reports design]
 set instances_design [llength [$block getInsts]]
 
-# Hold repair weighs setup slack against the delay that hold needs at the fast corner, but the
-# delay cell costs about twice that at the slow corner (sg13g2_dlygate4sd3_1, 0.24 against
-# 0.54 ns unloaded). ECO_HOLD_SETUP_MARGIN keeps that difference on setup paths.
+# Hold repair weighs setup slack against the delay that hold needs at the fast corner, while the
+# delay cell costs about twice that at the slow corner (sg13g2_dlygate4sd3_1, 0.24 against 0.54 ns
+# unloaded). ECO_HOLD_SETUP_MARGIN can reserve the difference.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -verbose
 set repaired [timing_reports repaired]
 set instances_repaired [llength [$block getInsts]]
@@ -282,13 +282,13 @@ global_route -end_incremental -allow_congestion -congestion_iterations $::env(GR
 # Detailed routing
 # The router runs to convergence unless ECO_DRT_END_ITERATION caps it, which a layout that enters
 # with thousands of markers needs.
-set route_options [list -verbose 1]
-if {$::env(ECO_DRT_END_ITERATION) ne ""} {
-    lappend route_options -droute_end_iter $::env(ECO_DRT_END_ITERATION)
-}
 proc route_and_count {file} {
     file delete $file
-    detailed_route {*}$::route_options -output_drc $file
+    if {$::env(ECO_DRT_END_ITERATION) eq ""} {
+        detailed_route -output_drc $file -verbose 1
+    } else {
+        detailed_route -droute_end_iter $::env(ECO_DRT_END_ITERATION) -output_drc $file -verbose 1
+    }
     regexp -all -line {^violation type:} [read_report $file]
 }
 set markers [route_and_count $report_dir/droute_drc_0.rpt]
