@@ -23,9 +23,11 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*" *] -filt
 }
 set report $report_dir/${tag}_sram_typ.txt
 report_check_types -max_slew -violators -digits 3 -no_line_splits > $report
+sta::redirect_file_append_begin $report
 foreach pin $pins {
-    report_slews -digits 3 $pin >> $report
+    report_slews -digits 3 $pin
 }
+sta::redirect_file_end
 
 # Worst slew and the pins over their limit, read back from the report
 set channel [open $report]
