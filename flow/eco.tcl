@@ -127,9 +127,9 @@ proc extract_corners {tag} {
     }
 }
 
-# The resizer estimates the nets that it changes from placement and keeps the extracted values of
-# the rest. Without a placement estimate it falls back to wire-load models (EST-0027) and checks
-# slew and capacitance without wires, so repair_design missed every violation that the wire causes.
+# The placement estimate goes in first and the SPEFs over it, so that the resizer estimates the nets
+# it changes from placement and keeps the extracted values of the rest. Without an estimate it
+# falls back to wire-load models for the changed nets (EST-0027).
 estimate_parasitics -placement
 extract_corners before
 set before [timing_reports before]
