@@ -95,8 +95,10 @@ proc timing_reports {tag} {
 
 # Extracted parasitics at both corners
 # Sign-off scales the nominal extracted capacitance by 1.12 at the slow corner and 0.88 at the fast
-# one. adjust_rc scales from the extracted values at each call, not from the last scaling, which
-# the first net's total in each SPEF confirms.
+# one. adjust_rc takes each factor against the nominal values by undoing the last one, and it keeps
+# that factor across a new extraction, so the factor goes back to 1 after the corners. Without
+# that, the second extraction's slow SPEF came out at 1.27 times nominal. The first net's total
+# in each SPEF confirms the factor.
 proc first_net_capacitance {file} {
     set channel [open $file]
     while {[gets $channel line] >= 0} {
@@ -125,6 +127,7 @@ proc extract_corners {tag} {
         }
         read_spef -corner $corner $dir/${tag}_$corner.spef
     }
+    adjust_rc -cc_factor 1 -gndc_factor 1
 }
 
 # The placement estimate goes in first and the SPEFs over it, so that the resizer estimates the nets

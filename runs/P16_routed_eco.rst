@@ -138,6 +138,15 @@ Tool lines
 What failed or was not checked
 ------------------------------
 
+- The second extraction of a session (the "after" column) was tried on its
+  own, on E4's input. The first attempt stopped at the stage's own check
+  ("eco: slow SPEF scaled by 1.272720091630791 instead of 1.12"), because
+  adjust_rc keeps its last factor (0.88) across a new extraction. The stage
+  now sets the factor back to 1 after each pair of corners, and the second
+  extraction, SPEF read and reports then gave the first one's figures exactly
+  (setup -5.508 ns and 2,123 endpoints, hold at fast 8,052 endpoints). The
+  antenna reader counted E4's 126 nets, as the detailed-route stage's report
+  does.
 - No trial reached the end of the detailed route, so the stage has not
   written 6_eco.odb on E4. There are no routed figures, no router marker or
   antenna counts after the ECO and no SRAM slew at typ after it. A run to
