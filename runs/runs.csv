@@ -31,4 +31,4 @@ R5,2026-12-26,743018a (sign-off configuration of 4efaf16; RTL of 801e459),24,"ma
 R6,2026-12-26,c107b37 (RTL of 801e459),24,"make signoff from a clean checkout and an empty build folder, 8 threads: every stage, signoff run SIGNOFF OPEN (22 pass; routing antenna drc lvs slack clocks electrical open under pending rows), own checks and views; every figure equals R5",68074,1346100,-6.64,-9593,-0.83,6098,"9923 router markers; 2767 DRC markers; 3117 shorts; LVS 1342 shorts",56.11,R6_clean_checkout_signoff.rst
 B8,2026-12-26,b1d2ad5 (RTL of 801e459),24,make ci on a clean clone with an empty HOME (16 min 50 s with the machine otherwise idle but for two layout pictures),68074,1346100,,,,,,,"lock design bench coverage mutants pass; early run passes lock sdc constrained exceptions; control survivors 94 98 100 102"
 P14,2026-12-26,886cc52 and 5dbd748 (RTL of 801e459),24,"E1 (100 um strips, old layer RC) and E6 (extracted layer RC) to global routing; E4 (extracted RC, 100 um strips, 146 gate copies, 30% setup repair on the routed estimate) to GDS and a partial signoff run (no drc or lvs)",68074,1346100,-5.35 (E4 sign-off; E4 routed estimate -4.74; E6 estimate -5.14),-1575 (E4 sign-off),-0.61 (E4 sign-off; 4747 fast endpoints),5499 (E4); 6841 (E6); 5681 (E1),"8346 router markers (E4); 2577 shorts",56.31 (E4),P14_layer_rc_and_gate_copies.rst
-P16,2026-12-26,0df33b6 and 206b922 (RTL of 801e459),24,"ECO stage on a copy of E4's 6_droute.odb, 4 threads: extraction at 1.12/0.88, 68 buffers for slew and capacitance, repair_design, hold repair, incremental global route; stopped in the detailed route's pin access, no 6_eco.odb",68074,1346100,"-5.51 (extracted, before reroute; -5.51 before the ECO)","-2305 (before reroute; -1850 before the ECO)","-0.18 at fast, 118 endpoints (-0.63 and 8052 before; slow 0 endpoints)",,"not routed (E4 enters with 8346 markers)",58 (flow design area report),P16_routed_eco.rst
+P16,2026-12-26,0df33b6 and 206b922 for the trial; fd1d1ba final (RTL of 801e459),24,"ECO stage on a copy of E4's 6_droute.odb, 4 threads: extraction at 1.12/0.88, 68 buffers for slew and capacitance, repair_design, hold repair, incremental global route; stopped in the detailed route's pin access, no 6_eco.odb",68074,1346100,"-5.51 (extracted, before reroute; -5.51 before the ECO)","-2305 (before reroute; -1850 before the ECO)","-0.18 at fast, 118 endpoints (-0.63 and 8052 before; slow 0 endpoints)",,"not routed (E4 enters with 8346 markers)",58 (flow design area report),P16_routed_eco.rst
