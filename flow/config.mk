@@ -115,3 +115,21 @@ export GRT_ANTENNA_ITERATIONS    := 1
 # The router stops after its pass of this number (the first is 0) and the markers left are counted. On the
 # congested layout each pass takes about 20 minutes, and the third left a few thousand markers.
 export DRT_END_ITERATION := 2
+
+# ECO
+# The routed database is timed on extracted parasitics, with the capacitance scaled per corner as
+# sign-off scales it, and repaired for hold, slew, capacitance and fanout.
+export ECO_SLOW_CAP_FACTOR := 1.12
+export ECO_FAST_CAP_FACTOR := 0.88
+# Buffer for nets over their slew or capacitance limit, beside SRAM inputs and at other drivers
+export ECO_DRIVER_BUFFER   := sg13g2_buf_4
+# Setup slack in ns that hold repair must leave beyond the delay it adds. On E4, 0.6 ns (about one
+# delay cell at the slow corner) left 1,852 fast endpoints failing instead of 118 and cost setup
+# TNS just the same (run P16), so it stays 0.
+export ECO_HOLD_SETUP_MARGIN := 0
+# Last pass of the ECO's detailed route; empty runs the router to convergence. It stays at the
+# routing stage's cap while global routing overflows, so that a congested layout ends with its
+# markers counted; the run to convergence waits for a floorplan that routes.
+export ECO_DRT_END_ITERATION := 2
+# Rounds of antenna repair and detailed routing after the first route
+export ECO_ANTENNA_ROUNDS  := 3
