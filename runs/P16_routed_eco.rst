@@ -150,7 +150,10 @@ What failed or was not checked
 - No trial reached the end of the detailed route, so the stage has not
   written 6_eco.odb on E4. There are no routed figures, no router marker or
   antenna counts after the ECO and no SRAM slew at typ after it. A run to
-  convergence with three antenna rounds (the committed settings) was not made.
+  convergence with three antenna rounds was not made. The settings were then
+  set to cap the ECO's route after its third pass, as the routing stage is
+  capped, until a floorplan routes without overflow; that setting is untried
+  too.
 - The first trials ran the incremental global route with its default number
   of rip-up rounds, which had not ended after 15 minutes, so the stage now
   takes GRT_CONGESTION_ITERATIONS (8), as the global-route stage does. One
