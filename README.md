@@ -41,7 +41,8 @@ with pins on two sides of a macro. Three candidates that held each pin channel t
 overflowed by 14,700 to 54,000 and a fourth, with taller channels, did not place, so that rule is
 an option that stays off and E4's floorplan stands.
 The bench has two new directed phases and the control mutant 98 is proved equivalent at the pins
-(run B9). The hand-off views, the RC correlation and margin reports (doc/reports, from E4) and the
+(run B9). An ECO stage on the routed database repairs hold, slew, capacitance and fanout on
+extracted parasitics (run record P16; its reroute has not been run to the end). The hand-off views, the RC correlation and margin reports (doc/reports, from E4) and the
 integration notes were completed for the hand-off. No full `make signoff` has been run since R6;
 the next is of the next floorplan.
 
@@ -94,11 +95,15 @@ the next is of the next floorplan.
   loses 1.2 to 1.5 ns in each of three gates driving about 0.3 pF of routed wire. The setup repair on
   the routed estimate cut TNS by two thirds but left the worst path. The stage margins fail on all
   500 worst endpoints.
-- Hold: the tree stage repairs hold on the placement estimate only. The repair on the routed
-  estimate, which stalled in R3, ended in 15 minutes on E4's (hold -0.89 to -0.63 ns with 6,423
-  delay cells, setup 0.24 ns worse, run record P14) and stays off. R6 misses hold by 0.83 ns on 503 scan inputs at slow;
-  E4's clock-gate copies brought the worst to 0.61 ns but the fast-corner misses to 4,747, with new
-  removal and output-hold misses. A hold repair after routing, as an ECO stage, is the next step.
+- Hold: the tree stage repairs hold on the placement estimate only, and the repair on the routed
+  estimate stays off (run record P14). R6 misses hold by 0.83 ns on 503 scan inputs at slow; E4's
+  clock-gate copies brought the worst to 0.61 ns but the fast-corner misses to 4,747, with new
+  removal and output-hold misses. The ECO stage on the routed database (`make eco`, run record P16)
+  times it on extracted parasitics scaled per corner and repairs hold, slew, capacitance and fanout.
+  On E4, measured before its reroute: hold at fast -0.629 to -0.181 ns (8,052 to 118 endpoints), at
+  slow met; slew, capacitance and fanout pins 106, 35, 36 to 2, 0, 4; setup TNS -1,850 to -2,305 ns
+  at an unchanged WNS; area 56 to 58%. No trial finished the reroute, so the stage has no routed
+  figure yet; `make signoff` now runs it between detailed routing and fill.
 - Routing and floorplan: overflow 6,098 in R6 and 5,499 in E4, most of it over the macro column;
   the detailed router leaves 8,346 to 9,923 markers and 2,577 to 3,117 shorts. E4's netlist routes
   with an overflow of 106 after global placement; the repairs bring it to 2,129 and the clock tree
@@ -111,8 +116,8 @@ the next is of the next floorplan.
   inputs at 1.33 ns slew at typ against their 0.476 ns limit. Four clock buffers of the ports'
   txdat gated trees drove 16 sinks against 8; the tree stage now copies them (run T1, no clock net
   over 8 loads), which no routed run has used yet.
-- Antennas: 147 nets in R6, 126 in E4, after one round on the routed estimate; no round after
-  detailed routing.
+- Antennas: 147 nets in R6, 126 in E4, after one round on the routed estimate. The ECO stage has
+  up to three rounds after detailed routing, which no run has finished.
 - Layer RC: the table holds R6's extracted values and E4 agrees within 0.7% on every layer, but the
   longest nets' estimated delay is 80.4% off at placement and 13.3% at global route, with 0.3% and
   46.7% of them within 10% (doc/reports, generated from E4). The flow now loads the table at 1.12 and
@@ -156,8 +161,8 @@ placed database against the floorplan and scan targets, and runs `signoff run --
 CI ends with SIGNOFF PARTIAL while every failing item stands in signoff/pending.
 
 Other targets: `make place` (placement with capped timing repair and its reports), `make cts`,
-`make groute`, `make droute`, `make gds` (the later stages; each restarts only when the content of
-its inputs changes), `make views` (the hand-off views in build/merced_hn/views: abstract LEF, a Liberty
+`make groute`, `make droute`, `make eco` (repairs on the routed database and an incremental
+reroute), `make gds` (the later stages; each restarts only when the content of its inputs changes), `make views` (the hand-off views in build/merced_hn/views: abstract LEF, a Liberty
 model for each corner written in a session of its own, extracted SPEF, netlist, SDC and GDS), `make picture` (pictures of the placed and the final layout), `make model`
 (the Murphi models, needs Debian's `rumur`), `make formal` (equivalence proofs of the surviving
 control mutants, outside CI), `make reports RUN=NAME` (the RC correlation and margin reports in
