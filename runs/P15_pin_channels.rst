@@ -171,6 +171,30 @@ clock net over eight loads (E4's 4_cts.odb had four at 16). Setup after the
 tree read -1.83 ns at slow against E4's -1.48 ns, with the corner
 capacitance in place of the nominal table.
 
+The landed flow
+---------------
+
+Run E7 is the flow as it lands here (E4's floorplan, the corner capacitance in
+every estimate, the tree's fanout copies), from the frozen netlist to the
+clock tree on four threads, with the same global route on its databases.
+
+===========================================  ===========  ===========
+                                             E4           E7
+===========================================  ===========  ===========
+Setup at placement, slow (ns)                -0.36        -0.46
+Setup after the tree, slow (ns)              -1.48        -1.76
+Overflow, placement                          2,129        2,697
+Overflow, tree after hold repair             5,520        7,127
+Clock nets over eight loads                  4            0
+repair_design after placement                16,938       17,678
+                                             buffers      buffers
+===========================================  ===========  ===========
+
+The corner capacitance makes every net at slow 12% heavier, so the repairs
+add 740 more buffers, and the overflow grows with them. E7's placement stage
+took 36 minutes on four threads against E4's 23 minutes on three, most of it
+in repair_design (25 minutes). E7 was not routed in full here.
+
 Not run: detailed routing, sign-off and the own checks of any candidate; the
 candidates' routed-estimate setup (no global route with repair was run);
 the port pins in the north half on their own, without the channel rule.
