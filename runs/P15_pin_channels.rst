@@ -176,7 +176,9 @@ The landed flow
 
 Run E7 is the flow as it lands here (E4's floorplan, the corner capacitance in
 every estimate, the tree's fanout copies), from the frozen netlist to the
-clock tree on four threads, with the same global route on its databases.
+clock tree and through the routing stage's global route on four threads, with
+the same global route without repair on its databases. Its routing stage was
+still repairing setup on the routed estimate when the run was stopped.
 
 ===========================================  ===========  ===========
                                              E4           E7
@@ -185,6 +187,8 @@ Setup at placement, slow (ns)                -0.36        -0.46
 Setup after the tree, slow (ns)              -1.48        -1.76
 Overflow, placement                          2,129        2,697
 Overflow, tree after hold repair             5,520        7,127
+Overflow, routing stage (8 rounds)           5,499        7,194
+Setup before the routed repair, slow (ns)    -8.74        -7.79
 Clock nets over eight loads                  4            0
 repair_design after placement                16,938       17,678
                                              buffers      buffers
@@ -193,7 +197,7 @@ repair_design after placement                16,938       17,678
 The corner capacitance makes every net at slow 12% heavier, so the repairs
 add 740 more buffers, and the overflow grows with them. E7's placement stage
 took 36 minutes on four threads against E4's 23 minutes on three, most of it
-in repair_design (25 minutes). E7 was not routed in full here.
+in repair_design (25 minutes). E7 was not routed in detail.
 
 Not run: detailed routing, sign-off and the own checks of any candidate; the
 candidates' routed-estimate setup (no global route with repair was run);
