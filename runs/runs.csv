@@ -37,4 +37,4 @@ G1,2026-12-26,sign-off configuration of 6ef8204 on E4's layout (RTL of 801e459),
 B10,2026-12-26,6ef8204 (RTL of 801e459),24,make ci through .ci/run on a clean clone with an empty HOME (21 min 34 s beside a clock-tree run and an ECO run; the aim is 20 min on an idle machine),68074,1346100,,,,,,,lock design bench coverage mutants pass; early run passes
 P16,2026-12-26,0df33b6 and 206b922 for the trial; fd1d1ba final (RTL of 801e459),24,"ECO stage on a copy of E4's 6_droute.odb, 4 threads: extraction at 1.12/0.88, 68 buffers for slew and capacitance, repair_design, hold repair, incremental global route; stopped in the detailed route's pin access, no 6_eco.odb",68074,1346100,"-5.51 (extracted, before reroute; -5.51 before the ECO)","-2305 (before reroute; -1850 before the ECO)","-0.18 at fast, 118 endpoints (-0.63 and 8052 before; slow 0 endpoints)",,"not routed (E4 enters with 8346 markers)",58 (flow design area report),P16_routed_eco.rst
 B11,2026-12-26,0bae174 (RTL of 801e459),24,make ci through .ci/run on a clean clone with an empty HOME (19 min 35 s beside a four-thread layout run),68074,1346100,,,,,,,lock design bench coverage mutants pass; early run passes; floorplan targets held
-E7,2026-12-26,0bae174 (RTL of 801e459),24,"the landed flow (E4 floorplan, corner capacitance, tree fanout copies) to the clock tree on four threads, then the same global route without repair on its databases",68074,1346100,-1.76 (after the tree; -0.46 at placement),,,7127 (after the tree; 2697 at placement),,,P15_pin_channels.rst
+E7,2026-12-26,0bae174 (RTL of 801e459),24,"the landed flow (E4 floorplan, corner capacitance, tree fanout copies) to the routing stage's global route on four threads (stopped in its setup repair), and the same global route without repair on its databases",68074,1346100,-7.79 (routed estimate before its repair; -1.76 after the tree; -0.46 at placement),,,7194 (routing stage; 7127 after the tree; 2697 at placement),,,P15_pin_channels.rst
