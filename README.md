@@ -111,8 +111,8 @@ the next is of the next floorplan.
   across the column, the data buffer's gated trees). Holding each pin channel to its own cells moved
   the data buffer's shared logic out of the column and raised the overflow to 14,700 to 54,000 (run
   P15, candidates A to C; D did not place), so no candidate was taken. The landed flow (run E7)
-  overflows by 2,697 after placement and 7,127 after the tree, more than E4 because the corner
-  capacitance makes the repairs add about 740 more buffers. A floorplan that gives that shared logic its
+  overflows by 2,697 after placement, 7,127 after the tree and 7,194 in the routing stage, more than
+  E4 because the corner capacitance makes the repairs add about 740 more buffers. A floorplan that gives that shared logic its
   own place (macros on the core's edges, or taller channels on a larger outline) is the next step.
 - Electrical: R6 has 456 slew and 194 capacitance pins over at slow, E4 105 and 33, and SRAM data
   inputs at 1.33 ns slew at typ against their 0.476 ns limit. Four clock buffers of the ports'
