@@ -77,6 +77,10 @@ export GPL_TIMING_DRIVEN := 0
 # that holds GATE_CLONE_MIN_SINKS of them or more. 0 leaves the gates alone.
 export GATE_CLONE_SPAN      := 400
 export GATE_CLONE_MIN_SINKS := 8
+# Registers in a pin channel get their own copy of the gate, so that no gated net joins two channels
+# (E7's placement: 38 gated nets with registers in a channel and elsewhere, 17 with this, each of those
+# with one or two registers at a channel's edge)
+export GATE_CLONE_BY_CHANNEL := 1
 # Setup repair covers this percentage of the violating endpoints, with this many passes on each.
 # With the slew limit in, a further repair of 50% after P6's 5% took 11 minutes on one thread and
 # gave WNS -2.61 ns and TNS -476 ns, against -7.51 and -8,936 (run record P6)

@@ -8,6 +8,9 @@ from collections import defaultdict
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from channels import channel_boxes  # noqa: E402
+
 tech = Tech()
 design = Design(tech)
 design.readDb(os.environ["ODB_IN"])
@@ -16,11 +19,20 @@ dbu = block.getDbUnitsPerMicron()
 span = float(os.environ["GATE_CLONE_SPAN"]) * dbu
 minimum = int(os.environ.get("GATE_CLONE_MIN_SINKS", "8"))
 gate_masters = {"sg13g2_slgcp_1"}
+by_channel = os.environ.get("GATE_CLONE_BY_CHANNEL", "0") == "1"
+channels = channel_boxes(block) if by_channel else {}
 
 
 def centre(inst):
     box = inst.getBBox()
     return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def channel_at(x, y):
+    for channel, (x0, y0, x1, y1) in channels.items():
+        if x0 <= x <= x1 and y0 <= y <= y1:
+            return channel
+    return None
 
 
 # A data buffer gate clocks registers in all three pin channels, so its own tree spans the macro
@@ -35,29 +47,39 @@ for gate in gates:
     if net is None:
         continue
     sinks = [iterm for iterm in net.getITerms() if iterm.getIoType() == "INPUT"]
-    if len(sinks) < 2 * minimum:
-        continue
     points = [centre(iterm.getInst()) for iterm in sinks]
+    if not points:
+        continue
     xs = [p[0] for p in points]
     ys = [p[1] for p in points]
-    if max(max(xs) - min(xs), max(ys) - min(ys)) <= span:
+    zones = {channel_at(x, y) for x, y in points}
+    spans_channels = len(zones) > 1 and zones != {None}
+    if not spans_channels and (len(sinks) < 2 * minimum or max(max(xs) - min(xs), max(ys) - min(ys)) <= span):
         continue
     # Squares of the span, from the lower left of the registers' box
+    # With GATE_CLONE_BY_CHANNEL, the registers in each pin channel get a copy of their own, however
+    # few, because a gated net between two channels can only leave by the channel mouths and turn
+    # round the macros (run E7: seven such nets over the macros after the tree).
     x0, y0 = min(xs), min(ys)
     bins = defaultdict(list)
     for iterm, (x, y) in zip(sinks, points):
-        bins[(int((x - x0) // span), int((y - y0) // span))].append((iterm, x, y))
+        channel = channel_at(x, y)
+        key = ("channel", channel) if channel is not None else (int((x - x0) // span), int((y - y0) // span))
+        bins[key].append((iterm, x, y))
     # Squares with few registers join the nearest larger one
-    large = [key for key, members in bins.items() if len(members) >= minimum]
-    if len(large) < 2:
+    squares = [key for key in bins if key[0] != "channel"]
+    large = [key for key in squares if len(bins[key]) >= minimum]
+    if len(large) + len(bins) - len(squares) < 2:
         continue
-    for key in [k for k in bins if k not in large]:
+    for key in [k for k in squares if k not in large]:
+        if not large:
+            continue
         nearest = min(large, key=lambda k: math.hypot(k[0] - key[0], k[1] - key[1]))
         bins[nearest].extend(bins.pop(key))
     # The original keeps the square nearest to it
     gx, gy = centre(gate)
     keep = min(bins, key=lambda k: min(math.hypot(x - gx, y - gy) for _, x, y in bins[k]))
-    for index, key in enumerate(sorted(k for k in bins if k != keep)):
+    for index, key in enumerate(sorted((k for k in bins if k != keep), key=str)):
         members = bins[key]
         clone = odb.dbInst_create(block, gate.getMaster(), f"{gate.getName()}_clone{index}")
         for pin in ("CLK", "GATE", "SCE"):
