@@ -93,7 +93,11 @@ export PLACE_CHAIN_LIMIT      := 4
 # The kit's fanout limit of 8 holds on clock nets too
 export CTS_CLUSTER_SIZE     := 8
 export CTS_CLUSTER_DIAMETER := 60
-export CTS_BUFFER_DISTANCE  := 100
+# The tree's wires add little delay between buffers 300 um apart (about 4 ps on Metal3 at the layer RC),
+# so its stages are spaced that far. On E7's placement, against 100 um, the register tree's longest
+# path fell from 17 to 9 buffers, the latest clock pin from 4.71 to 4.01 ns at slow, hold buffers from
+# 3,936 to 3,200 and global-route overflow after the tree from 7,127 to 6,374 (run T2).
+export CTS_BUFFER_DISTANCE  := 300
 export CTS_REPAIR_ENDPOINTS := 0.1
 export CTS_REPAIR_PASSES    := 3
 # The SRAM clock pins hang on register-tree leaves after the tree instead of on the builder's macro tree
