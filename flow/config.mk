@@ -18,6 +18,10 @@ export CORE_MARGIN      := 6
 export AREA_GROWTH      := 0.25
 export HOLD_CELL        := sg13g2_dlygate4sd3_1
 export MACRO_COLUMN_TOP := 0.58
+# The macro column in the middle of the core (centre) or against its east edge (east). Against the edge
+# every channel leaves by its west mouth only, and overflow after placement rose from 2,697 to 12,148
+# (run record P18), so the column stays in the middle.
+export MACRO_COLUMN_SIDE := centre
 # The context pair at the bottom or the top of the column, and the context channel's height in um
 # (0 gives the four channels one height). Candidates B to D of run record P15 put the pair at the
 # top, nearest the tracker that writes it, and C and D gave its channel 205 um for the about 520

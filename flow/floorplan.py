@@ -120,13 +120,21 @@ if channel < 40 * dbu:
 print(f"pin channels {channel / dbu:.2f} um, context channel {context_channel / dbu:.2f} um,"
       f" gaps between pairs {back_gap / dbu:.2f} um")
 
+# The column stands in the middle of the core, or against its east edge, where the core is then one
+# region west of the column and every channel opens to the west.
+side = os.environ["MACRO_COLUMN_SIDE"]
+if side not in ("centre", "east"):
+    fail(f"MACRO_COLUMN_SIDE {side} is neither centre nor east")
 center_x = (core.xMin() + core.xMax()) / 2
 site_dbu = round(site_width * dbu)
 y = core.yMin()
 gaps = []
 for position, (macro, orient) in enumerate(stack):
     master = macro.getMaster()
-    x = core.xMin() + snap_down(center_x - master.getWidth() / 2 - core.xMin(), site_dbu)
+    if side == "east":
+        x = core.xMin() + snap_down(core.xMax() - master.getWidth() - core.xMin(), site_dbu)
+    else:
+        x = core.xMin() + snap_down(center_x - master.getWidth() / 2 - core.xMin(), site_dbu)
     macro.setOrient(orient)
     macro.setLocation(int(x), int(y))
     macro.setPlacementStatus("FIRM")
@@ -159,7 +167,8 @@ if strip > 0:
     right = max(box.xMax() for box in buffer_boxes) + halo
     top = max(macro.getBBox().yMax() for macro, _ in stack) + halo
     odb.dbBlockage_create(block, int(left - strip), core.yMin(), int(left), int(top))
-    odb.dbBlockage_create(block, int(right), core.yMin(), int(right + strip), int(top))
+    if side == "centre":
+        odb.dbBlockage_create(block, int(right), core.yMin(), int(right + strip), int(top))
 
 # Rows
 design.evalTclString(f"cut_rows -halo_width_x {setting('MACRO_HALO')} -halo_width_y {setting('MACRO_HALO')}"

@@ -105,9 +105,19 @@ def place(block, design):
                      key=lambda n: (channel_of(n, "axi_", AXI_CHANNELS), bit_order(n)))
     data = sorted((n for n in axi if channel_of(n, "axi_", AXI_CHANNELS) > 2),
                   key=lambda n: (channel_of(n, "axi_", AXI_CHANNELS), bit_order(n)))
-    for name, y in spread(list(reversed(control)), (column_top + 0.04) * height, 0.95 * height, y_pitch).items():
+    # With the column against the east edge, the macros block the edge below the column top, so the
+    # data pins go directly above it and the addresses and write response above them.
+    side = os.environ["MACRO_COLUMN_SIDE"]
+    if side == "east":
+        middle = (column_top + 0.04 + len(data) / len(axi) * (0.93 - column_top)) * height
+        data_span = ((column_top + 0.04) * height, middle)
+        control_span = (middle + 0.01 * height, 0.97 * height)
+    else:
+        data_span = (0.03 * height, column_top * height)
+        control_span = ((column_top + 0.04) * height, 0.95 * height)
+    for name, y in spread(list(reversed(control)), *control_span, y_pitch).items():
         placed[name] = (east_layer, "east", y)
-    for name, y in spread(list(reversed(data)), 0.03 * height, column_top * height, y_pitch).items():
+    for name, y in spread(list(reversed(data)), *data_span, y_pitch).items():
         placed[name] = (east_layer, "east", y)
 
     # South: clk_core at the port strip with the core domain's test and error pins to its west,
@@ -120,8 +130,17 @@ def place(block, design):
     core_side = sorted((n for n in rest if n not in memory_side), key=bit_order)
     south = spread(core_side, 0.03 * width, (strip - 0.03) * width, x_pitch)
     south["clk_core"] = round(strip * width / x_pitch) * x_pitch
-    south.update(spread(sorted(memory_side, key=bit_order), (1 - strip + 0.08) * width, 0.97 * width, x_pitch))
-    south["clk_mem"] = round((1 - strip + 0.04) * width / x_pitch) * x_pitch
+    # Against the east edge the column covers the south edge under the AXI strip, so the memory side's
+    # pins stand just west of the column
+    if side == "east":
+        column_left = min(inst.getBBox().xMin() for inst in block.getInsts() if inst.getMaster().isBlock())
+        memory_span = (column_left - 0.08 * width, column_left - 0.02 * width)
+        clock_mem = column_left - 0.10 * width
+    else:
+        memory_span = ((1 - strip + 0.08) * width, 0.97 * width)
+        clock_mem = (1 - strip + 0.04) * width
+    south.update(spread(sorted(memory_side, key=bit_order), *memory_span, x_pitch))
+    south["clk_mem"] = round(clock_mem / x_pitch) * x_pitch
     for i, (name, x) in enumerate(south.items()):
         placed[name] = (south_layers[i % len(south_layers)], "south", x)
 

@@ -121,8 +121,11 @@ for inst, (kind, key, orient) in zip(by_height, expected_order):
     check(inst.getOrient() == orient, f"macro {name} is {inst.getOrient()}, expected {orient}")
     check(inst.getPlacementStatus() in ("FIRM", "LOCKED"), f"macro {name} is not fixed")
     box = inst.getBBox()
-    centre = (box.xMin() + box.xMax()) / 2
-    check(abs(centre - (core.xMin() + core.xMax()) / 2) < 5 * dbu, f"macro {name} is off the column centre")
+    if settings["MACRO_COLUMN_SIDE"] == "east":
+        check(core.xMax() - box.xMax() < 5 * dbu, f"macro {name} is off the core's east edge")
+    else:
+        centre = (box.xMin() + box.xMax()) / 2
+        check(abs(centre - (core.xMin() + core.xMax()) / 2) < 5 * dbu, f"macro {name} is off the column centre")
     pin_y = [iterm.getBBox().yMin() for iterm in inst.getITerms() if iterm.getMTerm().getSigType() == "SIGNAL"]
     facing_up = sum(pin_y) / len(pin_y) > (box.yMin() + box.yMax()) / 2
     check(facing_up == (orient == "MX"), f"macro {name} has its pins away from its channel")
@@ -188,7 +191,10 @@ for bterm in block.getBTerms():
         check(edge == "south" and layer in settings["PIN_SOUTH_LAYERS"].split(), f"{name} is on {edge} {layer}")
         if name == "clk_core":
             check(abs(x - strip * width) <= 0.05 * width, "clk_core is not beside the port strip")
-        if name == "clk_mem":
+        if name == "clk_mem" and settings["MACRO_COLUMN_SIDE"] == "east":
+            column_left = min(inst.getBBox().xMin() for inst in macros)
+            check(column_left - 0.15 * width <= x < column_left, "clk_mem is not just west of the macro column")
+        elif name == "clk_mem":
             check(x >= (1 - strip) * width, "clk_mem is not under the AXI strip")
 
 # Scan chains

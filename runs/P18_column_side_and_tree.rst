@@ -1,0 +1,113 @@
+P18: the column against the east edge, a taller column, and the tree's spacing
+==============================================================================
+
+After P15 the column stayed as in E4, and E7 (the landed flow with the corner
+capacitance) overflowed global routing by 2,697 after placement and 7,127
+after the tree. P18 is the next round. Every run started from E7's
+synthesized netlist (RTL of 801e459), ran on four threads and was judged by a
+global route without repair (layer adjustments 0.65, 0.5 and 0.15, eight
+congestion rounds) on the database of each stage. No run went to detailed
+routing.
+
+What we counted first
+---------------------
+
+The SRAM abstracts were read to see whether any upright track crosses a
+macro. On the 256x48 macro the Metal4 obstructions are upright stripes 2.3 um
+wide every 5.6 um, and the supply pins VDD!, VDDARRAY! and VSS! (2.8 um wide)
+fill the gaps between them, leaving 0.26 um on either side, less than one
+spacing. Metal2 and Metal3 are covered. So no signal track of Metal2 to Metal4
+crosses a macro, as the floorplan assumes, and Metal5 is the only layer over
+them.
+
+In E7's clock-tree database 5,007 of the 7,101 overflow lie in gcells of zero
+capacity over the macros. Of the rest, 2,042 are horizontal overflow at the
+channel mouths (507 in one 100 um square at the east mouth of channel 2) and
+the remainder vertical overflow in a band just above the column top on its
+west side. The nets over the macros were, after the tree, 54 nets of
+repair_design's wire buffers, 14 gated clock nets of the data buffer and the
+register tree, 15 of its fanout buffers and a few logic nets. Some of the
+wire-buffer nets have both pins west of the column (for example ``net1``, a
+tracker response flag from y 1,769 to 1,024 um at x 380 um), and the router
+sent them through a channel and across a macro because the direct way was full.
+
+Candidates
+----------
+
+E, the column against the east edge (settings ``MACRO_COLUMN_SIDE = east``,
+``MACRO_COLUMN_TOP = 0.62``, a context channel of 200 um, buffer channels of
+166 um, the AXI pins on the east edge above the column and ``clk_mem`` just
+west of it). The core west of the column is one region, so no net has to go
+between a west and an east side. F was E with each channel held to its own
+cells (``CHANNEL_DEPTH = 3``, run record P15). G kept E7's column in the
+middle and raised its top to 0.66 of the core, which gave four channels of
+200 um instead of 147 um.
+
+========================  ==========  ==========  ==========  ==========
+Figure                    E7          E           F           G
+========================  ==========  ==========  ==========  ==========
+Overflow, global          106 (E4)    1,075
+placement
+Setup at placement, ns    -0.46       -0.64       -5.90 [1]   -0.83
+Overflow, placement       2,697       12,148                  5,087
+of it at zero capacity                9,153                   3,877
+Setup after the tree, ns  -1.76       -1.73
+Overflow, after the tree  7,127       18,989
+Hold buffers of the tree  3,936       4,126
+========================  ==========  ==========  ==========  ==========
+
+[1] F was stopped in its second setup repair at that figure (TNS -1,622 ns),
+because E had already failed; it was not routed.
+
+E failed by its one mouth a channel. In the middle, each channel has two
+mouths. Against the edge every net of a channel leaves by its west mouth, and
+cells that serve a channel are placed on the straight line to it, which now
+crosses the macros above it: after placement 220 nets had guides over the
+macros (75 of them wire-buffer nets and 26 fanout-buffer nets of
+repair_design, 20 ``txdat`` flit nets from the channels towards the ports),
+almost all of them upright. G failed the same way: with taller channels more
+logic is placed in them, and more nets leave them upright across a macro.
+Neither floorplan is taken.
+
+Flow changes that were taken
+----------------------------
+
+Clock-gate copies by pin channel. ``flow/gate_clones.py`` gave a gate with
+registers spread over more than 400 um one copy for each 400 um square, and
+squares do not follow the channels. With ``GATE_CLONE_BY_CHANNEL = 1`` the
+registers in each channel get their own copy, however few, and the rest keep
+the squares. On E7's placement 38 gated nets had registers in a channel and
+elsewhere, against 17 with the rule, and each of those 17 has one or two
+registers on a channel's edge. The data buffer's capture gates now have one
+copy a channel (three) where they had four and six by squares.
+
+Tree stages 300 um apart (run T2, on E7's placement). Between buffers 300 um
+apart the wire adds about 4 ps at the layer RC, so the stages were spaced by
+the buffers' delay, not the wire's. Against ``CTS_BUFFER_DISTANCE = 100``:
+
+===================================  ==========  ==========
+E7's placement                       100 um      300 um
+===================================  ==========  ==========
+Longest register-tree path, buffers  17          9
+Latest clock pin at slow, ns         4.71        4.01
+Hold buffers                         3,936       3,200
+Setup after the tree, ns             -1.76       -1.81
+Overflow after the tree              7,127       6,374
+Inner tree buffers over 8 loads      4           110
+===================================  ==========  ==========
+
+The flow's fanout step gives every inner buffer over eight loads copies on
+its input net, so after it no clock net has more than eight loads in either
+run.
+
+Both changes together on a new placement (run E11, commit 9cbf4af): setup
+-0.44 ns at placement and -1.77 ns after the tree, overflow 2,368 and 6,039
+(4,404 of them at zero capacity), 3,658 hold buffers and 56% of the core in
+cells and macros after the tree. So overflow after the tree is 15% lower than
+E7's, and the column still does not route.
+
+Not run
+-------
+
+No candidate went to detailed routing, and E11's clock latency and port skew
+were not measured by sign-off. F and G were not routed after the tree.
