@@ -34,12 +34,12 @@ sent them through a channel and across a macro because the direct way was full.
 Candidates
 ----------
 
-E, the column against the east edge (settings ``MACRO_COLUMN_SIDE = east``,
+E (run E8), the column against the east edge (settings ``MACRO_COLUMN_SIDE = east``,
 ``MACRO_COLUMN_TOP = 0.62``, a context channel of 200 um, buffer channels of
 166 um, the AXI pins on the east edge above the column and ``clk_mem`` just
 west of it). The core west of the column is one region, so no net has to go
 between a west and an east side. F was E with each channel held to its own
-cells (``CHANNEL_DEPTH = 3``, run record P15). G kept E7's column in the
+cells (``CHANNEL_DEPTH = 3``, run record P15, run E9). G (run E10) kept E7's column in the
 middle and raised its top to 0.66 of the core, which gave four channels of
 200 um instead of 147 um.
 
@@ -81,7 +81,7 @@ elsewhere, against 17 with the rule, and each of those 17 has one or two
 registers on a channel's edge. The data buffer's capture gates now have one
 copy a channel (three) where they had four and six by squares.
 
-Tree stages 300 um apart (run T2, on E7's placement). Between buffers 300 um
+Tree stages 300 um apart (run T2, on E7's placement, commit 76f1a4a with the new spacing). Between buffers 300 um
 apart the wire adds about 4 ps at the layer RC, so the stages were spaced by
 the buffers' delay, not the wire's. Against ``CTS_BUFFER_DISTANCE = 100``:
 

@@ -38,3 +38,8 @@ B10,2026-12-26,6ef8204 (RTL of 801e459),24,make ci through .ci/run on a clean cl
 P16,2026-12-26,0df33b6 and 206b922 for the trial; fd1d1ba final (RTL of 801e459),24,"ECO stage on a copy of E4's 6_droute.odb, 4 threads: extraction at 1.12/0.88, 68 buffers for slew and capacitance, repair_design, hold repair, incremental global route; stopped in the detailed route's pin access, no 6_eco.odb",68074,1346100,"-5.51 (extracted, before reroute; -5.51 before the ECO)","-2305 (before reroute; -1850 before the ECO)","-0.18 at fast, 118 endpoints (-0.63 and 8052 before; slow 0 endpoints)",,"not routed (E4 enters with 8346 markers)",58 (flow design area report),P16_routed_eco.rst
 B11,2026-12-26,0bae174 (RTL of 801e459),24,make ci through .ci/run on a clean clone with an empty HOME (19 min 35 s beside a four-thread layout run),68074,1346100,,,,,,,lock design bench coverage mutants pass; early run passes; floorplan targets held
 E7,2026-12-26,0bae174 (RTL of 801e459),24,"the landed flow (E4 floorplan, corner capacitance, tree fanout copies) to the routing stage's global route on four threads (stopped in its setup repair), and the same global route without repair on its databases",68074,1346100,-7.79 (routed estimate before its repair; -1.76 after the tree; -0.46 at placement),,,7194 (routing stage; 7127 after the tree; 2697 at placement),,,P15_pin_channels.rst
+T2,2026-12-26,76f1a4a with CTS_BUFFER_DISTANCE 300 (RTL of 801e459),24,"clock tree on E7's placement, four threads, and a global route without repair on its database",68074,1346100,-1.81 (after the tree; E7 -1.76),,,6374 (after the tree; E7 7127),,,P18_column_side_and_tree.rst
+E8,2026-12-26,"76f1a4a with the floorplan option of 2c65bcf: MACRO_COLUMN_SIDE east, MACRO_COLUMN_TOP 0.62, context channel 200 um (RTL of 801e459)",24,"column against the east edge: clock tree on four threads, and a global route without repair on each stage's database",68074,1346100,-1.73 (after the tree; -0.64 at placement),,,18989 (after the tree; 12148 at placement; 1075 after global placement),,,P18_column_side_and_tree.rst
+E9,2026-12-26,E8 with CHANNEL_DEPTH 3,24,stopped in the second setup repair of placement,68074,1346100,-5.90 (during placement repair),-1622,,,,,P18_column_side_and_tree.rst
+E10,2026-12-26,9cbf4af with MACRO_COLUMN_TOP 0.66 (RTL of 801e459),24,"column to 0.66 of the core, channels of 200 um: placement on four threads and a global route without repair on it",68074,1346100,-0.83 (placement),,,5087 (placement),,,P18_column_side_and_tree.rst
+E11,2026-12-26,9cbf4af (RTL of 801e459),24,"the landed flow with tree stages 300 um apart and gate copies by channel, to the clock tree on four threads, and a global route without repair on each stage's database",68074,1346100,-1.77 (after the tree; -0.44 at placement),,,6039 (after the tree; 2368 at placement),,"56 (after the tree, flow report)",P18_column_side_and_tree.rst
