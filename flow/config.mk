@@ -64,6 +64,10 @@ export MACRO_M5_PITCH  := 15.12
 # the channels, and global routing then overflowed by 14,700 to 54,000; D (depth 5, taller channels)
 # did not place. So it stays off.
 export CHANNEL_DEPTH         := 0
+# Cells in a channel with no pin neighbour in it or on its macros go beside or above the column at
+# each legalisation. On E11's placement that moved 217 cells, most of them wire buffers, and took
+# global-route overflow from 2,368 to 705 with setup unchanged (run record P18, run E12).
+export CHANNEL_PASS_CLEAR    := 1
 export CONTEXT_CHANNEL_DEPTH := 3
 export CHANNEL_MARGIN        := 2
 

@@ -154,7 +154,147 @@ proc join_channel_groups {} {
     puts "$joined new cells joined the channel groups"
 }
 
+# Cells passing through a channel
+# repair_design puts wire buffers on the straight line between a driver and its loads, and where
+# that line crosses the column the legaliser drops them into a channel (E11's placement: 189 of the
+# 192 cells in a channel with no pin neighbour in it). Their nets then leave by the mouths or cross a
+# macro. Such a cell goes to the nearest place beside or above the column, towards its neighbours.
+# Clock-tree cells stay, because moving one after the tree's repair would change its latency.
+proc channel_boxes {} {
+    set block [ord::get_db_block]
+    set pairs [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict lappend pairs [channel_of_inst $inst] [$inst getBBox]
+        }
+    }
+    set boxes [dict create]
+    dict for {channel macros} $pairs {
+        if {$channel eq "" || [llength $macros] != 2} {
+            continue
+        }
+        lassign [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $macros] lower upper
+        dict set boxes $channel [list [expr {min([$lower xMin], [$upper xMin])}] [$lower yMax] \
+            [expr {max([$lower xMax], [$upper xMax])}] [$upper yMin]]
+    }
+    return $boxes
+}
+
+proc clear_channels {} {
+    if {!$::env(CHANNEL_PASS_CLEAR)} {
+        return
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes [channel_boxes]
+    if {[dict size $boxes] == 0} {
+        return
+    }
+    # The buffer macros with their halo and cell-free strips
+    set buffer_boxes [dict values [dict remove $boxes channel_0]]
+    set margin [expr {($::env(MACRO_HALO) + $::env(COLUMN_SIDE_STRIP) + 2) * $dbu}]
+    set left [expr {[tcl::mathfunc::min {*}[lmap b $buffer_boxes {lindex $b 0}]] - $margin}]
+    set right [expr {[tcl::mathfunc::max {*}[lmap b $buffer_boxes {lindex $b 2}]] + $margin}]
+    set sides [list $left]
+    if {$::env(MACRO_COLUMN_SIDE) eq "centre"} {
+        lappend sides $right
+    }
+    set top 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set top [expr {max($top, [[$inst getBBox] yMax])}]
+        }
+    }
+    set top [expr {$top + 4 * $dbu}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER} || [$inst getGroup] ne "NULL"} {
+            continue
+        }
+        set cell [$inst getBBox]
+        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        set own ""
+        dict for {channel box} $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set own $channel
+            }
+        }
+        if {$own eq ""} {
+            continue
+        }
+        # Pin neighbours, and whether one of them is in this channel or is one of its macros
+        lassign [dict get $boxes $own] x0 y0 x1 y1
+        set points {}
+        set inside 0
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$net getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} {
+                    continue
+                }
+                if {[[$neighbour getMaster] isBlock]} {
+                    if {[channel_of_inst $neighbour] eq $own} {
+                        set inside 1
+                    }
+                    continue
+                }
+                set box [$neighbour getBBox]
+                set nx [expr {([$box xMin] + [$box xMax]) / 2}]
+                set ny [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {$nx >= $x0 - 10 * $dbu && $nx <= $x1 + 10 * $dbu && $ny >= $y0 - 10 * $dbu && $ny <= $y1 + 10 * $dbu} {
+                    set inside 1
+                }
+                lappend points [list $nx $ny]
+            }
+            foreach bterm [$net getBTerms] {
+                foreach pin [$bterm getBPins] {
+                    set box [$pin getBBox]
+                    lappend points [list [$box xMin] [$box yMin]]
+                }
+            }
+        }
+        if {$inside || $clock || [llength $points] == 0} {
+            continue
+        }
+        # West, east or above the column, whichever is nearest to the neighbours in all
+        set best ""
+        set mean_x [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}]
+        set mean_y [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]
+        set candidates [list [list [expr {max($left, min($right, $mean_x))}] $top]]
+        foreach side $sides {
+            lappend candidates [list $side [expr {min($mean_y, $top)}]]
+        }
+        foreach candidate $candidates {
+            lassign $candidate cx cy
+            set cost 0
+            foreach p $points {
+                set cost [expr {$cost + abs($cx - [lindex $p 0]) + abs($cy - [lindex $p 1])}]
+            }
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $cx $cy]
+            }
+        }
+        lassign $best cost cx cy
+        set width [[$inst getMaster] getWidth]
+        set cx [expr {$cx == $left ? $cx - $width : $cx}]
+        $inst setLocation [expr {int($cx)}] [expr {int($cy)}]
+        incr moved
+    }
+    puts "$moved cells passing through a pin channel moved beside or above the column"
+}
+
 proc legalize {} {
     join_channel_groups
+    clear_channels
     detailed_placement -max_displacement {1000 200}
 }
