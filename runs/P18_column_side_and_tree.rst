@@ -106,8 +106,38 @@ Both changes together on a new placement (run E11, commit 9cbf4af): setup
 cells and macros after the tree. So overflow after the tree is 15% lower than
 E7's, and the column still does not route.
 
+Cells passing through a channel
+-------------------------------
+
+In E11's placement 192 cells in a channel had no pin neighbour in it or on its
+macros, and 189 of them were repair_design's wire buffers (135 sg13g2_buf_8,
+52 sg13g2_buf_4). repair_design puts them on the straight line between a
+driver and its loads, and where that line crosses the column the legaliser
+drops them into a channel, so both their nets leave the channel by a mouth or
+cross a macro. The flow's ``legalize`` now moves such a cell, before each
+legalisation, to the nearest place beside the column (outside the strips) or
+above it, whichever is nearest to its pin neighbours in all
+(``CHANNEL_PASS_CLEAR``). Clock-tree cells stay where the tree put them.
+
+Run E12 applied it once to E11's placement database and legalised
+(23 s), with no repair after it:
+
+================================  ==========  ==========
+E11's placement                   Before      E12
+================================  ==========  ==========
+Cells moved                                   217
+Cells in a channel without a      192         10
+neighbour in it
+Setup WNS at slow, ns             -0.44       -0.46
+Overflow                          2,368       705
+of it at zero capacity            1,330       473
+Wire length, um                   12,132,799  12,003,645
+================================  ==========  ==========
+
 Not run
 -------
 
 No candidate went to detailed routing, and E11's clock latency and port skew
-were not measured by sign-off. F and G were not routed after the tree.
+were not measured by sign-off. F and G were not routed after the tree. E12
+was judged on one placement database, without the repairs that follow each
+legalisation in the flow, and not after the tree.
