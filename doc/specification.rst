@@ -618,7 +618,21 @@ of its registers, which its enable path pays. Before the placement repairs,
 such a gate gets a copy for every 400 um square that holds eight or more of its
 registers, placed among them and wired to the gate's clock, enable and scan
 enable, so every copy passes the same edges (run P14: 146 copies of 73 gates,
-setup after the tree -1.33 ns instead of -2.42 ns before repair).
+setup after the tree -1.33 ns instead of -2.42 ns before repair). The
+registers in a pin channel get a copy of their own whatever their number,
+because a gated net between two channels has to leave by the mouths and turn
+round the macros. On E7's placement 38 gated nets joined a channel to
+somewhere else, and 17 did with the channel copies, each of them through one
+or two registers at a channel's edge (run record P18).
+
+The tree builder puts a buffer every 300 um along its long branches. Between
+two such buffers the wire adds about 4 ps at the layer RC, so the tree's
+delay is in its buffers, and fewer of them give a shorter and less variable
+insertion delay. Against 100 um, E7's register tree lost eight of its 17
+buffers on the longest path, the latest clock pin came 0.7 ns earlier at the
+slow corner (4.01 ns), and the tree's hold repair needed 3,200 buffers
+instead of 3,936 (run T2). The inner buffers then drive more than eight, and
+get the copies above (110 on that placement).
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -846,7 +860,7 @@ Pin channels
 ~~~~~~~~~~~~
 
 The column does not route yet. The netlist as the global placer leaves it
-routes with an overflow of 106, but the repairs after placement bring it to
+routes with an overflow of 106, but the repairs after placement brought it to
 2,129 and the clock tree to 5,520 (E4, run P15). Most of it lies over the
 macros, on about 110 nets with pins on two sides of a macro: repair_design's
 wire and fanout buffers, the data buffer's gated clock trees and a few logic
@@ -887,11 +901,27 @@ Each mouth holds its own nets, but the nets between the western and the
 eastern shared logic and the buffers that the repairs put on the straight line
 across the column do not fit. Global routing of the candidates overflowed
 by 14,700 to 54,000 against E4's 2,129 to 5,520, and placement lost 1.4 to
-6 ns of setup, so the rule is off and the column is as in E4 (run P15). The
-next floorplan gives the data buffer's shared logic its own place: either a
-column whose channels are tall enough to hold it (about 250 um each, which
-leaves too little room outside the column at 56% utilization), or the macros
-on the core's edges so that the core is one region.
+6 ns of setup, so the rule is off and the column is as in E4 (run P15).
+
+Two other floorplans were tried at global route (run record P18). With the
+column against the east edge of the core (setting ``MACRO_COLUMN_SIDE``), the
+core west of it is one region, but every channel then leaves by its west
+mouth alone, and the cells that serve a channel are placed straight above it:
+overflow after placement was 12,148. A column raised to 0.66 of the core gave
+channels of 200 um, which drew more logic into them, and 5,087. Macros along
+the core's edges were not tried, because the north and south edges offer
+3,604 um for 5,148 um of long sides, and a rotated macro would turn its
+Metal4 supply pins along the Metal5 straps.
+
+The cause that could be removed lies in the repairs. repair_design puts its
+wire buffers on the straight line between a driver and its loads, and where
+that line crosses the column the legaliser drops them into a channel. In
+E11's placement 189 wire buffers stood in channels with no pin neighbour
+there. Before every legalisation the flow moves each cell that has no pin
+neighbour in its channel or on the channel's macros to the nearest place
+beside the column, outside the strips, or above it (setting
+``CHANNEL_PASS_CLEAR``). Clock-tree cells stay. On E11's placement this moved
+217 cells and took overflow from 2,368 to 705 with setup unchanged (run E12).
 
 Pins and layers
 ~~~~~~~~~~~~~~~
