@@ -38,60 +38,138 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none -repair_clock_nets
 
-# Fanout of the tree's inner nets
+# Tree nets: fanout and pin channels
 # The builder holds its leaves to the cluster size but not its inner levels: each port's txdat tree
-# had two buffers driving 16 buffers (runs R6 and E4), against the kit's fanout limit of 8. Such a
-# buffer gets copies beside itself on the same input net, and its loads are shared out by position,
-# so every load keeps the same number of stages from the root.
+# had two buffers driving 16 buffers (runs R6 and E4), against the kit's fanout limit of 8. And a tree
+# buffer whose loads lie in a pin channel and outside it, or in two channels, draws its net through a
+# mouth or across a macro (E11: 114 such clock nets after the tree). Such a buffer gets copies on its
+# own input net, with shares of at most eight loads, so every load keeps the same number of stages
+# from the root. A buffer that drives sinks shares them out by channel and area, each copy at the
+# centre of its share. A copy adds a load to the net above, so the passes repeat up the tree until
+# nothing changes.
 set fanout_limit $::env(CTS_CLUSTER_SIZE)
-set copies 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
+set boxes [channel_boxes]
+set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+set by_channel [expr {$::env(CHANNEL_PASS_CLEAR) && [dict size $boxes] > 0}]
+
+proc zone_of {inst} {
+    global boxes margin by_channel
+    if {!$by_channel} {
+        return outside
     }
+    if {[[$inst getMaster] isBlock]} {
+        return [channel_of_inst $inst]
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict for {channel channel_box} $boxes {
+        lassign $channel_box x0 y0 x1 y1
+        if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
+            return $channel
+        }
+    }
+    return outside
+}
+
+proc split_tree_net {net} {
+    global fanout_limit
+    set block [ord::get_db_block]
     set driver ""
     set loads {}
+    set leaf 0
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] eq "OUTPUT"} {
             set driver [$iterm getInst]
         } elseif {[$iterm getIoType] eq "INPUT"} {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend loads [list $x $y $iterm]
+            lappend loads $iterm
+            if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 1
+            }
         }
     }
-    set count [llength $loads]
-    if {$count <= $fanout_limit || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-        continue
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        return 0
+    }
+    # Only nets that reach sinks are shared out by channel. Inner nets keep their shares beside the
+    # driver, so the branches above keep their balance.
+    set zones [dict create]
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend zones [expr {$leaf ? [zone_of [$iterm getInst]] : "outside"}] [list $x $y $iterm]
+    }
+    set count [tcl::mathop::+ {*}[lmap {zone loads} $zones {llength $loads}]]
+    if {[dict size $zones] < 2 && $count <= $fanout_limit} {
+        return 0
+    }
+    # The driver keeps a share of its own zone, or of the largest
+    set own [expr {$leaf ? [zone_of $driver] : "outside"}]
+    if {![dict exists $zones $own]} {
+        set own [lindex [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $zones] 0]
+    }
+    set shares {}
+    dict for {zone loads} $zones {
+        set loads [lsort -integer -index 0 $loads]
+        set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            if {$zone eq $own && $group == 0} {
+                continue
+            }
+            lappend shares $members
+        }
     }
     set feed [[$driver findITerm A] getNet]
-    set groups [expr {($count + $fanout_limit - 1) / $fanout_limit}]
-    # getITermCount counts the driver too
-    if {[$feed getITermCount] - 1 + $groups - 1 > $fanout_limit} {
-        puts "[$net getName]: $count loads, but [$feed getName] has no room for [expr {$groups - 1}] copies"
-        continue
-    }
-    set loads [lsort -integer -index 0 $loads]
-    set size [expr {($count + $groups - 1) / $groups}]
-    for {set group 1} {$group < $groups} {incr group} {
-        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_copy$group"]
-        set copy_net [odb::dbNet_create $block "[$net getName]_copy$group"]
+    set index 0
+    foreach members $shares {
+        set name "[$driver getName]_share[incr ::tree_shares]"
+        set copy [odb::dbInst_create $block [$driver getMaster] $name]
+        set copy_net [odb::dbNet_create $block "[$net getName]_share$::tree_shares"]
         $copy_net setSigType CLOCK
-        lassign [$driver getLocation] x y
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-        [$copy findITerm A] connect $feed
-        [$copy findITerm X] connect $copy_net
+        set sum_x 0
+        set sum_y 0
         foreach member $members {
-            set iterm [lindex $member 2]
+            lassign $member x y iterm
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
             $iterm disconnect
             $iterm connect $copy_net
         }
-        incr copies
+        if {$leaf} {
+            $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        } else {
+            $copy setLocation {*}[$driver getLocation]
+        }
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect $feed
+        [$copy findITerm X] connect $copy_net
+        incr index
+    }
+    return $index
+}
+
+set ::tree_shares 0
+for {set pass 0} {$pass < 8} {incr pass} {
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            incr added [split_tree_net $net]
+        }
+    }
+    puts "tree pass $pass: $added buffer copies"
+    if {$added == 0} {
+        break
     }
 }
-puts "$copies copies of clock buffers over the fanout limit of $fanout_limit"
-if {$copies > 0} {
+set over 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [lsearch -all -exact [lmap i [$net getITerms] {$i getIoType}] INPUT]] > $fanout_limit} {
+        incr over
+    }
+}
+puts "$::tree_shares copies of tree buffers, $over clock nets over $fanout_limit loads"
+if {$::tree_shares > 0} {
     global_connect
 }
 
