@@ -608,9 +608,15 @@ SRAM clocks on the routed estimate spread 0.33 ns instead of 1.56 ns).
 
 The builder holds its leaves to eight sinks but not its inner levels, and
 each of ports 1 and 3's txdat trees had two buffers that drove 16. The
-clock-tree stage gives such a buffer copies beside it on the same input net
-and shares out its loads by position, so every sink keeps the same number of
-stages from the root (run P15, run T1).
+clock-tree stage gives such a buffer copies on the same input net and shares
+out its loads, so every sink keeps the same number of stages from the root
+(run P15, run T1). A buffer that drives sinks shares them out by pin channel
+and by the area outside the column as well, and each copy stands at the
+centre of its share, so that no leaf net leaves a channel. Inner nets are
+shared out by position, with the copies beside their driver. The split adds
+loads to the net above, so it repeats up the tree until no clock net has more
+than eight (run E13: 135 copies, clock nets that leave a channel down from 114
+to 54).
 
 A gate whose registers lie in several channels, or across 1,000 um of the
 tracker, would otherwise drive one tree over all of them and sit 1.6 ns ahead

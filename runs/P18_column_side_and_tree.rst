@@ -134,10 +134,45 @@ of it at zero capacity            1,330       473
 Wire length, um                   12,132,799  12,003,645
 ================================  ==========  ==========
 
+Tree nets that leave a channel
+------------------------------
+
+After E11's tree, 114 clock nets had loads in a channel and outside it, or in
+two channels: 74 under the data buffer's gates, 29 leaves of the register
+tree. The clock-tree stage now shares out the sinks of each buffer that drives
+sinks by channel and by the area outside, with at most eight in a share, and
+gives each further share a copy of the buffer on the same input net, at the
+centre of its share. Inner nets are split by position only, with the copies
+beside the driver, so the branches above keep their balance. A copy adds a
+load to the net above, and the passes repeat up the tree until no clock net
+has more than eight loads.
+
+Run E13 applied this and the pass-through rule to E11's clock-tree database,
+with no repair after it:
+
+================================  ==========  ==========
+E11's clock tree                  Before      E13
+================================  ==========  ==========
+Tree buffer copies                            135 (119, 16, 0 in three passes)
+Clock nets leaving a channel      114         54
+Clock nets over 8 loads           0           0
+Setup WNS at slow, ns             -1.77       -1.81
+Setup TNS at slow, ns                         -482
+Overflow                          6,039       2,671
+of it at zero capacity            4,404       1,787
+================================  ==========  ==========
+
+The 54 nets left are inner nets of the trees, which are not shared out by
+channel. A first version that shared out inner nets too placed copies deep in
+the channels and took eight passes up to the root; setup fell to -3.23 ns
+before repair, so it was dropped.
+
 Not run
 -------
 
 No candidate went to detailed routing, and E11's clock latency and port skew
 were not measured by sign-off. F and G were not routed after the tree. E12
 was judged on one placement database, without the repairs that follow each
-legalisation in the flow, and not after the tree.
+legalisation in the flow, and not after the tree. E13 was judged on one
+clock-tree database without the tree's repair. Neither went to detailed
+routing.

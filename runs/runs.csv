@@ -44,3 +44,4 @@ E9,2026-12-26,E8 with CHANNEL_DEPTH 3,24,stopped in the second setup repair of p
 E10,2026-12-26,9cbf4af with MACRO_COLUMN_TOP 0.66 (RTL of 801e459),24,"column to 0.66 of the core, channels of 200 um: placement on four threads and a global route without repair on it",68074,1346100,-0.83 (placement),,,5087 (placement),,,P18_column_side_and_tree.rst
 E11,2026-12-26,9cbf4af (RTL of 801e459),24,"the landed flow with tree stages 300 um apart and gate copies by channel, to the clock tree on four threads, and a global route without repair on each stage's database",68074,1346100,-1.77 (after the tree; -0.44 at placement),,,6039 (after the tree; 2368 at placement),,"56 (after the tree, flow report)",P18_column_side_and_tree.rst
 E12,2026-12-26,b6e8046's pass-through rule on E11's placement (RTL of 801e459),24,"the cells passing through a channel moved once and legalised on E11's placement database, no repair, and a global route without repair on it",68074,1346100,-0.46 (placement; E11 -0.44),-2.14,,705 (placement; E11 2368),,,P18_column_side_and_tree.rst
+E13,2026-12-26,e89579d's tree sharing and b6e8046's pass-through rule on E11's tree (RTL of 801e459),24,"the tree buffers' sinks shared out by channel and the cells passing through a channel moved, once, on E11's clock-tree database, no repair, and a global route without repair on it",68074,1346100,-1.81 (after the tree; E11 -1.77),-482,,2671 (after the tree; E11 6039),,,P18_column_side_and_tree.rst
