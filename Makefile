@@ -55,7 +55,7 @@ $(BUILD_DIR)/synth.inputs: FORCE | $(TECH_DIR)/setup.tcl
 	$(call stamp,$(TECH_DIR)/tech.inputs $(RTL_FILES) flow/synth.tcl flow/register_names.py flow/abc.script,$(TRACKER_DEPTH) $(CLOCK_PERIOD))
 
 $(BUILD_DIR)/floorplan.inputs: FORCE
-	$(call stamp,flow/floorplan.tcl flow/floorplan.py flow/pins.py flow/scan.py flow/netlist.py,\
+	$(call stamp,flow/floorplan.tcl flow/floorplan.py flow/pins.py flow/scan.py flow/channels.py flow/netlist.py,\
 	  $(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(AREA_GROWTH) $(HOLD_CELL) \
 	  $(MACRO_COLUMN_TOP) $(CONTEXT_PAIR) $(CONTEXT_CHANNEL) $(MACRO_BACK_GAP) $(MACRO_HALO) $(PORT_STRIP) $(COLUMN_SIDE_STRIP) \
 	  $(PIN_WEST_LAYERS) $(PORT_PIN_SPAN) $(PIN_EAST_LAYER) $(PIN_NORTH_LAYERS) $(PIN_SOUTH_LAYERS) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_MEM))
@@ -67,7 +67,8 @@ $(BUILD_DIR)/gplace.inputs: FORCE
 	$(call stamp,flow/load.tcl flow/sram_hold.py flow/channel_groups.py flow/channels.py flow/gplace.tcl \
 	  flow/scan.py flow/netlist.py $(if $(filter 1,$(GPL_TIMING_DRIVEN)),$(SDC_FILE)),\
 	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(SCAN_CHAINS_CORE) \
-	  $(SCAN_CHAINS_MEM) $(HOLD_CELL) $(CHANNEL_DEPTH) $(CONTEXT_CHANNEL_DEPTH) $(CHANNEL_MARGIN))
+	  $(SCAN_CHAINS_MEM) $(HOLD_CELL) $(CHANNEL_DEPTH) $(CONTEXT_CHANNEL_DEPTH) $(CHANNEL_MARGIN) \
+	  $(GATE_CLONE_SPAN) $(GATE_CLONE_MIN_SINKS) $(GATE_CLONE_BY_CHANNEL))
 
 $(BUILD_DIR)/place.inputs: FORCE
 	$(call stamp,flow/load.tcl flow/place.tcl flow/channel_groups.py flow/channels.py flow/gate_clones.py $(SDC_FILE),\
