@@ -711,8 +711,26 @@ Every flop is a scan flop (``sg13g2_sdfrbpq_1`` and its variants). There are
 eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, shifted at 25 MHz with
 ``scan_en`` and ``test_mode`` high. No chain mixes the two clocks, no chain
 ends on the first stage of a synchronizer, and the chain lengths within one
-clock domain differ by at most 10%. The flow stitches the chains by location
-after global placement, and ``scan_out`` is driven low in the RTL until then.
+clock domain differ by at most 10%. The flow stitches the chains after global
+placement, and ``scan_out`` is driven low in the RTL until then.
+
+The chain order follows the clock tree. Within a domain the flops are grouped
+by the net on their clock pin at stitching time, which is a clock gate's
+output or, for ungated flops, the root clock. Each group is split again by pin
+channel and by 400 um square, in the same way as the placement stage copies a
+clock gate, so that a later copy takes whole groups. The groups are visited in
+serpentine order of their centres, the flops of each group in serpentine order
+by location, and the result is cut into chains of equal length. We do this
+because the gated branches reach their flops up to about 1 ns apart, and a
+shift path from an early branch into a late one misses hold (run R6: 503
+endpoints at the slow corner, -0.83 ns, at scan inputs behind the data
+buffer's gated clocks). The root clock's flops cover the whole core, so they
+are cut into squares like any other group and stitched among the gated groups
+around them rather than in one pass across the die. On run E7's placement 377
+of the 17,860 shift paths join two clock nets (11,989 with a single order by
+location), and 393 after the gates are copied. The price is scan wire, 730 mm
+against 347 mm, because the groups of one register file overlap on the die and
+each is swept on its own.
 
 About 11,000 flops are in ``clk_core`` and 2,000 in ``clk_mem`` (estimates
 from the size table). We plan seven chains in ``clk_core`` and one in
