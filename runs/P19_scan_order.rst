@@ -69,7 +69,7 @@ The gate copies add 16 crossings, where a channel or square of the copies
 does not match a group of the stitching. The scan wire doubles because the
 groups of one register file (the four rxdat slots of a port, the rows of a
 FIFO) overlap on the die and each is swept on its own. That is about 3% of
-E7's 13.3 m of routed wire. `make check-floorplan` passes on the stitched
+the 13.3 m of E7's global route. ``make check-floorplan`` passes on the stitched
 database:
 
 .. code-block:: text
@@ -116,11 +116,12 @@ Design area after the tree (um2)               2,554,237  2,523,836  2,506,991
 =============================================  =========  =========  =========
 
 Most of the endpoints that fail in shift mode are D pins, whose checks the
-shift constraints leave in. The scan inputs are where the order shows: 517 of
-them fail at slow in E7 before the repair, 7 here, and the worst of them
-moves from -0.834 ns to -0.219 ns. After the tree stage no hold endpoint
-fails in shift mode at either corner, against 85 and 293 in E7, with 1,800
-fewer hold buffers. Setup after placement was -0.39 ns at slow (E7 -0.44 ns).
+timer keeps with ``scan_en`` held high. The scan inputs are where the order
+shows. Before the repair 517 of them fail at slow in E7 and 7 here, and the
+worst of them moves from -0.834 ns to -0.219 ns. After the tree stage no hold
+endpoint fails in shift mode at either corner (E7: 85 and 293), with 1,801
+fewer hold buffers than E7 and 1,065 fewer than T2. Setup after placement was
+-0.39 ns at slow (E7 -0.44 ns).
 
 Not run
 -------
@@ -130,6 +131,6 @@ order, so the R6 misses, which sign-off found on the routed layout, are not
 shown to be gone. The scan shift simulation (scripts/scan_shift.py) was not
 run. The chain structure is checked by check_floorplan only. The stitched
 database was made from E7's 3_0_gplace.odb by the stage's own scan.py command,
-not by a rebuild from the netlist, and `make check-floorplan` was run with
+not by a rebuild from the netlist, and ``make check-floorplan`` was run with
 that file held (``-o``). The comparison with T2 does not separate the chain
 order from the gate copies by channel.
