@@ -73,11 +73,11 @@ def band_height(flops, row_height):
     return max(1, round(math.sqrt(3 * area / len(flops)) / row_height)) * row_height
 
 
-def serpentine_order(flops, band_height):
+def serpentine_order(flops, height):
     """Order flops band by band, alternating direction, so each chain stays compact."""
     def key(flop):
         x, y = flop.getLocation()
-        band = y // band_height
+        band = y // height
         return (band, x if band % 2 == 0 else -x)
     return sorted(flops, key=key)
 

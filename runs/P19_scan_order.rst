@@ -82,46 +82,55 @@ Placement and clock tree
 
 The stitched database went through the placement and clock-tree stages of
 this branch (``make -o build/merced_hn/3_1_gplace.odb cts THREADS=4``, 42
-minutes on four threads). Shift-mode hold was then read in a separate
-OpenROAD session with the flow's libraries at both corners,
-constraints/shift.sdc with the clock tree marked as built, the corner RC of
-the technology set-up and ``estimate_parasitics -placement``. We read it on
-4_0_tree.odb (the tree built, before its hold repair) and on 4_cts.odb, and
-in the same way on E7's and T2's databases. E7 built its tree with stages
-100 um apart and its gate copies without the channel rule. T2 is E7's
-placement with the tree at 300 um, as now. Both T2 and this run therefore use
-the same tree settings, but this run also has the gate copies by pin channel,
-which E7 and T2 did not.
+minutes on four threads). For a baseline with the same flow, E7's own
+3_1_gplace.odb (stitched by location) went through the same two stages in a
+build folder of its own (column Base, 40 minutes). Shift-mode hold was then
+read in a separate OpenROAD session with the flow's libraries at both
+corners, constraints/shift.sdc with the clock tree marked as built, the corner
+RC of the technology set-up and ``estimate_parasitics -placement``, on
+4_0_tree.odb (the tree built, before its hold repair) and on 4_cts.odb. E7's
+and T2's databases were read in the same way. E7 built its tree with stages
+100 um apart and its gate copies without the channel rule, and T2 is E7's
+placement with the tree at 300 um. Base and P19 differ only in the chain
+order.
 
-=============================================  =========  =========  =========
-Shift mode, placement estimates                E7         T2         P19
-=============================================  =========  =========  =========
-Chain order                                    location   location   clock
-                                                                     group
-Tree stage spacing, gate copies by channel     100, no    300, no    300, yes
-Before hold repair, slow: WNS (ns)             -0.834     -0.726     -0.520
-Failing endpoints, slow (at SCD)               6,553      5,278      2,520
-                                               (517)      (554)      (7)
-Worst SCD slack, slow (ns)                     -0.834     -0.726     -0.219
-Before hold repair, fast: WNS (ns)             -0.366     -0.314     -0.275
-Failing endpoints, fast (at SCD)               7,811      6,568      4,783
-                                               (881)      (807)      (21)
-Hold buffers of the tree stage                 3,936      3,200      2,135
-After the tree stage, slow: WNS (ns),          -0.176,    -0.139,    +0.069,
-failing endpoints                              85         32         0
-After the tree stage, fast: WNS (ns),          -0.034,    -0.037,    +0.023,
-failing endpoints                              293        704        0
-Setup after the tree, slow, func (ns)          -1.76      -1.81      -1.73
-Design area after the tree (um2)               2,554,237  2,523,836  2,506,991
-=============================================  =========  =========  =========
+=======================================  =========  =========  =========  =========
+Shift mode, placement estimates          E7         T2         Base       P19
+=======================================  =========  =========  =========  =========
+Chain order                              location   location   location   clock
+                                                                          group
+Tree spacing (um), copies by channel     100, no    300, no    300, yes   300, yes
+Before hold repair, slow: WNS (ns)       -0.834     -0.726     -0.474     -0.520
+Failing endpoints, slow                  6,553      5,278      1,514      2,520
+at SCD / at D                            517 /      554 /      577 /      7 /
+                                         5,783      4,633      653        2,461
+Worst SCD slack, slow (ns)               -0.834     -0.726     -0.474     -0.219
+Before hold repair, fast: WNS (ns)       -0.366     -0.314     -0.273     -0.275
+Failing endpoints, fast                  7,811      6,568      4,976      4,783
+at SCD / at D                            881 /      807 /      1,111 /    21 /
+                                         6,571      5,585      3,587      4,677
+Hold buffers of the tree stage           3,936      3,200      3,658      2,135
+After the tree stage, slow: WNS (ns),    -0.176,    -0.139,    -0.078,    +0.069,
+failing endpoints                        85         32         206        0
+After the tree stage, fast: WNS (ns),    -0.034,    -0.037,    -0.023,    +0.023,
+failing endpoints                        293        704        191        0
+Setup after the tree, slow, func (ns)    -1.76      -1.81      -1.77      -1.73
+Design area after the tree (um2)         2,554,237  2,523,836  2,531,926  2,506,991
+=======================================  =========  =========  =========  =========
 
-Most of the endpoints that fail in shift mode are D pins, whose checks the
-timer keeps with ``scan_en`` held high. The scan inputs are where the order
-shows. Before the repair 517 of them fail at slow in E7 and 7 here, and the
-worst of them moves from -0.834 ns to -0.219 ns. After the tree stage no hold
-endpoint fails in shift mode at either corner (E7: 85 and 293), with 1,801
-fewer hold buffers than E7 and 1,065 fewer than T2. Setup after placement was
--0.39 ns at slow (E7 -0.44 ns).
+The scan inputs are where the order shows. Before the repair 577 of them fail
+at slow in Base and 7 here, and the worst of them moves from -0.474 ns to
+-0.219 ns. The tree stage then needs 1,523 fewer hold buffers than Base, and
+no hold endpoint fails in shift mode at either corner after it (Base: 206 and
+191, none of them at a scan input). Setup after placement was -0.39 ns at slow
+(E7 -0.44 ns).
+
+The D pins, whose checks the timer keeps with ``scan_en`` held high, went the
+other way. Before the repair 2,461 of them fail at slow against Base's 653,
+and the worst endpoint of P19 (-0.520 ns) is a D pin of a port 2 response
+slot, whose clock pin is also the latest of the tree (4.45 ns). The repair
+cleared them all, but we have not found why the order moved them, since the
+stage keeps E7's global placement and only the scan nets differ.
 
 Not run
 -------
@@ -132,5 +141,5 @@ shown to be gone. The scan shift simulation (scripts/scan_shift.py) was not
 run. The chain structure is checked by check_floorplan only. The stitched
 database was made from E7's 3_0_gplace.odb by the stage's own scan.py command,
 not by a rebuild from the netlist, and ``make check-floorplan`` was run with
-that file held (``-o``). The comparison with T2 does not separate the chain
-order from the gate copies by channel.
+that file held (``-o``). The cause of the D-pin hold misses before the repair
+was not found.
