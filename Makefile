@@ -70,9 +70,9 @@ $(BUILD_DIR)/gplace.inputs: FORCE
 	  $(SCAN_CHAINS_MEM) $(HOLD_CELL) $(CHANNEL_DEPTH) $(CONTEXT_CHANNEL_DEPTH) $(CHANNEL_MARGIN))
 
 $(BUILD_DIR)/place.inputs: FORCE
-	$(call stamp,flow/load.tcl flow/place.tcl flow/channel_groups.py flow/channels.py flow/gate_clones.py $(SDC_FILE),\
+	$(call stamp,flow/load.tcl flow/place.tcl flow/channel_groups.py flow/channels.py flow/gate_clones.py flow/reset_trees.py $(SDC_FILE),\
 	  $(CHANNEL_DEPTH) $(CONTEXT_CHANNEL_DEPTH) $(CHANNEL_MARGIN) $(GATE_CLONE_SPAN) $(GATE_CLONE_MIN_SINKS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_MAX_SLEW) $(PLACE_REPAIR_ENDPOINTS) $(PLACE_REPAIR_PASSES) \
-	  $(PLACE_CHAIN_LIMIT))
+	  $(PLACE_CHAIN_LIMIT) $(RESET_TREE_FANOUT) $(RESET_TREE_BUFFER) $(RESET_TREE_LEAF_BUFFER) $(RESET_TREE_LEAF_SPAN))
 
 $(BUILD_DIR)/cts.inputs: FORCE
 	$(call stamp,flow/load.tcl flow/cts.tcl $(SDC_FILE),\
@@ -136,7 +136,7 @@ $(BUILD_DIR)/3_1_gplace.odb: $(BUILD_DIR)/2_pdn.odb $(BUILD_DIR)/gplace.inputs
 
 # Repair and legal placement
 # Clock-gate copies go in first, when GATE_CLONE_SPAN is above zero, so that the repairs buffer the
-# enables that now reach them.
+# enables that now reach them. The reset trees follow, ahead of the repairs, which leave them alone.
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_gplace.odb $(BUILD_DIR)/place.inputs
 	@mkdir -p $(REPORT_DIR)
 	ODB_IN=$< ODB_OUT=$(BUILD_DIR)/3_1_groups.odb CHANNEL_STEP=fence \
@@ -145,10 +145,13 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_gplace.odb $(BUILD_DIR)/place.inputs
 ifneq ($(GATE_CLONE_SPAN),0)
 	ODB_IN=$(BUILD_DIR)/3_1_groups.odb ODB_OUT=$(BUILD_DIR)/3_1_clones.odb \
 	  $(OPENROAD_PYTHON) -log $(LOG_DIR)/4_3_clones.log flow/gate_clones.py | tee $(LOG_DIR)/4_3_clones.txt
-	ODB_IN=$(BUILD_DIR)/3_1_clones.odb ODB_OUT=$@ $(OPENROAD) -log $(LOG_DIR)/4_4_place.log flow/place.tcl
+	ODB_IN=$(BUILD_DIR)/3_1_clones.odb ODB_OUT=$(BUILD_DIR)/3_1_resets.odb \
+	  $(OPENROAD_PYTHON) -log $(LOG_DIR)/4_3_reset_trees.log flow/reset_trees.py | grep reset
 else
-	ODB_IN=$(BUILD_DIR)/3_1_groups.odb ODB_OUT=$@ $(OPENROAD) -log $(LOG_DIR)/4_4_place.log flow/place.tcl
+	ODB_IN=$(BUILD_DIR)/3_1_groups.odb ODB_OUT=$(BUILD_DIR)/3_1_resets.odb \
+	  $(OPENROAD_PYTHON) -log $(LOG_DIR)/4_3_reset_trees.log flow/reset_trees.py | grep reset
 endif
+	ODB_IN=$(BUILD_DIR)/3_1_resets.odb ODB_OUT=$@ $(OPENROAD) -log $(LOG_DIR)/4_4_place.log flow/place.tcl
 
 # Clock tree
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/cts.inputs

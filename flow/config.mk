@@ -84,6 +84,17 @@ export PLACE_REPAIR_ENDPOINTS := 50
 export PLACE_REPAIR_PASSES    := 5
 # Rebuffer chains longer than this are taken out after the repairs, and their endpoints repaired again
 export PLACE_CHAIN_LIMIT      := 4
+# Reset release trees
+# A net that drives more RESET_B pins than RESET_TREE_FANOUT gets a buffered tree after global placement,
+# with the kit's fanout limit on every net of it. A leaf drives at most 8 RESET_B pins of 4.8 fF in a
+# box of RESET_TREE_LEAF_SPAN um half-perimeter, with about 300 um of wire some 95 fF, so sg13g2_buf_2
+# gives it a 0.3 ns edge at the slow corner. A span of 100 um took 25% more buffers for 0.1 ns. The
+# levels above drive eight buffers over up to the whole region, a few hundred fF, which sg13g2_buf_8
+# takes with edges under 0.4 ns. 0 leaves the nets to repair_design.
+export RESET_TREE_FANOUT      := 8
+export RESET_TREE_BUFFER      := sg13g2_buf_8
+export RESET_TREE_LEAF_BUFFER := sg13g2_buf_2
+export RESET_TREE_LEAF_SPAN   := 200
 
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too
