@@ -146,10 +146,10 @@ ifneq ($(GATE_CLONE_SPAN),0)
 	ODB_IN=$(BUILD_DIR)/3_1_groups.odb ODB_OUT=$(BUILD_DIR)/3_1_clones.odb \
 	  $(OPENROAD_PYTHON) -log $(LOG_DIR)/4_3_clones.log flow/gate_clones.py | tee $(LOG_DIR)/4_3_clones.txt
 	ODB_IN=$(BUILD_DIR)/3_1_clones.odb ODB_OUT=$(BUILD_DIR)/3_1_resets.odb \
-	  $(OPENROAD_PYTHON) -log $(LOG_DIR)/4_3_reset_trees.log flow/reset_trees.py | grep reset
+	  $(OPENROAD_PYTHON) -log $(LOG_DIR)/4_3_reset_trees.log flow/reset_trees.py | tee $(LOG_DIR)/4_3_reset_trees.txt | grep reset
 else
 	ODB_IN=$(BUILD_DIR)/3_1_groups.odb ODB_OUT=$(BUILD_DIR)/3_1_resets.odb \
-	  $(OPENROAD_PYTHON) -log $(LOG_DIR)/4_3_reset_trees.log flow/reset_trees.py | grep reset
+	  $(OPENROAD_PYTHON) -log $(LOG_DIR)/4_3_reset_trees.log flow/reset_trees.py | tee $(LOG_DIR)/4_3_reset_trees.txt | grep reset
 endif
 	ODB_IN=$(BUILD_DIR)/3_1_resets.odb ODB_OUT=$@ $(OPENROAD) -log $(LOG_DIR)/4_4_place.log flow/place.tcl
 

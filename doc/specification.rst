@@ -677,6 +677,21 @@ after the core side has answered the handshake, so the core side cannot miss a
 short memory reset. A FIFO is emptied at both ends when either reset is
 asserted.
 
+Inside the core side the synchronized reset is copied into 16 region flops
+(a port, the tracker, a quarter of its entries, the data buffer and so on),
+each clocked by ``clk_core`` and bypassed by a mux to ``core_rst_n`` in test
+mode. The release of a region must reach all of its flops within one period,
+less the recovery time (0.48 ns at the slow corner) and the clock skew, and
+the data buffer's region alone has 1,593 flops. The flow therefore builds a
+release tree on every net that drives more than eight reset pins, from the
+global placement and before any repair. The loads are split by position into
+groups of at most eight, the kit's fanout limit, with an ``sg13g2_buf_2`` at
+the centre of each group, and the groups are gathered the same way, with
+``sg13g2_buf_8``, up to one root buffer beside the region's mux. Every flop of
+a region is then the same number of stages from its region flop (four for the
+data buffer, three or four elsewhere). The tree's nets and buffers are marked
+dont_touch in the database, so the later repairs keep them as built.
+
 Minimum length
 ~~~~~~~~~~~~~~
 

@@ -1,11 +1,4 @@
-"""Buffered release trees on the asynchronous reset nets, built from the global placement.
-
-Every net that drives the RESET_B pins of more than RESET_TREE_FANOUT flops loses the buffers that
-earlier steps put on it and gets a tree instead: its loads are split by position into groups of at
-most the fanout, each group gets a buffer at its centre, and the buffers are grouped the same way
-level by level up to one root buffer beside the driver. Every load is then the same number of stages
-from the driver, and the tree's nets and buffers are marked dont_touch so that later repairs keep it.
-"""
+"""Balanced, placed buffer trees on the asynchronous reset nets, run between global placement and repair"""
 
 import math
 import os
@@ -197,6 +190,5 @@ design.evalTclString("global_connect")
 for item in marked:
     item.setDoNotTouch(True)
 design.evalTclString("legalize")
-design.evalTclString("global_connect")
 design.evalTclString("check_placement")
 odb.write_db(db, os.environ["ODB_OUT"])
