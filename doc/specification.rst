@@ -690,7 +690,10 @@ the centre of each group, and the groups are gathered the same way, with
 ``sg13g2_buf_8``, up to one root buffer beside the region's mux. Every flop of
 a region is then the same number of stages from its region flop (four for the
 data buffer, three or four elsewhere). The tree's nets and buffers are marked
-dont_touch in the database, so the later repairs keep them as built.
+dont_touch in the database, so the repairs of the placement and clock-tree
+stages keep them as built. Removal at the fast corner is the closer check,
+because the data buffer's gated registers are clocked up to 1.25 ns after
+their region flop there, while the tree itself takes about 0.6 ns.
 
 Minimum length
 ~~~~~~~~~~~~~~
