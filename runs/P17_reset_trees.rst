@@ -22,9 +22,12 @@ half-perimeter), puts an ``sg13g2_buf_2`` at the centre of each group and
 gathers the buffers the same way with ``sg13g2_buf_8`` up to a root buffer
 beside the driver. The tree's buffers and nets, and the net from the driver to
 the root, are marked dont_touch in OpenDB, so they hold in every later
-session without a command in the stages. OpenDB then refuses any connection to
-them (ODB-0369), which is why the marks are set after global_connect and
-before legalize. On E7's input it built 18 trees:
+session without a command in the stages. OpenDB then refuses any new
+connection to them (a first version stopped with ODB-0369 when it marked each
+buffer as it was made), so the marks are set after global_connect and before
+legalize. With a buffer name that the kit lacks (sg13g2_buf_9) the step prints
+an ERROR line and exits with status 1 before it writes a database. On E7's
+input it built 18 trees:
 
 .. code-block:: text
 
@@ -66,35 +69,37 @@ estimate, now reads:
    reset_tree6_0_14/X (sg13g2_buf_2)                 0.34    6.98
    slack (MET)                                              3.70
 
-which is 1.45 ns from the mux to the pin, where E7's worst at this stage had ten fanout buffers and
-5.4 ns (slack +0.13 ns).
+which is 1.45 ns from the mux to the pin, where E7's worst at this stage had
+ten fanout buffers and 5.4 ns (slack +0.13 ns).
 
-=========================================  ======================  ======================
-Slow corner unless said                    E7                      P17
-=========================================  ======================  ======================
-Placement: recovery WNS                    +0.863 ns               +4.356 ns
-Placement: removal WNS, fast               +0.516 ns               +0.447 ns
-Placement: setup WNS / TNS / endpoints     -0.440 / -1.6 ns / 8    -0.448 / -1.8 ns / 8
-Tree: recovery WNS                         +0.134 ns               +3.704 ns
-Tree: removal WNS, fast                    +0.287 ns               +0.148 ns
-Tree: setup WNS / TNS / endpoints          -1.428 / -387 ns / 1,114  -1.976 / -633 ns / 1,409
-Routed estimate: recovery WNS / TNS        -2.747 / -332 ns        +1.680 / 0 ns
-Routed estimate: recovery endpoints        993                     0
-Routed estimate: removal WNS, slow         +1.494 ns               +0.402 ns
-Routed estimate: removal WNS / TNS, fast   +0.323 / 0 ns           -0.387 / -46.2 ns
-Routed estimate: removal endpoints, fast   0                       209
-Routed estimate: setup WNS / TNS           -8.734 / -5,459 ns      -7.424 / -6,991 ns
-Routed estimate: setup endpoints           4,301                   4,534
-Global-route overflow                      7,241                   6,900
-Buffers on the reset nets, area            2,702, 20,040 um2       2,490, 27,379 um2
-Cells, area after placement                90,889, 2,348,261 um2   90,680, 2,355,927 um2
-Cells, area after the tree                 101,785, 2,554,238 um2  101,245, 2,556,640 um2
-=========================================  ======================  ======================
+========================================  ========================  ========================
+Slow corner unless said                   E7                        P17
+========================================  ========================  ========================
+Placement: recovery WNS                   +0.863 ns                 +4.356 ns
+Placement: removal WNS, fast              +0.516 ns                 +0.447 ns
+Placement: setup WNS / TNS / endpoints    -0.440 / -1.6 ns / 8      -0.448 / -1.8 ns / 8
+Tree: recovery WNS                        +0.134 ns                 +3.704 ns
+Tree: removal WNS, fast                   +0.287 ns                 +0.148 ns
+Tree: setup WNS / TNS / endpoints         -1.428 / -387 ns / 1,114  -1.976 / -633 ns / 1,409
+Routed estimate: recovery WNS / TNS       -2.747 / -332 ns          +1.680 / 0 ns
+Routed estimate: recovery endpoints       993                       0
+Routed estimate: removal WNS, slow        +1.494 ns                 +0.402 ns
+Routed estimate: removal WNS / TNS, fast  +0.323 / 0 ns             -0.387 / -46.2 ns
+Routed estimate: removal endpoints, fast  0                         209
+Routed estimate: setup WNS / TNS          -8.734 / -5,459 ns        -7.424 / -6,991 ns
+Routed estimate: setup endpoints          4,301                     4,534
+Global-route overflow                     7,241                     6,900
+Buffers on the reset nets, area           2,702, 20,040 um2         2,490, 27,379 um2
+Cells, area after placement               90,889, 2,348,261 um2     90,680, 2,355,927 um2
+Cells, area after the tree                101,785, 2,554,238 um2    101,245, 2,556,640 um2
+========================================  ========================  ========================
 
 "Placement" is 3_place.odb on the placement estimate with ideal clocks, "Tree"
 is 4_cts.odb on the placement estimate, and "Routed estimate" is 4_cts.odb
 after the global route. Recovery at fast and removal at slow pass with over
-0.4 ns in every column. Setup leaves the RESET_B pins out. The clock-tree
+0.4 ns in every column. Setup leaves the RESET_B pins out. E7's row in the
+table of runs gives -7.79 ns on the routed estimate from the routing stage
+itself, whose global route follows its SRAM antenna diodes; ours has none. The clock-tree
 stage's own report read E7 at -1.76 ns where our session reads -1.43 ns, and
 P17 at -1.98 ns. P17's worst setup path ends at an SRAM data input whose
 clock arrives 2 ns before the launching flop's, and none of the ten worst
@@ -102,10 +107,22 @@ passes through a tree net, so we take the 0.2 to 0.5 ns of setup lost after
 the tree to come with the clock tree built on the changed placement rather
 than with the release paths.
 
-Recovery is met with 1.68 ns on the routed estimate, but removal at the fast
-corner now fails. The release arrives 3 ns sooner than through E7's chains,
-and the data buffer's gated registers are clocked up to 1.25 ns after their
-region flop at the fast corner:
+Recovery is met with 1.68 ns on the routed estimate. Its worst path takes
+3.5 ns from the mux to the pin (E7: 8.7 ns), most of it in the two inner
+levels of port 0's tree, whose routed nets carry 0.75 and 0.27 pF:
+
+.. code-block:: text
+
+   _101833_/Y (sg13g2_o21ai_1)                       0.203    6.141
+   reset_tree1_root/X (sg13g2_buf_8)                 0.426    6.567
+   reset_tree1_2_2/X (sg13g2_buf_8)                  1.571    8.138
+   reset_tree1_1_23/X (sg13g2_buf_8)                 1.101    9.239
+   reset_tree1_0_181/X (sg13g2_buf_2)                0.386    9.625
+   slack (MET)                                                1.680
+
+Removal at the fast corner now fails. The release is fast, and the data
+buffer's gated registers are clocked up to 1.25 ns after their region flop
+at the fast corner:
 
 .. code-block:: text
 
@@ -126,12 +143,13 @@ clock already pays for.
 What was not run
 ----------------
 
-- No detailed route, extraction or `signoff run`, so the sign-off figures in
+- No detailed route, extraction or ``signoff run``, so the sign-off figures in
   signoff/pending (E4 and R6) stand.
 - The routing stage (flow/groute.tcl) was not run on the trees. Its
-  repair_design and repair_timing skip dont_touch nets, but repair_antennas
-  has to connect a diode to a violating net, and OpenDB refuses that on a
-  dont_touch net (ODB-0373). Whether the stage then stops is untried.
+  repair_design and repair_timing kept them in the earlier stages, but
+  repair_antennas has to connect a diode to a violating net, and OpenDB
+  refuses that on a dont_touch net (ODB-0373). Whether the stage then stops
+  is untried.
 - The ECO stage's hold repair on extracted parasitics meets the same marks.
 - scripts/check_floorplan.py on the new 3_place.odb without --global holds
   the chains, macros, ports and legal placement, and fails on one item: the
