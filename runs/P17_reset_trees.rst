@@ -40,8 +40,10 @@ input it built 18 trees:
 The input of the placement stage has no buffers on the reset nets yet, so
 none were taken out. A leaf span of 100 um gave 3,105 buffers instead of 2,490.
 
-We redid E7's placement stage (``make -o build/merced_hn/3_1_gplace.odb
-place``, 33 min on four threads, of which the trees took 34 s), its clock-tree
+We redid E7's placement stage with the step of commit ba93e29 (the next
+commit changed only its header, its log and a second global_connect that
+connected nothing), ``make -o build/merced_hn/3_1_gplace.odb
+place`` (33 min on four threads, of which the trees took 34 s), its clock-tree
 stage (8 min), and then a global route of the tree database without repair
 (same layer adjustments and eight congestion rounds as the flow, 7 min),
 timed with estimate_parasitics -global_routing at the flow's corner
@@ -136,9 +138,31 @@ dont_touch, and it runs on the placement estimate at the clock-tree stage,
 where removal still passes (+0.148 ns). A uniform delay at the root would buy
 removal with about 2.5 times as much recovery at the slow corner (the delay
 cell's Liberty gives 0.3 ns at fast and 0.75 ns at slow), which by these
-figures leaves about 0.2 ns on each side. A delay ahead of only those leaves whose
-registers are clocked late costs those registers' recovery, which their late
-clock already pays for.
+figures leaves about 0.2 ns on each side. A delay ahead of only those leaves
+whose registers are clocked late costs those registers' recovery, which their
+late clock already pays for.
+
+We tried that once in a scratch session on P17's tree database, outside the
+flow: after the same global route, each of the 53 leaf buffers with a load
+under 0.1 ns of removal slack at fast got one to three
+``sg13g2_dlygate4sd3_1`` ahead of it (0.3 ns each at fast), 83 cells in all,
+followed by legalize and a second full global route.
+
+===========================================  ==================  ==================
+Routed estimate after the tree               P17                 P17, leaf delays
+===========================================  ==================  ==================
+Recovery WNS, slow                           +1.680 ns           +2.046 ns
+Removal WNS / TNS, fast                      -0.387 / -46.2 ns   +0.102 / 0 ns
+Removal endpoints, fast                      209                 0
+Setup WNS / TNS, slow                        -7.424 / -6,991 ns  -6.662 / -7,130 ns
+===========================================  ==================  ==================
+
+Recovery and setup moved too. The second global route reroutes every net,
+so part of that is routing noise, and this one run does not separate the
+two. The flow does not do this yet: the clock-tree stage would need
+the step with a removal margin that covers the growth from its placement
+estimate to the routed one (0.5 ns here), and the run of the placement and
+clock-tree stages with it has not been made.
 
 What was not run
 ----------------
