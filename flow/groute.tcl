@@ -4,6 +4,25 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 set block [ord::get_db_block]
 
+# Reset trees
+# Their dont_touch marks kept the placement and tree repairs off them. The repairs on the routed
+# estimate, the antenna repair and the ECO stage may size them and put buffers and diodes on them
+# (OpenDB refuses a new connection to a marked net), so the marks go here.
+set unmarked 0
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        incr unmarked
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        incr unmarked
+    }
+}
+puts "$unmarked dont_touch marks of the reset trees taken off"
+
 # Antenna diodes at the SRAMs
 # The router's antenna check sees a macro only through its LEF, so every SRAM input and every gate
 # that an SRAM output drives gets a diode beside it before routing.
