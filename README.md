@@ -40,11 +40,23 @@ placement, and that the repairs and the clock tree bring it to 5,520, most of it
 with pins on two sides of a macro. Three candidates that held each pin channel to its own cells
 overflowed by 14,700 to 54,000 and a fourth, with taller channels, did not place, so that rule is
 an option that stays off and E4's floorplan stands.
+The next round (run records P17 to P19) left the floorplan as it is and removed causes in the flow.
+A column against the east edge and a taller column both overflowed more (12,148 and 5,087 after
+placement, against E7's 2,697). What could be removed: repair_design's wire buffers that the
+legaliser dropped into a pin channel they do not serve (189 in one placement) now go beside or above
+the column at every legalisation, the clock-tree buffers that drive sinks share them out by channel,
+the clock gates get a copy for each channel, and the tree's stages stand 300 um apart. With these,
+run R7 (commit e89579d, in progress) overflows by 689 after placement and 2,798 in its routing
+stage's global route, against E7's 2,697 and 7,194, but its routed-estimate setup before repair is
+still -7.65 ns. The reset regions get placed release trees (P17: recovery on the routed estimate
+from -2.75 to +1.68 ns at slow, while removal at fast now misses by 0.39 ns on 209 gated
+registers), and the scan chains follow the clock-gate groups (P19: shift paths between two clock
+nets from 11,989 to 377, no shift-mode hold miss after the tree, 2,135 hold buffers instead of
+3,658). Neither of these two is in R7.
 The bench has two new directed phases and the control mutant 98 is proved equivalent at the pins
 (run B9). An ECO stage on the routed database repairs hold, slew, capacitance and fanout on
 extracted parasitics (run record P16; its reroute has not been run to the end). The hand-off views, the RC correlation and margin reports (doc/reports, from E4) and the
-integration notes were completed for the hand-off. No full `make signoff` has been run since R6;
-the next is of the next floorplan.
+integration notes were completed for the hand-off. No full `make signoff` has finished since R6.
 
 | Area | State |
 |---|---|
@@ -110,14 +122,23 @@ the next is of the next floorplan.
   to 5,520, on about 110 nets with pins on two sides of a macro (repair buffers on the straight line
   across the column, the data buffer's gated trees). Holding each pin channel to its own cells moved
   the data buffer's shared logic out of the column and raised the overflow to 14,700 to 54,000 (run
-  P15, candidates A to C; D did not place), so no candidate was taken. The landed flow (run E7)
-  overflows by 2,697 after placement, 7,127 after the tree and 7,194 in the routing stage, more than
-  E4 because the corner capacitance makes the repairs add about 740 more buffers. A floorplan that gives that shared logic its
-  own place (macros on the core's edges, or taller channels on a larger outline) is the next step.
+  P15, candidates A to C; D did not place), so no candidate was taken. E7 overflowed by 2,697 after
+  placement, 7,127 after the tree and 7,194 in the routing stage. The column against the east edge
+  (12,148 after placement) and a column to 0.66 of the core (5,087) were worse (run record P18).
+  Moving the cells that pass through a channel, sharing the tree's sinks out by channel and spacing
+  the tree's stages 300 um took R7 to 689 after placement and 2,798 in the routing stage, 1,963 of
+  them over the macros on 65 nets (wire buffers, the data buffer's gated trees' inner nets, a few
+  logic nets), with the worst congestion where channel 3 opens to the west below the column top.
 - Electrical: R6 has 456 slew and 194 capacitance pins over at slow, E4 105 and 33, and SRAM data
   inputs at 1.33 ns slew at typ against their 0.476 ns limit. Four clock buffers of the ports'
-  txdat gated trees drove 16 sinks against 8; the tree stage now copies them (run T1, no clock net
-  over 8 loads), which no routed run has used yet.
+  txdat gated trees drove 16 sinks against 8; the tree stage now splits every clock net over eight
+  loads, repeating up the tree (R7: 260 copies, no clock net over 8 loads after the tree).
+- Reset: recovery failed by 1.93 ns (R6) on repair_design's weak buffer chains. The placed release
+  trees (run record P17) meet recovery on the routed estimate, but removal at fast now misses by
+  0.39 ns at the data buffer's gated registers, which are clocked 1.25 ns after their region flop;
+  a delay cell ahead of the 53 leaves concerned fixed it in a scratch session and is not in the flow.
+- Clock tree: the port-register skew (0.62 ns in R6, at most 0.5) and clock-pin slew (1,806 ps, at
+  most 150 at typ) have not been measured by sign-off since R6 and E4.
 - Antennas: 147 nets in R6, 126 in E4, after one round on the routed estimate. The ECO stage has
   up to three rounds after detailed routing, which no run has finished.
 - Layer RC: the table holds R6's extracted values and E4 agrees within 0.7% on every layer, but the
