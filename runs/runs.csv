@@ -45,3 +45,4 @@ E10,2026-12-26,9cbf4af with MACRO_COLUMN_TOP 0.66 (RTL of 801e459),24,"column to
 E11,2026-12-26,9cbf4af (RTL of 801e459),24,"the landed flow with tree stages 300 um apart and gate copies by channel, to the clock tree on four threads, and a global route without repair on each stage's database",68074,1346100,-1.77 (after the tree; -0.44 at placement),,,6039 (after the tree; 2368 at placement),,"56 (after the tree, flow report)",P18_column_side_and_tree.rst
 E12,2026-12-26,b6e8046's pass-through rule on E11's placement (RTL of 801e459),24,"the cells passing through a channel moved once and legalised on E11's placement database, no repair, and a global route without repair on it",68074,1346100,-0.46 (placement; E11 -0.44),-2.14,,705 (placement; E11 2368),,,P18_column_side_and_tree.rst
 E13,2026-12-26,e89579d's tree sharing and b6e8046's pass-through rule on E11's tree (RTL of 801e459),24,"the tree buffers' sinks shared out by channel and the cells passing through a channel moved, once, on E11's clock-tree database, no repair, and a global route without repair on it",68074,1346100,-1.81 (after the tree; E11 -1.77),-482,,2671 (after the tree; E11 6039),,,P18_column_side_and_tree.rst
+B12,2026-12-26,2de367d,24,"CI (.ci/run) on a clean clone with an empty HOME, beside layout runs: make ci passes (check_floorplan all targets held; early sign-off lock, exceptions, constrained, sdc; lock, design, bench, coverage, mutants pass) in 17 min 58 s",,,,,,,,,
