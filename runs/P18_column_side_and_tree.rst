@@ -167,6 +167,40 @@ channel. A first version that shared out inner nets too placed copies deep in
 the channels and took eight passes up to the root; setup fell to -3.23 ns
 before repair, so it was dropped.
 
+The landed flow with the reset trees and the chain order
+--------------------------------------------------------
+
+Run E14 is commit 2de367d, which adds the reset release trees (run record P17)
+and the scan chains in clock-group order (P19) to R7's flow, from R7's
+synthesized netlist to the clock tree on four threads, with a global route
+without repair on each stage's database and the routed-estimate timing on the
+tree's. Run E15 is E14 with the request ports on Metal3 and Metal5 over the top
+half of the west edge (``PORT_PIN_SPAN = 0.5``, ``PIN_WEST_LAYERS = Metal3
+Metal5``), to shorten the request arbiter's gather.
+
+=====================================  ==========  ==========  ==========
+Figure                                 R7          E14         E15
+=====================================  ==========  ==========  ==========
+Setup at placement, ns                 -0.44       -0.40       -0.36
+Overflow, placement                    689         1,003       3,925
+Wire length at placement, mm           11,879      12,339      12,765
+Setup after the tree, ns               -1.96       -1.99
+Hold buffers of the tree               3,942       2,216
+Overflow, after the tree               2,798 [2]   3,674
+Routed-estimate setup, ns              -7.65       -8.39
+Routed-estimate hold at fast, ns       -0.97       -0.89
+Routed-estimate removal at fast, ns    +0.04       -0.49
+Routed-estimate recovery at slow, ns   -3.43       +2.14
+=====================================  ==========  ==========  ==========
+
+[2] In R7's routing stage, after its antenna diodes at the SRAMs, as are its
+routed-estimate figures (before the stage's repair).
+
+The reset trees and the chain order cost about 300 overflow after placement
+and 900 after the tree, and 460 mm of wire. E15 was stopped after placement:
+with the ports in the top half the congestion there rose fourfold, so the
+ports stay over the whole edge.
+
 Not run
 -------
 

@@ -46,3 +46,5 @@ E11,2026-12-26,9cbf4af (RTL of 801e459),24,"the landed flow with tree stages 300
 E12,2026-12-26,b6e8046's pass-through rule on E11's placement (RTL of 801e459),24,"the cells passing through a channel moved once and legalised on E11's placement database, no repair, and a global route without repair on it",68074,1346100,-0.46 (placement; E11 -0.44),-2.14,,705 (placement; E11 2368),,,P18_column_side_and_tree.rst
 E13,2026-12-26,e89579d's tree sharing and b6e8046's pass-through rule on E11's tree (RTL of 801e459),24,"the tree buffers' sinks shared out by channel and the cells passing through a channel moved, once, on E11's clock-tree database, no repair, and a global route without repair on it",68074,1346100,-1.81 (after the tree; E11 -1.77),-482,,2671 (after the tree; E11 6039),,,P18_column_side_and_tree.rst
 B12,2026-12-26,2de367d,24,"CI (.ci/run) on a clean clone with an empty HOME, beside layout runs: make ci passes (check_floorplan all targets held; early sign-off lock, exceptions, constrained, sdc; lock, design, bench, coverage, mutants pass) in 17 min 58 s",,,,,,,,,
+E14,2026-12-26,2de367d (RTL of 801e459),24,"the landed flow with reset trees and chain order, from R7's netlist to the clock tree on four threads; global routes without repair on each stage's database, routed-estimate timing on the tree's",68074,1346100,-8.39 (routed estimate before repair; -1.99 after the tree; -0.40 at placement),-5716,-0.89 at fast (routed estimate); removal -0.49 at fast,3712 (after the tree; 1003 at placement),,"55 (after the tree, flow report)",P18_column_side_and_tree.rst
+E15,2026-12-26,2de367d with PORT_PIN_SPAN 0.5 and PIN_WEST_LAYERS Metal3 Metal5 (RTL of 801e459),24,E14 with the request ports over the top half of the west edge on two layers: placement on four threads and a global route without repair; stopped,68074,1346100,-0.36 (placement),-1.27,,3925 (placement),,,P18_column_side_and_tree.rst
