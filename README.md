@@ -46,9 +46,11 @@ placement, against E7's 2,697). What could be removed: repair_design's wire buff
 legaliser dropped into a pin channel they do not serve (189 in one placement) now go beside or above
 the column at every legalisation, the clock-tree buffers that drive sinks share them out by channel,
 the clock gates get a copy for each channel, and the tree's stages stand 300 um apart. With these,
-run R7 (commit e89579d, in progress) overflows by 689 after placement and 2,798 in its routing
-stage's global route, against E7's 2,697 and 7,194, but its routed-estimate setup before repair is
-still -7.65 ns. The reset regions get placed release trees (P17: recovery on the routed estimate
+run R7 (a clean checkout of b6e8046, from the tree on e89579d; run record R7) overflows by 689 after
+placement and 2,798 in its routing stage's global route, against E7's 2,697 and 7,194, but its
+routed-estimate setup is still -7.65 ns before repair and -5.24 ns after it. Its detailed route
+left 7,199 markers after three passes (E4 8,346), spread over the whole logic area rather than at
+the column, so the router's pass limit is the next thing to lift. The reset regions get placed release trees (P17: recovery on the routed estimate
 from -2.75 to +1.68 ns at slow, while removal at fast now misses by 0.39 ns on 209 gated
 registers), and the scan chains follow the clock-gate groups (P19: shift paths between two clock
 nets from 11,989 to 377, no shift-mode hold miss after the tree, 2,135 hold buffers instead of
@@ -67,7 +69,7 @@ integration notes were completed for the hand-off. No full `make signoff` has fi
 | Testbench | twelve runs, all pass; coverage 100% of lines, 99.68% of branches; mutants 30 of 30 and 16 of 20 in control, of which 98 is proved equivalent at the pins (run B9; R6 passes bench, coverage and mutants) |
 | Constraints | `func` and `shift`; `signoff --early` passes lock, sdc, constrained and exceptions (B8); sdc, constrained and exceptions pass on R6 |
 | Placement | setup WNS -0.07 ns at the slow corner (R6) |
-| Clock tree, routing, GDS | R6: trees built, global route overflow 6,098, detailed route 9,923 markers after three passes, fill, GDS, hand-off views; E4 (5dbd748): overflow 5,499, 8,346 markers |
+| Clock tree, routing, GDS | R6: trees built, global route overflow 6,098, detailed route 9,923 markers after three passes, fill, GDS, hand-off views; E4 (5dbd748): overflow 5,499, 8,346 markers; R7 (e89579d): overflow 2,798, 7,199 markers, not past its ECO stage |
 | Sign-off | R6: SIGNOFF OPEN, 22 checks pass (bench, coverage, mutants, equiv, rtl, gatesim, crossings, structure, power, ir, grid, macros, sdc and more); routing, antenna, drc, lvs, slack, clocks and electrical open in signoff/pending |
 
 ## Targets against results
