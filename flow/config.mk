@@ -124,8 +124,12 @@ export CTS_SRAM_ON_LEAVES   := 1
 export HOLD_MARGIN          := 0.05
 
 # Global routing
-# Capacity given up to the estimate on each layer. Metal2 carries the cells' pin access.
-export GRT_ADJUST_METAL2    := 0.65
+# Capacity given up to the estimate on each layer. Metal2 carries the cells' pin access, but at 0.65
+# it left the estimate too few upright tracks: on E14's tree the router sent short nets north of the
+# column round 1,400 um detours (a nand4_1 with 0.27 pF for 234 um between its pins), overflowed by
+# 3,712 and estimated setup at -8.39 ns. At 0.45 the same tree overflowed by 481 with 900 mm less wire
+# and -4.80 ns (runs E16, E17 of run record P18; 0.30 gave 210 and -5.18 ns).
+export GRT_ADJUST_METAL2    := 0.45
 export GRT_ADJUST_METAL3    := 0.5
 export GRT_ADJUST_UPPER     := 0.15
 # Thirty rounds against overflow took 34 minutes at 90,000 nets and still left 4,125, so the rounds are few

@@ -201,6 +201,32 @@ and 900 after the tree, and 460 mm of wire. E15 was stopped after placement:
 with the ports in the top half the congestion there rose fourfold, so the
 ports stay over the whole edge.
 
+Upright capacity in the estimate
+--------------------------------
+
+E14's worst routed-estimate paths were short nets north of the column that the
+global router had sent round long detours: a sg13g2_nand4_1 at (1,216, 1,992)
+drove 0.27 pF, about 1,400 um of wire, to its one load 234 um below it, with a
+4.8 ns edge, and two more such gates put 8.8 ns into one path. The router gave
+Metal2 only 35% of its tracks (adjustment 0.65), so the estimate had few
+upright tracks outside Metal4. The same global route on E14's tree with
+Metal2 at 0.45 (run E16) and 0.30 (run E17):
+
+==================================  ==========  ==========  ==========
+Metal2 adjustment                   0.65 (E14)  0.45 (E16)  0.30 (E17)
+==================================  ==========  ==========  ==========
+Overflow                            3,712       481         210
+Wire length, mm                     13,424      12,519      12,283
+Routed-estimate setup at slow, ns   -8.39       -4.80       -5.18
+Routed-estimate TNS, ns             -5,716      -4,154      -4,089
+Hold at fast, ns                    -0.89       -0.27       -0.72
+Removal at fast, ns                 -0.49       +0.24       +1.12
+==================================  ==========  ==========  ==========
+
+The flow now gives Metal2 0.45 in the routing and ECO stages. The detailed
+router has more Metal2 wire to place, so its run time and markers must be
+read on the next routed run.
+
 Not run
 -------
 
