@@ -219,8 +219,8 @@ Overflow                            3,712       481         210
 Wire length, mm                     13,424      12,519      12,283
 Routed-estimate setup at slow, ns   -8.39       -4.80       -5.18
 Routed-estimate TNS, ns             -5,716      -4,154      -4,089
-Hold at fast, ns                    -0.89       -0.27       -0.72
-Removal at fast, ns                 -0.49       +0.24       +1.12
+Hold at fast, ns                    -0.89       -0.27       -0.44
+Removal at fast, ns                 -0.49       +0.24       +0.39
 ==================================  ==========  ==========  ==========
 
 The flow now gives Metal2 0.45 in the routing and ECO stages. The detailed
