@@ -197,7 +197,11 @@ Routed-estimate recovery at slow, ns   -3.43       +2.14
 routed-estimate figures (before the stage's repair).
 
 The reset trees and the chain order cost about 300 overflow after placement
-and 900 after the tree, and 460 mm of wire. E15 was stopped after placement:
+and 900 after the tree, and 460 mm of wire. Run E18 placed E14 without the
+reset trees (``RESET_TREE_FANOUT = 0``): overflow 1,049 and 12,294 mm of wire
+after placement, so the chain order accounts for all of it (360 overflow and
+410 mm, about the 380 mm more scan wire that run record P19 counts), and the
+trees for none. E15 was stopped after placement:
 with the ports in the top half the congestion there rose fourfold, so the
 ports stay over the whole edge.
 
