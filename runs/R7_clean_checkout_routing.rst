@@ -35,6 +35,8 @@ Global route, repair   44          overflow 2,798 (1,963 over the macros);
 Detailed route         47          47,102, 8,476 and 7,199 markers after
                                    passes 0 to 2; 113 nets over the antenna
                                    ratio
+ECO                    35          repairs on extracted timing, then stopped
+                                   in its detailed route (below)
 =====================  ==========  ==============================================
 
 A global route without repair on R7's placement database (the flow's
@@ -57,8 +59,42 @@ column's top). Markers spread that way are what a router leaves when it is
 stopped early, not where the global route overflowed, so the next step is to
 let it run on (setting ``DRT_END_ITERATION``).
 
+ECO stage
+---------
+
+The ECO stage timed the routed database on extracted parasitics at 1.12 and
+0.88 times nominal capacitance (2.7 minutes) and repaired it. Its own reports
+give, before and after the repairs, on the extracted timing before the
+reroute:
+
+==============================  ==============  ============
+Extracted timing                Before          Repaired
+==============================  ==============  ============
+Setup WNS at slow, ns           -5.225          -4.893
+Setup endpoints failing         1,879           2,175
+Hold at slow, endpoints         495             0 (+0.051)
+Hold at fast, endpoints         1,453 (-0.955)  0 (+0.050)
+Slew, capacitance and fanout    105, 14, 46     6, 0, 4
+pins over
+==============================  ==============  ============
+
+It then stopped in the first pass of its detailed route, 35 minutes in::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(0.48, 39.48) end=(0.96, 38.64), layer Metal3 on net rn3_txdat_flit[10]
+    make: *** [Makefile:168: build/merced_hn/6_eco.odb] Error 1
+
+on 50 nets: port nets of the request ports' txdat and txrsp flits, SRAM hold
+nets and others. The stage took the wires off every net whose pins changed
+and every net on a cell that moved or changed size, but not off nets that the
+repairs made. insert_buffer and the hold repair split a routed net's wire and
+give the new net part of it, joined to the new buffer by a diagonal piece. The
+stage now takes the wires off every net made after its snapshot too; a rerun
+of the stage on R7's routed database with that change was started before the
+session ended (see the table of runs).
+
 What was not run
 ----------------
 
-R7 was stopped before its ECO stage, fill, GDS and ``signoff run`` could
-finish, so it has no sign-off verdict, and its figures are the flow's own.
+R7 stopped in its ECO stage, so fill, GDS, ``signoff run`` and the project's
+own checks did not run. It has no sign-off verdict, and its figures are the
+flow's own.
