@@ -50,11 +50,18 @@ run R7 (a clean checkout of b6e8046, from the tree on e89579d; run record R7) ov
 placement and 2,798 in its routing stage's global route, against E7's 2,697 and 7,194, but its
 routed-estimate setup is still -7.65 ns before repair and -5.24 ns after it. Its detailed route
 left 7,199 markers after three passes (E4 8,346), spread over the whole logic area rather than at
-the column, so the router's pass limit is the next thing to lift. The reset regions get placed release trees (P17: recovery on the routed estimate
+the column, so the router's pass limit is the next thing to lift. R7's ECO stage repaired hold at
+both corners (1,453 fast endpoints to none) and took setup from -5.23 to -4.89 ns on extracted
+timing, then stopped in its detailed route on diagonal wire pieces that the buffer insertion had
+left on 50 new nets (DRT-1010); the stage now clears those nets' wires too (run record R7). After
+R7, the global route gives Metal2 0.45 of its capacity instead of 0.65: on E14's tree the router
+had sent short nets north of the column round 1,400 um detours, and overflow fell from 3,712 to
+481 and routed-estimate setup from -8.39 to -4.80 ns (runs E16 and E17). The reset regions get placed release trees (P17: recovery on the routed estimate
 from -2.75 to +1.68 ns at slow, while removal at fast now misses by 0.39 ns on 209 gated
 registers), and the scan chains follow the clock-gate groups (P19: shift paths between two clock
 nets from 11,989 to 377, no shift-mode hold miss after the tree, 2,135 hold buffers instead of
-3,658). Neither of these two is in R7.
+3,658, for about 380 mm more scan wire and 360 more overflow after placement, run E18). Neither of
+these two is in R7.
 The bench has two new directed phases and the control mutant 98 is proved equivalent at the pins
 (run B9). An ECO stage on the routed database repairs hold, slew, capacitance and fanout on
 extracted parasitics (run record P16; its reroute has not been run to the end). The hand-off views, the RC correlation and margin reports (doc/reports, from E4) and the
