@@ -147,9 +147,7 @@ foreach inst [$block getInsts] {
     dict set cell_state [$inst getId] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set net_pins [dict create]
-set old_nets [dict create]
 foreach net [$block getNets] {
-    dict set old_nets [$net getId] 1
     if {[$net getWire] ne "NULL"} {
         dict set net_pins [$net getId] [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
     }
@@ -262,15 +260,16 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# insert_buffer on a routed net splits its wire and gives the new net a part of it, joined to the new
-# buffer's pin by a diagonal segment, which the detailed router refuses (DRT-1010 on 50 nets in run
-# R7, which then stopped). So every net made after the snapshot loses its wire as well.
+# The detailed router reads back its own wires to block ports and SRAM pins as diagonal pieces and
+# stops (DRT-1010 on 50 such nets in run R7, and again with every net that the repairs made cleared).
+# Those nets are routed again from their guides.
 foreach net [$block getNets] {
     set id [$net getId]
     if {[dict exists $net_pins $id]
         && [dict get $net_pins $id] ne [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]} {
         lappend changed $net
-    } elseif {![dict exists $net_pins $id] && ![dict exists $old_nets $id] && [$net getWire] ne "NULL"} {
+    } elseif {[$net getSigType] ni {POWER GROUND} && ([llength [$net getBTerms]] > 0
+              || [llength [lsearch -all -inline -exact [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] isBlock}] 1]] > 0)} {
         lappend changed $net
     }
 }

@@ -83,14 +83,20 @@ It then stopped in the first pass of its detailed route, 35 minutes in::
     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(0.48, 39.48) end=(0.96, 38.64), layer Metal3 on net rn3_txdat_flit[10]
     make: *** [Makefile:168: build/merced_hn/6_eco.odb] Error 1
 
-on 50 nets: port nets of the request ports' txdat and txrsp flits, SRAM hold
-nets and others. The stage took the wires off every net whose pins changed
-and every net on a cell that moved or changed size, but not off nets that the
-repairs made. insert_buffer and the hold repair split a routed net's wire and
-give the new net part of it, joined to the new buffer by a diagonal piece. The
-stage now takes the wires off every net made after its snapshot too; a rerun
-of the stage on R7's routed database with that change was started before the
-session ended (see the table of runs).
+on 50 nets: port nets of the request ports' txdat and txrsp flits, and nets
+that end at an SRAM pin. The stage had taken the wires off every net whose
+pins changed and every net on a cell that moved or changed size (9,559 nets).
+A first guess, that the buffer insertion leaves part of a split wire on the
+nets it makes, was wrong: a rerun of the stage on R7's routed database that
+also cleared every net made after its snapshot cleared the same 9,559 nets and
+stopped the same way 35 minutes in (36 DRT-1010 lines, for example
+``sram_hold_net_395`` from (912.39, 802.45) to (912.96, 804.30) at the pin edge
+of the bank 0 slice 1 macro). R7's routed database itself has no diagonal
+piece on any of its 102,277 wires when its segments are decoded, so the router
+writes its pin access to ports and SRAM pins in a form that it cannot read
+back. The stage now takes the wires off every net with a block port or an
+SRAM pin as well (4,941 nets on R7's database, counted in a scratch session),
+so that those are routed again from their guides. That version has not run.
 
 What was not run
 ----------------
