@@ -52,8 +52,9 @@ routed-estimate setup is still -7.65 ns before repair and -5.24 ns after it. Its
 left 7,199 markers after three passes (E4 8,346), spread over the whole logic area rather than at
 the column, so the router's pass limit is the next thing to lift. R7's ECO stage repaired hold at
 both corners (1,453 fast endpoints to none) and took setup from -5.23 to -4.89 ns on extracted
-timing, then stopped in its detailed route on diagonal wire pieces that the buffer insertion had
-left on 50 new nets (DRT-1010); the stage now clears those nets' wires too (run record R7). After
+timing, then stopped in its detailed route (DRT-1010, diagonal pieces on 50 nets to ports and SRAM
+pins, which the router cannot read back from its own routing). The stage now routes every net to a
+port or an SRAM pin again from its guides; that version has not run (run record R7). After
 R7, the global route gives Metal2 0.45 of its capacity instead of 0.65: on E14's tree the router
 had sent short nets north of the column round 1,400 um detours, and overflow fell from 3,712 to
 481 and routed-estimate setup from -8.39 to -4.80 ns (runs E16 and E17). The reset regions get placed release trees (P17: recovery on the routed estimate
