@@ -124,8 +124,10 @@ integration notes were completed for the hand-off. No full `make signoff` has fi
   times it on extracted parasitics scaled per corner and repairs hold, slew, capacitance and fanout.
   On E4, measured before its reroute: hold at fast -0.629 to -0.181 ns (8,052 to 118 endpoints), at
   slow met; slew, capacitance and fanout pins 106, 35, 36 to 2, 0, 4; setup TNS -1,850 to -2,305 ns
-  at an unchanged WNS; area 56 to 58%. No trial finished the reroute, so the stage has no routed
-  figure yet; `make signoff` now runs it between detailed routing and fill.
+  at an unchanged WNS; area 56 to 58%. On R7 it met hold at both corners (1,453 fast and 495 slow
+  endpoints to none) on extracted timing. No run finished the reroute: R7's stopped on DRT-1010 at
+  port and SRAM nets, and the rule that reroutes those nets from their guides has not run yet.
+  `make signoff` runs the stage between detailed routing and fill.
 - Routing and floorplan: overflow 6,098 in R6 and 5,499 in E4, most of it over the macro column;
   the detailed router leaves 8,346 to 9,923 markers and 2,577 to 3,117 shorts. E4's netlist routes
   with an overflow of 106 after global placement; the repairs bring it to 2,129 and the clock tree
