@@ -48,7 +48,7 @@ E13,2026-12-26,e89579d's tree sharing and b6e8046's pass-through rule on E11's t
 B12,2026-12-26,2de367d,24,"CI (.ci/run) on a clean clone with an empty HOME, beside layout runs: make ci passes (check_floorplan all targets held; early sign-off lock, exceptions, constrained, sdc; lock, design, bench, coverage, mutants pass) in 17 min 58 s",,,,,,,,,
 E14,2026-12-26,2de367d (RTL of 801e459),24,"the landed flow with reset trees and chain order, from R7's netlist to the clock tree on four threads; global routes without repair on each stage's database, routed-estimate timing on the tree's",68074,1346100,-8.39 (routed estimate before repair; -1.99 after the tree; -0.40 at placement),-5716,-0.89 at fast (routed estimate); removal -0.49 at fast,3712 (after the tree; 1003 at placement),,"55 (after the tree, flow report)",P18_column_side_and_tree.rst
 E15,2026-12-26,2de367d with PORT_PIN_SPAN 0.5 and PIN_WEST_LAYERS Metal3 Metal5 (RTL of 801e459),24,E14 with the request ports over the top half of the west edge on two layers: placement on four threads and a global route without repair; stopped,68074,1346100,-0.36 (placement),-1.27,,3925 (placement),,,P18_column_side_and_tree.rst
-R7,2026-12-26,"b6e8046, from the clock tree on e89579d (RTL of 801e459)",24,"make signoff from a clean checkout, 8 threads: synthesis to detailed route (three passes); stopped in or after the ECO stage, no sign-off",68074,1346100,-5.24 (routed estimate after repair; -7.65 before; -1.96 after the tree; -0.44 at placement),-2148,,2798 (routing stage; 689 at placement),"7199 router markers after pass 2 (47102, 8476 before); 113 antenna nets","57 (routing stage, flow report)",R7_clean_checkout_routing.rst
+R7,2026-12-26,"b6e8046, from the clock tree on e89579d (RTL of 801e459)",24,"make signoff from a clean checkout, 8 threads: synthesis to detailed route (three passes); the ECO stage repaired hold at both corners on extracted timing and stopped in its detailed route (DRT-1010), no sign-off",68074,1346100,-5.24 (routed estimate after repair; -7.65 before; -1.96 after the tree; -0.44 at placement),-2148,,2798 (routing stage; 689 at placement),"7199 router markers after pass 2 (47102, 8476 before); 113 antenna nets","57 (routing stage, flow report)",R7_clean_checkout_routing.rst
 E16,2026-12-26,2de367d with GRT_ADJUST_METAL2 0.45 (RTL of 801e459),24,"a global route without repair on E14's clock-tree database, Metal2 adjustment 0.45, and its routed-estimate timing",68074,1346100,-4.80 (routed estimate before repair; E14 -8.39),-4154,-0.27 at fast; removal +0.24,481 (E14 3712),,,P18_column_side_and_tree.rst
 E17,2026-12-26,2de367d with GRT_ADJUST_METAL2 0.30 (RTL of 801e459),24,as E16 with Metal2 adjustment 0.30,68074,1346100,-5.18 (routed estimate before repair),-4089,-0.44 at fast; removal +0.39,210,,,P18_column_side_and_tree.rst
 E18,2026-12-26,2de367d with RESET_TREE_FANOUT 0 (RTL of 801e459),24,E14 without the reset trees: placement on four threads and a global route without repair on it; stopped,68074,1346100,-0.39 (placement),,,1049 (placement),,,P18_column_side_and_tree.rst
