@@ -143,9 +143,11 @@ export GRT_HOLD_REPAIR           := 0
 export GRT_ANTENNA_ITERATIONS    := 1
 
 # Detailed routing
-# The router stops after its pass of this number (the first is 0) and the markers left are counted. On the
-# congested layout each pass takes about 20 minutes, and the third left a few thousand markers.
-export DRT_END_ITERATION := 2
+# The router stops after its pass of this number (the first is 0) and the markers left are counted. Each
+# of the first three passes took 14 to 17 minutes on eight threads and left 47,102, 8,476 and 7,199
+# markers spread over the logic area (run R7), which is a router stopped early, so it now runs three
+# passes more; it is not run to convergence while global routing overflows.
+export DRT_END_ITERATION := 5
 
 # ECO
 # The routed database is timed on extracted parasitics, with the capacitance scaled per corner as
@@ -162,5 +164,6 @@ export ECO_HOLD_SETUP_MARGIN := 0
 # routing stage's cap while global routing overflows, so that a congested layout ends with its
 # markers counted; the run to convergence waits for a floorplan that routes.
 export ECO_DRT_END_ITERATION := 2
-# Rounds of antenna repair and detailed routing after the first route
-export ECO_ANTENNA_ROUNDS  := 3
+# Rounds of antenna repair and detailed routing after the first route. Each round is a detailed route of
+# the whole block (about 45 minutes on eight threads with three passes), so one round is run.
+export ECO_ANTENNA_ROUNDS  := 1
