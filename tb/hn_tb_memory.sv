@@ -81,6 +81,8 @@ module hn_tb_memory (
   logic [1:0] write_error [line_t];
   logic [63:0] ruser_flip [line_t];
   int read_latency_line [line_t];
+  // BRESPs with these IDs and no write behind them, which AXI4 forbids, in free B slots
+  int stray_b_ids [$];
 
   // Contents
   logic [511:0] store_data [line_t];
@@ -99,6 +101,7 @@ module hn_tb_memory (
   longint cycle = 0;
   int w_count = 0;
   bit b_active = 1'b0;
+  bit b_stray = 1'b0;
   burst_t b_item;
   bit r_active = 1'b0;
   request_t r_item;
@@ -253,6 +256,8 @@ module hn_tb_memory (
     end
     w_count = 0;
     b_active = 1'b0;
+    b_stray = 1'b0;
+    stray_b_ids.delete();
     r_active = 1'b0;
     r_beat = 0;
     aw_was_stalled = 1'b0;
@@ -395,6 +400,10 @@ module hn_tb_memory (
       end
 
       // B channel
+      if (b_active && b_stray && bvalid && bready) begin
+        b_active = 1'b0;
+        b_stray = 1'b0;
+      end
       if (b_active && bvalid && bready) begin
         axi_event_t event_item;
         event_item = '0;
@@ -407,6 +416,12 @@ module hn_tb_memory (
         write_id_busy[b_item.request.id] = 1'b0;
         close_line(b_item.request.line);
         b_active = 1'b0;
+      end
+      if (!b_active && stray_b_ids.size() > 0) begin
+        b_active = 1'b1;
+        b_stray = 1'b1;
+        bid_next = 6'(stray_b_ids.pop_front());
+        bresp_next = AXI_OKAY;
       end
       if (!b_active) begin
         int chosen;

@@ -471,6 +471,8 @@ module merced_hn_tb;
   int dat_sent [PORTS][$];
   bit dat_hold [PORTS];
   bit fwd_hold = 1'b0;
+  // Writes whose entries were sent a BRESP without a write, and which are owed a Comp for it
+  bit stray_comp_owed [int];
   int dat_passed [PORTS];
   int held_snp [PORTS];
   int held_fwd = 0;
@@ -1310,6 +1312,14 @@ module merced_hn_tb;
           OP_WRITE_NO_SNP_FULL, OP_WRITE_NO_SNP_PTL, OP_WRITE_UNIQUE_FULL, OP_WRITE_UNIQUE_PTL: begin
             if (flit.resp != ST_I)
               fail($sformatf("Comp for %s grants state %0d", describe(key), flit.resp));
+            // The entry takes a BRESP without a write as its own, and the write goes on
+            if (stray_comp_owed.exists(key)) begin
+              if (!t.dbid_seen || e.aw_seen || flit.resp_err != ERR_OK)
+                fail($sformatf("Comp for %s after a BRESP without a write has resp_err %0d (DBIDResp %0b, AW %0b)",
+                               describe(key), flit.resp_err, t.dbid_seen, e.aw_seen));
+              stray_comp_owed.delete(key);
+              return;
+            end
             if (!t.dbid_seen) begin
               // A snoop timeout completes a WriteUnique in place of its DBIDResp
               if (!(is_coherent(t.opcode) && flit.resp_err == ERR_NDERR && timeout_possible(flit.dbid)))
@@ -3334,6 +3344,15 @@ module merced_hn_tb;
     wait_quiet();
   endtask
 
+  function automatic int count_dbid(ref int keys [$]);
+    int count;
+    count = 0;
+    foreach (keys[i])
+      if (txns[keys[i]].dbid_seen)
+        count++;
+    return count;
+  endfunction
+
   // Retries, quotas and grants
   function automatic int count_retried(ref int keys [$]);
     int count;
@@ -4647,6 +4666,33 @@ module merced_hn_tb;
     send(3, OP_WRITE_NO_SNP_FULL, line);
     key = last_key;
     wait_done(key);
+
+    phase("A BRESP without a write to every entry while its WriteNoSnpFull waits for data: Comp at once, then the write and its own Comp");
+    fresh_start();
+    for (int p = 0; p < PORTS; p++)
+      dat_hold[p] = 1'b1;
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      send(i % PORTS, OP_WRITE_NO_SNP_FULL, NEW_LINE);
+      keys.push_back(last_key);
+    end
+    for (int i = 0; i < 300 && count_dbid(keys) < TRACKER_DEPTH; i++)
+      tick();
+    if (count_dbid(keys) < TRACKER_DEPTH)
+      fail($sformatf("bench: %0d of %0d writes had their DBIDResp within 300 cycles", count_dbid(keys), TRACKER_DEPTH));
+    foreach (keys[i])
+      if (txns[keys[i]].dbid_seen) begin
+        stray_comp_owed[keys[i]] = 1'b1;
+        u_memory.stray_b_ids.push_back(int'(txns[keys[i]].entry));
+      end
+    for (int i = 0; i < 400 && stray_comp_owed.size() > 0; i++)
+      tick();
+    foreach (stray_comp_owed[key])
+      fail($sformatf("no Comp for %s within 400 cycles of a BRESP without a write", describe(key)));
+    stray_comp_owed.delete();
+    tick(8);
+    for (int p = 0; p < PORTS; p++)
+      dat_hold[p] = 1'b0;
+    wait_all(keys);
 
     phase("Bad parity from a requester goes to memory unchanged and comes back as DERR");
     fresh_start();
