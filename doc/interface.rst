@@ -593,11 +593,11 @@ and the home node does not check that such a write is outstanding. A
 subordinate that sends a BRESP for an ID with no write outstanding breaks
 AXI4, and the home node raises no flag for it (``err_axi`` still follows the
 response field). When that entry holds a WriteNoSnp or WriteUnique that has
-had its DBIDResp and waits for its data, the requester gets Comp with the
-BRESP's error at once. The entry still takes the four data beats and writes
-the line to memory, and the BRESP of that write gives a second Comp. For an
-entry in any other state the outcome is not defined, because such a BRESP
-also marks a slot of the write order as answered.
+had its DBIDResp and waits for its data, the requester gets Comp at once
+(NDERR when the BRESP is not OKAY). The entry still takes the four data beats
+and writes the line to memory, and the BRESP of that write gives a second
+Comp. For an entry in any other state the outcome is not defined, because
+such a BRESP also marks a slot of the write order as answered.
 
 Resets
 ------
