@@ -29,11 +29,20 @@ MACRO_STUB = """module RM_IHPSG13_1P_{rows}x{bits}_c2_bm_bist (
 endmodule
 """
 
+# Units cut out as well in the reduced model of a proof that names it. The units that are kept
+# are the tracker, the snoop unit, the data buffer, the memory issue and the read-out, which
+# between them make and use every input and output of an entry, and the top level's own
+# registers. The data buffer must stay, because the read-out takes the entry's forwarded beat
+# from it both one-hot and as an index, and free inputs in their place would disagree.
+REDUCED_CUT = ["hn_port", "hn_req_arb", "hn_config", "hn_retry", "hn_ctx"]
+
 # Each mutant is drawn in one tracker entry. The gate copy of the tracker passes the entry's
-# index to its entries, and only that entry takes the change. Number 0 is no mutant of the
-# draw but a change that the pins show within a few cycles, and its proof must fail.
+# index to its entries, and only that entry takes the change. "check" is no mutant of the
+# draw but a change that the pins show within a few cycles, and its proof must fail. In the
+# reduced model every other entry is cut out too, and "check-reduced" is its own change of
+# that kind, in the same entry and register as mutant 100.
 MUTANTS = {
-    0: {
+    "check": {
         "entry": 0,
         "change": "entry 0 asks for a response in every cycle, which the proof must find",
         "expect": "FAIL",
@@ -41,7 +50,7 @@ MUTANTS = {
         "old": "  assign response_pending = response_due && !fresh;\n",
         "new": "  assign response_pending = (response_due && !fresh) || MUTATED;\n",
     },
-    98: {
+    "98": {
         "entry": 13,
         "change": "u_entry.valid stuck at 1 as the condition of 'end else if (valid)' in the logic of "
                   "next_beat_error (hn_tracker_entry.sv line 353)",
@@ -51,17 +60,29 @@ MUTANTS = {
                   "      next_beat_error = (beat_error & ~read_beat_id) | (read_beat_id & {4{read_error}});\n"
                   "    end\n\n",
     },
-    100: {
+    "check-reduced": {
+        "entry": 19,
+        "change": "entry 19 sets bit 0 of send_error when its memory read is issued, so its CompData "
+                  "carries resp_err 1, which the proof must find",
+        "expect": "FAIL",
+        "reduced": True,
+        "old": "      if (read_beat) begin\n",
+        "insert": "      if (MUTATED && read_issued) begin\n"
+                  "        next_send_error[0] = 1'b1;\n"
+                  "      end\n\n",
+    },
+    "100": {
         "entry": 19,
         "change": "bit 0 of next_send_error stuck at 1 after 'if (read_shared || read_unique)' in the "
                   "timeout branch (hn_tracker_entry.sv line 455)",
         "expect": "PASS",
+        "reduced": True,
         "old": "      // Memory read\n",
         "insert": "      if (MUTATED && fire) begin\n"
                   "        next_send_error[0] = 1'b1;\n"
                   "      end\n\n",
     },
-    102: {
+    "102": {
         "entry": 5,
         "change": "data_wait stuck at 0 as the held value of 'next_data_wait = 1'b1' after "
                   "response_sent (hn_tracker_entry.sv line 511)",
@@ -109,7 +130,7 @@ def gates_to_enables(text):
     return text
 
 
-def write_copy(folder, mutant):
+def write_copy(folder, mutant, mutated):
     folder.mkdir(parents=True, exist_ok=True)
     for name in rtl_files():
         text = (ROOT / name).read_text()
@@ -118,39 +139,58 @@ def write_copy(folder, mutant):
         (folder / pathlib.Path(name).name).write_text(text)
     stubs = MACRO_STUB.format(rows=256, bits=48, address=7, top=47) + MACRO_STUB.format(rows=64, bits=64, address=5, top=63)
     stubs += "module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);\nendmodule\n"
-    (folder / "macros.sv").write_text(stubs)
-    if mutant is None:
-        return
     spec = MUTANTS[mutant]
     entry = folder / "hn_tracker_entry.sv"
     text = entry.read_text()
+
+    # The cut entries keep the entry's port list and lose its body
+    if spec.get("reduced"):
+        header = text[text.index("module hn_tracker_entry"):text.index("\n);\n") + 4]
+        stubs += header.replace("module hn_tracker_entry", "module hn_tracker_entry_cut", 1) + "endmodule\n"
+    (folder / "macros.sv").write_text(stubs)
+
     text = text.replace("  parameter int TRACKER_DEPTH = 32\n) (",
                         "  parameter int TRACKER_DEPTH = 32,\n  parameter bit MUTATED = 1'b0\n) (", 1)
     if text.count(spec["old"]) != 1:
         sys.exit(f"mutant {mutant}: the place of the change was not found once in hn_tracker_entry.sv")
     text = text.replace(spec["old"], spec.get("new", spec.get("insert", "") + spec["old"]))
     entry.write_text(text)
+
     tracker = folder / "hn_tracker.sv"
     text = tracker.read_text()
     old = "hn_tracker_entry #(.TRACKER_DEPTH(DEPTH)) u_entry ("
     if text.count(old) != 1:
         sys.exit("the tracker's entry instance was not found")
-    text = text.replace(old, f"hn_tracker_entry #(.TRACKER_DEPTH(DEPTH), .MUTATED(e == {spec['entry']})) u_entry (")
+    flag = f"e == {spec['entry']}" if mutated else "1'b0"
+    if not spec.get("reduced"):
+        text = text.replace(old, f"hn_tracker_entry #(.TRACKER_DEPTH(DEPTH), .MUTATED({flag})) u_entry (")
+    else:
+        start = text.index(old)
+        end = text.index("\n    );\n", start) + len("\n    );\n")
+        instance = text[start:end]
+        kept = instance.replace(old, f"hn_tracker_entry #(.TRACKER_DEPTH(DEPTH), .MUTATED({flag})) u_entry (")
+        cut = instance.replace(old, "hn_tracker_entry_cut #(.TRACKER_DEPTH(DEPTH)) u_entry (")
+        text = (text[:start] + f"if (e == {spec['entry']}) begin : g_kept\n    " + kept
+                + "    end else begin : g_cut\n    " + cut + "    end\n" + text[end:])
     tracker.write_text(text)
 
 
 # Array reads beyond the last entry are undefined in the RTL. They are read as zero in both
 # copies alike, as synthesis does, because two undefined values would part the copies.
-def read_script(folder, name):
+# expose with no selection also makes 167 inner signals of every tracker entry into outputs.
+# That proves more than the pins need, and PDR finds it sooner, but a change which stays
+# inside its entry then fails. The reduced model therefore exposes the cut cells alone.
+def read_script(folder, name, cut_modules, inner):
     files = " ".join(str(folder / pathlib.Path(f).name) for f in rtl_files())
-    cut = " ".join(f"--blackboxed-module {module}" for module in CUT)
+    cut = " ".join(f"--blackboxed-module {module}" for module in cut_modules)
+    cells = "" if inner else " ".join(f"t:{module}" for module in cut_modules)
     return f"""read_slang --top merced_hn {cut} {folder / "macros.sv"} {files}
 hierarchy -top merced_hn
 proc
 chformal -remove
 flatten
 setundef -zero
-expose -evert
+expose -evert{" " + cells if cells else ""}
 opt_clean
 rename merced_hn {name}
 """
@@ -158,22 +198,34 @@ rename merced_hn {name}
 
 def prepare(work, mutant):
     work = work.resolve()
-    write_copy(work / "gold", None)
-    write_copy(work / "gate", mutant)
-    script = read_script(work / "gold", "gold") + "design -stash gold\n"
-    script += read_script(work / "gate", "gate") + "design -stash gate\n"
+    write_copy(work / "gold", mutant, False)
+    write_copy(work / "gate", mutant, True)
+    reduced = MUTANTS[mutant].get("reduced", False)
+    cut_modules = CUT + (REDUCED_CUT + ["hn_tracker_entry_cut"] if reduced else [])
+    script = read_script(work / "gold", "gold", cut_modules, not reduced) + "design -stash gold\n"
+    script += read_script(work / "gate", "gate", cut_modules, not reduced) + "design -stash gate\n"
     script += """design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
 miter -equiv -flatten -make_assert gold gate miter
 hierarchy -top miter
-memory_map
+"""
+    # The reduced model holds scan_en and test_mode low, as in functional mode. With scan_en
+    # free, every gated register of an entry can load at any edge, which changes what a
+    # timed-out entry holds. The whole design leaves them free, which proves more.
+    if reduced:
+        script += """cd miter
+delete -port w:in_scan_en w:in_test_mode
+connect -set in_scan_en 1'b0
+connect -set in_test_mode 1'b0
+cd
+"""
+    script += """memory_map
 opt -fast
 zinit -all
 stat
 write_rtlil miter.il
 """
     (work / "miter.ys").write_text(script)
-    work = work.resolve()
     log = work / "miter.log"
     with log.open("w") as out:
         result = subprocess.run(["yosys", "-q", "-l", str(log), "-s", "miter.ys"], cwd=work, stdout=out,
@@ -217,9 +269,10 @@ miter.il
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     # Mutant 102 is not equivalent for every input: a BRESP whose ID no write holds, which AXI4
-    # forbids, reaches an entry that waits for write data. PDR did not decide it within the
-    # time of the others, so it runs only when named.
-    parser.add_argument("mutants", nargs="*", type=int, default=[0, 98, 100])
+    # forbids, reaches an entry that waits for write data. The errors run of the bench sends
+    # such a BRESP, and PDR did not decide it within the time of the others, so it runs only
+    # when named.
+    parser.add_argument("mutants", nargs="*", choices=list(MUTANTS), default=["check", "98", "check-reduced", "100"])
     parser.add_argument("--out", default=str(ROOT / "build/formal"))
     # Signal correspondence merges the registers that the two copies share before PDR starts,
     # which takes 29,000 registers down to 11,000. It keeps a pass a pass, but a counterexample
@@ -230,7 +283,7 @@ def main():
     args = parser.parse_args()
     failed = False
     for mutant in args.mutants:
-        work = pathlib.Path(args.out) / f"mutant{mutant}"
+        work = pathlib.Path(args.out) / f"mutant_{mutant}"
         shutil.rmtree(work, ignore_errors=True)
         work.mkdir(parents=True)
         if not prepare(work, mutant):
