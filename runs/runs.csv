@@ -53,3 +53,4 @@ E16,2026-12-26,2de367d with GRT_ADJUST_METAL2 0.45 (RTL of 801e459),24,"a global
 E17,2026-12-26,2de367d with GRT_ADJUST_METAL2 0.30 (RTL of 801e459),24,as E16 with Metal2 adjustment 0.30,68074,1346100,-5.18 (routed estimate before repair),-4089,-0.44 at fast; removal +0.39,210,,,P18_column_side_and_tree.rst
 E18,2026-12-26,2de367d with RESET_TREE_FANOUT 0 (RTL of 801e459),24,E14 without the reset trees: placement on four threads and a global route without repair on it; stopped,68074,1346100,-0.39 (placement),,,1049 (placement),,,P18_column_side_and_tree.rst
 B13,2026-12-26,d4bb49c,24,"CI (.ci/run) on a clean clone with an empty HOME, beside an ECO run: make ci passes (check_floorplan all targets held; early sign-off lock, exceptions, constrained, sdc; lock, design, bench, coverage, mutants pass) in 14 min 52 s",,,,,,,,,
+B14,2026-12-26,cff3ab5 (RTL of 801e459),24,"signoff run --only lock,design,bench,coverage,mutants on one core (47 min beside proofs and layout runs); lines 100%, branches 99.68%; mutants 30 of 30, control 17 of 20 (bar 14), survivors 94 98 100 (bbc91e9: 16 of 20 with 102)",68074,1346100,,,,,,,B14_control_survivors.rst

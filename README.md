@@ -63,8 +63,9 @@ registers), and the scan chains follow the clock-gate groups (P19: shift paths b
 nets from 11,989 to 377, no shift-mode hold miss after the tree, 2,135 hold buffers instead of
 3,658, for about 380 mm more scan wire and 360 more overflow after placement, run E18). Neither of
 these two is in R7.
-The bench has two new directed phases and the control mutant 98 is proved equivalent at the pins
-(run B9). An ECO stage on the routed database repairs hold, slew, capacitance and fanout on
+The bench has two directed phases from run B9 and one from run B14, which sends a BRESP without a
+write to every entry that waits for write data and so catches the control mutant 102. Mutant 98 is
+proved equivalent at the pins (run B9). An ECO stage on the routed database repairs hold, slew, capacitance and fanout on
 extracted parasitics (run record P16; its reroute has not been run to the end). The hand-off views, the RC correlation and margin reports (doc/reports, from E4) and the
 integration notes were completed for the hand-off. No full `make signoff` has finished since R6.
 
@@ -74,7 +75,7 @@ integration notes were completed for the hand-off. No full `make signoff` has fi
 | Murphi models | pass with every fix; each fix switched off gives its counterexample (`make model`) |
 | Reference model | `python3 model/hn_ref.py --selftest`: 10 traces pass, each mutated trace fails |
 | RTL | frozen at 801e459; every unit at full size; 68,074 logic cells at `TRACKER_DEPTH` = 24, the corrected planned size (specification, section Sizes); `rtl` check passes on R6's netlist |
-| Testbench | twelve runs, all pass; coverage 100% of lines, 99.68% of branches; mutants 30 of 30 and 16 of 20 in control, of which 98 is proved equivalent at the pins (run B9; R6 passes bench, coverage and mutants) |
+| Testbench | twelve runs, all pass; coverage 100% of lines, 99.68% of branches; mutants 30 of 30 and 17 of 20 in control (run B14); of the survivors 98 is proved equivalent at the pins, 100's proof is undecided and 94 is a timing the specification leaves free (R6 passes bench, coverage and mutants) |
 | Constraints | `func` and `shift`; `signoff --early` passes lock, sdc, constrained and exceptions (B8); sdc, constrained and exceptions pass on R6 |
 | Placement | setup WNS -0.07 ns at the slow corner (R6) |
 | Clock tree, routing, GDS | R6: trees built, global route overflow 6,098, detailed route 9,923 markers after three passes, fill, GDS, hand-off views; E4 (5dbd748): overflow 5,499, 8,346 markers; R7 (e89579d): overflow 2,798, 7,199 markers, not past its ECO stage |
@@ -96,7 +97,7 @@ integration notes were completed for the hand-off. No full `make signoff` has fi
 | Snoop latency | at most 5 cycles | 4 (bench figure; the goal named another figure then); goal passes in G1 | not run |
 | Forward latency | at most 6 cycles | 6 (bench figure; the goal named another figure then); goal passes in G1 | not run |
 | Coverage, lines / branches | 90% | passes; 99.9% / 99.5% (B5); 100% / 99.68% in B9 | not run |
-| Mutants, all / control | 26 of 30 / 14 of 20 | passes, 16 of 20 in control (B9: the same, 98 proved equivalent) | not run |
+| Mutants, all / control | 26 of 30 / 14 of 20 | passes, 16 of 20 in control (B14: 17 of 20, 102 caught, 98 proved equivalent) | not run |
 | Utilization | 56% | 56.11% (own check) | 56.31% (own check) |
 | Outline | rectangle 1.4:1; die at most 4,620,000 um2 | 1,814 x 2,540 um die; goal passes in G1 (4,608,900 um2) | the same |
 | Global-route overflow | none | 6,098 | 5,499 |
@@ -166,11 +167,15 @@ integration notes were completed for the hand-off. No full `make signoff` has fi
 - Size: 68,074 logic cells at `TRACKER_DEPTH` = 24 are the corrected planned size, because each
   tracker entry decodes the shared event buses itself (specification, section Sizes). The locked
   outline goal holds the die to at most 4,620,000 um2 (G1: 4,608,900 um2).
-- Mutants: 16 of 20 in control against a bar of 14 (B5 to B9, R6). `make formal` (outside CI) proves
-  survivor 98 equivalent at the pins (abc pdr, 200 s); 100's proof is undecided after 40 minutes, so
-  `make formal` fails; 94 delays a CleanUnique write-back's AW by one cycle, which the interface
-  leaves free; 102 differs only after a write response that AXI4 forbids, for which the interface
-  gives no outcome (run record B9).
+- Mutants: 17 of 20 in control against a bar of 14 (B14; 16 in B5 to B9 and R6). The
+  `errors` run now sends a BRESP without a write to every entry that waits for write data, whose
+  outcome the interface gives, and that catches 102. `make formal` (outside CI) proves survivor 98
+  equivalent at the pins (196 s). The proof of 100 now runs on a reduced model (the tracker with
+  entry 19 alone and the units that feed and read it, the rest cut out), whose own check mutant
+  fails in 319 s, but it is undecided after 60 minutes, so `make formal` fails on it. 94 sends a
+  CleanUnique write-back one `clk_core` cycle later when its AW or W path frees at an even cycle,
+  which the specification leaves free at the pins and which crosses an asynchronous FIFO, so no
+  test can hold it to the cycle (run record B14).
 - Bench weaknesses: the write-data order check (at most 12 other ports' beats ahead of a waiting
   beat) and the WriteBackFull quota event follow interface text added with them (commit ad90e8c).
   Two quota releases for one requester in one cycle now have a directed phase in the `timeout` run.
