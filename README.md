@@ -182,6 +182,11 @@ integration notes were completed for the hand-off. No full `make signoff` has fi
   Two queued writes to one row in a bank's queue cannot be reached from the pins (the queue is
   strict first in, first out, and the writes to one row come in between), so the `writes` run
   covers the nearest reachable case, a read-out that finds its beat in the queue (run record B9).
+- Design weakness: the home node takes a BRESP as the answer to the write of the entry that its ID
+  names without checking that a write is outstanding. A subordinate that breaks AXI4 this way gets no
+  flag, and a WriteNoSnp or WriteUnique waiting for its data gets an early Comp before its line is
+  written, then a second Comp (interface, section Errors; run record B14). In any other state of the
+  entry the outcome is not defined. The RTL is frozen, so this stays listed for the next RTL change.
 - CI took 16 min 50 s on an otherwise idle machine (B8, commit b1d2ad5), under the 20-minute aim,
   but 23 to 27 minutes beside a layout run (B5 to B7). The bench took 131 s in B9 against 135 s
   before its new phases.
