@@ -73,18 +73,20 @@ for every entry. The layer RC table has its correlation report, and the margin
 table its own report, both committed as the reports Layer RC correlation and
 Stage margins. Each report names the run that it was generated from, and
 ``make reports RUN=NAME`` writes both again from the databases of the build
-folder. The committed ones come from run E4 and will be regenerated from the
-final run.
+folder. The committed ones come from run R8, which has no ECO stage, and will be
+regenerated from the final run.
 
 ============================  ================================================
-Report (E4)                   Result
+Report (R8)                   Result
 ============================  ================================================
-Layer RC                      Metal2 to Metal5 within 0.7% of the extraction
-Net delay, placement          80.4% mean error, 0.3% of the nets within 10%
-Net delay, global route       13.3% mean error, 46.7% of the nets within 10%
+Layer RC                      Metal3 to Metal5 within 4.3% of the extraction,
+                              Metal2 capacitance 8.3% low (the table now
+                              holds R8's value, not yet run)
+Net delay, placement          68.7% mean error, 1.2% of the nets within 10%
+Net delay, global route       15.1% mean error, 40.5% of the nets within 10%
 Margin at placement (8%)      Missed on all 500 worst endpoints
-Margin after the tree (4%)    Missed on 497
-Margin at global route (4%)   Missed on 2, by at most 7 ps
+Margin after the tree (4%)    Missed on 468
+Margin at global route (4%)   Missed on 1, by 41 ps
 ============================  ================================================
 
 
