@@ -57,3 +57,4 @@ B14,2026-12-26,cff3ab5 (RTL of 801e459),24,"signoff run --only lock,design,bench
 V8,2026-12-26,bbc91e9 (RTL of 801e459),24,"ECO stage of bbc91e9 on a copy of R7's routed database, 4 threads: repairs on extracted timing, wires off 13,817 nets, no DRT-1010; first detailed-route pass 1,823,249 markers after 1 h 53 min, stopped in the second",68074,1346100,,,,,1823249 router markers after pass 0,,R8_clean_checkout_signoff.rst
 R8,2026-12-26,bbc91e9 (RTL of 801e459),24,"make signoff from a clean checkout, 8 threads; ECO stage stopped, routed database to fill, GDS, signoff run and own checks: SIGNOFF OPEN, 22 pass; open routing, antenna, drc, lvs, slack, clocks, electrical; scan shift, four-state, utilization, clock tree, TopMetal2 pass",68074,1346100,"-4.48 (sign-off; -0.42 at placement, -4.62 routed estimate)",-1216 (sign-off),"-1.00 at slow, 120 endpoints; -0.37 at fast, 375 (no repair after routing)",490,103 router markers after six passes; 47 shorts; 11 DRC markers; LVS 14 shorts,56.08,R8_clean_checkout_signoff.rst
 V9,2026-12-26,bbc91e9 (RTL of 801e459),24,"probes on R8's routed database, one detailed-route pass on 3 threads each: as it is 102 markers (with or without an incremental global route); port and SRAM nets rerouted 4,481; every net rerouted 51,546",68074,1346100,,,,,,,R8_clean_checkout_signoff.rst
+B15,2026-12-26,0ec9b49,24,"CI (.ci/run) on a clean clone with an empty HOME, beside an ECO trial and R8's views: make ci passes (early sign-off lock, exceptions, constrained, sdc; lock, design, bench, coverage, mutants pass; control survivors 94 98 100) in 17 min 17 s",,,,,,,,,

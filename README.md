@@ -125,7 +125,8 @@ the global route gives Metal2 0.45 of its capacity, and the detailed router runs
   entry the outcome is not defined. The RTL is frozen, so this stays listed for the next RTL change.
 - Release 1.0 has not been made: no run has both a working ECO stage and a sign-off verdict, so
   `signoff run --release` has not been run. The integration notes still carry R6's figures.
-- CI took 14 min 52 s in B13 and 16 min 50 s on an idle machine in B8, under the 20-minute aim.
+- CI took 17 min 17 s in B15 (commit 0ec9b49, beside two layout runs), 14 min 52 s in B13 and
+  16 min 50 s on an idle machine in B8, under the 20-minute aim.
 - Two `signoff run`s side by side with their DRC decks need more than the machine's 48 GB (R4 was
   killed); run one at a time.
 
