@@ -87,9 +87,19 @@ the incremental global route's guides leaves an ordinary first-pass count, and a
 of everything gives exactly the routing stage's first pass (51,546 markers, after which
 R8's own route converged to 103). What V8 adds to these is the repairs and legalisation of
 the ECO, and a database that was routed with Metal2 at 0.65 while the ECO's global route
-gives it 0.45, so that every guide differs from the wires that it keeps. Which of the two
-causes the markers is not yet known; run V10 below tries the stage on R8's own database,
-where the settings agree.
+gives it 0.45, so that every guide differs from the wires that it keeps. Run V10 then tried the stage on R8's own
+routed database, where the settings agree, on four threads. On extracted timing it found
+setup at -4.61 ns (1,521 endpoints) and hold at -1.075 ns at slow (401) and -0.416 ns at
+fast (586), and its repairs met hold at both corners with 73 hold buffers and 67 buffers
+for slew and capacitance (setup -4.50 ns). It took the wires off 8,873 nets, and its first
+detailed pass had 525,182 markers at 30% of the die after 36 minutes, as V8 had at that
+point, so it was stopped. The markers therefore follow the ECO's own edits, not the
+Metal2 setting: the same router on the same database rerouted 4,864 nets cleanly when
+no cell had changed. The next step is to compare, on V10's database before the router,
+the wires kept on nets next to moved or new cells with their guides, and, as a fallback
+that V9 shows to behave like the routing stage, to take the wires off every net after
+the repairs and route the whole block again from the guides (about 80 minutes on eight
+threads).
 
 Sign-off
 --------
@@ -183,7 +193,9 @@ the static drop is 0.26% on VDD and 0.19% on VSS.
 What was not run
 ----------------
 
-The ECO stage did not run on R8, so no hold, slew, capacitance or antenna repair was
-made after routing, and the hold, electrical and antenna figures above are those of the
+The ECO stage did not finish on R8 or in V10, so no hold, slew, capacitance or antenna
+repair was made after routing, and the hold, electrical and antenna figures above are those of the
 routed layout before repair. R8 is therefore not a release candidate, and
-``signoff run --release`` was not run on it.
+``signoff run --release`` was not run on it. ``make views`` wrote every hand-off view from
+R8's final database (GDS, netlist, abstract LEF, Liberty and SPEF at slow, typ and fast,
+each corner in a session of its own, and SDC for both modes); they are not committed.

@@ -58,3 +58,4 @@ V8,2026-12-26,bbc91e9 (RTL of 801e459),24,"ECO stage of bbc91e9 on a copy of R7'
 R8,2026-12-26,bbc91e9 (RTL of 801e459),24,"make signoff from a clean checkout, 8 threads; ECO stage stopped, routed database to fill, GDS, signoff run and own checks: SIGNOFF OPEN, 22 pass; open routing, antenna, drc, lvs, slack, clocks, electrical; scan shift, four-state, utilization, clock tree, TopMetal2 pass",68074,1346100,"-4.48 (sign-off; -0.42 at placement, -4.62 routed estimate)",-1216 (sign-off),"-1.00 at slow, 120 endpoints; -0.37 at fast, 375 (no repair after routing)",490,103 router markers after six passes; 47 shorts; 11 DRC markers; LVS 14 shorts,56.08,R8_clean_checkout_signoff.rst
 V9,2026-12-26,bbc91e9 (RTL of 801e459),24,"probes on R8's routed database, one detailed-route pass on 3 threads each: as it is 102 markers (with or without an incremental global route); port and SRAM nets rerouted 4,481; every net rerouted 51,546",68074,1346100,,,,,,,R8_clean_checkout_signoff.rst
 B15,2026-12-26,0ec9b49,24,"CI (.ci/run) on a clean clone with an empty HOME, beside an ECO trial and R8's views: make ci passes (early sign-off lock, exceptions, constrained, sdc; lock, design, bench, coverage, mutants pass; control survivors 94 98 100) in 17 min 17 s",,,,,,,,,
+V10,2026-12-26,bbc91e9 (RTL of 801e459),24,"ECO stage of bbc91e9 on a copy of R8's routed database, 4 threads: extracted setup -4.61 ns, hold -1.075 slow / -0.416 fast; repairs met hold at both corners (73 hold buffers, 67 buffers), setup -4.50; wires off 8,873 nets; first detailed pass 525,182 markers at 30%, stopped",68074,1346100,"-4.50 (extracted, before reroute)",,"0 endpoints at both corners (extracted, before reroute)",,525182 router markers at 30% of pass 0,,R8_clean_checkout_signoff.rst

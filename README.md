@@ -45,7 +45,7 @@ the global route gives Metal2 0.45 of its capacity, and the detailed router runs
 | Testbench | twelve runs, all pass; coverage 100% of lines, 99.68% of branches; mutants 30 of 30 and 17 of 20 in control (run B14); of the survivors 98 is proved equivalent at the pins, 100's proof is undecided and 94 is a timing the specification leaves free; bench, coverage, mutants and gatesim pass on R8 |
 | Constraints | `func` and `shift`; sdc, constrained and exceptions pass on R8 |
 | Placement | setup -0.42 ns at slow (R8) |
-| Clock tree, routing, GDS | R8: 266 tree copies, no clock net over 8 loads, overflow 490, 103 router markers after six passes, fill and GDS; the ECO stage fails in its detailed route (run V8) |
+| Clock tree, routing, GDS | R8: 266 tree copies, no clock net over 8 loads, overflow 490, 103 router markers after six passes, fill, GDS and every hand-off view (`make views`); the ECO stage fails in its detailed route (runs V8, V10) |
 | Sign-off | R8: SIGNOFF OPEN, 22 checks pass; routing, antenna, drc, lvs, slack, clocks and electrical open in signoff/pending; own checks: scan shift, four-state, utilization (56.08%), clock tree and TopMetal2 pass, layer RC and stage margins fail |
 
 ## Targets against results
@@ -86,7 +86,10 @@ the global route gives Metal2 0.45 of its capacity, and the detailed router runs
   that rerouting the port and SRAM nets, or every net, from the incremental global route's guides
   gives ordinary first-pass counts (4,481 and 51,546, the latter exactly the routing stage's). So
   the cause lies in the ECO's repairs and legalisation, or in V8's database having been routed with
-  Metal2 at 0.65 while the ECO's global route gives it 0.45. Until the stage works, no run has hold, slew, capacitance or antenna repair after
+  Metal2 at 0.65 while the ECO's global route gives it 0.45. Run V10 rules out the second: on
+  R8's own database the stage met hold at both corners with 73 hold buffers (setup -4.61 to -4.50
+  ns on extracted timing), and its first detailed pass again had 525,182 markers at 30% of the die.
+  Until the stage works, no run has hold, slew, capacitance or antenna repair after
   routing, and those items fail at sign-off.
 - Timing: setup misses by 4.48 ns at slow (R8), worst at the four request ports' `txdat_flit[168]`
   registers from `u_databuf.bypass_data`, then the response unit. The global-route estimate now
