@@ -176,6 +176,10 @@ export ECO_HOLD_SETUP_MARGIN := 0
 # V11), and every endpoint with five passes reached -2.35 ns while still gaining (run V12).
 export ECO_REPAIR_ENDPOINTS := 100
 export ECO_REPAIR_PASSES    := 5
+# Chains of at least this many rebuffer cells in series lose all but their last buffer before and
+# after the setup repair (flow/chains.tcl); 0 keeps them. On R10's routed database the first removal
+# took 152 cells out of 14 chains, up to 50 long, and the failing endpoints from 1,521 to 1,341.
+export ECO_CHAIN_LENGTH     := 3
 # 1: every signal and clock wire is removed after the repairs and the block is routed again from the
 # global routes; 0: only the nets that the repairs changed or moved, and the port and SRAM nets
 export ECO_REROUTE_ALL := 1

@@ -1,6 +1,7 @@
 # Routed ECO: hold, slew, capacitance and fanout on extracted parasitics, then an incremental reroute
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/chains.tcl
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)/eco
 file mkdir $report_dir
@@ -245,8 +246,16 @@ set instances_design [llength [$block getInsts]]
 # (run record R8: a one-x gate drove 0.24 pF of routed wire at 3.5 ns slew on the worst path), and
 # the repair at global route left the worst slack where it was. Here repair_timing sees the
 # extracted load of every net that it has not changed. It is capped like the routing stage's.
+# Chains of rebuffer cells that the earlier stages' repairs strung in series go first, and those that
+# this repair strings go after it (flow/chains.tcl).
+if {$::env(ECO_CHAIN_LENGTH) > 0} {
+    remove_rebuffer_chains eco_before $::env(ECO_CHAIN_LENGTH)
+}
 if {$::env(ECO_REPAIR_ENDPOINTS) > 0} {
     repair_setup_capped eco $::env(ECO_REPAIR_ENDPOINTS) $::env(ECO_REPAIR_PASSES)
+}
+if {$::env(ECO_CHAIN_LENGTH) > 0} {
+    remove_rebuffer_chains eco_after $::env(ECO_CHAIN_LENGTH)
 }
 set setup [timing_reports setup]
 set instances_setup [llength [$block getInsts]]
