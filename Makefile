@@ -81,10 +81,10 @@ $(BUILD_DIR)/cts.inputs: FORCE
 	  $(CTS_REPAIR_PASSES) $(HOLD_MARGIN) $(CTS_SRAM_ON_LEAVES) $(CTS_LOCAL_GATED_TREES) $(CTS_REBALANCE))
 
 $(BUILD_DIR)/groute.inputs: FORCE
-	$(call stamp,flow/load.tcl flow/groute.tcl flow/groute_route.tcl $(SDC_FILE),\
+	$(call stamp,flow/load.tcl flow/chains.tcl flow/groute.tcl flow/groute_route.tcl $(SDC_FILE),\
 	  $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) $(GRT_CONGESTION_ITERATIONS) $(CHANNEL_PASS_CLEAR) \
 	  $(GRT_REPAIR_ENDPOINTS) $(GRT_REPAIR_PASSES) $(GRT_ANTENNA_ITERATIONS) $(HOLD_MARGIN) \
-	  $(GRT_HOLD_REPAIR))
+	  $(GRT_HOLD_REPAIR) $(GRT_CHAIN_LENGTH))
 
 $(BUILD_DIR)/droute.inputs: FORCE
 	$(call stamp,flow/load.tcl flow/droute.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DRT_END_ITERATION))

@@ -149,6 +149,14 @@ export GRT_CONGESTION_ITERATIONS := 8
 export GRT_REPAIR_ENDPOINTS      := 30
 export GRT_REPAIR_PASSES         := 3
 export GRT_HOLD_REPAIR           := 0
+# Chains of at least this many rebuffer cells in series lose all but their last buffer before and
+# after the setup repair on the routed estimate (flow/chains.tcl); 0 keeps them. R9's tree holds a
+# chain of 60 such buffers. On that tree (trial G2) the removal took the repair from TNS -1,648 to
+# -1,464 ns and the route after it from -3.56 to -2.70 ns, but the antenna round then left -5.06 ns
+# (TNS -1,818 ns) where G1 had -3.56 ns (TNS -1,429 ns), on one net of the txdat_flit[168] path that
+# the round rerouted from 0.19 to 0.50 pF (run record R11). Until the round's loss is removed the
+# stage keeps its chains.
+export GRT_CHAIN_LENGTH          := 0
 export GRT_ANTENNA_ITERATIONS    := 1
 
 # Detailed routing

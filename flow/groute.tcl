@@ -1,6 +1,7 @@
 # Global routing and repair on routed estimates
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/chains.tcl
 set block [ord::get_db_block]
 
 # Reset trees
@@ -90,8 +91,16 @@ foreach scene {slow fast} {
     report_checks -path_delay min -scenes $scene -format slack_only >> $report
 }
 repair_design
+# Chains of rebuffer cells that the placement and tree repairs strung in series go before the setup
+# repair, and those that it strings go after it (flow/chains.tcl).
+if {$::env(GRT_CHAIN_LENGTH) > 0} {
+    remove_rebuffer_chains groute_before $::env(GRT_CHAIN_LENGTH)
+}
 if {$::env(GRT_REPAIR_ENDPOINTS) > 0} {
     repair_setup_capped groute $::env(GRT_REPAIR_ENDPOINTS) $::env(GRT_REPAIR_PASSES)
+}
+if {$::env(GRT_CHAIN_LENGTH) > 0} {
+    remove_rebuffer_chains groute_after $::env(GRT_CHAIN_LENGTH)
 }
 # Hold repair here finished in 7 minutes on the P9 placement (run P10) but made no progress in 70
 # minutes on the frozen RTL's (run R3), so it runs only when GRT_HOLD_REPAIR is 1.
