@@ -118,10 +118,44 @@ The clocks check (54 minutes) failed on port-register skew, 0.67 ns at slow with
 on 105 pins (V11: 421 ps on 279). Against V11's sign-off, setup at slow went from -3.78 to -2.97 ns (1,519 to 803 endpoints)
 and hold at fast from -0.16 to -0.02 ns (230 to 5 endpoints).
 
+Full sign-off
+-------------
+
+``make signoff THREADS=4 SIGNOFF_ARGS=--record RUN=R10``, run with ``-o`` on the synthesis
+netlist, final database and GDS so that nothing was rebuilt, ran in R10's folder after
+that folder's checkout had been moved forward to commit c7a530b. Between a866b5b and c7a530b
+only the routing and ECO scripts, documents, run records, mutant proofs and pending rows
+change. The sign-off configuration, limits and lock are the same. The run gave this
+verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN merced_hn (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack,
+   clocks, electrical; not applicable: frozen, rebuilt, levels
+
+The checks that the partial run had not judged found:
+
+- ``routing``: 112 router markers in the final database. It counts 44 shorts (Metal2 5,
+  Metal3 16, Metal4 30, Metal5 33 short items) and spacing on Metal2 (10), Metal3 (1), Metal4
+  (9) and Metal5 (4), with 4 Via4 cut-spacing items. All of them lie within x 600 to 660 um and
+  y 1,450 to 1,500 um, at the macro column's top west corner, where V11's markers lay too.
+- ``drc``: 25 markers, all at those places: M2.b 8, V4.b 6, M4.b 5, M5.b 3, M4.e 2 and M5.e 1.
+  There is no minimum-area marker (V11: 116,429).
+- ``lvs``: 16 shorts, among them VDD and VSS each with two signal nets.
+- ``antenna``: 7 nets, the worst ``pick_flit[46]`` on Metal4 at ratio 492 (at most 200).
+- ``ir``: VDD 0.25% (2.99 mV), VSS 0.16% (1.94 mV); passes.
+- ``power``: 116.5 mW at typ on the workload (clock network 31.5, registers 51.1,
+  combinational 25.5, SRAMs 8.5 mW); passes.
+
+Slack, clocks and electrical gave the partial run's figures again. The run took 147 minutes to
+its verdict. The project's own checks gave the figures above again, and ``make views`` wrote
+the hand-off views (Liberty at slow, typ and fast, each in a session of its own). ``make``
+then exited with an error, because layer RC and stage margins fail. ``runs/signoff.csv`` is
+the record that the run wrote.
+
 Still open
 ----------
 
-The full ``signoff run`` (routing, DRC, LVS, antenna, power, IR and the rest) has not judged
-R10 yet, and ``make views`` has not run on it. The routing
-stage's route in a session of its own (e9d699f) and the ECO's extraction in a session of its
-own (9c9db69) came after R10's commit, so R10 does not contain them.
+Every open check above stands in signoff/pending with R10's figure. The routing stage's route
+in a session of its own (e9d699f), the ECO's extraction in a session of its own (9c9db69) and the
+removal of rebuffer chains (1552c41) came after R10's commit, so R10 does not contain them.

@@ -4,16 +4,16 @@ merced_hn,bench_cycles,12921
 merced_hn,bench_forward_latency,6
 merced_hn,bench_req_per_kcycle,1000
 merced_hn,bench_snoop_latency,4
-merced_hn,cell_area_um2,2.05365e+06
+merced_hn,cell_area_um2,2.04647e+06
 merced_hn,core_area_um2,4.54992e+06
 merced_hn,die_area_um2,4.60887e+06
-merced_hn,excepted_endpoints,1816
+merced_hn,excepted_endpoints,1848
 merced_hn,exceptions,16
-merced_hn,hold_slack_ns,-0.236045
+merced_hn,hold_slack_ns,-0.067214
 merced_hn,max_delays_ns,7.5
 merced_hn,period_ns,7.5
-merced_hn,power_mw,117.93
-merced_hn,setup_slack_ns,-3.78252
+merced_hn,power_mw,116.501
+merced_hn,setup_slack_ns,-2.97434
 merced_hn,synth_cells,72122
-merced_hn,timed_endpoints,91009
-merced_hn,wire_length_um,1.03079e+07
+merced_hn,timed_endpoints,91025
+merced_hn,wire_length_um,1.01851e+07
