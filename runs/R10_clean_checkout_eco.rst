@@ -153,6 +153,23 @@ the hand-off views (Liberty at slow, typ and fast, each in a session of its own)
 then exited with an error, because layer RC and stage margins fail. ``runs/signoff.csv`` is
 the record that the run wrote.
 
+Release run
+-----------
+
+``signoff run signoff/merced_hn.toml --release -j 4 --out ...`` ran in R10's folder at commit
+c7a530b, after the full run and on its own, since two sign-off runs side by side need more than
+the machine's memory. It took 102 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL merced_hn (not signed off): 23 passed; failed: routing, antenna, drc, lvs,
+   slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Under the release bars an open item fails, so the seven checks that the full run left open
+fail here. Their figures are the full run's. The 23 that pass are the full run's 22 and
+``record``, which finds every figure of ``runs/signoff.csv`` measured again within its
+tolerance. This verdict is release 1.0's.
+
 Still open
 ----------
 

@@ -71,3 +71,7 @@ B17,2026-12-27,5afd042,24,"CI (.ci/run) on a clean clone with an empty HOME, bes
 R10,2026-12-27,a866b5b (RTL of 801e459); stages to the clock tree from R9,24,"R9's folder on 8 threads: routing stage repair -4.82 to -2.68 ns, second global route in the session -4.78, end of stage -4.90 (probes: first route of its database -2.94, second -3.84); detailed route 49,618 to 117 markers in passes 0 to 4 (67 min); ECO -3.83 to -2.22 ns extracted, hold met, whole-block reroute 108 markers, antenna round 89 to 7 nets and 223 markers, after -3.15 ns, hold -0.15 / -0.07 ns; fill and GDS; own checks: scan shift, four-state, utilization, clock tree, TopMetal2 pass, rc-correlation and stage-margins fail; signoff run --only slack,clocks,electrical",68074,1346100,"-2.97 (sign-off, slack only; -3.15 extracted after the ECO)",-540 (sign-off),"-0.067 at slow (2 endpoints), -0.023 at fast (5)","217 (routing stage), 261 (ECO route)",223 router markers; DRC and LVS not run,56.54,R10_clean_checkout_eco.rst
 G1,2026-12-27,e9d699f (RTL of 801e459); R9's clock tree,24,"routing stage only, on 6 threads, with its global route after the repairs in a session of its own: repair -4.815 to -2.681 ns as in R10, then -3.56 ns after the route and at the end of the stage (R10: -4.78 and -4.90); no detailed route",68074,1346100,"-3.56 (routed estimate, end of global route)",,,227 (route after the repairs),,,R10_clean_checkout_eco.rst
 B18,2026-12-27,9426918,24,"CI (.ci/run) on a clean clone with an empty HOME, beside R10's sign-off timing run: make ci passes in 14 min 26 s",,,,,,,,,
+G2,2026-12-27,4d3fc5d with GRT_CHAIN_LENGTH 3 (RTL of 801e459); R9's clock tree,24,"routing stage only, on 3 threads, with rebuffer chains removed before and after its setup repair: 150 cells out of 9 chains before (longest 60), repair -4.815 to -2.681 ns with TNS -1,491 ns (G1 -1,648), 40 cells out of 16 chains after (TNS -1,464 ns); route in its own session -2.70 ns (G1 -3.56), after the antenna round -5.06 ns (TNS -1,818 ns, G1 -1,429) on one net of the txdat_flit[168] path; removal left off in the routing stage; no detailed route",68074,1346100,"-5.06 (routed estimate, end of global route)",-1818,,199 (route after the repairs),,,R11_chain_removal.rst
+B19,2026-12-27,ac7b07a,24,"CI (.ci/run) on a clean clone with an empty HOME, beside R11's ECO stage (8 threads) and R10's release run (4 threads): make ci passes in 21 min 56 s",,,,,,,,,
+R10-signoff,2026-12-27,layout of R10 (a866b5b); signoff configuration of c7a530b,24,"full signoff run (make signoff with --record, 4 threads, 147 min to the verdict): SIGNOFF OPEN, 22 passed, open routing (112 markers, 44 shorts), antenna (7 nets), drc (25), lvs (16 shorts), slack, clocks, electrical; IR 0.25%, power 116.5 mW; own checks as in R10; make views wrote every view; then signoff run --release (4 threads, 102 min): SIGNOFF FAIL, 23 passed, the same seven failed; release 1.0",68074,1346100,-2.97 (sign-off),-540 (sign-off),"-0.067 at slow (2 endpoints), -0.028 at typ (1), -0.023 at fast (5)","217 (routing stage), 261 (ECO route)","25 DRC markers, 16 LVS shorts, 112 router markers",56.54,R10_clean_checkout_eco.rst
+R11,2026-12-27,"stages to the tree from R9, routing stage from G1 (e9d699f), detailed route of c7a530b, ECO of 1552c41 (RTL of 801e459)",24,"judging run on 8 threads: detailed route 49,735 to 83 markers in passes 0 to 4 (70 min); ECO -3.29 ns extracted, chains removed before (152 cells) and after (91 cells) the setup repair, repair to -2.35 ns with TNS -173 ns, hold met, whole-block reroute 98 markers, antenna round 88 to 7 nets and 199 markers, after -2.16 ns (TNS -540 ns, 904 endpoints), hold -0.087 / -0.204 ns; fill and GDS; signoff run --only slack,electrical,antenna",68074,1346100,"-2.00 (sign-off, slack only; -2.16 extracted after the ECO)",-447 (sign-off),"-0.037 at slow (1 endpoint), -0.112 at typ (18), -0.172 at fast (62)","227 (routing stage, G1), 288 (ECO route)",199 router markers; DRC and LVS not run,,R11_chain_removal.rst
