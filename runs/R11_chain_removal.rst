@@ -161,6 +161,11 @@ are met, in both modes. Against release 1.0 (R10):
 - hold is worse, on 81 endpoints against 8;
 - the SRAM data inputs' slew at slow is now the worst electrical item.
 
+``make -k -j 3 scan-shift fourstate utilization topmetal2 THREADS=2 RUN=R11`` in R11's
+folder: scan shift passes (8 chains of 1,607 to 2,323 flops, every bit shifted through in 6,977
+cycles), four-state passes, utilization is 56.53% (passes), and nothing is drawn on TopMetal2
+(passes). The clock-tree, layer RC and margin checks were not run on R11.
+
 The ECO's own figures had hold met before its reroute, as in R10, so the reroute leaves the
 hold misses. Routing, DRC, LVS, clocks, power and IR were not run on R11. R11's stages do not
 all come from one commit, so it is a judging run: the next clean-checkout run of the present

@@ -80,7 +80,7 @@ reproduce it before it can be released.
 | Snoop / forward latency | at most 5 / 6 cycles | 4 / 6 (bench figures; goals pass) | the RTL and bench of R10 |
 | Coverage, lines / branches | 90% | 100% / 99.68% | the RTL and bench of R10 |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 17 of 20 (survivors 94, 98, 100) | the RTL and bench of R10 |
-| Utilization | 56% | 56.54% (own check) | not judged |
+| Utilization | 56% | 56.54% (own check) | 56.53% (own check) |
 | Outline | rectangle 1.4:1; die at most 4,620,000 um2 | 1,814 x 2,540 um die (4,608,900 um2) | the same |
 | Global-route overflow | none | 217 at the routing stage, 261 at the ECO's route | 227 at the routing stage (G1), 288 at the ECO's route |
 | Clock skew, `clk_core` | port registers 0.5 ns | 0.67 ns at slow (833 of 6,130 port registers over 0.5), 0.40 at typ, 0.26 at fast | the tree of R10 |
