@@ -75,3 +75,4 @@ G2,2026-12-27,4d3fc5d with GRT_CHAIN_LENGTH 3 (RTL of 801e459); R9's clock tree,
 B19,2026-12-27,ac7b07a,24,"CI (.ci/run) on a clean clone with an empty HOME, beside R11's ECO stage (8 threads) and R10's release run (4 threads): make ci passes in 21 min 56 s",,,,,,,,,
 R10-signoff,2026-12-27,layout of R10 (a866b5b); signoff configuration of c7a530b,24,"full signoff run (make signoff with --record, 4 threads, 147 min to the verdict): SIGNOFF OPEN, 22 passed, open routing (112 markers, 44 shorts), antenna (7 nets), drc (25), lvs (16 shorts), slack, clocks, electrical; IR 0.25%, power 116.5 mW; own checks as in R10; make views wrote every view; then signoff run --release (4 threads, 102 min): SIGNOFF FAIL, 23 passed, the same seven failed; release 1.0",68074,1346100,-2.97 (sign-off),-540 (sign-off),"-0.067 at slow (2 endpoints), -0.028 at typ (1), -0.023 at fast (5)","217 (routing stage), 261 (ECO route)","25 DRC markers, 16 LVS shorts, 112 router markers",56.54,R10_clean_checkout_eco.rst
 R11,2026-12-27,"stages to the tree from R9, routing stage from G1 (e9d699f), detailed route of c7a530b, ECO of 1552c41 (RTL of 801e459)",24,"judging run on 8 threads: detailed route 49,735 to 83 markers in passes 0 to 4 (70 min); ECO -3.29 ns extracted, chains removed before (152 cells) and after (91 cells) the setup repair, repair to -2.35 ns with TNS -173 ns, hold met, whole-block reroute 98 markers, antenna round 88 to 7 nets and 199 markers, after -2.16 ns (TNS -540 ns, 904 endpoints), hold -0.087 / -0.204 ns; fill and GDS; signoff run --only slack,electrical,antenna",68074,1346100,"-2.00 (sign-off, slack only; -2.16 extracted after the ECO)",-447 (sign-off),"-0.037 at slow (1 endpoint), -0.112 at typ (18), -0.172 at fast (62)","227 (routing stage, G1), 288 (ECO route)",199 router markers; DRC and LVS not run,,R11_chain_removal.rst
+B20,2026-12-27,faf87a9,24,"CI (.ci/run) on a clean clone with an empty HOME, on a machine idle but for R11's own checks (2 threads, first 8 minutes): make ci passes in 19 min 6 s",,,,,,,,,

@@ -189,6 +189,7 @@ judges it.
     low for one cycle after its busy flags clear (run record B14).
   - The RTL is frozen, so this stays listed for the next RTL change.
 - CI timings, against the 20-minute aim:
+  - B20 (commit faf87a9): 19 min 6 s, beside nothing but R11's own checks on two threads.
   - B19 (commit ac7b07a): 21 min 56 s, beside R11's ECO stage on eight threads and a sign-off run
     on four.
   - B18 (commit 9426918): 14 min 26 s, beside a sign-off timing run.
