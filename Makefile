@@ -98,11 +98,11 @@ $(BUILD_DIR)/eco.inputs: FORCE
 	  $(ECO_ANTENNA_ROUNDS))
 
 $(BUILD_DIR)/fix.inputs: FORCE
-	$(call stamp,flow/load.tcl flow/chains.tcl flow/eco_lib.tcl flow/fix.tcl flow/eco_typ.tcl $(SDC_FILE),\
+	$(call stamp,flow/load.tcl flow/chains.tcl flow/eco_lib.tcl flow/fix.tcl flow/port_buffers.tcl flow/eco_typ.tcl $(SDC_FILE),\
 	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) \
 	  $(GRT_CONGESTION_ITERATIONS) $(HOLD_MARGIN) $(ECO_SLOW_CAP_FACTOR) $(ECO_FAST_CAP_FACTOR) $(ECO_DRIVER_BUFFER) $(ECO_HOLD_SETUP_MARGIN) \
-	  $(ECO_CHAIN_LENGTH) $(CHANNEL_PASS_CLEAR) $(FIX_REPAIR_ENDPOINTS) $(FIX_REPAIR_PASSES) $(FIX_DRT_END_ITERATION) \
-	  $(FIX_ANTENNA_ROUNDS))
+	  $(FIX_CHAIN_LENGTH) $(CHANNEL_PASS_CLEAR) $(FIX_REPAIR_ENDPOINTS) $(FIX_REPAIR_PASSES) $(FIX_DRT_END_ITERATION) \
+	  $(FIX_ANTENNA_ROUNDS) $(FIX_PORT_BUFFER))
 
 $(BUILD_DIR)/final.inputs: FORCE
 	$(call stamp,flow/load.tcl flow/final.tcl $(SDC_FILE),$(FIX_ROUND))

@@ -212,8 +212,15 @@ export ECO_ANTENNA_ROUNDS  := 1
 # changes route far longer than their placement estimates among the kept wires (run record F1). So
 # it is left out until that is solved.
 export FIX_ROUND            := 0
-export FIX_REPAIR_ENDPOINTS := 100
+# The round repairs slew, capacitance, fanout and hold only. Its setup repair changed so many nets that
+# setup came out about 2 ns worse after the route (F3, F4); without it the round met hold at slow, left
+# 21 fast endpoints and kept setup at -2.08 ns (trial F5, run record F1). Setting the share of violating
+# endpoints above 0 brings the setup repair back, and a chain length above 0 the chain removal.
+export FIX_REPAIR_ENDPOINTS := 0
 export FIX_REPAIR_PASSES    := 3
+export FIX_CHAIN_LENGTH     := 0
+# Buffer between each switching port and its logic; empty inserts none
+export FIX_PORT_BUFFER      := sg13g2_buf_2
 # Last pass of the fix round's detailed route. On R11's ECO database passes 0 to 4 left 27,143, 2,913,
 # 2,425, 173 and 154 markers, and pass 5 then ran on one clip on one thread, as R9's routing did (run
 # record F1), so the router stops after pass 4.

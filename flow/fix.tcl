@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_lib.tcl
 source $::env(FLOW_DIR)/chains.tcl
+source $::env(FLOW_DIR)/port_buffers.tcl
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)/fix
 file mkdir $report_dir
@@ -28,11 +29,17 @@ set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-$::env(MAX_ROUTING_LAYER)
 
+# Port buffers, ahead of the repairs so that they time and repair them
+set port_buffers {}
+if {$::env(FIX_PORT_BUFFER) ne ""} {
+    set port_buffers [add_port_buffers $::env(FIX_PORT_BUFFER)]
+}
+
 # Repairs
 # The setup repair keeps every buffer. In trial F3 it removed repeaters that the earlier stages had put
 # on long nets and judged the joined nets on placement estimates (a buffer driving one load 1,406 um
 # away at 0.40 pF after the route). Keeping them did not remove the stage's loss (trial F4).
-set repairs [repair_routed fix $::env(FIX_REPAIR_ENDPOINTS) $::env(FIX_REPAIR_PASSES) $::env(ECO_CHAIN_LENGTH) \
+set repairs [repair_routed fix $::env(FIX_REPAIR_ENDPOINTS) $::env(FIX_REPAIR_PASSES) $::env(FIX_CHAIN_LENGTH) \
     -skip_buffer_removal]
 dict with repairs {}
 
@@ -73,6 +80,7 @@ set columns [list before $before design $design setup $setup hold $repaired afte
 set instances [list $instances_before $instances_design $instances_setup $instances_repaired [llength [$block getInsts]]]
 write_summary $report_dir/fix.txt $columns $instances
 set summary [open $report_dir/fix.txt a]
+puts $summary "Port buffers: [llength $port_buffers]"
 puts $summary "Buffers beside SRAM inputs: $sram_buffers"
 puts $summary "Buffers at drivers that repair_design left over the limits: $leftover_buffers"
 puts $summary "Cells locked during legalisation: [llength $locked]"
