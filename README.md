@@ -31,7 +31,7 @@ the clock tree are those of run R9, whose stamps the commit keeps. Sign-off foun
 - 112 router markers with 44 shorts, 25 DRC markers and 16 LVS shorts, all at the macro column's
   top west corner;
 - 7 antenna nets;
-- 31 slew and 9 capacitance pins at slow;
+- 31 slew and 9 capacitance pins at slow, and 1,147 ports without a buffer between port and logic;
 - port-register skew 0.67 ns at slow and clock-pin slew 316 ps at typ.
 
 Recovery, removal, output hold, setup at typ, `clk_mem`, IR drop (0.25%), power (116.5 mW), the
@@ -52,8 +52,8 @@ capacitance, fanout and hold on its own extraction and routes only the nets that
   netlist differ from the RTL. R10 passes this check. F6, the same round with port buffers, and R13 pass it (7 of 7 items), and
   the cause is not found (run record F5).
 
-Every layout since R10 also fails the electrical check's `port_buffers` item: 1,148 ports meet
-their logic with no buffer between (R10: 1,147), mostly output ports driven straight from their
+Every layout so far, release 1.0 included, fails the electrical check's `port_buffers` item: 1,148
+ports meet their logic with no buffer between (R10: 1,147), mostly output ports driven straight from their
 port registers. That item had not been read before. Commit dbbda1a puts a buffer on each of them
 in the fix round (trial F6). `signoff run --only slack,electrical,antenna,rtl` on F6 found
 `port_buffers` passing, setup -1.92 ns on 731 endpoints, hold met at every corner, output setup
@@ -103,7 +103,7 @@ of it has run.
 | Static IR drop | 3% per rail | 0.25% (VDD), 0.16% (VSS) | not judged | met (sign-off) |
 | Power |  | 116.5 mW (sign-off, typical corner) | not judged | met (sign-off) |
 | Antenna | none over the ratio | 7 nets | 7 nets | 4 nets |
-| Electrical, slow corner | none over | slew 31 pins (4.40 ns), capacitance 9 (657 fF); slew 18 pins at typ (worst an SRAM data input, 1.01 ns) and 11 at fast | slew 36 pins (worst an SRAM data input, 1.56 ns), capacitance 7 (430 fF); slew 13 pins at typ (1.18 ns) and 12 at fast | slew 13 pins (3.32 ns), capacitance 11 (439 fF); no slew pin at typ or fast; 1,148 ports without a buffer |
+| Electrical, slow corner | none over | slew 31 pins (4.40 ns), capacitance 9 (657 fF); slew 18 pins at typ (worst an SRAM data input, 1.01 ns) and 11 at fast; 1,147 ports without a buffer | slew 36 pins (worst an SRAM data input, 1.56 ns), capacitance 7 (430 fF); slew 13 pins at typ (1.18 ns) and 12 at fast; 1,148 ports without a buffer | slew 13 pins (3.32 ns), capacitance 11 (439 fF); no slew pin at typ or fast; 1,148 ports without a buffer |
 | Layer RC | within 5% of extraction | every layer (Metal5 capacitance +4.7%) | not judged | not judged |
 | Net delay, 1,000 longest nets | 5% mean, 10% on 95% | 65.4% (placement), 17.0% (global route) | not judged | not judged |
 | Stage margins, 500 worst endpoints | 8% at placement, 4% after | misses on 491 at placement, 423 after the tree and 118 at global route | not judged | not judged |
@@ -131,9 +131,10 @@ judges it.
   at typ, the goals, the own checks of scan shift, four-state, utilization, clock tree and
   TopMetal2, the hand-off views, the pin table, and the integration notes.
 - Open in 1.0: every row of signoff/pending. These are setup at slow, hold on 8 endpoints,
-  electrical, the clock-pin slew and port-register skew, the router's markers with their DRC,
-  LVS and routing items, 7 antenna nets, layer RC and stage margins. The block is not signed
-  off.
+  electrical (with 1,147 ports without a buffer), the clock-pin slew and port-register skew, the
+  router's markers with their DRC, LVS and routing items, 7 antenna nets, layer RC and stage
+  margins. The `rtl` row of signoff/pending names trial F5, and R10 passes that check. The block is
+  not signed off.
 
 ## Open items
 
