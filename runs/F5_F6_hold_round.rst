@@ -67,7 +67,8 @@ electrical     as above, with ``port_buffers``
 antenna        4 nets
 routing        107 violations, all but two at the macro column's top west corner
 lvs            9 shorts (R10: 16)
-drc            not finished when this record was written
+drc            15 markers (M4.b 7, V4.b 4, M2.b, M3.b, M4.e, M5.b), at the router's
+               violations (R10: 25)
 clocks         port-register skew 0.74 ns at slow (762 of 6,130 over 0.5 ns), clock-pin
                slew 533 ps at typ (105 pins)
 rtl            **fails**: 3,566 of 18,043 registers' next states and 38 SRAM inputs differ
@@ -86,9 +87,12 @@ the 18,235 sequential cells of R11 and of the detailed route, by name. For every
 cell other than a buffer or delay cell, and for every output port, a walk back through buffers and
 delay cells to the first other driver gives the same driver in F5's final database as in R11's, on
 all 219,537 pins, clock nets included. So the fix round added and moved buffers only, and the
-difference that the check reports is not yet explained. F6, the same round with port buffers on the same database, and R13 pass the
-check (7 of 7 items each). The check stays failed for F5, and the ``rtl`` row of signoff/pending
-names it.
+difference that the check reports is not explained by the netlist. F6, the same round with port
+buffers on the same database, and R13 pass the check (7 of 7 items each), and
+``signoff run --only rtl`` on F5's own files, run alone afterwards, passed as well (7 of 7 items,
+1,392 seconds). So the check gave two verdicts on the same layout. The full run's verdict is
+SIGNOFF FAIL (21 checks pass; failed ``rtl`` and ``record``, whose recorded setup slack is R10's),
+and the ``rtl`` row of signoff/pending is a ``tool:`` row.
 
 F6: port buffers
 ----------------

@@ -82,6 +82,6 @@ F3,2026-12-27,R11's ECO database and the fix round of 5fa5c00 (RTL of 801e459),2
 B21,2026-12-27,87a2a0b,24,"CI (.ci/run) on a clean clone with an empty HOME, beside R12's ECO stage (8 threads) and trial F4 (7 threads): make ci passes in 19 min 27 s",,,,,,,,,
 R12,2026-12-27,"dd3610b to the detailed route, then the ECO of 17c4bbf with ECO_REROUTE_ALL=0 ECO_DRT_END_ITERATION=4 (RTL of 801e459); stages to the tree from R9",24,"clean checkout on 8 threads: routing stage -4.815 to -2.681 ns (TNS -1,648 ns), overflow 227, detailed route 49,735 to 83 markers, all as R11; ECO with kept wires: diodes off for repair_design (-3.29 to -2.57 ns), repair -1.99 ns (TNS -166 ns), hold met, wires off 8,465 nets; first try (2e8a8aa) stopped with DRT-1231 after the antenna repair on the global routes wrote wires onto the changed nets; second route 146 markers, antenna round 344 to 10 nets and 342 markers; after -5.33 ns (TNS -1,362 ns), hold 27 / 238 endpoints, slew 111; stopped in the typical-corner check, no final layout",68074,1346100,"-5.33 (extracted, after the ECO's route)",-1362,"-0.207 at slow (27 endpoints), -0.122 at fast (238)",227 (routing stage),342 router markers after the ECO,,R12_clean_checkout_kept_wires.rst
 F4,2026-12-27,R11's ECO database and the fix round of 11d33d6 with FIX_ROUND=1 (RTL of 801e459),24,"fix round on seven threads (102 min), setup repair keeping every buffer: repair -1.71 ns, hold met; wires off 6,792 nets, route 135 markers, antenna round 139 to 2 nets and 272 markers; after -3.77 ns (TNS -781 ns), hold fast 1 endpoint, SRAM data inputs within their slew limit at typ; fill and GDS; signoff run --only slack,electrical,antenna: setup -3.67 ns (628 endpoints, TNS -699 ns), hold met at every corner in both modes (+0.015 ns), slew 24 pins at slow and none at typ or fast, capacitance 9 pins, 2 antenna nets",68074,1346100,"-3.67 (sign-off, slack only)",-699 (sign-off),"met at slow, typ and fast (+0.015 ns)",,272 router markers; DRC and LVS not run,,F1_F4_fix_round.rst
-F5,2026-12-28,R11's ECO database and the fix round of 0469f19 with FIX_ROUND=1 FIX_REPAIR_ENDPOINTS=0 ECO_CHAIN_LENGTH=0 (RTL of 801e459),24,"fix round without setup repair or chain removal on six threads (100 min): design -2.04 ns, 219 hold buffers, hold met; wires off 5,160 nets, route 111 markers, antenna round 120 to 4 nets and 222 markers; after -2.08 ns (TNS -546 ns), hold fast 21 endpoints, SRAM data inputs within their slew limit at typ; fill and GDS; signoff run --only slack,electrical,antenna: setup -1.92 ns (709 endpoints, TNS -455 ns), hold met at every corner in both modes (+0.006 ns), slew 13 pins at slow, capacitance 11, 4 antenna nets, 1,148 ports without a buffer; full signoff run (eight threads): rtl fails (3,566 registers, 38 SRAM inputs), routing, antenna, lvs, slack, clocks and electrical open, DRC not finished at the time of this row",68074,1346100,-1.919 (sign-off),-455 (sign-off),"met at slow, typ and fast (+0.006 ns)",,"107 routing violations, 9 LVS shorts, DRC not finished",,F5_F6_hold_round.rst
+F5,2026-12-28,R11's ECO database and the fix round of 0469f19 with FIX_ROUND=1 FIX_REPAIR_ENDPOINTS=0 ECO_CHAIN_LENGTH=0 (RTL of 801e459),24,"fix round without setup repair or chain removal on six threads (100 min): design -2.04 ns, 219 hold buffers, hold met; wires off 5,160 nets, route 111 markers, antenna round 120 to 4 nets and 222 markers; after -2.08 ns (TNS -546 ns), hold fast 21 endpoints, SRAM data inputs within their slew limit at typ; fill and GDS; signoff run --only slack,electrical,antenna: setup -1.92 ns (709 endpoints, TNS -455 ns), hold met at every corner in both modes (+0.006 ns), slew 13 pins at slow, capacitance 11, 4 antenna nets, 1,148 ports without a buffer; full signoff run (eight threads): rtl fails (3,566 registers, 38 SRAM inputs), SIGNOFF FAIL, 21 passed, failed rtl and record, open routing, antenna, drc (15 markers), lvs, slack, clocks and electrical; signoff run --only rtl alone on the same files then passed (7 of 7 items)",68074,1346100,-1.919 (sign-off),-455 (sign-off),"met at slow, typ and fast (+0.006 ns)",,"107 routing violations, 15 DRC markers, 9 LVS shorts",,F5_F6_hold_round.rst
 F6,2026-12-28,R11's ECO database and the fix round of dbbda1a with FIX_ROUND=1 (RTL of 801e459),24,"fix round with 1,151 port buffers, without setup repair, on four threads (130 min): hold met; wires off 5,164 nets, route 122 markers, antenna round 144 to 3 nets and 246 markers; after -2.07 ns (TNS -554 ns), hold fast 24 endpoints; fill and GDS; signoff run --only slack,electrical,antenna,rtl: port_buffers passes, setup -1.92 ns (731 endpoints, TNS -460 ns), hold met at every corner in both modes, output setup -0.029 ns at one port, slew 86 pins at slow (82 of them antenna diode inputs), capacitance 7, 3 antenna nets, rtl passes",68074,1346100,-1.919 (sign-off),-460 (sign-off),"met at slow, typ and fast",,246 router markers; DRC and LVS not run,,F5_F6_hold_round.rst
 R13,2026-12-28,0469f19 from R12's detailed route (RTL of 801e459); stages to the tree from R9,24,"clean checkout, make signoff on 8 threads: ECO repairs as R12 (-1.99 ns, hold met), whole-block reroute with pass 3 on one thread for 1 h 57 min, stage 272 min; after -3.00 ns (TNS -766 ns), hold 23 / 134 endpoints, 106 router markers, 9 antenna nets; make stopped at the final stage; final and GDS built alone; signoff run --only rtl,slack,electrical,antenna: setup -2.87 ns (872 endpoints, TNS -665 ns), hold -0.055 / -0.141 / -0.215 ns (10 / 35 / 82 endpoints), output hold -0.002 ns at one port, slew 28 pins at slow, 9 antenna nets, rtl passes",68074,1346100,-2.87 (sign-off),-665 (sign-off),"-0.055 at slow (10 endpoints), -0.215 at fast (82)",227 (routing stage),106 router markers after the ECO; DRC and LVS not run,,R13_clean_checkout_eco.rst

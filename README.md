@@ -48,9 +48,12 @@ capacitance, fanout and hold on its own extraction and routes only the nets that
 - hold met at slow, typ and fast in both modes (worst +0.006 ns);
 - 13 slew and 11 capacitance pins at slow, none over the slew limit at typ or fast;
 - 4 antenna nets, 107 routing violations, 9 LVS shorts, port-register skew 0.74 ns;
+- 15 DRC markers (R10: 25), at the router's violations;
 - **a failing `rtl` check**: 3,566 of 18,043 registers' next states and 38 SRAM inputs of the final
-  netlist differ from the RTL. R10 passes this check. F6, the same round with port buffers, and R13 pass it (7 of 7 items), and
-  the cause is not found (run record F5).
+  netlist differ from the RTL, so the verdict is SIGNOFF FAIL. `signoff run --only rtl` on the same
+  files then passed (7 of 7 items), as it does on R10, R11, F6 and R13, so the check's verdict did
+  not repeat. It stands in signoff/pending as a `tool:` row, with no own check in its place, since
+  the project does not copy sign-off's checks (run record F5).
 
 Every layout so far, release 1.0 included, fails the electrical check's `port_buffers` item: 1,148
 ports meet their logic with no buffer between (R10: 1,147), mostly output ports driven straight from their
@@ -107,7 +110,7 @@ of it has run.
 | Layer RC | within 5% of extraction | every layer (Metal5 capacitance +4.7%) | not judged | not judged |
 | Net delay, 1,000 longest nets | 5% mean, 10% on 95% | 65.4% (placement), 17.0% (global route) | not judged | not judged |
 | Stage margins, 500 worst endpoints | 8% at placement, 4% after | misses on 491 at placement, 423 after the tree and 118 at global route | not judged | not judged |
-| DRC, LVS | clean | 112 router markers with 44 shorts; 25 DRC markers; 16 LVS shorts; all at the macro column's top west corner | 199 router markers after the ECO (the flow's count); not judged by sign-off | 107 routing violations; DRC not finished when these figures were written; 9 LVS shorts; the final netlist fails the `rtl` check |
+| DRC, LVS | clean | 112 router markers with 44 shorts; 25 DRC markers; 16 LVS shorts; all at the macro column's top west corner | 199 router markers after the ECO (the flow's count); not judged by sign-off | 107 routing violations; 15 DRC markers; 9 LVS shorts; `rtl` failed in the full run and passed alone |
 
 ## Release 1.0
 
@@ -133,7 +136,7 @@ judges it.
 - Open in 1.0: every row of signoff/pending. These are setup at slow, hold on 8 endpoints,
   electrical (with 1,147 ports without a buffer), the clock-pin slew and port-register skew, the
   router's markers with their DRC, LVS and routing items, 7 antenna nets, layer RC and stage
-  margins. The `rtl` row of signoff/pending names trial F5, and R10 passes that check. The block is
+  margins. The `rtl` row of signoff/pending is a `tool:` row from trial F5, and R10 passes that check. The block is
   not signed off.
 
 ## Open items
@@ -147,8 +150,9 @@ judges it.
   next states and 38 SRAM inputs (`A_ADDR[1]` of all six data-buffer macros, `A_DIN[32]` to
   `A_DIN[47]` of two) differ from the RTL, and 43 RTL registers find no partner. The same netlist
   passes `gatesim` (24 of 24 items) and `equiv`, and has exactly the registers of the detailed
-  route. R10 passes `rtl`. F6 and R13 pass it. Two probes found F5's final netlist driven exactly as
-  R11's at every non-buffer input (run record F5).
+  route. `signoff run --only rtl` on the same files passes (7 of 7 items), as on R10, R11, F6 and
+  R13, and two probes found F5's final netlist driven exactly as R11's at every non-buffer input.
+  The row in signoff/pending is a `tool:` row (run record F5).
 - Port buffers: every layout since R10 has 1,148 ports without a buffer between the port and its
   logic (sign-off's electrical check, item `port_buffers`). The fix round of commit dbbda1a inserts
   them (`FIX_PORT_BUFFER`, `flow/port_buffers.tcl`). The insertion belongs at placement, where
