@@ -68,8 +68,9 @@ repaired setup to -1.99 ns and hold at both corners, and after its whole-block r
 -3.00 ns with hold on 23 and 134 endpoints at slow and fast (R11: -2.16 ns). Pass 3 of that route
 ran on one thread for 1 hour 57 minutes, and the stage took 272 minutes. `signoff run --only rtl,slack,electrical,antenna` on its final layout found setup -2.87 ns on 872
 endpoints, hold on 10, 35 and 82 endpoints at slow, typ and fast, and the `rtl` check passing (run
-record R13). The default flow therefore does not yet reproduce R11's timing, and no full sign-off
-of it has run.
+record R13). So the ECO alone does not reproduce R11's timing. From commit FLIPCOMMIT the fix round
+is part of the default flow (`FIX_ROUND` = 1), since F5 and F6 met hold and kept setup with it. No
+full sign-off of the default flow from a clean checkout has run.
 
 | Area | State |
 |---|---|
@@ -263,7 +264,7 @@ CI ends with SIGNOFF PARTIAL while every failing item stands in signoff/pending.
 
 Other targets: `make place` (placement with capped timing repair and its reports), `make cts`,
 `make groute`, `make droute`, `make eco` (setup, hold, slew and capacitance repairs on the routed database's
-extracted timing, with chains of rebuffer cells removed before and after the setup repair and the antenna diodes off their nets for `repair_design`, then a reroute of the whole block, or with `ECO_REROUTE_ALL=0` a route of the changed nets alone under the locked unchanged cells), `make fix` (a round of slew, capacitance, fanout and hold repairs on the ECO's routed database, with a buffer at each switching port, routing only the nets it changes; `make gds FIX_ROUND=1` builds the final layout from it, and by default it is left out), `make gds` (the later stages; each restarts only when the content of its inputs changes), `make views` (the hand-off views in build/merced_hn/views: abstract LEF, a Liberty
+extracted timing, with chains of rebuffer cells removed before and after the setup repair and the antenna diodes off their nets for `repair_design`, then a reroute of the whole block, or with `ECO_REROUTE_ALL=0` a route of the changed nets alone under the locked unchanged cells), `make fix` (a round of slew, capacitance, fanout and hold repairs on the ECO's routed database, with a buffer at each switching port, routing only the nets it changes; the final layout is built from it, and `FIX_ROUND=0` builds it from the ECO's database instead), `make gds` (the later stages; each restarts only when the content of its inputs changes), `make views` (the hand-off views in build/merced_hn/views: abstract LEF, a Liberty
 model for each corner written in a session of its own, extracted SPEF, netlist, SDC and GDS), `make picture` (pictures of the placed and the final layout), `make model`
 (the Murphi models, needs Debian's `rumur`), `make formal` (equivalence proofs of the surviving
 control mutants, outside CI), `make reports RUN=NAME` (the RC correlation, margin and pin reports in
