@@ -68,7 +68,7 @@ repaired setup to -1.99 ns and hold at both corners, and after its whole-block r
 -3.00 ns with hold on 23 and 134 endpoints at slow and fast (R11: -2.16 ns). Pass 3 of that route
 ran on one thread for 1 hour 57 minutes, and the stage took 272 minutes. `signoff run --only rtl,slack,electrical,antenna` on its final layout found setup -2.87 ns on 872
 endpoints, hold on 10, 35 and 82 endpoints at slow, typ and fast, and the `rtl` check passing (run
-record R13). So the ECO alone does not reproduce R11's timing. From commit FLIPCOMMIT the fix round
+record R13). So the ECO alone does not reproduce R11's timing. From commit 9dc4577 the fix round
 is part of the default flow (`FIX_ROUND` = 1), since F5 and F6 met hold and kept setup with it. No
 full sign-off of the default flow from a clean checkout has run.
 
