@@ -145,3 +145,6 @@ What changed
 
 - Commit dbbda1a: port buffers in the fix round (``FIX_PORT_BUFFER``), and the round without setup
   repair or chain removal (``FIX_REPAIR_ENDPOINTS`` = 0, ``FIX_CHAIN_LENGTH`` = 0).
+- Commit 9dc4577: the fix round is part of the default flow (``FIX_ROUND`` = 1).
+- Not run: the own checks and views on F5 and F6, and a full sign-off of F6 or of the default flow
+  from a clean checkout.
