@@ -168,8 +168,9 @@ flit that arrives without a credit is dropped and raises ``err_protocol``.
 
 Write data beats that wait in several ports' ``rxdat`` queues are taken in
 round-robin order, and the credit of a beat is returned when it is taken. Once
-a beat has waited at the pins for four cycles, at most 12 beats of other ports
-(three queues of four) are taken before it.
+the oldest beat in a port's ``rxdat`` queue has waited four cycles since it was
+sampled, at most 12 beats of other ports (three queues of four) are taken
+before it.
 
 The home node starts with no credits on ``txrsp``, ``txdat`` and ``txsnp``.
 A requester gives between 1 and 15 credits on each. For the snoop channel the
@@ -340,7 +341,7 @@ Value   Name           Channel      Meaning
 
 RetryAck carries the txnid of the retried request and dbid 0. PCrdGrant
 carries txnid 0 and dbid 0. Other responses carry the request's txnid and
-its entry index in dbid.
+its entry index in dbid. Fields that a response does not use are zero.
 
 Transactions
 ------------
@@ -353,8 +354,10 @@ it on its line has completed. Requests to different lines run in any order.
 
 Each coherent request (ReadShared, ReadUnique, CleanUnique, WriteUniqueFull,
 WriteUniquePtl) is snooped to all four requesters, the one that sent it
-included. The sender answers its own snoop with ``resp`` equal to its present
-state (I or SC) and no data, and does not change state. Every other requester
+included. A sender that can tell a snoop is its own may answer it with its
+present state (I or SC), no data and no change of state. Otherwise it answers
+as any other snooper, and a CleanUnique whose SC copy it so invalidated ends
+in I, as below. Every other requester
 answers with its final state and passes a dirty line when it held one.
 ``pass_dirty`` is legal only from a requester that held the line UD.
 
@@ -436,7 +439,10 @@ Corner cases
   core side sees the reset keep their granted state. At least one beat of a
   cut read is NDERR, and no beat with data follows an NDERR beat.
 - Writes issued again after ``rst_mem_n`` keep the order of their first AW.
-  A write that already had its BRESP is not issued again.
+  A write whose BRESP has reached the core side is not issued again. A BRESP
+  accepted at the pins less than two ``clk_mem`` and four ``clk_core`` cycles
+  before ``rst_mem_n`` is asserted can be lost, and its write is then issued
+  again.
 - A CopyBackWrData line is written to memory when any of its beats carries
   resp UD.
 
@@ -571,10 +577,12 @@ err_snoop\_   see Snoop timeout                         NDERR
 timeout
 err_protocol  unknown opcode, rejected CfgWrite, flit   Comp NDERR for a
               without credit, CompAck or data for an    request. Others are
-              entry that does not wait for it, txnid    dropped
+              entry that does not wait for it, or from  dropped
+              a port other than its requester, txnid
               out of range, allow_retry = 0 without a
               grant, ``pass_dirty`` with ``resp`` SC
-              on SnpUnique
+              on SnpUnique, a second response of one
+              requester to one snoop
 ============  ========================================  =====================
 
 Parity is checked only at read-out from the data buffer, on the bytes that
@@ -618,9 +626,15 @@ tracker entries, buffer contents, quotas (to TRACKER_DEPTH / 4), the timeout
 flit is taken while it is low. The memory side keeps running: it finishes any
 write burst that it had started with zero strobes, accepts and drops R and B
 for every transaction still outstanding, and issues nothing new until all of
-them are answered. After release the home node returns its credits one a
+them are answered. The memory side sees the reset at the second ``clk_mem``
+edge after it is asserted. Commands and W beats that it loads until then keep
+their data, and each stays valid until accepted, as AXI4 requires. W beats
+loaded later carry zero strobes. After release the home node returns its credits one a
 cycle from the first cycle, and a request may be sent as soon as a credit has
-been sampled.
+been sampled. The home node counts the credits that a requester gives on
+``txrsp``, ``txdat`` and the snoop channel from the fourth ``clk_core`` edge
+after the release, so the requesters' link layers give their first credits
+from that edge on.
 
 ``rst_mem_n`` alone
 ~~~~~~~~~~~~~~~~~~~
