@@ -261,7 +261,7 @@ fourstate:
 	FOURSTATE_OUT=$(CHECK_DIR)/fourstate bash scripts/fourstate.sh
 
 utilization:
-	$(OPENROAD_PYTHON) scripts/utilization.py $(BUILD_DIR)/final.odb --target $(CORE_UTILIZATION)
+	$(OPENROAD_PYTHON) scripts/utilization.py $(BUILD_DIR)/final.odb
 
 topmetal2:
 	$(PYTHON_EXE) scripts/topmetal2.py $(BUILD_DIR)/final.gds

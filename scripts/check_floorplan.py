@@ -11,6 +11,8 @@ SCAN_FLOPS = re.compile(r"^sg13g2_sdfrbpq?_\d$")
 PLAIN_FLOPS = re.compile(r"^sg13g2_dfrbpq?_\d$")
 CLOCK_PORTS = {"clk_core": "core", "clk_mem": "mem"}
 SYNC_FIRST_STAGE = re.compile(r"(sync|reset)_stage1")
+UTILIZATION_TARGET = 56.0
+ASPECT_TARGET = 1.4
 
 failures = []
 
@@ -93,9 +95,13 @@ for net in block.getNets():
                 for box in pin.getBoxes():
                     check(box.getTechLayer().getName() == "TopMetal1", f"supply pin {bterm.getName()} is not on TopMetal1")
 
-# Utilization
+# Utilization and outline, the specification's targets (section Sign-off targets)
 # Cells at this stage still miss the clock tree and repair buffers that the outline leaves room for.
-target = float(settings["CORE_UTILIZATION"])
+target = UTILIZATION_TARGET
+check(settings.get("CORE_UTILIZATION") == f"{UTILIZATION_TARGET:g}",
+      f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}, not the target of {UTILIZATION_TARGET:g}%")
+check(settings.get("ASPECT_RATIO") == f"{ASPECT_TARGET:g}",
+      f"ASPECT_RATIO is {settings.get('ASPECT_RATIO')}, not the target of {ASPECT_TARGET:g}")
 growth = float(settings["AREA_GROWTH"])
 cell_area = sum(inst.getMaster().getArea() for inst in cells if not inst.getMaster().getName().startswith("sg13g2_fill")) / dbu ** 2
 macro_area = sum(inst.getMaster().getArea() for inst in macros) / dbu ** 2
@@ -106,7 +112,7 @@ expected = 100 * ((cell_area - hold_cells) * (1 + growth) + hold_cells + macro_a
 check(placed <= target, f"utilization {placed:.1f}% already above the target of {target}%")
 check(abs(expected - target) <= 3, f"expected final utilization {expected:.1f}% is more than 3 points off {target}%")
 aspect = core.dy() / core.dx()
-check(abs(aspect - float(settings["ASPECT_RATIO"])) < 0.02, f"core height to width {aspect:.3f} is not {settings['ASPECT_RATIO']}")
+check(abs(aspect - ASPECT_TARGET) < 0.02, f"core height to width {aspect:.3f} is not {ASPECT_TARGET:g}")
 
 # Macro column
 check(len(macros) == 8, f"{len(macros)} macros instead of 8")

@@ -1,14 +1,18 @@
 """Utilization of the final merced_hn layout against its target."""
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
 from openroad import Design, Tech
 
+# The specification's targets (section Sign-off targets)
+TARGET = 56.0
+ASPECT_TARGET = 1.4
+
 parser = argparse.ArgumentParser()
 parser.add_argument("database")
-parser.add_argument("--target", type=float, default=56.0, help="least utilization in percent")
 arguments = parser.parse_args()
 if not Path(arguments.database).is_file():
     print(f"utilization: FAIL {arguments.database} is missing")
@@ -41,13 +45,29 @@ if core_area == 0 or cell_area == 0:
     print(f"utilization: FAIL {arguments.database} has no core area or no cells")
     sys.exit(1)
 utilization = 100 * (cell_area + macro_area) / core_area
+aspect = core.dy() / core.dx()
+
+# Flow settings
+settings = {}
+for line in (Path(__file__).resolve().parent.parent / "flow" / "config.mk").read_text().splitlines():
+    match = re.match(r"export\s+(\w+)\s*[:?]?=\s*(.*)", line)
+    if match:
+        settings[match.group(1)] = match.group(2).strip()
+failures = []
+if settings.get("CORE_UTILIZATION") != f"{TARGET:g}":
+    failures.append(f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}, not {TARGET:g}")
+if settings.get("ASPECT_RATIO") != f"{ASPECT_TARGET:g}":
+    failures.append(f"ASPECT_RATIO is {settings.get('ASPECT_RATIO')}, not {ASPECT_TARGET:g}")
+if abs(aspect - ASPECT_TARGET) >= 0.02:
+    failures.append(f"core height to width {aspect:.3f}, not {ASPECT_TARGET:g}")
 
 figures = (f"{utilization:.2f}% (cells {cell_area:,.0f} um2, macros {macro_area:,.0f} um2, core {core_area:,.0f} um2, "
-           f"fill and decap {spacer_area:,.0f} um2 not counted), target at least {arguments.target:g}%")
+           f"fill and decap {spacer_area:,.0f} um2 not counted), target at least {TARGET:g}%")
 if unplaced:
-    print(f"utilization: FAIL {unplaced} instances are not placed, {figures}")
-    sys.exit(1)
-if utilization < arguments.target:
-    print(f"utilization: FAIL {figures}")
+    failures.append(f"{unplaced} instances are not placed")
+if utilization < TARGET:
+    failures.append("utilization below the target")
+if failures:
+    print(f"utilization: FAIL {'; '.join(failures)}; {figures}")
     sys.exit(1)
 print(f"utilization: PASS {figures}")

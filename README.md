@@ -51,9 +51,10 @@ capacitance, fanout and hold on its own extraction and routes only the nets that
 - 15 DRC markers (R10: 25), at the router's violations;
 - **a failing `rtl` check**: 3,566 of 18,043 registers' next states and 38 SRAM inputs of the final
   netlist differ from the RTL, so the verdict is SIGNOFF FAIL. `signoff run --only rtl` on the same
-  files then passed (7 of 7 items), as it does on R10, R11, F6 and R13, so the check's verdict did
-  not repeat. It stands in signoff/pending as a `tool:` row, with no own check in its place, since
-  the project does not copy sign-off's checks (run record F5).
+  files then passed (7 of 7 items), as it does on R10, R11, F6 and R13. The full run ran beside
+  two other runs that started from the same database, so it does not show that both verdicts came
+  from the same unchanged files (run record F5). No pending row covers the check: it is judged on
+  the full sign-off of the next layout, run alone on the machine.
 
 Every layout so far, release 1.0 included, fails the electrical check's `port_buffers` item: 1,148
 ports meet their logic with no buffer between (R10: 1,147), mostly output ports driven straight from their
@@ -137,7 +138,7 @@ judges it.
 - Open in 1.0: every row of signoff/pending. These are setup at slow, hold on 8 endpoints,
   electrical (with 1,147 ports without a buffer), the clock-pin slew and port-register skew, the
   router's markers with their DRC, LVS and routing items, 7 antenna nets, layer RC and stage
-  margins. The `rtl` row of signoff/pending is a `tool:` row from trial F5, and R10 passes that check. The block is
+  margins. R10 passes the `rtl` check. The block is
   not signed off.
 
 ## Open items
@@ -153,7 +154,9 @@ judges it.
   passes `gatesim` (24 of 24 items) and `equiv`, and has exactly the registers of the detailed
   route. `signoff run --only rtl` on the same files passes (7 of 7 items), as on R10, R11, F6 and
   R13, and two probes found F5's final netlist driven exactly as R11's at every non-buffer input.
-  The row in signoff/pending is a `tool:` row (run record F5).
+  The F5 full run ran beside two runs that started from the same database, so the two verdicts
+  are not known to come from the same files. No pending row covers the check; the next layout's
+  full sign-off, run alone on the machine, judges it.
 - Port buffers: every layout since R10 has 1,148 ports without a buffer between the port and its
   logic (sign-off's electrical check, item `port_buffers`). The fix round of commit dbbda1a inserts
   them (`FIX_PORT_BUFFER`, `flow/port_buffers.tcl`). The insertion belongs at placement, where
