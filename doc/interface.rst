@@ -417,8 +417,11 @@ from UD (forwarding the line) and later sends its CopyBackWrData with resp I,
 and the home node writes nothing for it.
 
 A read completes at the requester only with CompAck. A ReadNoSnp needs no
-CompAck. An entry that writes memory keeps its line blocked until BRESP
-arrives, because AXI4 does not order a later read against an earlier write.
+CompAck. A forwarded line is sent to the requester as its beats arrive, so
+its CompAck can come before every snoop response is in, and the entry is then
+freed only once they are. An entry that writes memory keeps its line blocked
+until BRESP arrives, because AXI4 does not order a later read against an
+earlier write.
 
 Corner cases
 ~~~~~~~~~~~~
@@ -427,7 +430,8 @@ Corner cases
   memory attributes.
 - When the snoop timeout expires after some beats of a line were already sent
   to the requester, the remaining beats go out with zero data, NDERR and
-  resp I.
+  resp I. A requester that already had all four beats gets nothing more and
+  keeps the state they granted.
 - When ``rst_mem_n`` cuts off a read after some R beats have arrived, the
   beats not yet sent go out with resp I, those that arrived with their data
   and their own error field, the missing ones with zero data and NDERR. Here
@@ -448,7 +452,8 @@ CompData beats of one line leave in order 0 to 3. Without contention:
 - a request sampled at edge n of ``clk_core`` gives a snoop flit that the
   requesters sample at edge n+4 (the requirement is at most 5);
 - a forwarded beat sampled on ``snp_rxdat`` at edge m is sampled by its
-  requester on ``txdat`` at edge m+6 (the requirement is at most 6).
+  requester on ``txdat`` at edge m+6, whether or not the snoop responses are
+  in (the requirement is at most 6).
 
 Sustained rates:
 
@@ -484,7 +489,8 @@ requester receives PCrdGrant.
 An entry that completes is seen by the grant decision some cycles later. A
 requester therefore counts as below its quota, for the bound of three grants,
 from the sixth cycle after the event that completed its entry was sampled at
-the pins or sent (the CompAck sampled, the last CompData beat or the Comp
+the pins or sent (the CompAck or, when it came later, the last snoop response
+sampled, the last CompData beat or the Comp
 sent, or for a WriteBackFull that writes nothing because its data is marked
 I, the last CopyBackWrData beat sampled), and a raised quota counts from the sixth cycle after the Comp of the
 CfgWrite that raised it.
@@ -534,12 +540,13 @@ for expiry two at a time, so a snoop with timeout T expires between T and
 T + TRACKER_DEPTH / 2 + 2 cycles after it was sent, never before T. When it expires before
 all four responses and every announced forwarded beat have arrived, the
 requester gets its completion at once with NDERR, and ``err_snoop_timeout``
-is raised. For a read this is four CompData beats with zero data, for
-CleanUnique a Comp, and for WriteUniqueFull or WriteUniquePtl a Comp in place
-of the DBIDResp, after which the requester sends no data. The requester ends
-in I. The entry and its line stay blocked until every response and every
-announced forwarded beat has arrived, and a dirty line that arrives late is
-written to memory. Once the requester has its completion, the entry no longer
+is raised. For a read this is four CompData beats with zero data (fewer when
+forwarded beats have already gone out, see Corner cases), for CleanUnique a
+Comp, and for WriteUniqueFull or WriteUniquePtl a Comp in place of the
+DBIDResp, after which the requester sends no data. The requester ends in I,
+except as given in Corner cases. The entry and its line stay blocked until
+every response and every announced forwarded beat has arrived, and a dirty
+line that arrives late is written to memory. Once the requester has its completion, the entry no longer
 counts against the requester's quota.
 
 Every requester that has not answered a timed-out snoop is marked failed until
@@ -586,7 +593,8 @@ read-out raises ``err_parity`` like any other parity error. The data bits of a
 CompData beat with DERR are not defined.
 
 A SnpUnique response with ``pass_dirty`` and ``resp`` SC is dropped, so the
-entry ends by the snoop timeout and the sender is marked failed.
+entry ends by the snoop timeout and the sender is marked failed. Forwarded
+beats sent before the expiry keep their data and state (see Corner cases).
 
 A BRESP is taken as the answer to the write of the entry that its ID names,
 and the home node does not check that such a write is outstanding. A

@@ -205,6 +205,12 @@ A read keeps its entry until CompAck arrives. This orders the requester's
 receipt of its data before the next snoop of the line, because the next entry
 on the line cannot snoop before the requester has acknowledged.
 
+A forwarded line goes to the requester as its beats are written, whether or
+not the other responses are in. Only the owner of a UD line forwards, so the
+granted state is known at the first beat (SC for ReadShared, UD for
+ReadUnique). The entry expects CompAck from that beat on and takes it before
+the snoop is finished, but is freed only after both.
+
 An entry that writes memory keeps its entry, and the same-line chain behind
 it, until BRESP arrives, because AXI4 does not order a later read against an
 earlier write with another ID (R7). This includes the write-back of a dirty
@@ -799,8 +805,9 @@ cycle is spare.
 Forward latency
 ~~~~~~~~~~~~~~~
 
-A forwarded beat sampled on ``snp_rxdat`` at edge m is chosen for the
-buffer's write stage at m+1, written into its bank at m+2 and read at m+3.
+A forwarded beat sampled on ``snp_rxdat`` at edge m, before or after the
+snoop responses, is chosen for the buffer's write stage at m+1, written into
+its bank at m+2 and read at m+3.
 The macro output is captured in the flop beside the macro at m+4, and the
 beat is driven onto ``txdat`` from its output register at m+5. The requester
 samples it at m+6, which is the requirement, so no cycle is spare. The read at

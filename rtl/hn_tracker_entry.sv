@@ -407,6 +407,7 @@ module hn_tracker_entry
           if (!sending && !timed_out) begin
             next_sending = 1'b1;
             next_send_state = read_shared ? STATE_SC : STATE_UD;
+            next_ack_wait = 1'b1;
           end
         end
       end
@@ -419,16 +420,18 @@ module hn_tracker_entry
             next_full = 1'b1;
           end
         end else if (read_shared || read_unique) begin
-          next_ack_wait = 1'b1;
+          // A forwarded line set the CompAck wait at its first beat, and the CompAck may have come
           if (dirty) begin
             next_write_need = read_shared;
             next_full = 1'b1;
           end else if (partial) begin
+            next_ack_wait = 1'b1;
             next_sending = 1'b1;
             next_send_zero = 1'b1;
             next_send_state = STATE_I;
             next_send_error = ERR_NDERR;
           end else begin
+            next_ack_wait = 1'b1;
             next_read_request = 1'b1;
           end
         end else if (clean_unique) begin
@@ -453,7 +456,11 @@ module hn_tracker_entry
       if (fire) begin
         next_timed_out = 1'b1;
         if (read_shared || read_unique) begin
-          next_ack_wait = 1'b1;
+          if (!sending) begin
+            next_ack_wait = 1'b1;
+          end else if (!ack_wait) begin
+            next_release_wanted = 1'b1;
+          end
           next_sending = 1'b1;
           next_send_zero = 1'b1;
           next_send_state = STATE_I;
@@ -499,7 +506,7 @@ module hn_tracker_entry
 
       if (comp_ack) begin
         next_ack_wait = 1'b0;
-        if (timed_out) begin
+        if (timed_out || fire) begin
           next_release_wanted = 1'b1;
         end
       end
@@ -666,18 +673,15 @@ module hn_tracker_entry
   assign timed_out_now = valid && fire;
   assign wants_read = read_request && !fresh;
 
-  // CompData waits for every snoop response. A response sampled with the forwarded beat is
-  // already counted when the beat leaves the buffer's write stage. The flag is registered
-  // from the next values of the flags it reads, because the read scheduler's stream path
-  // has no time for the entry's own logic.
+  // A forwarded beat goes out as it is written, whether or not the snoop responses are in,
+  // because only the owner of a UD line forwards and the granted state is known. The flag is
+  // registered from the next values of the flags it reads, because the read scheduler's
+  // stream path has no time for the entry's own logic.
   logic       stream_next;
   logic       collecting_next;
-  logic [3:0] response_wait_next;
 
   assign collecting_next = snoop_sent || (collecting && !complete);
-  assign response_wait_next = snoop_sent ? snoop_expect : (collecting ? (response_wait & ~snoop_response) : response_wait);
-  assign stream_next = (read_shared || read_unique) && collecting_next && !timed_out && !fire
-                    && (response_wait_next == '0);
+  assign stream_next = (read_shared || read_unique) && collecting_next && !timed_out && !fire;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -686,7 +690,7 @@ module hn_tracker_entry
       stream_ok <= valid && !retire && stream_next;
 
       // Checks of the registered flags, of the P3 link and of what next_done relies on
-      assert (stream_ok == ((read_shared || read_unique) && collecting && !timed_out && (response_wait == '0)));
+      assert (stream_ok == ((read_shared || read_unique) && collecting && !timed_out));
       assert (!held || !retire_pick[predecessor_last]);
       assert (done == (valid && !busy));
       assert (valid || (!counts && !release_wanted));
@@ -701,7 +705,7 @@ module hn_tracker_entry
   assign sent_now = sent + 3'(data_sent);
   assign data_beat = sent_now[1:0];
   assign zero_now = send_zero || (memory_error && !out_valid[data_beat]);
-  assign data_ready = sending && !sent_now[2] && (zero_now || (out_valid[data_beat] && (response_wait == '0)));
+  assign data_ready = sending && !sent_now[2] && (zero_now || out_valid[data_beat]);
   assign data_zero = zero_now;
   assign data_state = memory_error ? STATE_I : (sending ? send_state : (read_shared ? STATE_SC : STATE_UD));
   assign data_error = zero_now ? ERR_NDERR : (beat_error[data_beat] ? ERR_DERR : send_error);
