@@ -543,16 +543,43 @@ written to memory. Once the requester has its completion, the entry no longer
 counts against the requester's quota.
 
 Every requester that has not answered a timed-out snoop is marked failed until
-``rst_core_n``. Snoops sent after that leave it out: its snoop credits are not
-needed and no response is awaited from it. Its responses to snoops sent before
-it was marked are still taken. ReadShared or ReadUnique snooped without a
-failed requester, that finds no dirty line, does not read memory and completes
-with NDERR, zero data and resp I, because the failed requester may hold the
-only dirty copy of the line.
+``rst_core_n``, at the edge at which the expiry raises ``err_snoop_timeout``.
+Snoops sent after that leave it out: its snoop credits are not needed and no
+response is awaited from it. Its responses to snoops sent before it was marked
+are still taken. The home node no longer keeps a failed requester's copies
+coherent, so the following rules apply from then on.
 
-Requests from a failed requester are handled as usual. The timeout register
-is compared with the elapsed count of every outstanding snoop, so a lowered
-timeout also acts on snoops already sent.
+ReadShared, ReadUnique and CleanUnique from a failed requester get no snoop and
+no memory access. A read gets four CompData beats with zero data, NDERR and
+resp I, a CleanUnique gets Comp with NDERR and resp I, and the requester ends
+in I. This holds for every such request whose snoop has not been sent when the
+requester is marked (for a request sampled at edge n that waits for no other
+entry, a mark at edge n+1 or earlier). Its other requests, WriteUniqueFull and
+WriteUniquePtl included, are handled as usual. A WriteBackFull of a line that
+it held dirty before it was marked carries the only copy of that line.
+
+ReadShared, ReadUnique, WriteUniqueFull and WriteUniquePtl snooped without a
+failed requester, that find no dirty line, complete with NDERR and neither read
+nor write memory, because the failed requester may hold the only dirty copy of
+the line. A read gets zero data and resp I. A write gets Comp with NDERR in
+place of the DBIDResp, after which the requester sends no data.
+
+A failed requester still sees every snoop and may answer one that leaves it
+out. Such a response is taken, with no flag, until the entry of that snoop has
+completed (see the Transactions table), and a response sampled at the edge at
+which that entry's CompAck is sampled is still taken. Without ``pass_dirty`` it
+changes nothing. With ``pass_dirty`` the entry takes the four beats and keeps
+its line blocked until they are in. When the response is sampled no later than
+the last awaited response, or a beat of the line is (without contention at the
+data buffer), the line is the forwarded dirty line, exactly as from an
+awaited snooper. Otherwise the requester gets the completion already decided
+and the line is written to memory, as a dirty line that arrives after a snoop
+timeout is. A response or beat of a failed requester that arrives after the
+entry has completed is dropped and raises ``err_protocol``, because it cannot
+be told from an answer to the entry's next transaction.
+
+The timeout register is compared with the elapsed count of every outstanding
+snoop, so a lowered timeout also acts on snoops already sent.
 
 Errors
 ------
@@ -570,11 +597,12 @@ err_axi       RRESP or BRESP not OKAY                   CompData DERR for a
 err_snoop\_   see Snoop timeout                         NDERR
 timeout
 err_protocol  unknown opcode, rejected CfgWrite, flit   Comp NDERR for a
-              without credit, CompAck or data for an    request. Others are
-              entry that does not wait for it, txnid    dropped
-              out of range, allow_retry = 0 without a
-              grant, ``pass_dirty`` with ``resp`` SC
-              on SnpUnique
+              without credit, CompAck, snoop response   request. Others are
+              or data for an entry that does not take   dropped
+              it (see Snoop timeout), txnid out of
+              range, allow_retry = 0 without a grant,
+              ``pass_dirty`` with ``resp`` SC on
+              SnpUnique
 ============  ========================================  =====================
 
 Parity is checked only at read-out from the data buffer, on the bytes that

@@ -258,12 +258,29 @@ dropped and memory read stale.
 
 Every requester that had not answered is marked failed until ``rst_core_n``.
 Later snoops leave it out, so its snoop credits are no longer needed and one
-silent requester cannot stall snoops to every other line (C5). A read snooped
+silent requester cannot stall snoops to every other line (C5). Once a
+requester has its completion, the entry no longer counts against its quota. A
+requester that never answers keeps its line blocked, and only that line.
+
+We no longer keep a failed requester's copies coherent, so it must get no new
+copy and no line it may hold dirty may be overwritten. Its ReadShared,
+ReadUnique and CleanUnique are refused where the entry would ask to snoop: the
+entry ends as after a timeout, with NDERR and no snoop. The entry reads the
+failed marks of the cycle before for this, because the snoop pick reads those
+of its own cycle and may already hold the entry, and the P2 copy of the
+request leaves out the snoop of such a request. A read or WriteUnique snooped
 without a failed requester that finds no dirty line completes with NDERR
-instead of reading memory, because the failed requester may hold the only
-dirty copy. Once a requester has its completion, the entry no longer counts
-against its quota. A requester that never answers keeps its line blocked, and
-only that line.
+instead of reading memory or taking data, because the failed requester may
+hold the only dirty copy.
+
+A failed requester still answers snoops that leave it out. An entry that
+snooped without a failed requester takes such a response until it is done,
+and its forwarded beats too, because the line may be the only dirty copy. A
+``pass_dirty`` or beat that comes before the decision makes the line the
+forwarded one, and a beat in the cycle of the decision puts the decision off
+by a cycle, because that beat may already stream out to the requester. One
+that comes later collects the entry again, marked timed out, so the requester
+keeps its completion and the line goes to memory.
 
 Memory reset
 ~~~~~~~~~~~~

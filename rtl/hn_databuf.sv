@@ -42,6 +42,7 @@ module hn_databuf
 
   // Entry state that a staged beat is checked against
   input  logic [TRACKER_DEPTH-1:0]            collecting,
+  input  logic [TRACKER_DEPTH-1:0]            takes_failed,
   input  logic [TRACKER_DEPTH-1:0]            read_outstanding,
   input  logic [TRACKER_DEPTH-1:0]            expects_data,
   input  logic [TRACKER_DEPTH-1:0][1:0]       entry_requester,
@@ -437,7 +438,7 @@ module hn_databuf
   assign stage_port_beat = |stage_pick[5:2];
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_check
-    assign written_forward[e] = forward_staged[e] && collecting[e];
+    assign written_forward[e] = forward_staged[e] && (collecting[e] || takes_failed[e]);
     assign written_memory[e] = memory_staged[e] && read_outstanding[e] && memory_up;
     assign written_port[e] = port_staged[e] && expects_data[e]
                           && (entry_requester[e] == stage_port) && ((in_valid[e] & port_beat_staged) == '0);

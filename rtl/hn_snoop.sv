@@ -34,6 +34,7 @@ module hn_snoop
   input  logic [TRACKER_DEPTH-1:0][39:6]    entry_address,
   input  logic [TRACKER_DEPTH-1:0][3:0]     response_wait,
   input  logic [TRACKER_DEPTH-1:0]          collecting,
+  input  logic [TRACKER_DEPTH-1:0]          takes_failed,
   input  logic [TRACKER_DEPTH-1:0]          timed_out_now,
   input  logic [TRACKER_DEPTH-1:0][16:0]    snoop_time,
   input  logic [15:0]                       timeout,
@@ -190,7 +191,8 @@ module hn_snoop
   end
 
   // Response channels. Each head is decoded here to a one-hot entry, and the entry checks
-  // that it is collecting and waits for that channel.
+  // that it is collecting and waits for that channel. A failed requester's response is also
+  // taken by an entry that snooped without it and is not done.
   logic [3:0] response_error;
   logic [3:0] queue_error;
 
@@ -215,7 +217,8 @@ module hn_snoop
     );
 
     assign index = head[5:0];
-    assign legal = (index < 6'(DEPTH)) && collecting[index] && response_wait[index][k];
+    assign legal = (index < 6'(DEPTH))
+                && ((collecting[index] && response_wait[index][k]) || (failed[k] && takes_failed[index]));
     assign shared_dirty = head[SNP_RSP_PASS_DIRTY] && (head[SNP_RSP_RESP_LSB +: 2] == STATE_SC[1:0])
                        && (snoop_opcode[index] == SNP_UNIQUE);
 

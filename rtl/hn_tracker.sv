@@ -70,6 +70,7 @@ module hn_tracker
   output logic [TRACKER_DEPTH-1:0][39:6]     entry_address,
   output logic [TRACKER_DEPTH-1:0][3:0]      response_wait,
   output logic [TRACKER_DEPTH-1:0]           collecting,
+  output logic [TRACKER_DEPTH-1:0]           takes_failed,
   output logic [TRACKER_DEPTH-1:0]           forward_slot,
   output logic [TRACKER_DEPTH-1:0]           timed_out_now,
   input  logic [TRACKER_DEPTH-1:0]           snoop_sent,
@@ -325,11 +326,14 @@ module hn_tracker
     end
   end
 
-  // Copy of the new entry's snoop, so that P3 can send it without the entry mux
+  // Copy of the new entry's snoop, so that P3 can send it without the entry mux. A failed
+  // requester's request that the entry refuses gets none.
   logic request_coherent;
+  logic request_snooped;
 
   assign request_coherent = request_class.read_shared || request_class.read_unique
                          || request_class.clean_unique || request_class.write_unique;
+  assign request_snooped = request_class.write_unique || (request_coherent && snoop_expect[pick_port]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -338,7 +342,7 @@ module hn_tracker
       fresh_opcode <= '0;
       fresh_address <= '0;
     end else begin
-      fresh_valid <= allocate && request_coherent;
+      fresh_valid <= allocate && request_snooped;
       fresh_index <= allocate_index;
       fresh_opcode <= request_class.read_shared ? SNP_SHARED : SNP_UNIQUE;
       fresh_address <= request_address;
@@ -537,11 +541,23 @@ module hn_tracker
     end
   end
 
+  // Failed marks of the cycle before, for the entries' refusal
+  logic [3:0] expect_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expect_last <= '1;
+    end else begin
+      expect_last <= snoop_expect;
+    end
+  end
+
   // Entries
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic       here_allocate;
     logic [3:0] here_response;
     logic       here_dirty;
+    logic       here_failed_dirty;
     logic       here_ack;
     logic       here_response_sent;
 
@@ -551,12 +567,17 @@ module hn_tracker
 
     always_comb begin
       here_dirty = 1'b0;
+      here_failed_dirty = 1'b0;
       here_ack = 1'b0;
       for (int k = 0; k < 4; k++) begin
         here_response[k] = snoop_response_entry[k][e] && collecting[e] && response_wait[e][k]
                         && !(snoop_response_shared_dirty[k] && (snoop_opcode[e] == SNP_UNIQUE));
         if (here_response[k] && snoop_response_dirty[k]) begin
           here_dirty = 1'b1;
+        end
+        if (snoop_response_entry[k][e] && !snoop_expect[k] && takes_failed[e] && snoop_response_dirty[k]
+            && !(snoop_response_shared_dirty[k] && (snoop_opcode[e] == SNP_UNIQUE))) begin
+          here_failed_dirty = 1'b1;
         end
         if (ack_entry[k][e]) begin
           here_ack = 1'b1;
@@ -582,9 +603,11 @@ module hn_tracker
       .retire_pick          (retiring),
       .snoop_sent           (snoop_sent[e]),
       .snoop_expect         (snoop_expect),
+      .expect_last          (expect_last),
       .snoop_partial        (snoop_partial),
       .snoop_response       (here_response),
       .snoop_pass_dirty     (here_dirty),
+      .failed_dirty         (here_failed_dirty),
       .forward_beat         (written_forward[e]),
       .forward_beat_id      (written_beat),
       .snoop_now            (snoop_now),
@@ -618,6 +641,7 @@ module hn_tracker
       .snoop_opcode         (snoop_opcode[e]),
       .response_wait        (response_wait[e]),
       .collecting           (collecting[e]),
+      .takes_failed         (takes_failed[e]),
       .snoop_time           (snoop_time[e]),
       .forward_slot         (forward_slot[e]),
       .stream_ok            (stream_ok[e]),

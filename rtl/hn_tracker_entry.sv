@@ -32,9 +32,11 @@ module hn_tracker_entry
   // Snoop
   input  logic        snoop_sent,
   input  logic [3:0]  snoop_expect,
+  input  logic [3:0]  expect_last,
   input  logic        snoop_partial,
   input  logic [3:0]  snoop_response,
   input  logic        snoop_pass_dirty,
+  input  logic        failed_dirty,
   input  logic        forward_beat,
   input  logic [3:0]  forward_beat_id,
   input  logic [16:0] snoop_now,
@@ -76,6 +78,7 @@ module hn_tracker_entry
   output logic [1:0]  snoop_opcode,
   output logic [3:0]  response_wait,
   output logic        collecting,
+  output logic        takes_failed,
   output logic [16:0] snoop_time,
   output logic        forward_slot,
   output logic        stream_ok,
@@ -234,10 +237,28 @@ module hn_tracker_entry
   logic data_complete;
 
   assign start = valid && waiting && retire_pick[predecessor];
-  assign complete = collecting && (response_wait == '0) && (!dirty || (forward_valid == 4'hF));
+  // A failed requester's first beat in the cycle of the decision may already stream out, so
+  // it puts the decision off and the line counts as forwarded
+  assign complete = collecting && (response_wait == '0) && (!dirty || (forward_valid == 4'hF))
+                 && !(partial && !dirty && forward_beat);
   assign fire = collecting && !timed_out && timeout_expired && !complete;
   assign in_valid_next = in_valid | (write_beat_id & {4{write_beat}});
   assign data_complete = data_wait && (in_valid_next == 4'hF);
+
+  // A failed requester gets no copy. Its request is refused where it would ask to snoop,
+  // by the mark of the cycle before, because the snoop pick reads the mark of this cycle and
+  // may already hold the entry.
+  logic barred;
+  logic refuse;
+
+  assign barred = !write_unique && !snoop_expect[requester];
+  assign refuse = snoop_request && !fresh && !write_unique && !expect_last[requester];
+
+  // A dirty line of a failed requester that comes after the decision is collected again
+  // and written to memory, as after a timeout
+  logic late;
+
+  assign late = partial && !dirty && !(collecting && !complete) && (failed_dirty || forward_beat);
 
   logic read_after_snoop;
 
@@ -396,7 +417,7 @@ module hn_tracker_entry
         next_response_wait = response_wait & ~snoop_response;
       end
 
-      if (snoop_pass_dirty || forward_beat) begin
+      if (snoop_pass_dirty || failed_dirty || forward_beat) begin
         next_dirty = 1'b1;
       end
 
@@ -440,6 +461,10 @@ module hn_tracker_entry
             next_write_need = 1'b1;
             next_full = 1'b1;
           end
+        end else if (partial && !dirty) begin
+          next_response_due = 1'b1;
+          next_response_opcode = RSP_COMP;
+          next_response_error = ERR_NDERR;
         end else begin
           next_response_due = 1'b1;
           next_response_opcode = RSP_DBID_RESP;
@@ -449,8 +474,18 @@ module hn_tracker_entry
         end
       end
 
-      // Snoop timeout: complete the requester now, keep collecting
-      if (fire) begin
+      if (late) begin
+        next_collecting = 1'b1;
+        next_timed_out = 1'b1;
+      end
+
+      // Snoop timeout: complete the requester now, keep collecting. A refused request ends
+      // the same way without a snoop.
+      if (refuse) begin
+        next_snoop_request = 1'b0;
+      end
+
+      if (fire || refuse) begin
         next_timed_out = 1'b1;
         if (read_shared || read_unique) begin
           next_ack_wait = 1'b1;
@@ -548,7 +583,7 @@ module hn_tracker_entry
     // The flags that start, held and snoop_sent write are taken as if none came, because each
     // of them leaves the entry busy and they arrive late: start and held through waiting, and
     // snoop_sent only to an entry that still asks to snoop.
-    next_done = next_valid && !((waiting || held) || (snoop_request && !held) || (collecting && !complete)
+    next_done = next_valid && !((waiting || held) || (snoop_request && !held) || (collecting && !complete) || late
                                 || (!read_issued && (read_request || (complete && read_after_snoop)))
                                 || next_read_outstanding || (next_sending && !next_finished) || next_ack_wait
                                 || (bresp && (write_no_snoop || write_unique) && !timed_out)
@@ -660,7 +695,8 @@ module hn_tracker_entry
   // where it learns whether it waits, and the snoop unit sends its snoop from its own copy
   // of the request.
   assign wants_release = counts && release_wanted && !done;
-  assign wants_snoop = snoop_request && !fresh;
+  assign wants_snoop = snoop_request && !fresh && !barred;
+  assign takes_failed = partial && !done;
   assign snoop_opcode = read_shared ? SNP_SHARED : SNP_UNIQUE;
   assign forward_slot = (read_shared || read_unique) ? SLOT_OUTBOUND : SLOT_INBOUND;
   assign timed_out_now = valid && fire;

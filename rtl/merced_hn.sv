@@ -452,6 +452,7 @@ module merced_hn
   logic [DEPTH-1:0][39:6]      entry_address;
   logic [DEPTH-1:0][3:0]       response_wait;
   logic [DEPTH-1:0]            collecting;
+  logic [DEPTH-1:0]            takes_failed;
   logic [DEPTH-1:0]            forward_slot;
   logic [DEPTH-1:0]            timed_out_now;
   logic [DEPTH-1:0][16:0]      snoop_time;
@@ -548,6 +549,7 @@ module merced_hn
     .entry_address            (entry_address),
     .response_wait            (response_wait),
     .collecting               (collecting),
+    .takes_failed             (takes_failed),
     .forward_slot             (forward_slot),
     .timed_out_now            (timed_out_now),
     .snoop_sent               (snoop_sent),
@@ -632,6 +634,7 @@ module merced_hn
     .entry_address        (entry_address),
     .response_wait        (response_wait),
     .collecting           (collecting),
+    .takes_failed         (takes_failed),
     .timed_out_now        (timed_out_now),
     .snoop_time           (snoop_time),
     .timeout              (timeout),
@@ -736,6 +739,7 @@ module merced_hn
     .port_pop          (data_pop),
     .port_hold         (mask_read_request),
     .collecting        (collecting),
+    .takes_failed      (takes_failed),
     .read_outstanding  (read_outstanding),
     .expects_data      (expects_data),
     .entry_requester   (entry_requester),
