@@ -543,10 +543,16 @@ Snoop timeout
 
 The timeout counts from the cycle the snoop is sent. The entries are scanned
 for expiry two at a time, so a snoop with timeout T expires between T and
-T + TRACKER_DEPTH / 2 + 2 cycles after it was sent, never before T. When it expires before
-all four responses and every announced forwarded beat have arrived, the
-requester gets its completion at once with NDERR, and ``err_snoop_timeout``
-is raised. For a read this is four CompData beats with zero data (fewer when
+T + TRACKER_DEPTH / 2 + 2 cycles after it was sent, never before T. A response
+counts as arrived at the edge after it is sampled, and a forwarded beat when it
+is written into the buffer, two or more edges after it is sampled (more while
+the buffer's write port is busy). When the snoop expires before all four
+responses and every announced forwarded beat have arrived, the requester's
+completion with NDERR is queued at once and leaves like any other response,
+and ``err_snoop_timeout`` is raised. A snoop that expires after its answers
+were sampled still raises ``err_snoop_timeout``. Beats already sent keep their
+data, a dirty line is written to memory, and only requesters whose responses
+had not been counted are marked failed. For a read this is four CompData beats with zero data (fewer when
 forwarded beats have already gone out, see Corner cases), for CleanUnique a
 Comp, and for WriteUniqueFull or WriteUniquePtl a Comp in place of the
 DBIDResp, after which the requester sends no data. The requester ends in I,
@@ -556,16 +562,46 @@ line that arrives late is written to memory. Once the requester has its completi
 counts against the requester's quota.
 
 Every requester that has not answered a timed-out snoop is marked failed until
-``rst_core_n``. Snoops sent after that leave it out: its snoop credits are not
-needed and no response is awaited from it. Its responses to snoops sent before
-it was marked are still taken. ReadShared or ReadUnique snooped without a
-failed requester, that finds no dirty line, does not read memory and completes
-with NDERR, zero data and resp I, because the failed requester may hold the
-only dirty copy of the line.
+``rst_core_n``, at the edge at which the expiry raises ``err_snoop_timeout``.
+Snoops sent after that leave it out: its snoop credits are not needed and no
+response is awaited from it. Its responses to snoops sent before it was marked
+are still taken. The home node no longer keeps a failed requester's copies
+coherent, so the following rules apply from then on.
 
-Requests from a failed requester are handled as usual. The timeout register
-is compared with the elapsed count of every outstanding snoop, so a lowered
-timeout also acts on snoops already sent.
+ReadShared, ReadUnique and CleanUnique from a failed requester get no snoop and
+no memory access. A read gets four CompData beats with zero data, NDERR and
+resp I, a CleanUnique gets Comp with NDERR and resp I, and the requester ends
+in I. This holds for every such request whose snoop has not been sent when the
+requester is marked (for a request sampled at edge n that waits for no other
+entry, a mark at edge n+1 or earlier). Its other requests, WriteUniqueFull and
+WriteUniquePtl included, are handled as usual. A WriteBackFull of a line that
+it held dirty before it was marked carries the only copy of that line.
+
+ReadShared, ReadUnique, WriteUniqueFull and WriteUniquePtl snooped without a
+failed requester, that find no dirty line, complete with NDERR and neither read
+nor write memory, because the failed requester may hold the only dirty copy of
+the line. A read gets zero data and resp I. A write gets Comp with NDERR in
+place of the DBIDResp, after which the requester sends no data.
+
+A failed requester still sees every snoop and may answer one that leaves it
+out. Such a response is taken, with no flag, until the entry of that snoop has
+completed (see the Transactions table), and a response sampled at the edge at
+which that entry's CompAck is sampled is still taken. Without ``pass_dirty`` it
+changes nothing. With ``pass_dirty`` the entry takes the four beats and keeps
+its line blocked until they are in. When the response is sampled no later than
+the last awaited response, or a beat of the line is (without contention at the
+data buffer), the line is the forwarded dirty line, exactly as from an
+awaited snooper. Otherwise the requester gets the completion already decided
+and the line is written to memory, as a dirty line that arrives after a snoop
+timeout is. A snoop is known only by its entry index, so a response or beat of
+a failed requester that arrives after the entry has completed is dropped and
+raises ``err_protocol`` while the entry is free or awaits that requester, and
+is taken as an answer to the entry's new snoop when the entry has been given to
+a new transaction snooped without that requester. A failed requester must
+therefore answer a snoop before the entry that sent it completes.
+
+The timeout register is compared with the elapsed count of every outstanding
+snoop, so a lowered timeout also acts on snoops already sent.
 
 Errors
 ------
@@ -583,12 +619,13 @@ err_axi       RRESP or BRESP not OKAY                   CompData DERR for a
 err_snoop\_   see Snoop timeout                         NDERR
 timeout
 err_protocol  unknown opcode, rejected CfgWrite, flit   Comp NDERR for a
-              without credit, CompAck or data for an    request. Others are
-              entry that does not wait for it, or from  dropped
-              a port other than its requester, txnid
-              out of range, allow_retry = 0 without a
-              grant, ``pass_dirty`` with ``resp`` SC
-              on SnpUnique, a second response of one
+              without credit, CompAck, snoop response   request. Others are
+              or data for an entry that does not take   dropped
+              it (see Snoop timeout), or from a port
+              other than its requester, txnid out of
+              range, allow_retry = 0 without a grant,
+              ``pass_dirty`` with ``resp`` SC on
+              SnpUnique, a second response of one
               requester to one snoop
 ============  ========================================  =====================
 
