@@ -468,7 +468,8 @@ reserved for it by a grant count against the quota.
 A request with ``allow_retry`` = 1 is retried with RetryAck when no
 unreserved entry is free, or when its requester holds its quota of entries
 and reservations. The home node counts the RetryAcks it has sent to each
-requester and not yet answered with PCrdGrant.
+requester and not yet answered with PCrdGrant, up to 4,096 for each
+requester (one for every txnid).
 
 Every cycle, when an unreserved entry is free, the home node reserves it for
 the next requester in round-robin order that has a retried request

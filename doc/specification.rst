@@ -143,7 +143,8 @@ Retry, quotas and grants
 
 A first-try request is retried (RetryAck) when no unreserved entry is free or
 when its requester holds its quota of entries and reservations. The home node
-counts the RetryAcks it has sent each requester and not yet answered.
+counts the RetryAcks it has sent each requester and not yet answered, in 13
+bits, so that all 4,096 txnids of a requester can wait for a grant.
 
 Grants are decided every cycle, not only when an entry frees (R2). When an
 unreserved entry is free, it is reserved for the next requester in

@@ -28,11 +28,14 @@ module hn_retry #(
 
   localparam int COUNT_WIDTH = 7;
 
+  // RetryAcks not yet granted, up to one for every txnid of a requester
+  localparam int RETRIED_WIDTH = 13;
+
   // Counters kept exactly
   logic [3:0][COUNT_WIDTH-1:0] reserved;
-  logic [3:0][7:0]             retried;
-  logic [3:0]                  retried_any;
-  logic [3:0][7:0]             retried_next;
+  logic [3:0][RETRIED_WIDTH-1:0] retried;
+  logic [3:0]                    retried_any;
+  logic [3:0][RETRIED_WIDTH-1:0] retried_next;
   logic [COUNT_WIDTH-1:0]      reserved_total;
 
   always_comb begin
@@ -66,7 +69,7 @@ module hn_retry #(
     assign credited_here = allocate_credited && (decision_port == 2'(r));
     assign retried_here = retry_last && (retry_last_port == 2'(r));
     assign has_reservation[r] = (reserved[r] != '0);
-    assign retried_next[r] = retried[r] + 8'(retried_here) - 8'(granted_here);
+    assign retried_next[r] = retried[r] + RETRIED_WIDTH'(retried_here) - RETRIED_WIDTH'(granted_here);
 
     // The grant decision reads a flag of the count, kept beside it
     always_ff @(posedge clk or negedge rst_n) begin
