@@ -135,7 +135,8 @@ err_protocol       out  1      sticky: a flit broke the rules below
 The error flags are registered in ``clk_core``, set for the rest of the
 session once raised, and cleared only by ``rst_core_n``. ``err_axi`` is
 raised at most 8 ``clk_core`` cycles after the failing B or R beat has been
-accepted, because it crosses from ``clk_mem``.
+accepted at the pins, however long the beat then waits inside the home
+node.
 
 In functional mode ``scan_en`` and ``test_mode`` are held low. ``scan_out``
 is driven low in the RTL and connected to the chains by the flow.

@@ -571,7 +571,10 @@ The clocks are asynchronous to each other. ``clk_mem`` clocks only the memory
 side of the five FIFOs and the AXI master. Every crossing is inside the
 bridge. The FIFO pointers cross in Gray code through two-flop synchronizers,
 and so do the two flags of the reset handshake (the memory side's ready and
-the core side's waiting) and the reset levels. Each crossing is bounded by ``set_max_delay`` of one
+the core side's waiting), the reset levels and the memory side's AXI failure
+flag. That flag is set as a B or R beat that is not OKAY is accepted at the
+pins and is reset by the core reset alone, so ``err_axi`` never waits for the
+beat to leave its FIFO. Each crossing is bounded by ``set_max_delay`` of one
 ``clk_core`` period (7.5 ns) with hold ignored, and FIFO rows are read in the
 other domain only under a synchronized pointer. The R and B words leave the
 core end of their FIFOs into a core register through the read mux alone, so a

@@ -5,6 +5,10 @@
 // empties the FIFO ends on its side and lets the memory side finish or drain the AXI
 // transactions it has started.
 //
+// A response that is not OKAY sets axi_failed on the memory side as it is accepted, so err_axi
+// does not wait for the beat to leave its FIFO. That level is reset by the core reset alone and
+// crosses through its own synchronizer.
+//
 // The bridge needs no minimum reset length of its own in functional mode. rst_core_n is caught
 // by u_mem/u_core_reset, which takes a pulse of any length and stays low for two more clk_mem
 // edges, so u_mem/u_core_alive_sync always sees it. mem_ready falls with rst_mem_n and rises again
@@ -55,6 +59,7 @@ module hn_axi_bridge (
   output logic [1:0]   b_resp,
 
   output logic         mem_up,
+  output logic         axi_error,
 
   output logic         axi_awvalid,
   input  logic         axi_awready,
@@ -105,6 +110,7 @@ module hn_axi_bridge (
   logic core_fifo_clear;
   logic mem_fifo_clear;
   logic mem_rst_n;
+  logic axi_failed;
 
   logic                   ar_push;
   logic [46:0]            ar_write_data;
@@ -184,6 +190,8 @@ module hn_axi_bridge (
     .b_resp         (b_resp),
     .mem_up         (mem_up),
     .mem_ready      (mem_ready),
+    .axi_failed     (axi_failed),
+    .axi_error      (axi_error),
     .core_waiting   (core_waiting),
     .fifo_clear     (core_fifo_clear),
     .ar_push        (ar_push),
@@ -295,6 +303,7 @@ module hn_axi_bridge (
     .mem_ready    (mem_ready),
     .mem_rst_n    (mem_rst_n),
     .fifo_clear   (mem_fifo_clear),
+    .axi_failed   (axi_failed),
     .aw_pop       (aw_pop),
     .aw_data      (aw_read_data),
     .aw_empty     (aw_empty),

@@ -44,6 +44,8 @@ module hn_axi_core (
 
   output logic         mem_up,
   input  logic         mem_ready,
+  input  logic         axi_failed,
+  output logic         axi_error,
   output logic         core_waiting,
   output logic         fifo_clear,
 
@@ -94,6 +96,14 @@ module hn_axi_core (
 
   assign mem_up = seen_low & mem_ready_seen;
   assign fifo_clear = ~mem_up;
+
+  // AXI failure flag of the memory side
+  hn_sync u_axi_failed_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (axi_failed),
+    .q     (axi_error)
+  );
 
   // core_waiting rises one cycle after the FIFO pointers have been cleared, so that the memory
   // side never samples the pointers in the same edge as the flag.

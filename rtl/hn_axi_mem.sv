@@ -17,6 +17,7 @@ module hn_axi_mem #(
   output logic                  mem_ready,
   output logic                  mem_rst_n,
   output logic                  fifo_clear,
+  output logic                  axi_failed,
 
   output logic                  aw_pop,
   input  logic [46:0]           aw_data,
@@ -299,6 +300,17 @@ module hn_axi_mem #(
     end else begin
       axi_rready <= ~issue_enable | (r_committed < R_DEPTH[R_ADDR_WIDTH:0]);
       axi_bready <= ~issue_enable | (b_committed < B_DEPTH[B_ADDR_WIDTH:0]);
+    end
+  end
+
+  // A response that is not OKAY is flagged as it is accepted, however long it then waits in its
+  // FIFO. The flag is cleared by the core reset alone, so a memory reset neither clears it nor
+  // raises it again, and it is low whenever the core side leaves reset.
+  always_ff @(posedge clk_mem or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      axi_failed <= 1'b0;
+    end else if ((r_push && (axi_rresp != 2'b00)) || (b_push && (axi_bresp != 2'b00))) begin
+      axi_failed <= 1'b1;
     end
   end
 

@@ -83,9 +83,7 @@ module hn_mem_issue
   output logic                               stream_slot,
   output logic [1:0]                         stream_beat,
   output logic [15:0]                        stream_strobe,
-  input  logic                               stream_take,
-
-  output logic                               axi_error
+  input  logic                               stream_take
 );
 
   localparam int DEPTH = TRACKER_DEPTH;
@@ -475,13 +473,5 @@ module hn_mem_issue
   assign bresp_valid = b_valid && (b_id < 6'(DEPTH));
   assign bresp_index = b_id;
   assign bresp_error = (b_resp != 2'b00);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      axi_error <= 1'b0;
-    end else begin
-      axi_error <= (rd_beat_valid && rd_beat_ready && (rd_beat_resp != 2'b00)) || (b_valid && (b_resp != 2'b00));
-    end
-  end
 
 endmodule

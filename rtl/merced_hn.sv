@@ -862,8 +862,7 @@ module merced_hn
     .stream_slot            (stream_slot),
     .stream_beat            (stream_beat),
     .stream_strobe          (stream_strobe),
-    .stream_take            (stream_take),
-    .axi_error              (axi_error)
+    .stream_take            (stream_take)
   );
 
   // Read scheduling and beats out
@@ -952,6 +951,7 @@ module merced_hn
     .b_id           (b_id),
     .b_resp         (b_resp),
     .mem_up         (memory_up),
+    .axi_error      (axi_error),
     .axi_awvalid        (axi_awvalid),
     .axi_awready        (axi_awready),
     .axi_awid           (axi_awid),
