@@ -135,7 +135,8 @@ err_protocol       out  1      sticky: a flit broke the rules below
 The error flags are registered in ``clk_core``, set for the rest of the
 session once raised, and cleared only by ``rst_core_n``. ``err_axi`` is
 raised at most 8 ``clk_core`` cycles after the failing B or R beat has been
-accepted, because it crosses from ``clk_mem``.
+accepted at the pins, however long the beat then waits inside the home
+node.
 
 In functional mode ``scan_en`` and ``test_mode`` are held low. ``scan_out``
 is driven low in the RTL and connected to the chains by the flow.
@@ -479,7 +480,8 @@ reserved for it by a grant count against the quota.
 A request with ``allow_retry`` = 1 is retried with RetryAck when no
 unreserved entry is free, or when its requester holds its quota of entries
 and reservations. The home node counts the RetryAcks it has sent to each
-requester and not yet answered with PCrdGrant.
+requester and not yet answered with PCrdGrant, up to 4,096 for each
+requester (one for every txnid).
 
 Every cycle, when an unreserved entry is free, the home node reserves it for
 the next requester in round-robin order that has a retried request
