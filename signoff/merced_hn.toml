@@ -84,6 +84,11 @@ scheme = "synchroniser"
 from = ["u_axi.core_waiting", "u_axi.mem_ready"]
 reason = "handshake level into a two-flop synchronizer, held until the far side has answered"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi.u_mem.axi_failed"]
+reason = "sticky AXI failure level into a two-flop synchronizer. A failing R or B beat sets it and only the core reset clears it, so it never falls while the core side samples it"
+
 # Resets
 [[crossing]]
 scheme = "reset"
