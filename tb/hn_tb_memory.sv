@@ -78,6 +78,8 @@ module hn_tb_memory (
   int gap_percent = 0;
   bit reorder = 1'b0;
   logic [1:0] read_error [line_t];
+  // With an entry here only that beat of the line's read carries the error
+  int read_error_beat [line_t];
   logic [1:0] write_error [line_t];
   logic [63:0] ruser_flip [line_t];
   int read_latency_line [line_t];
@@ -232,6 +234,13 @@ module hn_tb_memory (
     parity = peek_parity(burst.request.line);
     store_data[burst.request.line] = merge_line(data, burst.data, burst.strb);
     store_parity[burst.request.line] = merge_mask(parity, burst.user, burst.strb);
+  endfunction
+
+  // A read held by a long latency returns from the next cycle
+  function automatic void release_reads(input line_t line);
+    foreach (reads[i])
+      if (reads[i].line == line && reads[i].due > cycle)
+        reads[i].due = cycle;
   endfunction
 
   // No read sends R beats now or within the next count cycles
@@ -496,6 +505,8 @@ module hn_tb_memory (
           rdata_next = r_data[128*r_beat +: 128];
           ruser_next = r_user[16*r_beat +: 16];
           rresp_next = r_resp;
+          if (read_error_beat.exists(r_item.line) && read_error_beat[r_item.line] != r_beat)
+            rresp_next = AXI_OKAY;
           rlast_next = r_beat == 3;
         end
       end else if (!r_active) begin

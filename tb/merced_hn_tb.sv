@@ -391,10 +391,13 @@ module merced_hn_tb;
     logic [31:0]  all_in_cycle;
     logic         failed_present;
     logic         timed_out;
+    logic         unasked;
+    logic         late_dirty;
     logic         ar_seen;
     logic         ar_cut;
     logic [3:0]   r_beats;
     logic [3:0]   r_bad;
+    logic [3:0]   r_fail;
     logic         r_error;
     logic [3:0]   ax_cache;
     logic [2:0]   ax_prot;
@@ -494,6 +497,8 @@ module merced_hn_tb;
   int timeout_low_now = DEFAULT_TIMEOUT;
   bit failed [PORTS];
   bit silent [PORTS];
+  // A failed requester that still answers every snoop it sees
+  bit carry_on [PORTS];
   int fwd_pointer = 0;
 
   // Requester behaviour, set by the tests
@@ -507,6 +512,7 @@ module merced_hn_tb;
   int special_rsp_line [PORTS];
   int special_rsp_delay [PORTS];
   int special_fwd_delay [PORTS];
+  int special_fwd_split [PORTS];
   logic [63:0] fwd_bad_next [PORTS];
   bit illegal_answer_next [PORTS];
   int credit_hold_percent = 0;
@@ -532,6 +538,8 @@ module merced_hn_tb;
 
   // Error flags: a flag may rise once its cause has happened and must rise by its deadline
   bit flag_allowed [4];
+  real axi_failure_ps = -1.0;
+  int axi_flag_edges = -1;
   real flag_deadline_ps [4];
   bit flag_was_high [4];
 
@@ -659,8 +667,11 @@ module merced_hn_tb;
     logic [3:0] flags;
     flags = {err_protocol, err_axi, err_parity, err_snoop_timeout};
     for (int f = 0; f < 4; f++) begin
-      if (flags[f] && !flag_allowed[f])
+      // Reported once, so that the run goes on to show what else went wrong
+      if (flags[f] && !flag_allowed[f]) begin
         fail($sformatf("%s raised without a cause", flag_name(f)));
+        flag_allowed[f] = 1'b1;
+      end
       if (flag_was_high[f] && !flags[f])
         fail($sformatf("%s fell without rst_core_n", flag_name(f)));
       if (!flags[f] && flag_deadline_ps[f] != 0.0 && $realtime * 1000.0 > flag_deadline_ps[f]) begin
@@ -767,7 +778,7 @@ module merced_hn_tb;
     txn_t t;
     e = entries[entry];
     t = txns[e.key];
-    if (e.forwarded && (t.opcode == OP_READ_SHARED || t.opcode == OP_CLEAN_UNIQUE || e.timed_out))
+    if (e.forwarded && (t.opcode == OP_READ_SHARED || t.opcode == OP_CLEAN_UNIQUE || e.timed_out || e.late_dirty))
       return 1'b1;
     return t.opcode == OP_WRITE_BACK_FULL && t.wb_dirty;
   endfunction
@@ -845,8 +856,10 @@ module merced_hn_tb;
     e = entries[entry];
 
     if (is_coherent(t.opcode)) begin
-      if (!e.snooped)
+      if (!e.snooped && !failed[t.port])
         fail($sformatf("%s for %s came without a snoop", what, describe(key)));
+      else if (!e.snooped && (e.ar_seen || e.aw_seen))
+        fail($sformatf("%s for %s from a failed requester: memory was accessed for it", what, describe(key)));
       else if (e.snoop_op != snoop_for(t.opcode))
         fail($sformatf("%s for %s follows a snoop of type %0d", what, describe(key), e.snoop_op));
       if (t.snooped && t.snoop_entry != 6'(entry))
@@ -873,7 +886,7 @@ module merced_hn_tb;
                        e.ax_cache, e.ax_prot, t.memattr, t.prot));
     end
     if (e.aw_seen) begin
-      if (!(t.opcode == OP_READ_SHARED || t.opcode == OP_CLEAN_UNIQUE || e.timed_out))
+      if (!(t.opcode == OP_READ_SHARED || t.opcode == OP_CLEAN_UNIQUE || e.timed_out || e.unasked))
         fail($sformatf("%s for %s: memory was written for it", what, describe(key)));
       if (e.ax_cache != t.memattr || e.ax_prot != t.prot)
         fail($sformatf("%s: awcache %0d awprot %0d, the request had memattr %0d prot %0d", describe(key),
@@ -993,7 +1006,8 @@ module merced_hn_tb;
         forward_delay = special_fwd_delay[port];
         special_fwd_delay[port] = -1;
       end
-      entries[entry].forwarded = !item.illegal;
+      entries[entry].forwarded = 1'b1;
+      entries[entry].unasked = failed[port];
       entries[entry].forwarder = 2'(port);
       entries[entry].fwd_data = data;
       entries[entry].fwd_bad = fwd_bad_next[port];
@@ -1006,9 +1020,10 @@ module merced_hn_tb;
         beat.flit.dataid = 2'(b);
         beat.flit.data = data[128*b +: 128];
         beat.flit.parity = byte_parity(beat.flit.data) ^ fwd_bad_next[port][16*b +: 16];
-        beat.ready = 32'(cycle + longint'(forward_delay));
+        beat.ready = 32'(cycle + longint'(forward_delay + (b >= 2 ? special_fwd_split[port] : 0)));
         fwd_queue[port].push_back(beat);
       end
+      special_fwd_split[port] = 0;
       fwd_bad_next[port] = '0;
     end
   endfunction
@@ -1090,7 +1105,7 @@ module merced_hn_tb;
     end
 
     for (int p = 0; p < PORTS; p++) begin
-      if (failed[p] || silent[p])
+      if ((failed[p] && !carry_on[p]) || silent[p])
         continue;
       if (candidates[p] == 1)
         respond_to_snoop(p, entry, line, flit.opcode, count == 1 ? 0 : 1);
@@ -1285,6 +1300,10 @@ module merced_hn_tb;
               mark_timed_out(flit.dbid);
               txns[key].nderr = 1'b1;
               cache_state[port][t.line] = ST_I;
+            end else if (flit.resp_err == ERR_NDERR && !e.snooped && failed[port]) begin
+              // A failed requester gets no upgrade
+              txns[key].nderr = 1'b1;
+              cache_state[port][t.line] = ST_I;
             end else begin
               if (flit.resp_err != ERR_OK)
                 fail($sformatf("Comp for %s has resp_err %0d", describe(key), flit.resp_err));
@@ -1321,10 +1340,12 @@ module merced_hn_tb;
               return;
             end
             if (!t.dbid_seen) begin
-              // A snoop timeout completes a WriteUnique in place of its DBIDResp
-              if (!(is_coherent(t.opcode) && flit.resp_err == ERR_NDERR && timeout_possible(flit.dbid)))
+              // A snoop timeout completes a WriteUnique in place of its DBIDResp, and so does a snoop
+              // that left out a failed requester and found no dirty line
+              if (!(is_coherent(t.opcode) && flit.resp_err == ERR_NDERR
+                    && (timeout_possible(flit.dbid) || (e.failed_present && !e.forwarded && e.rsp_pending == 0))))
                 fail($sformatf("Comp for %s before DBIDResp", describe(key)));
-              else
+              else if (timeout_possible(flit.dbid))
                 mark_timed_out(flit.dbid);
               txns[key].nderr = 1'b1;
             end else if (!e.b_done) begin
@@ -1435,15 +1456,21 @@ module merced_hn_tb;
       latency = int'(cycle - fwd_sample_cycle[flit.dbid][beat]);
       if (latency > forward_latency)
         forward_latency = latency;
+      if (latency > 6)
+        fail($sformatf("forwarded beat %0d for %s, sampled on snp_rxdat at edge %0d, reached txdat at edge %0d (%0d cycles, at most 6)",
+                       beat, describe(key), fwd_sample_cycle[flit.dbid][beat], cycle, latency));
     end
 
     expected = golden[t.line][128*beat +: 128];
     case (flit.resp_err)
       ERR_OK, ERR_DERR: begin
         bit source_bad;
-        if (is_coherent(t.opcode) && e.rsp_pending != 0)
+        // Only the owner of a UD line forwards, so its beats may go out before the other responses
+        if (is_coherent(t.opcode) && e.rsp_pending != 0 && !e.forwarded)
           fail($sformatf("CompData for %s before every snoop response arrived (waiting for %b)", describe(key),
                          e.rsp_pending));
+        if (is_coherent(t.opcode) && !e.snooped)
+          fail($sformatf("CompData beat %0d for %s carries data without a snoop", beat, describe(key)));
         if (e.forwarded) begin
           if (!e.fwd_sent[beat])
             fail($sformatf("CompData beat %0d for %s before that forwarded beat arrived", beat, describe(key)));
@@ -1451,7 +1478,7 @@ module merced_hn_tb;
         end else begin
           if (!e.r_beats[beat])
             fail($sformatf("CompData beat %0d for %s before memory returned it", beat, describe(key)));
-          source_bad = e.r_bad[beat] || e.r_error;
+          source_bad = e.r_bad[beat] || e.r_fail[beat];
           if (e.failed_present && t.opcode != OP_READ_NO_SNP)
             fail($sformatf("CompData for %s read memory while a failed requester may hold the line",
                            describe(key)));
@@ -1469,7 +1496,8 @@ module merced_hn_tb;
             fail($sformatf("CompData beat %0d for %s has parity %h for its data", beat, describe(key),
                            flit.parity));
         end else begin
-          if (!source_bad)
+          // A read with one failing R beat may mark its other beats DERR too
+          if (!source_bad && !(e.r_error && !e.forwarded))
             fail($sformatf("CompData beat %0d for %s has DERR without a cause", beat, describe(key)));
           if (e.forwarded || e.r_bad[beat])
             expect_flag(FLAG_PARITY, cycles_ps(4));
@@ -1494,9 +1522,17 @@ module merced_hn_tb;
       end
 
       ERR_NDERR: begin
-        if (t.beats == 0 && is_coherent(t.opcode) && timeout_possible(flit.dbid)) begin
+        if (e.unasked && t.beats != 0 && !t.nderr && !e.timed_out) begin
+          fail($sformatf("CompData beat %0d for %s is NDERR after beats with data, for a line that requester %0d forwarded dirty",
+                         beat, describe(key), e.forwarder));
+        end else if ((t.beats == 0 || e.forwarded) && is_coherent(t.opcode) && timeout_possible(flit.dbid)) begin
           mark_timed_out(flit.dbid);
         end else if (e.timed_out) begin
+        end else if (is_coherent(t.opcode) && !e.snooped && failed[port]) begin
+        end else if (e.unasked && e.failed_present && e.rsp_pending == 0 && t.beats == 0) begin
+          // The failed requester's dirty line came after the completion was decided, so memory gets it
+          entries[flit.dbid].late_dirty = 1'b1;
+        end else if (e.late_dirty || (e.unasked && t.nderr)) begin
         end else if (e.failed_present && !e.forwarded && e.rsp_pending == 0) begin
         end else if (!(t.mem_reset_seen || e.ar_cut)) begin
           fail($sformatf("CompData beat %0d for %s has NDERR without a cause", beat, describe(key)));
@@ -1652,7 +1688,7 @@ module merced_hn_tb;
           t = txns[e.key];
           if (!(is_write(t.opcode) || (t.opcode == OP_WRITE_BACK_FULL && t.wb_dirty)
                 || ((t.opcode == OP_READ_SHARED || t.opcode == OP_CLEAN_UNIQUE) && e.forwarded)
-                || (e.timed_out && e.forwarded)))
+                || ((e.timed_out || e.late_dirty) && e.forwarded)))
             fail($sformatf("AXI write for %s", describe(e.key)));
           if (event_item.cache != t.memattr || event_item.prot != t.prot)
             fail($sformatf("AXI write for %s has awcache %0d awprot %0d, the request had memattr %0d prot %0d",
@@ -1691,7 +1727,9 @@ module merced_hn_tb;
         entries[id].b_done = 1'b1;
         entries[id].b_error = event_item.resp != AXI_OKAY;
         if (event_item.resp != AXI_OKAY) begin
-          expect_flag(FLAG_AXI, real'(event_item.time_ps) + 9.0 * core_period * 1000.0);
+          expect_flag(FLAG_AXI, real'(event_item.time_ps) + 8.0 * core_period * 1000.0);
+          if (axi_failure_ps < 0.0)
+            axi_failure_ps = real'(event_item.time_ps);
         end else begin
           t = txns[e.key];
           if (e.forwarded && !(e.bound && is_write(t.opcode))) begin
@@ -1758,6 +1796,7 @@ module merced_hn_tb;
         entries[id].ax_prot = event_item.prot;
         entries[id].r_beats = '0;
         entries[id].r_bad = '0;
+        entries[id].r_fail = '0;
         entries[id].r_error = 1'b0;
       end
 
@@ -1778,7 +1817,11 @@ module merced_hn_tb;
           allow_flag(FLAG_PARITY);
         if (event_item.resp != AXI_OKAY) begin
           entries[id].r_error = 1'b1;
-          expect_flag(FLAG_AXI, real'(event_item.time_ps) + 9.0 * core_period * 1000.0);
+          entries[id].r_fail[event_item.beat] = 1'b1;
+          // The flag set at the eighth clk_core edge after the acceptance is sampled at the ninth
+          expect_flag(FLAG_AXI, real'(event_item.time_ps) + 8.0 * core_period * 1000.0);
+          if (axi_failure_ps < 0.0)
+            axi_failure_ps = real'(event_item.time_ps);
         end
         if (event_item.beat == 3)
           axi_read_open[id] = 1'b0;
@@ -1960,6 +2003,12 @@ module merced_hn_tb;
           entry = item.flit.txnid;
           beat = item.flit.dataid;
           entries[entry].fwd_sent[beat] = 1'b1;
+          // The snooper has given the line up once it forwards, even if its response comes later
+          foreach (snp_queue[q][j])
+            if (snp_queue[q][j].flit.txnid == 6'(entry) && snp_queue[q][j].change) begin
+              cache_state[q][snp_queue[q][j].line] = snp_queue[q][j].final_state;
+              snp_queue[q][j].change = 1'b0;
+            end
           fwd_sample_cycle[entry][beat] = cycle + 1;
           if (window_start >= 0 && cycle + 1 >= window_start && cycle + 1 < window_end)
             window_beats_in++;
@@ -2069,12 +2118,21 @@ module merced_hn_tb;
     for (int i = 0; i < TRACKER_DEPTH; i++) begin
       entry_t e;
       e = entries[i];
-      if (!e.busy || !e.snooped || e.timed_out || e.requester_done)
+      if (!e.busy || !e.snooped || e.timed_out)
         continue;
       if (e.rsp_pending == 0 && (!e.forwarded || e.fwd_sent == 4'hf))
         continue;
       if (e.timeout_low != 0 && cycle >= longint'(e.snoop_cycle) + longint'(e.timeout_low) - 1)
         allow_flag(FLAG_TIMEOUT);
+
+      // A requester that already has its whole forwarded line sees no NDERR, so the expiry shows
+      // only in the flag and in the failed marks, by the latest cycle it may come
+      if (e.requester_done || (e.bound && txns[e.key].beats == 3'd4)) begin
+        if (snoop_timeout != 0
+            && cycle > longint'(e.snoop_cycle) + longint'(snoop_timeout) + TRACKER_DEPTH / 2 + 2 + 4)
+          mark_timed_out(i);
+        continue;
+      end
       if (snoop_timeout != 0
           && cycle > longint'(e.snoop_cycle) + longint'(snoop_timeout) + TRACKER_DEPTH / 2 + 2 + 8) begin
         fail($sformatf("entry %0d (line 0x%09h) waited %0d cycles for snoop responses without timing out", i,
@@ -2397,11 +2455,13 @@ module merced_hn_tb;
       quota_raised_cycle[p] = 0;
       failed[p] = 1'b0;
       silent[p] = 1'b0;
+      carry_on[p] = 1'b0;
       link_up[p] = 1'b0;
       txsnp_exempt[p] = 1'b0;
       txsnp_hold[p] = 1'b0;
       special_rsp_line[p] = -1;
       special_fwd_delay[p] = -1;
+      special_fwd_split[p] = 0;
       fwd_bad_next[p] = '0;
       illegal_answer_next[p] = 1'b0;
     end
@@ -2415,6 +2475,8 @@ module merced_hn_tb;
       flag_deadline_ps[f] = 0.0;
       flag_was_high[f] = 1'b0;
     end
+    axi_failure_ps = -1.0;
+    axi_flag_edges = -1;
   endfunction
 
   // The requesters' caches reset with the interconnect, so every line is again what memory holds
@@ -2503,6 +2565,10 @@ module merced_hn_tb;
       end
       if (snp_txsnp_flitv)
         observe_snoop(snp_txsnp_flit);
+      // clk_core edges from the first failing AXI response to the one that raised err_axi
+      if (err_axi && !flag_was_high[FLAG_AXI] && axi_failure_ps >= 0.0)
+        axi_flag_edges = int'($ceil(($realtime * 1000.0 - core_period * 1000.0 - axi_failure_ps)
+                                    / (core_period * 1000.0)));
       check_flags();
       check_entries();
       check_progress();
@@ -3017,7 +3083,43 @@ module merced_hn_tb;
         wait_done(key);
         tick(6);
       end
+    early_forward_probes();
     measure_latency = 1'b0;
+  endtask
+
+  // Forwarded beats before, between and after the snoop responses. Shape 0: beats at
+  // snoop + 1 to 4, every response at snoop + 9. Shape 1: responses at snoop + 20, so the
+  // CompAck comes before the snoop is complete. Shape 2: beats 0 and 1 first, the responses,
+  // then beats 2 and 3. Shape 3: beats after the responses.
+  task automatic early_forward_probes();
+    int response_delay [4] = '{9, 20, 4, 1};
+    int beat_delay [4] = '{0, 0, 0, 5};
+    int split [4] = '{0, 0, 6, 0};
+    for (int shape = 0; shape < 4; shape++)
+      for (int p = 0; p < PORTS; p++)
+        for (int unique_read = 0; unique_read < 2; unique_read++) begin
+          int line;
+          int holder;
+          int key;
+          holder = (p + 1) % PORTS;
+          make_line(line);
+          hold(holder, line, ST_UD);
+          for (int q = 0; q < PORTS; q++) begin
+            rsp_delay_min[q] = response_delay[shape];
+            rsp_delay_max[q] = response_delay[shape];
+          end
+          fwd_delay_min[holder] = beat_delay[shape];
+          fwd_delay_max[holder] = beat_delay[shape];
+          special_fwd_split[holder] = split[shape];
+          send(p, unique_read == 1 ? OP_READ_UNIQUE : OP_READ_SHARED, line);
+          key = last_key;
+          wait_done(key, 200);
+          if (txns[key].nderr || !entries[txns[key].entry].forwarded)
+            fail_about(key, "did not get the forwarded line");
+          wait_quiet();
+          tick(6);
+        end
+    default_behaviour();
   endtask
 
   task automatic measure_requests(output int figure);
@@ -3577,6 +3679,61 @@ module merced_hn_tb;
     wait_links();
   endtask
 
+  // With a quota of one, one read holds the entry while memory holds its data, and count more
+  // reads are retried. Once the held read returns, each RetryAck must get exactly one PCrdGrant
+  // as the entry frees, and every retried read must complete.
+  task automatic retry_backlog(input int port, input int count);
+    int keys [$];
+    int held_key;
+    int line;
+    int grants;
+    int unfinished;
+    core_reset(reset_length());
+    wait_links();
+    set_quota(port, 1);
+    make_line(line);
+    u_memory.read_latency_line[line_addr[line]] = 1000000;
+    send(port, OP_READ_NO_SNP, line);
+    held_key = last_key;
+    for (int i = 0; i < 100 && u_memory.outstanding_count == 0; i++)
+      tick();
+    if (u_memory.outstanding_count != 1)
+      fail_about(held_key, "bench: did not reach memory within 100 cycles");
+
+    for (int i = 0; i < count; i++) begin
+      send(port, OP_READ_NO_SNP, NEW_LINE);
+      keys.push_back(last_key);
+    end
+    for (int i = 0; i < 8 * count && count_retried(keys) < count; i++)
+      tick();
+    tick(30);
+    if (count_retried(keys) != count || retry_owed[port] != count)
+      fail($sformatf("requester %0d at its quota of 1 sent %0d reads, %0d got RetryAck (%0d owed a grant)", port,
+                     count, count_retried(keys), retry_owed[port]));
+    if (finished(held_key))
+      fail_about(held_key, "bench: finished while memory held its data");
+
+    u_memory.release_reads(line_addr[line]);
+    wait_done(held_key, 200);
+    unfinished = count;
+    while (unfinished > 0 && cycle - last_progress < 400) begin
+      tick();
+      unfinished = 0;
+      foreach (keys[i])
+        if (!finished(keys[i]))
+          unfinished++;
+    end
+    grants = 0;
+    foreach (keys[i])
+      if (txns[keys[i]].granted)
+        grants++;
+    if (unfinished > 0)
+      fail($sformatf("requester %0d: %0d RetryAcks, %0d PCrdGrants, %0d retried reads never completed", port, count,
+                     grants, unfinished));
+    core_reset(reset_length());
+    wait_links();
+  endtask
+
   task automatic test_retry();
     int keys [$];
     int more [$];
@@ -3644,6 +3801,10 @@ module merced_hn_tb;
     ack_delay_min[2] = 0;
     ack_delay_max[2] = 0;
     set_quota(2, DEFAULT_QUOTA);
+
+    phase("Quota of one: 256 and 300 RetryAcks outstanding on one port, each answered by one PCrdGrant");
+    retry_backlog(2, 256);
+    retry_backlog(2, 300);
 
     phase("A requester at quota gets no grant while others free entries (R2)");
     set_quota(0, 2);
@@ -3837,6 +3998,7 @@ module merced_hn_tb;
     send(3, OP_READ_SHARED, line);
     key = last_key;
     wait_done(key, DEFAULT_TIMEOUT + 600);
+    wait_quiet();
     send_config(3, 4, DEFAULT_TIMEOUT);
     key = last_key;
     wait_done(key);
@@ -4126,6 +4288,122 @@ module merced_hn_tb;
     wait_links();
   endtask
 
+  // The victim leaves a snoop of another line unanswered past the timeout of 64, is marked
+  // failed, and answers it late
+  task automatic mark_failed(input int victim, input int asker);
+    int line;
+    int key;
+    make_line(line);
+    special_rsp_line[victim] = line;
+    special_rsp_delay[victim] = 100;
+    send(asker, OP_READ_SHARED, line);
+    key = last_key;
+    wait_done(key, 300);
+    if (!txns[key].nderr || !failed[victim])
+      fail_about(key, $sformatf("did not time out behind requester %0d", victim));
+    wait_quiet();
+  endtask
+
+  // Requester 2 holds the line dirty, is marked failed, carries on and answers requester 1's
+  // snoop of the line with its dirty data. Shape 0: beats 0 and 1 with the response, beats 2 and
+  // 3 at snoop + 36 and 37. Shape 1: all four with the response. Shape 2: all four from snoop + 36,
+  // after the other responses. Requester 1 must get the whole line with OK, or memory must get it.
+  task automatic unasked_dirty_line(input logic [5:0] opcode, input int shape);
+    int line;
+    int key;
+    logic [511:0] dirty;
+    string outcome;
+    core_reset(reset_length());
+    wait_links();
+    send_config(3, 4, 64);
+    wait_done(last_key);
+    make_line(line);
+    hold(2, line, ST_UD);
+    dirty = golden[line];
+    mark_failed(2, 1);
+    carry_on[2] = 1'b1;
+    if (shape == 0)
+      special_fwd_split[2] = 36;
+    else if (shape == 2)
+      special_fwd_delay[2] = 36;
+    send(1, opcode, line);
+    key = last_key;
+    wait_done(key, 300);
+    wait_quiet(600);
+    carry_on[2] = 1'b0;
+
+    // A dirty line left at requester 1 is taken to memory by one more reader
+    if (quiet_now) begin
+      send(0, OP_READ_SHARED, line);
+      wait_done(last_key);
+      wait_quiet(600);
+    end
+    outcome = txns[key].nderr ? "NDERR" : "OK";
+    if (u_memory.peek_data(line_addr[line]) != dirty)
+      fail_about(key, $sformatf("(%s): requester 2's dirty line, answered after it was marked failed, is lost; memory holds %h",
+                                outcome, u_memory.peek_data(line_addr[line])));
+    call_model(CALL_CHECK_MEMORY);
+  endtask
+
+  // Requesters 1 and 2 share a line and requester 2 is marked failed, so it misses the
+  // invalidation of requester 1's CleanUnique. Requester 1 stores to bytes 1 to 63. Requester 2
+  // then sends CleanUnique for its stale copy. Granted UC, it stores to byte 0 and writes the
+  // line back, as a requester that knows nothing of its mark would. Granted NDERR, it ends in I.
+  // Memory must end up with requester 1's bytes.
+  task automatic stale_upgrade();
+    int line;
+    int key;
+    logic [511:0] stale;
+    logic [511:0] stored;
+    logic [511:0] memory_data;
+    string outcome;
+    core_reset(reset_length());
+    wait_links();
+    send_config(3, 4, 64);
+    wait_done(last_key);
+    make_line(line);
+    hold(1, line, ST_SC);
+    hold(2, line, ST_SC);
+    stale = golden[line];
+    mark_failed(2, 3);
+
+    // Requester 2's copy is its own from here, outside the model's coherent states
+    cache_state[2][line] = ST_I;
+    send(1, OP_CLEAN_UNIQUE, line);
+    key = last_key;
+    wait_done(key);
+    if (txns[key].nderr || cache_state[1][line] != ST_UC) begin
+      fail_about(key, "was not granted UC");
+      return;
+    end
+    stored = random_line();
+    stored[7:0] = golden[line][7:0];
+    golden[line] = stored;
+    cache_state[1][line] = ST_UD;
+
+    send(2, OP_CLEAN_UNIQUE, line);
+    key = last_key;
+    txns[key].had_sc = 1'b1;
+    wait_done(key);
+    if (!txns[key].nderr) begin
+      stale[7:0] = 8'(next_random());
+      golden[line] = stale;
+      cache_state[2][line] = ST_UD;
+      send(2, OP_WRITE_BACK_FULL, line);
+      wait_done(last_key);
+    end
+    wait_quiet();
+
+    send(0, OP_READ_SHARED, line);
+    wait_done(last_key);
+    wait_quiet();
+    memory_data = u_memory.peek_data(line_addr[line]);
+    outcome = txns[key].nderr ? "Comp NDERR" : "Comp UC";
+    if (memory_data[511:8] != stored[511:8])
+      fail_about(key, $sformatf("(%s): requester 1's store to bytes 1 to 63 is lost; memory holds %h, the store was %h",
+                                outcome, memory_data, stored));
+  endtask
+
   task automatic test_timeout();
     int keys [$];
     int key;
@@ -4262,6 +4540,17 @@ module merced_hn_tb;
     gen_count = 0;
     gen_nc_count = 0;
     default_behaviour();
+
+    phase("A failed requester upgrades its stale shared copy after another requester stored to the line");
+    stale_upgrade();
+
+    phase("A failed requester that carries on answers a snoop with its dirty line");
+    for (int shape = 0; shape < 3; shape++) begin
+      unasked_dirty_line(OP_READ_SHARED, shape);
+      unasked_dirty_line(OP_READ_UNIQUE, shape);
+    end
+    core_reset(reset_length());
+    wait_links();
 
     phase("A timed-out read's quota release and another read's retirement in one cycle");
     release_pair_sweep();
@@ -4555,6 +4844,65 @@ module merced_hn_tb;
     default_behaviour();
   endtask
 
+  // clk_mem changes while both resets are held, so that each FIFO starts empty at the new period
+  task automatic set_mem_period(input real period);
+    wait_quiet();
+    @(posedge clk_core);
+    #(core_period / 4.0);
+    rst_core_n = 1'b0;
+    rst_mem_n = 1'b0;
+    call_model(CALL_MEM_RESET);
+    call_model(CALL_CORE_RESET);
+    #(reset_length());
+    mem_period = period;
+    #(reset_length() * 2.0);
+    rst_core_n = 1'b1;
+    rst_mem_n = 1'b1;
+    wait_links();
+  endtask
+
+  // Write data from every port and forwarded lines keep the buffer's write port busy. At cycle
+  // offset of the load one read (or write) goes ahead of its port's queue and meets an AXI error,
+  // for a read on one beat only, which then waits behind the beats before it.
+  task automatic axi_error_under_load(input bit write, input int offset, input logic [1:0] response,
+                                      input int beat = 0);
+    int key;
+    int port;
+    int line;
+    fresh_start();
+    key = -1;
+    port = offset % PORTS;
+    for (int i = 0; i < 600 && (key < 0 || !finished(key)); i++) begin
+      for (int p = 0; p < PORTS; p++)
+        if (send_queue[p].size() == 0 && outstanding[p] < DEFAULT_QUOTA + 2) begin
+          if (chance(50)) begin
+            send(p, OP_WRITE_NO_SNP_FULL, NEW_LINE);
+          end else begin
+            make_line(line);
+            hold((p + 1) % PORTS, line, ST_UD);
+            send(p, OP_READ_UNIQUE, line);
+          end
+        end
+      if (i == offset) begin
+        make_line(line);
+        if (write)
+          u_memory.write_error[line_addr[line]] = response;
+        else begin
+          u_memory.read_error[line_addr[line]] = response;
+          u_memory.read_error_beat[line_addr[line]] = beat;
+        end
+        send(port, write ? OP_WRITE_NO_SNP_FULL : OP_READ_NO_SNP, line);
+        key = last_key;
+        send_queue[port].push_front(send_queue[port].pop_back());
+      end
+      tick();
+    end
+    wait_done(key, 200);
+    wait_quiet();
+    $display("  clk_mem %0.1f ns, %s %0d cycles into the load: err_axi set at edge %0d after the acceptance",
+             mem_period, write ? "failing B" : $sformatf("failing R beat %0d", beat), offset, axi_flag_edges);
+  endtask
+
   task automatic test_errors();
     int keys [$];
     int key;
@@ -4667,6 +5015,23 @@ module merced_hn_tb;
     key = last_key;
     wait_done(key);
 
+    phase("err_axi within 8 cycles of a failing R beat or B, with the buffer's write port busy, at both clk_mem periods");
+    begin
+      real periods [2] = '{10.0, 13.7};
+      real original;
+      original = mem_period;
+      foreach (periods[k]) begin
+        if (mem_period != periods[k])
+          set_mem_period(periods[k]);
+        for (int i = 0; i < 6; i++)
+          axi_error_under_load(1'b0, 10 + 6 * i, i % 2 == 0 ? AXI_DECERR : AXI_SLVERR, i % 2 == 0 ? 3 : i / 2);
+        for (int i = 0; i < 2; i++)
+          axi_error_under_load(1'b1, 12 + 20 * i, i % 2 == 0 ? AXI_SLVERR : AXI_DECERR);
+      end
+      if (mem_period != original)
+        set_mem_period(original);
+    end
+
     phase("A BRESP without a write to every entry while its WriteNoSnpFull waits for data: Comp at once, then the write and its own Comp");
     fresh_start();
     for (int p = 0; p < PORTS; p++)
@@ -4743,8 +5108,11 @@ module merced_hn_tb;
     send(0, OP_READ_UNIQUE, line);
     key = last_key;
     wait_done(key, 300);
-    if (!txns[key].nderr)
-      fail("a ReadUnique whose snooper answered illegally did not complete with NDERR");
+    // Beats that reached the requester before the expiry stay with it, the rest are NDERR
+    for (int i = 0; i < 120 && !failed[3]; i++)
+      tick();
+    if (!txns[key].nderr && !(txns[key].beats == 3'd4 && entries[txns[key].entry].forwarded))
+      fail("a ReadUnique whose snooper answered illegally did not complete with NDERR or the forwarded beats");
     if (!failed[3])
       fail("the requester that answered illegally was not marked failed");
     send(1, OP_READ_SHARED, NEW_LINE);
@@ -5054,6 +5422,7 @@ module merced_hn_tb;
     $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
     verbose = $test$plusargs("verbose");
     seed_stimulus(seed);
     init_settings();
