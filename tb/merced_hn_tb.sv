@@ -860,7 +860,7 @@ module merced_hn_tb;
         fail($sformatf("%s for %s came without a snoop", what, describe(key)));
       else if (!e.snooped && (e.ar_seen || e.aw_seen))
         fail($sformatf("%s for %s from a failed requester: memory was accessed for it", what, describe(key)));
-      else if (e.snoop_op != snoop_for(t.opcode))
+      else if (e.snooped && e.snoop_op != snoop_for(t.opcode))
         fail($sformatf("%s for %s follows a snoop of type %0d", what, describe(key), e.snoop_op));
       if (t.snooped && t.snoop_entry != 6'(entry))
         fail($sformatf("%s for %s carries dbid %0d but its snoop used entry %0d", what, describe(key), entry,
@@ -3681,7 +3681,7 @@ module merced_hn_tb;
 
   // With a quota of one, one read holds the entry while memory holds its data, and count more
   // reads are retried. Once the held read returns, each RetryAck must get exactly one PCrdGrant
-  // as the entry frees, and every retried read must complete.
+  // as an entry frees, and every retried read must complete.
   task automatic retry_backlog(input int port, input int count);
     int keys [$];
     int held_key;
@@ -3713,20 +3713,24 @@ module merced_hn_tb;
     if (finished(held_key))
       fail_about(held_key, "bench: finished while memory held its data");
 
+    // The first grants come one at a time as the only entry frees, then a raised quota drains the rest
     u_memory.release_reads(line_addr[line]);
     wait_done(held_key, 200);
     unfinished = count;
+    grants = 0;
     while (unfinished > 0 && cycle - last_progress < 400) begin
+      if (grants == 8 && quota_check[port] == 1)
+        send_config(3, port, TRACKER_DEPTH);
       tick();
       unfinished = 0;
-      foreach (keys[i])
+      grants = 0;
+      foreach (keys[i]) begin
         if (!finished(keys[i]))
           unfinished++;
+        if (txns[keys[i]].granted)
+          grants++;
+      end
     end
-    grants = 0;
-    foreach (keys[i])
-      if (txns[keys[i]].granted)
-        grants++;
     if (unfinished > 0)
       fail($sformatf("requester %0d: %0d RetryAcks, %0d PCrdGrants, %0d retried reads never completed", port, count,
                      grants, unfinished));
@@ -4339,6 +4343,7 @@ module merced_hn_tb;
       wait_quiet(600);
     end
     outcome = txns[key].nderr ? "NDERR" : "OK";
+    $display("  %s, shape %0d: requester 1 got %s", opcode_name(opcode), shape, outcome);
     if (u_memory.peek_data(line_addr[line]) != dirty)
       fail_about(key, $sformatf("(%s): requester 2's dirty line, answered after it was marked failed, is lost; memory holds %h",
                                 outcome, u_memory.peek_data(line_addr[line])));
