@@ -57,7 +57,7 @@ $(BUILD_DIR)/synth.inputs: FORCE | $(TECH_DIR)/setup.tcl
 
 $(BUILD_DIR)/floorplan.inputs: FORCE
 	$(call stamp,flow/floorplan.tcl flow/floorplan.py flow/pins.py flow/scan.py flow/channels.py flow/netlist.py,\
-	  $(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(AREA_GROWTH) $(HOLD_CELL) \
+	  $(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(AREA_GROWTH) $(FROZEN_CORE) $(HOLD_CELL) \
 	  $(MACRO_COLUMN_TOP) $(MACRO_COLUMN_SIDE) $(CONTEXT_PAIR) $(CONTEXT_CHANNEL) $(MACRO_BACK_GAP) $(MACRO_HALO) $(PORT_STRIP) $(COLUMN_SIDE_STRIP) \
 	  $(PIN_WEST_LAYERS) $(PORT_PIN_SPAN) $(PIN_EAST_LAYER) $(PIN_NORTH_LAYERS) $(PIN_SOUTH_LAYERS) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_MEM))
 

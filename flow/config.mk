@@ -16,6 +16,11 @@ export CORE_UTILIZATION := 56
 export ASPECT_RATIO     := 1.4
 export CORE_MARGIN      := 6
 export AREA_GROWTH      := 0.25
+# Core width and height in um of the outline set at RTL freeze (801e459), which later RTL changes keep,
+# because the outline is a sign-off goal (die at most 4,620,000 um2). The mends after the freeze add
+# 1,368 logic cells and 12,570 um2, and sized from the area the die grew to 4,637,258 um2 (run R14).
+# Empty sizes the core from the area as above.
+export FROZEN_CORE      := 1801.92 2525.04
 export HOLD_CELL        := sg13g2_dlygate4sd3_1
 export MACRO_COLUMN_TOP := 0.58
 # The macro column in the middle of the core (centre) or against its east edge (east). Against the edge

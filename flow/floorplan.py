@@ -58,16 +58,21 @@ hold_master = db.findMaster(os.environ["HOLD_CELL"])
 hold_inputs = sum(len(macro_inputs(macro)) for macro in macros)
 hold_area = hold_inputs * hold_master.getArea() / dbu ** 2
 planned_area = cell_area * (1 + setting("AREA_GROWTH")) + hold_area + macro_area
-core_area = planned_area / (setting("CORE_UTILIZATION") / 100)
-aspect = setting("ASPECT_RATIO")
-core_width = snap_down(math.sqrt(core_area / aspect), site_width)
-core_height = snap_down(core_width * aspect, row_height) + row_height
+frozen_core = os.environ.get("FROZEN_CORE", "").split()
+if frozen_core:
+    core_width, core_height = (float(value) for value in frozen_core)
+else:
+    core_area = planned_area / (setting("CORE_UTILIZATION") / 100)
+    aspect = setting("ASPECT_RATIO")
+    core_width = snap_down(math.sqrt(core_area / aspect), site_width)
+    core_height = snap_down(core_width * aspect, row_height) + row_height
 margin_x = math.ceil(setting("CORE_MARGIN") / site_width) * site_width
 margin_y = math.ceil(setting("CORE_MARGIN") / row_height) * row_height
 die_width = core_width + 2 * margin_x
 die_height = core_height + 2 * margin_y
 print(f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, {hold_inputs} SRAM inputs for hold cells")
-print(f"core {core_width:.2f} x {core_height:.2f} um, die {die_width:.2f} x {die_height:.2f} um")
+print(f"core {core_width:.2f} x {core_height:.2f} um, die {die_width:.2f} x {die_height:.2f} um, "
+      f"planned utilization {100 * planned_area / (core_width * core_height):.1f}%")
 design.evalTclString(
     f"initialize_floorplan -site {site} -die_area {{0 0 {die_width:.3f} {die_height:.3f}}}"
     f" -core_area {{{margin_x:.3f} {margin_y:.3f} {margin_x + core_width:.3f} {margin_y + core_height:.3f}}}")
