@@ -535,6 +535,7 @@ module merced_hn_tb;
   int window_beats_out = 0;
   int window_credit_stalls = 0;
   longint fwd_sample_cycle [64][4];
+  longint snoop_answer_cycle [64][PORTS];
 
   // Error flags: a flag may rise once its cause has happened and must rise by its deadline
   bit flag_allowed [4];
@@ -1965,6 +1966,7 @@ module merced_hn_tb;
         snp_rxrsp_flitv_next[p] = 1'b1;
         snp_rxrsp_flit_next[p] = item.flit;
         entry = item.flit.txnid;
+        snoop_answer_cycle[entry][p] = cycle + 1;
         if (item.change)
           cache_state[p][item.line] = item.final_state;
         snoop_busy[item.line][p] = 1'b0;
@@ -2413,6 +2415,8 @@ module merced_hn_tb;
       entries[e] = '0;
       for (int b = 0; b < 4; b++)
         fwd_sample_cycle[e][b] = 0;
+      for (int p = 0; p < PORTS; p++)
+        snoop_answer_cycle[e][p] = 0;
     end
     for (int line = 0; line < line_count; line++) begin
       for (int p = 0; p < PORTS; p++) begin
@@ -4409,8 +4413,73 @@ module merced_hn_tb;
                                 outcome, memory_data, stored));
   endtask
 
+  // Requester 2 holds the line dirty, is marked failed, and answers requester 1's snoop of it
+  // with pass_dirty lag cycles after the last awaited response, its beats two cycles after that.
+  // Requester 1's CompAck waits 60 cycles, so the answer comes while the entry is still open.
+  // Requester 1 must get the NDERR completion decided without the line, and memory the line.
+  task automatic decided_unasked_dirty_line(input logic [5:0] opcode, input int lag);
+    int line;
+    int key;
+    int entry;
+    longint last_awaited;
+    longint answered;
+    logic [511:0] dirty;
+    logic [511:0] memory_data;
+    core_reset(reset_length());
+    wait_links();
+    send_config(3, 4, 64);
+    wait_done(last_key);
+    make_line(line);
+    hold(2, line, ST_UD);
+    dirty = golden[line];
+    mark_failed(2, 1);
+    carry_on[2] = 1'b1;
+    special_rsp_line[2] = line;
+    special_rsp_delay[2] = lag + 1;
+    special_fwd_delay[2] = lag + 3;
+    ack_delay_min[1] = 60;
+    ack_delay_max[1] = 60;
+    send(1, opcode, line);
+    key = last_key;
+    wait_done(key, 300);
+    wait_quiet(600);
+    carry_on[2] = 1'b0;
+    ack_delay_min[1] = 0;
+    ack_delay_max[1] = 0;
+
+    // Edges at which the answers were sampled
+    entry = txns[key].snoop_entry;
+    last_awaited = 0;
+    for (int p = 0; p < PORTS; p++)
+      if (p != 2 && snoop_answer_cycle[entry][p] > last_awaited)
+        last_awaited = snoop_answer_cycle[entry][p];
+    answered = snoop_answer_cycle[entry][2];
+    $display("  %s, pass_dirty %0d cycles after the last awaited response, CompAck %0d cycles after it: requester 1 got %s",
+             opcode_name(opcode), answered - last_awaited, longint'(txns[key].done_cycle) + 1 - answered,
+             txns[key].nderr ? "NDERR" : "OK");
+    if (!txns[key].snooped || answered - last_awaited != lag || answered > longint'(txns[key].done_cycle) + 1)
+      fail_about(key, $sformatf("bench: requester 2 answered at edge %0d, the last awaited response was at edge %0d and CompAck at edge %0d",
+                                answered, last_awaited, txns[key].done_cycle + 1));
+
+    if (!txns[key].nderr)
+      fail_about(key, $sformatf("got the line with OK, though requester 2's pass_dirty came %0d cycles after the last awaited response; the completion decided then is NDERR",
+                                lag));
+    if (err_protocol)
+      fail_about(key, "raised err_protocol for requester 2's answer, which came before the entry completed");
+    memory_data = u_memory.peek_data(line_addr[line]);
+    if (memory_data != dirty)
+      fail_about(key, $sformatf("requester 2's dirty line, answered after the completion was decided, is lost; memory holds %h, the line was %h",
+                                memory_data, dirty));
+
+    // The scoreboard expects requester 2's line from memory
+    send(0, OP_READ_NO_SNP, line);
+    wait_done(last_key);
+    wait_quiet();
+  endtask
+
   task automatic test_timeout();
     int keys [$];
+    int lags [2] = '{7, 20};
     int key;
     int line;
     int blocked;
@@ -4553,6 +4622,12 @@ module merced_hn_tb;
     for (int shape = 0; shape < 3; shape++) begin
       unasked_dirty_line(OP_READ_SHARED, shape);
       unasked_dirty_line(OP_READ_UNIQUE, shape);
+    end
+
+    phase("A failed requester answers with its dirty line after the completion was decided");
+    foreach (lags[i]) begin
+      decided_unasked_dirty_line(OP_READ_SHARED, lags[i]);
+      decided_unasked_dirty_line(OP_READ_UNIQUE, lags[i]);
     end
     core_reset(reset_length());
     wait_links();
