@@ -450,6 +450,7 @@ module merced_hn_tb;
   logic [63:0] golden_bad [LINES];
   bit line_unknown [LINES];
   bit line_resync [LINES];
+  int line_writes [LINES];
   logic [1:0] cache_state [PORTS][LINES];
   int line_txn [PORTS][LINES];
   logic [3:0] snoop_busy [LINES];
@@ -620,6 +621,7 @@ module merced_hn_tb;
     golden_bad[index] = u_memory.peek_parity(address) ^ line_parity(golden[index]);
     line_unknown[index] = 1'b0;
     line_resync[index] = 1'b0;
+    line_writes[index] = 0;
     snoop_busy[index] = 4'd0;
     line_entry[index] = -1;
     for (int p = 0; p < PORTS; p++) begin
@@ -1678,6 +1680,7 @@ module merced_hn_tb;
         line = find_line(event_item.line, "AXI write");
         if (line < 0)
           return;
+        line_writes[line]++;
         e = entries[id];
         if (!e.busy || e.line != line) begin
           fail($sformatf("AXI write for entry %0d line 0x%09h, which the entry is not working on", id,
@@ -4477,6 +4480,62 @@ module merced_hn_tb;
     wait_quiet();
   endtask
 
+  // Requester 2 holds the line dirty with its own data, is marked failed and stays silent.
+  // Requester 1's WriteUnique of the line must get Comp NDERR in place of DBIDResp and write
+  // nothing, and requester 2's WriteBackFull then puts its line in memory. A store that did get
+  // DBIDResp and Comp OK must still be in memory after that write-back.
+  task automatic write_unique_past_failed(input logic [5:0] opcode);
+    int line;
+    int key;
+    int writes;
+    bit stored;
+    logic [511:0] owned;
+    logic [511:0] memory_before;
+    logic [511:0] memory_data;
+    string outcome;
+    core_reset(reset_length());
+    wait_links();
+    send_config(3, 4, 64);
+    wait_done(last_key);
+    make_line(line);
+    hold(2, line, ST_UD);
+    owned = golden[line];
+    mark_failed(2, 1);
+    memory_before = u_memory.peek_data(line_addr[line]);
+    writes = line_writes[line];
+
+    next_byte_enable = 64'h0000_ffff_ffff_0000;
+    use_next_byte_enable = opcode == OP_WRITE_UNIQUE_PTL;
+    send(1, opcode, line);
+    key = last_key;
+    wait_done(key, 300);
+    wait_quiet(600);
+    stored = txns[key].dbid_seen && !txns[key].nderr;
+    outcome = stored ? "DBIDResp and Comp OK" : (txns[key].dbid_seen ? "DBIDResp and Comp NDERR" : "Comp NDERR");
+    $display("  %s past failed requester 2: requester 1 got %s", opcode_name(opcode), outcome);
+    if (txns[key].dbid_seen || !txns[key].nderr)
+      fail_about(key, $sformatf("got %s; snooped without requester 2, which may hold the line dirty, it must get Comp NDERR in place of DBIDResp",
+                                outcome));
+    memory_data = u_memory.peek_data(line_addr[line]);
+    if (line_writes[line] != writes || memory_data != memory_before)
+      fail_about(key, $sformatf("(%s): %0d AXI writes to the line, which must not be written; memory holds %h, held %h",
+                                outcome, line_writes[line] - writes, memory_data, memory_before));
+
+    // Requester 2 writes back its own line, whatever the model made of the store
+    golden[line] = owned;
+    cache_state[2][line] = ST_UD;
+    send(2, OP_WRITE_BACK_FULL, line);
+    wait_done(last_key);
+    wait_quiet();
+    memory_data = u_memory.peek_data(line_addr[line]);
+    if (stored && merge_line(memory_data, txns[key].wdata, txns[key].wbe) != memory_data)
+      fail_about(key, $sformatf("(%s): the store is lost, overwritten by requester 2's stale write-back; memory holds %h",
+                                outcome, memory_data));
+    else if (!stored && memory_data != owned)
+      fail_about(key, $sformatf("(%s): requester 2's write-back is lost; memory holds %h, the line was %h", outcome,
+                                memory_data, owned));
+  endtask
+
   task automatic test_timeout();
     int keys [$];
     int lags [2] = '{7, 20};
@@ -4629,6 +4688,10 @@ module merced_hn_tb;
       decided_unasked_dirty_line(OP_READ_SHARED, lags[i]);
       decided_unasked_dirty_line(OP_READ_UNIQUE, lags[i]);
     end
+
+    phase("A WriteUnique snooped without a failed requester that holds the line dirty");
+    write_unique_past_failed(OP_WRITE_UNIQUE_FULL);
+    write_unique_past_failed(OP_WRITE_UNIQUE_PTL);
     core_reset(reset_length());
     wait_links();
 
