@@ -450,6 +450,7 @@ module merced_hn_tb;
   logic [63:0] golden_bad [LINES];
   bit line_unknown [LINES];
   bit line_resync [LINES];
+  int line_writes [LINES];
   logic [1:0] cache_state [PORTS][LINES];
   int line_txn [PORTS][LINES];
   logic [3:0] snoop_busy [LINES];
@@ -535,6 +536,7 @@ module merced_hn_tb;
   int window_beats_out = 0;
   int window_credit_stalls = 0;
   longint fwd_sample_cycle [64][4];
+  longint snoop_answer_cycle [64][PORTS];
 
   // Error flags: a flag may rise once its cause has happened and must rise by its deadline
   bit flag_allowed [4];
@@ -619,6 +621,7 @@ module merced_hn_tb;
     golden_bad[index] = u_memory.peek_parity(address) ^ line_parity(golden[index]);
     line_unknown[index] = 1'b0;
     line_resync[index] = 1'b0;
+    line_writes[index] = 0;
     snoop_busy[index] = 4'd0;
     line_entry[index] = -1;
     for (int p = 0; p < PORTS; p++) begin
@@ -1677,6 +1680,7 @@ module merced_hn_tb;
         line = find_line(event_item.line, "AXI write");
         if (line < 0)
           return;
+        line_writes[line]++;
         e = entries[id];
         if (!e.busy || e.line != line) begin
           fail($sformatf("AXI write for entry %0d line 0x%09h, which the entry is not working on", id,
@@ -1965,6 +1969,7 @@ module merced_hn_tb;
         snp_rxrsp_flitv_next[p] = 1'b1;
         snp_rxrsp_flit_next[p] = item.flit;
         entry = item.flit.txnid;
+        snoop_answer_cycle[entry][p] = cycle + 1;
         if (item.change)
           cache_state[p][item.line] = item.final_state;
         snoop_busy[item.line][p] = 1'b0;
@@ -2413,6 +2418,8 @@ module merced_hn_tb;
       entries[e] = '0;
       for (int b = 0; b < 4; b++)
         fwd_sample_cycle[e][b] = 0;
+      for (int p = 0; p < PORTS; p++)
+        snoop_answer_cycle[e][p] = 0;
     end
     for (int line = 0; line < line_count; line++) begin
       for (int p = 0; p < PORTS; p++) begin
@@ -4409,8 +4416,129 @@ module merced_hn_tb;
                                 outcome, memory_data, stored));
   endtask
 
+  // Requester 2 holds the line dirty, is marked failed, and answers requester 1's snoop of it
+  // with pass_dirty lag cycles after the last awaited response, its beats two cycles after that.
+  // Requester 1's CompAck waits 60 cycles, so the answer comes while the entry is still open.
+  // Requester 1 must get the NDERR completion decided without the line, and memory the line.
+  task automatic decided_unasked_dirty_line(input logic [5:0] opcode, input int lag);
+    int line;
+    int key;
+    int entry;
+    longint last_awaited;
+    longint answered;
+    logic [511:0] dirty;
+    logic [511:0] memory_data;
+    core_reset(reset_length());
+    wait_links();
+    send_config(3, 4, 64);
+    wait_done(last_key);
+    make_line(line);
+    hold(2, line, ST_UD);
+    dirty = golden[line];
+    mark_failed(2, 1);
+    carry_on[2] = 1'b1;
+    special_rsp_line[2] = line;
+    special_rsp_delay[2] = lag + 1;
+    special_fwd_delay[2] = lag + 3;
+    ack_delay_min[1] = 60;
+    ack_delay_max[1] = 60;
+    send(1, opcode, line);
+    key = last_key;
+    wait_done(key, 300);
+    wait_quiet(600);
+    carry_on[2] = 1'b0;
+    ack_delay_min[1] = 0;
+    ack_delay_max[1] = 0;
+
+    // Edges at which the answers were sampled
+    entry = txns[key].snoop_entry;
+    last_awaited = 0;
+    for (int p = 0; p < PORTS; p++)
+      if (p != 2 && snoop_answer_cycle[entry][p] > last_awaited)
+        last_awaited = snoop_answer_cycle[entry][p];
+    answered = snoop_answer_cycle[entry][2];
+    $display("  %s, pass_dirty %0d cycles after the last awaited response, CompAck %0d cycles after it: requester 1 got %s",
+             opcode_name(opcode), answered - last_awaited, longint'(txns[key].done_cycle) + 1 - answered,
+             txns[key].nderr ? "NDERR" : "OK");
+    if (!txns[key].snooped || answered - last_awaited != lag || answered > longint'(txns[key].done_cycle) + 1)
+      fail_about(key, $sformatf("bench: requester 2 answered at edge %0d, the last awaited response was at edge %0d and CompAck at edge %0d",
+                                answered, last_awaited, txns[key].done_cycle + 1));
+
+    if (!txns[key].nderr)
+      fail_about(key, $sformatf("got the line with OK, though requester 2's pass_dirty came %0d cycles after the last awaited response; the completion decided then is NDERR",
+                                lag));
+    if (err_protocol)
+      fail_about(key, "raised err_protocol for requester 2's answer, which came before the entry completed");
+    memory_data = u_memory.peek_data(line_addr[line]);
+    if (memory_data != dirty)
+      fail_about(key, $sformatf("requester 2's dirty line, answered after the completion was decided, is lost; memory holds %h, the line was %h",
+                                memory_data, dirty));
+
+    // The scoreboard expects requester 2's line from memory
+    send(0, OP_READ_NO_SNP, line);
+    wait_done(last_key);
+    wait_quiet();
+  endtask
+
+  // Requester 2 holds the line dirty with its own data, is marked failed and stays silent.
+  // Requester 1's WriteUnique of the line must get Comp NDERR in place of DBIDResp and write
+  // nothing, and requester 2's WriteBackFull then puts its line in memory. A store that did get
+  // DBIDResp and Comp OK must still be in memory after that write-back.
+  task automatic write_unique_past_failed(input logic [5:0] opcode);
+    int line;
+    int key;
+    int writes;
+    bit stored;
+    logic [511:0] owned;
+    logic [511:0] memory_before;
+    logic [511:0] memory_data;
+    string outcome;
+    core_reset(reset_length());
+    wait_links();
+    send_config(3, 4, 64);
+    wait_done(last_key);
+    make_line(line);
+    hold(2, line, ST_UD);
+    owned = golden[line];
+    mark_failed(2, 1);
+    memory_before = u_memory.peek_data(line_addr[line]);
+    writes = line_writes[line];
+
+    next_byte_enable = 64'h0000_ffff_ffff_0000;
+    use_next_byte_enable = opcode == OP_WRITE_UNIQUE_PTL;
+    send(1, opcode, line);
+    key = last_key;
+    wait_done(key, 300);
+    wait_quiet(600);
+    stored = txns[key].dbid_seen && !txns[key].nderr;
+    outcome = stored ? "DBIDResp and Comp OK" : (txns[key].dbid_seen ? "DBIDResp and Comp NDERR" : "Comp NDERR");
+    $display("  %s past failed requester 2: requester 1 got %s", opcode_name(opcode), outcome);
+    if (txns[key].dbid_seen || !txns[key].nderr)
+      fail_about(key, $sformatf("got %s; snooped without requester 2, which may hold the line dirty, it must get Comp NDERR in place of DBIDResp",
+                                outcome));
+    memory_data = u_memory.peek_data(line_addr[line]);
+    if (line_writes[line] != writes || memory_data != memory_before)
+      fail_about(key, $sformatf("(%s): %0d AXI writes to the line, which must not be written; memory holds %h, held %h",
+                                outcome, line_writes[line] - writes, memory_data, memory_before));
+
+    // Requester 2 writes back its own line, whatever the model made of the store
+    golden[line] = owned;
+    cache_state[2][line] = ST_UD;
+    send(2, OP_WRITE_BACK_FULL, line);
+    wait_done(last_key);
+    wait_quiet();
+    memory_data = u_memory.peek_data(line_addr[line]);
+    if (stored && merge_line(memory_data, txns[key].wdata, txns[key].wbe) != memory_data)
+      fail_about(key, $sformatf("(%s): the store is lost, overwritten by requester 2's stale write-back; memory holds %h",
+                                outcome, memory_data));
+    else if (!stored && memory_data != owned)
+      fail_about(key, $sformatf("(%s): requester 2's write-back is lost; memory holds %h, the line was %h", outcome,
+                                memory_data, owned));
+  endtask
+
   task automatic test_timeout();
     int keys [$];
+    int lags [2] = '{7, 20};
     int key;
     int line;
     int blocked;
@@ -4554,6 +4682,16 @@ module merced_hn_tb;
       unasked_dirty_line(OP_READ_SHARED, shape);
       unasked_dirty_line(OP_READ_UNIQUE, shape);
     end
+
+    phase("A failed requester answers with its dirty line after the completion was decided");
+    foreach (lags[i]) begin
+      decided_unasked_dirty_line(OP_READ_SHARED, lags[i]);
+      decided_unasked_dirty_line(OP_READ_UNIQUE, lags[i]);
+    end
+
+    phase("A WriteUnique snooped without a failed requester that holds the line dirty");
+    write_unique_past_failed(OP_WRITE_UNIQUE_FULL);
+    write_unique_past_failed(OP_WRITE_UNIQUE_PTL);
     core_reset(reset_length());
     wait_links();
 
