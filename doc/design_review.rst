@@ -5,7 +5,8 @@ The plan was checked against the requirements by working concrete cases
 through it, in ordinary operation, at its limits, under errors and mode
 changes, and against its budgets. Every fault below was shown with a failing case, and the plan was
 corrected for each one. A second reading of the corrected plan found six more
-cases (C1 to C6). Each row names the testbench run (``+test=NAME``), the model
+cases (C1 to C6), and tests at the pins of the RTL later showed two more in the
+handling of failed requesters (C7 and C8), for which the rule was changed. Each row names the testbench run (``+test=NAME``), the model
 switch (see the specification, section Model checking) or the flow run that
 would fail without the fix.
 
@@ -167,6 +168,25 @@ would fail without the fix.
      - ``rst_mem_n`` must also reset the subordinate and any interconnect
        between (integration notes, section Resets).
      - ``+test=reset_mem``
+   * - C7
+     - A requester marked failed still holds line Y dirty and answers a later
+       snoop of Y with ``pass_dirty``. The snoop does not await it, so the
+       answer is dropped as a protocol error, the beats arrive after the
+       completion was decided, and the only dirty copy is lost.
+     - high
+     - Take a failed requester's answers until the entry completes. A dirty
+       line that comes no later than the last awaited answer is the forwarded
+       line, and a later one is written to memory.
+     - ``+test=timeout``
+   * - C8
+     - A failed requester is no longer invalidated. It upgrades its stale SC
+       copy with CleanUnique, stores one byte and writes the line back over
+       another requester's store of the other 63.
+     - high
+     - ReadShared, ReadUnique and CleanUnique of a failed requester complete
+       with NDERR without a snoop. WriteUnique snooped without a failed
+       requester that finds no dirty line completes with NDERR, as reads do.
+     - ``+test=timeout``
 
 Floorplan of the closure work
 -----------------------------

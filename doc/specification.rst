@@ -1084,6 +1084,16 @@ tree, repair and the SRAM hold cells added 23% more up to global routing
 526,078 um2 of macros, 56% utilization gives a core of 1,802 by 2,525 um and a
 die of 1,814 by 2,540 um, which is the outline of every run from R3 on.
 
+Five defects found later by driving the pins, each with a test that fails
+without its mend, changed the RTL after the freeze: forwarded beats held back
+until every snoop response was in, the ``err_axi`` bound for a failing R beat,
+the width of the RetryAck count, and two in the handling of failed requesters
+(design review, C7 and C8). The mended RTL synthesizes to 69,442 logic cells
+and 1,358,670 um2 of cell area (run R14). Sized from that area the die would
+grow to 4,637,258 um2, over the sign-off goal of 4,620,000 um2, so the core
+keeps the frozen outline (``FROZEN_CORE``) and the planned utilization rises
+to 56.3%.
+
 A depth of 24 to 48 keeps the sizes above valid. The entry index needs 6 bits
 (AXI IDs and dbid), the buffer needs at most 192 of its 256 rows, and the
 context macros at most 48 of their 64 rows.
