@@ -27,6 +27,7 @@ OPCODE_VALUES = {name: value for value, name in OPCODES.items()}
 
 SNOOPED = {"ReadShared", "ReadUnique", "CleanUnique", "WriteUniqueFull", "WriteUniquePtl"}
 READS = {"ReadShared", "ReadUnique"}
+REFUSED_WHEN_FAILED = {"ReadShared", "ReadUnique", "CleanUnique"}
 WRITE_UNIQUE = {"WriteUniqueFull", "WriteUniquePtl"}
 WRITE_NO_SNOOP = {"WriteNoSnpFull", "WriteNoSnpPtl"}
 
@@ -119,11 +120,16 @@ class Entry:
     order: int = 0
     started: bool = False
     ahead: int | None = None
+    snooped: bool = False
     snoop_sent_at: int = 0
     awaited: set = field(default_factory=set)
-    left_out: bool = False
+    left_out: set = field(default_factory=set)
+    answered: set = field(default_factory=set)
     dirty_expected: bool = False
     beats_in: set = field(default_factory=set)
+    beats_sent: int = 0
+    decided: bool = False
+    flushed: bool = False
     timed_out: bool = False
     counts_quota: bool = True
     data: list = field(default_factory=lambda: [0] * LINE_BYTES)
@@ -175,24 +181,26 @@ class HomeNode:
         port = entry_or_port.port if isinstance(entry_or_port, Entry) else entry_or_port
         self.emit("txrsp", port=port, op=opcode, txnid=txnid, dbid=dbid, resp=resp, err=err)
 
-    def send_data(self, entry, resp, err=None, zero=True):
-        """CompData x4 from the entry's buffer, or with err on every beat."""
+    def send_data(self, entry, resp, err=None, zero=True, beats=range(4)):
+        """CompData beats from the entry's buffer, or with err on every beat."""
         beat_errors = []
-        if err is None:
-            line = list(entry.data)
-            for beat in range(4):
-                span = range(beat * BEAT_BYTES, (beat + 1) * BEAT_BYTES)
-                if all(entry.parity_ok[index] for index in span):
-                    beat_errors.append("OK")
-                else:
-                    beat_errors.append("DERR")
-                    self.flag("err_parity")
-        else:
-            line = [0] * LINE_BYTES if zero else list(entry.data)
-            beat_errors = [err] * 4
+        line = [0] * LINE_BYTES
+        for beat in beats:
+            span = range(beat * BEAT_BYTES, (beat + 1) * BEAT_BYTES)
+            if err is None or not zero:
+                for index in span:
+                    line[index] = entry.data[index]
+            if err is not None:
+                beat_errors.append(err)
+            elif all(entry.parity_ok[index] for index in span):
+                beat_errors.append("OK")
+            else:
+                beat_errors.append("DERR")
+                self.flag("err_parity")
         errors = beat_errors[0] if len(set(beat_errors)) == 1 else ",".join(beat_errors)
         self.emit("txdat", port=entry.port, txnid=entry.txnid, dbid=entry.index,
-                  resp=resp, err=errors, line=format_line(line))
+                  resp=resp, err=errors, line=format_line(line),
+                  beats=format_bytes(set(beats)))
 
     # Requests
 
@@ -295,10 +303,21 @@ class HomeNode:
         elif entry.opcode == "WriteBackFull":
             entry.beats_expected = True
             self.respond(entry, "CompDBIDResp", entry.txnid, entry.index)
+        elif entry.opcode in REFUSED_WHEN_FAILED and entry.port in self.failed:
+            # A failed requester is no longer kept coherent, so it gets no copy
+            entry.decided = True
+            entry.timed_out = True
+            entry.ack_pending = True
+            if entry.opcode in READS:
+                entry.beats_sent = 4
+                self.send_data(entry, "I", err="NDERR")
+            else:
+                self.respond(entry, "Comp", entry.txnid, entry.index, err="NDERR")
         else:
             kind = "SnpShared" if entry.opcode == "ReadShared" else "SnpUnique"
             entry.awaited = set(range(REQUESTERS)) - self.failed
-            entry.left_out = bool(self.failed)
+            entry.left_out = set(self.failed)
+            entry.snooped = True
             entry.snoop_sent_at = self.time
             self.emit("snoop", op=kind, txnid=entry.index, addr=f"{entry.line:x}",
                       awaited=",".join(str(port) for port in sorted(entry.awaited)))
@@ -310,18 +329,19 @@ class HomeNode:
         if not self.snoop_done(entry):
             return
         if entry.timed_out:
-            if entry.dirty_expected:
+            if entry.dirty_expected and not entry.flushed:
+                entry.flushed = True
                 self.memory_write(entry, set(range(LINE_BYTES)))
             self.try_finish(entry)
             return
+        if entry.decided:
+            return
+        entry.decided = True
         if entry.opcode in READS:
             if entry.dirty_expected:
                 if entry.opcode == "ReadShared":
-                    self.send_data(entry, "SC")
                     self.memory_write(entry, set(range(LINE_BYTES)))
-                else:
-                    self.send_data(entry, "UD")
-                entry.ack_pending = True
+                self.try_finish(entry)
             elif entry.left_out:
                 self.send_data(entry, "I", err="NDERR")
                 entry.ack_pending = True
@@ -332,10 +352,31 @@ class HomeNode:
                 self.memory_write(entry, set(range(LINE_BYTES)))
             self.respond(entry, "Comp", entry.txnid, entry.index, resp="UC")
             entry.ack_pending = True
-        else:
+        elif entry.dirty_expected or not entry.left_out:
             entry.full_line = entry.dirty_expected
             entry.beats_expected = True
             self.respond(entry, "DBIDResp", entry.txnid, entry.index)
+        else:
+            # A failed requester may hold the only dirty copy, so the store is refused
+            self.respond(entry, "Comp", entry.txnid, entry.index, err="NDERR")
+            self.finish(entry)
+
+    def line_coming(self, entry):
+        """A dirty line announced after the decision goes to memory, as after a timeout."""
+        if entry.dirty_expected:
+            return
+        entry.dirty_expected = True
+        if entry.decided:
+            entry.timed_out = True
+
+    def stream(self, entry):
+        state = "SC" if entry.opcode == "ReadShared" else "UD"
+        beats = []
+        while entry.beats_sent < 4 and entry.beats_sent in entry.beats_in:
+            beats.append(entry.beats_sent)
+            entry.beats_sent += 1
+        if beats:
+            self.send_data(entry, state, beats=beats)
 
     def memory_read(self, entry):
         entry.read_pending = True
@@ -391,31 +432,43 @@ class HomeNode:
 
     def snoop_response(self, port, index, resp="I", dirty=False):
         entry = self.entries.get(index)
-        if entry is None or not entry.started or port not in entry.awaited:
+        if entry is None or not entry.snooped:
+            self.flag("err_protocol")
+            return
+        awaited = port in entry.awaited
+        if not awaited and (port not in entry.left_out or port in entry.answered):
             self.flag("err_protocol")
             return
         if dirty and resp == "SC" and entry.opcode != "ReadShared":
             self.flag("err_protocol")
             return
+        # A failed requester's answer to a snoop that left it out is taken until the entry completes
         entry.awaited.discard(port)
+        entry.answered.add(port)
         if dirty:
-            entry.dirty_expected = True
+            self.line_coming(entry)
         self.after_snoop(entry)
 
     def forwarded(self, port, index, line, beats=range(4), bad_parity=()):
         entry = self.entries.get(index)
-        if entry is None or not entry.started or entry.opcode not in SNOOPED:
+        if entry is None or not entry.snooped:
             self.flag("err_protocol")
             return
         if entry.beats_in & set(beats):
             self.flag("err_protocol")
             return
+        self.line_coming(entry)
         for beat in beats:
             for offset in range(BEAT_BYTES):
                 byte = beat * BEAT_BYTES + offset
                 entry.data[byte] = line[byte]
                 entry.parity_ok[byte] = byte not in bad_parity
             entry.beats_in.add(beat)
+
+        # Beats go to the requester as they arrive, in order, since only a UD owner forwards
+        if entry.opcode in READS and not entry.timed_out:
+            entry.ack_pending = entry.ack_pending or entry.beats_sent == 0
+            self.stream(entry)
         self.after_snoop(entry)
 
     def write_data(self, port, index, line, enables, copyback=None, poisoned=(),
@@ -446,6 +499,8 @@ class HomeNode:
             self.flag("err_protocol")
             return
         entry.ack_pending = False
+        if entry.timed_out:
+            entry.counts_quota = False
         self.try_finish(entry)
 
     # Inputs from memory
@@ -488,19 +543,23 @@ class HomeNode:
     def tick(self, cycles):
         self.time += cycles
         for entry in sorted(self.entries.values(), key=lambda item: item.index):
-            if (entry.started and entry.opcode in SNOOPED and not entry.timed_out
+            if (entry.snooped and not entry.timed_out
                     and self.timeout != 0 and not self.snoop_done(entry)
                     and self.time - entry.snoop_sent_at >= self.timeout):
                 self.expire(entry)
 
     def expire(self, entry):
         entry.timed_out = True
+        entry.decided = True
         entry.counts_quota = False
         self.failed |= entry.awaited
         self.flag("err_snoop_timeout")
         if entry.opcode in READS:
-            self.send_data(entry, "I", err="NDERR")
-            entry.ack_pending = True
+            if entry.beats_sent == 0:
+                entry.ack_pending = True
+            if entry.beats_sent < 4:
+                self.send_data(entry, "I", err="NDERR", beats=range(entry.beats_sent, 4))
+                entry.beats_sent = 4
         elif entry.opcode == "CleanUnique":
             self.respond(entry, "Comp", entry.txnid, entry.index, err="NDERR")
             entry.ack_pending = True
@@ -605,7 +664,7 @@ def apply_input(node, command, positional, named):
 def same_value(key, expected, actual):
     if key == "line":
         return parse_line(expected) == parse_line(actual)
-    if key in ("strb", "badparity"):
+    if key in ("strb", "badparity", "beats"):
         return parse_bytes(expected) == parse_bytes(actual)
     if isinstance(actual, int):
         return number(expected) == actual
