@@ -61,8 +61,9 @@ type
     data: boolean;
   end;
 
-  SnoopState: enum {SNOOP_IDLE, SNOOP_LEFT_OUT, SNOOP_SENT, SNOOP_ANSWERED,
-                    SNOOP_ANSWERED_DIRTY, SNOOP_DONE};
+  -- A requester left out may still answer once, while the entry lives
+  SnoopState: enum {SNOOP_IDLE, SNOOP_LEFT_OUT, SNOOP_LEFT_OUT_DONE, SNOOP_SENT,
+                    SNOOP_ANSWERED, SNOOP_ANSWERED_DIRTY, SNOOP_DONE};
 
   StraySnoop: enum {STRAY_NONE, STRAY_SHARED, STRAY_UNIQUE};
 
@@ -133,6 +134,7 @@ function all_answered(e: Requester): boolean;
 begin
   return forall r: Requester do
            snoop[e][r] = SNOOP_DONE | snoop[e][r] = SNOOP_LEFT_OUT
+           | snoop[e][r] = SNOOP_LEFT_OUT_DONE
          endforall;
 end;
 
@@ -277,6 +279,28 @@ begin
   endif;
 end;
 
+procedure start_snoop(e: Requester);
+begin
+  alias n: entry[e] do
+    n.phase := SNOOPING;
+    n.left_out := false;
+    n.dirty_expected := false;
+    n.full_line := false;
+    for h: Half do
+      n.beat_arrived[h] := false;
+      n.buffer_valid[h] := false;
+    endfor;
+    for r: Requester do
+      if cache[r].failed then
+        snoop[e][r] := SNOOP_LEFT_OUT;
+        n.left_out := true;
+      else
+        snoop[e][r] := SNOOP_SENT;
+      endif;
+    endfor;
+  endalias;
+end;
+
 procedure allocate(r: Requester; op: Opcode);
 begin
   cache[r].pending := true;
@@ -297,13 +321,56 @@ begin
   queued := queued + 1;
 end;
 
+-- Snooper r gives up or shares its copy, and forwards it when dirty
+function snooped_dirty(e: Requester; r: Requester): boolean;
+var dirty: boolean;
+begin
+  dirty := cache[r].state = STATE_UD;
+  if dirty then
+    for h: Half do
+      forward[e][h].valid := true;
+      forward[e][h].data := cache[r].data[h];
+    endfor;
+  endif;
+  if entry[e].opcode != READ_SHARED then
+    if cache[r].pending & cache[r].opcode = CLEAN_UNIQUE
+       & cache[r].state = STATE_SC then
+      cache[r].lost := true;
+    endif;
+    cache[r].state := STATE_I;
+    undefine cache[r].data;
+  elsif cache[r].state != STATE_I then
+    cache[r].state := STATE_SC;
+  endif;
+  return dirty;
+end;
+
+-- A dirty line that comes after the decision is collected again, as after a
+-- timeout, and goes to memory
+procedure take_dirty(e: Requester);
+begin
+  alias n: entry[e] do
+    if n.dirty_expected then
+      error "second dirty line for one entry";
+    endif;
+    n.dirty_expected := true;
+    if n.phase != SNOOPING then
+      if n.phase != FINISHING | n.write_pending then
+        error "late dirty line for an entry that cannot take it";
+      endif;
+      n.timed_out := true;
+      n.phase := SNOOPING;
+    endif;
+  endalias;
+end;
+
 
 -- Requesters
 
 ruleset r: Requester do
 
   rule "store"
-    !cache[r].failed & !cache[r].pending
+    !cache[r].pending
     & (cache[r].state = STATE_UC | cache[r].state = STATE_UD)
   ==>
   begin
@@ -315,9 +382,17 @@ ruleset r: Requester do
     cache[r].data[1] := true;
   end;
 
+  -- A snoop of another line times out before r answers it
+  rule "marked failed elsewhere"
+    TIMEOUT_ENABLED & !cache[r].failed
+  ==>
+  begin
+    cache[r].failed := true;
+  end;
+
   ruleset op: Opcode do
     rule "send a request"
-      !cache[r].failed & !cache[r].pending & !entry[r].valid
+      !cache[r].pending & !entry[r].valid
       & ((cache[r].state = STATE_I
           & (is_read(op) | is_write_unique(op)))
          | (cache[r].state = STATE_SC & op = CLEAN_UNIQUE)
@@ -407,35 +482,25 @@ ruleset r: Requester do
     rule "answer a snoop"
       snoop[e][r] = SNOOP_SENT
     ==>
-    var unique: boolean;
-        dirty: boolean;
     begin
       if e = r then
         snoop[e][r] := SNOOP_ANSWERED;
+      elsif snooped_dirty(e, r) then
+        snoop[e][r] := SNOOP_ANSWERED_DIRTY;
       else
-        unique := entry[e].opcode != READ_SHARED;
-        dirty := cache[r].state = STATE_UD;
-        if dirty then
-          for h: Half do
-            forward[e][h].valid := true;
-            forward[e][h].data := cache[r].data[h];
-          endfor;
-        endif;
-        if unique then
-          if cache[r].pending & cache[r].opcode = CLEAN_UNIQUE
-             & cache[r].state = STATE_SC then
-            cache[r].lost := true;
-          endif;
-          cache[r].state := STATE_I;
-          undefine cache[r].data;
-        elsif cache[r].state != STATE_I then
-          cache[r].state := STATE_SC;
-        endif;
-        if dirty then
-          snoop[e][r] := SNOOP_ANSWERED_DIRTY;
-        else
-          snoop[e][r] := SNOOP_ANSWERED;
-        endif;
+        snoop[e][r] := SNOOP_ANSWERED;
+      endif;
+    end;
+
+    -- The answer reaches the home node at once, because a failed requester
+    -- must answer before the entry that sent the snoop completes
+    rule "answer a snoop that leaves it out"
+      snoop[e][r] = SNOOP_LEFT_OUT & e != r & entry[e].valid
+    ==>
+    begin
+      snoop[e][r] := SNOOP_LEFT_OUT_DONE;
+      if snooped_dirty(e, r) then
+        take_dirty(e);
       endif;
     end;
 
@@ -482,23 +547,23 @@ ruleset e: Requester do
         n.phase := WRITE_DATA;
         n.buffer_valid[0] := false;
         n.buffer_valid[1] := false;
-      else
-        n.phase := SNOOPING;
-        n.left_out := false;
-        n.dirty_expected := false;
-        n.full_line := false;
-        for h: Half do
-          n.beat_arrived[h] := false;
-          n.buffer_valid[h] := false;
-        endfor;
-        for r: Requester do
-          if cache[r].failed then
-            snoop[e][r] := SNOOP_LEFT_OUT;
-            n.left_out := true;
+      case READ_SHARED, READ_UNIQUE, CLEAN_UNIQUE:
+        if cache[e].failed then
+          -- refused: a failed requester gets no copy
+          n.timed_out := true;
+          n.dirty_expected := false;
+          if n.opcode = CLEAN_UNIQUE then
+            send(e, COMP, STATE_I, true);
           else
-            snoop[e][r] := SNOOP_SENT;
+            send(e, COMP_DATA, STATE_I, true);
           endif;
-        endfor;
+          n.ack_pending := true;
+          n.phase := FINISHING;
+        else
+          start_snoop(e);
+        endif;
+      else
+        start_snoop(e);
       endswitch;
     endalias;
   end;
@@ -593,9 +658,6 @@ ruleset e: Requester do
   var full: Bits;
   begin
     alias n: entry[e] do
-      for r: Requester do
-        snoop[e][r] := SNOOP_IDLE;
-      endfor;
       full[0] := true;
       full[1] := true;
       if n.timed_out then
@@ -633,9 +695,16 @@ ruleset e: Requester do
           n.ack_pending := true;
           n.phase := FINISHING;
         case WRITE_UNIQUE_FULL, WRITE_UNIQUE_PTL:
-          n.full_line := n.dirty_expected;
-          send(e, DBID_RESP, STATE_I, false);
-          n.phase := WRITE_DATA;
+          if n.left_out & !n.dirty_expected then
+            -- a failed requester may hold the only dirty copy
+            send(e, COMP, STATE_I, true);
+            n.phase := FINISHING;
+            try_finish(e);
+          else
+            n.full_line := n.dirty_expected;
+            send(e, DBID_RESP, STATE_I, false);
+            n.phase := WRITE_DATA;
+          endif;
         else
           error "snoop for a request that is not snooped";
         endswitch;
@@ -840,18 +909,21 @@ end;
 
 -- Properties
 
+-- A failed requester's SC copy is no longer invalidated, so it may be stale
+-- beside another's UC or UD copy. It can only be dropped.
 invariant "single owner"
   forall r: Requester do
-    (!cache[r].failed
-     & (cache[r].state = STATE_UC | cache[r].state = STATE_UD))
+    (cache[r].state = STATE_UC | cache[r].state = STATE_UD)
     -> forall s: Requester do
-         s = r | cache[s].failed | cache[s].state = STATE_I
+         s = r | cache[s].state = STATE_I
+         | (cache[s].failed & cache[s].state = STATE_SC)
        endforall
   endforall;
 
 invariant "every valid copy holds the latest write"
   forall r: Requester do
-    (!cache[r].failed & cache[r].state != STATE_I)
+    (cache[r].state != STATE_I
+     & !(cache[r].failed & cache[r].state = STATE_SC))
     -> (cache[r].data[0] & cache[r].data[1])
   endforall;
 
