@@ -338,10 +338,11 @@ them in ``clk_core``, or synchronize them if it runs on another clock.
 =====================  =======================================================
 Flag                   Meaning for the system
 =====================  =======================================================
-``err_snoop_timeout``  A requester did not answer a snoop in time and is left
-                       out of snoops from now on. Reads that find no dirty
-                       line then complete with an error, so the system should
-                       treat this as a failed requester and reset
+``err_snoop_timeout``  A requester did not answer a snoop in time and is
+                       marked failed. Its ReadShared, ReadUnique and
+                       CleanUnique, and the reads and WriteUniques of others
+                       that find no dirty line, then complete with an error,
+                       so the system should treat it as failed and reset
 ``err_parity``         Data read out of the buffer had a parity error. The
                        requester got DERR on that beat, or the bad parity went
                        to memory on ``axi_wuser``
@@ -349,6 +350,14 @@ Flag                   Meaning for the system
 ``err_protocol``       A requester broke the protocol. The offending flit was
                        answered with an error or dropped
 =====================  =======================================================
+
+Nothing at its pins tells a requester that it was marked failed, so it
+carries on until the reset. The block keeps its dirty lines meanwhile. Its
+WriteBackFull is written as usual, and when it answers a later snoop with
+``pass_dirty`` the line goes to the snooping requester or to memory. Such an
+answer must come before the entry that sent the snoop completes. A later one
+is dropped with ``err_protocol``, or taken for the entry's next snoop. The
+interface, section Snoop timeout, gives the rules.
 
 ``err_axi`` follows the failing AXI response a few cycles late, because it
 crosses from ``clk_mem``. The interface gives the bound in its section on

@@ -322,11 +322,17 @@ serves reads and writes in any order and answers writes with BRESP. A message
 that a state does not expect is an error. It checks:
 
 - single owner (at most one requester in UC or UD, and then every other one in
-  I),
-- data (every valid copy holds the latest write, and memory holds it when the
-  home node is idle and no cache holds the line dirty),
+  I or, if it is failed, in SC),
+- data (every valid copy except a failed requester's SC copy holds the latest
+  write, and memory holds it when the home node is idle and no cache holds the
+  line dirty),
 - order (the line is worked on by one entry at a time, oldest first),
 - deadlock freedom (from every state the home node can drain to idle).
+
+A failed requester's SC copy is left out of the first two checks. The home
+node no longer invalidates it, so it can be stale beside another requester's
+UC or UD copy. It can only be dropped, because the requester's reads and
+CleanUnique are refused. Its UC and UD copies are checked like any other.
 
 To keep the state space small we made these choices:
 
@@ -337,8 +343,15 @@ To keep the state space small we made these choices:
   the latest write, and every write makes all other copies stale.
 - The snoop timeout may expire at any moment while a snoop is unfinished.
   This covers every timeout value, including one lowered while the snoop is
-  out. A failed requester stops sending requests and stores, and its copy is
-  left out of the single-owner and data checks.
+  out. A requester may also be marked failed at any moment by a snoop of
+  another line, so it can be marked while it holds the line in any state.
+- A failed requester goes on storing, sending requests and answering the
+  snoops that leave it out. Such an answer reaches the home node at once and
+  only while the entry lives, because the interface requires it before the
+  entry completes. A WriteUnique refused for want of a dirty line frees its
+  entry at the refusal, so in the model no answer follows it.
+- A forwarded line goes to the requester once the snoop is finished. The
+  reference model covers the beats that leave before the responses.
 - A memory reset drops every memory command in flight at once.
 - ReadNoSnp and WriteNoSnp are left out. They are not snooped and do not take
   part in coherence.
@@ -348,7 +361,8 @@ To keep the state space small we made these choices:
 
 The model with timeout and memory reset runs with three requesters. With four
 requesters it passes too, but only without the timeout and the memory reset,
-because the full model runs longer than five minutes.
+and so without failed requesters, because the full model runs longer than
+five minutes.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -385,16 +399,16 @@ counterexamples repeat exactly.
 =================  ======================  ==========  =====  ==================================================
 Variant            Fix switched off        States      Time   Result
 =================  ======================  ==========  =====  ==================================================
-messages           none (3 requesters)     578,921     51 s   pass
-messages, 4 req.   none, no timeout or     1,172,321   238 s  pass
+messages           none (3 requesters)     1,722,823   223 s  pass
+messages, 4 req.   none, no timeout or     1,172,321   278 s  pass
                    memory reset
-messages           FIX_R3                  314         0 s    order violated
+messages           FIX_R3                  1,641       0 s    order violated
 messages           FIX_R4                  2,824       0 s    memory stale with no dirty cache
 messages           FIX_R6                  22,435      2 s    forwarded beat for an entry that does not expect it
 messages           FIX_R7                  22,109      2 s    order violated
 messages           FIX_C1                  42,045      3 s    memory stale with no dirty cache
 messages           FIX_C2                  22,991      2 s    memory stale with no dirty cache
-pipeline           none                    128,076     49 s   pass
+pipeline           none                    128,076     54 s   pass
 pipeline           FIX_R1                  72          0 s    entry taken twice
 pipeline           FIX_R2A (every cycle)   146,834     77 s   does not drain once requests stop
 pipeline           FIX_R2B (quota)         634         0 s    quota exceeded
@@ -437,7 +451,10 @@ The counterexamples, in short:
   from the registered list.
 
 The models did not find a fault beyond those of the design review and the
-second reading. Writing them and the reference model decided four details that
+second reading. With failed requesters that go on storing, requesting and
+answering snoops that leave them out, the message model finds no lost store,
+no second owner and no stale copy outside a failed requester's SC copy under
+the rules of the interface, section Snoop timeout. Writing them and the reference model decided four details that
 the RTL follows:
 
 - a grant is an allocation ahead of P2 in the same cycle,
@@ -456,7 +473,10 @@ flits that reach the home node (requests, snoop responses, forwarded and
 written data, CompAck, AXI read data and write responses, resets, and ticks
 of time for the timeout) and produces what the home node sends. It allocates
 the lowest free unreserved entry. A testbench should not rely on that choice
-and should take the entry index from ``dbid``.
+and should take the entry index from ``dbid``. It keeps the order of the
+outputs, not their cycles. Forwarded beats go to the requester in order as
+they arrive, so a CompData output carries the beats sent together in its
+``beats`` field, and it can come before the last snoop response.
 
 Its self-test, ``python3 model/hn_ref.py --selftest``, replays the traces
 ``tests/cases/model_*.trace``. A trace is a list of input lines and
@@ -476,10 +496,13 @@ compares the fields it names, and every output must be expected. For example:
 A line value such as ``33/0-3=ab`` means every byte 0x33 except bytes 0 to 3,
 which are 0xab. To show that the comparison can fail, the self-test replays
 every trace a second time with its first expectation changed and requires a
-mismatch. The ten traces cover clean and forwarded reads, the write-back
+mismatch. The fourteen traces cover clean and forwarded reads, forwarded
+beats ahead of the responses and cut off by the timeout, the write-back
 order, the WriteUniquePtl merge, CleanUnique with a dirty line, retry and
-grants with a full tracker, the snoop timeout with failed requesters, the
-memory reset, WriteBackFull with invalid data, and the error flags.
+grants with a full tracker, the snoop timeout, the refused requests of a
+failed requester, its dirty line taken in time and late, the refused
+WriteUnique, the memory reset, WriteBackFull with invalid data, and the error
+flags.
 
 
 Memories
