@@ -19,8 +19,22 @@ runs/ has the table of runs and a record of each.
 routing, antenna, drc, lvs, slack, clocks, electrical), and `signoff run --release` on it gives
 SIGNOFF FAIL (23 checks pass, and the seven open checks fail under the release bars).
 
-**RTL frozen at commit 801e459.** From there an RTL change needs a reason from a report, a review or a failing test. The frozen RTL synthesizes to 68,074 logic cells and 1,346,100
-um2 in a die of 1,814 by 2,540 um at 56% utilization (specification, section Sizes).
+**RTL frozen at commit 801e459 and mended at commit e828572** for five defects found by
+driving the pins, each with a test that fails on the frozen RTL and passes on the mended one
+(specification, section RTL freeze):
+
+| Defect | Mend | Test |
+|---|---|---|
+| A forwarded beat that came before the snooper's response reached its requester 15 cycles later (at most 6) | beats leave as they are written, and CompAck is taken before the snoop completes | `workload`, every port, four orders of beats and responses |
+| `err_axi` came up to 17 cycles after a failing R beat was accepted (at most 8) | a sticky flag set at the accepting `clk_mem` edge crosses through its own synchronizer, 3 to 5 edges | `errors`, at both `clk_mem` periods |
+| 256 outstanding RetryAcks wrapped the 8-bit count and were never granted | the count holds 0 to 4,096 | `retry`, 256 and 300 retried reads at quota 1 |
+| A failed requester's dirty line, forwarded to a later snoop, was lost | a failed requester's answers are taken until the entry completes | `timeout`, six orders and two late answers |
+| A failed requester upgraded a stale copy and wrote it over another requester's store | its ReadShared, ReadUnique and CleanUnique, and a WriteUnique that finds no dirty line without it, complete with NDERR | `timeout`, the stale CleanUnique and both WriteUniques |
+
+The mended RTL synthesizes to 69,442 logic cells and 1,358,670 um2 (run R14). The die keeps the
+frozen outline of 1,814 by 2,540 um, because the outline is a sign-off goal, so the planned
+utilization is 56.3%. Release 1.0 and every layout before R14 are of the frozen RTL and carry
+the five defects.
 
 Release 1.0 is run R10 (run record R10, section Full sign-off): a clean checkout of commit a866b5b on
 eight threads, through the routing, detailed-route and ECO stages, fill and GDS. Its stages up to
@@ -76,10 +90,10 @@ full sign-off of the default flow from a clean checkout has run.
 | Area | State |
 |---|---|
 | Specification, interface, integration notes, review table | written (doc/); crossings and allowed ports documented |
-| Murphi models | pass with every fix; each fix switched off gives its counterexample (`make model`) |
-| Reference model | `python3 model/hn_ref.py --selftest`: 10 traces pass, each mutated trace fails |
-| RTL | frozen at 801e459; every unit at full size; 68,074 logic cells at `TRACKER_DEPTH` = 24, the corrected planned size (specification, section Sizes); `rtl` and `equiv` pass on R10 |
-| Testbench | twelve runs, all pass; coverage 100% of lines, 99.68% of branches; mutants 30 of 30 and 17 of 20 in control (run B14); of the survivors 98 and 100 are proved equivalent at the pins (100 in functional mode, with six lemmas proved first) and 94 is a timing the specification leaves free; bench, coverage, mutants and gatesim pass on R10 |
+| Murphi models | pass with every fix and the failed-requester rule of the mends; each fix switched off gives its counterexample (`make model`); the message model leaves the early forwarded beats to the reference model |
+| Reference model | `python3 model/hn_ref.py --selftest`: 14 traces pass, each mutated trace fails |
+| RTL | frozen at 801e459 and mended at e828572 for five defects; every unit at full size; 69,442 logic cells at `TRACKER_DEPTH` = 24 (R14), the corrected planned size with the mends (specification, section Sizes); `rtl` and `equiv` pass on R10, of the frozen RTL, and have not run on the mended one |
+| Testbench | twelve runs, all pass on the mended RTL, with a test of each mend that fails on the frozen RTL; coverage 99.81% of lines and 99.36% of branches, mutants 29 of 30 and 15 of 20 in control (run R14's checks); the survivors are listed under Open items; on the frozen RTL bench, coverage, mutants and gatesim pass on R10 (mutants 30 of 30 and 17 of 20, run B14) |
 | Constraints | `func` and `shift`; sdc, constrained and exceptions pass on R10 |
 | Placement | setup -0.62 ns at slow (R9, the placement of R10) |
 | Clock tree, routing, GDS | R10: gated trees moved into their channels, overflow 217, 117 router markers after five passes, ECO with 223 markers and 7 antenna nets; the hand-off views come from R10 (`make views`) |
