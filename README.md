@@ -157,6 +157,20 @@ judges it.
 
 ## Open items
 
+- Layout of the mended RTL: run R14 lays it out from synthesis in a clean checkout of e828572. No
+  stage of the mended RTL has been signed off, and `signoff run` on its final layout, run alone
+  on the machine, is the next step (run record R14 gives the stages reached).
+- Failed requesters (interface, section Snoop timeout): a snoop is known only by its entry index,
+  so a failed requester's answer that comes after the entry has completed is dropped with
+  `err_protocol`, and its dirty line is lost, or, when the entry already holds a new transaction
+  snooped without that requester, taken as that transaction's answer, which can write its line to
+  memory under the wrong address. A failed requester must answer a snoop before the entry that sent
+  it completes. After a failure, reads and WriteUniques that find no dirty line complete with
+  NDERR until `rst_core_n`, as the integration notes advise.
+- Forwarded beats under contention: a beat that loses its cycle to the W stream or to a missing
+  `txdat` credit sends the rest of its line through the general pick, which leaves out the entry
+  it picked last, so that line gets a beat every other cycle. The bound of 6 cycles holds without
+  contention only, as the requirement states, and the delay under contention was not measured.
 - Timing: setup misses by 2.97 ns at slow on 803 endpoints in release 1.0 (R10). The worst path
   runs from the data buffer's `byte_bypass[10]` through an XNOR tree east of the macro column. An
   `sg13g2_nor2_2` there drives the net across the column to the request ports on the west edge
@@ -255,7 +269,7 @@ judges it.
   - The same stray BRESP breaks the RTL's own assertion `done == (valid && !busy)` in the tracker
     entry. On the reduced proof model, a WriteNoSnp that waits behind its predecessor holds `done`
     low for one cycle after its busy flags clear (run record B14).
-  - The RTL is frozen, so this stays listed for the next RTL change.
+  - The mends of e828572 leave it as it is, so it stays listed.
 - CI timings, against the 20-minute aim:
   - B21 (commit 87a2a0b): 19 min 27 s, beside R12's ECO stage on eight threads and trial F4 on
     seven.
