@@ -3745,6 +3745,47 @@ module merced_hn_tb;
     wait_links();
   endtask
 
+  // With a quota of one and a single txrsp credit, the one credit goes with a RetryAck and the
+  // requester then gives none. The held read returns, so the grant falls due while the home
+  // node has no credit to send it. Once the credit comes the grant must follow and the retried
+  // read must complete.
+  task automatic grant_behind_credit(input int port);
+    int held_key;
+    int retried_key;
+    int line;
+    core_reset(reset_length());
+    txrsp_limit[port] = 4'd1;
+    wait_links();
+    set_quota(port, 1);
+    make_line(line);
+    u_memory.read_latency_line[line_addr[line]] = 1000000;
+    send(port, OP_READ_NO_SNP, line);
+    held_key = last_key;
+    for (int i = 0; i < 100 && u_memory.outstanding_count == 0; i++)
+      tick();
+    for (int i = 0; i < 50 && txrsp_credits_held(port) == 0; i++)
+      tick();
+    txrsp_hold[port] = 1'b1;
+    if (txrsp_credits_held(port) != 1)
+      fail($sformatf("bench: requester %0d gave %0d txrsp credits, not 1", port, txrsp_credits_held(port)));
+
+    send(port, OP_READ_NO_SNP, NEW_LINE);
+    retried_key = last_key;
+    for (int i = 0; i < 100 && !txns[retried_key].retried; i++)
+      tick();
+    if (!txns[retried_key].retried || txrsp_credits_held(port) != 0)
+      fail_about(retried_key, $sformatf("bench: no RetryAck at quota, or requester %0d still holds a txrsp credit", port));
+    u_memory.release_reads(line_addr[line]);
+    wait_done(held_key, 200);
+    tick(20);
+    txrsp_hold[port] = 1'b0;
+    wait_done(retried_key, 200);
+    if (!txns[retried_key].granted)
+      fail_about(retried_key, $sformatf("got no PCrdGrant after requester %0d gave its txrsp credit back", port));
+    wait_quiet();
+    default_behaviour();
+  endtask
+
   task automatic test_retry();
     int keys [$];
     int more [$];
@@ -3816,6 +3857,12 @@ module merced_hn_tb;
     phase("Quota of one: 256 and 300 RetryAcks outstanding on one port, each answered by one PCrdGrant");
     retry_backlog(2, 256);
     retry_backlog(2, 300);
+
+    phase("A grant that falls due while its requester gives no txrsp credit goes out once a credit comes");
+    for (int p = 0; p < PORTS; p++)
+      grant_behind_credit(p);
+    core_reset(reset_length());
+    wait_links();
 
     phase("A requester at quota gets no grant while others free entries (R2)");
     set_quota(0, 2);
@@ -4536,6 +4583,129 @@ module merced_hn_tb;
                                 memory_data, owned));
   endtask
 
+  // On every entry, a read times out behind requester k % 4 alone, so that requester and no
+  // other is marked failed. Each requester's CleanUnique of a line it holds SC shows its mark:
+  // Comp NDERR for the failed one, UC for the rest. The failed requester then answers a read of
+  // the line that it held dirty before the mark, with pass_dirty ahead of the awaited responses
+  // and its beats after them, so the reader must get the whole line with OK. Reads of held
+  // memory fill the entries below.
+  task automatic failed_entry_sweep();
+    for (int k = 0; k < TRACKER_DEPTH; k++) begin
+      int fillers [$];
+      int filler_lines [$];
+      int shared [PORTS];
+      int victim;
+      int reader;
+      int line;
+      int dirty_line;
+      int key;
+      int entry;
+      longint last_awaited;
+      longint answered;
+      logic [5:0] opcode;
+      logic [511:0] dirty;
+      victim = k % PORTS;
+      reader = (victim + 1) % PORTS;
+      opcode = k % 2 == 0 ? OP_READ_UNIQUE : OP_READ_SHARED;
+      core_reset(reset_length());
+      wait_links();
+      for (int p = 0; p < PORTS; p++)
+        set_quota(p, TRACKER_DEPTH);
+      send_config(3, 4, 24);
+      wait_done(last_key);
+      for (int p = 0; p < PORTS; p++) begin
+        make_line(shared[p]);
+        hold(p, shared[p], ST_SC);
+      end
+      make_line(dirty_line);
+      hold(victim, dirty_line, ST_UD);
+      dirty = golden[dirty_line];
+
+      for (int i = 0; i < k; i++) begin
+        make_line(line);
+        u_memory.read_latency_line[line_addr[line]] = 1000000;
+        send(i % PORTS, OP_READ_NO_SNP, line);
+        fillers.push_back(last_key);
+        filler_lines.push_back(line);
+      end
+      for (int i = 0; i < 200 && u_memory.outstanding_count < k; i++)
+        tick();
+      if (u_memory.outstanding_count != k)
+        fail($sformatf("bench: memory holds %0d reads below entry %0d", u_memory.outstanding_count, k));
+
+      // Timeout behind the victim alone
+      make_line(line);
+      special_rsp_line[victim] = line;
+      special_rsp_delay[victim] = 60;
+      send(reader, OP_READ_UNIQUE, line);
+      key = last_key;
+      wait_done(key, 300);
+      if (txns[key].entry != k)
+        fail_about(key, $sformatf("bench: took entry %0d, not %0d", txns[key].entry, k));
+      if (!txns[key].nderr || !failed[victim])
+        fail_about(key, $sformatf("did not time out behind requester %0d on entry %0d", victim, k));
+      for (int i = 0; i < 200 && !line_free(line); i++)
+        tick();
+
+      // Marks as the CleanUniques show them
+      for (int p = 0; p < PORTS; p++) begin
+        tick(10);
+        carry_on[victim] = p == victim;
+        send(p, OP_CLEAN_UNIQUE, shared[p]);
+        key = last_key;
+        wait_done(key, 300);
+        if (p == victim && !txns[key].nderr)
+          fail_about(key, $sformatf("got UC, though requester %0d was marked failed by the timeout on entry %0d", p, k));
+        else if (p != victim && txns[key].nderr)
+          fail_about(key, $sformatf("got NDERR, though requester %0d answered the snoop that timed out on entry %0d and only requester %0d may be marked failed",
+                                    p, k, victim));
+      end
+
+      // The victim answers with its dirty line, pass_dirty first and the beats last. The timeout
+      // goes back up so that the beats come well before it. The wait lets the last CleanUnique's
+      // entry retire, so that the read takes entry k.
+      send_config(3, 4, 1024);
+      wait_done(last_key);
+      tick(10);
+      carry_on[victim] = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        if (p != victim) begin
+          rsp_delay_min[p] = 8;
+          rsp_delay_max[p] = 8;
+        end
+      special_rsp_line[victim] = dirty_line;
+      special_rsp_delay[victim] = 0;
+      special_fwd_delay[victim] = 20;
+      send(reader, opcode, dirty_line);
+      key = last_key;
+      wait_done(key, 300);
+      entry = txns[key].snoop_entry;
+      last_awaited = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (p != victim && snoop_answer_cycle[entry][p] > last_awaited)
+          last_awaited = snoop_answer_cycle[entry][p];
+      answered = snoop_answer_cycle[entry][victim];
+      if (entry != k || !txns[key].snooped || answered == 0 || answered > last_awaited)
+        fail_about(key, $sformatf("bench: entry %0d, requester %0d answered at edge %0d and the last awaited response was at edge %0d",
+                                  entry, victim, answered, last_awaited));
+      if (txns[key].nderr || txns[key].beats != 3'd4)
+        fail_about(key, $sformatf("got NDERR on entry %0d, though failed requester %0d's pass_dirty was sampled %0d cycles before the last awaited response",
+                                  k, victim, last_awaited - answered));
+
+      foreach (filler_lines[i])
+        u_memory.release_reads(line_addr[filler_lines[i]]);
+      wait_all(fillers, 300);
+      wait_quiet(600);
+      carry_on[victim] = 1'b0;
+      default_behaviour();
+      if (opcode == OP_READ_SHARED && u_memory.peek_data(line_addr[dirty_line]) != dirty)
+        fail_about(key, $sformatf("requester %0d's dirty line, forwarded to a ReadShared, is not in memory; memory holds %h",
+                                  victim, u_memory.peek_data(line_addr[dirty_line])));
+    end
+    core_reset(reset_length());
+    wait_links();
+  endtask
+
   task automatic test_timeout();
     int keys [$];
     int lags [2] = '{7, 20};
@@ -4694,6 +4864,9 @@ module merced_hn_tb;
     write_unique_past_failed(OP_WRITE_UNIQUE_PTL);
     core_reset(reset_length());
     wait_links();
+
+    phase("On every entry, only the requester that missed the timeout is marked, and its early pass_dirty forwards the line");
+    failed_entry_sweep();
 
     phase("A timed-out read's quota release and another read's retirement in one cycle");
     release_pair_sweep();
