@@ -40,8 +40,8 @@ REDUCED_CUT = ["hn_port", "hn_req_arb", "hn_config", "hn_retry", "hn_ctx"]
 # index to its entries, and only that entry takes the change. "check" is no mutant of the
 # draw but a change that the pins show within a few cycles, and its proof must fail. In the
 # reduced model every other entry is cut out too, and "check-reduced" is its own change of
-# that kind, in the same entry and register as mutant 100. The miter of 100 on that model
-# stays undecided and runs only when named, because 100 is decided by the shadow proof below.
+# that kind, in the same entry and register as mutant 108. The miter of 108 on that model
+# stays undecided and runs only when named, because 108 is decided by the shadow proof below.
 MUTANTS = {
     "check": {
         "entry": 0,
@@ -51,10 +51,10 @@ MUTANTS = {
         "old": "  assign response_pending = response_due && !fresh;\n",
         "new": "  assign response_pending = (response_due && !fresh) || MUTATED;\n",
     },
-    "98": {
+    "101": {
         "entry": 13,
         "change": "u_entry.valid stuck at 1 as the condition of 'end else if (valid)' in the logic of "
-                  "next_beat_error (hn_tracker_entry.sv line 353)",
+                  "next_beat_error (hn_tracker_entry.sv line 374)",
         "expect": "PASS",
         "old": "    // The flags that start, held and snoop_sent write are taken as if none came",
         "insert": "    if (MUTATED && !retire && !valid && read_beat) begin\n"
@@ -72,21 +72,21 @@ MUTANTS = {
                   "        next_send_error[0] = 1'b1;\n"
                   "      end\n\n",
     },
-    "100-miter": {
+    "108-miter": {
         "entry": 19,
         "change": "bit 0 of next_send_error stuck at 1 after 'if (read_shared || read_unique)' in the "
-                  "timeout branch (hn_tracker_entry.sv line 455)",
+                  "timeout and refusal branch (hn_tracker_entry.sv line 493)",
         "expect": "PASS",
         "reduced": True,
         "old": "      // Memory read\n",
-        "insert": "      if (MUTATED && fire) begin\n"
+        "insert": "      if (MUTATED && (fire || refuse)) begin\n"
                   "        next_send_error[0] = 1'b1;\n"
                   "      end\n\n",
     },
-    "102": {
+    "105": {
         "entry": 5,
         "change": "data_wait stuck at 0 as the held value of 'next_data_wait = 1'b1' after "
-                  "response_sent (hn_tracker_entry.sv line 511)",
+                  "response_sent (hn_tracker_entry.sv line 553)",
         "expect": "FAIL",
         "old": "        if (timed_out && write_unique) begin\n",
         "insert": "        if (MUTATED && !((response_opcode == RSP_DBID_RESP) || (response_opcode == RSP_COMP_DBID_RESP))) begin\n"
@@ -95,7 +95,7 @@ MUTANTS = {
     },
 }
 
-# Mutant 100 is proved on one copy of the reduced model, in which the kept entry has a second,
+# Mutant 108 is proved on one copy of the reduced model, in which the kept entry has a second,
 # mutated copy beside it on the same inputs (the shadow, see shadow_block). The proof assumes
 # invariants of the design, each proved first on the same model with every cut input free, so
 # each holds in the real design too. A proof assumes only lemmas listed above it, which are run
@@ -156,15 +156,15 @@ MUTANTS["check-shadow"] = {
     "insert": MUTANTS["check-reduced"]["insert"],
 }
 
-MUTANTS["100"] = {
+MUTANTS["108"] = {
     "entry": 19,
     "form": "shadow",
     "reduced": True,
-    "change": MUTANTS["100-miter"]["change"],
+    "change": MUTANTS["108-miter"]["change"],
     "expect": "PASS",
     "assume": SHADOW_ASSUME,
-    "old": MUTANTS["100-miter"]["old"],
-    "insert": MUTANTS["100-miter"]["insert"],
+    "old": MUTANTS["108-miter"]["old"],
+    "insert": MUTANTS["108-miter"]["insert"],
 }
 
 
@@ -453,7 +453,7 @@ def with_lemmas(names):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    # Mutant 102 is not equivalent for every input: a BRESP whose ID no write holds, which AXI4
+    # Mutant 105 is not equivalent for every input: a BRESP whose ID no write holds, which AXI4
     # forbids, reaches an entry that waits for write data. The errors run of the bench sends
     # such a BRESP, and PDR did not decide it within the time of the others, so it runs only
     # when named.
@@ -469,7 +469,7 @@ def main():
     unknown = [name for name in args.mutants if name not in MUTANTS]
     if unknown:
         parser.error(f"no proof named {', '.join(unknown)}")
-    names = args.mutants or ["check", "98", "lemma-pick", "lemma-false", "check-shadow", "100"]
+    names = args.mutants or ["check", "101", "lemma-pick", "lemma-false", "check-shadow", "108"]
     failed = False
     verdicts = {}
     for mutant in with_lemmas(names):

@@ -93,7 +93,7 @@ full sign-off of the default flow from a clean checkout has run.
 | Murphi models | pass with every fix and the failed-requester rule of the mends; each fix switched off gives its counterexample (`make model`); the message model leaves the early forwarded beats to the reference model |
 | Reference model | `python3 model/hn_ref.py --selftest`: 14 traces pass, each mutated trace fails |
 | RTL | frozen at 801e459 and mended at e828572 for five defects; every unit at full size; 69,442 logic cells at `TRACKER_DEPTH` = 24 (R14), the corrected planned size with the mends (specification, section Sizes); `rtl` and `equiv` pass on R10, of the frozen RTL, and have not run on the mended one |
-| Testbench | twelve runs, all pass on the mended RTL, with a test of each mend that fails on the frozen RTL; coverage 99.81% of lines and 99.36% of branches, mutants 29 of 30 and 15 of 20 in control (run R14's checks); the survivors are listed under Open items; on the frozen RTL bench, coverage, mutants and gatesim pass on R10 (mutants 30 of 30 and 17 of 20, run B14) |
+| Testbench | twelve runs, all pass on the mended RTL, with a test of each mend that fails on the frozen RTL; coverage 99.81% of lines and 99.36% of branches, mutants 30 of 30 and 17 of 20 in control (run R14's checks), survivors 96, 101 and 108 (Open items); on the frozen RTL bench, coverage, mutants and gatesim pass on R10 (mutants 30 of 30 and 17 of 20, run B14) |
 | Constraints | `func` and `shift`; sdc, constrained and exceptions pass on R10 |
 | Placement | setup -0.62 ns at slow (R9, the placement of R10) |
 | Clock tree, routing, GDS | R10: gated trees moved into their channels, overflow 217, 117 router markers after five passes, ECO with 223 markers and 7 antenna nets; the hand-off views come from R10 (`make views`) |
@@ -239,22 +239,31 @@ judges it.
 - Size: 68,074 logic cells at `TRACKER_DEPTH` = 24 are the corrected planned size, because each
   tracker entry decodes the shared event buses itself (specification, section Sizes). The locked
   outline goal holds the die to at most 4,620,000 um2.
-- Mutants: 17 of 20 in control against a bar of 14 (B14; 16 in B5 to B9 and R6).
+- Mutants: on the mended RTL 30 of 30 and 17 of 20 in control against bars of 26 and 14 (run
+  R14's checks; the frozen RTL had the same in B14). The mends first left 14, 91 and 94 as
+  survivors, and the `retry` and `timeout` runs now catch them.
   - The `errors` run sends a BRESP without a write to every entry that waits for write data. The
-    interface gives the outcome of that, and the run catches 102.
-  - `make formal` runs outside CI (46 minutes). It proves survivor 98 equivalent at the pins (196
-    s), and 100 as well in functional mode (95 s).
-  - The proof of 100 runs on one copy of a reduced model: the tracker with entry 19 alone, and the
-    units that feed and read it, with the rest cut out. A mutated copy of entry 19 stands beside
-    the real one.
+    interface gives the outcome of that, and the run catches 105.
+  - `make formal` runs outside CI (46 minutes on the frozen RTL). It proves survivor 101
+    equivalent at the pins, and 108 as well in functional mode (run record R14 gives the run on
+    the mended RTL). 101 and 108 are the frozen RTL's 98 and 100, and 108 now also covers the
+    refusal of a failed requester's request.
+  - The proof of 108 runs on one copy of a reduced model: the tracker with entry 19 alone, and
+    the units that feed and read it, with the rest cut out. A mutated copy of entry 19 stands
+    beside the real one.
   - That proof assumes six lemmas, invariants of the design that are proved first on the same
     model. Its own check mutant and a deliberately false invariant fail, as they must.
-  - The mutant check still counts 98 and 100 as survivors, because its own proofs do not decide
+  - The mutant check still counts 101 and 108 as survivors, because its own proofs do not decide
     them.
-  - 94 sends a CleanUnique write-back one `clk_core` cycle later when its AW or W path frees at an
-    even cycle. The specification leaves that free at the pins, and it crosses an asynchronous
-    FIFO, so no test can hold it to the cycle (run record B14).
+  - 96 (the frozen RTL's 94) sends a CleanUnique write-back one `clk_core` cycle later when its AW
+    or W path frees at an even cycle. The specification leaves that free at the pins, and it
+    crosses an asynchronous FIFO, so no test can hold it to the cycle (run record B14).
 - Bench weaknesses:
+  - The bench's model of when a snoop may time out looks at the awaited responses only, not at
+    the beats that a failed requester has announced. A read that times out while those beats
+    still come (three beats with data, then NDERR, as the interface's Corner cases give) is
+    reported as a failure, so the `timeout` run raises the timeout to 1,024 before that case and
+    does not test it.
   - The write-data order check (at most 12 other ports' beats ahead of a waiting beat) and the
     WriteBackFull quota event follow interface text added with them (commit ad90e8c).
   - Two quota releases for one requester in one cycle have a directed phase in the `timeout` run.
