@@ -85,3 +85,7 @@ F4,2026-12-27,R11's ECO database and the fix round of 11d33d6 with FIX_ROUND=1 (
 F5,2026-12-28,R11's ECO database and the fix round of 0469f19 with FIX_ROUND=1 FIX_REPAIR_ENDPOINTS=0 ECO_CHAIN_LENGTH=0 (RTL of 801e459),24,"fix round without setup repair or chain removal on six threads (100 min): design -2.04 ns, 219 hold buffers, hold met; wires off 5,160 nets, route 111 markers, antenna round 120 to 4 nets and 222 markers; after -2.08 ns (TNS -546 ns), hold fast 21 endpoints, SRAM data inputs within their slew limit at typ; fill and GDS; signoff run --only slack,electrical,antenna: setup -1.92 ns (709 endpoints, TNS -455 ns), hold met at every corner in both modes (+0.006 ns), slew 13 pins at slow, capacitance 11, 4 antenna nets, 1,148 ports without a buffer; full signoff run (eight threads): rtl fails (3,566 registers, 38 SRAM inputs), SIGNOFF FAIL, 21 passed, failed rtl and record, open routing, antenna, drc (15 markers), lvs, slack, clocks and electrical; signoff run --only rtl alone on the same files then passed (7 of 7 items)",68074,1346100,-1.919 (sign-off),-455 (sign-off),"met at slow, typ and fast (+0.006 ns)",,"107 routing violations, 15 DRC markers, 9 LVS shorts",,F5_F6_hold_round.rst
 F6,2026-12-28,R11's ECO database and the fix round of dbbda1a with FIX_ROUND=1 (RTL of 801e459),24,"fix round with 1,151 port buffers, without setup repair, on four threads (130 min): hold met; wires off 5,164 nets, route 122 markers, antenna round 144 to 3 nets and 246 markers; after -2.07 ns (TNS -554 ns), hold fast 24 endpoints; fill and GDS; signoff run --only slack,electrical,antenna,rtl: port_buffers passes, setup -1.92 ns (731 endpoints, TNS -460 ns), hold met at every corner in both modes, output setup -0.029 ns at one port, slew 86 pins at slow (82 of them antenna diode inputs), capacitance 7, 3 antenna nets, rtl passes",68074,1346100,-1.919 (sign-off),-460 (sign-off),"met at slow, typ and fast",,246 router markers; DRC and LVS not run,,F5_F6_hold_round.rst
 R13,2026-12-28,0469f19 from R12's detailed route (RTL of 801e459); stages to the tree from R9,24,"clean checkout, make signoff on 8 threads: ECO repairs as R12 (-1.99 ns, hold met), whole-block reroute with pass 3 on one thread for 1 h 57 min, stage 272 min; after -3.00 ns (TNS -766 ns), hold 23 / 134 endpoints, 106 router markers, 9 antenna nets; make stopped at the final stage; final and GDS built alone; signoff run --only rtl,slack,electrical,antenna: setup -2.87 ns (872 endpoints, TNS -665 ns), hold -0.055 / -0.141 / -0.215 ns (10 / 35 / 82 endpoints), output hold -0.002 ns at one port, slew 28 pins at slow, 9 antenna nets, rtl passes",68074,1346100,-2.87 (sign-off),-665 (sign-off),"-0.055 at slow (10 endpoints), -0.215 at fast (82)",227 (routing stage),106 router markers after the ECO; DRC and LVS not run,,R13_clean_checkout_eco.rst
+B22,2026-12-28,2d33361,24,"CI (.ci/run) on a clean clone with an empty HOME, beside R14's placement (10 threads) and a mutant run (4 threads): make ci passes in 21 min 15 s; mutants 29 of 30 and 15 of 20 (survivors 14, 91, 94, 96, 101, 108)",,,,,,,,,
+PB0,2026-12-28,c5d026f (RTL of 801e459),24,"placement on this machine from synthesis (4 threads), to compare with PB: first repair -8.254 to -2.204 ns, last repair -0.615 ns, -2.40 ns (TNS -22.9 ns) after the last legalisation",68074,1346100,-2.40 (placement),-22.9,,,,,R14_mended_rtl.rst
+PB,2026-12-28,c5d026f with PLACE_PORT_BUFFER = sg13g2_buf_2 (RTL of 801e459),24,"PB0 with a buffer on every switching port before the placement repairs (3 threads): 2,561 port buffers, design area +23,210 um2; last repair -0.612 ns, -2.10 ns (TNS -18.1 ns) after the last legalisation; not routed, not committed",68074,1346100,-2.10 (placement),-18.1,,,,,R14_mended_rtl.rst
+B23,2026-12-28,c1eb073,24,"CI (.ci/run) on a clean clone with an empty HOME, beside R14's detailed route (10 threads), trial PB (3 threads) and make formal: make ci passes in 23 min 42 s; coverage 100% of lines, 99.52% of branches; mutants 30 of 30 and 17 of 20 (survivors 96, 101, 108)",,,,,,,,,

@@ -1,0 +1,149 @@
+R14: the mended RTL from synthesis
+==================================
+
+R14 lays out the RTL mended for five defects that were found by driving the pins of
+``merced_hn``. It is a clean checkout of commit e828572 on this machine, whose build folder was
+empty, so every stage runs from synthesis: the technology set-up, synthesis, floorplan and global
+placement on six threads, then ``make gds`` on ten.
+
+The mends
+---------
+
+Each mend came with a test in the bench that fails on the frozen RTL (801e459) and passes on the
+mended one. The failing lines on the frozen RTL:
+
+.. code-block:: text
+
+   forwarded beat 0 for ReadShared from requester 0 ..., sampled on snp_rxdat at edge 1097,
+     reached txdat at edge 1112 (15 cycles, at most 6)                               (workload)
+   err_axi not raised in time                                                          (errors)
+   256 RetryAcks, 0 PCrdGrants, 256 retried reads never completed                       (retry)
+   300 RetryAcks, 44 PCrdGrants                                                         (retry)
+   CompData beat 1 ... is NDERR after beats with data, for a line that requester 2
+     forwarded dirty                                                                   (timeout)
+   requester 2's dirty line ... is lost                                                (timeout)
+   CleanUnique from requester 2 ... (Comp UC): requester 1's store to bytes 1 to 63 is lost
+                                                                                       (timeout)
+   requester 2's dirty line, answered after the completion was decided, is lost        (timeout)
+   the store is lost, overwritten by requester 2's stale write-back                    (timeout)
+
+- Forwarded beats: the tracker entry held CompData until every snoop response was in, so early
+  beats missed the stream path and left through the general pick one every other cycle. They
+  now stream as they are written, and CompAck is taken from the first beat. On the issue's input
+  (beats sampled at edges 26 to 29, responses at 34) the requester samples them at 41, 43, 45 and
+  47 before the mend and at 32, 33, 34 and 35 after it.
+- ``err_axi``: the flag was raised when the data buffer took the failing R beat, up to 26 edges
+  after the beat was accepted behind a busy write port. A sticky flag is now set at the accepting
+  ``clk_mem`` edge and crosses through its own two-flop synchronizer, 3 edges in simulation and at
+  most 5 by construction, at both ``clk_mem`` periods. The B path uses it too.
+- RetryAck count: 8 bits wrapped at 256. It is now 13 bits, 0 to 4,096.
+- Failed requesters: their answers to snoops that leave them out are taken until the entry
+  completes, their ReadShared, ReadUnique and CleanUnique complete with NDERR without a snoop,
+  and a WriteUnique snooped without a failed requester that finds no dirty line completes with
+  NDERR (design review, C7 and C8).
+
+Bench, coverage and mutants
+---------------------------
+
+``signoff run --only design,bench,coverage,mutants`` on the mended RTL with its bench (four
+threads):
+
+==========================  =====================  =====================  =====================
+Figure                      Frozen RTL (B14, R10)  Mends and their tests  With the later tests
+==========================  =====================  =====================  =====================
+Bench runs                  12 of 12               12 of 12               12 of 12
+Simulation time, 12 runs    17.6 s                 17.8 s                 18.4 s
+Lines / branches            100% / 99.68%          99.81% / 99.36%        100% / 99.52%
+Mutants, all / control      30 of 30 / 17 of 20    29 of 30 / 15 of 20    30 of 30 / 17 of 20
+req / beats per kcycle      1000 / 1000            1000 / 1000            1000 / 1000
+Snoop / forward latency     4 / 6                  4 / 6                  4 / 6
+==========================  =====================  =====================  =====================
+
+The middle column is the merged mends with their first tests. Two more tests then took a failed
+requester's dirty line that comes after the completion was decided, and a WriteUnique that finds
+no dirty line without the failed requester. Three more caught the survivors 14, 91 and 94: a
+PCrdGrant that waits for a ``txrsp`` credit on every port, and on every tracker entry a timeout
+behind one requester, after which only that requester's CleanUnique may be refused and its
+pass_dirty answer, sampled before the last awaited response with its beats after all responses,
+must be the forwarded line. The last column is CI run B23 on c1eb073. One branch stays uncovered
+(a timeout that fires after the whole forwarded line and its CompAck are in). Of the survivors, 96
+moves a CleanUnique write-back by one cycle, which the interface leaves free, and 101 and 108 are
+equivalent, which ``make formal`` proves (below).
+
+The reference model takes the mends (14 traces pass, each mutated trace fails), and ``make model``
+passes with the message model following the failed-requester rule: 1,722,823 states in 223 s for
+three requesters, 1,172,321 states in 278 s for four, and every fix-off variant still fails.
+
+Outline
+-------
+
+Synthesis gives 69,442 logic cells and 1,358,670 um2 (frozen RTL: 68,074 and 1,346,100 um2). Sized
+from that area at 56% with 25% growth, the die grew from 1,814.40 x 2,540.16 um to 1,820.16 x
+2,547.72 um (4,637,258 um2), over the sign-off goal of 4,620,000 um2. The floorplan now keeps the
+frozen core (``FROZEN_CORE``), and the floorplan log reads::
+
+   core 1801.92 x 2525.04 um, die 1814.40 x 2540.16 um, planned utilization 56.3%
+
+The floorplan and utilization checks now hold 56% and 1.4:1 themselves. Each was seen to fail on
+a copy of the project with ``CORE_UTILIZATION`` 50 and ``ASPECT_RATIO`` 1.5, on R14's global
+placement::
+
+   FAIL: CORE_UTILIZATION is 50, not the target of 56%
+   FAIL: ASPECT_RATIO is 1.5, not the target of 1.4
+   check_floorplan: 2 failures
+   utilization: FAIL CORE_UTILIZATION is 50, not 56; ASPECT_RATIO is 1.5, not 1.4; utilization
+   below the target; 47.42% ...
+
+and ``check_floorplan: all targets held`` with the committed settings. ``signoff run --early`` on
+the same placement passes sdc (23 of 23), constrained (19 of 19) and exceptions (3 of 3).
+
+Layout
+------
+
+The stages up to the routing stage ran on this machine in about 95 minutes (``make gds`` from
+20:12 on ten threads). Their setup figures at slow, on the stage's own estimates:
+
+==================================  ======================  ======================
+Stage                               R14 (mended RTL)        R9 and R12 (frozen RTL)
+==================================  ======================  ======================
+placement, first repair             -9.77 to -1.85 ns       -8.25 to -2.20 ns (PB0)
+placement, last repair              -0.93 to -0.76 ns       -0.62 ns (R9)
+clock tree, after its repair        -1.51 ns (TNS -270 ns)
+routing stage, repair               -3.22 to -2.69 ns       -4.82 to -2.68 ns (R12)
+routing stage, TNS after repair     -844 ns                 -1,648 ns (R12)
+routing stage, overflow             103, then 101           227 (R12)
+==================================  ======================  ======================
+
+PB0 is the frozen RTL's placement on this machine (four threads) from the same stamps, run to
+compare with trial PB below. The routing stage overflows by 101 (Metal3 30, Metal4 26, Metal5 41
+in the final route), less than half of R12's 227, on the same outline and column with 0.3 points
+more cells.
+
+Trial PB: port buffers at placement
+-----------------------------------
+
+Sign-off's ``port_buffers`` item fails on every layout without the fix round's port buffers, and
+inserted after routing a buffer at the pin left its register driving 381 fF across the port strip
+(trial F6). Trial PB puts the same buffers in at the start of the placement stage, on the frozen
+RTL, beside PB0 without them. It is a change in a scratch clone and is not committed.
+
+================================  ==================  ==================
+Placement of the frozen RTL       PB0                 PB
+================================  ==================  ==================
+port buffers                      none                2,561
+design area                       2,366,144 um2       2,389,354 um2
+first repair                      -8.25 to -2.20 ns   -8.25 to -2.20 ns
+last repair                       -0.62 ns            -0.61 ns
+after the last legalisation       -2.40 ns (-22.9)    -2.10 ns (-18.1)
+================================  ==================  ==================
+
+At placement no input hold cell stands at a port yet, so every signal port gets a buffer, 2,561
+against 1,151 in the fix round. The first try spent 15 minutes in the insertion and was stopped:
+``add_port_buffers`` looked up each load's timing pin by a search of its whole net, which is
+quadratic on the net of ``scan_en``, a port that drives 18,227 scan enables at this stage. The
+trial's copy looks every net up once, and the insertion then took seconds. The placement loses
+nothing, but the trial was not routed, so its effect on the routed setup and on the ports' output
+paths is not known, and the committed flow keeps the buffers in the fix round.
+
+Both placements end 1.5 to 1.8 ns below their last repair after the final legalisation and
+mirroring, where R14 lost nothing (-0.76 to -0.74 ns). That step was not examined.

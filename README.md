@@ -10,7 +10,7 @@ buffer and reaches memory through a 128-bit AXI4 master on its own clock. It is 
 
 The picture is the routed layout of run R10 (drawn by `flow/picture.py`, as `make picture` does), a
 clean checkout of commit a866b5b after its ECO stage. doc/images/routed_e4.png is run E4 and doc/images/placed.png the
-placement of the frozen RTL (run P12). Figures in this file come from the runs named in the tables;
+placement of the mended RTL (run R14). Figures in this file come from the runs named in the tables;
 runs/ has the table of runs and a record of each.
 
 ## Status
@@ -93,7 +93,7 @@ full sign-off of the default flow from a clean checkout has run.
 | Murphi models | pass with every fix and the failed-requester rule of the mends; each fix switched off gives its counterexample (`make model`); the message model leaves the early forwarded beats to the reference model |
 | Reference model | `python3 model/hn_ref.py --selftest`: 14 traces pass, each mutated trace fails |
 | RTL | frozen at 801e459 and mended at e828572 for five defects; every unit at full size; 69,442 logic cells at `TRACKER_DEPTH` = 24 (R14), the corrected planned size with the mends (specification, section Sizes); `rtl` and `equiv` pass on R10, of the frozen RTL, and have not run on the mended one |
-| Testbench | twelve runs, all pass on the mended RTL, with a test of each mend that fails on the frozen RTL; coverage 99.81% of lines and 99.36% of branches, mutants 30 of 30 and 17 of 20 in control (run R14's checks), survivors 96, 101 and 108 (Open items); on the frozen RTL bench, coverage, mutants and gatesim pass on R10 (mutants 30 of 30 and 17 of 20, run B14) |
+| Testbench | twelve runs, all pass on the mended RTL, with a test of each mend that fails on the frozen RTL; coverage 100% of lines and 99.52% of branches, mutants 30 of 30 and 17 of 20 in control (CI run B23 on c1eb073), survivors 96, 101 and 108 (Open items); on the frozen RTL bench, coverage, mutants and gatesim pass on R10 (mutants 30 of 30 and 17 of 20, run B14) |
 | Constraints | `func` and `shift`; sdc, constrained and exceptions pass on R10 |
 | Placement | setup -0.62 ns at slow (R9, the placement of R10) |
 | Clock tree, routing, GDS | R10: gated trees moved into their channels, overflow 217, 117 router markers after five passes, ECO with 223 markers and 7 antenna nets; the hand-off views come from R10 (`make views`) |
@@ -101,32 +101,32 @@ full sign-off of the default flow from a clean checkout has run.
 
 ## Targets against results
 
-| Target | Specification | R10, release 1.0 (clean checkout of a866b5b; full sign-off) | R11 (judging run; `signoff run --only slack,electrical,antenna`) | F5 (judging run: R11 and the fix round without setup repair; full sign-off) |
+| Target | Specification | R10, release 1.0 (clean checkout of a866b5b; full sign-off) | F5 (judging run: R11 and the fix round without setup repair; full sign-off) | R14 (mended RTL, clean checkout of e828572; stage figures, no sign-off yet) |
 |---|---|---|---|---|
-| Instances (logic cells) | about 31,000; 68,074 is the corrected planned size | 68,074 | 68,074 | 68,074 |
-| `clk_core` setup at slow, OCV | 133 MHz (7.5 ns) | -2.97 ns (803 endpoints, TNS -540 ns); -0.62 ns at placement | -2.00 ns (728 endpoints, TNS -447 ns) | -1.92 ns (709 endpoints, TNS -455 ns) |
-| Setup at typ | met | met | met (+0.41 ns) | met (+0.44 ns) |
-| Hold at slow / typ / fast | met | -0.067 / -0.028 / -0.023 ns (2 / 1 / 5 endpoints) | -0.037 / -0.112 / -0.172 ns (1 / 18 / 62 endpoints) | met at every corner in both modes (+0.006 ns) |
-| Reset recovery / removal | met | met | met | met |
-| Output hold | met | met | met | met |
-| `clk_mem` | 100 MHz | met | +1.41 ns (the ECO's extracted figure) | met |
-| `req_per_kcycle` / `beats_per_kcycle` | at least 995 | 1000 / 1000 (goals pass) | the RTL and bench of R10 | the RTL and bench of R10 |
-| Snoop / forward latency | at most 5 / 6 cycles | 4 / 6 (bench figures; goals pass) | the RTL and bench of R10 | the RTL and bench of R10 |
-| Coverage, lines / branches | 90% | 100% / 99.68% | the RTL and bench of R10 | the RTL and bench of R10 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 17 of 20 (survivors 94, 98, 100) | the RTL and bench of R10 | the RTL and bench of R10 (the mutants check passes) |
-| Utilization | 56% | 56.54% (own check) | 56.53% (own check) | not judged |
-| Outline | rectangle 1.4:1; die at most 4,620,000 um2 | 1,814 x 2,540 um die (4,608,900 um2) | the same | the same |
-| Global-route overflow | none | 217 at the routing stage, 261 at the ECO's route | 227 at the routing stage (G1), 288 at the ECO's route | R11's; 120 at the round's route (F1) |
-| Clock skew, `clk_core` | port registers 0.5 ns | 0.67 ns at slow (833 of 6,130 port registers over 0.5), 0.40 at typ, 0.26 at fast | the tree of R10 | 0.74 ns at slow (762 of 6,130 port registers over 0.5) |
-| Clock-pin slew | 150 ps at typ | 316 ps (105 of 17,868 pins) | the tree of R10 | 533 ps (105 of 17,868 pins) |
-| Static IR drop | 3% per rail | 0.25% (VDD), 0.16% (VSS) | not judged | met (sign-off) |
-| Power |  | 116.5 mW (sign-off, typical corner) | not judged | met (sign-off) |
-| Antenna | none over the ratio | 7 nets | 7 nets | 4 nets |
-| Electrical, slow corner | none over | slew 31 pins (4.40 ns), capacitance 9 (657 fF); slew 18 pins at typ (worst an SRAM data input, 1.01 ns) and 11 at fast; 1,147 ports without a buffer | slew 36 pins (worst an SRAM data input, 1.56 ns), capacitance 7 (430 fF); slew 13 pins at typ (1.18 ns) and 12 at fast; 1,148 ports without a buffer | slew 13 pins (3.32 ns), capacitance 11 (439 fF); no slew pin at typ or fast; 1,148 ports without a buffer |
+| Instances (logic cells) | about 31,000; 68,074 (frozen RTL) and 69,442 (mended) are the corrected planned size | 68,074 | 68,074 | 69,442 |
+| `clk_core` setup at slow, OCV | 133 MHz (7.5 ns) | -2.97 ns (803 endpoints, TNS -540 ns); -0.62 ns at placement | -1.92 ns (709 endpoints, TNS -455 ns) | -0.76 ns at placement, -1.51 ns after the tree, -2.69 ns after the routing stage's repair and -3.08 ns on its final routes (flow estimates) |
+| Setup at typ | met | met | met (+0.44 ns) | not judged |
+| Hold at slow / typ / fast | met | -0.067 / -0.028 / -0.023 ns (2 / 1 / 5 endpoints) | met at every corner in both modes (+0.006 ns) | not judged (repaired in the ECO stage) |
+| Reset recovery / removal | met | met | met | not judged |
+| Output hold | met | met | met | not judged |
+| `clk_mem` | 100 MHz | met | met | +1.72 ns after the routing stage (flow estimate) |
+| `req_per_kcycle` / `beats_per_kcycle` | at least 995 | 1000 / 1000 (goals pass) | the RTL and bench of R10 | 1000 / 1000 (bench) |
+| Snoop / forward latency | at most 5 / 6 cycles | 4 / 6 (bench figures; goals pass) | the RTL and bench of R10 | 4 / 6 (bench; early forwarded beats counted) |
+| Coverage, lines / branches | 90% | 100% / 99.68% | the RTL and bench of R10 | 100% / 99.52% (CI run B23) |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 17 of 20 (survivors 94, 98, 100) | the RTL and bench of R10 (the mutants check passes) | 30 of 30 / 17 of 20 (survivors 96, 101, 108) |
+| Utilization | 56% | 56.54% (own check) | not judged | 56.3% planned; not judged |
+| Outline | rectangle 1.4:1; die at most 4,620,000 um2 | 1,814 x 2,540 um die (4,608,900 um2) | the same | 1,814 x 2,540 um die, kept from the freeze (4,608,900 um2) |
+| Global-route overflow | none | 217 at the routing stage, 261 at the ECO's route | R11's; 120 at the round's route (F1) | 101 at the routing stage |
+| Clock skew, `clk_core` | port registers 0.5 ns | 0.67 ns at slow (833 of 6,130 port registers over 0.5), 0.40 at typ, 0.26 at fast | 0.74 ns at slow (762 of 6,130 port registers over 0.5) | not judged |
+| Clock-pin slew | 150 ps at typ | 316 ps (105 of 17,868 pins) | 533 ps (105 of 17,868 pins) | not judged |
+| Static IR drop | 3% per rail | 0.25% (VDD), 0.16% (VSS) | met (sign-off) | not judged |
+| Power |  | 116.5 mW (sign-off, typical corner) | met (sign-off) | not judged |
+| Antenna | none over the ratio | 7 nets | 4 nets | not judged |
+| Electrical, slow corner | none over | slew 31 pins (4.40 ns), capacitance 9 (657 fF); slew 18 pins at typ (worst an SRAM data input, 1.01 ns) and 11 at fast; 1,147 ports without a buffer | slew 13 pins (3.32 ns), capacitance 11 (439 fF); no slew pin at typ or fast; 1,148 ports without a buffer | not judged |
 | Layer RC | within 5% of extraction | every layer (Metal5 capacitance +4.7%) | not judged | not judged |
 | Net delay, 1,000 longest nets | 5% mean, 10% on 95% | 65.4% (placement), 17.0% (global route) | not judged | not judged |
 | Stage margins, 500 worst endpoints | 8% at placement, 4% after | misses on 491 at placement, 423 after the tree and 118 at global route | not judged | not judged |
-| DRC, LVS | clean | 112 router markers with 44 shorts; 25 DRC markers; 16 LVS shorts; all at the macro column's top west corner | 199 router markers after the ECO (the flow's count); not judged by sign-off | 107 routing violations; 15 DRC markers; 9 LVS shorts; `rtl` failed in the full run and passed alone |
+| DRC, LVS | clean | 112 router markers with 44 shorts; 25 DRC markers; 16 LVS shorts; all at the macro column's top west corner | 107 routing violations; 15 DRC markers; 9 LVS shorts; `rtl` failed in the full run and passed alone | not judged |
 
 ## Release 1.0
 
@@ -239,8 +239,8 @@ judges it.
 - Size: 68,074 logic cells at `TRACKER_DEPTH` = 24 are the corrected planned size, because each
   tracker entry decodes the shared event buses itself (specification, section Sizes). The locked
   outline goal holds the die to at most 4,620,000 um2.
-- Mutants: on the mended RTL 30 of 30 and 17 of 20 in control against bars of 26 and 14 (run
-  R14's checks; the frozen RTL had the same in B14). The mends first left 14, 91 and 94 as
+- Mutants: on the mended RTL 30 of 30 and 17 of 20 in control against bars of 26 and 14 (CI run
+  B23; the frozen RTL had the same in B14). The mends first left 14, 91 and 94 as
   survivors, and the `retry` and `timeout` runs now catch them.
   - The `errors` run sends a BRESP without a write to every entry that waits for write data. The
     interface gives the outcome of that, and the run catches 105.
@@ -280,6 +280,10 @@ judges it.
     low for one cycle after its busy flags clear (run record B14).
   - The mends of e828572 leave it as it is, so it stays listed.
 - CI timings, against the 20-minute aim:
+  - B23 (commit c1eb073): 23 min 42 s, beside R14's detailed route on ten threads, trial PB on
+    three and `make formal`.
+  - B22 (commit 2d33361): 21 min 15 s, beside R14's placement on ten threads and a mutant run on
+    four.
   - B21 (commit 87a2a0b): 19 min 27 s, beside R12's ECO stage on eight threads and trial F4 on
     seven.
   - B20 (commit faf87a9): 19 min 6 s, beside nothing but R11's own checks on two threads.
