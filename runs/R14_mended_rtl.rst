@@ -67,12 +67,38 @@ behind one requester, after which only that requester's CleanUnique may be refus
 pass_dirty answer, sampled before the last awaited response with its beats after all responses,
 must be the forwarded line. The last column is CI run B23 on c1eb073. One branch stays uncovered
 (a timeout that fires after the whole forwarded line and its CompAck are in). Of the survivors, 96
-moves a CleanUnique write-back by one cycle, which the interface leaves free, and 101 and 108 are
-equivalent, which ``make formal`` proves (below).
+moves a CleanUnique write-back by one cycle, which the interface leaves free. 101 and 108 were
+the frozen RTL's 98 and 100, proved equivalent then. On the mended RTL ``make formal`` proves 101
+and leaves 108 undecided (below).
 
 The reference model takes the mends (14 traces pass, each mutated trace fails), and ``make model``
 passes with the message model following the failed-requester rule: 1,722,823 states in 223 s for
 three requesters, 1,172,321 states in 278 s for four, and every fix-off variant still fails.
+
+Equivalence proofs of the survivors
+-----------------------------------
+
+``make formal`` (tests/formal/mutant_proofs.py, its mutants renamed to the new draw and 108's
+change put on the timeout and refusal branch) on the mended RTL, beside R14's routing:
+
+.. code-block:: text
+
+   mutant check, entry 0, ... which the proof must find: FAIL with abc pdr in 229 s
+   mutant 101, entry 13, u_entry.valid stuck at 1 ...: PASS with abc &get -n; &scorr -C 20000;
+     &put; pdr in 231 s
+   lemma lemma-class, lemma-allocation, lemma-idle, lemma-reads, lemma-done: PASS in 17 to 21 s
+   lemma lemma-pick, entry 19, the read-out's pick holds the entry only while it is ready to
+     send: UNDECIDED with abc pdr in 2402 s, ... expected PASS
+   lemma lemma-false, entry 19, the pick never holds a timed-out entry (false, must fail): FAIL
+     with abc pdr in 72 s
+   mutant check-shadow: not run, because its assumptions lemma-pick are not proved
+   mutant 108: not run, because its assumptions lemma-pick are not proved
+   make: *** [Makefile:240: formal] Error 1
+
+So 101 is proved equivalent and 108 is not decided. ``lemma-pick`` reads the entry's
+``data_ready``, which the forwarded-beat mend changed. Two reasons given for 108 by reading the
+RTL (a CleanUnique or WriteUnique that times out or is refused never sends CompData, the only
+reader of the changed bit, and the bit is cleared when the entry retires) are not a proof.
 
 Outline
 -------

@@ -244,10 +244,12 @@ judges it.
   survivors, and the `retry` and `timeout` runs now catch them.
   - The `errors` run sends a BRESP without a write to every entry that waits for write data. The
     interface gives the outcome of that, and the run catches 105.
-  - `make formal` runs outside CI (46 minutes on the frozen RTL). It proves survivor 101
-    equivalent at the pins, and 108 as well in functional mode (run record R14 gives the run on
-    the mended RTL). 101 and 108 are the frozen RTL's 98 and 100, and 108 now also covers the
-    refusal of a failed requester's request.
+  - `make formal` runs outside CI. 101 and 108 are the frozen RTL's 98 and 100, which it proved
+    equivalent at the pins (108 in functional mode) in 46 minutes. On the mended RTL it proves
+    101 (231 s), but the lemma that the proof of 108 assumes (`lemma-pick`, the read-out's pick
+    holds an entry only while it is ready to send) was undecided after its 2,400 s, so 108 is
+    not decided and `make formal` fails (run record R14). The mends changed the entry's
+    `data_ready`, which that lemma reads.
   - The proof of 108 runs on one copy of a reduced model: the tracker with entry 19 alone, and
     the units that feed and read it, with the rest cut out. A mutated copy of entry 19 stands
     beside the real one.
