@@ -173,3 +173,37 @@ paths is not known, and the committed flow keeps the buffers in the fix round.
 
 Both placements end 1.5 to 1.8 ns below their last repair after the final legalisation and
 mirroring, where R14 lost nothing (-0.76 to -0.74 ns). That step was not examined.
+
+Detailed route, ECO stage and judging run R14-DR
+------------------------------------------------
+
+The detailed route ended with 62 violations after its passes. The ECO stage's summary
+(``reports/eco/eco.txt``):
+
+.. code-block:: text
+
+                                            before       design        setup         hold        after
+   Setup, slow WNS (ns)                     -2.744       -2.735       -2.029       -2.029       -2.660
+   Setup, slow TNS (ns)                     -569.5       -531.9       -109.4       -153.9       -482.7
+   Hold, slow endpoints                        260          266          264            1            3
+   Hold, fast endpoints                        704          709          716            8           10
+   Nets rerouted: 101957 (every net)
+   Router markers after each route: 0, 0 (passes capped at 5)
+
+R14-DR is the detailed route before the ECO, filled and written to GDS in a folder of its own,
+with ``signoff run --only rtl,slack,electrical,antenna`` (four threads): ``rtl`` PASS, 7 of 7
+items, 1,903 s, on the mended netlist; setup -2.59 ns; hold and 137 antenna nets open, as
+expected before the ECO's repairs.
+
+``lemma-pick`` was run again with 7,200 s and stayed undecided. A bounded check of it
+(``abc bmc3``, depth 40) on the same model failed at step 16: entry 19 streams a forwarded line
+of a ReadUnique, retires and is allocated again, and the general pick still holds it for three
+cycles while ``data_ready`` is low. The model's other entries and cut inputs are free, and
+whether the full design can reach this was not decided.
+
+What was not run
+----------------
+
+R14 was stopped in its fix round by the end of the session, so it has no final layout, no full
+sign-off, own checks or views. The crossings check, which needs the final layout, has not judged
+the new AXI failure flag's crossing.

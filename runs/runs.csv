@@ -89,3 +89,4 @@ B22,2026-12-28,2d33361,24,"CI (.ci/run) on a clean clone with an empty HOME, bes
 PB0,2026-12-28,c5d026f (RTL of 801e459),24,"placement on this machine from synthesis (4 threads), to compare with PB: first repair -8.254 to -2.204 ns, last repair -0.615 ns, -2.40 ns (TNS -22.9 ns) after the last legalisation",68074,1346100,-2.40 (placement),-22.9,,,,,R14_mended_rtl.rst
 PB,2026-12-28,c5d026f with PLACE_PORT_BUFFER = sg13g2_buf_2 (RTL of 801e459),24,"PB0 with a buffer on every switching port before the placement repairs (3 threads): 2,561 port buffers, design area +23,210 um2; last repair -0.612 ns, -2.10 ns (TNS -18.1 ns) after the last legalisation; not routed, not committed",68074,1346100,-2.10 (placement),-18.1,,,,,R14_mended_rtl.rst
 B23,2026-12-28,c1eb073,24,"CI (.ci/run) on a clean clone with an empty HOME, beside R14's detailed route (10 threads), trial PB (3 threads) and make formal: make ci passes in 23 min 42 s; coverage 100% of lines, 99.52% of branches; mutants 30 of 30 and 17 of 20 (survivors 96, 101, 108)",,,,,,,,,
+R14,2026-12-28,e828572 (mended RTL),24,"clean checkout on this machine from synthesis (6 then 10 threads): 69,442 logic cells, frozen core kept (planned utilization 56.3%); placement -0.76 ns; tree -1.51 ns; routing stage -3.22 to -2.69 ns, overflow 101; detailed route 62 violations; ECO -2.74 to -2.66 ns, hold 3 / 10 endpoints, 0 router markers; stopped in the fix round at the end of the session; R14-DR (detailed route filled, signoff run --only rtl,slack,electrical,antenna): rtl passes, setup -2.59 ns, 137 antenna nets",69442,1358670,"-2.66 (ECO extraction)",-482.7,"-0.200 at slow (3 endpoints), -0.137 at fast (10)",101 (routing stage),"62 after the detailed route, 0 after the ECO",,R14_mended_rtl.rst

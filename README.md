@@ -104,9 +104,9 @@ full sign-off of the default flow from a clean checkout has run.
 | Target | Specification | R10, release 1.0 (clean checkout of a866b5b; full sign-off) | F5 (judging run: R11 and the fix round without setup repair; full sign-off) | R14 (mended RTL, clean checkout of e828572; stage figures, no sign-off yet) |
 |---|---|---|---|---|
 | Instances (logic cells) | about 31,000; 68,074 (frozen RTL) and 69,442 (mended) are the corrected planned size | 68,074 | 68,074 | 69,442 |
-| `clk_core` setup at slow, OCV | 133 MHz (7.5 ns) | -2.97 ns (803 endpoints, TNS -540 ns); -0.62 ns at placement | -1.92 ns (709 endpoints, TNS -455 ns) | -0.76 ns at placement, -1.51 ns after the tree, -2.69 ns after the routing stage's repair and -3.08 ns on its final routes (flow estimates) |
+| `clk_core` setup at slow, OCV | 133 MHz (7.5 ns) | -2.97 ns (803 endpoints, TNS -540 ns); -0.62 ns at placement | -1.92 ns (709 endpoints, TNS -455 ns) | -0.76 ns at placement, -1.51 ns after the tree, -3.08 ns after the routing stage, -2.59 ns at sign-off on the detailed route before the ECO (judging run R14-DR), -2.66 ns after the ECO stage (its extraction; 0 router markers) |
 | Setup at typ | met | met | met (+0.44 ns) | not judged |
-| Hold at slow / typ / fast | met | -0.067 / -0.028 / -0.023 ns (2 / 1 / 5 endpoints) | met at every corner in both modes (+0.006 ns) | not judged (repaired in the ECO stage) |
+| Hold at slow / typ / fast | met | -0.067 / -0.028 / -0.023 ns (2 / 1 / 5 endpoints) | met at every corner in both modes (+0.006 ns) | 3 / 10 endpoints at slow / fast after the ECO stage (its extraction) |
 | Reset recovery / removal | met | met | met | not judged |
 | Output hold | met | met | met | not judged |
 | `clk_mem` | 100 MHz | met | met | +1.72 ns after the routing stage (flow estimate) |
@@ -157,9 +157,19 @@ judges it.
 
 ## Open items
 
-- Layout of the mended RTL: run R14 lays it out from synthesis in a clean checkout of e828572. No
-  stage of the mended RTL has been signed off, and `signoff run` on its final layout, run alone
-  on the machine, is the next step (run record R14 gives the stages reached).
+- Layout of the mended RTL: run R14 lays it out from synthesis in a clean checkout of e828572.
+  It reached the fix round when this commit was made: the ECO stage ended at -2.66 ns with hold
+  on 3 and 10 endpoints at slow and fast and 0 router markers. `signoff run --only
+  rtl,slack,electrical,antenna` on its detailed route before the ECO (judging run R14-DR) passes
+  `rtl` (7 of 7 items) on the mended netlist, with setup -2.59 ns and 137 antenna nets before
+  the ECO's repairs. No full sign-off of the mended RTL has run; `signoff run` on R14's final
+  layout, run alone on the machine, is the next step.
+- `lemma-pick` of `make formal` (the read-out's general pick holds an entry only while it is
+  ready to send) fails a bounded check at step 16 on the reduced proof model of the mended RTL,
+  where PDR had proved it on the frozen RTL. In the trace an entry streams a forwarded line,
+  retires and is allocated again while the pick still holds it. Whether the full design can
+  reach this from its pins, or only the model's free cut inputs can, is not yet known, and the
+  bench has shown no extra or misplaced CompData beat.
 - Failed requesters (interface, section Snoop timeout): a snoop is known only by its entry index,
   so a failed requester's answer that comes after the entry has completed is dropped with
   `err_protocol`, and its dirty line is lost, or, when the entry already holds a new transaction
