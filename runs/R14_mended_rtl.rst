@@ -199,7 +199,17 @@ expected before the ECO's repairs.
 (``abc bmc3``, depth 40) on the same model failed at step 16: entry 19 streams a forwarded line
 of a ReadUnique, retires and is allocated again, and the general pick still holds it for three
 cycles while ``data_ready`` is low. The model's other entries and cut inputs are free, and
-whether the full design can reach this was not decided.
+whether the full design can reach this was not decided at first. Reading the trace showed
+that it rests on the ``snp_rxdat`` pin driven against the interface: one line forwarded as eight
+beats (dataid 0 to 3 twice), the first sampled before the snoop. With each forwarded beat
+assumed to be written at most once per transaction, the bounded check passes to depth 40 (304 s)
+and PDR is still undecided at 2,100 s. A scratch bench at the pins, with the line forwarded twice
+and the responses 20 to 6 cycles late, gave the requester 12 CompData beats (delays 20 and 14),
+tripped the assertion at ``hn_rsp.sv`` line 229 (delay 13; without assertions a beat went out for
+an entry that had retired), and raised ``err_protocol`` only when the repeats came after
+completion (delay 7). With four beats the same bench passes. Before the forwarded-beat mend the
+fourth beat closed the collection, so the mended RTL needs a check that drops a repeated beat
+with ``err_protocol``. It is not part of this layout.
 
 What was not run
 ----------------

@@ -165,11 +165,16 @@ judges it.
   the ECO's repairs. No full sign-off of the mended RTL has run; `signoff run` on R14's final
   layout, run alone on the machine, is the next step.
 - `lemma-pick` of `make formal` (the read-out's general pick holds an entry only while it is
-  ready to send) fails a bounded check at step 16 on the reduced proof model of the mended RTL,
-  where PDR had proved it on the frozen RTL. In the trace an entry streams a forwarded line,
-  retires and is allocated again while the pick still holds it. Whether the full design can
-  reach this from its pins, or only the model's free cut inputs can, is not yet known, and the
-  bench has shown no extra or misplaced CompData beat.
+  ready to send) fails a bounded check at step 16 on the reduced proof model of the mended RTL.
+  The trace needs a snooper that breaks the interface: it forwards one line as eight beats (dataid
+  0 to 3 twice), the first before the snoop was sampled. With legal inputs it is not reached,
+  and with each beat written at most once assumed, the bounded check passes to depth 40 (PDR
+  still undecided at 2,100 s). But the mended RTL takes such repeated beats without
+  `err_protocol`: a scratch bench on the pins gave the requester 12 CompData beats for one line,
+  and with the responses 13 cycles late it tripped the RTL's own assertion in `hn_rsp.sv` and sent
+  a beat for an entry that had retired. Before the mend the fourth beat closed the collection.
+  Dropping a forwarded beat whose bit is already set, with `err_protocol`, is the fix for the next
+  RTL change (run record R14).
 - Failed requesters (interface, section Snoop timeout): a snoop is known only by its entry index,
   so a failed requester's answer that comes after the entry has completed is dropped with
   `err_protocol`, and its dirty line is lost, or, when the entry already holds a new transaction
