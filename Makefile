@@ -20,7 +20,7 @@ SIGNOFF_CONFIG  := signoff/merced_hn.toml
 PYTHON_EXE      ?= python3
 
 .PHONY: all tech synth floorplan pdn gplace place cts groute droute eco final gds \
-        fix picture ci ci-place check-floorplan signoff-early model formal signoff signoff-run \
+        fix fix2 picture ci ci-place check-floorplan signoff-early model formal signoff signoff-run \
         scan-shift fourstate utilization extract clock-tree topmetal2 rc-correlation stage-margins pin-table reports views clean FORCE
 
 all: place
@@ -36,6 +36,7 @@ groute: $(BUILD_DIR)/5_groute.odb
 droute: $(BUILD_DIR)/6_droute.odb
 eco: $(BUILD_DIR)/6_eco.odb
 fix: $(BUILD_DIR)/6_fix.odb
+fix2: $(BUILD_DIR)/6_fix2.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -101,6 +102,13 @@ $(BUILD_DIR)/fix.inputs: FORCE
 	$(call stamp,flow/load.tcl flow/chains.tcl flow/eco_lib.tcl flow/fix.tcl flow/port_buffers.tcl flow/eco_typ.tcl $(SDC_FILE),\
 	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) \
 	  $(GRT_CONGESTION_ITERATIONS) $(HOLD_MARGIN) $(ECO_SLOW_CAP_FACTOR) $(ECO_FAST_CAP_FACTOR) $(ECO_DRIVER_BUFFER) $(ECO_HOLD_SETUP_MARGIN) \
+	  $(FIX_CHAIN_LENGTH) $(CHANNEL_PASS_CLEAR) $(FIX_REPAIR_ENDPOINTS) $(FIX_REPAIR_PASSES) $(FIX_DRT_END_ITERATION) \
+	  $(FIX_ANTENNA_ROUNDS) $(FIX_PORT_BUFFER))
+
+$(BUILD_DIR)/fix2.inputs: FORCE
+	$(call stamp,flow/load.tcl flow/chains.tcl flow/eco_lib.tcl flow/fix.tcl flow/port_buffers.tcl flow/eco_typ.tcl $(SDC_FILE),\
+	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) \
+	  $(GRT_CONGESTION_ITERATIONS) $(HOLD_MARGIN) $(FIX2_OUTPUT_HOLD) $(ECO_SLOW_CAP_FACTOR) $(ECO_FAST_CAP_FACTOR) $(ECO_DRIVER_BUFFER) $(ECO_HOLD_SETUP_MARGIN) \
 	  $(FIX_CHAIN_LENGTH) $(CHANNEL_PASS_CLEAR) $(FIX_REPAIR_ENDPOINTS) $(FIX_REPAIR_PASSES) $(FIX_DRT_END_ITERATION) \
 	  $(FIX_ANTENNA_ROUNDS) $(FIX_PORT_BUFFER))
 
@@ -191,9 +199,18 @@ $(BUILD_DIR)/6_fix.odb: $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/fix.inputs
 	ODB_IN=$< ECO_STAGE=fix ECO_TAG=before $(OPENROAD) -log $(LOG_DIR)/8_fix_typ_before.log flow/eco_typ.tcl || { rm -f $@; exit 1; }
 	ODB_IN=$@ ECO_STAGE=fix ECO_TAG=after $(OPENROAD) -log $(LOG_DIR)/8_fix_typ_after.log flow/eco_typ.tcl || { rm -f $@; exit 1; }
 
+# Second fix round, on the first round's routed database, with FIX2_OUTPUT_HOLD more hold asked of each output
+$(BUILD_DIR)/6_fix2.odb: $(BUILD_DIR)/6_fix.odb $(BUILD_DIR)/fix2.inputs
+	ODB_IN=$< FIX_STAGE=fix2 FIX_STEP=extract $(OPENROAD) -log $(LOG_DIR)/8_fix2_extract.log flow/fix.tcl
+	ODB_IN=$< ODB_OUT=$@ FIX_STAGE=fix2 FIX_STEP=repair FIX_OUTPUT_HOLD=$(FIX2_OUTPUT_HOLD) FIX_LOG=$(LOG_DIR)/8_fix2.log \
+	  $(OPENROAD) -log $(LOG_DIR)/8_fix2.log flow/fix.tcl
+	ODB_IN=$< ECO_STAGE=fix2 ECO_TAG=before $(OPENROAD) -log $(LOG_DIR)/8_fix2_typ_before.log flow/eco_typ.tcl || { rm -f $@; exit 1; }
+	ODB_IN=$@ ECO_STAGE=fix2 ECO_TAG=after $(OPENROAD) -log $(LOG_DIR)/8_fix2_typ_after.log flow/eco_typ.tcl || { rm -f $@; exit 1; }
+
 # Fill and hand-off views
-# The fix round runs only with FIX_ROUND = 1
-ROUTED_ODB := $(BUILD_DIR)/$(if $(filter 1,$(FIX_ROUND)),6_fix.odb,6_eco.odb)
+# FIX_ROUND = 0 builds the final layout from the ECO stage's database, 1 from the fix round's, and 2
+# from the second fix round's.
+ROUTED_ODB := $(BUILD_DIR)/$(if $(filter 2,$(FIX_ROUND)),6_fix2.odb,$(if $(filter 1,$(FIX_ROUND)),6_fix.odb,6_eco.odb))
 
 $(BUILD_DIR)/final.odb: $(ROUTED_ODB) $(BUILD_DIR)/final.inputs
 	ODB_IN=$< $(OPENROAD) -log $(LOG_DIR)/8_final.log flow/final.tcl

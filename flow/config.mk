@@ -218,6 +218,13 @@ export ECO_ANTENNA_ROUNDS  := 1
 # Without its setup repair it kept setup within 0.05 ns and met hold at every corner in sign-off, and
 # with its port buffers the port_buffers item passes (F5, F6, run record F5), so it is part of the flow.
 export FIX_ROUND            := 1
+# Second round (FIX_ROUND = 2, trial F7): the first round's repairs once more on its routed database. On
+# R14 the first round left 41 outputs at -0.018 ns of output hold at fast in sign-off, which the flow read
+# above +0.05 ns (flow/fix.tcl), with 4 slew, 9 capacitance and 5 antenna nets that its own route made.
+# The second round asks each output for FIX2_OUTPUT_HOLD more hold. In F7 it left 3 slew, 3 capacitance
+# and 1 antenna net, but its route of 5,369 nets ended with 58 markers at the macro column's top west
+# corner after its capped passes (run record R14), so the flow stops at the first round.
+export FIX2_OUTPUT_HOLD     := 0.1
 # The round repairs slew, capacitance, fanout and hold only. Its setup repair changed so many nets that
 # setup came out about 2 ns worse after the route (F3, F4); without it the round met hold at slow, left
 # 21 fast endpoints and kept setup at -2.08 ns (trial F5, run record F1). Setting the share of violating

@@ -1,11 +1,14 @@
 # Fix round on the routed database: repairs on its extraction, only the changed nets routed again
+# FIX_STAGE names the round (fix, or fix2 for the second round on the first one's database); its reports
+# go to reports/FIX_STAGE.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_lib.tcl
 source $::env(FLOW_DIR)/chains.tcl
 source $::env(FLOW_DIR)/port_buffers.tcl
 set block [ord::get_db_block]
-set report_dir $::env(REPORT_DIR)/fix
+set stage [expr {[info exists ::env(FIX_STAGE)] ? $::env(FIX_STAGE) : "fix"}]
+set report_dir $::env(REPORT_DIR)/$stage
 file mkdir $report_dir
 set start [clock seconds]
 
@@ -35,11 +38,33 @@ if {$::env(FIX_PORT_BUFFER) ne ""} {
     set port_buffers [add_port_buffers $::env(FIX_PORT_BUFFER)]
 }
 
+# Output hold requirement for the repairs
+# The flow's sessions load the slow and fast corners together, and sign-off picks the register at the
+# mean clock arrival at each corner alone. On R14's final layout sign-off read output hold at fast 0.07
+# to 0.12 ns below the flow's figure (41 outputs from -0.018 ns, all above +0.05 ns in the flow). With
+# FIX_OUTPUT_HOLD above 0, the repairs ask each output for that much more hold, counted from the same
+# register as the SDC's budgets; the figures after the repairs are read against it.
+set output_hold [expr {[info exists ::env(FIX_OUTPUT_HOLD)] ? $::env(FIX_OUTPUT_HOLD) : 0}]
+if {$output_hold > 0} {
+    set core_clock [at_mean_arrival clk_core]
+    set mem_clock [at_mean_arrival clk_mem]
+    set mem_outputs [get_ports -filter "direction == output" {axi_* scan_out[7]}]
+    set core_outputs {}
+    foreach port [get_ports -filter "direction == output" *] {
+        if {[lsearch -exact [lmap p $mem_outputs {get_full_name $p}] [get_full_name $port]] < 0} {
+            lappend core_outputs $port
+        }
+    }
+    set_output_delay {*}$core_clock -min [expr {-$output_hold}] $core_outputs
+    set_output_delay {*}$mem_clock -min [expr {-$output_hold}] $mem_outputs
+    puts "$stage: output hold raised by $output_hold ns on [llength $core_outputs] clk_core and [llength $mem_outputs] clk_mem outputs"
+}
+
 # Repairs
 # The setup repair keeps every buffer. In trial F3 it removed repeaters that the earlier stages had put
 # on long nets and judged the joined nets on placement estimates (a buffer driving one load 1,406 um
 # away at 0.40 pF after the route). Keeping them did not remove the stage's loss (trial F4).
-set repairs [repair_routed fix $::env(FIX_REPAIR_ENDPOINTS) $::env(FIX_REPAIR_PASSES) $::env(FIX_CHAIN_LENGTH) \
+set repairs [repair_routed $stage $::env(FIX_REPAIR_ENDPOINTS) $::env(FIX_REPAIR_PASSES) $::env(FIX_CHAIN_LENGTH) \
     -skip_buffer_removal]
 dict with repairs {}
 
@@ -51,10 +76,10 @@ set locked [legalize_changed $cell_state]
 # GRT-0703 (run V13). Every net gets a new global route, and the detailed router keeps the wires of the
 # nets that have them.
 set rerouted [remove_wires [stale_nets $cell_state $net_pins]]
-puts "fix: wires removed from $rerouted nets"
+puts "$stage: wires removed from $rerouted nets"
 global_route -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -verbose \
     -congestion_report_file $report_dir/congestion.rpt
-write_db $::env(BUILD_DIR)/6_fix_repaired.odb
+write_db $::env(BUILD_DIR)/6_${stage}_repaired.odb
 
 # Detailed routing of the nets without wires
 set markers [list [route_and_count $report_dir/droute_drc_0.rpt $::env(FIX_LOG) $::env(FIX_DRT_END_ITERATION)]]
@@ -78,9 +103,10 @@ report_design_area
 # Summary
 set columns [list before $before design $design setup $setup hold $repaired after $after]
 set instances [list $instances_before $instances_design $instances_setup $instances_repaired [llength [$block getInsts]]]
-write_summary $report_dir/fix.txt $columns $instances
-set summary [open $report_dir/fix.txt a]
+write_summary $report_dir/$stage.txt $columns $instances
+set summary [open $report_dir/$stage.txt a]
 puts $summary "Port buffers: [llength $port_buffers]"
+puts $summary "Output hold raised for the repairs and the figures after them: $output_hold ns"
 puts $summary "Buffers beside SRAM inputs: $sram_buffers"
 puts $summary "Buffers at drivers that repair_design left over the limits: $leftover_buffers"
 puts $summary "Cells locked during legalisation: [llength $locked]"
@@ -90,4 +116,4 @@ puts $summary "Router markers after each route: [join $markers {, }]\
 puts $summary "Antenna nets after each route: [join $antennas {, }] ($round repair rounds)"
 puts $summary "Stage time: [format %.0f [expr {([clock seconds] - $start) / 60.0}]] min"
 close $summary
-puts [read_report $report_dir/fix.txt]
+puts [read_report $report_dir/$stage.txt]
