@@ -10,9 +10,9 @@ Merced-HN interface, and the design is in the Merced-HN specification.
 
 The block is not signed off yet, so the views describe a layout that still
 misses timing. What is open is listed in the README, section Open items.
-The figures below come from run R10, a clean checkout of commit a866b5b
-through the ECO stage, judged by a full ``signoff run``. This is release 1.0
-(README, section Release 1.0). They will change with the run that signs the
+The figures below come from run R14, the mended RTL laid out from a clean
+checkout of commit e828572 through the fix round, judged by a full ``signoff
+run`` (README, section Status). They will change with the run that signs the
 block off.
 
 
@@ -53,7 +53,7 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 fast corner uses it. The models cover functional mode, and shift mode is
 given by its SDC alone.
 
-The views of run R10 were written with this recipe by its ``make signoff``.
+The views of run R14 were written with this recipe by ``make views``.
 They are build products and are not kept in the repository.
 
 The SRAMs enter the GDS as the kit's layouts, but the timing, power and
@@ -122,19 +122,20 @@ at the mean arrival.
 Clock         Corner  Insertion (ns)        Mean (ns)     Port-register
                                                           spread (ns)
 ============  ======  ====================  ============  ===================
-``clk_core``  slow    2.48 to 4.42          3.67          0.67
-``clk_core``  typ     1.79 to 2.97          2.37          0.40
-``clk_core``  fast    1.38 to 2.17          1.62          0.26
-``clk_mem``   slow    1.27 to 1.69          1.47          0.26
-``clk_mem``   typ     0.83 to 1.09          0.93          0.15
-``clk_mem``   fast    0.57 to 0.76          0.62          0.11
+``clk_core``  slow    2.44 to 4.25          3.51          0.59
+``clk_core``  typ     1.74 to 2.91          2.28          0.36
+``clk_core``  fast    1.32 to 2.15          1.57          0.26
+``clk_mem``   slow    1.24 to 1.68          1.51          0.21
+``clk_mem``   typ     0.81 to 1.10          0.95          0.13
+``clk_mem``   fast    0.56 to 0.76          0.63          0.09
 ============  ======  ====================  ============  ===================
 
-The figures are R10's, in functional mode. Shift mode reads the same trees.
-Sign-off allows 0.5 ns of port-register spread. At slow, 833 of the 6,130
-``clk_core`` port registers of R10 are further than that from the mean, the
-earliest at 3.00 ns (``u_port0.u_rxdat.g_slot[3].stored[21]``). At typ and
-fast the spread is within the limit (0.40 and 0.26 ns).
+The figures are R14's, in functional mode: insertion from the own clock-tree
+check, mean and spread from sign-off. Shift mode reads the same trees.
+Sign-off allows 0.5 ns of port-register spread. At slow, 870 of the 6,130
+``clk_core`` port registers of R14 are further than that from the mean, the
+earliest at 2.917 ns (``u_port0.u_rxdat.g_slot[0].stored[46]``). At typ and
+fast the spread is within the limit (0.36 and 0.26 ns).
 
 
 Resets
@@ -239,9 +240,9 @@ TopMetal2, so the chip may route over it there.
 Power and IR drop
 -----------------
 
-R10 draws 116.5 mW at the typical corner. Sign-off obtained the figure from
+R14 draws 114.35 mW at the typical corner. Sign-off obtained the figure from
 the testbench's workload run on the final netlist, which gave the switching
-activity of every one of its 348,977 pins over 96.9 us at 7.5 ns on
+activity of every one of its 358,956 pins over 106.3 us at 7.5 ns on
 ``clk_core`` and 10 ns on ``clk_mem``, with the parasitics extracted from the
 final layout. The run measures the latencies, the request rate with all four
 requesters busy and the beat rate of forwarded lines, and then runs 3,000
@@ -251,28 +252,28 @@ delays, so glitches are not counted.
 =====================  ===========
 Part                   Power (mW)
 =====================  ===========
-Clock network          31.48
-Registers              51.07
-Combinational logic    25.47
-SRAM macros            8.49 (est.)
-Total                  116.50
+Clock network          30.82
+Registers              50.10
+Combinational logic    25.87
+SRAM macros            7.57 (est.)
+Total                  114.35
 =====================  ===========
 
-The internal power is 82.12 mW, switching 34.35 mW and leakage 0.03 mW. The
+The internal power is 80.59 mW, switching 33.73 mW and leakage 0.03 mW. The
 SRAMs' share is an estimate, since it comes from the kit's Liberty models of
 the macros.
 
 The IR-drop limit is shared between the block and the chip, because their
 drops add. The block's share is 3% of each rail (36 mV at 1.2 V), from its
 TopMetal1 pins to every cell, so the chip must hold its own grid's drop down
-to those pins within the rest of its budget. R10 measured the static drop at
+to those pins within the rest of its budget. R14 measured the static drop at
 the workload's power, with the 36 straps of each net held at the supply.
 
 ======  ===========  ===================  ==================================
-Net     Limit        Drop (R10, est.)     Worst place
+Net     Limit        Drop (R14, est.)     Worst place
 ======  ===========  ===================  ==================================
-VDD     3% (36 mV)   0.25% (2.99 mV)      (978, 1,471) um, a clock-tree load
-VSS     3% (36 mV)   0.16% (1.94 mV)      (1,053, 1,467) um, a clock buffer
+VDD     3% (36 mV)   0.22% (2.69 mV)      (877, 1,470) um, an antenna diode
+VSS     3% (36 mV)   0.15% (1.83 mV)      (905, 1,467) um, a clock buffer
 ======  ===========  ===================  ==================================
 
 Both drops are estimates, because the SRAMs' own supply grid is not in the
@@ -388,6 +389,6 @@ chip must hold ``scan_en`` and ``test_mode`` high and run both clocks at
 every flop's reset directly from the reset pins. In functional mode
 ``scan_en`` and ``test_mode`` must be held low.
 
-The flow stitches the chains by location after placement. In R10 they hold
-1,607 to 2,323 flops each (17,868 in all), and every bit shifts through in
-6,977 cycles.
+The flow stitches the chains by location after placement. In R14 they hold
+1,608 to 2,327 flops each (17,894 in all), and every bit shifts through in
+6,989 cycles.
