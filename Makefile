@@ -108,7 +108,7 @@ $(BUILD_DIR)/fix.inputs: FORCE
 $(BUILD_DIR)/fix2.inputs: FORCE
 	$(call stamp,flow/load.tcl flow/chains.tcl flow/eco_lib.tcl flow/fix.tcl flow/port_buffers.tcl flow/eco_typ.tcl $(SDC_FILE),\
 	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) \
-	  $(GRT_CONGESTION_ITERATIONS) $(HOLD_MARGIN) $(FIX2_OUTPUT_HOLD) $(ECO_SLOW_CAP_FACTOR) $(ECO_FAST_CAP_FACTOR) $(ECO_DRIVER_BUFFER) $(ECO_HOLD_SETUP_MARGIN) \
+	  $(GRT_CONGESTION_ITERATIONS) $(HOLD_MARGIN) $(FIX2_OUTPUT_HOLD) $(FIX2_CLEAR_ROUNDS) $(FIX2_CLEAR_REACH) $(ECO_SLOW_CAP_FACTOR) $(ECO_FAST_CAP_FACTOR) $(ECO_DRIVER_BUFFER) $(ECO_HOLD_SETUP_MARGIN) \
 	  $(FIX_CHAIN_LENGTH) $(CHANNEL_PASS_CLEAR) $(FIX_REPAIR_ENDPOINTS) $(FIX_REPAIR_PASSES) $(FIX_DRT_END_ITERATION) \
 	  $(FIX_ANTENNA_ROUNDS) $(FIX_PORT_BUFFER))
 
@@ -202,7 +202,7 @@ $(BUILD_DIR)/6_fix.odb: $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/fix.inputs
 # Second fix round, on the first round's routed database, with FIX2_OUTPUT_HOLD more hold asked of each output
 $(BUILD_DIR)/6_fix2.odb: $(BUILD_DIR)/6_fix.odb $(BUILD_DIR)/fix2.inputs
 	ODB_IN=$< FIX_STAGE=fix2 FIX_STEP=extract $(OPENROAD) -log $(LOG_DIR)/8_fix2_extract.log flow/fix.tcl
-	ODB_IN=$< ODB_OUT=$@ FIX_STAGE=fix2 FIX_STEP=repair FIX_OUTPUT_HOLD=$(FIX2_OUTPUT_HOLD) FIX_LOG=$(LOG_DIR)/8_fix2.log \
+	ODB_IN=$< ODB_OUT=$@ FIX_STAGE=fix2 FIX_STEP=repair FIX_OUTPUT_HOLD=$(FIX2_OUTPUT_HOLD) FIX_CLEAR_ROUNDS=$(FIX2_CLEAR_ROUNDS) FIX_CLEAR_REACH=$(FIX2_CLEAR_REACH) FIX_LOG=$(LOG_DIR)/8_fix2.log \
 	  $(OPENROAD) -log $(LOG_DIR)/8_fix2.log flow/fix.tcl
 	ODB_IN=$< ECO_STAGE=fix2 ECO_TAG=before $(OPENROAD) -log $(LOG_DIR)/8_fix2_typ_before.log flow/eco_typ.tcl || { rm -f $@; exit 1; }
 	ODB_IN=$@ ECO_STAGE=fix2 ECO_TAG=after $(OPENROAD) -log $(LOG_DIR)/8_fix2_typ_after.log flow/eco_typ.tcl || { rm -f $@; exit 1; }

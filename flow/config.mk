@@ -225,6 +225,10 @@ export FIX_ROUND            := 1
 # and 1 antenna net, but its route of 5,369 nets ended with 58 markers at the macro column's top west
 # corner after its capped passes (run record R14), so the flow stops at the first round.
 export FIX2_OUTPUT_HOLD     := 0.1
+# Routes of the nets at the markers that the second round's capped passes leave, and the reach around
+# each marker whose cells' nets are routed with them (flow/fix.tcl)
+export FIX2_CLEAR_ROUNDS    := 2
+export FIX2_CLEAR_REACH     := 5
 # The round repairs slew, capacitance, fanout and hold only. Its setup repair changed so many nets that
 # setup came out about 2 ns worse after the route (F3, F4); without it the round met hold at slow, left
 # 21 fast endpoints and kept setup at -2.08 ns (trial F5, run record F1). Setting the share of violating

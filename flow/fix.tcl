@@ -12,6 +12,55 @@ set report_dir $::env(REPORT_DIR)/$stage
 file mkdir $report_dir
 set start [clock seconds]
 
+# Nets at the router's markers
+# The nets that a marker report names, and the nets of every cell within reach um of a marker, so that
+# a route of them alone has room to move.
+proc marker_nets {file reach_um} {
+    set block [ord::get_db_block]
+    set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets {}
+    set boxes {}
+    foreach line [split [read_report $file] "\n"] {
+        if {[regexp {srcs:(.*)$} $line -> sources]} {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    set net [$block findNet [string map {\\ {}} $name]]
+                }
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    lappend nets $net
+                }
+            }
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+                [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+        }
+    }
+    if {[llength $boxes] == 0} {
+        error "eco: $file names no marker box"
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach marker $boxes {
+            lassign $marker x0 y0 x1 y1
+            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                        lappend nets $net
+                    }
+                }
+                break
+            }
+        }
+    }
+    lsort -unique $nets
+}
+
 # Extraction in a session of its own, as in the ECO stage
 if {$::env(FIX_STEP) eq "extract"} {
     extract_corners before
@@ -92,6 +141,21 @@ while {[lindex $antennas end] > 0 && $round < $::env(FIX_ANTENNA_ROUNDS)} {
     lappend antennas [antenna_nets $report_dir/antenna_$round.rpt]
 }
 
+# Markers left after the capped passes
+# With FIX_CLEAR_ROUNDS above 0, the nets at the markers and around them (FIX_CLEAR_REACH um) lose their
+# wires and are routed again, at most that many times. In trial F7 the second round's route left 58
+# markers within 60 um of one corner of the macro column.
+set clear_rounds [expr {[info exists ::env(FIX_CLEAR_ROUNDS)] ? $::env(FIX_CLEAR_ROUNDS) : 0}]
+set clears 0
+while {[lindex $markers end] > 0 && $clears < $clear_rounds} {
+    set last [expr {$clears == 0 ? "$report_dir/droute_drc_$round.rpt" : "$report_dir/droute_drc_clear$clears.rpt"}]
+    incr clears
+    set cleared [remove_wires [marker_nets $last $::env(FIX_CLEAR_REACH)]]
+    puts "$stage: wires removed from $cleared nets at [lindex $markers end] markers"
+    lappend markers [route_and_count $report_dir/droute_drc_clear$clears.rpt $::env(FIX_LOG) $::env(FIX_DRT_END_ITERATION)]
+    lappend antennas [antenna_nets $report_dir/antenna_clear$clears.rpt]
+}
+
 # The routed database is written before the extraction, which drops the router's patch wires
 write_db $::env(ODB_OUT)
 
@@ -113,7 +177,7 @@ puts $summary "Cells locked during legalisation: [llength $locked]"
 puts $summary "Nets rerouted: $rerouted (changed nets, port and SRAM nets)"
 puts $summary "Router markers after each route: [join $markers {, }]\
     ([expr {$::env(FIX_DRT_END_ITERATION) eq "" ? "to convergence" : "passes capped at $::env(FIX_DRT_END_ITERATION)"}])"
-puts $summary "Antenna nets after each route: [join $antennas {, }] ($round repair rounds)"
+puts $summary "Antenna nets after each route: [join $antennas {, }] ($round repair rounds, $clears routes of the nets at markers)"
 puts $summary "Stage time: [format %.0f [expr {([clock seconds] - $start) / 60.0}]] min"
 close $summary
 puts [read_report $report_dir/$stage.txt]
