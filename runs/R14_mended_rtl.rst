@@ -331,4 +331,22 @@ cells on the ports' paths. The route of its 5,369 nets ended with 58 markers (46
 spacing), all within x 600 to 660 and y 1,460 um: the macro column's top west corner, on
 ``rn1_rxdat_flit`` input nets, the same corner as release 1.0's markers. The first round's route
 of 4,982 nets there ended clean. So the flow keeps one round, and F7's layout is not signed off.
-F7_RESULT
+
+F7's final layout (fill and GDS from the second round, six threads) was judged by ``signoff run
+--only slack,electrical,antenna,routing`` (six threads, in a folder of its own):
+
+- slack: hold met at every corner in both modes, output hold included (worst +0.056 ns at fast,
+  R14: -0.018 ns on 41 outputs); setup func slow -2.237 ns on 840 endpoints (TNS -369.1 ns;
+  R14: -2.254 ns, 852, -363.7 ns);
+- electrical: slew 3 pins at slow (2.635 ns, at most 2.507), capacitance 2 pins at slow (355.5 fF
+  at ``u_port0.txdat_flit[11]`` and 613.4 fF at a fanout buffer, at most 600) and 1 at typ;
+- antenna: 1 net (228.21 at a port buffer's input, R14: 5);
+- routing: 27 router violations with 15 shorts, all within x 600 to 633 and y 1,458 to 1,465 um,
+  on ``rn1_rxdat_flit`` nets against their neighbours, a clock leaf and the supply stripes.
+
+So the raised output requirement closes output hold in sign-off, and the route is what stands in
+the way. Commit 546859d gives the second round a step for that: the nets at the markers that its
+capped passes leave, with the nets of every cell within 5 um of a marker, lose their wires and are
+routed again, at most twice (``FIX2_CLEAR_ROUNDS``, ``FIX2_CLEAR_REACH``). The step was seen to
+fail on a marker report without a marker box, and to find 56 nets at F7's 58 markers.
+F8_RESULT

@@ -58,8 +58,10 @@ utilization is 56.3%. Release 1.0 and every layout before R14 are of the frozen 
 the five defects.
 
 Trial F7 (run record R14) ran a second fix round on R14 that asks each output for 0.1 ns more
-hold. It left 3 slew and 3 capacitance pins and 1 antenna net in the flow's figures, but its route
-ended with 58 markers at the macro column's top west corner, so the flow keeps one round.
+hold. `signoff run --only slack,electrical,antenna,routing` on it found hold met at every corner,
+output hold included (+0.056 ns), setup -2.237 ns, 3 slew and 2 capacitance pins, 1 antenna net,
+but 27 router violations with 15 shorts at the macro column's top west corner, so the default flow
+keeps one round.
 
 ### Earlier layouts (frozen RTL)
 
@@ -146,9 +148,9 @@ judges it.
 - Output hold: R14 misses it by 0.018 ns at fast on 41 outputs. The flow reads the same outputs
   above +0.05 ns, because its sessions load both corners while sign-off counts each budget from the
   register at one corner's mean arrival. Trial F7's second fix round asks each output for 0.1 ns
-  more hold, and its route then left 58 markers at the macro column's top west corner (run record
-  R14). The repair belongs in the first round, whose route ends clean, or in a flow session that
-  loads the fast corner alone.
+  more hold, and sign-off then found output hold met (+0.056 ns), but its route left 27 router
+  violations with 15 shorts at the macro column's top west corner (run record R14). Commit 546859d
+  routes the nets at such markers again inside the round (trial F8).
 - `lemma-pick` of `make formal` (the read-out's general pick holds an entry only while it is
   ready to send) fails a bounded check at step 16 on the reduced proof model of the mended RTL.
   The trace needs a snooper that breaks the interface: it forwards one line as eight beats (dataid
