@@ -349,4 +349,5 @@ the way. Commit 546859d gives the second round a step for that: the nets at the 
 capped passes leave, with the nets of every cell within 5 um of a marker, lose their wires and are
 routed again, at most twice (``FIX2_CLEAR_ROUNDS``, ``FIX2_CLEAR_REACH``). The step was seen to
 fail on a marker report without a marker box, and to find 56 nets at F7's 58 markers.
-F8_RESULT
+Trial F8 runs the second round with that step from R14's fix database on ten threads (results
+below when it ends).
