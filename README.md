@@ -276,6 +276,8 @@ judges it.
     low for one cycle after its busy flags clear (run record B14).
   - The mends of e828572 leave it as it is, so it stays listed.
 - CI timings, against the 20-minute aim:
+  - B24 (commit 4c9f71a): 22 min 59 s, beside trial F7's judging run on six threads and trial F8's
+    second fix round on ten.
   - B23 (commit c1eb073): 23 min 42 s, beside R14's detailed route on ten threads, trial PB on
     three and `make formal`.
   - B22 (commit 2d33361): 21 min 15 s, beside R14's placement on ten threads and a mutant run on
