@@ -177,8 +177,12 @@ judges it.
   the data buffer's `channel_bank[1]` to `u_port0.txdat_flit[168]`, the same endpoint as in R10 and
   R11. The worst endpoints are the port's outgoing data flit, the data buffer's stage enables, the
   SRAM write enables and data of bank 0 and 1, the request arbiter's `pick_flit` and the read-out's
-  `general_index` (R14's fix round, `reports/fix/after_setup_slow.txt`). In release 1.0 it missed
-  by 2.97 ns; in F5, the best so far, by 1.92 ns.
+  `general_index` (R14's fix round, `reports/fix/after_setup_slow.txt`). On the worst path in R14's
+  sign-off the launching register is clocked 0.96 ns after the port register that captures
+  (4.03 against 3.07 ns): the registers' tree `clk_core_regs` starts behind six delay buffers
+  (1.65 ns) that the tree builder put at its root, while the port register hangs on the other
+  branch. In the data, an `sg13g2_xnor2_1` of the compare tree drives 141 fF of wire with 1.45 ns
+  of delay. In release 1.0 it missed by 2.97 ns; in F5, the best so far, by 1.92 ns.
 - Port buffers: the fix round puts a buffer at each switching port (1,143 in R14), and the
   `port_buffers` item passes. Inserted after routing, a buffer at the pin leaves its port
   register driving the wire across the port strip (R14: 9 capacitance pins at slow, up to 360 fF).
