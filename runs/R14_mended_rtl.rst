@@ -349,5 +349,14 @@ the way. Commit 546859d gives the second round a step for that: the nets at the 
 capped passes leave, with the nets of every cell within 5 um of a marker, lose their wires and are
 routed again, at most twice (``FIX2_CLEAR_ROUNDS``, ``FIX2_CLEAR_REACH``). The step was seen to
 fail on a marker report without a marker box, and to find 56 nets at F7's 58 markers.
-Trial F8 runs the second round with that step from R14's fix database on ten threads (results
-below when it ends).
+Trial F8 ran the second round with that step from R14's fix database on ten threads (clone of
+546859d, 158 min) and was judged by ``signoff run --only slack,electrical,antenna,routing -j 8``
+in a folder of its own. Its repairs and figures up to the capped passes equal F7's (58 markers).
+The two clear rounds did not converge: the markers rose to 77 and then 102
+(``reports/fix2/fix2.txt``: "Router markers after each route: 30, 58, 77, 102"). Sign-off
+counted 23 router violations with 9 shorts in the same corner (x 607 to 632, y 1,457 to 1,481 um),
+on Metal2, Metal4 and Metal5 between ``rn1_rxdat_flit`` nets, their neighbours, a clock leaf and
+the supply stripes, and read the other classes as F7: setup -2.235 ns (840 endpoints), hold
++0.056 ns, antenna 1 net (228.21), slew 3 and capacitance 2 pins at slow. Clearing and rerouting
+the nets at the markers does not remove the crowding at that corner, which the second round's
+hold cells add to; the step stays optional and off by default (``FIX_ROUND`` = 1).

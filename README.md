@@ -149,8 +149,10 @@ judges it.
   above +0.05 ns, because its sessions load both corners while sign-off counts each budget from the
   register at one corner's mean arrival. Trial F7's second fix round asks each output for 0.1 ns
   more hold, and sign-off then found output hold met (+0.056 ns), but its route left 27 router
-  violations with 15 shorts at the macro column's top west corner (run record R14). Commit 546859d
-  routes the nets at such markers again inside the round (trial F8).
+  violations with 15 shorts at the macro column's top west corner (run record R14). Trial F8
+  (commit 546859d) routes the nets at such markers again inside the round: its markers rose from
+  58 to 102, and sign-off counted 23 router violations with 9 shorts in the same corner (run
+  record R14), so the second round stays off.
 - `lemma-pick` of `make formal` (the read-out's general pick holds an entry only while it is
   ready to send) fails a bounded check at step 16 on the reduced proof model of the mended RTL.
   The trace needs a snooper that breaks the interface: it forwards one line as eight beats (dataid
