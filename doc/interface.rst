@@ -420,6 +420,18 @@ by an earlier entry while its WriteBack waits. It then answers the snoop as
 from UD (forwarding the line) and later sends its CopyBackWrData with resp I,
 and the home node writes nothing for it.
 
+A ReadShared or ReadUnique whose sender answers its own snoop as any other
+snooper, after its forwarded line has arrived, passes that line back: its
+response carries ``pass_dirty`` and its beats carry its own ``srcid``. Such
+beats are kept apart from the forwarded line, never go to the requester, and
+are taken while the entry collects its snoop responses. The entry completes
+once their four beats are in, writes the line passed back to memory with every
+byte (for ReadShared in place of the forwarded line), and is freed at CompAck
+and not before BRESP of that write. The requester gets its four CompData beats
+and no more. A line passed back when no line was forwarded is written to
+memory the same way, and the read then completes with zero data, NDERR and
+resp I, without a memory read.
+
 A read completes at the requester only with CompAck. A ReadNoSnp needs no
 CompAck. A forwarded line is sent to the requester as its beats arrive, so
 its CompAck can come before every snoop response is in, and the entry is then
@@ -586,21 +598,31 @@ the line. A read gets zero data and resp I. A write gets Comp with NDERR in
 place of the DBIDResp, after which the requester sends no data.
 
 A failed requester still sees every snoop and may answer one that leaves it
-out. Such a response is taken, with no flag, until the entry of that snoop has
-completed (see the Transactions table), and a response sampled at the edge at
-which that entry's CompAck is sampled is still taken. Without ``pass_dirty`` it
-changes nothing. With ``pass_dirty`` the entry takes the four beats and keeps
-its line blocked until they are in. When the response is sampled no later than
-the last awaited response, or a beat of the line is (without contention at the
-data buffer), the line is the forwarded dirty line, exactly as from an
-awaited snooper. Otherwise the requester gets the completion already decided
-and the line is written to memory, as a dirty line that arrives after a snoop
-timeout is. A snoop is known only by its entry index, so a response or beat of
-a failed requester that arrives after the entry has completed is dropped and
-raises ``err_protocol`` while the entry is free or awaits that requester, and
-is taken as an answer to the entry's new snoop when the entry has been given to
-a new transaction snooped without that requester. A failed requester must
-therefore answer a snoop before the entry that sent it completes.
+out. The entry of such a snoop takes that requester's response and forwarded
+beats, with no flag, until the response has been taken or the snoop timeout
+has passed since the snoop was sent. With the timeout register at zero it
+takes them until the entry has otherwise completed. The entry is not freed
+before, though the requester's completion is not delayed, and once only this
+wait holds it the entry no longer counts against its requester's quota.
+Without ``pass_dirty`` the response changes nothing. With ``pass_dirty`` the
+entry takes the four beats and keeps its line blocked until they are in. When
+the response is sampled no later than the last awaited response, or a beat of
+the line is (without contention at the data buffer), the line is the forwarded
+dirty line, exactly as from an awaited snooper. Otherwise the requester gets
+the completion already decided and the line is written to memory, as a dirty
+line that arrives after a snoop timeout is.
+
+A snoop is known only by its entry index. When the wait ends without the
+failed requester's response, the requester has lapsed on that index: from
+then on until ``rst_core_n`` its responses and forwarded beats with that txnid
+are dropped and raise ``err_protocol``, and later snoops with that txnid
+leave it out and take nothing from it. The home node could not otherwise tell
+an answer to the old snoop from one to the index's next snoop. So nothing that
+a failed requester sends is taken as another transaction's data. A failed
+requester that answers within the snoop timeout has its dirty line forwarded
+or written to memory, and one that answers later has it dropped with
+``err_protocol``. A second response of a failed requester to one snoop is
+dropped and raises ``err_protocol``.
 
 The timeout register is compared with the elapsed count of every outstanding
 snoop, so a lowered timeout also acts on snoops already sent.
@@ -628,7 +650,8 @@ err_protocol  unknown opcode, rejected CfgWrite, flit   Comp NDERR for a
               range, allow_retry = 0 without a grant,
               ``pass_dirty`` with ``resp`` SC on
               SnpUnique, a second response of one
-              requester to one snoop
+              requester to one snoop, a forwarded
+              beat that its entry already holds
 ============  ========================================  =====================
 
 Parity is checked only at read-out from the data buffer, on the bytes that

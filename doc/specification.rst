@@ -281,13 +281,31 @@ instead of reading memory or taking data, because the failed requester may
 hold the only dirty copy.
 
 A failed requester still answers snoops that leave it out. An entry that
-snooped without a failed requester takes such a response until it is done,
-and its forwarded beats too, because the line may be the only dirty copy. A
+snooped without a failed requester waits for its answer, without a flag, until
+the answer comes or the snoop timeout passes, and takes its forwarded beats in
+that time, because the line may be the only dirty copy. The entry is held
+until then but stops counting against its requester's quota. A
 ``pass_dirty`` or beat that comes before the decision makes the line the
 forwarded one, and a beat in the cycle of the decision puts the decision off
 by a cycle, because that beat may already stream out to the requester. One
 that comes later collects the entry again, marked timed out, so the requester
 keeps its completion and the line goes to memory.
+
+A snoop is known only by its entry index, so an answer that comes after the
+wait could be taken for the index's next snoop. When the wait ends
+unanswered, the entry marks that requester as lapsed on its index. Its
+responses and beats with that index are then dropped with ``err_protocol``
+until ``rst_core_n``, and the index's later snoops take nothing from it. A
+forwarded beat carries its sender in ``srcid``, which is how the data buffer
+tells whose beat it is.
+
+A read's own requester answers its snoop as any other snooper when it cannot
+tell the snoop is its own. After a forwarded line has reached it and it has
+stored into the line, it passes the line back. Those beats go to the entry's
+inbound slot, which a read does not otherwise use, never stream out to the
+requester, and are written to memory once the snoop completes. A forwarded
+beat that its entry already holds is dropped with ``err_protocol``, so a
+line's four beats go out once.
 
 Memory reset
 ~~~~~~~~~~~~
@@ -1111,7 +1129,9 @@ Five defects found later by driving the pins, each with a test that fails
 without its mend, changed the RTL after the freeze: forwarded beats held back
 until every snoop response was in, the ``err_axi`` bound for a failing R beat,
 the width of the RetryAck count, and two in the handling of failed requesters
-(design review, C7 and C8). The mended RTL synthesizes to 69,442 logic cells
+(design review, C7 and C8). Three more followed from those mends: a read's own
+requester passing its forwarded line back, a snooper repeating its beats, and
+a failed requester's answer taken for the next snoop of the same index. The mended RTL synthesizes to 69,442 logic cells
 and 1,358,670 um2 of cell area (run R14). Sized from that area the die would
 grow to 4,637,258 um2, over the sign-off goal of 4,620,000 um2, so the core
 keeps the frozen outline (``FROZEN_CORE``) and the planned utilization rises

@@ -218,6 +218,11 @@ export ECO_ANTENNA_ROUNDS  := 1
 # Without its setup repair it kept setup within 0.05 ns and met hold at every corner in sign-off, and
 # with its port buffers the port_buffers item passes (F5, F6, run record F5), so it is part of the flow.
 export FIX_ROUND            := 1
+# Hold asked of each output beyond its budget in the first round. On R14 sign-off read 41 outputs at
+# -0.018 ns of output hold at fast, which the flow's sessions read above +0.05 ns (flow/fix.tcl), and
+# with 0.1 ns asked in trial F7's second round sign-off read +0.056 ns (run record R14). Asked in the
+# first round, the hold cells go in with that round's other repairs and its one route.
+export FIX_OUTPUT_HOLD      := 0.1
 # Second round (FIX_ROUND = 2, trial F7): the first round's repairs once more on its routed database. On
 # R14 the first round left 41 outputs at -0.018 ns of output hold at fast in sign-off, which the flow read
 # above +0.05 ns (flow/fix.tcl), with 4 slew, 9 capacitance and 5 antenna nets that its own route made.

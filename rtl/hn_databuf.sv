@@ -21,6 +21,7 @@ module hn_databuf
   input  logic                                forward_valid,
   input  logic [5:0]                          forward_index,
   input  logic [1:0]                          forward_dataid,
+  input  logic [1:0]                          forward_source,
   input  logic [127:0]                        forward_data,
   input  logic [15:0]                         forward_parity,
   output logic                                forward_take,
@@ -41,8 +42,10 @@ module hn_databuf
   input  logic                                port_hold,
 
   // Entry state that a staged beat is checked against
-  input  logic [TRACKER_DEPTH-1:0]            collecting,
-  input  logic [TRACKER_DEPTH-1:0]            takes_failed,
+  input  logic [TRACKER_DEPTH-1:0][3:0]       forward_from,
+  input  logic [TRACKER_DEPTH-1:0][3:0]       forward_have,
+  input  logic [TRACKER_DEPTH-1:0]            return_open,
+  input  logic [TRACKER_DEPTH-1:0][3:0]       return_have,
   input  logic [TRACKER_DEPTH-1:0]            read_outstanding,
   input  logic [TRACKER_DEPTH-1:0]            expects_data,
   input  logic [TRACKER_DEPTH-1:0][1:0]       entry_requester,
@@ -58,6 +61,7 @@ module hn_databuf
 
   // Beat written this cycle, one strobe an entry for each source
   output logic [TRACKER_DEPTH-1:0]            written_forward,
+  output logic [TRACKER_DEPTH-1:0]            written_return,
   output logic [TRACKER_DEPTH-1:0]            written_memory,
   output logic [TRACKER_DEPTH-1:0]            written_port,
   output logic [5:0]                          written_index,
@@ -147,6 +151,7 @@ module hn_databuf
   // Write stage
   logic                   stage_valid;
   logic [1:0]             stage_port;
+  logic [1:0]             stage_source;
   logic [5:0]             stage_index;
   logic [1:0]             stage_dataid;
   logic [3:0]             stage_beat;
@@ -327,6 +332,7 @@ module hn_databuf
   always_ff @(posedge stage_clock or negedge rst_n) begin
     if (!rst_n) begin
       stage_port <= '0;
+      stage_source <= '0;
       stage_index <= '0;
       stage_dataid <= '0;
       stage_beat <= '0;
@@ -335,6 +341,7 @@ module hn_databuf
       stage_dirty <= 1'b0;
     end else begin
       stage_port <= load_port;
+      stage_source <= forward_source;
       stage_index <= load_index;
       stage_dataid <= load_dataid;
       stage_beat <= load_beat;
@@ -426,28 +433,38 @@ module hn_databuf
 
   // Check of the staged beat against its entry. A beat that no entry expects is dropped, and so
   // is a memory beat once the memory side is down, because its read is then completed as cut off.
+  // A read's own requester that forwards answers its own snoop, so its beats go to the inbound
+  // slot as a line passed back. A forwarded beat that its entry already holds is dropped.
   logic stage_forward;
   logic stage_memory;
   logic stage_port_beat;
   logic stage_slot;
   logic stage_partial;
   logic write_valid;
+  logic [DEPTH-1:0] stage_outbound;
 
   assign stage_forward = stage_pick[0];
   assign stage_memory = stage_pick[1] && memory_up;
   assign stage_port_beat = |stage_pick[5:2];
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_check
-    assign written_forward[e] = forward_staged[e] && (collecting[e] || takes_failed[e]);
+    logic passed_back;
+    logic repeated;
+
+    assign passed_back = (forward_slot[e] == SLOT_OUTBOUND) && (entry_requester[e] == stage_source);
+    assign repeated = ((passed_back ? return_have[e] : forward_have[e]) & stage_beat) != '0;
+    assign written_forward[e] = forward_staged[e] && !passed_back && forward_from[e][stage_source] && !repeated;
+    assign written_return[e] = forward_staged[e] && passed_back && return_open[e] && !repeated;
+    assign stage_outbound[e] = forward_staged[e] && forward_slot[e] && !passed_back;
     assign written_memory[e] = memory_staged[e] && read_outstanding[e] && memory_up;
     assign written_port[e] = port_staged[e] && expects_data[e]
                           && (entry_requester[e] == stage_port) && ((in_valid[e] & port_beat_staged) == '0);
   end
 
-  assign stage_slot = stage_forward ? |(forward_staged & forward_slot) : stage_memory;
+  assign stage_slot = stage_forward ? |stage_outbound : stage_memory;
   assign stage_partial = |(port_staged & partial_line);
 
-  assign write_valid = |{written_forward, written_memory, written_port};
+  assign write_valid = |{written_forward, written_return, written_memory, written_port};
   assign written_index = stage_index;
   assign written_dataid = stage_dataid;
   assign written_beat = stage_beat;

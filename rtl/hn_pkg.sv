@@ -36,6 +36,7 @@ package hn_pkg;
   localparam int FWD_PARITY_LSB = 128;
   localparam int FWD_DATAID_LSB = 144;
   localparam int FWD_TXNID_LSB = 146;
+  localparam int FWD_SRCID_LSB = 152;
 
   // Snoop response flit fields
   localparam int SNP_RSP_RESP_LSB = 6;

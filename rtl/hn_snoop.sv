@@ -34,7 +34,8 @@ module hn_snoop
   input  logic [TRACKER_DEPTH-1:0][39:6]    entry_address,
   input  logic [TRACKER_DEPTH-1:0][3:0]     response_wait,
   input  logic [TRACKER_DEPTH-1:0]          collecting,
-  input  logic [TRACKER_DEPTH-1:0]          takes_failed,
+  input  logic [TRACKER_DEPTH-1:0][3:0]     takes_failed,
+  input  logic [TRACKER_DEPTH-1:0]          snoop_open,
   input  logic [TRACKER_DEPTH-1:0]          timed_out_now,
   input  logic [TRACKER_DEPTH-1:0][16:0]    snoop_time,
   input  logic [15:0]                       timeout,
@@ -55,6 +56,7 @@ module hn_snoop
   output logic                              forward_valid,
   output logic [5:0]                        forward_index,
   output logic [1:0]                        forward_dataid,
+  output logic [1:0]                        forward_source,
   output logic [127:0]                      forward_data,
   output logic [15:0]                       forward_parity,
   input  logic                              forward_take,
@@ -192,7 +194,7 @@ module hn_snoop
 
   // Response channels. Each head is decoded here to a one-hot entry, and the entry checks
   // that it is collecting and waits for that channel. A failed requester's response is also
-  // taken by an entry that snooped without it and is not done.
+  // taken by an entry whose snoop left it out, while that entry still waits for its answer.
   logic [3:0] response_error;
   logic [3:0] queue_error;
 
@@ -218,7 +220,7 @@ module hn_snoop
 
     assign index = head[5:0];
     assign legal = (index < 6'(DEPTH))
-                && ((collecting[index] && response_wait[index][k]) || (failed[k] && takes_failed[index]));
+                && ((collecting[index] && response_wait[index][k]) || (failed[k] && takes_failed[index][k]));
     assign shared_dirty = head[SNP_RSP_PASS_DIRTY] && (head[SNP_RSP_RESP_LSB +: 2] == STATE_SC[1:0])
                        && (snoop_opcode[index] == SNP_UNIQUE);
 
@@ -254,6 +256,7 @@ module hn_snoop
   assign forward_valid = forward_head_valid;
   assign forward_index = index_forward;
   assign forward_dataid = forward_head[FWD_DATAID_LSB +: 2];
+  assign forward_source = forward_head[FWD_SRCID_LSB +: 2];
   assign forward_data = forward_head[127:0];
   assign forward_parity = forward_head[FWD_PARITY_LSB +: 16];
 
@@ -262,7 +265,9 @@ module hn_snoop
   // snoop expires at most DEPTH/2 + 1 cycles after its timeout, never before it. The time
   // read out is registered and compared with the counter of the next cycle, which keeps
   // those bounds. The entry must be collecting at both steps, because a snoop sent in the
-  // cycle of the read writes its time only at the edge where the old one is taken.
+  // cycle of the read writes its time only at the edge where the old one is taken. An entry
+  // that has completed stays open while it waits for a failed requester's answer, whose wait
+  // ends at the same expiry.
   localparam int HALF = (DEPTH + 1) / 2;
   localparam int SCAN_WIDTH = $clog2(HALF);
 
@@ -278,7 +283,7 @@ module hn_snoop
     logic [SCAN_WIDTH-1:0] position;
     logic [5:0]            index;
     logic                  read_valid;
-    logic                  read_collecting;
+    logic                  read_open;
     logic [5:0]            read_index;
     logic [16:0]           read_time;
     logic [16:0]           elapsed;
@@ -286,14 +291,14 @@ module hn_snoop
 
     assign index = 6'(s * HALF) + 6'(position);
     assign elapsed = snoop_now - read_time;
-    assign expired = read_valid && read_collecting && collecting[read_index] && (timeout != '0)
+    assign expired = read_valid && read_open && snoop_open[read_index] && (timeout != '0)
                   && (elapsed >= {1'b0, timeout});
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         position <= '0;
         read_valid <= 1'b0;
-        read_collecting <= 1'b0;
+        read_open <= 1'b0;
         read_index <= '0;
         read_time <= '0;
         expired_valid[s] <= 1'b0;
@@ -301,7 +306,7 @@ module hn_snoop
       end else begin
         position <= (position == SCAN_WIDTH'(HALF - 1)) ? '0 : position + 1'b1;
         read_valid <= (index < 6'(DEPTH));
-        read_collecting <= collecting[index];
+        read_open <= snoop_open[index];
         read_index <= index;
         read_time <= snoop_time[index];
         expired_valid[s] <= expired;

@@ -38,6 +38,7 @@ module hn_tracker
   input  logic [16:0]                        snoop_now,
   input  logic [1:0]                         expired_valid,
   input  logic [1:0][5:0]                    expired_index,
+  input  logic                               timeout_off,
   output logic [TRACKER_DEPTH-1:0][16:0]     snoop_time,
 
   // Immediate responses to the ports
@@ -70,7 +71,12 @@ module hn_tracker
   output logic [TRACKER_DEPTH-1:0][39:6]     entry_address,
   output logic [TRACKER_DEPTH-1:0][3:0]      response_wait,
   output logic [TRACKER_DEPTH-1:0]           collecting,
-  output logic [TRACKER_DEPTH-1:0]           takes_failed,
+  output logic [TRACKER_DEPTH-1:0][3:0]      takes_failed,
+  output logic [TRACKER_DEPTH-1:0]           snoop_open,
+  output logic [TRACKER_DEPTH-1:0][3:0]      forward_from,
+  output logic [TRACKER_DEPTH-1:0][3:0]      forward_have,
+  output logic [TRACKER_DEPTH-1:0]           return_open,
+  output logic [TRACKER_DEPTH-1:0][3:0]      return_have,
   output logic [TRACKER_DEPTH-1:0]           forward_slot,
   output logic [TRACKER_DEPTH-1:0]           timed_out_now,
   input  logic [TRACKER_DEPTH-1:0]           snoop_sent,
@@ -82,6 +88,7 @@ module hn_tracker
 
   // Buffer writes this cycle, one strobe an entry for each source
   input  logic [TRACKER_DEPTH-1:0]           written_forward,
+  input  logic [TRACKER_DEPTH-1:0]           written_return,
   input  logic [TRACKER_DEPTH-1:0]           written_memory,
   input  logic [TRACKER_DEPTH-1:0]           written_port,
   input  logic [3:0]                         written_beat,
@@ -556,8 +563,9 @@ module hn_tracker
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic       here_allocate;
     logic [3:0] here_response;
-    logic       here_dirty;
-    logic       here_failed_dirty;
+    logic [3:0] here_dirty;
+    logic [3:0] here_failed_answer;
+    logic [3:0] here_failed_dirty;
     logic       here_ack;
     logic       here_response_sent;
 
@@ -566,19 +574,17 @@ module hn_tracker
     assign here_response_sent = |(response_take & {response_pick[3][e], response_pick[2][e], response_pick[1][e], response_pick[0][e]});
 
     always_comb begin
-      here_dirty = 1'b0;
-      here_failed_dirty = 1'b0;
+      here_dirty = '0;
+      here_failed_answer = '0;
+      here_failed_dirty = '0;
       here_ack = 1'b0;
       for (int k = 0; k < 4; k++) begin
         here_response[k] = snoop_response_entry[k][e] && collecting[e] && response_wait[e][k]
                         && !(snoop_response_shared_dirty[k] && (snoop_opcode[e] == SNP_UNIQUE));
-        if (here_response[k] && snoop_response_dirty[k]) begin
-          here_dirty = 1'b1;
-        end
-        if (snoop_response_entry[k][e] && !snoop_expect[k] && takes_failed[e] && snoop_response_dirty[k]
-            && !(snoop_response_shared_dirty[k] && (snoop_opcode[e] == SNP_UNIQUE))) begin
-          here_failed_dirty = 1'b1;
-        end
+        here_dirty[k] = here_response[k] && snoop_response_dirty[k];
+        here_failed_answer[k] = snoop_response_entry[k][e] && !snoop_expect[k] && takes_failed[e][k];
+        here_failed_dirty[k] = here_failed_answer[k] && snoop_response_dirty[k]
+                            && !(snoop_response_shared_dirty[k] && (snoop_opcode[e] == SNP_UNIQUE));
         if (ack_entry[k][e]) begin
           here_ack = 1'b1;
         end
@@ -607,11 +613,14 @@ module hn_tracker
       .snoop_partial        (snoop_partial),
       .snoop_response       (here_response),
       .snoop_pass_dirty     (here_dirty),
+      .failed_answer        (here_failed_answer),
       .failed_dirty         (here_failed_dirty),
       .forward_beat         (written_forward[e]),
       .forward_beat_id      (written_beat),
+      .return_beat          (written_return[e]),
       .snoop_now            (snoop_now),
       .timeout_expired      ((expired_valid[0] && (expired_index[0] == 6'(e))) || (expired_valid[1] && (expired_index[1] == 6'(e)))),
+      .timeout_off          (timeout_off),
       .memory_up            (memory_up),
       .read_issued          (read_issued[e]),
       .read_beat            (written_memory[e]),
@@ -642,6 +651,11 @@ module hn_tracker
       .response_wait        (response_wait[e]),
       .collecting           (collecting[e]),
       .takes_failed         (takes_failed[e]),
+      .snoop_open           (snoop_open[e]),
+      .forward_from         (forward_from[e]),
+      .forward_have         (forward_have[e]),
+      .return_open          (return_open[e]),
+      .return_have          (return_have[e]),
       .snoop_time           (snoop_time[e]),
       .forward_slot         (forward_slot[e]),
       .stream_ok            (stream_ok[e]),

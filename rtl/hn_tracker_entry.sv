@@ -35,12 +35,15 @@ module hn_tracker_entry
   input  logic [3:0]  expect_last,
   input  logic        snoop_partial,
   input  logic [3:0]  snoop_response,
-  input  logic        snoop_pass_dirty,
-  input  logic        failed_dirty,
+  input  logic [3:0]  snoop_pass_dirty,
+  input  logic [3:0]  failed_answer,
+  input  logic [3:0]  failed_dirty,
   input  logic        forward_beat,
   input  logic [3:0]  forward_beat_id,
+  input  logic        return_beat,
   input  logic [16:0] snoop_now,
   input  logic        timeout_expired,
+  input  logic        timeout_off,
 
   // Memory read
   input  logic        memory_up,
@@ -78,7 +81,12 @@ module hn_tracker_entry
   output logic [1:0]  snoop_opcode,
   output logic [3:0]  response_wait,
   output logic        collecting,
-  output logic        takes_failed,
+  output logic [3:0]  takes_failed,
+  output logic        snoop_open,
+  output logic [3:0]  forward_from,
+  output logic [3:0]  forward_have,
+  output logic        return_open,
+  output logic [3:0]  return_have,
   output logic [16:0] snoop_time,
   output logic        forward_slot,
   output logic        stream_ok,
@@ -197,6 +205,13 @@ module hn_tracker_entry
   logic        partial;
   logic        dirty;
   logic [3:0]  forward_valid;
+  logic [3:0]  returned;
+  logic        return_due;
+  logic        return_line;
+  logic [3:0]  left_out;
+  logic [3:0]  failed_wait;
+  logic [3:0]  failed_passed;
+  logic [3:0]  lapsed;
   logic        timed_out;
   logic        read_request;
   logic        memory_error;
@@ -233,6 +248,7 @@ module hn_tracker_entry
   logic complete;
   logic fire;
   logic busy;
+  logic busy_rest;
   logic [3:0] in_valid_next;
   logic data_complete;
 
@@ -240,7 +256,8 @@ module hn_tracker_entry
   // A failed requester's first beat in the cycle of the decision may already stream out, so
   // it puts the decision off and the line counts as forwarded
   assign complete = collecting && (response_wait == '0) && (!dirty || (forward_valid == 4'hF))
-                 && !(partial && !dirty && forward_beat);
+                 && (!return_due || (returned == 4'hF))
+                 && !(partial && !dirty && forward_beat) && !(return_beat && !return_due);
   assign fire = collecting && !timed_out && timeout_expired && !complete;
   assign in_valid_next = in_valid | (write_beat_id & {4{write_beat}});
   assign data_complete = data_wait && (in_valid_next == 4'hF);
@@ -258,15 +275,35 @@ module hn_tracker_entry
   // and written to memory, as after a timeout
   logic late;
 
-  assign late = partial && !dirty && !(collecting && !complete) && (failed_dirty || forward_beat);
+  assign late = partial && !dirty && !(collecting && !complete) && (|failed_dirty || forward_beat);
 
   logic read_after_snoop;
 
-  assign read_after_snoop = !timed_out && (read_shared || read_unique) && !dirty && !partial;
+  assign read_after_snoop = !timed_out && (read_shared || read_unique) && !dirty && !partial && !return_due;
 
-  assign busy = waiting || snoop_request || collecting || read_request || read_outstanding
-             || (sending && !finished) || ack_wait || response_due || data_wait
-             || write_need || write_queued;
+  assign busy_rest = waiting || snoop_request || collecting || read_request || read_outstanding
+                  || (sending && !finished) || ack_wait || response_due || data_wait
+                  || write_need || write_queued;
+  assign busy = busy_rest || (failed_wait != '0);
+
+  // A read's own requester may answer its snoop with the line it was just forwarded and has
+  // written since. That line is passed back, never counted as a forwarded one.
+  logic       read_entry;
+  logic [3:0] own_mask;
+  logic       other_dirty;
+  logic       own_dirty;
+
+  assign read_entry = read_shared || read_unique;
+  assign own_mask = read_entry ? (4'b0001 << requester) : 4'b0000;
+  assign other_dirty = |(snoop_pass_dirty & ~own_mask);
+  assign own_dirty = |(snoop_pass_dirty & own_mask);
+
+  // A failed requester's answer is awaited without a flag until it comes or the snoop times out.
+  // An index whose wait ended unanswered takes nothing more from that requester, because a late
+  // answer could not be told from one to the index's next snoop.
+  logic window_close;
+
+  assign window_close = timeout_expired || (timeout_off && !busy_rest);
 
   // Next values of the progress flags
   // The retirement pick reads done from its own flop, because valid and the flags drive most
@@ -283,6 +320,13 @@ module hn_tracker_entry
   logic        next_partial;
   logic        next_dirty;
   logic [3:0]  next_forward_valid;
+  logic [3:0]  next_returned;
+  logic        next_return_due;
+  logic        next_return_line;
+  logic [3:0]  next_left_out;
+  logic [3:0]  next_failed_wait;
+  logic [3:0]  next_failed_passed;
+  logic [3:0]  next_lapsed;
   logic        next_timed_out;
   logic        next_read_request;
   logic        next_read_outstanding;
@@ -321,6 +365,13 @@ module hn_tracker_entry
     next_partial = partial;
     next_dirty = dirty;
     next_forward_valid = forward_valid;
+    next_returned = returned;
+    next_return_due = return_due;
+    next_return_line = return_line;
+    next_left_out = left_out;
+    next_failed_wait = failed_wait;
+    next_failed_passed = failed_passed;
+    next_lapsed = lapsed;
     next_timed_out = timed_out;
     next_read_request = read_request;
     next_read_outstanding = read_outstanding;
@@ -357,6 +408,12 @@ module hn_tracker_entry
       next_partial = 1'b0;
       next_dirty = 1'b0;
       next_forward_valid = '0;
+      next_returned = '0;
+      next_return_due = 1'b0;
+      next_return_line = 1'b0;
+      next_left_out = '0;
+      next_failed_wait = '0;
+      next_failed_passed = '0;
       next_timed_out = 1'b0;
       next_memory_error = 1'b0;
       next_out_valid = '0;
@@ -411,14 +468,36 @@ module hn_tracker_entry
         next_collecting = 1'b1;
         next_response_wait = snoop_expect;
         next_partial = snoop_partial;
+        next_left_out = ~snoop_expect;
+        next_failed_wait = ~snoop_expect & ~lapsed;
+        next_failed_passed = '0;
+      end
+
+      // Answers of failed requesters
+      if (failed_answer != '0) begin
+        next_failed_wait = next_failed_wait & ~failed_answer;
+        next_failed_passed = failed_passed | failed_dirty;
+      end
+
+      if (window_close) begin
+        next_lapsed = lapsed | (failed_wait & ~failed_answer);
+        next_failed_wait = '0;
       end
 
       if (collecting) begin
         next_response_wait = response_wait & ~snoop_response;
       end
 
-      if (snoop_pass_dirty || failed_dirty || forward_beat) begin
+      if (other_dirty || (failed_dirty != '0) || forward_beat) begin
         next_dirty = 1'b1;
+      end
+
+      if (own_dirty || return_beat) begin
+        next_return_due = 1'b1;
+      end
+
+      if (return_beat) begin
+        next_returned = returned | forward_beat_id;
       end
 
       if (forward_beat) begin
@@ -435,17 +514,21 @@ module hn_tracker_entry
 
       if (complete) begin
         next_collecting = 1'b0;
+        next_return_line = return_due;
         if (timed_out) begin
-          if (dirty) begin
+          if (dirty || return_due) begin
             next_write_need = 1'b1;
             next_full = 1'b1;
           end
         end else if (read_shared || read_unique) begin
-          // A forwarded line set the CompAck wait at its first beat, and the CompAck may have come
+          // A forwarded line set the CompAck wait at its first beat, and the CompAck may have come.
+          // A line passed back goes to memory in place of the forwarded one.
           if (dirty) begin
-            next_write_need = read_shared;
+            next_write_need = read_shared || return_due;
             next_full = 1'b1;
-          end else if (partial) begin
+          end else if (partial || return_due) begin
+            next_write_need = return_due;
+            next_full = return_due;
             next_ack_wait = 1'b1;
             next_sending = 1'b1;
             next_send_zero = 1'b1;
@@ -596,7 +679,8 @@ module hn_tracker_entry
                                 || (bresp && (write_no_snoop || write_unique) && !timed_out)
                                 || (!response_sent && (response_due || (complete && !timed_out && !(read_shared || read_unique))
                                                        || (fire && !(read_shared || read_unique))))
-                                || next_data_wait || next_write_need || next_write_queued);
+                                || next_data_wait || next_write_need || next_write_queued
+                                || (next_failed_wait != '0));
 
     // An allocation takes a free entry or the one that retires at this edge, so it comes last
     // and wins over the clears of the retirement
@@ -630,6 +714,13 @@ module hn_tracker_entry
       partial <= 1'b0;
       dirty <= 1'b0;
       forward_valid <= '0;
+      returned <= '0;
+      return_due <= 1'b0;
+      return_line <= 1'b0;
+      left_out <= '0;
+      failed_wait <= '0;
+      failed_passed <= '0;
+      lapsed <= '0;
       timed_out <= 1'b0;
       read_request <= 1'b0;
       read_outstanding <= 1'b0;
@@ -667,6 +758,13 @@ module hn_tracker_entry
       partial <= next_partial;
       dirty <= next_dirty;
       forward_valid <= next_forward_valid;
+      returned <= next_returned;
+      return_due <= next_return_due;
+      return_line <= next_return_line;
+      left_out <= next_left_out;
+      failed_wait <= next_failed_wait;
+      failed_passed <= next_failed_passed;
+      lapsed <= next_lapsed;
       timed_out <= next_timed_out;
       read_request <= next_read_request;
       read_outstanding <= next_read_outstanding;
@@ -701,9 +799,14 @@ module hn_tracker_entry
   // not test valid. A new entry stays out of the snoop, read and response choices in P3,
   // where it learns whether it waits, and the snoop unit sends its snoop from its own copy
   // of the request.
-  assign wants_release = counts && release_wanted && !done;
+  assign wants_release = counts && (release_wanted || ((failed_wait != '0) && !busy_rest)) && !done;
   assign wants_snoop = snoop_request && !fresh && !barred;
-  assign takes_failed = partial && !done;
+  assign takes_failed = failed_wait;
+  assign snoop_open = collecting || (failed_wait != '0);
+  assign forward_from = ({4{collecting}} & (~left_out | failed_passed)) | failed_wait;
+  assign forward_have = forward_valid;
+  assign return_open = collecting && read_entry;
+  assign return_have = returned;
   assign snoop_opcode = read_shared ? SNP_SHARED : SNP_UNIQUE;
   assign forward_slot = (read_shared || read_unique) ? SLOT_OUTBOUND : SLOT_INBOUND;
   assign timed_out_now = valid && fire;
@@ -750,7 +853,7 @@ module hn_tracker_entry
   assign expects_ack = valid && ack_wait;
   assign expects_data = valid && data_wait;
   assign wants_write = valid && write_need;
-  assign write_slot = forward_slot;
+  assign write_slot = return_line ? SLOT_INBOUND : forward_slot;
   assign write_full = full;
   assign write_partial = kind.partial;
 

@@ -452,7 +452,12 @@ module merced_hn
   logic [DEPTH-1:0][39:6]      entry_address;
   logic [DEPTH-1:0][3:0]       response_wait;
   logic [DEPTH-1:0]            collecting;
-  logic [DEPTH-1:0]            takes_failed;
+  logic [DEPTH-1:0][3:0]       takes_failed;
+  logic [DEPTH-1:0]            snoop_open;
+  logic [DEPTH-1:0][3:0]       forward_from;
+  logic [DEPTH-1:0][3:0]       forward_have;
+  logic [DEPTH-1:0]            return_open;
+  logic [DEPTH-1:0][3:0]       return_have;
   logic [DEPTH-1:0]            forward_slot;
   logic [DEPTH-1:0]            timed_out_now;
   logic [DEPTH-1:0][16:0]      snoop_time;
@@ -466,6 +471,7 @@ module merced_hn
   logic [3:0]                  snoop_response_dirty;
   logic [3:0]                  snoop_response_shared_dirty;
   logic [DEPTH-1:0]            written_forward;
+  logic [DEPTH-1:0]            written_return;
   logic [DEPTH-1:0]            written_memory;
   logic [DEPTH-1:0]            written_port;
   logic [5:0]                  written_index;
@@ -527,6 +533,7 @@ module merced_hn
     .snoop_now                (snoop_now),
     .expired_valid            (expired_valid),
     .expired_index            (expired_index),
+    .timeout_off              (timeout == '0),
     .snoop_time               (snoop_time),
     .early_valid              (early_valid),
     .early_flit               (early_flit),
@@ -550,6 +557,11 @@ module merced_hn
     .response_wait            (response_wait),
     .collecting               (collecting),
     .takes_failed             (takes_failed),
+    .snoop_open               (snoop_open),
+    .forward_from             (forward_from),
+    .forward_have             (forward_have),
+    .return_open              (return_open),
+    .return_have              (return_have),
     .forward_slot             (forward_slot),
     .timed_out_now            (timed_out_now),
     .snoop_sent               (snoop_sent),
@@ -559,6 +571,7 @@ module merced_hn
     .snoop_response_dirty     (snoop_response_dirty),
     .snoop_response_shared_dirty (snoop_response_shared_dirty),
     .written_forward          (written_forward),
+    .written_return           (written_return),
     .written_memory           (written_memory),
     .written_port             (written_port),
     .written_beat             (written_beat),
@@ -602,6 +615,7 @@ module merced_hn
   logic         forward_valid;
   logic [5:0]   forward_index;
   logic [1:0]   forward_dataid;
+  logic [1:0]   forward_source;
   logic [127:0] forward_data;
   logic [15:0]  forward_parity;
   logic         forward_take;
@@ -635,6 +649,7 @@ module merced_hn
     .response_wait        (response_wait),
     .collecting           (collecting),
     .takes_failed         (takes_failed),
+    .snoop_open           (snoop_open),
     .timed_out_now        (timed_out_now),
     .snoop_time           (snoop_time),
     .timeout              (timeout),
@@ -653,6 +668,7 @@ module merced_hn
     .forward_valid        (forward_valid),
     .forward_index        (forward_index),
     .forward_dataid       (forward_dataid),
+    .forward_source       (forward_source),
     .forward_data         (forward_data),
     .forward_parity       (forward_parity),
     .forward_take         (forward_take),
@@ -724,6 +740,7 @@ module merced_hn
     .forward_valid     (forward_valid),
     .forward_index     (forward_index),
     .forward_dataid    (forward_dataid),
+    .forward_source    (forward_source),
     .forward_data      (forward_data),
     .forward_parity    (forward_parity),
     .forward_take      (forward_take),
@@ -738,8 +755,10 @@ module merced_hn
     .port_flit         (data_flit),
     .port_pop          (data_pop),
     .port_hold         (mask_read_request),
-    .collecting        (collecting),
-    .takes_failed      (takes_failed),
+    .forward_from      (forward_from),
+    .forward_have      (forward_have),
+    .return_open       (return_open),
+    .return_have       (return_have),
     .read_outstanding  (read_outstanding),
     .expects_data      (expects_data),
     .entry_requester   (entry_requester),
@@ -751,6 +770,7 @@ module merced_hn
     .mask_write_dataid (mask_write_dataid),
     .mask_write_enable (mask_write_enable),
     .written_forward   (written_forward),
+    .written_return    (written_return),
     .written_memory    (written_memory),
     .written_port      (written_port),
     .written_index     (written_index),

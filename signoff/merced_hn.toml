@@ -65,11 +65,6 @@ names = ["rn*_rxrsp_flit[16]", "rn*_rxrsp_flit[17]", "rn*_rxrsp_flit[18]", "rn*_
 reason = "CompAck is the only flit on rxrsp and names its entry in the txnid field, so its dbid, resp and resp_err fields carry nothing"
 
 # Forwarding requester
-[[allow]]
-what = "unread_input"
-names = ["snp_rxdat_flit[152]", "snp_rxdat_flit[153]"]
-reason = "srcid of a forwarded beat is not needed because the beat's txnid names the entry and only one requester can hold the line dirty"
-
 # FIFO pointers
 [[crossing]]
 scheme = "synchroniser"
