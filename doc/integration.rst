@@ -356,9 +356,13 @@ Nothing at its pins tells a requester that it was marked failed, so it
 carries on until the reset. The block keeps its dirty lines meanwhile. Its
 WriteBackFull is written as usual, and when it answers a later snoop with
 ``pass_dirty`` the line goes to the snooping requester or to memory. Such an
-answer must come before the entry that sent the snoop completes. A later one
-is dropped with ``err_protocol``, or taken for the entry's next snoop. The
-interface, section Snoop timeout, gives the rules.
+answer is taken until the snoop timeout has passed since the snoop was sent,
+and the entry stays held until then. A later one is dropped with
+``err_protocol``, its line is lost, and that requester is not heard again on
+that entry index until the reset. The interface, section Snoop timeout, gives
+the rules. After a failure, each coherent transaction can hold its entry for up
+to the snoop timeout, so a long timeout lowers the throughput until the
+reset.
 
 ``err_axi`` follows the failing AXI response a few cycles late, because it
 crosses from ``clk_mem``. The interface gives the bound in its section on
