@@ -67,6 +67,7 @@ module hn_databuf
   output logic [5:0]                          written_index,
   output logic [1:0]                          written_dataid,
   output logic [3:0]                          written_beat,
+  output logic [1:0]                          written_source,
   output logic                                written_error,
   output logic                                written_dirty,
   output logic                                staged_memory,
@@ -468,6 +469,7 @@ module hn_databuf
   assign written_index = stage_index;
   assign written_dataid = stage_dataid;
   assign written_beat = stage_beat;
+  assign written_source = stage_source;
   assign written_error = stage_error;
   assign written_dirty = stage_dirty;
   assign staged_memory = stage_memory;

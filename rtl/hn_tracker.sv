@@ -92,6 +92,7 @@ module hn_tracker
   input  logic [TRACKER_DEPTH-1:0]           written_memory,
   input  logic [TRACKER_DEPTH-1:0]           written_port,
   input  logic [3:0]                         written_beat,
+  input  logic [1:0]                         written_source,
   input  logic                               written_error,
   input  logic                               written_dirty,
 
@@ -617,6 +618,7 @@ module hn_tracker
       .failed_dirty         (here_failed_dirty),
       .forward_beat         (written_forward[e]),
       .forward_beat_id      (written_beat),
+      .forward_source       (written_source),
       .return_beat          (written_return[e]),
       .snoop_now            (snoop_now),
       .timeout_expired      ((expired_valid[0] && (expired_index[0] == 6'(e))) || (expired_valid[1] && (expired_index[1] == 6'(e)))),

@@ -477,6 +477,7 @@ module merced_hn
   logic [5:0]                  written_index;
   logic [1:0]                  written_dataid;
   logic [3:0]                  written_beat;
+  logic [1:0]                  written_source;
   logic                        written_error;
   logic                        written_dirty;
   logic                        staged_memory;
@@ -575,6 +576,7 @@ module merced_hn
     .written_memory           (written_memory),
     .written_port             (written_port),
     .written_beat             (written_beat),
+    .written_source           (written_source),
     .written_error            (written_error),
     .written_dirty            (written_dirty),
     .data_ready               (data_ready),
@@ -776,6 +778,7 @@ module merced_hn
     .written_index     (written_index),
     .written_dataid    (written_dataid),
     .written_beat      (written_beat),
+    .written_source    (written_source),
     .written_error     (written_error),
     .written_dirty     (written_dirty),
     .staged_memory     (staged_memory),
