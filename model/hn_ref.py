@@ -128,6 +128,10 @@ class Entry:
     dirty_expected: bool = False
     beats_in: set = field(default_factory=set)
     beats_sent: int = 0
+    passed_expected: bool = False
+    passed_in: set = field(default_factory=set)
+    passed_data: list = field(default_factory=lambda: [0] * LINE_BYTES)
+    passed_parity: list = field(default_factory=lambda: [True] * LINE_BYTES)
     decided: bool = False
     flushed: bool = False
     timed_out: bool = False
@@ -323,13 +327,18 @@ class HomeNode:
                       awaited=",".join(str(port) for port in sorted(entry.awaited)))
 
     def snoop_done(self, entry):
-        return not entry.awaited and (not entry.dirty_expected or len(entry.beats_in) == 4)
+        return (not entry.awaited
+                and (not entry.dirty_expected or len(entry.beats_in) == 4)
+                and (not entry.passed_expected or len(entry.passed_in) == 4))
+
+    def own_line(self, entry, port):
+        return entry.opcode in READS and port == entry.port
 
     def after_snoop(self, entry):
         if not self.snoop_done(entry):
             return
         if entry.timed_out:
-            if entry.dirty_expected and not entry.flushed:
+            if (entry.dirty_expected or entry.passed_expected) and not entry.flushed:
                 entry.flushed = True
                 self.memory_write(entry, set(range(LINE_BYTES)))
             self.try_finish(entry)
@@ -338,7 +347,15 @@ class HomeNode:
             return
         entry.decided = True
         if entry.opcode in READS:
-            if entry.dirty_expected:
+            if entry.passed_expected:
+                # The requester's own line goes to memory in place of any forwarded one
+                self.memory_write(entry, set(range(LINE_BYTES)))
+                if not entry.dirty_expected:
+                    entry.beats_sent = 4
+                    self.send_data(entry, "I", err="NDERR")
+                    entry.ack_pending = True
+                self.try_finish(entry)
+            elif entry.dirty_expected:
                 if entry.opcode == "ReadShared":
                     self.memory_write(entry, set(range(LINE_BYTES)))
                 self.try_finish(entry)
@@ -399,10 +416,14 @@ class HomeNode:
             self.memory_queue.append(("write", entry.index))
 
     def issue_write(self, entry):
-        bad = {index for index in entry.write_strobes if not entry.parity_ok[index]}
+        if entry.passed_expected:
+            data, parity_ok = entry.passed_data, entry.passed_parity
+        else:
+            data, parity_ok = entry.data, entry.parity_ok
+        bad = {index for index in entry.write_strobes if not parity_ok[index]}
         if bad:
             self.flag("err_parity")
-        line = [entry.data[index] if index in entry.write_strobes else 0
+        line = [data[index] if index in entry.write_strobes else 0
                 for index in range(LINE_BYTES)]
         self.emit("aw", id=entry.index, addr=f"{entry.line << 6:x}",
                   cache=entry.attributes, prot=entry.protection)
@@ -445,7 +466,9 @@ class HomeNode:
         # A failed requester's answer to a snoop that left it out is taken until the entry completes
         entry.awaited.discard(port)
         entry.answered.add(port)
-        if dirty:
+        if dirty and self.own_line(entry, port):
+            entry.passed_expected = True
+        elif dirty:
             self.line_coming(entry)
         self.after_snoop(entry)
 
@@ -453,6 +476,9 @@ class HomeNode:
         entry = self.entries.get(index)
         if entry is None or not entry.snooped:
             self.flag("err_protocol")
+            return
+        if self.own_line(entry, port):
+            self.passed_back(entry, line, beats, bad_parity)
             return
         if entry.beats_in & set(beats):
             self.flag("err_protocol")
@@ -469,6 +495,20 @@ class HomeNode:
         if entry.opcode in READS and not entry.timed_out:
             entry.ack_pending = entry.ack_pending or entry.beats_sent == 0
             self.stream(entry)
+        self.after_snoop(entry)
+
+    def passed_back(self, entry, line, beats, bad_parity):
+        """The requester's answer to its own snoop with the line it holds now."""
+        if self.snoop_done(entry) or entry.passed_in & set(beats):
+            self.flag("err_protocol")
+            return
+        entry.passed_expected = True
+        for beat in beats:
+            for offset in range(BEAT_BYTES):
+                byte = beat * BEAT_BYTES + offset
+                entry.passed_data[byte] = line[byte]
+                entry.passed_parity[byte] = byte not in bad_parity
+            entry.passed_in.add(beat)
         self.after_snoop(entry)
 
     def write_data(self, port, index, line, enables, copyback=None, poisoned=(),
