@@ -477,14 +477,21 @@ class HomeNode:
         if entry is None or not entry.snooped:
             self.flag("err_protocol")
             return
-        if self.own_line(entry, port):
-            self.passed_back(entry, line, beats, bad_parity)
-            return
-        if entry.beats_in & set(beats):
+        own = self.own_line(entry, port)
+        held = entry.passed_in if own else entry.beats_in
+        fresh = [beat for beat in beats if beat not in held]
+        if own and self.snoop_done(entry):
+            fresh = []
+        # Each beat is a flit of its own, so a repeated beat is dropped alone
+        if len(fresh) < len(beats):
             self.flag("err_protocol")
+        if not fresh:
+            return
+        if own:
+            self.passed_back(entry, line, fresh, bad_parity)
             return
         self.line_coming(entry)
-        for beat in beats:
+        for beat in fresh:
             for offset in range(BEAT_BYTES):
                 byte = beat * BEAT_BYTES + offset
                 entry.data[byte] = line[byte]
@@ -499,9 +506,6 @@ class HomeNode:
 
     def passed_back(self, entry, line, beats, bad_parity):
         """The requester's answer to its own snoop with the line it holds now."""
-        if self.snoop_done(entry) or entry.passed_in & set(beats):
-            self.flag("err_protocol")
-            return
         entry.passed_expected = True
         for beat in beats:
             for offset in range(BEAT_BYTES):
