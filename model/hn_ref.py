@@ -124,7 +124,8 @@ class Entry:
     snoop_sent_at: int = 0
     awaited: set = field(default_factory=set)
     left_out: set = field(default_factory=set)
-    answered: set = field(default_factory=set)
+    failed_wait: set = field(default_factory=set)
+    failed_passed: set = field(default_factory=set)
     dirty_expected: bool = False
     beats_in: set = field(default_factory=set)
     beats_sent: int = 0
@@ -165,6 +166,7 @@ class HomeNode:
         self.quota = [self.depth // 4] * REQUESTERS
         self.timeout = TIMEOUT_RESET
         self.failed = set()
+        self.lapsed = set()
         self.flags = set()
         self.memory_queue = []
         self.order_count = 0
@@ -273,6 +275,7 @@ class HomeNode:
         else:
             self.timeout = value
         self.respond(port, "Comp", txnid=txnid)
+        self.close_waits()
         self.grant()
 
     # Grants go round robin to requesters below quota with a retry outstanding
@@ -321,6 +324,9 @@ class HomeNode:
             kind = "SnpShared" if entry.opcode == "ReadShared" else "SnpUnique"
             entry.awaited = set(range(REQUESTERS)) - self.failed
             entry.left_out = set(self.failed)
+            # An answer from a requester lapsed on this index could be to an older snoop
+            entry.failed_wait = {port for port in self.failed
+                                 if (port, entry.index) not in self.lapsed}
             entry.snooped = True
             entry.snoop_sent_at = self.time
             self.emit("snoop", op=kind, txnid=entry.index, addr=f"{entry.line:x}",
@@ -344,6 +350,7 @@ class HomeNode:
             self.try_finish(entry)
             return
         if entry.decided:
+            self.try_finish(entry)
             return
         entry.decided = True
         if entry.opcode in READS:
@@ -376,7 +383,7 @@ class HomeNode:
         else:
             # A failed requester may hold the only dirty copy, so the store is refused
             self.respond(entry, "Comp", entry.txnid, entry.index, err="NDERR")
-            self.finish(entry)
+            self.try_finish(entry)
 
     def line_coming(self, entry):
         """A dirty line announced after the decision goes to memory, as after a timeout."""
@@ -435,11 +442,25 @@ class HomeNode:
         entry.issue_order = self.issue_count
 
     def try_finish(self, entry):
-        if entry.ack_pending or entry.read_pending or entry.write_pending:
+        if entry.ack_pending or entry.read_pending or entry.write_pending or entry.beats_expected:
             return
         if not self.snoop_done(entry):
             return
+        if entry.failed_wait and self.timeout == 0:
+            self.lapse(entry)
+
+        # Held only for a failed requester's answer
+        if entry.failed_wait:
+            if entry.counts_quota:
+                entry.counts_quota = False
+                self.grant()
+            return
         self.finish(entry)
+
+    def lapse(self, entry):
+        """The wait for failed requesters ends unanswered."""
+        self.lapsed |= {(port, entry.index) for port in entry.failed_wait}
+        entry.failed_wait = set()
 
     def finish(self, entry):
         del self.entries[entry.index]
@@ -456,19 +477,19 @@ class HomeNode:
         if entry is None or not entry.snooped:
             self.flag("err_protocol")
             return
-        awaited = port in entry.awaited
-        if not awaited and (port not in entry.left_out or port in entry.answered):
+        if port not in entry.awaited and port not in entry.failed_wait:
             self.flag("err_protocol")
             return
         if dirty and resp == "SC" and entry.opcode != "ReadShared":
             self.flag("err_protocol")
             return
-        # A failed requester's answer to a snoop that left it out is taken until the entry completes
         entry.awaited.discard(port)
-        entry.answered.add(port)
+        entry.failed_wait.discard(port)
         if dirty and self.own_line(entry, port):
             entry.passed_expected = True
         elif dirty:
+            if port in entry.left_out:
+                entry.failed_passed.add(port)
             self.line_coming(entry)
         self.after_snoop(entry)
 
@@ -477,11 +498,16 @@ class HomeNode:
         if entry is None or not entry.snooped:
             self.flag("err_protocol")
             return
+        if port in entry.left_out:
+            takes = port in entry.failed_wait | entry.failed_passed
+        else:
+            takes = not self.snoop_done(entry)
+        if not takes:
+            self.flag("err_protocol")
+            return
         own = self.own_line(entry, port)
         held = entry.passed_in if own else entry.beats_in
         fresh = [beat for beat in beats if beat not in held]
-        if own and self.snoop_done(entry):
-            fresh = []
         # Each beat is a flit of its own, so a repeated beat is dropped alone
         if len(fresh) < len(beats):
             self.flag("err_protocol")
@@ -591,6 +617,16 @@ class HomeNode:
                     and self.timeout != 0 and not self.snoop_done(entry)
                     and self.time - entry.snoop_sent_at >= self.timeout):
                 self.expire(entry)
+        self.close_waits()
+
+    def close_waits(self):
+        """Failed requesters' answers are taken until the snoop timeout."""
+        for entry in sorted(self.entries.values(), key=lambda item: item.index):
+            if self.entries.get(entry.index) is not entry or not entry.failed_wait:
+                continue
+            if self.timeout != 0 and self.time - entry.snoop_sent_at >= self.timeout:
+                self.lapse(entry)
+            self.try_finish(entry)
 
     def expire(self, entry):
         entry.timed_out = True
