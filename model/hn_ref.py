@@ -124,10 +124,15 @@ class Entry:
     snoop_sent_at: int = 0
     awaited: set = field(default_factory=set)
     left_out: set = field(default_factory=set)
-    answered: set = field(default_factory=set)
+    failed_wait: set = field(default_factory=set)
+    failed_passed: set = field(default_factory=set)
     dirty_expected: bool = False
     beats_in: set = field(default_factory=set)
     beats_sent: int = 0
+    passed_expected: bool = False
+    passed_in: set = field(default_factory=set)
+    passed_data: list = field(default_factory=lambda: [0] * LINE_BYTES)
+    passed_parity: list = field(default_factory=lambda: [True] * LINE_BYTES)
     decided: bool = False
     flushed: bool = False
     timed_out: bool = False
@@ -161,6 +166,7 @@ class HomeNode:
         self.quota = [self.depth // 4] * REQUESTERS
         self.timeout = TIMEOUT_RESET
         self.failed = set()
+        self.lapsed = set()
         self.flags = set()
         self.memory_queue = []
         self.order_count = 0
@@ -269,6 +275,7 @@ class HomeNode:
         else:
             self.timeout = value
         self.respond(port, "Comp", txnid=txnid)
+        self.close_waits()
         self.grant()
 
     # Grants go round robin to requesters below quota with a retry outstanding
@@ -317,28 +324,45 @@ class HomeNode:
             kind = "SnpShared" if entry.opcode == "ReadShared" else "SnpUnique"
             entry.awaited = set(range(REQUESTERS)) - self.failed
             entry.left_out = set(self.failed)
+            # An answer from a requester lapsed on this index could be to an older snoop
+            entry.failed_wait = {port for port in self.failed
+                                 if (port, entry.index) not in self.lapsed}
             entry.snooped = True
             entry.snoop_sent_at = self.time
             self.emit("snoop", op=kind, txnid=entry.index, addr=f"{entry.line:x}",
                       awaited=",".join(str(port) for port in sorted(entry.awaited)))
 
     def snoop_done(self, entry):
-        return not entry.awaited and (not entry.dirty_expected or len(entry.beats_in) == 4)
+        return (not entry.awaited
+                and (not entry.dirty_expected or len(entry.beats_in) == 4)
+                and (not entry.passed_expected or len(entry.passed_in) == 4))
+
+    def own_line(self, entry, port):
+        return entry.opcode in READS and port == entry.port
 
     def after_snoop(self, entry):
         if not self.snoop_done(entry):
             return
         if entry.timed_out:
-            if entry.dirty_expected and not entry.flushed:
+            if (entry.dirty_expected or entry.passed_expected) and not entry.flushed:
                 entry.flushed = True
                 self.memory_write(entry, set(range(LINE_BYTES)))
             self.try_finish(entry)
             return
         if entry.decided:
+            self.try_finish(entry)
             return
         entry.decided = True
         if entry.opcode in READS:
-            if entry.dirty_expected:
+            if entry.passed_expected:
+                # The requester's own line goes to memory in place of any forwarded one
+                self.memory_write(entry, set(range(LINE_BYTES)))
+                if not entry.dirty_expected:
+                    entry.beats_sent = 4
+                    self.send_data(entry, "I", err="NDERR")
+                    entry.ack_pending = True
+                self.try_finish(entry)
+            elif entry.dirty_expected:
                 if entry.opcode == "ReadShared":
                     self.memory_write(entry, set(range(LINE_BYTES)))
                 self.try_finish(entry)
@@ -359,7 +383,7 @@ class HomeNode:
         else:
             # A failed requester may hold the only dirty copy, so the store is refused
             self.respond(entry, "Comp", entry.txnid, entry.index, err="NDERR")
-            self.finish(entry)
+            self.try_finish(entry)
 
     def line_coming(self, entry):
         """A dirty line announced after the decision goes to memory, as after a timeout."""
@@ -399,10 +423,14 @@ class HomeNode:
             self.memory_queue.append(("write", entry.index))
 
     def issue_write(self, entry):
-        bad = {index for index in entry.write_strobes if not entry.parity_ok[index]}
+        if entry.passed_expected:
+            data, parity_ok = entry.passed_data, entry.passed_parity
+        else:
+            data, parity_ok = entry.data, entry.parity_ok
+        bad = {index for index in entry.write_strobes if not parity_ok[index]}
         if bad:
             self.flag("err_parity")
-        line = [entry.data[index] if index in entry.write_strobes else 0
+        line = [data[index] if index in entry.write_strobes else 0
                 for index in range(LINE_BYTES)]
         self.emit("aw", id=entry.index, addr=f"{entry.line << 6:x}",
                   cache=entry.attributes, prot=entry.protection)
@@ -414,11 +442,25 @@ class HomeNode:
         entry.issue_order = self.issue_count
 
     def try_finish(self, entry):
-        if entry.ack_pending or entry.read_pending or entry.write_pending:
+        if entry.ack_pending or entry.read_pending or entry.write_pending or entry.beats_expected:
             return
         if not self.snoop_done(entry):
             return
+        if entry.failed_wait and self.timeout == 0:
+            self.lapse(entry)
+
+        # Held only for a failed requester's answer
+        if entry.failed_wait:
+            if entry.counts_quota:
+                entry.counts_quota = False
+                self.grant()
+            return
         self.finish(entry)
+
+    def lapse(self, entry):
+        """The wait for failed requesters ends unanswered."""
+        self.lapsed |= {(port, entry.index) for port in entry.failed_wait}
+        entry.failed_wait = set()
 
     def finish(self, entry):
         del self.entries[entry.index]
@@ -435,17 +477,19 @@ class HomeNode:
         if entry is None or not entry.snooped:
             self.flag("err_protocol")
             return
-        awaited = port in entry.awaited
-        if not awaited and (port not in entry.left_out or port in entry.answered):
+        if port not in entry.awaited and port not in entry.failed_wait:
             self.flag("err_protocol")
             return
         if dirty and resp == "SC" and entry.opcode != "ReadShared":
             self.flag("err_protocol")
             return
-        # A failed requester's answer to a snoop that left it out is taken until the entry completes
         entry.awaited.discard(port)
-        entry.answered.add(port)
-        if dirty:
+        entry.failed_wait.discard(port)
+        if dirty and self.own_line(entry, port):
+            entry.passed_expected = True
+        elif dirty:
+            if port in entry.left_out:
+                entry.failed_passed.add(port)
             self.line_coming(entry)
         self.after_snoop(entry)
 
@@ -454,11 +498,26 @@ class HomeNode:
         if entry is None or not entry.snooped:
             self.flag("err_protocol")
             return
-        if entry.beats_in & set(beats):
+        if port in entry.left_out:
+            takes = port in entry.failed_wait | entry.failed_passed
+        else:
+            takes = not self.snoop_done(entry)
+        if not takes:
             self.flag("err_protocol")
             return
+        own = self.own_line(entry, port)
+        held = entry.passed_in if own else entry.beats_in
+        fresh = [beat for beat in beats if beat not in held]
+        # Each beat is a flit of its own, so a repeated beat is dropped alone
+        if len(fresh) < len(beats):
+            self.flag("err_protocol")
+        if not fresh:
+            return
+        if own:
+            self.passed_back(entry, line, fresh, bad_parity)
+            return
         self.line_coming(entry)
-        for beat in beats:
+        for beat in fresh:
             for offset in range(BEAT_BYTES):
                 byte = beat * BEAT_BYTES + offset
                 entry.data[byte] = line[byte]
@@ -469,6 +528,17 @@ class HomeNode:
         if entry.opcode in READS and not entry.timed_out:
             entry.ack_pending = entry.ack_pending or entry.beats_sent == 0
             self.stream(entry)
+        self.after_snoop(entry)
+
+    def passed_back(self, entry, line, beats, bad_parity):
+        """The requester's answer to its own snoop with the line it holds now."""
+        entry.passed_expected = True
+        for beat in beats:
+            for offset in range(BEAT_BYTES):
+                byte = beat * BEAT_BYTES + offset
+                entry.passed_data[byte] = line[byte]
+                entry.passed_parity[byte] = byte not in bad_parity
+            entry.passed_in.add(beat)
         self.after_snoop(entry)
 
     def write_data(self, port, index, line, enables, copyback=None, poisoned=(),
@@ -547,6 +617,16 @@ class HomeNode:
                     and self.timeout != 0 and not self.snoop_done(entry)
                     and self.time - entry.snoop_sent_at >= self.timeout):
                 self.expire(entry)
+        self.close_waits()
+
+    def close_waits(self):
+        """Failed requesters' answers are taken until the snoop timeout."""
+        for entry in sorted(self.entries.values(), key=lambda item: item.index):
+            if self.entries.get(entry.index) is not entry or not entry.failed_wait:
+                continue
+            if self.timeout != 0 and self.time - entry.snoop_sent_at >= self.timeout:
+                self.lapse(entry)
+            self.try_finish(entry)
 
     def expire(self, entry):
         entry.timed_out = True
