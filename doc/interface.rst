@@ -604,8 +604,9 @@ has passed since the snoop was sent. With the timeout register at zero it
 takes them until the entry has otherwise completed. The entry is not freed
 before, though the requester's completion is not delayed, and once only this
 wait holds it the entry no longer counts against its requester's quota.
-Without ``pass_dirty`` the response changes nothing. With ``pass_dirty`` the
-entry takes the four beats and keeps its line blocked until they are in. When
+Without ``pass_dirty`` the response changes nothing. With ``pass_dirty``, or
+once one of its beats has been taken, the entry takes the four beats, after the
+wait too, and keeps its line blocked until they are in. When
 the response is sampled no later than the last awaited response, or a beat of
 the line is (without contention at the data buffer), the line is the forwarded
 dirty line, exactly as from an awaited snooper. Otherwise the requester gets
