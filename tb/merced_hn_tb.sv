@@ -390,6 +390,12 @@ module merced_hn_tb;
     logic [63:0]  fwd_bad;
     logic [31:0]  all_in_cycle;
     logic         failed_present;
+    logic [3:0]   left_out;
+    logic [3:0]   late_taken;
+    logic         txn_released;
+    logic         passed_back;
+    logic [3:0]   back_sent;
+    logic [511:0] back_data;
     logic         timed_out;
     logic         unasked;
     logic         late_dirty;
@@ -435,11 +441,17 @@ module merced_hn_tb;
     logic [1:0]    final_state;
     logic          change;
     logic          illegal;
+    logic          failed_answer;
+    logic          dropped;
+    logic [31:0]   snoop_cycle;
   } snp_item_t;
 
   typedef struct packed {
     fwd_flit_t   flit;
     logic [31:0] ready;
+    logic        passed_back;
+    logic        dropped;
+    logic [31:0] snoop_cycle;
   } fwd_item_t;
 
   // Lines
@@ -500,6 +512,8 @@ module merced_hn_tb;
   bit silent [PORTS];
   // A failed requester that still answers every snoop it sees
   bit carry_on [PORTS];
+  // Entry indices on which a failed requester let its wait for an answer end
+  bit lapsed [PORTS][64];
   int fwd_pointer = 0;
 
   // Requester behaviour, set by the tests
@@ -781,12 +795,42 @@ module merced_hn_tb;
     txn_t t;
     e = entries[entry];
     t = txns[e.key];
+    if (e.passed_back)
+      return 1'b1;
     if (e.forwarded && (t.opcode == OP_READ_SHARED || t.opcode == OP_CLEAN_UNIQUE || e.timed_out || e.late_dirty))
       return 1'b1;
     return t.opcode == OP_WRITE_BACK_FULL && t.wb_dirty;
   endfunction
 
-  // An entry is free once everything that the pins show about it has happened
+  // Failed requesters whose answer the entry may still take
+  function automatic logic [3:0] failed_waiting(input int entry);
+    return entries[entry].left_out & ~entries[entry].late_taken;
+  endfunction
+
+  // The wait for a failed requester's answer can have ended once the lowest timeout of the
+  // snoop's life has passed
+  function automatic bit failed_wait_may_end(input int entry);
+    entry_t e;
+    e = entries[entry];
+    if (snoop_timeout == 0)
+      return e.txn_released;
+    return e.timeout_low != 0 && cycle >= longint'(e.snoop_cycle) + longint'(e.timeout_low);
+  endfunction
+
+  // From here on the entry drops the failed requesters' answers, for every later snoop on its index
+  function automatic void end_failed_wait(input int entry);
+    logic [3:0] waiting;
+    waiting = failed_waiting(entry);
+    for (int p = 0; p < PORTS; p++)
+      if (waiting[p]) begin
+        lapsed[p][entry] = 1'b1;
+        note($sformatf("requester %0d lapsed on entry %0d", p, entry));
+      end
+    entries[entry].left_out = entries[entry].left_out & entries[entry].late_taken;
+  endfunction
+
+  // An entry is free once everything that the pins show about it has happened. Its request
+  // is released before that when only the wait for a failed requester's answer holds it.
   function automatic void try_free(input int entry);
     entry_t e;
     bit needs_write;
@@ -795,14 +839,74 @@ module merced_hn_tb;
       return;
     if (e.forwarded && e.fwd_sent != 4'hf)
       return;
+    if (e.passed_back && e.back_sent != 4'hf)
+      return;
     needs_write = write_back_owed(entry);
     if (needs_write && !(e.aw_seen && e.b_done))
       return;
+    if (!e.txn_released) begin
+      entries[entry].txn_released = 1'b1;
+      if (line_entry[e.line] == entry)
+        line_entry[e.line] = -1;
+      release_txn(e.key);
+      last_progress = cycle;
+    end
+    if (failed_waiting(entry) != 4'd0) begin
+      if (snoop_timeout != 0)
+        return;
+      end_failed_wait(entry);
+    end
     entries[entry].busy = 1'b0;
     if (line_entry[e.line] == entry)
       line_entry[e.line] = -1;
-    release_txn(e.key);
     last_progress = cycle;
+  endfunction
+
+  // A new transaction on an entry that was held for a failed requester's answer
+  function automatic void reuse_entry(input int entry, input string what);
+    entry_t e;
+    longint waited;
+    e = entries[entry];
+    if (!e.busy || !e.txn_released || failed_waiting(entry) == 4'd0)
+      return;
+    waited = cycle - longint'(e.snoop_cycle);
+    if (!failed_wait_may_end(entry))
+      fail($sformatf("%s takes entry %0d %0d cycles after its snoop of line 0x%09h, while the entry still waits for an answer from failed requesters %b (snoop timeout %0d)",
+                     what, entry, waited, line_addr[e.line], failed_waiting(entry), e.timeout_low));
+    end_failed_wait(entry);
+    try_free(entry);
+  endfunction
+
+  // The wait ends at the latest when the timeout has passed and the expiry scan has come round
+  function automatic void check_failed_waits();
+    for (int i = 0; i < TRACKER_DEPTH; i++)
+      if (entries[i].busy && entries[i].snooped && failed_waiting(i) != 4'd0 && snoop_timeout != 0
+          && cycle > longint'(entries[i].snoop_cycle) + longint'(snoop_timeout) + TRACKER_DEPTH / 2 + 6) begin
+        end_failed_wait(i);
+        try_free(i);
+      end
+  endfunction
+
+  // A failed requester's answer to a snoop that left it out, sampled at edge ready
+  function automatic bit failed_answer_taken(input int port, input int entry, input longint snoop_cycle,
+                                             input longint ready);
+    entry_t e;
+    e = entries[entry];
+    if (!e.busy || !e.snooped || longint'(e.snoop_cycle) != snoop_cycle || !e.left_out[port] || e.late_taken[port])
+      return 1'b0;
+    if (e.timeout_low != 0 && ready >= longint'(e.snoop_cycle) + longint'(e.timeout_low))
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A dirty line that the home node dropped is gone, and memory's copy is the line again
+  function automatic void lose_line(input int line);
+    if (line_entry[line] < 0) begin
+      golden[line] = u_memory.peek_data(line_addr[line]);
+      golden_bad[line] = u_memory.peek_parity(line_addr[line]) ^ line_parity(golden[line]);
+    end else begin
+      line_unknown[line] = 1'b1;
+    end
   endfunction
 
   function automatic void finish_txn(input int key);
@@ -843,6 +947,7 @@ module merced_hn_tb;
       fail($sformatf("%s for %s carries dbid %0d, beyond the tracker", what, describe(key), entry));
       return 1'b0;
     end
+    reuse_entry(entry, $sformatf("%s for %s", what, describe(key)));
     e = entries[entry];
     if (e.busy && e.bound) begin
       fail($sformatf("%s for %s uses entry %0d, which still holds %s", what, describe(key), entry,
@@ -889,7 +994,7 @@ module merced_hn_tb;
                        e.ax_cache, e.ax_prot, t.memattr, t.prot));
     end
     if (e.aw_seen) begin
-      if (!(t.opcode == OP_READ_SHARED || t.opcode == OP_CLEAN_UNIQUE || e.timed_out || e.unasked))
+      if (!(t.opcode == OP_READ_SHARED || t.opcode == OP_CLEAN_UNIQUE || e.timed_out || e.unasked || e.passed_back))
         fail($sformatf("%s for %s: memory was written for it", what, describe(key)));
       if (e.ax_cache != t.memattr || e.ax_prot != t.prot)
         fail($sformatf("%s: awcache %0d awprot %0d, the request had memattr %0d prot %0d", describe(key),
@@ -946,6 +1051,7 @@ module merced_hn_tb;
     int key;
     snp_item_t item;
     int delay;
+    bit taken;
     state = cache_state[port][line];
     key = line_txn[port][line];
     item = '0;
@@ -997,6 +1103,10 @@ module merced_hn_tb;
       special_rsp_line[port] = -1;
     end
     item.ready = 32'(cycle + longint'(delay));
+    item.snoop_cycle = entries[entry].snoop_cycle;
+    item.failed_answer = failed[port];
+    taken = !failed[port] || failed_answer_taken(port, entry, longint'(entries[entry].snoop_cycle), longint'(item.ready));
+    item.dropped = !taken;
     snp_queue[port].push_back(item);
     snoop_busy[line][port] = 1'b1;
 
@@ -1009,15 +1119,20 @@ module merced_hn_tb;
         forward_delay = special_fwd_delay[port];
         special_fwd_delay[port] = -1;
       end
-      entries[entry].forwarded = 1'b1;
-      entries[entry].unasked = failed[port];
-      entries[entry].forwarder = 2'(port);
-      entries[entry].fwd_data = data;
-      entries[entry].fwd_bad = fwd_bad_next[port];
-      if (fwd_bad_next[port] != 0)
-        allow_flag(FLAG_PARITY);
+      if (taken) begin
+        entries[entry].forwarded = 1'b1;
+        entries[entry].unasked = failed[port];
+        entries[entry].forwarder = 2'(port);
+        entries[entry].fwd_data = data;
+        entries[entry].fwd_bad = fwd_bad_next[port];
+        if (fwd_bad_next[port] != 0)
+          allow_flag(FLAG_PARITY);
+      end
       for (int b = 0; b < 4; b++) begin
         fwd_item_t beat;
+        beat = '0;
+        beat.dropped = !taken;
+        beat.snoop_cycle = entries[entry].snoop_cycle;
         beat.flit.srcid = 2'(port);
         beat.flit.txnid = 6'(entry);
         beat.flit.dataid = 2'(b);
@@ -1050,6 +1165,7 @@ module merced_hn_tb;
     line = find_line(flit.addr, "snoop");
     if (line < 0)
       return;
+    reuse_entry(entry, $sformatf("snoop for line 0x%09h", flit.addr));
     if (entries[entry].busy) begin
       fail($sformatf("snoop for line 0x%09h uses entry %0d, which is still in use for line 0x%09h",
                      flit.addr, entry, line_addr[entries[entry].line]));
@@ -1065,6 +1181,7 @@ module merced_hn_tb;
     fresh.timeout_low = 32'(timeout_low_now);
     for (int p = 0; p < PORTS; p++) begin
       fresh.rsp_pending[p] = !failed[p];
+      fresh.left_out[p] = failed[p] && !lapsed[p][entry];
       if (failed[p])
         fresh.failed_present = 1'b1;
     end
@@ -1439,8 +1556,16 @@ module merced_hn_tb;
     key = key_of(port, flit.txnid);
     t = txns[key];
     beat = flit.dataid;
+    if (t.done && is_read(t.opcode) && t.beats == 3'd4) begin
+      fail($sformatf("CompData beat %0d for %s after its four beats and its CompAck", beat, describe(key)));
+      return;
+    end
     if (!t.live || t.done || !t.sent || t.retried || !is_read(t.opcode)) begin
       fail($sformatf("CompData to requester %0d txnid 0x%03h, which has no read waiting", port, flit.txnid));
+      return;
+    end
+    if (t.beats == 3'd4) begin
+      fail($sformatf("CompData beat %0d for %s after its four beats", beat, describe(key)));
       return;
     end
     if (beat != t.beats) begin
@@ -1608,7 +1733,12 @@ module merced_hn_tb;
       return;
     end
     t = txns[e.key];
-    if (e.forwarded && !(e.bound && is_write(t.opcode))) begin
+    if (e.passed_back) begin
+      data = e.back_data;
+      strb = '1;
+      user = line_parity(e.back_data);
+      source_bad = '0;
+    end else if (e.forwarded && !(e.bound && is_write(t.opcode))) begin
       data = e.fwd_data;
       strb = '1;
       user = line_parity(e.fwd_data) ^ e.fwd_bad;
@@ -1692,7 +1822,7 @@ module merced_hn_tb;
           t = txns[e.key];
           if (!(is_write(t.opcode) || (t.opcode == OP_WRITE_BACK_FULL && t.wb_dirty)
                 || ((t.opcode == OP_READ_SHARED || t.opcode == OP_CLEAN_UNIQUE) && e.forwarded)
-                || ((e.timed_out || e.late_dirty) && e.forwarded)))
+                || ((e.timed_out || e.late_dirty) && e.forwarded) || e.passed_back))
             fail($sformatf("AXI write for %s", describe(e.key)));
           if (event_item.cache != t.memattr || event_item.prot != t.prot)
             fail($sformatf("AXI write for %s has awcache %0d awprot %0d, the request had memattr %0d prot %0d",
@@ -1736,7 +1866,12 @@ module merced_hn_tb;
             axi_failure_ps = real'(event_item.time_ps);
         end else begin
           t = txns[e.key];
-          if (e.forwarded && !(e.bound && is_write(t.opcode))) begin
+          if (e.passed_back) begin
+            if (u_memory.peek_data(line_addr[e.line]) != e.back_data)
+              fail($sformatf("memory line 0x%09h does not hold the line passed back by its requester after BRESP",
+                             line_addr[e.line]));
+            golden_bad[e.line] = '0;
+          end else if (e.forwarded && !(e.bound && is_write(t.opcode))) begin
             if (u_memory.peek_data(line_addr[e.line]) != e.fwd_data)
               fail($sformatf("memory line 0x%09h does not hold the written-back line after BRESP",
                              line_addr[e.line]));
@@ -1764,6 +1899,7 @@ module merced_hn_tb;
         line = find_line(event_item.line, "AXI read");
         if (line < 0)
           return;
+        reuse_entry(id, $sformatf("AXI read of line 0x%09h", event_item.line));
         e = entries[id];
         if (e.busy) begin
           if (e.line != line) begin
@@ -1888,7 +2024,7 @@ module merced_hn_tb;
   function automatic void snoop_part_in(input int entry);
     entry_t e;
     e = entries[entry];
-    if (e.rsp_pending == 0 && (!e.forwarded || e.fwd_sent == 4'hf))
+    if (e.rsp_pending == 0 && (!e.forwarded || e.fwd_sent == 4'hf) && (!e.passed_back || e.back_sent == 4'hf))
       entries[entry].all_in_cycle = 32'(cycle + 1);
     try_free(entry);
   endfunction
@@ -1978,6 +2114,17 @@ module merced_hn_tb;
           entries[entry].stuck = 1'b1;
           line_unknown[item.line] = 1'b1;
           expect_flag(FLAG_PROTOCOL, cycles_ps(40));
+        end else if (item.failed_answer) begin
+          if (item.dropped || !failed_answer_taken(p, entry, longint'(item.snoop_cycle), cycle + 1)) begin
+            note($sformatf("requester %0d's answer on entry %0d to the snoop of edge %0d is dropped", p, entry,
+                           item.snoop_cycle));
+            expect_flag(FLAG_PROTOCOL, cycles_ps(40));
+            if (item.flit.pass_dirty)
+              lose_line(item.line);
+          end else begin
+            entries[entry].late_taken[p] = 1'b1;
+            snoop_part_in(entry);
+          end
         end else begin
           entries[entry].rsp_pending[p] = 1'b0;
           snoop_part_in(entry);
@@ -2007,14 +2154,25 @@ module merced_hn_tb;
           snp_rxdat_flit_next = item.flit;
           entry = item.flit.txnid;
           beat = item.flit.dataid;
-          entries[entry].fwd_sent[beat] = 1'b1;
+
+          // Beats of a dropped answer, of an old snoop, or repeated, are dropped
+          if (item.dropped || !entries[entry].busy || entries[entry].snoop_cycle != item.snoop_cycle)
+            expect_flag(FLAG_PROTOCOL, cycles_ps(40));
+          else if (item.passed_back ? entries[entry].back_sent[beat] : entries[entry].fwd_sent[beat])
+            expect_flag(FLAG_PROTOCOL, cycles_ps(40));
+          else if (item.passed_back)
+            entries[entry].back_sent[beat] = 1'b1;
+          else begin
+            entries[entry].fwd_sent[beat] = 1'b1;
+            fwd_sample_cycle[entry][beat] = cycle + 1;
+          end
+
           // The snooper has given the line up once it forwards, even if its response comes later
           foreach (snp_queue[q][j])
             if (snp_queue[q][j].flit.txnid == 6'(entry) && snp_queue[q][j].change) begin
               cache_state[q][snp_queue[q][j].line] = snp_queue[q][j].final_state;
               snp_queue[q][j].change = 1'b0;
             end
-          fwd_sample_cycle[entry][beat] = cycle + 1;
           if (window_start >= 0 && cycle + 1 >= window_start && cycle + 1 < window_end)
             window_beats_in++;
           snoop_part_in(entry);
@@ -2418,8 +2576,10 @@ module merced_hn_tb;
       entries[e] = '0;
       for (int b = 0; b < 4; b++)
         fwd_sample_cycle[e][b] = 0;
-      for (int p = 0; p < PORTS; p++)
+      for (int p = 0; p < PORTS; p++) begin
         snoop_answer_cycle[e][p] = 0;
+        lapsed[p][e] = 1'b0;
+      end
     end
     for (int line = 0; line < line_count; line++) begin
       for (int p = 0; p < PORTS; p++) begin
@@ -2578,6 +2738,7 @@ module merced_hn_tb;
                                     / (core_period * 1000.0)));
       check_flags();
       check_entries();
+      check_failed_waits();
       check_progress();
       check_grants();
       if (cycle == core_reset_cycle + 12)
@@ -2812,6 +2973,10 @@ module merced_hn_tb;
         what = {what, $sformatf(", snoop responses missing from %b", entry.rsp_pending)};
       if (entry.forwarded && entry.fwd_sent != 4'hf)
         what = {what, $sformatf(", forwarded beats %b", entry.fwd_sent)};
+      if (entry.passed_back && entry.back_sent != 4'hf)
+        what = {what, $sformatf(", passed-back beats %b", entry.back_sent)};
+      if (entry.txn_released && failed_waiting(e) != 4'd0)
+        what = {what, $sformatf(", held for failed requesters %b", failed_waiting(e))};
       if (entry.bound && !entry.requester_done)
         what = {what, ", requester not complete"};
       if (entry.bound && write_back_owed(e) && !entry.aw_seen)
@@ -4647,10 +4812,11 @@ module merced_hn_tb;
       for (int i = 0; i < 200 && !line_free(line); i++)
         tick();
 
-      // Marks as the CleanUniques show them
+      // Marks as the CleanUniques show them. The victim answers every snoop that leaves it out,
+      // because an entry that it leaves unanswered takes nothing from it later.
       for (int p = 0; p < PORTS; p++) begin
         tick(10);
-        carry_on[victim] = p == victim;
+        carry_on[victim] = 1'b1;
         send(p, OP_CLEAN_UNIQUE, shared[p]);
         key = last_key;
         wait_done(key, 300);
