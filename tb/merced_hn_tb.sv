@@ -1234,6 +1234,54 @@ module merced_hn_tb;
     end
   endfunction
 
+  // Four beats of a line on snp_rxdat, from ready on
+  function automatic void queue_beats(input int port, input int entry, input logic [511:0] data, input longint ready,
+                                      input longint snoop_cycle, input bit passed_back, input bit dropped);
+    for (int b = 0; b < 4; b++) begin
+      fwd_item_t beat;
+      beat = '0;
+      beat.flit.srcid = 2'(port);
+      beat.flit.txnid = 6'(entry);
+      beat.flit.dataid = 2'(b);
+      beat.flit.data = data[128*b +: 128];
+      beat.flit.parity = byte_parity(beat.flit.data);
+      beat.ready = 32'(ready + longint'(b));
+      beat.snoop_cycle = 32'(snoop_cycle);
+      beat.passed_back = passed_back;
+      beat.dropped = dropped;
+      fwd_queue[port].push_back(beat);
+    end
+  endfunction
+
+  // The requester's own snoop answer, held back until now, becomes pass_dirty with its line
+  function automatic void pass_back_line(input int port, input int entry, input int line, input longint ready);
+    bit found;
+    found = 1'b0;
+    foreach (snp_queue[port][i])
+      if (snp_queue[port][i].flit.txnid == 6'(entry) && !found) begin
+        snp_queue[port][i].flit.resp = ST_I;
+        snp_queue[port][i].flit.pass_dirty = 1'b1;
+        snp_queue[port][i].change = 1'b1;
+        snp_queue[port][i].final_state = ST_I;
+        snp_queue[port][i].ready = 32'(ready);
+        found = 1'b1;
+      end
+    if (!found) begin
+      fail($sformatf("bench: requester %0d has no answer to its own snoop on entry %0d", port, entry));
+      return;
+    end
+    entries[entry].passed_back = 1'b1;
+    entries[entry].back_data = golden[line];
+    queue_beats(port, entry, golden[line], ready, longint'(entries[entry].snoop_cycle), 1'b1, 1'b0);
+  endfunction
+
+  // The forwarding snooper sends its four beats once more, the same or inverted
+  function automatic void repeat_forward(input int port, input int entry, input longint ready, input bit inverted);
+    logic [511:0] data;
+    data = inverted ? ~entries[entry].fwd_data : entries[entry].fwd_data;
+    queue_beats(port, entry, data, ready, longint'(entries[entry].snoop_cycle), 1'b0, 1'b0);
+  endfunction
+
   // Bytes of the beats marked poisoned
   function automatic logic [63:0] poison_mask(input logic [3:0] poison);
     logic [63:0] mask;
@@ -3294,6 +3342,91 @@ module merced_hn_tb;
     default_behaviour();
   endtask
 
+  // Requester 2's ReadUnique gets requester 3's dirty line from beats that come ahead of its own
+  // snoop answer. It stores into the line and then answers its own snoop as any other snooper:
+  // pass_dirty, resp I and the stored line. Shapes 0 and 1: CompAck before and after the answer.
+  // Shapes 2 and 3: the same with requester 0's response still outstanding. Requester 2 must get
+  // exactly its four beats, with no flag, and memory the stored line.
+  task automatic own_snoop_pass_back(input int shape);
+    int line;
+    int key;
+    logic [511:0] stored;
+    logic [511:0] memory_data;
+    string held;
+    core_reset(reset_length());
+    wait_links();
+    make_line(line);
+    hold(3, line, ST_UD);
+    special_rsp_line[2] = line;
+    special_rsp_delay[2] = 200;
+    if (shape >= 2) begin
+      special_rsp_line[0] = line;
+      special_rsp_delay[0] = 40;
+    end
+    ack_delay_min[2] = shape % 2 == 0 ? 0 : 8;
+    ack_delay_max[2] = ack_delay_min[2];
+    send(2, OP_READ_UNIQUE, line);
+    key = last_key;
+    for (int i = 0; i < 100 && txns[key].beats < 3'd4; i++)
+      tick();
+    if (txns[key].beats != 3'd4 || txns[key].nderr)
+      fail_about(key, "bench: did not get the forwarded line ahead of its own snoop answer");
+
+    // Store, then answer the own snoop with the line
+    stored = golden[line];
+    stored[128 * random_range(0, 3) +: 128] = random_128();
+    golden[line] = stored;
+    pass_back_line(2, txns[key].snoop_entry, line, cycle + 2);
+    wait_done(key, 200);
+    wait_quiet(600);
+    default_behaviour();
+    memory_data = u_memory.peek_data(line_addr[line]);
+    held = memory_data == stored ? "holds the passed line" : "does not hold the passed line";
+    $display("  shape %0d: CompAck at edge %0d, own answer at edge %0d, %0d CompData beats, memory %s", shape,
+             txns[key].done_cycle + 1, snoop_answer_cycle[txns[key].snoop_entry][2], txns[key].beats, held);
+    if (err_protocol)
+      fail_about(key, "raised err_protocol for requester 2's answer to its own snoop with the line it stored to");
+    if (memory_data != stored)
+      fail_about(key, $sformatf("requester 2 passed its stored line back on its own snoop, and memory holds %h, the line was %h",
+                                memory_data, stored));
+
+    // The line comes back from memory
+    if (quiet_now) begin
+      send(1, OP_READ_SHARED, line);
+      wait_done(last_key);
+      wait_quiet();
+    end
+  endtask
+
+  // Requester 1 holds the line dirty, sends its four forwarded beats, sends them once more (inverted
+  // when asked) and only then answers with pass_dirty. Requester 0 must get four CompData beats of
+  // the first copy, and the repeated beats must raise err_protocol.
+  task automatic repeated_forward_beats(input logic [5:0] opcode, input bit inverted);
+    int line;
+    int key;
+    int entry;
+    string repeated;
+    core_reset(reset_length());
+    wait_links();
+    make_line(line);
+    hold(1, line, ST_UD);
+    special_rsp_line[1] = line;
+    special_rsp_delay[1] = 18;
+    send(0, opcode, line);
+    key = last_key;
+    wait_snooped(key, 40);
+    entry = txns[key].snoop_entry;
+    repeat_forward(1, entry, longint'(entries[entry].snoop_cycle) + 6, inverted);
+    wait_done(key, 200);
+    wait_quiet(600);
+    tick(10);
+    repeated = inverted ? "inverted" : "unchanged";
+    $display("  %s, repeat %s: %0d CompData beats, err_protocol %0d", opcode_name(opcode), repeated, txns[key].beats,
+             err_protocol);
+    if (!err_protocol)
+      fail_about(key, "err_protocol stayed low, though requester 1 sent its four forwarded beats twice");
+  endtask
+
   task automatic measure_requests(output int figure);
     int lines_per_port;
     int first [PORTS];
@@ -3616,6 +3749,14 @@ module merced_hn_tb;
     end
     default_behaviour();
     wait_quiet();
+
+    phase("A ReadUnique's requester stores into the forwarded line and passes it back on its own snoop");
+    for (int shape = 0; shape < 4; shape++)
+      own_snoop_pass_back(shape);
+
+    phase("A snooper sends its four forwarded beats twice before its response");
+    for (int round = 0; round < 4; round++)
+      repeated_forward_beats(round % 2 == 0 ? OP_READ_SHARED : OP_READ_UNIQUE, round >= 2);
   endtask
 
   function automatic int count_dbid(ref int keys [$]);
