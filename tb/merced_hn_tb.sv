@@ -1282,6 +1282,40 @@ module merced_hn_tb;
     queue_beats(port, entry, data, ready, longint'(entries[entry].snoop_cycle), 1'b0, 1'b0);
   endfunction
 
+  // A failed requester answers its old snoop on entry with pass_dirty and the line
+  function automatic void queue_failed_answer(input int port, input int entry, input int line, input longint snoop_cycle,
+                                              input longint ready);
+    snp_item_t item;
+    bit taken;
+    taken = failed_answer_taken(port, entry, snoop_cycle, ready);
+    item = '0;
+    item.flit.txnid = 6'(entry);
+    item.flit.resp = ST_I;
+    item.flit.pass_dirty = 1'b1;
+    item.line = 14'(line);
+    item.change = 1'b1;
+    item.final_state = ST_I;
+    item.failed_answer = 1'b1;
+    item.dropped = !taken;
+    item.snoop_cycle = 32'(snoop_cycle);
+    item.ready = 32'(ready);
+    snp_queue[port].push_back(item);
+    snoop_busy[line][port] = 1'b1;
+
+    // After the awaited responses the completion is decided, so memory gets the line
+    if (taken) begin
+      entries[entry].forwarded = 1'b1;
+      entries[entry].unasked = 1'b1;
+      entries[entry].forwarder = 2'(port);
+      entries[entry].fwd_data = golden[line];
+      entries[entry].fwd_bad = '0;
+      entries[entry].late_dirty = entries[entry].rsp_pending == 4'd0;
+      if (line_entry[line] < 0)
+        line_entry[line] = entry;
+    end
+    queue_beats(port, entry, golden[line], ready, snoop_cycle, 1'b0, !taken);
+  endfunction
+
   // Bytes of the beats marked poisoned
   function automatic logic [63:0] poison_mask(input logic [3:0] poison);
     logic [63:0] mask;
@@ -4833,6 +4867,104 @@ module merced_hn_tb;
     wait_quiet();
   endtask
 
+  // Requester 2 holds line Y dirty and is marked failed. Requester 1's ReadShared of Y is snooped
+  // without it on entry 1, above a read that memory holds, and completes. A ReadNoSnp that memory
+  // holds then takes entry 0, and requester 3 sends ReadUnique of line Z, whose snoop responses
+  // wait 30 cycles. Requester 2 answers the old snoop of Y with pass_dirty and the line, lag
+  // cycles after that snoop. Within the timeout of 64 memory must get Y. Past it the answer is
+  // dropped with err_protocol. Either way Z's read must not get Y's bytes and Z's memory line
+  // keeps its value.
+  task automatic stale_failed_answer(input int lag);
+    int y;
+    int z;
+    int held_line;
+    int later_line;
+    int filler;
+    int reader;
+    int later;
+    int unique_read;
+    int entry;
+    longint snooped;
+    logic [511:0] dirty;
+    logic [511:0] z_before;
+    logic [511:0] memory_data;
+    string outcome;
+    string held;
+    core_reset(reset_length());
+    wait_links();
+    send_config(3, 4, 64);
+    wait_done(last_key);
+    make_line(y);
+    hold(2, y, ST_UD);
+    dirty = golden[y];
+    make_line(z);
+    z_before = u_memory.peek_data(line_addr[z]);
+    mark_failed(2, 1);
+    tick(10);
+
+    // Entry 0 held by a read that memory keeps, so that the snoop of Y takes entry 1
+    make_line(held_line);
+    u_memory.read_latency_line[line_addr[held_line]] = 1000000;
+    send(0, OP_READ_NO_SNP, held_line);
+    filler = last_key;
+    for (int i = 0; i < 100 && u_memory.outstanding_count < 1; i++)
+      tick();
+    send(1, OP_READ_SHARED, y);
+    reader = last_key;
+    wait_snooped(reader, 40);
+    entry = txns[reader].snoop_entry;
+    snooped = longint'(entries[entry].snoop_cycle);
+    u_memory.release_reads(line_addr[held_line]);
+    wait_done(reader, 100);
+    if (!txns[reader].nderr)
+      fail_about(reader, "snooped without failed requester 2, finding no dirty line, did not end with NDERR");
+    wait_done(filler, 100);
+    tick(6);
+
+    // A later read, which memory holds, takes entry 0
+    make_line(later_line);
+    u_memory.read_latency_line[line_addr[later_line]] = 1000000;
+    send(0, OP_READ_NO_SNP, later_line);
+    later = last_key;
+    for (int i = 0; i < 100 && u_memory.outstanding_count < 1; i++)
+      tick();
+
+    while (cycle < snooped + longint'(lag) - 14)
+      tick();
+    for (int p = 0; p < PORTS; p++)
+      if (p != 2) begin
+        special_rsp_line[p] = z;
+        special_rsp_delay[p] = 30;
+      end
+    send(3, OP_READ_UNIQUE, z);
+    unique_read = last_key;
+    wait_snooped(unique_read, 20);
+    if (cycle >= snooped + longint'(lag) - 1)
+      fail_about(unique_read, $sformatf("bench: snooped at edge %0d, after the answer due at edge %0d", cycle,
+                                        snooped + longint'(lag)));
+    queue_failed_answer(2, entry, y, snooped, snooped + longint'(lag));
+    wait_done(unique_read, 300);
+    u_memory.release_reads(line_addr[later_line]);
+    wait_done(later, 300);
+    wait_quiet(600);
+
+    memory_data = u_memory.peek_data(line_addr[y]);
+    outcome = txns[unique_read].nderr ? "NDERR" : "OK";
+    held = memory_data == dirty ? "the dirty line" : "the old line";
+    $display("  answer %0d cycles after the snoop of Y on entry %0d: ReadUnique of Z on entry %0d got %s, Y in memory is %s, err_protocol %0d",
+             lag, entry, txns[unique_read].snoop_entry, outcome, held, err_protocol);
+    if (u_memory.peek_data(line_addr[z]) != z_before)
+      fail_about(unique_read, $sformatf("memory line Z holds %h, it held %h", u_memory.peek_data(line_addr[z]),
+                                        z_before));
+    if (lag < 64 && memory_data != dirty)
+      fail_about(reader, $sformatf("requester 2's dirty line, answered %0d cycles after this snoop on entry %0d and so within the timeout of 64, is lost; memory holds %h",
+                                   lag, entry, memory_data));
+    if (lag >= 64 && !err_protocol)
+      fail_about(reader, $sformatf("requester 2's answer %0d cycles after this snoop on entry %0d, past the timeout of 64, did not raise err_protocol",
+                                   lag, entry));
+    call_model(CALL_CHECK_MEMORY);
+  endtask
+
   // Requester 2 holds the line dirty with its own data, is marked failed and stays silent.
   // Requester 1's WriteUnique of the line must get Comp NDERR in place of DBIDResp and write
   // nothing, and requester 2's WriteBackFull then puts its line in memory. A store that did get
@@ -5165,6 +5297,10 @@ module merced_hn_tb;
       decided_unasked_dirty_line(OP_READ_SHARED, lags[i]);
       decided_unasked_dirty_line(OP_READ_UNIQUE, lags[i]);
     end
+
+    phase("A failed requester answers an old snoop after its entry completed, within and past the timeout");
+    stale_failed_answer(54);
+    stale_failed_answer(100);
 
     phase("A WriteUnique snooped without a failed requester that holds the line dirty");
     write_unique_past_failed(OP_WRITE_UNIQUE_FULL);
