@@ -390,6 +390,12 @@ module merced_hn_tb;
     logic [63:0]  fwd_bad;
     logic [31:0]  all_in_cycle;
     logic         failed_present;
+    logic [3:0]   left_out;
+    logic [3:0]   late_taken;
+    logic         txn_released;
+    logic         passed_back;
+    logic [3:0]   back_sent;
+    logic [511:0] back_data;
     logic         timed_out;
     logic         unasked;
     logic         late_dirty;
@@ -435,11 +441,17 @@ module merced_hn_tb;
     logic [1:0]    final_state;
     logic          change;
     logic          illegal;
+    logic          failed_answer;
+    logic          dropped;
+    logic [31:0]   snoop_cycle;
   } snp_item_t;
 
   typedef struct packed {
     fwd_flit_t   flit;
     logic [31:0] ready;
+    logic        passed_back;
+    logic        dropped;
+    logic [31:0] snoop_cycle;
   } fwd_item_t;
 
   // Lines
@@ -500,6 +512,8 @@ module merced_hn_tb;
   bit silent [PORTS];
   // A failed requester that still answers every snoop it sees
   bit carry_on [PORTS];
+  // Entry indices on which a failed requester let its wait for an answer end
+  bit lapsed [PORTS][64];
   int fwd_pointer = 0;
 
   // Requester behaviour, set by the tests
@@ -781,12 +795,42 @@ module merced_hn_tb;
     txn_t t;
     e = entries[entry];
     t = txns[e.key];
+    if (e.passed_back)
+      return 1'b1;
     if (e.forwarded && (t.opcode == OP_READ_SHARED || t.opcode == OP_CLEAN_UNIQUE || e.timed_out || e.late_dirty))
       return 1'b1;
     return t.opcode == OP_WRITE_BACK_FULL && t.wb_dirty;
   endfunction
 
-  // An entry is free once everything that the pins show about it has happened
+  // Failed requesters whose answer the entry may still take
+  function automatic logic [3:0] failed_waiting(input int entry);
+    return entries[entry].left_out & ~entries[entry].late_taken;
+  endfunction
+
+  // The wait for a failed requester's answer can have ended once the lowest timeout of the
+  // snoop's life has passed
+  function automatic bit failed_wait_may_end(input int entry);
+    entry_t e;
+    e = entries[entry];
+    if (snoop_timeout == 0)
+      return e.txn_released;
+    return e.timeout_low != 0 && cycle >= longint'(e.snoop_cycle) + longint'(e.timeout_low);
+  endfunction
+
+  // From here on the entry drops the failed requesters' answers, for every later snoop on its index
+  function automatic void end_failed_wait(input int entry);
+    logic [3:0] waiting;
+    waiting = failed_waiting(entry);
+    for (int p = 0; p < PORTS; p++)
+      if (waiting[p]) begin
+        lapsed[p][entry] = 1'b1;
+        note($sformatf("requester %0d lapsed on entry %0d", p, entry));
+      end
+    entries[entry].left_out = entries[entry].left_out & entries[entry].late_taken;
+  endfunction
+
+  // An entry is free once everything that the pins show about it has happened. Its request
+  // is released before that when only the wait for a failed requester's answer holds it.
   function automatic void try_free(input int entry);
     entry_t e;
     bit needs_write;
@@ -795,14 +839,74 @@ module merced_hn_tb;
       return;
     if (e.forwarded && e.fwd_sent != 4'hf)
       return;
+    if (e.passed_back && e.back_sent != 4'hf)
+      return;
     needs_write = write_back_owed(entry);
     if (needs_write && !(e.aw_seen && e.b_done))
       return;
+    if (!e.txn_released) begin
+      entries[entry].txn_released = 1'b1;
+      if (line_entry[e.line] == entry)
+        line_entry[e.line] = -1;
+      release_txn(e.key);
+      last_progress = cycle;
+    end
+    if (failed_waiting(entry) != 4'd0) begin
+      if (snoop_timeout != 0)
+        return;
+      end_failed_wait(entry);
+    end
     entries[entry].busy = 1'b0;
     if (line_entry[e.line] == entry)
       line_entry[e.line] = -1;
-    release_txn(e.key);
     last_progress = cycle;
+  endfunction
+
+  // A new transaction on an entry that was held for a failed requester's answer
+  function automatic void reuse_entry(input int entry, input string what);
+    entry_t e;
+    longint waited;
+    e = entries[entry];
+    if (!e.busy || !e.txn_released || failed_waiting(entry) == 4'd0)
+      return;
+    waited = cycle - longint'(e.snoop_cycle);
+    if (!failed_wait_may_end(entry))
+      fail($sformatf("%s takes entry %0d %0d cycles after its snoop of line 0x%09h, while the entry still waits for an answer from failed requesters %b (snoop timeout %0d)",
+                     what, entry, waited, line_addr[e.line], failed_waiting(entry), e.timeout_low));
+    end_failed_wait(entry);
+    try_free(entry);
+  endfunction
+
+  // The wait ends at the latest when the timeout has passed and the expiry scan has come round
+  function automatic void check_failed_waits();
+    for (int i = 0; i < TRACKER_DEPTH; i++)
+      if (entries[i].busy && entries[i].snooped && failed_waiting(i) != 4'd0 && snoop_timeout != 0
+          && cycle > longint'(entries[i].snoop_cycle) + longint'(snoop_timeout) + TRACKER_DEPTH / 2 + 6) begin
+        end_failed_wait(i);
+        try_free(i);
+      end
+  endfunction
+
+  // A failed requester's answer to a snoop that left it out, sampled at edge ready
+  function automatic bit failed_answer_taken(input int port, input int entry, input longint snoop_cycle,
+                                             input longint ready);
+    entry_t e;
+    e = entries[entry];
+    if (!e.busy || !e.snooped || longint'(e.snoop_cycle) != snoop_cycle || !e.left_out[port] || e.late_taken[port])
+      return 1'b0;
+    if (e.timeout_low != 0 && ready >= longint'(e.snoop_cycle) + longint'(e.timeout_low))
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A dirty line that the home node dropped is gone, and memory's copy is the line again
+  function automatic void lose_line(input int line);
+    if (line_entry[line] < 0) begin
+      golden[line] = u_memory.peek_data(line_addr[line]);
+      golden_bad[line] = u_memory.peek_parity(line_addr[line]) ^ line_parity(golden[line]);
+    end else begin
+      line_unknown[line] = 1'b1;
+    end
   endfunction
 
   function automatic void finish_txn(input int key);
@@ -843,6 +947,7 @@ module merced_hn_tb;
       fail($sformatf("%s for %s carries dbid %0d, beyond the tracker", what, describe(key), entry));
       return 1'b0;
     end
+    reuse_entry(entry, $sformatf("%s for %s", what, describe(key)));
     e = entries[entry];
     if (e.busy && e.bound) begin
       fail($sformatf("%s for %s uses entry %0d, which still holds %s", what, describe(key), entry,
@@ -889,7 +994,7 @@ module merced_hn_tb;
                        e.ax_cache, e.ax_prot, t.memattr, t.prot));
     end
     if (e.aw_seen) begin
-      if (!(t.opcode == OP_READ_SHARED || t.opcode == OP_CLEAN_UNIQUE || e.timed_out || e.unasked))
+      if (!(t.opcode == OP_READ_SHARED || t.opcode == OP_CLEAN_UNIQUE || e.timed_out || e.unasked || e.passed_back))
         fail($sformatf("%s for %s: memory was written for it", what, describe(key)));
       if (e.ax_cache != t.memattr || e.ax_prot != t.prot)
         fail($sformatf("%s: awcache %0d awprot %0d, the request had memattr %0d prot %0d", describe(key),
@@ -946,6 +1051,7 @@ module merced_hn_tb;
     int key;
     snp_item_t item;
     int delay;
+    bit taken;
     state = cache_state[port][line];
     key = line_txn[port][line];
     item = '0;
@@ -997,6 +1103,10 @@ module merced_hn_tb;
       special_rsp_line[port] = -1;
     end
     item.ready = 32'(cycle + longint'(delay));
+    item.snoop_cycle = entries[entry].snoop_cycle;
+    item.failed_answer = failed[port];
+    taken = !failed[port] || failed_answer_taken(port, entry, longint'(entries[entry].snoop_cycle), longint'(item.ready));
+    item.dropped = !taken;
     snp_queue[port].push_back(item);
     snoop_busy[line][port] = 1'b1;
 
@@ -1009,15 +1119,20 @@ module merced_hn_tb;
         forward_delay = special_fwd_delay[port];
         special_fwd_delay[port] = -1;
       end
-      entries[entry].forwarded = 1'b1;
-      entries[entry].unasked = failed[port];
-      entries[entry].forwarder = 2'(port);
-      entries[entry].fwd_data = data;
-      entries[entry].fwd_bad = fwd_bad_next[port];
-      if (fwd_bad_next[port] != 0)
-        allow_flag(FLAG_PARITY);
+      if (taken) begin
+        entries[entry].forwarded = 1'b1;
+        entries[entry].unasked = failed[port];
+        entries[entry].forwarder = 2'(port);
+        entries[entry].fwd_data = data;
+        entries[entry].fwd_bad = fwd_bad_next[port];
+        if (fwd_bad_next[port] != 0)
+          allow_flag(FLAG_PARITY);
+      end
       for (int b = 0; b < 4; b++) begin
         fwd_item_t beat;
+        beat = '0;
+        beat.dropped = !taken;
+        beat.snoop_cycle = entries[entry].snoop_cycle;
         beat.flit.srcid = 2'(port);
         beat.flit.txnid = 6'(entry);
         beat.flit.dataid = 2'(b);
@@ -1050,6 +1165,7 @@ module merced_hn_tb;
     line = find_line(flit.addr, "snoop");
     if (line < 0)
       return;
+    reuse_entry(entry, $sformatf("snoop for line 0x%09h", flit.addr));
     if (entries[entry].busy) begin
       fail($sformatf("snoop for line 0x%09h uses entry %0d, which is still in use for line 0x%09h",
                      flit.addr, entry, line_addr[entries[entry].line]));
@@ -1065,6 +1181,7 @@ module merced_hn_tb;
     fresh.timeout_low = 32'(timeout_low_now);
     for (int p = 0; p < PORTS; p++) begin
       fresh.rsp_pending[p] = !failed[p];
+      fresh.left_out[p] = failed[p] && !lapsed[p][entry];
       if (failed[p])
         fresh.failed_present = 1'b1;
     end
@@ -1115,6 +1232,88 @@ module merced_hn_tb;
       else
         respond_to_snoop(p, entry, line, flit.opcode, 2);
     end
+  endfunction
+
+  // Four beats of a line on snp_rxdat, from ready on
+  function automatic void queue_beats(input int port, input int entry, input logic [511:0] data, input longint ready,
+                                      input longint snoop_cycle, input bit passed_back, input bit dropped);
+    for (int b = 0; b < 4; b++) begin
+      fwd_item_t beat;
+      beat = '0;
+      beat.flit.srcid = 2'(port);
+      beat.flit.txnid = 6'(entry);
+      beat.flit.dataid = 2'(b);
+      beat.flit.data = data[128*b +: 128];
+      beat.flit.parity = byte_parity(beat.flit.data);
+      beat.ready = 32'(ready + longint'(b));
+      beat.snoop_cycle = 32'(snoop_cycle);
+      beat.passed_back = passed_back;
+      beat.dropped = dropped;
+      fwd_queue[port].push_back(beat);
+    end
+  endfunction
+
+  // The requester's own snoop answer, held back until now, becomes pass_dirty with its line
+  function automatic void pass_back_line(input int port, input int entry, input int line, input longint ready);
+    bit found;
+    found = 1'b0;
+    foreach (snp_queue[port][i])
+      if (snp_queue[port][i].flit.txnid == 6'(entry) && !found) begin
+        snp_queue[port][i].flit.resp = ST_I;
+        snp_queue[port][i].flit.pass_dirty = 1'b1;
+        snp_queue[port][i].change = 1'b1;
+        snp_queue[port][i].final_state = ST_I;
+        snp_queue[port][i].ready = 32'(ready);
+        found = 1'b1;
+      end
+    if (!found) begin
+      fail($sformatf("bench: requester %0d has no answer to its own snoop on entry %0d", port, entry));
+      return;
+    end
+    entries[entry].passed_back = 1'b1;
+    entries[entry].back_data = golden[line];
+    queue_beats(port, entry, golden[line], ready, longint'(entries[entry].snoop_cycle), 1'b1, 1'b0);
+  endfunction
+
+  // The forwarding snooper sends its four beats once more, the same or inverted
+  function automatic void repeat_forward(input int port, input int entry, input longint ready, input bit inverted);
+    logic [511:0] data;
+    data = inverted ? ~entries[entry].fwd_data : entries[entry].fwd_data;
+    queue_beats(port, entry, data, ready, longint'(entries[entry].snoop_cycle), 1'b0, 1'b0);
+  endfunction
+
+  // A failed requester answers its old snoop on entry with pass_dirty and the line
+  function automatic void queue_failed_answer(input int port, input int entry, input int line, input longint snoop_cycle,
+                                              input longint ready);
+    snp_item_t item;
+    bit taken;
+    taken = failed_answer_taken(port, entry, snoop_cycle, ready);
+    item = '0;
+    item.flit.txnid = 6'(entry);
+    item.flit.resp = ST_I;
+    item.flit.pass_dirty = 1'b1;
+    item.line = 14'(line);
+    item.change = 1'b1;
+    item.final_state = ST_I;
+    item.failed_answer = 1'b1;
+    item.dropped = !taken;
+    item.snoop_cycle = 32'(snoop_cycle);
+    item.ready = 32'(ready);
+    snp_queue[port].push_back(item);
+    snoop_busy[line][port] = 1'b1;
+
+    // After the awaited responses the completion is decided, so memory gets the line
+    if (taken) begin
+      entries[entry].forwarded = 1'b1;
+      entries[entry].unasked = 1'b1;
+      entries[entry].forwarder = 2'(port);
+      entries[entry].fwd_data = golden[line];
+      entries[entry].fwd_bad = '0;
+      entries[entry].late_dirty = entries[entry].rsp_pending == 4'd0;
+      if (line_entry[line] < 0)
+        line_entry[line] = entry;
+    end
+    queue_beats(port, entry, golden[line], ready, snoop_cycle, 1'b0, !taken);
   endfunction
 
   // Bytes of the beats marked poisoned
@@ -1439,8 +1638,16 @@ module merced_hn_tb;
     key = key_of(port, flit.txnid);
     t = txns[key];
     beat = flit.dataid;
+    if (t.done && is_read(t.opcode) && t.beats == 3'd4) begin
+      fail($sformatf("CompData beat %0d for %s after its four beats and its CompAck", beat, describe(key)));
+      return;
+    end
     if (!t.live || t.done || !t.sent || t.retried || !is_read(t.opcode)) begin
       fail($sformatf("CompData to requester %0d txnid 0x%03h, which has no read waiting", port, flit.txnid));
+      return;
+    end
+    if (t.beats == 3'd4) begin
+      fail($sformatf("CompData beat %0d for %s after its four beats", beat, describe(key)));
       return;
     end
     if (beat != t.beats) begin
@@ -1608,7 +1815,12 @@ module merced_hn_tb;
       return;
     end
     t = txns[e.key];
-    if (e.forwarded && !(e.bound && is_write(t.opcode))) begin
+    if (e.passed_back) begin
+      data = e.back_data;
+      strb = '1;
+      user = line_parity(e.back_data);
+      source_bad = '0;
+    end else if (e.forwarded && !(e.bound && is_write(t.opcode))) begin
       data = e.fwd_data;
       strb = '1;
       user = line_parity(e.fwd_data) ^ e.fwd_bad;
@@ -1692,7 +1904,7 @@ module merced_hn_tb;
           t = txns[e.key];
           if (!(is_write(t.opcode) || (t.opcode == OP_WRITE_BACK_FULL && t.wb_dirty)
                 || ((t.opcode == OP_READ_SHARED || t.opcode == OP_CLEAN_UNIQUE) && e.forwarded)
-                || ((e.timed_out || e.late_dirty) && e.forwarded)))
+                || ((e.timed_out || e.late_dirty) && e.forwarded) || e.passed_back))
             fail($sformatf("AXI write for %s", describe(e.key)));
           if (event_item.cache != t.memattr || event_item.prot != t.prot)
             fail($sformatf("AXI write for %s has awcache %0d awprot %0d, the request had memattr %0d prot %0d",
@@ -1736,7 +1948,12 @@ module merced_hn_tb;
             axi_failure_ps = real'(event_item.time_ps);
         end else begin
           t = txns[e.key];
-          if (e.forwarded && !(e.bound && is_write(t.opcode))) begin
+          if (e.passed_back) begin
+            if (u_memory.peek_data(line_addr[e.line]) != e.back_data)
+              fail($sformatf("memory line 0x%09h does not hold the line passed back by its requester after BRESP",
+                             line_addr[e.line]));
+            golden_bad[e.line] = '0;
+          end else if (e.forwarded && !(e.bound && is_write(t.opcode))) begin
             if (u_memory.peek_data(line_addr[e.line]) != e.fwd_data)
               fail($sformatf("memory line 0x%09h does not hold the written-back line after BRESP",
                              line_addr[e.line]));
@@ -1764,6 +1981,7 @@ module merced_hn_tb;
         line = find_line(event_item.line, "AXI read");
         if (line < 0)
           return;
+        reuse_entry(id, $sformatf("AXI read of line 0x%09h", event_item.line));
         e = entries[id];
         if (e.busy) begin
           if (e.line != line) begin
@@ -1888,7 +2106,7 @@ module merced_hn_tb;
   function automatic void snoop_part_in(input int entry);
     entry_t e;
     e = entries[entry];
-    if (e.rsp_pending == 0 && (!e.forwarded || e.fwd_sent == 4'hf))
+    if (e.rsp_pending == 0 && (!e.forwarded || e.fwd_sent == 4'hf) && (!e.passed_back || e.back_sent == 4'hf))
       entries[entry].all_in_cycle = 32'(cycle + 1);
     try_free(entry);
   endfunction
@@ -1978,6 +2196,17 @@ module merced_hn_tb;
           entries[entry].stuck = 1'b1;
           line_unknown[item.line] = 1'b1;
           expect_flag(FLAG_PROTOCOL, cycles_ps(40));
+        end else if (item.failed_answer) begin
+          if (item.dropped || !failed_answer_taken(p, entry, longint'(item.snoop_cycle), cycle + 1)) begin
+            note($sformatf("requester %0d's answer on entry %0d to the snoop of edge %0d is dropped", p, entry,
+                           item.snoop_cycle));
+            expect_flag(FLAG_PROTOCOL, cycles_ps(40));
+            if (item.flit.pass_dirty)
+              lose_line(item.line);
+          end else begin
+            entries[entry].late_taken[p] = 1'b1;
+            snoop_part_in(entry);
+          end
         end else begin
           entries[entry].rsp_pending[p] = 1'b0;
           snoop_part_in(entry);
@@ -2007,14 +2236,25 @@ module merced_hn_tb;
           snp_rxdat_flit_next = item.flit;
           entry = item.flit.txnid;
           beat = item.flit.dataid;
-          entries[entry].fwd_sent[beat] = 1'b1;
+
+          // Beats of a dropped answer, of an old snoop, or repeated, are dropped
+          if (item.dropped || !entries[entry].busy || entries[entry].snoop_cycle != item.snoop_cycle)
+            expect_flag(FLAG_PROTOCOL, cycles_ps(40));
+          else if (item.passed_back ? entries[entry].back_sent[beat] : entries[entry].fwd_sent[beat])
+            expect_flag(FLAG_PROTOCOL, cycles_ps(40));
+          else if (item.passed_back)
+            entries[entry].back_sent[beat] = 1'b1;
+          else begin
+            entries[entry].fwd_sent[beat] = 1'b1;
+            fwd_sample_cycle[entry][beat] = cycle + 1;
+          end
+
           // The snooper has given the line up once it forwards, even if its response comes later
           foreach (snp_queue[q][j])
             if (snp_queue[q][j].flit.txnid == 6'(entry) && snp_queue[q][j].change) begin
               cache_state[q][snp_queue[q][j].line] = snp_queue[q][j].final_state;
               snp_queue[q][j].change = 1'b0;
             end
-          fwd_sample_cycle[entry][beat] = cycle + 1;
           if (window_start >= 0 && cycle + 1 >= window_start && cycle + 1 < window_end)
             window_beats_in++;
           snoop_part_in(entry);
@@ -2418,8 +2658,10 @@ module merced_hn_tb;
       entries[e] = '0;
       for (int b = 0; b < 4; b++)
         fwd_sample_cycle[e][b] = 0;
-      for (int p = 0; p < PORTS; p++)
+      for (int p = 0; p < PORTS; p++) begin
         snoop_answer_cycle[e][p] = 0;
+        lapsed[p][e] = 1'b0;
+      end
     end
     for (int line = 0; line < line_count; line++) begin
       for (int p = 0; p < PORTS; p++) begin
@@ -2578,6 +2820,7 @@ module merced_hn_tb;
                                     / (core_period * 1000.0)));
       check_flags();
       check_entries();
+      check_failed_waits();
       check_progress();
       check_grants();
       if (cycle == core_reset_cycle + 12)
@@ -2812,6 +3055,10 @@ module merced_hn_tb;
         what = {what, $sformatf(", snoop responses missing from %b", entry.rsp_pending)};
       if (entry.forwarded && entry.fwd_sent != 4'hf)
         what = {what, $sformatf(", forwarded beats %b", entry.fwd_sent)};
+      if (entry.passed_back && entry.back_sent != 4'hf)
+        what = {what, $sformatf(", passed-back beats %b", entry.back_sent)};
+      if (entry.txn_released && failed_waiting(e) != 4'd0)
+        what = {what, $sformatf(", held for failed requesters %b", failed_waiting(e))};
       if (entry.bound && !entry.requester_done)
         what = {what, ", requester not complete"};
       if (entry.bound && write_back_owed(e) && !entry.aw_seen)
@@ -3127,6 +3374,91 @@ module merced_hn_tb;
           tick(6);
         end
     default_behaviour();
+  endtask
+
+  // Requester 2's ReadUnique gets requester 3's dirty line from beats that come ahead of its own
+  // snoop answer. It stores into the line and then answers its own snoop as any other snooper:
+  // pass_dirty, resp I and the stored line. Shapes 0 and 1: CompAck before and after the answer.
+  // Shapes 2 and 3: the same with requester 0's response still outstanding. Requester 2 must get
+  // exactly its four beats, with no flag, and memory the stored line.
+  task automatic own_snoop_pass_back(input int shape);
+    int line;
+    int key;
+    logic [511:0] stored;
+    logic [511:0] memory_data;
+    string held;
+    core_reset(reset_length());
+    wait_links();
+    make_line(line);
+    hold(3, line, ST_UD);
+    special_rsp_line[2] = line;
+    special_rsp_delay[2] = 200;
+    if (shape >= 2) begin
+      special_rsp_line[0] = line;
+      special_rsp_delay[0] = 40;
+    end
+    ack_delay_min[2] = shape % 2 == 0 ? 0 : 8;
+    ack_delay_max[2] = ack_delay_min[2];
+    send(2, OP_READ_UNIQUE, line);
+    key = last_key;
+    for (int i = 0; i < 100 && txns[key].beats < 3'd4; i++)
+      tick();
+    if (txns[key].beats != 3'd4 || txns[key].nderr)
+      fail_about(key, "bench: did not get the forwarded line ahead of its own snoop answer");
+
+    // Store, then answer the own snoop with the line
+    stored = golden[line];
+    stored[128 * random_range(0, 3) +: 128] = random_128();
+    golden[line] = stored;
+    pass_back_line(2, txns[key].snoop_entry, line, cycle + 2);
+    wait_done(key, 200);
+    wait_quiet(600);
+    default_behaviour();
+    memory_data = u_memory.peek_data(line_addr[line]);
+    held = memory_data == stored ? "holds the passed line" : "does not hold the passed line";
+    $display("  shape %0d: CompAck at edge %0d, own answer at edge %0d, %0d CompData beats, memory %s", shape,
+             txns[key].done_cycle + 1, snoop_answer_cycle[txns[key].snoop_entry][2], txns[key].beats, held);
+    if (err_protocol)
+      fail_about(key, "raised err_protocol for requester 2's answer to its own snoop with the line it stored to");
+    if (memory_data != stored)
+      fail_about(key, $sformatf("requester 2 passed its stored line back on its own snoop, and memory holds %h, the line was %h",
+                                memory_data, stored));
+
+    // The line comes back from memory
+    if (quiet_now) begin
+      send(1, OP_READ_SHARED, line);
+      wait_done(last_key);
+      wait_quiet();
+    end
+  endtask
+
+  // Requester 1 holds the line dirty, sends its four forwarded beats, sends them once more (inverted
+  // when asked) and only then answers with pass_dirty. Requester 0 must get four CompData beats of
+  // the first copy, and the repeated beats must raise err_protocol.
+  task automatic repeated_forward_beats(input logic [5:0] opcode, input bit inverted);
+    int line;
+    int key;
+    int entry;
+    string repeated;
+    core_reset(reset_length());
+    wait_links();
+    make_line(line);
+    hold(1, line, ST_UD);
+    special_rsp_line[1] = line;
+    special_rsp_delay[1] = 18;
+    send(0, opcode, line);
+    key = last_key;
+    wait_snooped(key, 40);
+    entry = txns[key].snoop_entry;
+    repeat_forward(1, entry, longint'(entries[entry].snoop_cycle) + 6, inverted);
+    wait_done(key, 200);
+    wait_quiet(600);
+    tick(10);
+    repeated = inverted ? "inverted" : "unchanged";
+    $display("  %s, repeat %s: %0d CompData beats, err_protocol %0d", opcode_name(opcode), repeated, txns[key].beats,
+             err_protocol);
+    if (!err_protocol)
+      fail_about(key, "err_protocol stayed low, though requester 1 sent its four forwarded beats twice");
   endtask
 
   task automatic measure_requests(output int figure);
@@ -3451,6 +3783,14 @@ module merced_hn_tb;
     end
     default_behaviour();
     wait_quiet();
+
+    phase("A ReadUnique's requester stores into the forwarded line and passes it back on its own snoop");
+    for (int shape = 0; shape < 4; shape++)
+      own_snoop_pass_back(shape);
+
+    phase("A snooper sends its four forwarded beats twice before its response");
+    for (int round = 0; round < 4; round++)
+      repeated_forward_beats(round % 2 == 0 ? OP_READ_SHARED : OP_READ_UNIQUE, round >= 2);
   endtask
 
   function automatic int count_dbid(ref int keys [$]);
@@ -4527,6 +4867,104 @@ module merced_hn_tb;
     wait_quiet();
   endtask
 
+  // Requester 2 holds line Y dirty and is marked failed. Requester 1's ReadShared of Y is snooped
+  // without it on entry 1, above a read that memory holds, and completes. A ReadNoSnp that memory
+  // holds then takes entry 0, and requester 3 sends ReadUnique of line Z, whose snoop responses
+  // wait 30 cycles. Requester 2 answers the old snoop of Y with pass_dirty and the line, lag
+  // cycles after that snoop. Within the timeout of 64 memory must get Y. Past it the answer is
+  // dropped with err_protocol. Either way Z's read must not get Y's bytes and Z's memory line
+  // keeps its value.
+  task automatic stale_failed_answer(input int lag);
+    int y;
+    int z;
+    int held_line;
+    int later_line;
+    int filler;
+    int reader;
+    int later;
+    int unique_read;
+    int entry;
+    longint snooped;
+    logic [511:0] dirty;
+    logic [511:0] z_before;
+    logic [511:0] memory_data;
+    string outcome;
+    string held;
+    core_reset(reset_length());
+    wait_links();
+    send_config(3, 4, 64);
+    wait_done(last_key);
+    make_line(y);
+    hold(2, y, ST_UD);
+    dirty = golden[y];
+    make_line(z);
+    z_before = u_memory.peek_data(line_addr[z]);
+    mark_failed(2, 1);
+    tick(10);
+
+    // Entry 0 held by a read that memory keeps, so that the snoop of Y takes entry 1
+    make_line(held_line);
+    u_memory.read_latency_line[line_addr[held_line]] = 1000000;
+    send(0, OP_READ_NO_SNP, held_line);
+    filler = last_key;
+    for (int i = 0; i < 100 && u_memory.outstanding_count < 1; i++)
+      tick();
+    send(1, OP_READ_SHARED, y);
+    reader = last_key;
+    wait_snooped(reader, 40);
+    entry = txns[reader].snoop_entry;
+    snooped = longint'(entries[entry].snoop_cycle);
+    u_memory.release_reads(line_addr[held_line]);
+    wait_done(reader, 100);
+    if (!txns[reader].nderr)
+      fail_about(reader, "snooped without failed requester 2, finding no dirty line, did not end with NDERR");
+    wait_done(filler, 100);
+    tick(6);
+
+    // A later read, which memory holds, takes entry 0
+    make_line(later_line);
+    u_memory.read_latency_line[line_addr[later_line]] = 1000000;
+    send(0, OP_READ_NO_SNP, later_line);
+    later = last_key;
+    for (int i = 0; i < 100 && u_memory.outstanding_count < 1; i++)
+      tick();
+
+    while (cycle < snooped + longint'(lag) - 14)
+      tick();
+    for (int p = 0; p < PORTS; p++)
+      if (p != 2) begin
+        special_rsp_line[p] = z;
+        special_rsp_delay[p] = 30;
+      end
+    send(3, OP_READ_UNIQUE, z);
+    unique_read = last_key;
+    wait_snooped(unique_read, 20);
+    if (cycle >= snooped + longint'(lag) - 1)
+      fail_about(unique_read, $sformatf("bench: snooped at edge %0d, after the answer due at edge %0d", cycle,
+                                        snooped + longint'(lag)));
+    queue_failed_answer(2, entry, y, snooped, snooped + longint'(lag));
+    wait_done(unique_read, 300);
+    u_memory.release_reads(line_addr[later_line]);
+    wait_done(later, 300);
+    wait_quiet(600);
+
+    memory_data = u_memory.peek_data(line_addr[y]);
+    outcome = txns[unique_read].nderr ? "NDERR" : "OK";
+    held = memory_data == dirty ? "the dirty line" : "the old line";
+    $display("  answer %0d cycles after the snoop of Y on entry %0d: ReadUnique of Z on entry %0d got %s, Y in memory is %s, err_protocol %0d",
+             lag, entry, txns[unique_read].snoop_entry, outcome, held, err_protocol);
+    if (u_memory.peek_data(line_addr[z]) != z_before)
+      fail_about(unique_read, $sformatf("memory line Z holds %h, it held %h", u_memory.peek_data(line_addr[z]),
+                                        z_before));
+    if (lag < 64 && memory_data != dirty)
+      fail_about(reader, $sformatf("requester 2's dirty line, answered %0d cycles after this snoop on entry %0d and so within the timeout of 64, is lost; memory holds %h",
+                                   lag, entry, memory_data));
+    if (lag >= 64 && !err_protocol)
+      fail_about(reader, $sformatf("requester 2's answer %0d cycles after this snoop on entry %0d, past the timeout of 64, did not raise err_protocol",
+                                   lag, entry));
+    call_model(CALL_CHECK_MEMORY);
+  endtask
+
   // Requester 2 holds the line dirty with its own data, is marked failed and stays silent.
   // Requester 1's WriteUnique of the line must get Comp NDERR in place of DBIDResp and write
   // nothing, and requester 2's WriteBackFull then puts its line in memory. A store that did get
@@ -4647,10 +5085,11 @@ module merced_hn_tb;
       for (int i = 0; i < 200 && !line_free(line); i++)
         tick();
 
-      // Marks as the CleanUniques show them
+      // Marks as the CleanUniques show them. The victim answers every snoop that leaves it out,
+      // because an entry that it leaves unanswered takes nothing from it later.
       for (int p = 0; p < PORTS; p++) begin
         tick(10);
-        carry_on[victim] = p == victim;
+        carry_on[victim] = 1'b1;
         send(p, OP_CLEAN_UNIQUE, shared[p]);
         key = last_key;
         wait_done(key, 300);
@@ -4858,6 +5297,10 @@ module merced_hn_tb;
       decided_unasked_dirty_line(OP_READ_SHARED, lags[i]);
       decided_unasked_dirty_line(OP_READ_UNIQUE, lags[i]);
     end
+
+    phase("A failed requester answers an old snoop after its entry completed, within and past the timeout");
+    stale_failed_answer(54);
+    stale_failed_answer(100);
 
     phase("A WriteUnique snooped without a failed requester that holds the line dirty");
     write_unique_past_failed(OP_WRITE_UNIQUE_FULL);
