@@ -94,3 +94,4 @@ R14-SO,2026-12-29,e828572 (mended RTL),24,"R14's fix round, fill and GDS (10 thr
 F7,2026-12-29,e554c2f (mended RTL; R14's databases to the fix round),24,"second fix round (make fix2, FIX2_OUTPUT_HOLD 0.1 ns) on R14's fix database, six threads, 104 min: 555 hold cells, 5,369 nets rerouted, 58 router markers after the capped passes, 1 antenna net; fill and GDS; signoff run --only slack,electrical,antenna,routing: hold met at every corner with output hold (+0.056 ns), setup -2.237 ns (840 endpoints), slew 3 and capacitance 2 pins, 1 antenna net, 27 router violations with 15 shorts at the macro column's top west corner; not signed off",69442,,-2.237,-369.1,+0.056 (fast),,27 router violations,,R14_mended_rtl.rst
 B24,2026-12-29,4c9f71a,24,"CI (.ci/run) on a clean clone with an empty HOME, beside F7's judging run (6 threads) and F8's second fix round (10 threads): make ci passes in 22 min 59 s; mutants check passes (control survivors 96, 101, 108)",,,,,,,,,
 F8,2026-12-29,546859d (mended RTL; R14's databases to the fix round),24,"second fix round with the clear-and-reroute step (FIX2_CLEAR_ROUNDS 2, FIX2_CLEAR_REACH 5 um) on ten threads, 158 min: repairs as F7, markers 30, 58, then 77 and 102 after the two clear rounds; signoff run --only slack,electrical,antenna,routing: 23 router violations with 9 shorts at the macro column's top west corner, setup -2.235 ns (840 endpoints), hold +0.056 ns, antenna 1 net, slew 3, capacitance 2 pins at slow",,,-2.235,,,,,,R14_mended_rtl.rst
+B25,2026-12-29,70a43d8,24,"CI (.ci/run) on a clean clone with an empty HOME, beside R15's placement (10 threads) and a bench run (4 threads): make ci passes in 20 min 11 s; coverage 100% of lines, 99.53% of branches; mutants 28 of 30 and 16 of 20 (survivors 23, 33; control 96, 100, 103, 109)",,,,,,,,,

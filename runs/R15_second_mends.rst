@@ -1,0 +1,86 @@
+R15: the second mends from synthesis
+====================================
+
+R15 lays out the RTL of commit 4af8197, which mends three defects that the first mends
+(e828572, run R14) left or made. It runs in a checkout of that commit on this machine with an
+empty build folder, except the technology set-up, whose inputs are unchanged and which was
+copied from R14's folder. Every stage from synthesis runs with ``make gds`` on ten threads.
+
+The mends
+---------
+
+Each mend came with a test in the bench that fails on e828572's RTL and passes on 4af8197's.
+The failing lines on e828572's RTL (bench built with a raised error limit, so that the
+``timeout`` run reaches its last phase):
+
+.. code-block:: text
+
+   err_protocol raised without a cause                                              (ordering)
+   CompData beat 0 for ReadUnique from requester 2 ... after its four beats and its CompAck
+                                                                                    (ordering)
+   write-back never issued on AXI; memory holds ..., the line was ...               (ordering)
+   err_protocol not raised in time                                                  (ordering)
+   snoop for line Z takes entry 1 50 cycles after its snoop of line Y, while the entry still
+     waits for an answer from failed requesters 0100 (snoop timeout 64)            (timeout)
+   requester 2's dirty line ... is lost                                              (timeout)
+   ... past the timeout of 64, did not raise err_protocol                           (timeout)
+
+- A read's own requester passing its line back. A requester that answers its own SnpUnique as
+  any other snooper, after the forwarded line reached it and it stored into it, sends
+  ``pass_dirty``, resp I and its line. The entry took that as a second dirty line: its beats
+  either streamed out again as further CompData beats or reached a completed entry and were
+  dropped, so the store was lost. Beats whose ``srcid`` is a ReadShared's or ReadUnique's own
+  requester now go to the entry's inbound slot, which a read does not otherwise use, and never
+  stream out. The entry completes once all four are in and writes that line to memory with every
+  byte, in place of a ReadShared's write-back of the forwarded line.
+- Repeated forwarded beats. A beat was written into any collecting entry whether or not its
+  beat was already in, and the stream path sent it on. The data buffer now drops a beat that its
+  entry already holds (from the forwarder, or of a line passed back) and raises ``err_protocol``.
+- A failed requester's late answer. A snoop is known only by its entry index, so an answer that
+  came after its entry had completed was taken by the index's next snoop. An entry now waits
+  for the answers of the failed requesters that its snoop left out until each has answered or
+  the snoop timeout has passed, using the timeout scan that already times the snoop, and stops
+  counting against its requester's quota once only that wait holds it. A requester whose wait
+  ends unanswered has lapsed on that index: its answers there are dropped with ``err_protocol``
+  until ``rst_core_n``, and later snoops on the index take nothing from it. A beat of a failed
+  requester taken during the wait announces its line, so the rest of that line is still taken
+  after the wait and the entry does not stay blocked.
+
+The interface (sections Transactions, Snoop timeout and Errors), the specification and the
+integration notes give the new rules. The reference model follows them, with three new traces
+that fail on the model before the change (17 traces pass). The forwarded beat's ``srcid`` is
+now read, so the sign-off configuration no longer lists it as an unread input.
+
+Bench, coverage and mutants
+---------------------------
+
+CI rehearsal B25 (``.ci/run`` on a clean clone of 70a43d8, empty HOME) passes in 20 min 11 s:
+bench 16 of 16 items, coverage 100% of lines and 99.53% of branches, mutants 28 of 30 and 16 of
+20 in control. The existing ``failed_entry_sweep`` needed one change of stimulus: its failed
+requester stayed silent on the other requesters' CleanUnique snoops and so lapsed on the entry
+that it later answers on. It now answers them with resp I, and its checks are as before.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 215 s
+   PASS  coverage     3 of 3 items passed, 251 s
+   PASS  mutants      2 of 2 items passed, 753 s
+           note: survivor 23 (all): ... g_entry[18].u_entry.lapsed[0] stuck at 1 ...
+           note: survivor 33 (all): ... g_entry[4].u_entry.left_out[3] stuck at 1 in
+                 '{4{forward_beat}} & left_out' ...
+           note: survivor 100 (control): ... g_entry[5].u_entry.valid stuck at 0 as the
+                 condition of 'end else if (valid) begin', in the logic of ... next_lapsed
+
+Survivors 23 and 100 show that the ``timeout`` run reaches the waits on a few entries only.
+Survivor 33 marks an announced line for a requester that the snoop awaited, and that mark is
+read only with the left-out bit, so by reasoning on the RTL no input can tell it apart. It was
+not proved. ``make formal`` was not run: its mutant places are lines of e828572's tracker entry.
+
+Layout
+------
+
+Synthesis gives 74,382 logic cells and 1,419,669 um2 of cell area, against R14's 69,442 and
+1,358,670 um2. The core keeps the frozen outline (``FROZEN_CORE``). The fix round asks each
+output for 0.1 ns more output hold (``FIX_OUTPUT_HOLD``), the figure that closed output hold in
+sign-off in trial F7 (run record R14), so that its hold cells go in with the round's other
+repairs and its one route.

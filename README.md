@@ -8,19 +8,22 @@ buffer and reaches memory through a 128-bit AXI4 master on its own clock. It is 
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the final layout of run R14, the mended RTL (drawn by `flow/picture.py`, as `make
+The picture is the final layout of run R14, the RTL of commit e828572 (drawn by `flow/picture.py`, as `make
 picture` does). doc/images/routed_r10.png is release 1.0 (run R10), doc/images/routed_e4.png run E4
 and doc/images/placed.png R14's placement. Figures in this file come from the runs named in the
 tables; runs/ has the table of runs and a record of each.
 
 ## Status
 
-**Not signed off.** The last full `signoff run` is R14's (run record R14, section Full sign-off):
-the mended RTL, laid out from synthesis in a clean checkout of commit e828572, whose RTL,
-constraints and sign-off configuration are those of this commit. The flow differs only by the
-optional second fix round of commit e554c2f, which is off by default. It changed flow/fix.tcl,
-whose steps are the same with that round off, but whose content stamp makes `make` run the fix
-round again; that rerun has not been made. It gave SIGNOFF FAIL with 21 checks passing. The
+**Not signed off.** The RTL of this commit carries three mends more than any layout (commit
+4af8197, table below). Run R15 lays it out from synthesis in a checkout of commit 4af8197 (run
+record R15), and it has not been signed off. Its flow asks 0.1 ns more output hold of each output
+in the fix round (`FIX_OUTPUT_HOLD`), and its sign-off configuration no longer lists the forwarded
+beat's `srcid` as an unread input, which the data buffer now reads.
+
+The last full `signoff run` is R14's (run record R14, section Full sign-off): the RTL of commit
+e828572, laid out from synthesis in a clean checkout of that commit, before the three mends. It
+gave SIGNOFF FAIL with 21 checks passing. The
 three failing checks, routing, drc and lvs, failed only because their pending rows had nothing
 under them any more: R14 has 0 router violations, 0 DRC violations and a clean LVS. Those rows are
 removed here, and the checks that stay open are:
@@ -40,9 +43,9 @@ bench, coverage and mutant figures are those of e828572's bench; the present ben
 on every landing (run B23: coverage 100% of lines and 99.52% of branches, mutants 30 of 30 and 17
 of 20).
 
-**RTL frozen at commit 801e459 and mended at commit e828572** for five defects found by
-driving the pins, each with a test that fails on the frozen RTL and passes on the mended one
-(specification, section RTL freeze):
+**RTL frozen at commit 801e459 and mended at commits e828572 and 4af8197** for eight defects
+found by driving the pins, each with a test that fails on the RTL before its mend and passes
+after it (specification, section RTL freeze). The last three came from the first mends:
 
 | Defect | Mend | Test |
 |---|---|---|
@@ -51,11 +54,16 @@ driving the pins, each with a test that fails on the frozen RTL and passes on th
 | 256 outstanding RetryAcks wrapped the 8-bit count and were never granted | the count holds 0 to 4,096 | `retry`, 256 and 300 retried reads at quota 1 |
 | A failed requester's dirty line, forwarded to a later snoop, was lost | a failed requester's answers are taken until the entry completes | `timeout`, six orders and two late answers |
 | A failed requester upgraded a stale copy and wrote it over another requester's store | its ReadShared, ReadUnique and CleanUnique, and a WriteUnique that finds no dirty line without it, complete with NDERR | `timeout`, the stale CleanUnique and both WriteUniques |
+| A ReadUnique's requester that passed its forwarded line back on its own snoop lost its store and got a fifth CompData beat (4af8197) | beats whose `srcid` is a read's own requester go to the entry's inbound slot, never to the requester, and are written to memory | `ordering`, CompAck before and after the answer, with and without another response outstanding |
+| A snooper that sent its four beats twice gave the requester eight more CompData beats without `err_protocol` (4af8197) | a forwarded beat that its entry already holds is dropped with `err_protocol` | `ordering`, ReadShared and ReadUnique, repeats equal and inverted |
+| A failed requester's answer after its entry completed was taken for the index's next snoop, which gave another line's bytes to a healthy requester (4af8197) | the entry waits for a failed requester's answer until the snoop timeout; an index whose wait ended unanswered drops that requester's answers with `err_protocol` until `rst_core_n` | `timeout`, the answer 54 cycles after the snoop (in time, written to memory) and 100 cycles after (dropped) |
 
-The mended RTL synthesizes to 69,442 logic cells and 1,358,670 um2 (run R14). The die keeps the
-frozen outline of 1,814 by 2,540 um, because the outline is a sign-off goal, so the planned
-utilization is 56.3%. Release 1.0 and every layout before R14 are of the frozen RTL and carry
-the five defects.
+The RTL of e828572 synthesizes to 69,442 logic cells and 1,358,670 um2 (run R14), that of
+4af8197 to 74,382 logic cells and 1,419,669 um2 (run R15's synthesis): each tracker entry keeps
+the passed-back line's beats, the failed requesters' waits and lapses, and the data buffer checks
+each forwarded beat's sender and beat against its entry. The die keeps the frozen outline of
+1,814 by 2,540 um, because the outline is a sign-off goal. Release 1.0 and every layout before
+R14 are of the frozen RTL and carry the first five defects; R14 carries the last three.
 
 Trial F7 (run record R14) ran a second fix round on R14 that asks each output for 0.1 ns more
 hold. `signoff run --only slack,electrical,antenna,routing` on it found hold met at every corner,
@@ -79,9 +87,9 @@ and from commit 9dc4577 the fix round is part of the default flow.
 |---|---|
 | Specification, interface, integration notes, review table | written (doc/); crossings and allowed ports documented |
 | Murphi models | pass with every fix and the failed-requester rule of the mends; each fix switched off gives its counterexample (`make model`); the message model leaves the early forwarded beats to the reference model |
-| Reference model | `python3 model/hn_ref.py --selftest`: 14 traces pass, each mutated trace fails |
-| RTL | frozen at 801e459 and mended at e828572 for five defects; every unit at full size; 69,442 logic cells at `TRACKER_DEPTH` = 24 (R14), the corrected planned size with the mends (specification, section Sizes); `rtl`, `equiv`, `structure` and `crossings` pass on R14 |
-| Testbench | twelve runs, all pass on the mended RTL, with a test of each mend that fails on the frozen RTL; coverage 100% of lines and 99.52% of branches, mutants 30 of 30 and 17 of 20 in control (CI run B23 on c1eb073), survivors 96, 101 and 108 (Open items); gate-level simulation passes on R14's final netlist (24 of 24 items) |
+| Reference model | `python3 model/hn_ref.py --selftest`: 17 traces pass, each mutated trace fails; the three new traces fail on the model before the mends |
+| RTL | frozen at 801e459 and mended at e828572 and 4af8197 for eight defects; every unit at full size; 74,382 logic cells at `TRACKER_DEPTH` = 24 (R15's synthesis); `rtl`, `equiv`, `structure` and `crossings` pass on R14, of e828572's RTL, and have not run on 4af8197's |
+| Testbench | twelve runs, all pass on the RTL of 4af8197, with a test of each mend that fails on the RTL before it; coverage 100% of lines and 99.53% of branches, mutants 28 of 30 and 16 of 20 in control (CI rehearsal B25 on 70a43d8), survivors listed under Open items; gate-level simulation passed on R14's final netlist (24 of 24 items) and has not run on 4af8197's |
 | Constraints | `func` and `shift`; sdc, constrained and exceptions pass on R14 |
 | Placement | setup -0.76 ns at slow (R14) |
 | Clock tree, routing, GDS | R14: overflow 101 at the routing stage, 0 router markers after the ECO stage and the fix round, 5 antenna nets; the hand-off views come from R14 (`make views`) |
@@ -154,23 +162,23 @@ judges it.
   58 to 102, and sign-off counted 23 router violations with 9 shorts in the same corner (run
   record R14), so the second round stays off.
 - `lemma-pick` of `make formal` (the read-out's general pick holds an entry only while it is
-  ready to send) fails a bounded check at step 16 on the reduced proof model of the mended RTL.
-  The trace needs a snooper that breaks the interface: it forwards one line as eight beats (dataid
-  0 to 3 twice), the first before the snoop was sampled. With legal inputs it is not reached,
-  and with each beat written at most once assumed, the bounded check passes to depth 40 (PDR
-  still undecided at 2,100 s). But the mended RTL takes such repeated beats without
-  `err_protocol`: a scratch bench on the pins gave the requester 12 CompData beats for one line,
-  and with the responses 13 cycles late it tripped the RTL's own assertion in `hn_rsp.sv` and sent
-  a beat for an entry that had retired. Before the mend the fourth beat closed the collection.
-  Dropping a forwarded beat whose bit is already set, with `err_protocol`, is the fix for the next
-  RTL change (run record R14).
-- Failed requesters (interface, section Snoop timeout): a snoop is known only by its entry index,
-  so a failed requester's answer that comes after the entry has completed is dropped with
-  `err_protocol`, and its dirty line is lost, or, when the entry already holds a new transaction
-  snooped without that requester, taken as that transaction's answer, which can write its line to
-  memory under the wrong address. A failed requester must answer a snoop before the entry that sent
-  it completes. After a failure, reads and WriteUniques that find no dirty line complete with
-  NDERR until `rst_core_n`, as the integration notes advise.
+  ready to send) failed a bounded check at step 16 on the reduced proof model of e828572's RTL.
+  The trace needs a snooper that forwards one line as eight beats, which that RTL took without
+  `err_protocol` (a scratch bench gave the requester 12 CompData beats for one line). Commit
+  4af8197 drops a repeated beat with `err_protocol`. `make formal` has not run on that RTL, and its
+  mutant places name lines of e828572's `hn_tracker_entry.sv`, so it fails until they are moved to
+  the present mutant set (run record R15).
+- Failed requesters (interface, section Snoop timeout): an entry whose snoop left out a failed
+  requester is held until that requester answers or the snoop timeout passes, so after a failure
+  each coherent transaction can hold its entry that long. An answer that comes later is dropped
+  with `err_protocol` and its dirty line is lost, and from then on that requester is not heard on
+  that entry index until `rst_core_n`, because the home node cannot tell which snoop a late answer
+  is for. After a failure, reads and WriteUniques that find no dirty line complete with NDERR
+  until `rst_core_n`, as the integration notes advise.
+- Passed-back lines: a read's own requester that passes its line back after the entry has
+  collected its responses has its beats dropped with `err_protocol`, and a line passed back when
+  none was forwarded (an illegal answer) is written to memory while the read completes with
+  NDERR. Neither case is in the bench, and the bench runs at `TRACKER_DEPTH` = 24 only.
 - Forwarded beats under contention: a beat that loses its cycle to the W stream or to a missing
   `txdat` credit sends the rest of its line through the general pick, which leaves out the entry
   it picked last, so that line gets a beat every other cycle. The bound of 6 cycles holds without
@@ -239,9 +247,20 @@ judges it.
 - Size: 68,074 logic cells at `TRACKER_DEPTH` = 24 are the corrected planned size, because each
   tracker entry decodes the shared event buses itself (specification, section Sizes). The locked
   outline goal holds the die to at most 4,620,000 um2.
-- Mutants: on the mended RTL 30 of 30 and 17 of 20 in control against bars of 26 and 14 (CI run
-  B23; the frozen RTL had the same in B14). The mends first left 14, 91 and 94 as
-  survivors, and the `retry` and `timeout` runs now catch them.
+- Mutants: on the RTL of 4af8197 28 of 30 and 16 of 20 in control against bars of 26 and 14 (CI
+  rehearsal B25 on 70a43d8). The mutant check draws its set from the RTL, so the numbers below
+  are of that set, and the last paragraphs keep those of e828572's set (30 of 30 and 17 of 20 in
+  CI run B23).
+  - Survivors 23 (requester 0 taken as lapsed on entry 18 from the start) and 100 (entry 5 never
+    marks a requester lapsed) live because the `timeout` run reaches the failed-requester waits
+    on a few entries only. A sweep over every entry and requester is the better test they need.
+  - Survivor 33 sets the mark of a failed requester's announced line for a requester that the
+    snoop awaited. The mark is read only together with the requester's left-out bit, so no input
+    at the pins can tell it apart, by reasoning on the RTL. No proof of it was made.
+  - Survivors 103 and 109 change what e828572's 101 and 108 changed, by the mutant check's
+    descriptions, at their new lines, and 96 keeps its number.
+  - With e828572's set, the mends first left 14, 91 and 94 as survivors, and the `retry` and
+    `timeout` runs catch them.
   - The `errors` run sends a BRESP without a write to every entry that waits for write data. The
     interface gives the outcome of that, and the run catches 105.
   - `make formal` runs outside CI. 101 and 108 are the frozen RTL's 98 and 100, which it proved
@@ -282,6 +301,8 @@ judges it.
     low for one cycle after its busy flags clear (run record B14).
   - The mends of e828572 leave it as it is, so it stays listed.
 - CI timings, against the 20-minute aim:
+  - B25 (commit 70a43d8, rehearsal on a clean clone): 20 min 11 s, beside R15's placement on ten
+    threads and a bench run on four.
   - B24 (commit 4c9f71a): 22 min 59 s, beside trial F7's judging run on six threads and trial F8's
     second fix round on ten.
   - B23 (commit c1eb073): 23 min 42 s, beside R14's detailed route on ten threads, trial PB on
