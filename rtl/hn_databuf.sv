@@ -67,7 +67,7 @@ module hn_databuf
   output logic [5:0]                          written_index,
   output logic [1:0]                          written_dataid,
   output logic [3:0]                          written_beat,
-  output logic [1:0]                          written_source,
+  output logic [3:0]                          written_source,
   output logic                                written_error,
   output logic                                written_dirty,
   output logic                                staged_memory,
@@ -152,7 +152,7 @@ module hn_databuf
   // Write stage
   logic                   stage_valid;
   logic [1:0]             stage_port;
-  logic [1:0]             stage_source;
+  logic [3:0]             stage_source;
   logic [5:0]             stage_index;
   logic [1:0]             stage_dataid;
   logic [3:0]             stage_beat;
@@ -342,7 +342,7 @@ module hn_databuf
       stage_dirty <= 1'b0;
     end else begin
       stage_port <= load_port;
-      stage_source <= forward_source;
+      stage_source <= 4'b0001 << forward_source;
       stage_index <= load_index;
       stage_dataid <= load_dataid;
       stage_beat <= load_beat;
@@ -415,18 +415,28 @@ module hn_databuf
   end
 
   // The staged entry again, one vector for each source and cleared when no beat is staged, so
-  // that an entry's strobe needs neither the stage valid nor the source
+  // that an entry's strobe needs neither the stage valid nor the source. A read's own requester
+  // that forwards passes its line back; that is told apart in the choice cycle, because the
+  // sender's compare would otherwise lie on the stream path.
   logic [DEPTH-1:0] forward_staged;
+  logic [DEPTH-1:0] return_staged;
   logic [DEPTH-1:0] memory_staged;
   logic [DEPTH-1:0] port_staged;
+  logic [DEPTH-1:0] from_requester;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_from_requester
+    assign from_requester[e] = (forward_slot[e] == SLOT_OUTBOUND) && (entry_requester[e] == forward_source);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       forward_staged <= '0;
+      return_staged <= '0;
       memory_staged <= '0;
       port_staged <= '0;
     end else begin
-      forward_staged <= forward_entry & {DEPTH{forward_take}};
+      forward_staged <= forward_entry & ~from_requester & {DEPTH{forward_take}};
+      return_staged <= forward_entry & from_requester & {DEPTH{forward_take}};
       memory_staged <= memory_entry & {DEPTH{memory_take}};
       port_staged <= load_port_entry;
     end
@@ -449,14 +459,10 @@ module hn_databuf
   assign stage_port_beat = |stage_pick[5:2];
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_check
-    logic passed_back;
-    logic repeated;
-
-    assign passed_back = (forward_slot[e] == SLOT_OUTBOUND) && (entry_requester[e] == stage_source);
-    assign repeated = ((passed_back ? return_have[e] : forward_have[e]) & stage_beat) != '0;
-    assign written_forward[e] = forward_staged[e] && !passed_back && forward_from[e][stage_source] && !repeated;
-    assign written_return[e] = forward_staged[e] && passed_back && return_open[e] && !repeated;
-    assign stage_outbound[e] = forward_staged[e] && forward_slot[e] && !passed_back;
+    assign written_forward[e] = forward_staged[e] && ((forward_from[e] & stage_source) != '0)
+                             && ((forward_have[e] & stage_beat) == '0);
+    assign written_return[e] = return_staged[e] && return_open[e] && ((return_have[e] & stage_beat) == '0);
+    assign stage_outbound[e] = forward_staged[e] && forward_slot[e];
     assign written_memory[e] = memory_staged[e] && read_outstanding[e] && memory_up;
     assign written_port[e] = port_staged[e] && expects_data[e]
                           && (entry_requester[e] == stage_port) && ((in_valid[e] & port_beat_staged) == '0);

@@ -92,7 +92,7 @@ module hn_tracker
   input  logic [TRACKER_DEPTH-1:0]           written_memory,
   input  logic [TRACKER_DEPTH-1:0]           written_port,
   input  logic [3:0]                         written_beat,
-  input  logic [1:0]                         written_source,
+  input  logic [3:0]                         written_source,
   input  logic                               written_error,
   input  logic                               written_dirty,
 

@@ -40,7 +40,7 @@ module hn_tracker_entry
   input  logic [3:0]  failed_dirty,
   input  logic        forward_beat,
   input  logic [3:0]  forward_beat_id,
-  input  logic [1:0]  forward_source,
+  input  logic [3:0]  forward_source,
   input  logic        return_beat,
   input  logic [16:0] snoop_now,
   input  logic        timeout_expired,
@@ -480,7 +480,7 @@ module hn_tracker_entry
         next_failed_wait = next_failed_wait & ~failed_answer;
       end
 
-      next_failed_passed = failed_passed | failed_dirty | ({4{forward_beat}} & left_out & (4'b0001 << forward_source));
+      next_failed_passed = failed_passed | failed_dirty | ({4{forward_beat}} & left_out & forward_source);
 
       if (window_close) begin
         next_lapsed = lapsed | (failed_wait & ~failed_answer);

@@ -477,7 +477,7 @@ module merced_hn
   logic [5:0]                  written_index;
   logic [1:0]                  written_dataid;
   logic [3:0]                  written_beat;
-  logic [1:0]                  written_source;
+  logic [3:0]                  written_source;
   logic                        written_error;
   logic                        written_dirty;
   logic                        staged_memory;
