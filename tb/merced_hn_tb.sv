@@ -5145,6 +5145,172 @@ module merced_hn_tb;
     wait_links();
   endtask
 
+  // On every entry, each requester in turn is marked failed by a timeout on that entry, holds two
+  // lines dirty and answers two reads of them that are snooped without it. The first answer comes
+  // after the entry has otherwise completed and within the timeout, so memory must get that line
+  // and no err_protocol rises. The second comes past the timeout, while the entry's next snoop,
+  // of a line that another requester holds dirty, waits for its answers. It must be dropped with
+  // err_protocol, and that read must get its own line. Reads of held memory fill the entries below.
+  task automatic failed_answer_sweep();
+    localparam int TIMEOUT = 40;
+    int filler_lines [TRACKER_DEPTH];
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      make_line(filler_lines[i]);
+      u_memory.read_latency_line[line_addr[filler_lines[i]]] = 1000000;
+    end
+
+    for (int k = 0; k < TRACKER_DEPTH; k++)
+      for (int victim = 0; victim < PORTS; victim++) begin
+        int fillers [$];
+        int reader;
+        int holder;
+        int next_reader;
+        int mark_line;
+        int taken_line;
+        int dropped_line;
+        int next_line;
+        int key;
+        int next_key;
+        int entry;
+        longint snooped;
+        longint answer;
+        logic [5:0] opcode;
+        logic [5:0] next_opcode;
+        logic [511:0] taken_dirty;
+        logic [511:0] dropped_before;
+        logic [511:0] next_dirty;
+        logic [511:0] next_before;
+        logic [511:0] memory_data;
+        reader = (victim + 1) % PORTS;
+        holder = (victim + 2) % PORTS;
+        next_reader = (victim + 3) % PORTS;
+        opcode = (k + victim) % 2 == 0 ? OP_READ_SHARED : OP_READ_UNIQUE;
+        next_opcode = (k + victim) % 2 == 0 ? OP_READ_UNIQUE : OP_READ_SHARED;
+        core_reset(reset_length());
+        wait_links();
+        for (int p = 0; p < PORTS; p++)
+          send_config(3, p, TRACKER_DEPTH);
+        send_config(3, 4, TIMEOUT);
+        wait_done(last_key);
+
+        // Lines
+        make_line(mark_line);
+        make_line(taken_line);
+        hold(victim, taken_line, ST_UD);
+        taken_dirty = golden[taken_line];
+        make_line(dropped_line);
+        hold(victim, dropped_line, ST_UD);
+        dropped_before = u_memory.peek_data(line_addr[dropped_line]);
+        make_line(next_line);
+        hold(holder, next_line, ST_UD);
+        next_dirty = golden[next_line];
+        next_before = u_memory.peek_data(line_addr[next_line]);
+
+        // Entries below k
+        for (int i = 0; i < k; i++) begin
+          send(i % PORTS, OP_READ_NO_SNP, filler_lines[i]);
+          fillers.push_back(last_key);
+        end
+        for (int i = 0; i < 200 && u_memory.outstanding_count < k; i++)
+          tick();
+        if (u_memory.outstanding_count != k)
+          fail($sformatf("bench: memory holds %0d reads below entry %0d", u_memory.outstanding_count, k));
+
+        // Timeout on entry k behind the victim alone
+        special_rsp_line[victim] = mark_line;
+        special_rsp_delay[victim] = TIMEOUT + 24;
+        send(reader, OP_READ_UNIQUE, mark_line);
+        key = last_key;
+        wait_done(key, 300);
+        if (txns[key].entry != k)
+          fail_about(key, $sformatf("bench: took entry %0d, not %0d", txns[key].entry, k));
+        if (!txns[key].nderr || !failed[victim])
+          fail_about(key, $sformatf("did not time out behind requester %0d on entry %0d", victim, k));
+        for (int i = 0; i < 200 && (!line_free(mark_line) || entries[k].busy); i++)
+          tick();
+        tick(4);
+
+        // Answer within the timeout, after the entry has otherwise completed
+        send(reader, opcode, taken_line);
+        key = last_key;
+        wait_snooped(key, 40);
+        entry = txns[key].snoop_entry;
+        snooped = longint'(entries[entry].snoop_cycle);
+        wait_done(key, 100);
+        if (entry != k)
+          fail_about(key, $sformatf("bench: snooped on entry %0d, not %0d", entry, k));
+        if (!txns[key].nderr)
+          fail_about(key, $sformatf("snooped without failed requester %0d, finding no dirty line, did not end with NDERR",
+                                    victim));
+        tick(4);
+        answer = cycle + 1;
+        if (answer + 4 >= snooped + TIMEOUT)
+          fail_about(key, $sformatf("bench: requester %0d's answer at edge %0d comes too late for the timeout of the snoop at edge %0d",
+                                    victim, answer, snooped));
+        queue_failed_answer(victim, entry, taken_line, snooped, answer);
+        for (int i = 0; i < 300 && (!line_free(taken_line) || entries[k].busy); i++)
+          tick();
+        memory_data = u_memory.peek_data(line_addr[taken_line]);
+        if (err_protocol)
+          fail_about(key, $sformatf("raised err_protocol for failed requester %0d's pass_dirty on entry %0d, %0d cycles after the snoop and so within the timeout of %0d",
+                                    victim, k, answer - snooped, TIMEOUT));
+        if (memory_data != taken_dirty)
+          fail_about(key, $sformatf("failed requester %0d's dirty line, answered on entry %0d %0d cycles after the snoop and so within the timeout of %0d, is lost; memory holds %h",
+                                    victim, k, answer - snooped, TIMEOUT, memory_data));
+        tick(4);
+
+        // Answer past the timeout, while the entry's next snoop waits for its answers
+        send(reader, opcode, dropped_line);
+        key = last_key;
+        wait_snooped(key, 40);
+        entry = txns[key].snoop_entry;
+        snooped = longint'(entries[entry].snoop_cycle);
+        wait_done(key, 100);
+        if (entry != k)
+          fail_about(key, $sformatf("bench: snooped on entry %0d, not %0d", entry, k));
+        while (cycle < snooped + longint'(TIMEOUT + TRACKER_DEPTH / 2 + 6))
+          tick();
+        for (int p = 0; p < PORTS; p++)
+          if (p != victim) begin
+            special_rsp_line[p] = next_line;
+            special_rsp_delay[p] = 30;
+          end
+        special_fwd_delay[holder] = 30;
+        send(next_reader, next_opcode, next_line);
+        next_key = last_key;
+        wait_snooped(next_key, 20);
+        if (txns[next_key].snoop_entry != k)
+          fail_about(next_key, $sformatf("bench: snooped on entry %0d, not %0d", txns[next_key].snoop_entry, k));
+        answer = cycle + 3;
+        queue_failed_answer(victim, k, dropped_line, snooped, answer);
+        wait_done(next_key, 300);
+        for (int i = 0; i < 300 && (!line_free(next_line) || entries[k].busy); i++)
+          tick();
+        if (!err_protocol)
+          fail_about(key, $sformatf("failed requester %0d's answer on entry %0d, %0d cycles after the snoop and so past the timeout of %0d, did not raise err_protocol",
+                                    victim, k, answer - snooped, TIMEOUT));
+        if (txns[next_key].nderr || txns[next_key].beats != 3'd4)
+          fail_about(next_key, $sformatf("did not get requester %0d's dirty line with OK on entry %0d, after failed requester %0d's stale answer there",
+                                         holder, k, victim));
+        memory_data = u_memory.peek_data(line_addr[next_line]);
+        if (memory_data != (next_opcode == OP_READ_SHARED ? next_dirty : next_before))
+          fail_about(next_key, $sformatf("memory line holds %h after failed requester %0d's stale answer on entry %0d; it must hold %h",
+                                         memory_data, victim, k, next_opcode == OP_READ_SHARED ? next_dirty : next_before));
+        memory_data = u_memory.peek_data(line_addr[dropped_line]);
+        if (memory_data != dropped_before)
+          fail_about(key, $sformatf("memory took failed requester %0d's line, answered on entry %0d past the timeout; memory holds %h, it held %h",
+                                    victim, k, memory_data, dropped_before));
+
+        foreach (fillers[i])
+          u_memory.release_reads(line_addr[filler_lines[i]]);
+        wait_all(fillers, 300);
+        wait_quiet(600);
+        call_model(CALL_CHECK_MEMORY);
+      end
+    core_reset(reset_length());
+    wait_links();
+  endtask
+
   task automatic test_timeout();
     int keys [$];
     int lags [2] = '{7, 20};
@@ -5310,6 +5476,9 @@ module merced_hn_tb;
 
     phase("On every entry, only the requester that missed the timeout is marked, and its early pass_dirty forwards the line");
     failed_entry_sweep();
+
+    phase("On every entry and for every requester as the failed one, an answer within the timeout is taken and one past it is dropped");
+    failed_answer_sweep();
 
     phase("A timed-out read's quota release and another read's retirement in one cycle");
     release_pair_sweep();
