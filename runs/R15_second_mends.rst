@@ -1,8 +1,9 @@
 R15: the second mends from synthesis
 ====================================
 
-R15 lays out the RTL of commit 4af8197, which mends three defects that the first mends
-(e828572, run R14) left or made. It runs in a checkout of that commit on this machine with an
+R15 lays out the RTL that mends three defects which the first mends (e828572, run R14) left or
+made: commit 4af8197, with the data buffer's check of a beat's sender moved to the choice cycle
+at commit 81cc401 (section Layout). It runs in a checkout of 81cc401 on this machine with an
 empty build folder, except the technology set-up, whose inputs are unchanged and which was
 copied from R14's folder. Every stage from synthesis runs with ``make gds`` on ten threads.
 
@@ -79,8 +80,25 @@ not proved. ``make formal`` was not run: its mutant places are lines of e828572'
 Layout
 ------
 
-Synthesis gives 74,382 logic cells and 1,419,669 um2 of cell area, against R14's 69,442 and
-1,358,670 um2. The core keeps the frozen outline (``FROZEN_CORE``). The fix round asks each
+A first start from 4af8197 was stopped after placement. Synthesis gave 74,382 logic cells and
+1,419,669 um2 (R14: 69,442 and 1,358,670), and placement ended at -1.38 ns (TNS -255 ns, R14:
+-0.76 ns). Every one of the ten worst setup paths of ``reports/place_setup_paths.txt`` started at
+``u_databuf.stage_source[0]``, the staged sender of a forwarded beat: its compare with each
+entry's requester and its select of each entry's accepted senders lay in front of the stream
+path, the entries' ``done`` and the read command.
+
+.. code-block:: text
+
+   u_tracker.g_entry[0].u_entry.done$_DFF_PN0_/D     6.86    8.89   -2.04 (VIOLATED)
+   u_rsp.stage_tag[109]$_DFF_PN0_/D                  6.92    8.34   -1.42 (VIOLATED)
+   u_databuf.command_to[1]$_DFF_PN0_/D               6.93    8.28   -1.35 (VIOLATED)
+   u_rsp.general_index[3]$_DFFE_PN0N_/D              6.88    8.20   -1.32 (VIOLATED)
+
+Commit 81cc401 tells a read's own requester's beats apart in the choice cycle, where the sender
+comes from the queue head's register, and keeps them in a staged vector of their own. The sender
+is staged one-hot, so the check in the stage cycle is an AND-OR of flops. The bench passes 16 of
+16 items on it. Synthesis of 81cc401 gives 74,048 logic cells and 1,419,984 um2, and R15 started
+again from it. The core keeps the frozen outline (``FROZEN_CORE``). The fix round asks each
 output for 0.1 ns more output hold (``FIX_OUTPUT_HOLD``), the figure that closed output hold in
 sign-off in trial F7 (run record R14), so that its hold cells go in with the round's other
 repairs and its one route.

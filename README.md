@@ -16,8 +16,9 @@ tables; runs/ has the table of runs and a record of each.
 ## Status
 
 **Not signed off.** The RTL of this commit carries three mends more than any layout (commit
-4af8197, table below). Run R15 lays it out from synthesis in a checkout of commit 4af8197 (run
-record R15), and it has not been signed off. Its flow asks 0.1 ns more output hold of each output
+4af8197, table below, with the data buffer's check of a forwarded beat's sender moved to the
+choice cycle at commit 81cc401 for timing). Run R15 lays it out from synthesis in a checkout of
+commit 81cc401 (run record R15), and it has not been signed off. Its flow asks 0.1 ns more output hold of each output
 in the fix round (`FIX_OUTPUT_HOLD`), and its sign-off configuration no longer lists the forwarded
 beat's `srcid` as an unread input, which the data buffer now reads.
 
@@ -59,7 +60,7 @@ after it (specification, section RTL freeze). The last three came from the first
 | A failed requester's answer after its entry completed was taken for the index's next snoop, which gave another line's bytes to a healthy requester (4af8197) | the entry waits for a failed requester's answer until the snoop timeout; an index whose wait ended unanswered drops that requester's answers with `err_protocol` until `rst_core_n` | `timeout`, the answer 54 cycles after the snoop (in time, written to memory) and 100 cycles after (dropped) |
 
 The RTL of e828572 synthesizes to 69,442 logic cells and 1,358,670 um2 (run R14), that of
-4af8197 to 74,382 logic cells and 1,419,669 um2 (run R15's synthesis): each tracker entry keeps
+81cc401 to 74,048 logic cells and 1,419,984 um2 (run R15's synthesis): each tracker entry keeps
 the passed-back line's beats, the failed requesters' waits and lapses, and the data buffer checks
 each forwarded beat's sender and beat against its entry. The die keeps the frozen outline of
 1,814 by 2,540 um, because the outline is a sign-off goal. Release 1.0 and every layout before
@@ -88,8 +89,8 @@ and from commit 9dc4577 the fix round is part of the default flow.
 | Specification, interface, integration notes, review table | written (doc/); crossings and allowed ports documented |
 | Murphi models | pass with every fix and the failed-requester rule of the mends; each fix switched off gives its counterexample (`make model`); the message model leaves the early forwarded beats to the reference model |
 | Reference model | `python3 model/hn_ref.py --selftest`: 17 traces pass, each mutated trace fails; the three new traces fail on the model before the mends |
-| RTL | frozen at 801e459 and mended at e828572 and 4af8197 for eight defects; every unit at full size; 74,382 logic cells at `TRACKER_DEPTH` = 24 (R15's synthesis); `rtl`, `equiv`, `structure` and `crossings` pass on R14, of e828572's RTL, and have not run on 4af8197's |
-| Testbench | twelve runs, all pass on the RTL of 4af8197, with a test of each mend that fails on the RTL before it; coverage 100% of lines and 99.53% of branches, mutants 28 of 30 and 16 of 20 in control (CI rehearsal B25 on 70a43d8), survivors listed under Open items; gate-level simulation passed on R14's final netlist (24 of 24 items) and has not run on 4af8197's |
+| RTL | frozen at 801e459 and mended at e828572 and 4af8197 for eight defects; every unit at full size; 74,048 logic cells at `TRACKER_DEPTH` = 24 (R15's synthesis of 81cc401); `rtl`, `equiv`, `structure` and `crossings` pass on R14, of e828572's RTL, and have not run on the present RTL |
+| Testbench | twelve runs, all pass on the present RTL, with a test of each mend that fails on the RTL before it; coverage 100% of lines and 99.53% of branches, mutants 28 of 30 and 16 of 20 in control (CI rehearsal B25 on 70a43d8), survivors listed under Open items; gate-level simulation passed on R14's final netlist (24 of 24 items) and has not run on 4af8197's |
 | Constraints | `func` and `shift`; sdc, constrained and exceptions pass on R14 |
 | Placement | setup -0.76 ns at slow (R14) |
 | Clock tree, routing, GDS | R14: overflow 101 at the routing stage, 0 router markers after the ECO stage and the fix round, 5 antenna nets; the hand-off views come from R14 (`make views`) |
