@@ -72,10 +72,25 @@ that it later answers on. It now answers them with resp I, and its checks are as
            note: survivor 100 (control): ... g_entry[5].u_entry.valid stuck at 0 as the
                  condition of 'end else if (valid) begin', in the logic of ... next_lapsed
 
-Survivors 23 and 100 show that the ``timeout`` run reaches the waits on a few entries only.
+Survivors 23 and 100 showed that the ``timeout`` run reached the waits on a few entries only.
 Survivor 33 marks an announced line for a requester that the snoop awaited, and that mark is
 read only with the left-out bit, so by reasoning on the RTL no input can tell it apart. It was
-not proved. ``make formal`` was not run: its mutant places are lines of e828572's tracker entry.
+not proved. The ``timeout`` run then got a sweep over every entry and every requester as the
+failed one, an answer within the timeout and one past it (``failed_answer_sweep``). On the
+bench with each survivor's change made by hand it fails:
+
+.. code-block:: text
+
+   ... raised err_protocol for failed requester 0's pass_dirty on entry 18, 20 cycles after
+     the snoop and so within the timeout of 40                                   (survivor 23)
+   CompData beat 0 for ReadShared from requester 3 ... has data d4fc2b33..., expected
+     d23083e8...                                                                (survivor 100)
+
+CI rehearsal B26 on 3e7c0d1, with that sweep and the RTL of 81cc401, passes in 25 min 5 s
+(beside R15 and ``make formal``): bench 16 of 16, coverage 100% and 99.53%, mutants 29 of 30 and
+17 of 20. The mutant set is drawn again from the changed RTL. Its survivors are 32 (all: entry 21
+never takes a passed-back line, which the ``ordering`` run reaches on a few entries only), 96,
+103 and 110 (control, the same changes as e828572's 96, 101 and 108).
 
 Layout
 ------
