@@ -256,7 +256,8 @@ judges it.
     on one entry from the start, and an entry that never marks one lapsed) lived because the
     `timeout` run reached the failed-requester waits on a few entries only. Its sweep over every
     entry and every requester as the failed one catches both (each seen to fail on the bench
-    with the change made by hand), and neither survives in B26.
+    with the change made by hand). B26's set, drawn again from the changed RTL, leaves no
+    survivor in those waits.
   - Survivor 32 (all) never takes a passed-back line on entry 21. The `ordering` run passes lines
     back on a few entries only, and a sweep over every entry is the better test it needs.
   - Survivors 103 and 110 change what e828572's 101 and 108 changed, by the mutant check's
@@ -266,7 +267,7 @@ judges it.
   - The `errors` run sends a BRESP without a write to every entry that waits for write data. The
     interface gives the outcome of that, and the run catches 105.
   - `make formal` runs outside CI. 101 and 108 are the frozen RTL's 98 and 100, which it proved
-    equivalent at the pins (108 in functional mode) in 46 minutes. On the mended RTL it proves
+    equivalent at the pins (108 in functional mode) in 46 minutes. On e828572's RTL it proves
     101 (231 s), but the lemma that the proof of 108 assumes (`lemma-pick`, the read-out's pick
     holds an entry only while it is ready to send) was undecided after its 2,400 s, so 108 is
     not decided and `make formal` fails (run record R14). The mends changed the entry's
