@@ -1131,7 +1131,9 @@ until every snoop response was in, the ``err_axi`` bound for a failing R beat,
 the width of the RetryAck count, and two in the handling of failed requesters
 (design review, C7 and C8). Three more followed from those mends: a read's own
 requester passing its forwarded line back, a snooper repeating its beats, and
-a failed requester's answer taken for the next snoop of the same index. The mended RTL synthesizes to 69,442 logic cells
+a failed requester's answer taken for the next snoop of the same index. With
+them the RTL synthesizes to 74,048 logic cells and 1,419,984 um2 (run R15), and
+the core still keeps the frozen outline, at a planned utilization of 58.2%. The mended RTL synthesizes to 69,442 logic cells
 and 1,358,670 um2 of cell area (run R14). Sized from that area the die would
 grow to 4,637,258 um2, over the sign-off goal of 4,620,000 um2, so the core
 keeps the frozen outline (``FROZEN_CORE``) and the planned utilization rises
