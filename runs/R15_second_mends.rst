@@ -92,6 +92,25 @@ CI rehearsal B26 on 3e7c0d1, with that sweep and the RTL of 81cc401, passes in 2
 never takes a passed-back line, which the ``ordering`` run reaches on a few entries only), 96,
 103 and 110 (control, the same changes as e828572's 96, 101 and 108).
 
+Equivalence proofs
+------------------
+
+``make formal`` ran on a clean clone of 81cc401 beside R15 (its mutants keep the names of
+e828572's set, and each change is put in by its text, not by its line):
+
+.. code-block:: text
+
+   mutant check ...: FAIL with abc pdr in 225 s
+   mutant 101, entry 13, ... next_beat_error ...: PASS ... in 231 s
+   lemma lemma-class, lemma-allocation, lemma-idle, lemma-reads, lemma-done: PASS (19 to 22 s)
+   lemma lemma-pick, entry 19, ...: UNDECIDED with abc pdr in 2402 s ... expected PASS
+   lemma lemma-false, entry 19, ... (false, must fail): FAIL with abc pdr in 709 s
+   mutant 108: not run, because its assumptions lemma-pick are not proved
+
+So the change of the present survivor 103 is proved equivalent at the pins, and that of 110
+(e828572's 108) is not decided, although the repeated beats of ``lemma-pick``'s earlier bounded
+counterexample are now dropped. ``make formal`` fails.
+
 Layout
 ------
 

@@ -166,9 +166,10 @@ judges it.
   ready to send) failed a bounded check at step 16 on the reduced proof model of e828572's RTL.
   The trace needs a snooper that forwards one line as eight beats, which that RTL took without
   `err_protocol` (a scratch bench gave the requester 12 CompData beats for one line). Commit
-  4af8197 drops a repeated beat with `err_protocol`. `make formal` has not run on that RTL, and its
-  mutant places name lines of e828572's `hn_tracker_entry.sv`, so it fails until they are moved to
-  the present mutant set (run record R15).
+  4af8197 drops a repeated beat with `err_protocol`. On the RTL of 81cc401 `make formal` proves
+  the change of its mutant 101 (the present set's survivor 103) equivalent at the pins in 231 s,
+  but `lemma-pick` is still undecided after its 2,400 s, so the proof of 108 (survivor 110) does
+  not run and `make formal` fails (run record R15). Its mutants keep the names of e828572's set.
 - Failed requesters (interface, section Snoop timeout): an entry whose snoop left out a failed
   requester is held until that requester answers or the snoop timeout passes, so after a failure
   each coherent transaction can hold its entry that long. An answer that comes later is dropped
