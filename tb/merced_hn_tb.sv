@@ -3432,6 +3432,99 @@ module merced_hn_tb;
     end
   endtask
 
+  // On every entry, each requester in turn reads with ReadUnique a line that another requester
+  // holds dirty, stores into the forwarded line and passes it back on its own snoop. The CompAck
+  // comes before the answer on every other case and after it on the rest. Reads of held memory
+  // fill the entries below.
+  task automatic pass_back_entry_sweep();
+    int filler_lines [TRACKER_DEPTH];
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      make_line(filler_lines[i]);
+      u_memory.read_latency_line[line_addr[filler_lines[i]]] = 1000000;
+    end
+
+    for (int k = 0; k < TRACKER_DEPTH; k++) begin
+      int fillers [$];
+      int passed;
+      core_reset(reset_length());
+      wait_links();
+      for (int p = 0; p < PORTS; p++)
+        set_quota(p, TRACKER_DEPTH);
+
+      // Entries below k
+      for (int i = 0; i < k; i++) begin
+        send(i % PORTS, OP_READ_NO_SNP, filler_lines[i]);
+        fillers.push_back(last_key);
+      end
+      for (int i = 0; i < 200 && u_memory.outstanding_count < k; i++)
+        tick();
+      if (u_memory.outstanding_count != k)
+        fail($sformatf("bench: memory holds %0d reads below entry %0d", u_memory.outstanding_count, k));
+
+      passed = 0;
+      for (int reader = 0; reader < PORTS; reader++) begin
+        int holder;
+        int line;
+        int key;
+        int entry;
+        bit flag_before;
+        logic [511:0] stored;
+        logic [511:0] memory_data;
+        holder = (reader + 1 + k % 3) % PORTS;
+        make_line(line);
+        hold(holder, line, ST_UD);
+        special_rsp_line[reader] = line;
+        special_rsp_delay[reader] = 200;
+        ack_delay_min[reader] = (k + reader) % 2 == 0 ? 0 : 8;
+        ack_delay_max[reader] = ack_delay_min[reader];
+        flag_before = err_protocol;
+        send(reader, OP_READ_UNIQUE, line);
+        key = last_key;
+        for (int i = 0; i < 100 && txns[key].beats < 3'd4; i++)
+          tick();
+        entry = txns[key].snoop_entry;
+        if (txns[key].entry != k || entry != k)
+          fail_about(key, $sformatf("bench: took entry %0d and was snooped on entry %0d, not %0d", txns[key].entry,
+                                    entry, k));
+        if (txns[key].beats != 3'd4 || txns[key].nderr)
+          fail_about(key, $sformatf("bench: did not get requester %0d's forwarded line on entry %0d ahead of its own snoop answer",
+                                    holder, k));
+
+        // Store, then answer the own snoop with the line
+        stored = golden[line];
+        stored[128 * random_range(0, 3) +: 128] = random_128();
+        golden[line] = stored;
+        pass_back_line(reader, entry, line, cycle + 2);
+        wait_done(key, 300);
+        for (int i = 0; i < 300 && (!line_free(line) || entries[entry].busy); i++)
+          tick();
+        tick(4);
+
+        memory_data = u_memory.peek_data(line_addr[line]);
+        if (txns[key].beats != 3'd4)
+          fail_about(key, $sformatf("got %0d CompData beats on entry %0d, not four", txns[key].beats, k));
+        if (err_protocol && !flag_before)
+          fail_about(key, $sformatf("raised err_protocol for requester %0d's answer to its own snoop on entry %0d with the line it stored to",
+                                    reader, k));
+        if (memory_data != stored)
+          fail_about(key, $sformatf("requester %0d passed its stored line back on its own snoop on entry %0d, and memory holds %h, the line was %h",
+                                    reader, k, memory_data, stored));
+        else if (txns[key].beats == 3'd4 && !err_protocol)
+          passed++;
+        default_behaviour();
+      end
+      $display("  entry %0d: %0d of %0d requesters passed their stored line back and memory holds it", k, passed, PORTS);
+
+      foreach (fillers[i])
+        u_memory.release_reads(line_addr[filler_lines[i]]);
+      wait_all(fillers, 300);
+      wait_quiet(600);
+      call_model(CALL_CHECK_MEMORY);
+    end
+    core_reset(reset_length());
+    wait_links();
+  endtask
+
   // Requester 1 holds the line dirty, sends its four forwarded beats, sends them once more (inverted
   // when asked) and only then answers with pass_dirty. Requester 0 must get four CompData beats of
   // the first copy, and the repeated beats must raise err_protocol.
@@ -3787,6 +3880,9 @@ module merced_hn_tb;
     phase("A ReadUnique's requester stores into the forwarded line and passes it back on its own snoop");
     for (int shape = 0; shape < 4; shape++)
       own_snoop_pass_back(shape);
+
+    phase("On every entry, every requester passes its stored line back on its own snoop");
+    pass_back_entry_sweep();
 
     phase("A snooper sends its four forwarded beats twice before its response");
     for (int round = 0; round < 4; round++)
