@@ -90,7 +90,17 @@ CI rehearsal B26 on 3e7c0d1, with that sweep and the RTL of 81cc401, passes in 2
 (beside R15 and ``make formal``): bench 16 of 16, coverage 100% and 99.53%, mutants 29 of 30 and
 17 of 20. The mutant set is drawn again from the changed RTL. Its survivors are 32 (all: entry 21
 never takes a passed-back line, which the ``ordering`` run reaches on a few entries only), 96,
-103 and 110 (control, the same changes as e828572's 96, 101 and 108).
+103 and 110 (control, the same changes as e828572's 96, 101 and 108). The ``ordering`` run then
+got a sweep of passed-back lines over every entry and every requester
+(``pass_back_entry_sweep``), which fails on the bench with survivor 32's change made by hand:
+
+.. code-block:: text
+
+   ReadUnique from requester 0 ... raised err_protocol for requester 0's answer to its own snoop
+     on entry 21 with the line it stored to                                     (survivor 32)
+
+CI rehearsal B27 on e5f5bce passes in 23 min 34 s: bench 16 of 16, coverage 100% and 99.53%,
+mutants 30 of 30 and 17 of 20, survivors 96, 103 and 110.
 
 Equivalence proofs
 ------------------

@@ -96,3 +96,4 @@ B24,2026-12-29,4c9f71a,24,"CI (.ci/run) on a clean clone with an empty HOME, bes
 F8,2026-12-29,546859d (mended RTL; R14's databases to the fix round),24,"second fix round with the clear-and-reroute step (FIX2_CLEAR_ROUNDS 2, FIX2_CLEAR_REACH 5 um) on ten threads, 158 min: repairs as F7, markers 30, 58, then 77 and 102 after the two clear rounds; signoff run --only slack,electrical,antenna,routing: 23 router violations with 9 shorts at the macro column's top west corner, setup -2.235 ns (840 endpoints), hold +0.056 ns, antenna 1 net, slew 3, capacitance 2 pins at slow",,,-2.235,,,,,,R14_mended_rtl.rst
 B25,2026-12-29,70a43d8,24,"CI (.ci/run) on a clean clone with an empty HOME, beside R15's placement (10 threads) and a bench run (4 threads): make ci passes in 20 min 11 s; coverage 100% of lines, 99.53% of branches; mutants 28 of 30 and 16 of 20 (survivors 23, 33; control 96, 100, 103, 109)",,,,,,,,,
 B26,2026-12-29,3e7c0d1,24,"CI (.ci/run) on a clean clone with an empty HOME, beside R15's synthesis and placement (10 threads) and make formal: make ci passes in 25 min 5 s; coverage 100% of lines, 99.53% of branches; mutants 29 of 30 and 17 of 20 (survivors 32; control 96, 103, 110)",,,,,,,,,
+B27,2026-12-29,e5f5bce,24,"CI (.ci/run) on a clean clone with an empty HOME, beside R15's routing stage (10 threads): make ci passes in 23 min 34 s; coverage 100% of lines, 99.53% of branches; mutants 30 of 30 and 17 of 20 (control survivors 96, 103, 110)",,,,,,,,,

@@ -90,7 +90,7 @@ and from commit 9dc4577 the fix round is part of the default flow.
 | Murphi models | pass with every fix and the failed-requester rule of the mends; each fix switched off gives its counterexample (`make model`); the message model leaves the early forwarded beats to the reference model |
 | Reference model | `python3 model/hn_ref.py --selftest`: 17 traces pass, each mutated trace fails; the three new traces fail on the model before the mends |
 | RTL | frozen at 801e459 and mended at e828572 and 4af8197 for eight defects; every unit at full size; 74,048 logic cells at `TRACKER_DEPTH` = 24 (R15's synthesis of 81cc401); `rtl`, `equiv`, `structure` and `crossings` pass on R14, of e828572's RTL, and have not run on the present RTL |
-| Testbench | twelve runs, all pass on the present RTL, with a test of each mend that fails on the RTL before it; coverage 100% of lines and 99.53% of branches, mutants 29 of 30 and 17 of 20 in control (CI rehearsal B26 on 3e7c0d1), survivors listed under Open items; gate-level simulation passed on R14's final netlist (24 of 24 items) and has not run on 4af8197's |
+| Testbench | twelve runs, all pass on the present RTL, with a test of each mend that fails on the RTL before it; coverage 100% of lines and 99.53% of branches, mutants 30 of 30 and 17 of 20 in control (CI rehearsal B27 on e5f5bce), survivors 96, 103 and 110 (Open items); gate-level simulation passed on R14's final netlist (24 of 24 items) and has not run on 4af8197's |
 | Constraints | `func` and `shift`; sdc, constrained and exceptions pass on R14 |
 | Placement | setup -0.76 ns at slow (R14) |
 | Clock tree, routing, GDS | R14: overflow 101 at the routing stage, 0 router markers after the ECO stage and the fix round, 5 antenna nets; the hand-off views come from R14 (`make views`) |
@@ -249,18 +249,18 @@ judges it.
 - Size: 68,074 logic cells at `TRACKER_DEPTH` = 24 are the corrected planned size, because each
   tracker entry decodes the shared event buses itself (specification, section Sizes). The locked
   outline goal holds the die to at most 4,620,000 um2.
-- Mutants: on the present RTL 29 of 30 and 17 of 20 in control against bars of 26 and 14 (CI
-  rehearsal B26 on 3e7c0d1). The mutant check draws its set from the RTL, so the numbers below
-  are of that set, and the last paragraphs keep those of e828572's set (30 of 30 and 17 of 20 in
-  CI run B23).
+- Mutants: on the present RTL 30 of 30 and 17 of 20 in control against bars of 26 and 14 (CI
+  rehearsal B27 on e5f5bce), survivors 96, 103 and 110. The mutant check draws its set from the
+  RTL, so the numbers below are of that set, and the last paragraphs keep those of e828572's set
+  (30 of 30 and 17 of 20 in CI run B23).
   - In B25, on 4af8197's RTL, 28 of 30 and 16 of 20: two survivors (a requester taken as lapsed
     on one entry from the start, and an entry that never marks one lapsed) lived because the
     `timeout` run reached the failed-requester waits on a few entries only. Its sweep over every
-    entry and every requester as the failed one catches both (each seen to fail on the bench
-    with the change made by hand). B26's set, drawn again from the changed RTL, leaves no
-    survivor in those waits.
-  - Survivor 32 (all) never takes a passed-back line on entry 21. The `ordering` run passes lines
-    back on a few entries only, and a sweep over every entry is the better test it needs.
+    entry and every requester as the failed one catches both, each seen to fail on the bench
+    with the change made by hand. B26's set, drawn again from the changed RTL, left survivor 32,
+    a passed-back line never taken on entry 21, and the `ordering` run's sweep of passed-back
+    lines over every entry and requester catches it (seen to fail the same way). B27 has no
+    survivor beyond the control three.
   - Survivors 103 and 110 change what e828572's 101 and 108 changed, by the mutant check's
     descriptions, at their new lines, and 96 keeps its number.
   - With e828572's set, the mends first left 14, 91 and 94 as survivors, and the `retry` and
@@ -305,6 +305,8 @@ judges it.
     low for one cycle after its busy flags clear (run record B14).
   - The mends of e828572 leave it as it is, so it stays listed.
 - CI timings, against the 20-minute aim:
+  - B27 (commit e5f5bce, rehearsal on a clean clone): 23 min 34 s, beside R15's routing stage on
+    ten threads.
   - B26 (commit 3e7c0d1, rehearsal on a clean clone): 25 min 5 s, beside R15's synthesis and
     placement on ten threads and `make formal`.
   - B25 (commit 70a43d8, rehearsal on a clean clone): 20 min 11 s, beside R15's placement on ten
