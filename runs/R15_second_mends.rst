@@ -147,3 +147,33 @@ again from it. The core keeps the frozen outline (``FROZEN_CORE``), at a planned
 output for 0.1 ns more output hold (``FIX_OUTPUT_HOLD``), the figure that closed output hold in
 sign-off in trial F7 (run record R14), so that its hold cells go in with the round's other
 repairs and its one route.
+
+Stage figures at slow, on each stage's own estimates, against R14 (the RTL of e828572):
+
+==================================  ======================  ======================
+Stage                               R15 (81cc401)           R14 (e828572)
+==================================  ======================  ======================
+placement, first repair             -10.92 to -2.21 ns      -9.77 to -1.85 ns
+placement, last repair              -1.28 to -1.00 ns       -0.93 to -0.76 ns
+clock tree, after its repair        -1.74 ns (TNS -466 ns)  -1.51 ns (TNS -270 ns)
+routing stage, repair               -4.36 to -3.16 ns       -3.22 to -2.69 ns
+routing stage, after the reroute    -4.33 ns                -3.08 ns
+routing stage, overflow             522, then 503           103, then 101
+==================================  ======================  ======================
+
+At the clock tree the worst paths run from the data buffer's staged beat (``stage_beat``,
+``stage_dataid``) to the ports' ``txdat_credits``: the check that drops a repeated beat lies on the
+stream path, and it costs about 0.2 ns against R14 there. The routing stage loses far more. Of
+the 432 congestion boxes of the first global route (R14: 66), 276 lie within x 600 to 1,000 um
+and y 762 to 1,524 um, and 173 of them above y 1,270 um, at the macro column's top west corner,
+where R10's markers and the shorts of trials F7 and F8 were. The nets there are mostly repair buffers' nets. The RTL of
+81cc401 has 4,606 more logic cells than R14's, and the core keeps the frozen outline, so the
+planned utilization rose from 56.3% to 58.2% while ``PLACE_DENSITY`` stayed at 0.62. The
+routability-driven global placement then has less room to spread the cells of a congested
+region.
+
+With 503 of overflow and -4.33 ns, R15 was stopped at the start of its detailed route, which
+would only route the congestion in. Its databases up to the routing stage are kept.
+Trial R15b places the same RTL with ``PLACE_DENSITY`` 0.64, which keeps R14's ratio of target
+density to utilization (0.62 to 56.3%, 1.10), and is judged at global route against R15.
+

@@ -97,3 +97,5 @@ F8,2026-12-29,546859d (mended RTL; R14's databases to the fix round),24,"second 
 B25,2026-12-29,70a43d8,24,"CI (.ci/run) on a clean clone with an empty HOME, beside R15's placement (10 threads) and a bench run (4 threads): make ci passes in 20 min 11 s; coverage 100% of lines, 99.53% of branches; mutants 28 of 30 and 16 of 20 (survivors 23, 33; control 96, 100, 103, 109)",,,,,,,,,
 B26,2026-12-29,3e7c0d1,24,"CI (.ci/run) on a clean clone with an empty HOME, beside R15's synthesis and placement (10 threads) and make formal: make ci passes in 25 min 5 s; coverage 100% of lines, 99.53% of branches; mutants 29 of 30 and 17 of 20 (survivors 32; control 96, 103, 110)",,,,,,,,,
 B27,2026-12-29,e5f5bce,24,"CI (.ci/run) on a clean clone with an empty HOME, beside R15's routing stage (10 threads): make ci passes in 23 min 34 s; coverage 100% of lines, 99.53% of branches; mutants 30 of 30 and 17 of 20 (control survivors 96, 103, 110)",,,,,,,,,
+R15a,2026-12-29,4af8197 (second mends),24,"clean build from synthesis (10 threads), stopped after placement: 74,382 logic cells, 1,419,669 um2; placement -1.38 ns (TNS -255 ns), every worst path from the data buffer's staged sender (u_databuf.stage_source)",74382,1419669,-1.38 (placement),-255.1,,,,,R15_second_mends.rst
+R15,2026-12-29,81cc401 (second mends),24,"clean build from synthesis (10 threads), stopped at the start of the detailed route: placement -1.00 ns, clock tree -1.74 ns, routing stage -4.36 to -3.16 ns and -4.33 ns after the reroute; overflow 522 then 503, 276 of 432 congestion boxes at x 600 to 1000, y 762 to 1524 um",74048,1419984,-4.33 (routing stage),,,503,,58.2 (planned),R15_second_mends.rst

@@ -17,8 +17,12 @@ tables; runs/ has the table of runs and a record of each.
 
 **Not signed off.** The RTL of this commit carries three mends more than any layout (commit
 4af8197, table below, with the data buffer's check of a forwarded beat's sender moved to the
-choice cycle at commit 81cc401 for timing). Run R15 lays it out from synthesis in a checkout of
-commit 81cc401 (run record R15), and it has not been signed off. Its flow asks 0.1 ns more output hold of each output
+choice cycle at commit 81cc401 for timing). Run R15 laid it out from synthesis in a checkout of
+commit 81cc401 (run record R15) up to the routing stage, and was stopped there: global routing
+overflows by 503 (R14: 101), mostly at the macro column's top west corner, and setup reads
+-4.33 ns on the global routes (R14: -3.08 ns). The RTL has 4,606 more logic cells on the frozen
+outline (planned utilization 58.2% against 56.3%). Trial R15b places it with `PLACE_DENSITY`
+0.64 to judge that at global route. No layout of this RTL has been routed or signed off. Its flow asks 0.1 ns more output hold of each output
 in the fix round (`FIX_OUTPUT_HOLD`), and its sign-off configuration no longer lists the forwarded
 beat's `srcid` as an unread input, which the data buffer now reads.
 
