@@ -59,9 +59,9 @@ after it (specification, section RTL freeze). The last three came from the first
 | 256 outstanding RetryAcks wrapped the 8-bit count and were never granted | the count holds 0 to 4,096 | `retry`, 256 and 300 retried reads at quota 1 |
 | A failed requester's dirty line, forwarded to a later snoop, was lost | a failed requester's answers are taken until the entry completes | `timeout`, six orders and two late answers |
 | A failed requester upgraded a stale copy and wrote it over another requester's store | its ReadShared, ReadUnique and CleanUnique, and a WriteUnique that finds no dirty line without it, complete with NDERR | `timeout`, the stale CleanUnique and both WriteUniques |
-| A ReadUnique's requester that passed its forwarded line back on its own snoop lost its store and got a fifth CompData beat (4af8197) | beats whose `srcid` is a read's own requester go to the entry's inbound slot, never to the requester, and are written to memory | `ordering`, CompAck before and after the answer, with and without another response outstanding |
+| A ReadUnique's requester that passed its forwarded line back on its own snoop lost its store and got a fifth CompData beat (4af8197) | beats whose `srcid` is a read's own requester go to the entry's inbound slot, never to the requester, and are written to memory | `ordering`, CompAck before and after the answer, with and without another response outstanding, and a sweep over every entry and requester |
 | A snooper that sent its four beats twice gave the requester eight more CompData beats without `err_protocol` (4af8197) | a forwarded beat that its entry already holds is dropped with `err_protocol` | `ordering`, ReadShared and ReadUnique, repeats equal and inverted |
-| A failed requester's answer after its entry completed was taken for the index's next snoop, which gave another line's bytes to a healthy requester (4af8197) | the entry waits for a failed requester's answer until the snoop timeout; an index whose wait ended unanswered drops that requester's answers with `err_protocol` until `rst_core_n` | `timeout`, the answer 54 cycles after the snoop (in time, written to memory) and 100 cycles after (dropped) |
+| A failed requester's answer after its entry completed was taken for the index's next snoop, which gave another line's bytes to a healthy requester (4af8197) | the entry waits for a failed requester's answer until the snoop timeout; an index whose wait ended unanswered drops that requester's answers with `err_protocol` until `rst_core_n` | `timeout`, the answer 54 cycles after the snoop (in time, written to memory) and 100 cycles after (dropped), and a sweep of both over every entry and requester |
 
 The RTL of e828572 synthesizes to 69,442 logic cells and 1,358,670 um2 (run R14), that of
 81cc401 to 74,048 logic cells and 1,419,984 um2 (run R15's synthesis): each tracker entry keeps
@@ -96,7 +96,7 @@ and from commit 9dc4577 the fix round is part of the default flow.
 | RTL | frozen at 801e459 and mended at e828572 and 4af8197 for eight defects; every unit at full size; 74,048 logic cells at `TRACKER_DEPTH` = 24 (R15's synthesis of 81cc401); `rtl`, `equiv`, `structure` and `crossings` pass on R14, of e828572's RTL, and have not run on the present RTL |
 | Testbench | twelve runs, all pass on the present RTL, with a test of each mend that fails on the RTL before it; coverage 100% of lines and 99.53% of branches, mutants 30 of 30 and 17 of 20 in control (CI rehearsal B27 on e5f5bce), survivors 96, 103 and 110 (Open items); gate-level simulation passed on R14's final netlist (24 of 24 items) and has not run on 4af8197's |
 | Constraints | `func` and `shift`; sdc, constrained and exceptions pass on R14 |
-| Placement | setup -0.76 ns at slow (R14) |
+| Placement | setup -0.76 ns at slow (R14, e828572's RTL); -1.00 ns (R15, the present RTL), -4.33 ns and overflow 503 at its routing stage |
 | Clock tree, routing, GDS | R14: overflow 101 at the routing stage, 0 router markers after the ECO stage and the fix round, 5 antenna nets; the hand-off views come from R14 (`make views`) |
 | Sign-off | R14: 21 checks pass; routing, drc and lvs clean (their stale rows removed); slack, electrical, antenna and clocks open; own checks: scan shift, four-state, utilization (57.56%), clock tree and TopMetal2 pass, layer RC and stage margins fail |
 
