@@ -142,8 +142,9 @@ Commit 81cc401 tells a read's own requester's beats apart in the choice cycle, w
 comes from the queue head's register, and keeps them in a staged vector of their own. The sender
 is staged one-hot, so the check in the stage cycle is an AND-OR of flops. The bench passes 16 of
 16 items on it. Synthesis of 81cc401 gives 74,048 logic cells and 1,419,984 um2, and R15 started
-again from it. The core keeps the frozen outline (``FROZEN_CORE``), at a planned utilization of
-58.2% (R14: 56.3%). The fix round asks each
+again from it. ``signoff run --only size`` on that netlist passes (2 of 2 items, 78,096 cells);
+equiv, structure and crossings need the final database and did not run. The core keeps the
+frozen outline (``FROZEN_CORE``), at a planned utilization of 58.2% (R14: 56.3%). The fix round asks each
 output for 0.1 ns more output hold (``FIX_OUTPUT_HOLD``), the figure that closed output hold in
 sign-off in trial F7 (run record R14), so that its hold cells go in with the round's other
 repairs and its one route.
