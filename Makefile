@@ -19,7 +19,7 @@ OPENROAD_PYTHON := openroad -python -exit -threads $(THREADS)
 SIGNOFF_CONFIG  := signoff/merced_hn.toml
 PYTHON_EXE      ?= python3
 
-.PHONY: all tech synth floorplan pdn gplace place cts groute droute eco final gds \
+.PHONY: all tech synth floorplan pdn gplace place cts groute droute eco final gds congestion-probe \
         fix fix2 picture ci ci-place check-floorplan signoff-early model formal signoff signoff-run \
         scan-shift fourstate utilization extract clock-tree topmetal2 rc-correlation stage-margins pin-table reports views clean FORCE
 
@@ -341,6 +341,11 @@ pin-table:
 reports:
 	@test -n "$(RUN)" || { echo "reports: name the run that built the databases, for example RUN=E4"; exit 1; }
 	$(MAKE) -k rc-correlation stage-margins pin-table FORM_DIR=doc/reports RUN=$(RUN)
+
+# Global route of the placed database before the clock tree, to compare placements' congestion
+congestion-probe:
+	ODB_IN=$(BUILD_DIR)/3_place.odb PROBE_REPORT=$(REPORT_DIR)/probe_congestion.rpt \
+	  $(OPENROAD) -log $(LOG_DIR)/probe_congestion.log scripts/congestion_probe.tcl
 
 clean:
 	rm -rf $(BUILD_DIR) $(TECH_DIR)

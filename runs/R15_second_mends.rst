@@ -175,6 +175,29 @@ region.
 
 With 503 of overflow and -4.33 ns, R15 was stopped at the start of its detailed route, which
 would only route the congestion in. Its databases up to the routing stage are kept.
+
+To tell the placement's share from the tree's and the routing stage's repairs, ``make
+congestion-probe`` (scripts/congestion_probe.tcl, added here) routes a placed database globally
+before the clock tree and writes nothing back. On the two placements, each in its own folder on
+two threads:
+
+==================================  ======================  ======================
+Placed database                     R15 (81cc401)           R14 (e828572)
+==================================  ======================  ======================
+overflow                            94 (Metal5 51)          8
+usage of the routing resources      45.97%                  41.86%
+setup at slow on the routes         -6.02 ns                -4.51 ns
+==================================  ======================  ======================
+
+So R15's placement already overflows twelve times as much as R14's, with 4.1 points more of the
+routing resources used for 6.6% more logic cells. The mends added wide per-entry buses between
+the tracker and the data buffer: each entry's accepted senders, held beats and passed-back beats
+(4 bits each) and its collecting flag go to the data buffer's check, 312 nets in all, and the
+staged sender and the passed-back strobes come back. Both units sit at the top of the macro
+column, where the congestion is, so we take them as the main cause, though no run has shown it
+yet. Making the check inside each entry, with only the staged beat's
+sender and number broadcast and one strobe an entry back, would take most of those nets away.
+That is an RTL change for the next layout, and the bench must judge it first.
 Trial R15b places the same RTL with ``PLACE_DENSITY`` 0.64, which keeps R14's ratio of target
 density to utilization (0.62 to 56.3%, 1.10), and is judged at global route against R15.
 
