@@ -181,6 +181,14 @@ judges it.
   that entry index until `rst_core_n`, because the home node cannot tell which snoop a late answer
   is for. After a failure, reads and WriteUniques that find no dirty line complete with NDERR
   until `rst_core_n`, as the integration notes advise.
+- Congestion of the present RTL: R15's placement overflows by 94 in `make congestion-probe`
+  (global route before the clock tree) against R14's 8, and its routing stage by 503, at the
+  macro column's top west corner. The likely cause is the 312 nets of per-entry state that the
+  tracker now sends the data buffer for its check of each forwarded beat. Moving the check into
+  each entry would remove most of them (run record R15). Trials R15b (`PLACE_DENSITY` 0.64) and
+  R15c (that and the repeat check in the choice cycle, commit 5bfaac7 on branch `stagerep`, which
+  passes the bench but has no test of a repeat in the very next cycle) were placing when this was
+  written.
 - Passed-back lines: a read's own requester that passes its line back after the entry has
   collected its responses has its beats dropped with `err_protocol`, and a line passed back when
   none was forwarded (an illegal answer) is written to memory while the read completes with
