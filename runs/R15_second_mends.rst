@@ -199,5 +199,11 @@ yet. Making the check inside each entry, with only the staged beat's
 sender and number broadcast and one strobe an entry back, would take most of those nets away.
 That is an RTL change for the next layout, and the bench must judge it first.
 Trial R15b places the same RTL with ``PLACE_DENSITY`` 0.64, which keeps R14's ratio of target
-density to utilization (0.62 to 56.3%, 1.10), and is judged at global route against R15.
+density to utilization (0.62 to 56.3%, 1.10), to be judged at global route against R15. Trial
+R15c adds commit 5bfaac7 (branch ``stagerep``), which finds a repeated beat in the choice cycle so
+that the repeat check leaves the stream path; the bench passes 16 of 16 on it, but no test sends
+a repeat in the cycle right after its first beat, which is the case that its bypass serves. Both
+trials were still in their placement repairs when this record was written (R15b at -1.35 ns and
+R15c at -1.11 ns in the middle of their last repair, figures that are not final), and the end of
+the session stops them. Their stage databases stay in their folders.
 
