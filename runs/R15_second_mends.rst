@@ -204,6 +204,6 @@ R15c adds commit 5bfaac7 (branch ``stagerep``), which finds a repeated beat in t
 that the repeat check leaves the stream path; the bench passes 16 of 16 on it, but no test sends
 a repeat in the cycle right after its first beat, which is the case that its bypass serves. Both
 trials were still in their placement repairs when this record was written (R15b at -1.35 ns and
-R15c at -1.11 ns in the middle of their last repair, figures that are not final), and the end of
+R15c at -1.11 ns in the middle of a placement repair, figures that are not final), and the end of
 the session stops them. Their stage databases stay in their folders.
 
