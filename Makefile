@@ -343,9 +343,12 @@ reports:
 	$(MAKE) -k rc-correlation stage-margins pin-table FORM_DIR=doc/reports RUN=$(RUN)
 
 # Global route of the placed database before the clock tree, to compare placements' congestion
+# PROBE_STAGE names the placed database to route: 3_place (the default) or an earlier one such as
+# 3_1_resets, the global placement with its clones and reset trees, before the repairs
+PROBE_STAGE ?= 3_place
 congestion-probe:
-	ODB_IN=$(BUILD_DIR)/3_place.odb PROBE_REPORT=$(REPORT_DIR)/probe_congestion.rpt \
-	  $(OPENROAD) -log $(LOG_DIR)/probe_congestion.log scripts/congestion_probe.tcl
+	ODB_IN=$(BUILD_DIR)/$(PROBE_STAGE).odb PROBE_REPORT=$(REPORT_DIR)/probe_congestion_$(PROBE_STAGE).rpt \
+	  $(OPENROAD) -log $(LOG_DIR)/probe_congestion_$(PROBE_STAGE).log scripts/congestion_probe.tcl
 
 clean:
 	rm -rf $(BUILD_DIR) $(TECH_DIR)
