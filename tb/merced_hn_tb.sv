@@ -443,6 +443,7 @@ module merced_hn_tb;
     logic          illegal;
     logic          failed_answer;
     logic          dropped;
+    logic          second;
     logic [31:0]   snoop_cycle;
   } snp_item_t;
 
@@ -558,6 +559,20 @@ module merced_hn_tb;
   int axi_flag_edges = -1;
   real flag_deadline_ps [4];
   bit flag_was_high [4];
+  longint flag_rise_cycle [4];
+  longint protocol_cause_cycle = -1;
+
+  // CompData beats at each port's pins, counted from where a test clears the count
+  int pin_beats [PORTS];
+  rdat_flit_t pin_flits [PORTS][8];
+
+  always @(posedge clk_core)
+    for (int p = 0; p < PORTS; p++)
+      if (rst_core_n && txdat_flitv[p]) begin
+        if (pin_beats[p] < 8)
+          pin_flits[p][pin_beats[p]] = txdat_flit[p];
+        pin_beats[p]++;
+      end
 
   // AXI transactions that are outstanding at the pins, by id
   bit axi_write_open [64];
@@ -697,6 +712,8 @@ module merced_hn_tb;
       end
       if (flags[f])
         flag_deadline_ps[f] = 0.0;
+      if (flags[f] && !flag_was_high[f])
+        flag_rise_cycle[f] = cycle;
       flag_was_high[f] = flags[f];
     end
   endfunction
@@ -1253,8 +1270,10 @@ module merced_hn_tb;
     end
   endfunction
 
-  // The requester's own snoop answer, held back until now, becomes pass_dirty with its line
-  function automatic void pass_back_line(input int port, input int entry, input int line, input longint ready);
+  // The requester's own snoop answer, held back until now, becomes pass_dirty with its line.
+  // The answer follows the first beat by answer_lag cycles.
+  function automatic void pass_back_line(input int port, input int entry, input int line, input longint ready,
+                                         input int answer_lag = 0);
     bit found;
     found = 1'b0;
     foreach (snp_queue[port][i])
@@ -1263,7 +1282,7 @@ module merced_hn_tb;
         snp_queue[port][i].flit.pass_dirty = 1'b1;
         snp_queue[port][i].change = 1'b1;
         snp_queue[port][i].final_state = ST_I;
-        snp_queue[port][i].ready = 32'(ready);
+        snp_queue[port][i].ready = 32'(ready + longint'(answer_lag));
         found = 1'b1;
       end
     if (!found) begin
@@ -1280,6 +1299,60 @@ module merced_hn_tb;
     logic [511:0] data;
     data = inverted ? ~entries[entry].fwd_data : entries[entry].fwd_data;
     queue_beats(port, entry, data, ready, longint'(entries[entry].snoop_cycle), 1'b0, 1'b0);
+  endfunction
+
+  // The requester passes a line back on its own snoop after the entry has taken every answer
+  // and beat: four beats from ready and a second answer, which the home node both drops
+  function automatic void queue_late_pass_back(input int port, input int entry, input int line,
+                                               input logic [511:0] data, input longint ready,
+                                               input longint answer_ready);
+    snp_item_t item;
+    longint first;
+    first = answer_ready < ready ? answer_ready : ready;
+    if (entries[entry].rsp_pending != 4'd0 || entries[entry].all_in_cycle == 0
+        || longint'(entries[entry].all_in_cycle) >= first) begin
+      fail($sformatf("bench: entry %0d has not taken every answer and beat before edge %0d", entry, first));
+      return;
+    end
+    item = '0;
+    item.flit.txnid = 6'(entry);
+    item.flit.resp = ST_I;
+    item.flit.pass_dirty = 1'b1;
+    item.line = 14'(line);
+    item.change = 1'b1;
+    item.final_state = ST_I;
+    item.second = 1'b1;
+    item.snoop_cycle = entries[entry].snoop_cycle;
+    item.ready = 32'(answer_ready);
+    snp_queue[port].push_back(item);
+    snoop_busy[line][port] = 1'b1;
+    queue_beats(port, entry, data, ready, longint'(entries[entry].snoop_cycle), 1'b1, 1'b1);
+  endfunction
+
+  // The forwarding snooper's beats again, back to back from ready, with beat again sent a second
+  // time, inverted, in the next cycle
+  function automatic void forward_with_repeat(input int port, input int entry, input longint ready, input int again);
+    logic [511:0] data;
+    int slot;
+    for (int i = fwd_queue[port].size() - 1; i >= 0; i--)
+      if (fwd_queue[port][i].flit.txnid == 6'(entry))
+        fwd_queue[port].delete(i);
+    data = entries[entry].fwd_data;
+    slot = 0;
+    for (int b = 0; b < 4; b++)
+      for (int copy = 0; copy < (b == again ? 2 : 1); copy++) begin
+        fwd_item_t beat;
+        beat = '0;
+        beat.flit.srcid = 2'(port);
+        beat.flit.txnid = 6'(entry);
+        beat.flit.dataid = 2'(b);
+        beat.flit.data = copy == 0 ? data[128*b +: 128] : ~data[128*b +: 128];
+        beat.flit.parity = byte_parity(beat.flit.data);
+        beat.ready = 32'(ready + longint'(slot));
+        beat.snoop_cycle = entries[entry].snoop_cycle;
+        fwd_queue[port].push_back(beat);
+        slot++;
+      end
   endfunction
 
   // A failed requester answers its old snoop on entry with pass_dirty and the line
@@ -1744,6 +1817,11 @@ module merced_hn_tb;
           entries[flit.dbid].late_dirty = 1'b1;
         end else if (e.late_dirty || (e.unasked && t.nderr)) begin
         end else if (e.failed_present && !e.forwarded && e.rsp_pending == 0) begin
+        end else if (e.passed_back && !e.forwarded) begin
+          // A line passed back when none was forwarded goes to memory, and the read ends with NDERR
+          if (e.rsp_pending != 0 || e.back_sent != 4'hf)
+            fail($sformatf("CompData beat %0d for %s is NDERR before the snoop was complete (responses missing %b, passed-back beats %b)",
+                           beat, describe(key), e.rsp_pending, e.back_sent));
         end else if (!(t.mem_reset_seen || e.ar_cut)) begin
           fail($sformatf("CompData beat %0d for %s has NDERR without a cause", beat, describe(key)));
         end
@@ -1909,7 +1987,7 @@ module merced_hn_tb;
           if (event_item.cache != t.memattr || event_item.prot != t.prot)
             fail($sformatf("AXI write for %s has awcache %0d awprot %0d, the request had memattr %0d prot %0d",
                            describe(e.key), event_item.cache, event_item.prot, t.memattr, t.prot));
-        end else if (!e.forwarded) begin
+        end else if (!e.forwarded && !e.passed_back) begin
           fail($sformatf("AXI write for entry %0d, whose snoop found no dirty line", id));
         end
         entries[id].ax_cache = event_item.cache;
@@ -1995,6 +2073,8 @@ module merced_hn_tb;
                              event_item.line, e.rsp_pending));
             if (e.forwarded)
               fail($sformatf("AXI read of line 0x%09h although a dirty line was forwarded", event_item.line));
+            if (e.passed_back)
+              fail($sformatf("AXI read of line 0x%09h although its requester passed a line back", event_item.line));
             if (e.failed_present)
               fail($sformatf("AXI read of line 0x%09h while a failed requester may hold it dirty",
                              event_item.line));
@@ -2127,6 +2207,13 @@ module merced_hn_tb;
     snp_rxdat_flit_next = fwd_flit_t'({random_128(), next_random()});
   endfunction
 
+  // A flit that the home node must drop, sampled at the next edge
+  function automatic void expect_drop();
+    if (protocol_cause_cycle < 0)
+      protocol_cause_cycle = cycle + 1;
+    expect_flag(FLAG_PROTOCOL, cycles_ps(40));
+  endfunction
+
   function automatic void drive();
     drive_idle(1'b0);
     for (int p = 0; p < PORTS; p++) begin
@@ -2195,12 +2282,14 @@ module merced_hn_tb;
           // The home node drops this answer, so the entry waits for it until the end
           entries[entry].stuck = 1'b1;
           line_unknown[item.line] = 1'b1;
-          expect_flag(FLAG_PROTOCOL, cycles_ps(40));
+          expect_drop();
+        end else if (item.second) begin
+          expect_drop();
         end else if (item.failed_answer) begin
           if (item.dropped || !failed_answer_taken(p, entry, longint'(item.snoop_cycle), cycle + 1)) begin
             note($sformatf("requester %0d's answer on entry %0d to the snoop of edge %0d is dropped", p, entry,
                            item.snoop_cycle));
-            expect_flag(FLAG_PROTOCOL, cycles_ps(40));
+            expect_drop();
             if (item.flit.pass_dirty)
               lose_line(item.line);
           end else begin
@@ -2239,9 +2328,9 @@ module merced_hn_tb;
 
           // Beats of a dropped answer, of an old snoop, or repeated, are dropped
           if (item.dropped || !entries[entry].busy || entries[entry].snoop_cycle != item.snoop_cycle)
-            expect_flag(FLAG_PROTOCOL, cycles_ps(40));
+            expect_drop();
           else if (item.passed_back ? entries[entry].back_sent[beat] : entries[entry].fwd_sent[beat])
-            expect_flag(FLAG_PROTOCOL, cycles_ps(40));
+            expect_drop();
           else if (item.passed_back)
             entries[entry].back_sent[beat] = 1'b1;
           else begin
@@ -2723,7 +2812,9 @@ module merced_hn_tb;
       flag_allowed[f] = 1'b0;
       flag_deadline_ps[f] = 0.0;
       flag_was_high[f] = 1'b0;
+      flag_rise_cycle[f] = -1;
     end
+    protocol_cause_cycle = -1;
     axi_failure_ps = -1.0;
     axi_flag_edges = -1;
   endfunction
@@ -3554,6 +3645,220 @@ module merced_hn_tb;
       fail_about(key, "err_protocol stayed low, though requester 1 sent its four forwarded beats twice");
   endtask
 
+  // Cycles from the first flit that had to be dropped to the rise of err_protocol
+  function automatic string protocol_delay();
+    if (!err_protocol)
+      return "err_protocol low";
+    return $sformatf("err_protocol %0d cycles after the first dropped flit",
+                     flag_rise_cycle[FLAG_PROTOCOL] - protocol_cause_cycle);
+  endfunction
+
+  // Requester 2 reads a line that requester 3 holds dirty and answers its own snoop at once
+  // without data. Once the entry has taken every answer and beat, requester 2 stores into the
+  // line and passes it back all the same, with four beats and a second answer with pass_dirty
+  // 44 cycles apart, so that the first of them must raise err_protocol alone. Shapes 0 and 1:
+  // the beats first. Shapes 2 and 3: the answer first. Shapes 0 and 2 hold the CompAck back, so
+  // the entry is still in use, and shapes 1 and 3 come after the entry is freed. Requester 2
+  // must get exactly four CompData beats, and memory must keep the forwarded line after
+  // ReadShared and its old line after ReadUnique.
+  task automatic pass_back_after_completion(input logic [5:0] opcode, input int shape);
+    int line;
+    int key;
+    int entry;
+    longint ready;
+    longint answer;
+    logic [511:0] original;
+    logic [511:0] forwarded;
+    logic [511:0] stored;
+    logic [511:0] expected;
+    logic [511:0] memory_data;
+    string kept;
+    string which;
+    core_reset(reset_length());
+    wait_links();
+    make_line(line);
+    original = u_memory.peek_data(line_addr[line]);
+    hold(3, line, ST_UD);
+    forwarded = golden[line];
+    ack_delay_min[2] = shape % 2 == 1 ? 0 : 150;
+    ack_delay_max[2] = ack_delay_min[2];
+    pin_beats[2] = 0;
+    send(2, opcode, line);
+    key = last_key;
+    for (int i = 0; i < 100 && txns[key].beats < 3'd4; i++)
+      tick();
+    entry = txns[key].snoop_entry;
+    if (txns[key].beats != 3'd4 || txns[key].nderr || !entries[entry].forwarded)
+      fail_about(key, "bench: did not get requester 3's forwarded line");
+    for (int i = 0; i < 300 && (shape % 2 == 1 ? entries[entry].busy : entries[entry].all_in_cycle == 0); i++)
+      tick();
+    tick(8);
+    if (shape % 2 == 0 && (!entries[entry].busy || txns[key].done))
+      fail_about(key, "bench: the entry was freed before the late pass-back");
+
+    // Store, then pass the line back
+    stored = forwarded;
+    stored[128 * random_range(0, 3) +: 128] = random_128();
+    ready = cycle + (shape < 2 ? 2 : 46);
+    answer = shape < 2 ? ready + 44 : ready - 44;
+    queue_late_pass_back(2, entry, line, stored, ready, answer);
+    wait_done(key, 400);
+    for (int i = 0; i < 200 && cycle <= (shape < 2 ? answer : ready + 3); i++)
+      tick();
+    tick();
+    wait_quiet(600);
+    tick(44);
+
+    expected = opcode == OP_READ_SHARED ? forwarded : original;
+    memory_data = u_memory.peek_data(line_addr[line]);
+    kept = memory_data == expected ? "keeps" : "does not keep";
+    which = "old";
+    if (opcode == OP_READ_SHARED)
+      which = "forwarded";
+    $display("  %s, shape %0d: %0d CompData beats, %s, memory %s the %s line", opcode_name(opcode), shape,
+             pin_beats[2], protocol_delay(), kept, which);
+    if (pin_beats[2] != 4)
+      fail_about(key, $sformatf("got %0d CompData beats, not four, when it passed its line back after its entry had taken every answer",
+                                pin_beats[2]));
+    if (!err_protocol)
+      fail_about(key, "err_protocol stayed low, though requester 2 passed its line back after its entry had taken every answer");
+    else if (shape < 2 && flag_rise_cycle[FLAG_PROTOCOL] > answer)
+      fail_about(key, $sformatf("err_protocol rose at edge %0d, after the second answer at edge %0d, so the dropped beats from edge %0d did not raise it",
+                                flag_rise_cycle[FLAG_PROTOCOL], answer, ready));
+    else if (shape >= 2 && flag_rise_cycle[FLAG_PROTOCOL] > ready)
+      fail_about(key, $sformatf("err_protocol rose at edge %0d, after the dropped beats from edge %0d, so the second answer at edge %0d did not raise it",
+                                flag_rise_cycle[FLAG_PROTOCOL], ready, answer));
+    if (memory_data != expected)
+      fail_about(key, $sformatf("requester 2 passed %h back after its entry had taken every answer, and memory holds %h, expected %h",
+                                stored, memory_data, expected));
+
+    // The passed line is lost
+    golden[line] = memory_data;
+    golden_bad[line] = u_memory.peek_parity(line_addr[line]) ^ line_parity(memory_data);
+    default_behaviour();
+  endtask
+
+  // Requester 2 reads a line that no requester holds dirty (requester 0 holds it SC) and answers
+  // its own snoop with pass_dirty and a line of its own. Shape 0: the beats with the answer.
+  // Shape 1: the beats 12 cycles ahead of the answer. Shape 2: requester 0's response still
+  // outstanding. Memory must get the passed line with every byte, and requester 2 four CompData
+  // beats with zero data, NDERR and resp I, without a memory read and without a flag.
+  task automatic pass_back_without_forward(input logic [5:0] opcode, input int shape);
+    int line;
+    int key;
+    int entry;
+    int good_beats;
+    logic [511:0] passed;
+    logic [511:0] memory_data;
+    logic [3:0] flags;
+    string held;
+    core_reset(reset_length());
+    wait_links();
+    make_line(line);
+    hold(0, line, ST_SC);
+    special_rsp_line[2] = line;
+    special_rsp_delay[2] = 200;
+    if (shape == 2) begin
+      special_rsp_line[0] = line;
+      special_rsp_delay[0] = 40;
+    end
+    pin_beats[2] = 0;
+    send(2, opcode, line);
+    key = last_key;
+    wait_snooped(key, 40);
+    entry = txns[key].snoop_entry;
+    tick(shape == 2 ? 4 : 12);
+    passed = random_line();
+    golden[line] = passed;
+    pass_back_line(2, entry, line, cycle + 2, shape == 1 ? 12 : 0);
+    wait_done(key, 300);
+    wait_quiet(600);
+    tick(4);
+
+    good_beats = 0;
+    for (int b = 0; b < 4 && b < pin_beats[2]; b++)
+      if (pin_flits[2][b].resp_err == ERR_NDERR && pin_flits[2][b].resp == ST_I && pin_flits[2][b].data == '0
+          && pin_flits[2][b].dataid == 2'(b))
+        good_beats++;
+    memory_data = u_memory.peek_data(line_addr[line]);
+    flags = {err_protocol, err_axi, err_parity, err_snoop_timeout};
+    held = memory_data == passed ? "holds" : "does not hold";
+    $display("  %s, shape %0d: %0d CompData beats, %0d with zero data, NDERR and resp I, memory read %0d, memory %s the passed line, flags %b",
+             opcode_name(opcode), shape, pin_beats[2], good_beats, entries[entry].ar_seen, held, flags);
+    if (pin_beats[2] != 4 || good_beats != 4)
+      fail_about(key, $sformatf("got %0d CompData beats, %0d of them with zero data, NDERR and resp I, after passing a line back that was never forwarded",
+                                pin_beats[2], good_beats));
+    if (entries[entry].ar_seen)
+      fail_about(key, "read memory, though its requester passed a line back");
+    if (flags != 4'd0)
+      fail_about(key, $sformatf("raised flags %b (protocol, axi, parity, timeout) for a line passed back when none was forwarded",
+                                flags));
+    if (cache_state[2][line] != ST_I)
+      fail_about(key, $sformatf("left requester 2 in state %0d", cache_state[2][line]));
+    if (memory_data != passed)
+      fail_about(key, $sformatf("requester 2 passed %h back when no line was forwarded, and memory holds %h", passed,
+                                memory_data));
+    default_behaviour();
+  endtask
+
+  // Requester 1 holds the line dirty and forwards it back to back from one edge, with beat again
+  // sent a second time, inverted, in the very next cycle. Its response comes before the beats, or
+  // 20 cycles after the snoop and so behind them. Requester 0 must get four CompData beats of the
+  // first copies, each within 6 cycles of its first copy, and the repeat must raise err_protocol.
+  task automatic next_cycle_repeat(input logic [5:0] opcode, input int again, input bit answer_after);
+    int line;
+    int key;
+    int entry;
+    int good_beats;
+    longint start;
+    logic [511:0] forwarded;
+    string order;
+    core_reset(reset_length());
+    wait_links();
+    for (int i = 0; i < 20 && held_fwd < LINK_CREDITS; i++)
+      tick();
+    make_line(line);
+    hold(1, line, ST_UD);
+    forwarded = golden[line];
+    special_rsp_line[1] = line;
+    special_rsp_delay[1] = answer_after ? 20 : 1;
+    special_fwd_delay[1] = 400;
+    pin_beats[0] = 0;
+    forward_latency = -1;
+    measure_latency = 1'b1;
+    send(0, opcode, line);
+    key = last_key;
+    wait_snooped(key, 40);
+    entry = txns[key].snoop_entry;
+    start = longint'(entries[entry].snoop_cycle) + (answer_after ? 2 : 4);
+    forward_with_repeat(1, entry, start, again);
+    wait_done(key, 200);
+    wait_quiet(600);
+    tick(10);
+    measure_latency = 1'b0;
+
+    for (int b = 0; b < 4; b++)
+      if (fwd_sample_cycle[entry][b] != start + b + (b > again ? 1 : 0))
+        fail_about(key, $sformatf("bench: forwarded beat %0d was sampled at edge %0d, not back to back from edge %0d",
+                                  b, fwd_sample_cycle[entry][b], start));
+    good_beats = 0;
+    for (int b = 0; b < 4 && b < pin_beats[0]; b++)
+      if (pin_flits[0][b].data == forwarded[128*b +: 128] && pin_flits[0][b].dataid == 2'(b)
+          && pin_flits[0][b].resp_err == ERR_OK)
+        good_beats++;
+    order = "before";
+    if (answer_after)
+      order = "after";
+    $display("  %s, beat %0d twice, response %s the beats: %0d CompData beats, %0d of the first copies, forward latency %0d, %s",
+             opcode_name(opcode), again, order, pin_beats[0], good_beats, forward_latency, protocol_delay());
+    if (pin_beats[0] != 4 || good_beats != 4)
+      fail_about(key, $sformatf("got %0d CompData beats, %0d of them the first copies in order, when beat %0d was repeated in the next cycle",
+                                pin_beats[0], good_beats, again));
+    if (!err_protocol)
+      fail_about(key, $sformatf("err_protocol stayed low, though requester 1 sent forwarded beat %0d twice in a row", again));
+    default_behaviour();
+  endtask
+
   task automatic measure_requests(output int figure);
     int lines_per_port;
     int first [PORTS];
@@ -3887,6 +4192,18 @@ module merced_hn_tb;
     phase("A snooper sends its four forwarded beats twice before its response");
     for (int round = 0; round < 4; round++)
       repeated_forward_beats(round % 2 == 0 ? OP_READ_SHARED : OP_READ_UNIQUE, round >= 2);
+
+    phase("A read's own requester passes its line back after its entry has taken every answer");
+    for (int round = 0; round < 8; round++)
+      pass_back_after_completion(round % 2 == 0 ? OP_READ_SHARED : OP_READ_UNIQUE, round / 2);
+
+    phase("A read's own requester passes a line back when none was forwarded");
+    for (int round = 0; round < 6; round++)
+      pass_back_without_forward(round % 2 == 0 ? OP_READ_SHARED : OP_READ_UNIQUE, round / 2);
+
+    phase("A snooper repeats a forwarded beat in the very next cycle");
+    for (int round = 0; round < 16; round++)
+      next_cycle_repeat(round % 2 == 0 ? OP_READ_SHARED : OP_READ_UNIQUE, round / 4, round / 2 % 2 == 1);
   endtask
 
   function automatic int count_dbid(ref int keys [$]);
