@@ -70,7 +70,7 @@ $(BUILD_DIR)/gplace.inputs: FORCE
 	  flow/scan.py flow/netlist.py $(if $(filter 1,$(GPL_TIMING_DRIVEN)),$(SDC_FILE)),\
 	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(SCAN_CHAINS_CORE) \
 	  $(SCAN_CHAINS_MEM) $(HOLD_CELL) $(CHANNEL_DEPTH) $(CONTEXT_CHANNEL_DEPTH) $(CHANNEL_MARGIN) \
-	  $(GATE_CLONE_SPAN) $(GATE_CLONE_MIN_SINKS) $(GATE_CLONE_BY_CHANNEL))
+	  $(GATE_CLONE_SPAN) $(GATE_CLONE_MIN_SINKS) $(GATE_CLONE_BY_CHANNEL) $(MOUTH_HEIGHT) $(MOUTH_REACH) $(MOUTH_DENSITY))
 
 $(BUILD_DIR)/place.inputs: FORCE
 	$(call stamp,flow/load.tcl flow/place.tcl flow/channel_groups.py flow/channels.py flow/gate_clones.py flow/reset_trees.py $(SDC_FILE),\

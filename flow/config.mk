@@ -80,6 +80,13 @@ export CHANNEL_MARGIN        := 2
 export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := Metal5
 export PLACE_DENSITY     := 0.62
+# Partial blockage above each strip beside the column: height and reach in um, density in percent;
+# a height of 0 sets none. On 81cc401's netlist the global route of the placement (make
+# congestion-probe) overflowed by 94 without it, by 41 with 80 um at 30% and by 105 with 160 um at 20%,
+# and the densest gcells at the column's top west corner fell from 71 to 20 (run record R16).
+export MOUTH_HEIGHT      := 80
+export MOUTH_REACH       := 50
+export MOUTH_DENSITY     := 30
 # Slew limit in ns for the buffering after placement (run P6: 1.0 took WNS from -10.53 to -7.51 ns)
 export PLACE_MAX_SLEW    := 1.0
 # Timing-driven global placement took 16 of 24 minutes at 84,000 cells, too slow for the landing check,
