@@ -967,7 +967,10 @@ router gives no upright capacity over them. A net with pins in two channels,
 or in a channel and above the column, must therefore leave by a channel mouth
 and turn round the column, and one that is routed across a macro shorts. A
 strip of 100 um on each side of the buffer macros is kept free of cells, so
-that such nets find upright tracks beside the column (run P14).
+that such nets find upright tracks beside the column (run P14). Above the top
+end of each strip, a band 80 um high and 50 um wider than the strip on each
+side takes at most 30% of cells (a partial placement blockage), because the
+nets that leave the strips for the logic above turn there (run R16).
 
 Pin channels
 ~~~~~~~~~~~~
@@ -1125,19 +1128,12 @@ tree, repair and the SRAM hold cells added 23% more up to global routing
 526,078 um2 of macros, 56% utilization gives a core of 1,802 by 2,525 um and a
 die of 1,814 by 2,540 um, which is the outline of every run from R3 on.
 
-Five defects found later by driving the pins, each with a test that fails
-without its mend, changed the RTL after the freeze: forwarded beats held back
-until every snoop response was in, the ``err_axi`` bound for a failing R beat,
-the width of the RetryAck count, and two in the handling of failed requesters
-(design review, C7 and C8). Three more followed from those mends: a read's own
-requester passing its forwarded line back, a snooper repeating its beats, and
-a failed requester's answer taken for the next snoop of the same index. With
-them the RTL synthesizes to 74,048 logic cells and 1,419,984 um2 (run R15), and
-the core still keeps the frozen outline, at a planned utilization of 58.2%. The mended RTL synthesizes to 69,442 logic cells
-and 1,358,670 um2 of cell area (run R14). Sized from that area the die would
-grow to 4,637,258 um2, over the sign-off goal of 4,620,000 um2, so the core
-keeps the frozen outline (``FROZEN_CORE``) and the planned utilization rises
-to 56.3%.
+Later RTL changes mend defects found by driving the pins, each with a test
+that fails without its mend (design review, C7 and C8). The mended RTL
+synthesizes to 74,048 logic cells and 1,419,984 um2 of cell area (run R15).
+Sized from that area the die would exceed the sign-off goal of 4,620,000 um2,
+so the core keeps the frozen outline (``FROZEN_CORE``) and the planned
+utilization rises to 58.2%.
 
 A depth of 24 to 48 keeps the sizes above valid. The entry index needs 6 bits
 (AXI IDs and dbid), the buffer needs at most 192 of its 256 rows, and the

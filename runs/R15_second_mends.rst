@@ -207,3 +207,8 @@ trials were still in their placement repairs when this record was written (R15b 
 R15c at -1.11 ns in the middle of a placement repair, figures that are not final), and the end of
 the session stops them. Their stage databases stay in their folders.
 
+
+Both trials then ended their placements, and the global routes of their placements overflow by
+163 (R15b) and 303 (R15c), against R15's 94. Run record R16 compares the wire lengths of R14's and
+R15's placements and finds the growth spread over the mended logic, not in the check's nets, so the
+RTL change proposed above was not made, and ``stagerep`` stays an unmerged branch.

@@ -99,3 +99,8 @@ B26,2026-12-29,3e7c0d1,24,"CI (.ci/run) on a clean clone with an empty HOME, bes
 B27,2026-12-29,e5f5bce,24,"CI (.ci/run) on a clean clone with an empty HOME, beside R15's routing stage (10 threads): make ci passes in 23 min 34 s; coverage 100% of lines, 99.53% of branches; mutants 30 of 30 and 17 of 20 (control survivors 96, 103, 110)",,,,,,,,,
 R15a,2026-12-29,4af8197 (second mends),24,"clean build from synthesis (10 threads), stopped after placement: 74,382 logic cells, 1,419,669 um2; placement -1.38 ns (TNS -255 ns), every worst path from the data buffer's staged sender (u_databuf.stage_source)",74382,1419669,-1.38 (placement),-255.1,,,,,R15_second_mends.rst
 R15,2026-12-29,81cc401 (second mends),24,"clean build from synthesis (10 threads), stopped at the start of the detailed route: placement -1.00 ns, clock tree -1.74 ns, routing stage -4.36 to -3.16 ns and -4.33 ns after the reroute; overflow 522 then 503, 276 of 432 congestion boxes at x 600 to 1000, y 762 to 1524 um",74048,1419984,-4.33 (routing stage),,,503,,58.2 (planned),R15_second_mends.rst
+R15b,2026-12-29,81cc401 with PLACE_DENSITY 0.64 (not committed),24,"placement of R15's netlist (5 threads), then make congestion-probe (4 threads, 2026-12-30): overflow 163, usage 45.50%, 71 of it in the gcells at the macro column's top west corner",74048,,-2.24 (placement),-121.2,,163 (placement probe),,,R16_strip_mouths.rst
+R15c,2026-12-29,5bfaac7 (branch stagerep) with PLACE_DENSITY 0.64 (not committed),24,"placement and tree (8 threads), then make congestion-probe (4 threads, 2026-12-30): overflow 303, usage 46.13%; tree -1.80 ns",,,-1.63 (placement),-9.5,,303 (placement probe),,,R16_strip_mouths.rst
+R16c,2026-12-30,81cc401's netlist with PLACE_DENSITY 0.60 (not committed),24,"placement (3 threads) from R15's power grid, then make congestion-probe: overflow 171, usage 46.46%",74048,,-2.47 (placement),-202.9,,171 (placement probe),,,R16_strip_mouths.rst
+R16b,2026-12-30,"81cc401's netlist with strip-mouth blockages 160 um, 100 um reach, 20% (not committed)",24,"placement (3 threads) from R15's power grid, then make congestion-probe: overflow 105, usage 46.00%",74048,,-1.01 (placement),-83.7,,105 (placement probe),,,R16_strip_mouths.rst
+R16a,2026-12-30,"779727d (81cc401's RTL with strip-mouth blockages 80 um, 50 um reach, 30%)",24,"placement (3 threads) from R15's power grid, then make congestion-probe: overflow 41, usage 45.77%, 20 at the column's top west corner (R15: overflow 94; R15b: 71 at the corner); continued as R16",74048,,-0.80 (placement),-69.2,,41 (placement probe),,,R16_strip_mouths.rst

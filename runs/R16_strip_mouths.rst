@@ -1,0 +1,64 @@
+R16: the mended RTL with partial blockages at the strip mouths
+==============================================================
+
+R15 laid out the RTL of commit 81cc401 and was stopped at its routing stage, with global routing
+over by 503 (R14: 101). R16 lays out the same RTL again with one change of placement, partial
+blockages above the strips beside the macro column (commit 779727d, where its trial is called T1).
+The netlist, floorplan and power grid are R15's, copied with their stamps from R15's folder into a
+clone of the trial's commit, since their inputs have the same content. Placement ran there on three
+threads and every later stage on ten, with ``make``.
+
+Where the congestion comes from
+-------------------------------
+
+``make congestion-probe`` routes a placed database globally before the clock tree. On R14's and
+R15's databases after global placement with their clones and reset trees (``PROBE_STAGE`` =
+3_1_resets, before any repair) neither overflows, but R15 asks for 8.7% more wire:
+
+.. code-block:: text
+
+                       R14 (e828572)      R15 (81cc401)
+   usage, 3_1_resets   37.43%             40.69%        overflow 0 and 0
+   usage, 3_place      41.86%             45.97%        overflow 8 and 94
+
+The half-perimeter wire length of the same databases, summed by the driving cell's place in the
+hierarchy, grows by 548,000 um (8.2%). Of that, 349,000 um are nets of unnamed logic cells (4,040
+more nets), 71,000 um the tracker entries' own registers, and the rest is spread over the tracker,
+the data buffer's slots, the context memories and the reset trees. The 312 nets of per-entry state
+that the tracker sends the data buffer for its beat check are not a group of their own in the
+flat netlist, so moving that check into the entries, as R15's record proposed, would leave the
+same logic between the same registers. The growth is the mended logic itself, on the frozen
+outline.
+
+Most of the overflow sits in a few gcells at the macro column's top west corner, where the strip
+beside the column ends (x 600 to 640 um, y 1,440 to 1,480 um): 71 of R15b's 163 there, 33 in
+R14's routing stage. The nets that leave the strip for the logic above turn there, among the
+densest cells of the placement.
+
+Trials
+------
+
+Each trial places R15's netlist and is judged by the global route of its placement:
+
+==========  ===========================================  =============  ==========  ===========
+Trial       Change against R15                           Placement WNS  Overflow    Usage
+==========  ===========================================  =============  ==========  ===========
+R15         none                                         -1.42 ns       94          45.97%
+R15b        ``PLACE_DENSITY`` 0.64                       -2.24 ns       163         45.50%
+R15c        0.64 and the repeat check of 5bfaac7         -1.63 ns       303         46.13%
+R16c        ``PLACE_DENSITY`` 0.60                       -2.47 ns       171         46.46%
+R16b        mouths 160 um high, 100 um reach, 20%        -1.01 ns       105         46.00%
+R16a (R16)  mouths 80 um high, 50 um reach, 30%          -0.80 ns       41          45.77%
+==========  ===========================================  =============  ==========  ===========
+
+Placement WNS is the last line of the placement log (``wns max``); R15's -1.00 ns in its own
+record is the last repair, before the final legalisation. Density moves the overflow both ways, so
+it stays at 0.62. In R16a the corner's gcells carry 20 of overflow against R15b's 71 (commit
+779727d compares the two), and no bin of 200 um holds more than 26. R16b's larger and sparser band did worse, for a reason not examined. Only
+one placement of each setting ran, so the ranking between close results is not known to be
+stable.
+
+Stages
+------
+
+To be filled as the stages end.

@@ -15,16 +15,17 @@ tables; runs/ has the table of runs and a record of each.
 
 ## Status
 
-**Not signed off.** The RTL of this commit carries three mends more than any layout (commit
-4af8197, table below, with the data buffer's check of a forwarded beat's sender moved to the
-choice cycle at commit 81cc401 for timing). Run R15 laid it out from synthesis in a checkout of
-commit 81cc401 (run record R15) up to the routing stage, and was stopped there: global routing
-overflows by 503 (R14: 101), mostly at the macro column's top west corner, and setup reads
--4.33 ns on the global routes (R14: -3.08 ns). The RTL has 4,606 more logic cells on the frozen
-outline (planned utilization 58.2% against 56.3%). Trial R15b places it with `PLACE_DENSITY`
-0.64 to judge that at global route. No layout of this RTL has been routed or signed off. Its flow asks 0.1 ns more output hold of each output
-in the fix round (`FIX_OUTPUT_HOLD`), and its sign-off configuration no longer lists the forwarded
-beat's `srcid` as an unread input, which the data buffer now reads.
+**Not signed off.** The RTL of this commit carries three mends more than any routed layout
+(commit 4af8197, with the data buffer's check of a forwarded beat's sender moved to the choice
+cycle at commit 81cc401 for timing). Run R15 laid it out from synthesis and was stopped at its
+routing stage, where global routing overflowed by 503 (R14: 101), mostly at the macro column's top
+west corner. The mended logic asks for 8.7% more wire on the frozen outline (run record R16).
+Commit 779727d puts partial placement blockages above the strips beside the column, and the global
+route of its placement overflows by 41 where R15's overflowed by 94. Run R16 lays out 81cc401's
+RTL with it, from R15's netlist and power grid (run record R16, which gives the stage it
+reached). No layout of this RTL has been signed off. Its flow asks 0.1 ns more output hold of
+each output in the fix round (`FIX_OUTPUT_HOLD`), and its sign-off configuration no longer lists
+the forwarded beat's `srcid` as an unread input, which the data buffer now reads.
 
 The last full `signoff run` is R14's (run record R14, section Full sign-off): the RTL of commit
 e828572, laid out from synthesis in a clean checkout of that commit, before the three mends. It
@@ -50,18 +51,7 @@ of 20).
 
 **RTL frozen at commit 801e459 and mended at commits e828572 and 4af8197** for eight defects
 found by driving the pins, each with a test that fails on the RTL before its mend and passes
-after it (specification, section RTL freeze). The last three came from the first mends:
-
-| Defect | Mend | Test |
-|---|---|---|
-| A forwarded beat that came before the snooper's response reached its requester 15 cycles later (at most 6) | beats leave as they are written, and CompAck is taken before the snoop completes | `workload`, every port, four orders of beats and responses |
-| `err_axi` came up to 17 cycles after a failing R beat was accepted (at most 8) | a sticky flag set at the accepting `clk_mem` edge crosses through its own synchronizer, 3 to 5 edges | `errors`, at both `clk_mem` periods |
-| 256 outstanding RetryAcks wrapped the 8-bit count and were never granted | the count holds 0 to 4,096 | `retry`, 256 and 300 retried reads at quota 1 |
-| A failed requester's dirty line, forwarded to a later snoop, was lost | a failed requester's answers are taken until the entry completes | `timeout`, six orders and two late answers |
-| A failed requester upgraded a stale copy and wrote it over another requester's store | its ReadShared, ReadUnique and CleanUnique, and a WriteUnique that finds no dirty line without it, complete with NDERR | `timeout`, the stale CleanUnique and both WriteUniques |
-| A ReadUnique's requester that passed its forwarded line back on its own snoop lost its store and got a fifth CompData beat (4af8197) | beats whose `srcid` is a read's own requester go to the entry's inbound slot, never to the requester, and are written to memory | `ordering`, CompAck before and after the answer, with and without another response outstanding, and a sweep over every entry and requester |
-| A snooper that sent its four beats twice gave the requester eight more CompData beats without `err_protocol` (4af8197) | a forwarded beat that its entry already holds is dropped with `err_protocol` | `ordering`, ReadShared and ReadUnique, repeats equal and inverted |
-| A failed requester's answer after its entry completed was taken for the index's next snoop, which gave another line's bytes to a healthy requester (4af8197) | the entry waits for a failed requester's answer until the snoop timeout; an index whose wait ended unanswered drops that requester's answers with `err_protocol` until `rst_core_n` | `timeout`, the answer 54 cycles after the snoop (in time, written to memory) and 100 cycles after (dropped), and a sweep of both over every entry and requester |
+after it. Run records R14 and R15 give each defect, its mend and its test.
 
 The RTL of e828572 synthesizes to 69,442 logic cells and 1,358,670 um2 (run R14), that of
 81cc401 to 74,048 logic cells and 1,419,984 um2 (run R15's synthesis): each tracker entry keeps
@@ -181,18 +171,17 @@ judges it.
   that entry index until `rst_core_n`, because the home node cannot tell which snoop a late answer
   is for. After a failure, reads and WriteUniques that find no dirty line complete with NDERR
   until `rst_core_n`, as the integration notes advise.
-- Congestion of the present RTL: R15's placement overflows by 94 in `make congestion-probe`
-  (global route before the clock tree) against R14's 8, and its routing stage by 503, at the
-  macro column's top west corner. The likely cause is the 312 nets of per-entry state that the
-  tracker now sends the data buffer for its check of each forwarded beat. Moving the check into
-  each entry would remove most of them (run record R15). Trials R15b (`PLACE_DENSITY` 0.64) and
-  R15c (that and the repeat check in the choice cycle, commit 5bfaac7 on branch `stagerep`, which
-  passes the bench but has no test of a repeat in the very next cycle) were placing when this was
-  written.
+- Congestion of the present RTL: the mended logic asks for 8.7% more wire than e828572's on the
+  frozen outline, spread over the tracker entries, their logic and the data buffer rather than on
+  one bus (run record R16). R15's placement overflowed by 94 in `make congestion-probe` (R14: 8),
+  most of it where the strip beside the column ends at its top west corner. With the partial
+  blockages above the strips (commit 779727d) the probe reads 41. Higher or lower placement
+  density and a larger, sparser band all did worse (run record R16).
 - Passed-back lines: a read's own requester that passes its line back after the entry has
   collected its responses has its beats dropped with `err_protocol`, and a line passed back when
   none was forwarded (an illegal answer) is written to memory while the read completes with
-  NDERR. Neither case is in the bench, and the bench runs at `TRACKER_DEPTH` = 24 only.
+  NDERR. The `ordering` run drives both cases, and a repeat of a forwarded beat in the cycle
+  after its first copy. The bench runs at `TRACKER_DEPTH` = 24 only.
 - Forwarded beats under contention: a beat that loses its cycle to the W stream or to a missing
   `txdat` credit sends the rest of its line through the general pick, which leaves out the entry
   it picked last, so that line gets a beat every other cycle. The bound of 6 cycles holds without
