@@ -61,4 +61,24 @@ stable.
 Stages
 ------
 
-To be filled as the stages end.
+R16 continues R16a's placement in the same folder, after a checkout of commit 779727d there, whose
+stamps match the trial's. The clock tree and the routing stage ran with ``make groute`` on ten
+threads (00:30 to 01:08), and the detailed route with ``make gds`` on twelve from 01:31.
+
+==================================  ===================  ===================  ===================
+Stage (setup at slow)               R16 (779727d)        R15 (81cc401)        R14 (e828572)
+==================================  ===================  ===================  ===================
+placement, last line of the log     -0.80 ns             -1.42 ns             -0.74 ns
+clock tree, after its repair        -1.96 ns             -1.74 ns             -1.51 ns
+routing stage, repair               -4.16 to -3.23 ns    -4.36 to -3.16 ns    -3.22 to -2.69 ns
+routing stage, after the reroute    -3.61 ns             -4.33 ns             -3.08 ns
+global route, first overflow        197 (48.38%)         522                  103 (44.88%)
+overflow in the repair's report     165                  503                  92
+==================================  ===================  ===================  ===================
+
+The overflow in the repair's report is the sum over the boxes of ``groute_congestion_repair.rpt``.
+Of R16's 165, 75 lie east of the column's top (x 1,000 to 1,200 um, y 1,200 to 1,400 um) and 33
+at the top west corner, so the band moved part of the crowding to the east side. The routing stage
+still overflows by twice R14's figure, and setup there reads 0.5 ns worse. R14 went on from 101
+and routed clean after its ECO stage, so R16 goes on to the detailed route, which shows whether
+the router clears these gcells.

@@ -104,3 +104,4 @@ R15c,2026-12-29,5bfaac7 (branch stagerep) with PLACE_DENSITY 0.64 (not committed
 R16c,2026-12-30,81cc401's netlist with PLACE_DENSITY 0.60 (not committed),24,"placement (3 threads) from R15's power grid, then make congestion-probe: overflow 171, usage 46.46%",74048,,-2.47 (placement),-202.9,,171 (placement probe),,,R16_strip_mouths.rst
 R16b,2026-12-30,"81cc401's netlist with strip-mouth blockages 160 um, 100 um reach, 20% (not committed)",24,"placement (3 threads) from R15's power grid, then make congestion-probe: overflow 105, usage 46.00%",74048,,-1.01 (placement),-83.7,,105 (placement probe),,,R16_strip_mouths.rst
 R16a,2026-12-30,"779727d (81cc401's RTL with strip-mouth blockages 80 um, 50 um reach, 30%)",24,"placement (3 threads) from R15's power grid, then make congestion-probe: overflow 41, usage 45.77%, 20 at the column's top west corner (R15: overflow 94; R15b: 71 at the corner); continued as R16",74048,,-0.80 (placement),-69.2,,41 (placement probe),,,R16_strip_mouths.rst
+B28,2026-12-30,779727d,24,"CI (.ci/run) on a clean clone with an empty HOME, beside R16's clock tree and routing stage (10 threads): make ci passes in 24 min 55 s; bench 16 of 16 with the new ordering tests; coverage 100% of lines, 99.53% of branches; mutants 30 of 30 and 17 of 20 (control survivors 96, 103, 110)",,,,,,,,,

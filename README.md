@@ -84,7 +84,7 @@ and from commit 9dc4577 the fix round is part of the default flow.
 | Murphi models | pass with every fix and the failed-requester rule of the mends; each fix switched off gives its counterexample (`make model`); the message model leaves the early forwarded beats to the reference model |
 | Reference model | `python3 model/hn_ref.py --selftest`: 17 traces pass, each mutated trace fails; the three new traces fail on the model before the mends |
 | RTL | frozen at 801e459 and mended at e828572 and 4af8197 for eight defects; every unit at full size; 74,048 logic cells at `TRACKER_DEPTH` = 24 (R15's synthesis of 81cc401); `rtl`, `equiv`, `structure` and `crossings` pass on R14, of e828572's RTL, and have not run on the present RTL |
-| Testbench | twelve runs, all pass on the present RTL, with a test of each mend that fails on the RTL before it; coverage 100% of lines and 99.53% of branches, mutants 30 of 30 and 17 of 20 in control (CI rehearsal B27 on e5f5bce), survivors 96, 103 and 110 (Open items); gate-level simulation passed on R14's final netlist (24 of 24 items) and has not run on 4af8197's |
+| Testbench | twelve runs, all pass on the present RTL, with a test of each mend that fails on the RTL before it; coverage 100% of lines and 99.53% of branches, mutants 30 of 30 and 17 of 20 in control (CI rehearsal B28 on 779727d), survivors 96, 103 and 110 (Open items); gate-level simulation passed on R14's final netlist (24 of 24 items) and has not run on 4af8197's |
 | Constraints | `func` and `shift`; sdc, constrained and exceptions pass on R14 |
 | Placement | setup -0.76 ns at slow (R14, e828572's RTL); -1.00 ns (R15, the present RTL), -4.33 ns and overflow 503 at its routing stage |
 | Clock tree, routing, GDS | R14: overflow 101 at the routing stage, 0 router markers after the ECO stage and the fix round, 5 antenna nets; the hand-off views come from R14 (`make views`) |
@@ -251,7 +251,7 @@ judges it.
   tracker entry decodes the shared event buses itself (specification, section Sizes). The locked
   outline goal holds the die to at most 4,620,000 um2.
 - Mutants: on the present RTL 30 of 30 and 17 of 20 in control against bars of 26 and 14 (CI
-  rehearsal B27 on e5f5bce), survivors 96, 103 and 110. The mutant check draws its set from the
+  rehearsal B28 on 779727d), survivors 96, 103 and 110. The mutant check draws its set from the
   RTL, so the numbers below are of that set, and the last paragraphs keep those of e828572's set
   (30 of 30 and 17 of 20 in CI run B23).
   - In B25, on 4af8197's RTL, 28 of 30 and 16 of 20: two survivors (a requester taken as lapsed
@@ -306,6 +306,8 @@ judges it.
     low for one cycle after its busy flags clear (run record B14).
   - The mends of e828572 leave it as it is, so it stays listed.
 - CI timings, against the 20-minute aim:
+  - B28 (commit 779727d, rehearsal on a clean clone): 24 min 55 s, beside R16's clock tree and
+    routing stage on ten threads.
   - B27 (commit e5f5bce, rehearsal on a clean clone): 23 min 34 s, beside R15's routing stage on
     ten threads.
   - B26 (commit 3e7c0d1, rehearsal on a clean clone): 25 min 5 s, beside R15's synthesis and
