@@ -969,8 +969,8 @@ and turn round the column, and one that is routed across a macro shorts. A
 strip of 100 um on each side of the buffer macros is kept free of cells, so
 that such nets find upright tracks beside the column (run P14). Above the top
 end of each strip, a band 80 um high and 50 um wider than the strip on each
-side takes at most 30% of cells (a partial placement blockage), because the
-nets that leave the strips for the logic above turn there (run R16).
+side is kept free of cells too, because the nets that leave the strips for the
+logic above turn there (run R16).
 
 Pin channels
 ~~~~~~~~~~~~

@@ -80,10 +80,12 @@ export CHANNEL_MARGIN        := 2
 export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := Metal5
 export PLACE_DENSITY     := 0.62
-# Partial blockage above each strip beside the column: height and reach in um, density in percent;
-# a height of 0 sets none. On 81cc401's netlist the global route of the placement (make
-# congestion-probe) overflowed by 94 without it, by 41 with 80 um at 30% and by 105 with 160 um at 20%,
-# and the densest gcells at the column's top west corner fell from 71 to 20 (run record R16).
+# Blockage above each strip beside the column: height and reach in um, and the density that it is
+# given in percent; a height of 0 sets none. The placement keeps the band free of cells at 30% (R16: 0
+# cells, R15: 562), so it acts as a full blockage. On 81cc401's netlist the global route of the
+# placement (make congestion-probe) overflowed by 94 without it, by 41 with 80 um at 30% and by 105
+# with 160 um at 20%, and the densest gcells at the column's top west corner fell from 71 to 20 (run
+# record R16).
 export MOUTH_HEIGHT      := 80
 export MOUTH_REACH       := 50
 export MOUTH_DENSITY     := 30

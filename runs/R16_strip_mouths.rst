@@ -51,10 +51,14 @@ R16b        mouths 160 um high, 100 um reach, 20%        -1.01 ns       105     
 R16a (R16)  mouths 80 um high, 50 um reach, 30%          -0.80 ns       41          45.77%
 ==========  ===========================================  =============  ==========  ===========
 
+The blockage is created with ``create_blockage -max_density``, but after placement R16a's west
+band holds no cell at all (R15's placement has 562 in the same box), so at 30% it acts as a full
+blockage. Whether the global placer or the legaliser empties it was not examined.
+
 Placement WNS is the last line of the placement log (``wns max``); R15's -1.00 ns in its own
 record is the last repair, before the final legalisation. Density moves the overflow both ways, so
 it stays at 0.62. In R16a the corner's gcells carry 20 of overflow against R15b's 71 (commit
-779727d compares the two), and no bin of 200 um holds more than 26. R16b's larger and sparser band did worse, for a reason not examined. Only
+779727d compares the two), and no bin of 200 um holds more than 26. R16b's larger band did worse, for a reason not examined. Only
 one placement of each setting ran, so the ranking between close results is not known to be
 stable.
 

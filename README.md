@@ -20,7 +20,7 @@ tables; runs/ has the table of runs and a record of each.
 cycle at commit 81cc401 for timing). Run R15 laid it out from synthesis and was stopped at its
 routing stage, where global routing overflowed by 503 (R14: 101), mostly at the macro column's top
 west corner. The mended logic asks for 8.7% more wire on the frozen outline (run record R16).
-Commit 779727d puts partial placement blockages above the strips beside the column, and the global
+Commit 779727d puts placement blockages above the strips beside the column, and the global
 route of its placement overflows by 41 where R15's overflowed by 94. Run R16 lays out 81cc401's
 RTL with it, from R15's netlist and power grid (run record R16, which gives the stage it
 reached). No layout of this RTL has been signed off. Its flow asks 0.1 ns more output hold of
@@ -174,9 +174,9 @@ judges it.
 - Congestion of the present RTL: the mended logic asks for 8.7% more wire than e828572's on the
   frozen outline, spread over the tracker entries, their logic and the data buffer rather than on
   one bus (run record R16). R15's placement overflowed by 94 in `make congestion-probe` (R14: 8),
-  most of it where the strip beside the column ends at its top west corner. With the partial
-  blockages above the strips (commit 779727d) the probe reads 41. Higher or lower placement
-  density and a larger, sparser band all did worse (run record R16).
+  most of it where the strip beside the column ends at its top west corner. With blockages
+  above the strips (commit 779727d), which the placement leaves empty, the probe reads 41.
+  Higher or lower placement density and a larger band all did worse (run record R16).
 - Passed-back lines: a read's own requester that passes its line back after the entry has
   collected its responses has its beats dropped with `err_protocol`, and a line passed back when
   none was forwarded (an illegal answer) is written to memory while the read completes with
