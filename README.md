@@ -86,8 +86,8 @@ and from commit 9dc4577 the fix round is part of the default flow.
 | RTL | frozen at 801e459 and mended at e828572 and 4af8197 for eight defects; every unit at full size; 74,048 logic cells at `TRACKER_DEPTH` = 24 (R15's synthesis of 81cc401); `rtl`, `equiv`, `structure` and `crossings` pass on R14, of e828572's RTL, and have not run on the present RTL |
 | Testbench | twelve runs, all pass on the present RTL, with a test of each mend that fails on the RTL before it; coverage 100% of lines and 99.53% of branches, mutants 30 of 30 and 17 of 20 in control (CI rehearsal B28 on 779727d), survivors 96, 103 and 110 (Open items); gate-level simulation passed on R14's final netlist (24 of 24 items) and has not run on 4af8197's |
 | Constraints | `func` and `shift`; sdc, constrained and exceptions pass on R14 |
-| Placement | setup -0.76 ns at slow (R14, e828572's RTL); -1.00 ns (R15, the present RTL), -4.33 ns and overflow 503 at its routing stage |
-| Clock tree, routing, GDS | R14: overflow 101 at the routing stage, 0 router markers after the ECO stage and the fix round, 5 antenna nets; the hand-off views come from R14 (`make views`) |
+| Placement | setup -0.76 ns at slow (R14, e828572's RTL); -0.80 ns (R16, the present RTL with the strip-mouth blockages), overflow 41 in its placement's global route (R15: -1.42 ns and 94) |
+| Clock tree, routing, GDS | R16 (present RTL): tree -1.96 ns, routing stage -3.61 ns after its reroute with a first overflow of 197, detailed route under way (run record R16); R14: overflow 101 at the routing stage, 0 router markers after the ECO stage and the fix round, 5 antenna nets; the hand-off views come from R14 (`make views`) |
 | Sign-off | R14: 21 checks pass; routing, drc and lvs clean (their stale rows removed); slack, electrical, antenna and clocks open; own checks: scan shift, four-state, utilization (57.56%), clock tree and TopMetal2 pass, layer RC and stage margins fail |
 
 ## Targets against results
