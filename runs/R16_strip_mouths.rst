@@ -86,3 +86,25 @@ at the top west corner, so the band moved part of the crowding to the east side.
 still overflows by twice R14's figure, and setup there reads 0.5 ns worse. R14 went on from 101
 and routed clean after its ECO stage, so R16 goes on to the detailed route, which shows whether
 the router clears these gcells.
+
+Detailed route and ECO stage
+----------------------------
+
+The detailed route ran 49 minutes on twelve threads and stopped after its pass 4, as set:
+
+.. code-block:: text
+
+   pass            0        1        2        3        4
+   violations   55,543   18,220   16,367      292       22
+
+R14 left 62 after the same passes. Of R16's 22 (20 shorts, 2 metal spacing), 18 lie within
+50 um of the top west corner of the top buffer macro (x 598 to 628 um, y 1,455 to 1,505 um), the
+corner where every earlier layout had its markers. The ECO stage routes the whole block again, so
+these are not yet a result.
+
+The ECO stage was running when this record was written. Its reports so far
+(``reports/eco/*_setup_slow.txt``, first endpoint) read setup at slow -3.438 ns on the routed
+database and -2.173 ns after its setup repair, before its hold repair and reroute (R14: -2.744
+and -2.029 ns). The session ended during the stage, so the fix round, the GDS and the sign-off of
+R16 are still to run, from ``6_droute.odb`` in the run's build folder.
+

@@ -22,8 +22,10 @@ routing stage, where global routing overflowed by 503 (R14: 101), mostly at the 
 west corner. The mended logic asks for 8.7% more wire on the frozen outline (run record R16).
 Commit 779727d puts placement blockages above the strips beside the column, and the global
 route of its placement overflows by 41 where R15's overflowed by 94. Run R16 lays out 81cc401's
-RTL with it, from R15's netlist and power grid (run record R16, which gives the stage it
-reached). No layout of this RTL has been signed off. Its flow asks 0.1 ns more output hold of
+RTL with it, from R15's netlist and power grid (run record R16): routing stage -3.61 ns with a
+first overflow of 197 (R14: -3.08 ns and 103), and 22 violations after the detailed route's
+capped passes (R14: 62), 18 of them at that corner. It was stopped in its ECO stage, so the fix
+round, GDS and sign-off of R16 are still to run. No layout of this RTL has been signed off. Its flow asks 0.1 ns more output hold of
 each output in the fix round (`FIX_OUTPUT_HOLD`), and its sign-off configuration no longer lists
 the forwarded beat's `srcid` as an unread input, which the data buffer now reads.
 
@@ -87,7 +89,7 @@ and from commit 9dc4577 the fix round is part of the default flow.
 | Testbench | twelve runs, all pass on the present RTL, with a test of each mend that fails on the RTL before it; coverage 100% of lines and 99.53% of branches, mutants 30 of 30 and 17 of 20 in control (CI rehearsal B28 on 779727d), survivors 96, 103 and 110 (Open items); gate-level simulation passed on R14's final netlist (24 of 24 items) and has not run on 4af8197's |
 | Constraints | `func` and `shift`; sdc, constrained and exceptions pass on R14 |
 | Placement | setup -0.76 ns at slow (R14, e828572's RTL); -0.80 ns (R16, the present RTL with the strip-mouth blockages), overflow 41 in its placement's global route (R15: -1.42 ns and 94) |
-| Clock tree, routing, GDS | R16 (present RTL): tree -1.96 ns, routing stage -3.61 ns after its reroute with a first overflow of 197, detailed route under way (run record R16); R14: overflow 101 at the routing stage, 0 router markers after the ECO stage and the fix round, 5 antenna nets; the hand-off views come from R14 (`make views`) |
+| Clock tree, routing, GDS | R16 (present RTL): tree -1.96 ns, routing stage -3.61 ns after its reroute with a first overflow of 197, 22 violations after the detailed route, stopped in the ECO stage (run record R16); R14: overflow 101 at the routing stage, 0 router markers after the ECO stage and the fix round, 5 antenna nets; the hand-off views come from R14 (`make views`) |
 | Sign-off | R14: 21 checks pass; routing, drc and lvs clean (their stale rows removed); slack, electrical, antenna and clocks open; own checks: scan shift, four-state, utilization (57.56%), clock tree and TopMetal2 pass, layer RC and stage margins fail |
 
 ## Targets against results
