@@ -103,8 +103,20 @@ corner where every earlier layout had its markers. The ECO stage routes the whol
 these are not yet a result.
 
 The ECO stage was running when this record was written. Its reports so far
-(``reports/eco/*_setup_slow.txt``, first endpoint) read setup at slow -3.438 ns on the routed
-database and -2.173 ns after its setup repair, before its hold repair and reroute (R14: -2.744
-and -2.029 ns). The session ended during the stage, so the fix round, the GDS and the sign-off of
+(``reports/eco/*_setup_slow.txt`` and ``*_hold_*.txt``) read setup at slow -3.438 ns on the
+routed database and -2.173 ns after its repairs, with hold failing on 788 slow and 2,093 fast
+endpoints before them and on 0 and 7 after (R14: -2.744 and -2.029 ns, 3 and 10 endpoints after
+the whole stage). The stage's whole-block route had begun. The session ended during the stage, so the fix round, the GDS and the sign-off of
 R16 are still to run, from ``6_droute.odb`` in the run's build folder.
+
+Judging run R16-DR
+------------------
+
+R16-DR is the detailed route before the ECO stage, filled and written to GDS in a clone of
+779727d of its own (``make final.gds`` on three threads, 10 minutes), as R14-DR was. ``signoff
+run --only rtl -j 2`` on it passes, 7 of 7 items in 1,706 s, so the routed netlist of 81cc401's
+RTL matches that RTL. Its notes say what the check left out: it compares with ``scan_en`` and
+``test_mode`` at 0, does not compare the ``scan_out`` outputs, and 4 of its 58,674 compare points
+(bit 46 of the AW FIFO's rows) rest on 20,000 random cycles rather than a proof, as in R14-DR.
+No other check ran on it.
 

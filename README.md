@@ -85,7 +85,7 @@ and from commit 9dc4577 the fix round is part of the default flow.
 | Specification, interface, integration notes, review table | written (doc/); crossings and allowed ports documented |
 | Murphi models | pass with every fix and the failed-requester rule of the mends; each fix switched off gives its counterexample (`make model`); the message model leaves the early forwarded beats to the reference model |
 | Reference model | `python3 model/hn_ref.py --selftest`: 17 traces pass, each mutated trace fails; the three new traces fail on the model before the mends |
-| RTL | frozen at 801e459 and mended at e828572 and 4af8197 for eight defects; every unit at full size; 74,048 logic cells at `TRACKER_DEPTH` = 24 (R15's synthesis of 81cc401); `rtl`, `equiv`, `structure` and `crossings` pass on R14, of e828572's RTL, and have not run on the present RTL |
+| RTL | frozen at 801e459 and mended at e828572 and 4af8197 for eight defects; every unit at full size; 74,048 logic cells at `TRACKER_DEPTH` = 24 (R15's synthesis of 81cc401); `rtl`, `equiv`, `structure` and `crossings` pass on R14, of e828572's RTL; on the present RTL `rtl` passes on R16's detailed route (R16-DR, 7 of 7 items, 4 of 58,674 compare points on random cycles) and the others have not run |
 | Testbench | twelve runs, all pass on the present RTL, with a test of each mend that fails on the RTL before it; coverage 100% of lines and 99.53% of branches, mutants 30 of 30 and 17 of 20 in control (CI rehearsal B28 on 779727d), survivors 96, 103 and 110 (Open items); gate-level simulation passed on R14's final netlist (24 of 24 items) and has not run on 4af8197's |
 | Constraints | `func` and `shift`; sdc, constrained and exceptions pass on R14 |
 | Placement | setup -0.76 ns at slow (R14, e828572's RTL); -0.80 ns (R16, the present RTL with the strip-mouth blockages), overflow 41 in its placement's global route (R15: -1.42 ns and 94) |
