@@ -408,9 +408,10 @@ write_rtlil miter.il
     return result.returncode == 0
 
 
-def prove(work, engine, seconds, model="miter"):
+def prove(work, engine, seconds, model="miter", depth=0):
+    mode = f"mode bmc\ndepth {depth}" if depth else "mode prove"
     (work / "proof.sby").write_text(f"""[options]
-mode prove
+{mode}
 timeout {seconds}
 aigsmt z3
 
@@ -465,6 +466,8 @@ def main():
     # it gave up on most pairs and merged only 5%.
     parser.add_argument("--engine", default="abc &get -n; &scorr -C 20000; &put; pdr")
     parser.add_argument("--seconds", type=int, default=2400)
+    # A bounded check looks for a counterexample up to the depth and proves nothing beyond it
+    parser.add_argument("--depth", type=int, default=0, help="bounded check with abc bmc3 to this depth")
     args = parser.parse_args()
     unknown = [name for name in args.mutants if name not in MUTANTS]
     if unknown:
@@ -490,14 +493,18 @@ def main():
             verdicts[mutant] = "ERROR"
             failed = True
             continue
-        engine = spec.get("engine", args.engine)
-        verdict, seconds = prove(work, engine, args.seconds, "model" if single else "miter")
+        engine = "abc bmc3" if args.depth else spec.get("engine", args.engine)
+        verdict, seconds = prove(work, engine, args.seconds, "model" if single else "miter", args.depth)
         verdicts[mutant] = verdict
         assumed = f", assuming {', '.join(spec['assume'])}" if spec.get("assume") else ""
-        print(f"{kind} {mutant}, entry {spec['entry']}, {spec['change']}: {verdict} with {engine} in {seconds:.0f} s"
+        bound = f" to depth {args.depth}" if args.depth else ""
+        print(f"{kind} {mutant}, entry {spec['entry']}, {spec['change']}: {verdict}{bound} with {engine} in {seconds:.0f} s"
               f"{assumed}{'' if verdict == spec['expect'] else ', expected ' + spec['expect']}")
         if verdict != spec["expect"]:
             failed = True
+    if args.depth:
+        print(f"bounded to depth {args.depth}: no mutant is decided by this run")
+        failed = True
     return 1 if failed else 0
 
 
