@@ -73,7 +73,7 @@ threads (00:30 to 01:08), and the detailed route with ``make gds`` on twelve fro
 Stage (setup at slow)               R16 (779727d)        R15 (81cc401)        R14 (e828572)
 ==================================  ===================  ===================  ===================
 placement, last line of the log     -0.80 ns             -1.42 ns             -0.74 ns
-clock tree, after its repair        -1.96 ns             -1.74 ns             -1.51 ns
+clock tree, after its repair        -1.79 ns             -1.74 ns             -1.51 ns
 routing stage, repair               -4.16 to -3.23 ns    -4.36 to -3.16 ns    -3.22 to -2.69 ns
 routing stage, after the reroute    -3.61 ns             -4.33 ns             -3.08 ns
 global route, first overflow        197 (48.38%)         522                  103 (44.88%)
@@ -119,4 +119,33 @@ RTL matches that RTL. Its notes say what the check left out: it compares with ``
 ``test_mode`` at 0, does not compare the ``scan_out`` outputs, and 4 of its 58,674 compare points
 (bit 46 of the AW FIFO's rows) rest on 20,000 random cycles rather than a proof, as in R14-DR.
 No other check ran on it.
+
+Rebuild from synthesis
+----------------------
+
+The machine that held R16's folder was replaced, and every build folder was lost with it. R16
+was therefore built again from synthesis in a clone of commit 854cf6c, whose flow, settings and
+stamps have the same content as 779727d's (only comments of the settings changed). Each stage
+ran on the thread count it had in R16: power grid on ten threads, placement on three, tree and
+routing stage on ten, and the detailed route and later stages on twelve, in one script of
+``make`` calls started at 06:26.
+
+Every figure up to the detailed route came out the same as before:
+
+==================================  ===========================  =============
+Stage                               rebuild (854cf6c)            R16
+==================================  ===========================  =============
+synthesis                           74,048 logic cells           74,048
+placement, last line of the log     -0.80 ns, TNS -69.21 ns      -0.80 ns
+clock tree, before / after repair   -1.966 / -1.791 ns           see below
+routing stage, repair               -4.156 to -3.234 ns          -4.16 to -3.23 ns
+global route, first overflow        197 (48.38%)                 197 (48.38%)
+detailed route, passes 0 to 4       55,543 to 22                 55,543 to 22
+==================================  ===========================  =============
+
+The tree's log line gives -1.966 ns before the stage's repair and -1.791 ns after it. The
+earlier text of this record gave -1.96 ns for the figure after the repair, which was the line
+before it, and the stage table above now gives -1.79 ns. R15's -1.74 ns could not be read again,
+since its folder is gone. On this machine the stages ran faster: placement took 41 minutes
+(06:28 to 07:09), the tree and routing stage 27 and the detailed route 31 (07:36 to 08:07).
 
