@@ -149,3 +149,34 @@ before it, and the stage table above now gives -1.79 ns. R15's -1.74 ns could no
 since its folder is gone. On this machine the stages ran faster: placement took 41 minutes
 (06:28 to 07:09), the tree and routing stage 27 and the detailed route 31 (07:36 to 08:07).
 
+The rebuild's ECO stage started at 08:08 and repeated R16's figures as far as R16 had gone:
+setup at slow -3.438 ns on 1,623 endpoints before its repairs and -2.173 ns on 457 after them,
+with hold failing on 2,093 fast endpoints before its hold repair and on 7 after it (worst
+-0.057 ns), and on none at slow. It was in the antenna repair of its whole-block global route
+when the session ended, and the machine was replaced again before the next one, so this
+rebuild's folder is lost as well. Run R17 lays out the same RTL and flow from a clean checkout.
+
+Bounded lemma checks
+--------------------
+
+``make formal`` could not prove ``lemma-pick`` on 81cc401's RTL in its 2,400 s (run record R15).
+Run B29 asked how deep it holds instead. ``tests/formal/mutant_proofs.py lemma-pick lemma-false
+--depth 60`` runs each named check as a bounded check (``abc bmc3``) on the same reduced model,
+one thread, beside the rebuild's placement.
+
+=================  ==================  ===============
+Check              depth 60            time
+=================  ==================  ===============
+lemma-class        holds               10 to 20 s
+lemma-allocation   holds               10 to 20 s
+lemma-idle         holds               10 to 20 s
+lemma-reads        holds               10 to 20 s
+lemma-done         holds               10 to 20 s
+lemma-pick         holds               1,108 s
+lemma-false        fails               21 s
+=================  ==================  ===============
+
+On e828572's RTL ``lemma-pick`` failed at step 16, on a snooper that forwards one line as eight
+beats, so the mend that drops a repeated beat removed that trace. A bounded check proves nothing
+beyond its depth, so the script exits 1 and says that no mutant is decided, and survivor 110
+still stands. ``lemma-false``, the deliberately false invariant, is seen to fail.

@@ -105,5 +105,6 @@ R16c,2026-12-30,81cc401's netlist with PLACE_DENSITY 0.60 (not committed),24,"pl
 R16b,2026-12-30,"81cc401's netlist with strip-mouth blockages 160 um, 100 um reach, 20% (not committed)",24,"placement (3 threads) from R15's power grid, then make congestion-probe: overflow 105, usage 46.00%",74048,,-1.01 (placement),-83.7,,105 (placement probe),,,R16_strip_mouths.rst
 R16a,2026-12-30,"779727d (81cc401's RTL with strip-mouth blockages 80 um, 50 um reach, 30%)",24,"placement (3 threads) from R15's power grid, then make congestion-probe: overflow 41, usage 45.77%, 20 at the column's top west corner (R15: overflow 94; R15b: 71 at the corner); continued as R16",74048,,-0.80 (placement),-69.2,,41 (placement probe),,,R16_strip_mouths.rst
 B28,2026-12-30,779727d,24,"CI (.ci/run) on a clean clone with an empty HOME, beside R16's clock tree and routing stage (10 threads): make ci passes in 24 min 55 s; bench 16 of 16 with the new ordering tests; coverage 100% of lines, 99.53% of branches; mutants 30 of 30 and 17 of 20 (control survivors 96, 103, 110)",,,,,,,,,
-R16,2026-12-30,"779727d (RTL of 81cc401, strip-mouth blockages)",24,"R16a's placement continued in its folder (R15's netlist, floorplan and power grid, same stamps): tree and routing stage on 10 threads, detailed route and ECO on 12; tree -1.96 ns; routing stage -4.16 to -3.23 ns, -3.61 ns after the reroute, first overflow 197; detailed route 55,543 to 22 violations after pass 4 (49 min), 18 at the top buffer macro's west corner; ECO -3.438 to -2.173 ns after its setup repair, stopped in the stage at the end of the session",74048,1419984,-3.61 (routing stage),"-1632.9 (routing stage, after repair)",,197 (routing stage),22 after the detailed route,,R16_strip_mouths.rst
+R16,2026-12-30,"779727d (RTL of 81cc401, strip-mouth blockages)",24,"R16a's placement continued in its folder (R15's netlist, floorplan and power grid, same stamps): tree and routing stage on 10 threads, detailed route and ECO on 12; tree -1.79 ns after its repair (-1.97 before); routing stage -4.16 to -3.23 ns, -3.61 ns after the reroute, first overflow 197; detailed route 55,543 to 22 violations after pass 4 (49 min), 18 at the top buffer macro's west corner; ECO -3.438 to -2.173 ns after its setup repair, stopped in the stage at the end of the session",74048,1419984,-3.61 (routing stage),"-1632.9 (routing stage, after repair)",,197 (routing stage),22 after the detailed route,,R16_strip_mouths.rst
 R16-DR,2026-12-30,779727d (RTL of 81cc401),24,"R16's detailed route filled and written to GDS (3 threads), then signoff run --only rtl -j 2: rtl passes, 7 of 7 items, 1,706 s (4 of 58,674 compare points on random cycles); no other check",74048,,,,,,22 after the detailed route,,R16_strip_mouths.rst
+B29,2026-12-30,81cc401 (RTL of the present commit),24,"tests/formal/mutant_proofs.py lemma-pick lemma-false --depth 60 (bounded checks, abc bmc3, one thread): lemma-class, lemma-allocation, lemma-idle, lemma-reads and lemma-done hold to depth 60 (10 to 20 s each), lemma-pick holds to depth 60 in 1,108 s (e828572's failed at step 16), lemma-false fails in 21 s as it must; bounded, so no mutant is decided by this run",,,,,,,,,

@@ -89,7 +89,7 @@ and from commit 9dc4577 the fix round is part of the default flow.
 | Testbench | twelve runs, all pass on the present RTL, with a test of each mend that fails on the RTL before it; coverage 100% of lines and 99.53% of branches, mutants 30 of 30 and 17 of 20 in control (CI rehearsal B28 on 779727d), survivors 96, 103 and 110 (Open items); gate-level simulation passed on R14's final netlist (24 of 24 items) and has not run on 4af8197's |
 | Constraints | `func` and `shift`; sdc, constrained and exceptions pass on R14 |
 | Placement | setup -0.76 ns at slow (R14, e828572's RTL); -0.80 ns (R16, the present RTL with the strip-mouth blockages), overflow 41 in its placement's global route (R15: -1.42 ns and 94) |
-| Clock tree, routing, GDS | R16 (present RTL): tree -1.96 ns, routing stage -3.61 ns after its reroute with a first overflow of 197, 22 violations after the detailed route, stopped in the ECO stage (run record R16); R14: overflow 101 at the routing stage, 0 router markers after the ECO stage and the fix round, 5 antenna nets; the hand-off views come from R14 (`make views`) |
+| Clock tree, routing, GDS | R16 (present RTL): tree -1.79 ns after its repair, routing stage -3.61 ns after its reroute with a first overflow of 197, 22 violations after the detailed route, stopped in the ECO stage (run record R16); R14: overflow 101 at the routing stage, 0 router markers after the ECO stage and the fix round, 5 antenna nets; the hand-off views come from R14 (`make views`) |
 | Sign-off | R14: 21 checks pass; routing, drc and lvs clean (their stale rows removed); slack, electrical, antenna and clocks open; own checks: scan shift, four-state, utilization (57.56%), clock tree and TopMetal2 pass, layer RC and stage margins fail |
 
 ## Targets against results
@@ -165,7 +165,10 @@ judges it.
   4af8197 drops a repeated beat with `err_protocol`. On the RTL of 81cc401 `make formal` proves
   the change of its mutant 101 (the present set's survivor 103) equivalent at the pins in 231 s,
   but `lemma-pick` is still undecided after its 2,400 s, so the proof of 108 (survivor 110) does
-  not run and `make formal` fails (run record R15). Its mutants keep the names of e828572's set.
+  not run and `make formal` fails (run record R15). `mutant_proofs.py --depth 60` finds no
+  counterexample to it in 60 steps on that RTL (1,108 s, run B29), where e828572's failed at 16,
+  but a bounded check decides no mutant (run record R16, section Bounded lemma checks). Its
+  mutants keep the names of e828572's set.
 - Failed requesters (interface, section Snoop timeout): an entry whose snoop left out a failed
   requester is held until that requester answers or the snoop timeout passes, so after a failure
   each coherent transaction can hold its entry that long. An answer that comes later is dropped
