@@ -108,3 +108,5 @@ B28,2026-12-30,779727d,24,"CI (.ci/run) on a clean clone with an empty HOME, bes
 R16,2026-12-30,"779727d (RTL of 81cc401, strip-mouth blockages)",24,"R16a's placement continued in its folder (R15's netlist, floorplan and power grid, same stamps): tree and routing stage on 10 threads, detailed route and ECO on 12; tree -1.79 ns after its repair (-1.97 before); routing stage -4.16 to -3.23 ns, -3.61 ns after the reroute, first overflow 197; detailed route 55,543 to 22 violations after pass 4 (49 min), 18 at the top buffer macro's west corner; ECO -3.438 to -2.173 ns after its setup repair, stopped in the stage at the end of the session",74048,1419984,-3.61 (routing stage),"-1632.9 (routing stage, after repair)",,197 (routing stage),22 after the detailed route,,R16_strip_mouths.rst
 R16-DR,2026-12-30,779727d (RTL of 81cc401),24,"R16's detailed route filled and written to GDS (3 threads), then signoff run --only rtl -j 2: rtl passes, 7 of 7 items, 1,706 s (4 of 58,674 compare points on random cycles); no other check",74048,,,,,,22 after the detailed route,,R16_strip_mouths.rst
 B29,2026-12-30,81cc401 (RTL of the present commit),24,"tests/formal/mutant_proofs.py lemma-pick lemma-false --depth 60 (bounded checks, abc bmc3, one thread): lemma-class, lemma-allocation, lemma-idle, lemma-reads and lemma-done hold to depth 60 (10 to 20 s each), lemma-pick holds to depth 60 in 1,108 s (e828572's failed at step 16), lemma-false fails in 21 s as it must; bounded, so no mutant is decided by this run",,,,,,,,,
+R17,2026-12-30,"e7205b5 (RTL of 81cc401, flow of 779727d)",24,"clean checkout from synthesis, R16's thread counts (power grid 10, placement 3, tree and routing stage 10, later stages 12): placement -0.80 ns; tree -1.97 to -1.79 ns; routing stage -4.156 to -3.234 ns, first overflow 197; detailed route 55,543 to 22 violations (every figure as R16); ECO stage (111 min): setup -3.438 to -2.173 ns after repair, -3.121 ns (1,154 endpoints) after the whole-block reroute, hold 4 slow and 24 fast endpoints, overflow 257, 56 router violations after the antenna round's reroute, 10 antenna nets; stopped at the start of the fix round",74048,1419984,"-3.121 (ECO stage, after the reroute)",-828.2,"-0.086 at slow (4 endpoints), -0.141 at fast (24)",257 (ECO stage),56 after the ECO stage,,R17_clean_checkout.rst
+D48,2026-12-30,e7205b5 with TRACKER_DEPTH 48 (scratch clone),48,"signoff run --only bench -j 4 at a tracker depth of 48, seed 1 (353 s): 13 of 16 runs pass; ordering, retry and timeout fail on depth-24 constants and rules of the bench; a trial bench change (not committed) passes 16 of 16 at 48 and at 24",,,,,,,,,D48_depth_48_bench.rst

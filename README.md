@@ -15,18 +15,24 @@ tables; runs/ has the table of runs and a record of each.
 
 ## Status
 
-**Not signed off.** The RTL of this commit carries three mends more than any routed layout
-(commit 4af8197, with the data buffer's check of a forwarded beat's sender moved to the choice
-cycle at commit 81cc401 for timing). Run R15 laid it out from synthesis and was stopped at its
-routing stage, where global routing overflowed by 503 (R14: 101), mostly at the macro column's top
-west corner. The mended logic asks for 8.7% more wire on the frozen outline (run record R16).
-Commit 779727d puts placement blockages above the strips beside the column, and the global
-route of its placement overflows by 41 where R15's overflowed by 94. Run R16 lays out 81cc401's
-RTL with it, from R15's netlist and power grid (run record R16): routing stage -3.61 ns with a
-first overflow of 197 (R14: -3.08 ns and 103), and 22 violations after the detailed route's
-capped passes (R14: 62), 18 of them at that corner. It was stopped in its ECO stage, so the fix
-round, GDS and sign-off of R16 are still to run. No layout of this RTL has been signed off. Its flow asks 0.1 ns more output hold of
-each output in the fix round (`FIX_OUTPUT_HOLD`), and its sign-off configuration no longer lists
+**Not signed off.** The last finished layout, and the hand-off views that `make views` builds
+from it, are run R14's, of the RTL of commit e828572. That RTL has three defects that the
+present RTL mends, listed first under Open items. Two of them are serious: a healthy requester
+can read another line's data with OK, and a requester's store can be lost.
+
+No layout of the present RTL (commit 81cc401's, unchanged since) has finished. Run R17 lays it
+out from synthesis in a clean checkout of commit e7205b5 (run record R17). It gave -0.80 ns at
+placement, -1.79 ns after the clock tree's repair, -3.23 ns after the routing stage's repair with
+a first global-route overflow of 197 (R14: 103), and 22 violations after the detailed route's
+capped passes (R14: 62), 18 of them at the macro column's top west corner. Its ECO stage ended
+at -3.121 ns after the whole-block reroute (R14: -2.660 ns), with hold failing on 4 slow and 24
+fast endpoints, 56 router violations and 10 antenna nets (R14: 0 router markers), and the run was
+stopped at the start of its fix round. The fix round, GDS, hand-off views and sign-off of the
+present RTL have not run.
+
+Because the mended logic asks for 8.7% more wire on the frozen outline, the flow puts placement
+blockages above the strips beside the macro column (run record R16). The fix round asks each
+output for 0.1 ns more hold (`FIX_OUTPUT_HOLD`), and the sign-off configuration no longer lists
 the forwarded beat's `srcid` as an unread input, which the data buffer now reads.
 
 The last full `signoff run` is R14's (run record R14, section Full sign-off): the RTL of commit
@@ -89,7 +95,7 @@ and from commit 9dc4577 the fix round is part of the default flow.
 | Testbench | twelve runs, all pass on the present RTL, with a test of each mend that fails on the RTL before it; coverage 100% of lines and 99.53% of branches, mutants 30 of 30 and 17 of 20 in control (CI rehearsal B28 on 779727d), survivors 96, 103 and 110 (Open items); gate-level simulation passed on R14's final netlist (24 of 24 items) and has not run on 4af8197's |
 | Constraints | `func` and `shift`; sdc, constrained and exceptions pass on R14 |
 | Placement | setup -0.76 ns at slow (R14, e828572's RTL); -0.80 ns (R16, the present RTL with the strip-mouth blockages), overflow 41 in its placement's global route (R15: -1.42 ns and 94) |
-| Clock tree, routing, GDS | R16 (present RTL): tree -1.79 ns after its repair, routing stage -3.61 ns after its reroute with a first overflow of 197, 22 violations after the detailed route, stopped in the ECO stage (run record R16); R14: overflow 101 at the routing stage, 0 router markers after the ECO stage and the fix round, 5 antenna nets; the hand-off views come from R14 (`make views`) |
+| Clock tree, routing, GDS | R17 (present RTL, clean checkout of e7205b5): tree -1.79 ns after its repair, routing stage -3.23 ns after its repair with a first overflow of 197, 22 violations after the detailed route, ECO stage -3.121 ns with 56 router violations and 10 antenna nets, stopped at the start of the fix round (run record R17); R14: overflow 101 at the routing stage, 0 router markers after the ECO stage and the fix round, 5 antenna nets; the hand-off views come from R14 (`make views`) |
 | Sign-off | R14: 21 checks pass; routing, drc and lvs clean (their stale rows removed); slack, electrical, antenna and clocks open; own checks: scan shift, four-state, utilization (57.56%), clock tree and TopMetal2 pass, layer RC and stage margins fail |
 
 ## Targets against results
@@ -150,6 +156,16 @@ judges it.
 
 ## Open items
 
+- Defects of R14's layout and hand-off views, of e828572's RTL. The present RTL mends each, and
+  the named bench test fails on e828572's RTL and passes on the present one (run record R15).
+  - A failed requester's late answer to a snoop is taken by the next snoop on the same entry
+    index, so a healthy requester's read can return another line's data with OK (`timeout` run,
+    `stale_failed_answer`).
+  - A ReadUnique's requester that answers its own snoop with its line, after the forwarded line
+    reached it and it stored into it, loses the store. `err_protocol` rises, a fifth CompData
+    beat goes out and the line is not written to memory (`ordering` run, `own_snoop_pass_back`).
+  - A snooper that sends its four forwarded beats twice makes the home node send eight more
+    CompData beats, without `err_protocol` (`ordering` run, `repeated_forward_beats`).
 - Output hold: R14 misses it by 0.018 ns at fast on 41 outputs. The flow reads the same outputs
   above +0.05 ns, because its sessions load both corners while sign-off counts each budget from the
   register at one corner's mean arrival. Trial F7's second fix round asks each output for 0.1 ns
@@ -290,6 +306,15 @@ judges it.
     or W path frees at an even cycle. The specification leaves that free at the pins, and it
     crosses an asynchronous FIFO, so no test can hold it to the cycle (run record B14).
 - Bench weaknesses:
+  - At a tracker depth of 48 the bench passes 13 of 16 runs (run D48). `ordering`, `retry` and
+    `timeout` fail on waits and counts written for 24 entries, and on a grant check that never
+    clears its wait count on a PCrdGrant. A trial bench change passes 16 of 16 at 48 and at 24
+    but is not committed, so the bench is run at 24 only (run record D48).
+  - The bench learns that a requester was marked failed only from an NDERR completion, two
+    cycles after the RTL marks it. The `timeout` run's steps keep clear of that gap at 24, but it
+    could show in other timing (run record D48).
+  - The interface (section Snoop timeout) does not say whether an answer counted at the same
+    edge as the expiry counts as answered. The RTL still marks that requester failed.
   - The bench's model of when a snoop may time out looks at the awaited responses only, not at
     the beats that a failed requester has announced. A read that times out while those beats
     still come (three beats with data, then NDERR, as the interface's Corner cases give) is
