@@ -198,6 +198,9 @@ judges it.
   most of it where the strip beside the column ends at its top west corner. With blockages
   above the strips (commit 779727d), which the placement leaves empty, the probe reads 41.
   Higher or lower placement density and a larger band all did worse (run record R16).
+  R17's ECO stage, which routes the whole block again, left 56 router violations (R14's: 0),
+  most of them on Metal4 around the data buffer's bank 1 slice 2 macro, and lost 0.95 ns of
+  setup in that reroute (R14: 0.63 ns). Neither cause was examined (run record R17).
 - Passed-back lines: a read's own requester that passes its line back after the entry has
   collected its responses has its beats dropped with `err_protocol`, and a line passed back when
   none was forwarded (an illegal answer) is written to memory while the read completes with
