@@ -20,7 +20,7 @@ SIGNOFF_CONFIG  := signoff/merced_hn.toml
 PYTHON_EXE      ?= python3
 
 .PHONY: all tech synth floorplan pdn gplace place cts groute droute eco final gds congestion-probe \
-        fix fix2 picture ci ci-place check-floorplan signoff-early model formal signoff signoff-run \
+        fix fix2 reroute picture ci ci-place check-floorplan signoff-early model formal signoff signoff-run \
         scan-shift fourstate utilization extract clock-tree topmetal2 rc-correlation stage-margins pin-table reports views clean FORCE
 
 all: place
@@ -37,6 +37,7 @@ droute: $(BUILD_DIR)/6_droute.odb
 eco: $(BUILD_DIR)/6_eco.odb
 fix: $(BUILD_DIR)/6_fix.odb
 fix2: $(BUILD_DIR)/6_fix2.odb
+reroute: $(BUILD_DIR)/6_reroute.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -112,8 +113,13 @@ $(BUILD_DIR)/fix2.inputs: FORCE
 	  $(FIX_CHAIN_LENGTH) $(CHANNEL_PASS_CLEAR) $(FIX_REPAIR_ENDPOINTS) $(FIX_REPAIR_PASSES) $(FIX_DRT_END_ITERATION) \
 	  $(FIX_ANTENNA_ROUNDS) $(FIX_PORT_BUFFER))
 
+$(BUILD_DIR)/reroute.inputs: FORCE
+	$(call stamp,flow/load.tcl flow/eco_lib.tcl flow/reroute.tcl,\
+	  $(FIX_ROUND) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) \
+	  $(REROUTE_END_ITERATION) $(REROUTE_ANTENNA_ROUNDS))
+
 $(BUILD_DIR)/final.inputs: FORCE
-	$(call stamp,flow/load.tcl flow/final.tcl $(SDC_FILE),$(FIX_ROUND))
+	$(call stamp,flow/load.tcl flow/final.tcl $(SDC_FILE),$(FIX_ROUND) $(REROUTE))
 
 $(BUILD_DIR)/gds.inputs: FORCE
 	$(call stamp,flow/gds.py)
@@ -207,10 +213,17 @@ $(BUILD_DIR)/6_fix2.odb: $(BUILD_DIR)/6_fix.odb $(BUILD_DIR)/fix2.inputs
 	ODB_IN=$< ECO_STAGE=fix2 ECO_TAG=before $(OPENROAD) -log $(LOG_DIR)/8_fix2_typ_before.log flow/eco_typ.tcl || { rm -f $@; exit 1; }
 	ODB_IN=$@ ECO_STAGE=fix2 ECO_TAG=after $(OPENROAD) -log $(LOG_DIR)/8_fix2_typ_after.log flow/eco_typ.tcl || { rm -f $@; exit 1; }
 
+# Route repair on the routed database of the last round that FIX_ROUND names: 0 the ECO stage's, 1 the
+# fix round's, 2 the second fix round's. The router runs again with every wire kept, up to convergence.
+FIXED_ODB := $(BUILD_DIR)/$(if $(filter 2,$(FIX_ROUND)),6_fix2.odb,$(if $(filter 1,$(FIX_ROUND)),6_fix.odb,6_eco.odb))
+
+$(BUILD_DIR)/6_reroute.odb: $(FIXED_ODB) $(BUILD_DIR)/reroute.inputs
+	ODB_IN=$< ODB_OUT=$@ REROUTE_LOG=$(LOG_DIR)/8_reroute.log $(OPENROAD) -log $(LOG_DIR)/8_reroute.log flow/reroute.tcl
+
 # Fill and hand-off views
-# FIX_ROUND = 0 builds the final layout from the ECO stage's database, 1 from the fix round's, and 2
-# from the second fix round's.
-ROUTED_ODB := $(BUILD_DIR)/$(if $(filter 2,$(FIX_ROUND)),6_fix2.odb,$(if $(filter 1,$(FIX_ROUND)),6_fix.odb,6_eco.odb))
+# The final layout is built from the route repair's database with REROUTE = 1, and from FIXED_ODB
+# with 0.
+ROUTED_ODB := $(if $(filter 1,$(REROUTE)),$(BUILD_DIR)/6_reroute.odb,$(FIXED_ODB))
 
 $(BUILD_DIR)/final.odb: $(ROUTED_ODB) $(BUILD_DIR)/final.inputs
 	ODB_IN=$< $(OPENROAD) -log $(LOG_DIR)/8_final.log flow/final.tcl

@@ -257,3 +257,13 @@ export FIX_PORT_BUFFER      := sg13g2_buf_2
 # record F1), so the router stops after pass 4.
 export FIX_DRT_END_ITERATION := 4
 export FIX_ANTENNA_ROUNDS   := 1
+
+# Route repair
+# The fix round's router stops after pass FIX_DRT_END_ITERATION and leaves its markers. The route repair
+# runs the router again on that database, every wire kept, to convergence (empty) or to this pass, and
+# REROUTE = 1 builds the final layout from its database. Run on R18's detailed route (trial X1, three
+# threads), whose capped passes had left 22 markers, the router kept them through passes 0 to 2 and
+# then left 4, 4, 2 and 0 after passes 3 to 6, in 13 minutes of routing (run record R18).
+export REROUTE                := 1
+export REROUTE_END_ITERATION  :=
+export REROUTE_ANTENNA_ROUNDS := 1
