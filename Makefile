@@ -116,7 +116,7 @@ $(BUILD_DIR)/fix2.inputs: FORCE
 $(BUILD_DIR)/reroute.inputs: FORCE
 	$(call stamp,flow/load.tcl flow/eco_lib.tcl flow/reroute.tcl,\
 	  $(FIX_ROUND) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) \
-	  $(REROUTE_END_ITERATION) $(REROUTE_ANTENNA_ROUNDS))
+	  $(GRT_CONGESTION_ITERATIONS) $(REROUTE_MACRO_LAYERS) $(REROUTE_PIN_INSET) $(REROUTE_END_ITERATION) $(REROUTE_ANTENNA_ROUNDS))
 
 $(BUILD_DIR)/final.inputs: FORCE
 	$(call stamp,flow/load.tcl flow/final.tcl $(SDC_FILE),$(FIX_ROUND) $(REROUTE))
@@ -214,11 +214,14 @@ $(BUILD_DIR)/6_fix2.odb: $(BUILD_DIR)/6_fix.odb $(BUILD_DIR)/fix2.inputs
 	ODB_IN=$@ ECO_STAGE=fix2 ECO_TAG=after $(OPENROAD) -log $(LOG_DIR)/8_fix2_typ_after.log flow/eco_typ.tcl || { rm -f $@; exit 1; }
 
 # Route repair on the routed database of the last round that FIX_ROUND names: 0 the ECO stage's, 1 the
-# fix round's, 2 the second fix round's. The router runs again with every wire kept, up to convergence.
-FIXED_ODB := $(BUILD_DIR)/$(if $(filter 2,$(FIX_ROUND)),6_fix2.odb,$(if $(filter 1,$(FIX_ROUND)),6_fix.odb,6_eco.odb))
+# fix round's, 2 the second fix round's. The nets at that round's last markers are routed again, with
+# no global-route room through the macros, and the router runs with every other wire kept.
+FIXED_STAGE := $(if $(filter 2,$(FIX_ROUND)),fix2,$(if $(filter 1,$(FIX_ROUND)),fix,eco))
+FIXED_ODB   := $(BUILD_DIR)/6_$(FIXED_STAGE).odb
 
 $(BUILD_DIR)/6_reroute.odb: $(FIXED_ODB) $(BUILD_DIR)/reroute.inputs
-	ODB_IN=$< ODB_OUT=$@ REROUTE_LOG=$(LOG_DIR)/8_reroute.log $(OPENROAD) -log $(LOG_DIR)/8_reroute.log flow/reroute.tcl
+	ODB_IN=$< ODB_OUT=$@ REROUTE_MARKER_DIR=$(REPORT_DIR)/$(FIXED_STAGE) REROUTE_LOG=$(LOG_DIR)/8_reroute.log \
+	  $(OPENROAD) -log $(LOG_DIR)/8_reroute.log flow/reroute.tcl
 
 # Fill and hand-off views
 # The final layout is built from the route repair's database with REROUTE = 1, and from FIXED_ODB

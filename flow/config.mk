@@ -260,10 +260,18 @@ export FIX_ANTENNA_ROUNDS   := 1
 
 # Route repair
 # The fix round's router stops after pass FIX_DRT_END_ITERATION and leaves its markers. The route repair
-# runs the router again on that database, every wire kept, to convergence (empty) or to this pass, and
-# REROUTE = 1 builds the final layout from its database. Run on R18's detailed route (trial X1, three
-# threads), whose capped passes had left 22 markers, the router kept them through passes 0 to 2 and
-# then left 4, 4, 2 and 0 after passes 3 to 6, in 13 minutes of routing (run record R18).
+# takes the wires off the nets that the round's last marker report names, gives the global router no
+# room on REROUTE_MACRO_LAYERS over each macro but for REROUTE_PIN_INSET um along its pin edge, and
+# runs the router with every other wire kept, to convergence (empty) or to REROUTE_END_ITERATION.
+# REROUTE = 1 builds the final layout from its database. With every wire kept and no nets taken off,
+# the router took the 22 markers of R18's detailed route to 0 in seven passes (trial X1), but those
+# of R18's ECO database stood at 16 after 34 passes (trial X2). R18's fix round left 114 markers,
+# most of them a net routed across bank 1 slice 2 on Metal4 over its supply pins and the port nets
+# at the column's top west corner. With the 24 nets that they name routed again and no room over
+# the macros, its route repair (trial X3, eleven threads) ended with 0 markers after its first route
+# (four passes) and after its antenna round's, and 1 antenna net, in 14 minutes (run record R18).
 export REROUTE                := 1
+export REROUTE_MACRO_LAYERS   := Metal2 Metal3 Metal4
+export REROUTE_PIN_INSET      := 10
 export REROUTE_END_ITERATION  :=
 export REROUTE_ANTENNA_ROUNDS := 1
