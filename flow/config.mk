@@ -267,9 +267,11 @@ export FIX_ANTENNA_ROUNDS   := 1
 # the router took the 22 markers of R18's detailed route to 0 in seven passes (trial X1), but those
 # of R18's ECO database stood at 16 after 34 passes (trial X2). R18's fix round left 114 markers,
 # most of them a net routed across bank 1 slice 2 on Metal4 over its supply pins and the port nets
-# at the column's top west corner. With the 24 nets that they name routed again and no room over
-# the macros, its route repair (trial X3, eleven threads) ended with 0 markers after its first route
-# (four passes) and after its antenna round's, and 1 antenna net, in 14 minutes (run record R18).
+# at the column's top west corner. With the 21 signal nets that they name routed again, the clock
+# nets' wires kept and no room over the macros, the route repair (eight threads) ended with 0
+# markers after its first route (six passes) and after its antenna round's, and 1 antenna net, in
+# 20 minutes. Routing the 3 clock nets again as well (trial X3) also gave 0 markers, but cost 0.21 ns
+# of hold at slow in sign-off (run record R18).
 export REROUTE                := 1
 export REROUTE_MACRO_LAYERS   := Metal2 Metal3 Metal4
 export REROUTE_PIN_INSET      := 10

@@ -2,11 +2,12 @@
 # The fix round's router stops after a capped pass and leaves its markers. The SRAMs' Metal4
 # obstructions leave gaps beside their supply pins, which the global router counts as room, and
 # nets routed through a macro there short to its supply pins, which later passes do not undo (R18:
-# net1706 across bank 1 slice 2 on Metal4, run record R18). So the nets that the round's last marker
-# report names lose their wires, the global router gets no room on REROUTE_MACRO_LAYERS over each
-# macro (but for REROUTE_PIN_INSET um along its pin edge), and the router then runs with every other
-# wire kept, to convergence (or to REROUTE_END_ITERATION). No cell is added, moved or resized, except
-# antenna diodes where the route leaves nets over the ratio (REROUTE_ANTENNA_ROUNDS rounds).
+# net1706 across bank 1 slice 2 on Metal4, run record R18). So the signal nets that the round's last
+# marker report names lose their wires (clock nets keep theirs), the global router gets no room on
+# REROUTE_MACRO_LAYERS over each macro (but for REROUTE_PIN_INSET um along its pin edge), and the
+# router then runs with every other wire kept, to convergence (or to REROUTE_END_ITERATION). No cell
+# is added, moved or resized, except antenna diodes where the route leaves nets over the ratio
+# (REROUTE_ANTENNA_ROUNDS rounds).
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_lib.tcl
@@ -33,7 +34,9 @@ if {[llength $reports] == 0} {
 set markers_file [lindex [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $reports] end]
 set marker_count [regexp -all -line {^violation type:} [read_report $markers_file]]
 
-# Signal nets that the report names
+# Signal nets that the report names. Clock nets keep their wires, and the router mends them in
+# place: on R18's fix database, routing its three clock nets again as well took sign-off's hold at
+# slow from -0.097 to -0.308 ns (trial X3), and with their wires kept it read -0.096 ns (run record R18).
 set named {}
 foreach line [split [read_report $markers_file] "\n"] {
     if {[regexp {srcs:(.*)$} $line -> sources]} {
@@ -45,7 +48,7 @@ foreach line [split [read_report $markers_file] "\n"] {
             if {$net eq "NULL"} {
                 error "reroute: net $name of $markers_file not found"
             }
-            if {[$net getSigType] ni {POWER GROUND}} {
+            if {[$net getSigType] ni {POWER GROUND CLOCK}} {
                 lappend named $net
             }
         }
