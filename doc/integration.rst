@@ -10,9 +10,12 @@ Merced-HN interface, and the design is in the Merced-HN specification.
 
 The block is not signed off yet, so the views describe a layout that still
 misses timing. What is open is listed in the README, section Open items.
-The figures below come from run R14, the mended RTL laid out from a clean
-checkout of commit e828572 through the fix round, judged by a full ``signoff
-run`` (README, section Status). They will change with the run that signs the
+The hand-off views are run R18's, the present RTL laid out from a clean
+checkout of commit 6f391b4 with the route repair of commit 80458eb and judged
+by a full ``signoff run`` (README, section Status). The figures below come
+from run R14, the RTL of commit e828572 before its last three mends, unless
+they name R18; R18's own figures are in the README (section Targets against
+results) and in signoff/pending. They will change with the run that signs the
 block off.
 
 
@@ -53,7 +56,7 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 fast corner uses it. The models cover functional mode, and shift mode is
 given by its SDC alone.
 
-The views of run R14 were written with this recipe by ``make views``.
+The views of run R18 were written with this recipe by ``make views``.
 They are build products and are not kept in the repository.
 
 The SRAMs enter the GDS as the kit's layouts, but the timing, power and

@@ -110,8 +110,9 @@ R16-DR,2026-12-30,779727d (RTL of 81cc401),24,"R16's detailed route filled and w
 B29,2026-12-30,81cc401 (RTL of the present commit),24,"tests/formal/mutant_proofs.py lemma-pick lemma-false --depth 60 (bounded checks, abc bmc3, one thread): lemma-class, lemma-allocation, lemma-idle, lemma-reads and lemma-done hold to depth 60 (10 to 20 s each), lemma-pick holds to depth 60 in 1,108 s (e828572's failed at step 16), lemma-false fails in 21 s as it must; bounded, so no mutant is decided by this run",,,,,,,,,
 R17,2026-12-30,"e7205b5 (RTL of 81cc401, flow of 779727d)",24,"clean checkout from synthesis, R16's thread counts (power grid 10, placement 3, tree and routing stage 10, later stages 12): placement -0.80 ns; tree -1.97 to -1.79 ns; routing stage -4.156 to -3.234 ns, first overflow 197; detailed route 55,543 to 22 violations (every figure as R16); ECO stage (111 min): setup -3.438 to -2.173 ns after repair, -3.121 ns (1,154 endpoints) after the whole-block reroute, hold 4 slow and 24 fast endpoints, overflow 257, 56 router violations after the antenna round's reroute, 10 antenna nets; stopped at the start of the fix round",74048,1419984,"-3.121 (ECO stage, after the reroute)",-828.2,"-0.086 at slow (4 endpoints), -0.141 at fast (24)",257 (ECO stage),56 after the ECO stage,,R17_clean_checkout.rst
 D48,2026-12-30,e7205b5 with TRACKER_DEPTH 48 (scratch clone),48,"signoff run --only bench -j 4 at a tracker depth of 48, seed 1 (353 s): 13 of 16 runs pass; ordering, retry and timeout fail on depth-24 constants and rules of the bench; a trial bench change (not committed) passes 16 of 16 at 48 and at 24",,,,,,,,,D48_depth_48_bench.rst
-R18,2026-12-31,6f391b4 (RTL of 81cc401) with the route repair of dda83ed,24,"clean checkout from synthesis to GDS at R17's thread counts (route repair on eleven threads); every figure of R17 repeats to the end of the ECO stage; fix round -3.139 ns, 114 router markers, 4 antenna nets; route repair: 24 nets at the markers routed again with no global-route room over the macros, 0 markers, 1 antenna net (14 min); full signoff run: SIGNOFF OPEN, 25 checks pass, routing, drc and lvs clean; open slack (setup -3.549 ns on 1,508 endpoints, hold -0.308 ns at slow on 134), electrical, antenna (1 net), clocks (skew 0.636 ns)",74048,2179862,-3.549,-984.2,"-0.308 at slow (134 endpoints), -0.173 at fast (326)",197 (routing stage),0,,R18_route_repair.rst
+R18,2026-12-31,6f391b4 (RTL of 81cc401) with the route repair of 80458eb,24,"clean checkout from synthesis to the fix round at R17's thread counts; every figure of R17 repeats to the end of the ECO stage; fix round -3.139 ns, 114 router markers, 4 antenna nets; route repair (trial X4, eight threads): 21 signal nets at the markers routed again with no global-route room over the macros, clock wires kept, 0 markers, 1 antenna net (20 min); full signoff run: SIGNOFF OPEN, 25 checks pass, routing, drc and lvs clean; open slack (setup -3.487 ns on 1,273 endpoints, hold -0.096 ns at slow on 30), electrical, antenna (1 net), clocks (skew 0.626 ns)",74048,2179873,-3.487,-890.0,"-0.096 at slow (30 endpoints), -0.050 at fast (43)",197 (routing stage),0,,R18_route_repair.rst
 R18-FIX,2026-12-31,6f391b4 (RTL of 81cc401),24,"judging run: R18's fix database without the route repair, final layout in a scratch clone; signoff run --only slack,routing,electrical: routing fails with 54 router violations and 20 shorts (rn1_rxdat_flit port nets at the column's top west corner, net1706 across bank 1 slice 2 on Metal4); setup -3.484 ns (1,282 endpoints), hold -0.097 ns at slow (31)",74048,,-3.484,-901.3,"-0.097 at slow (31 endpoints), -0.050 at fast (43)",,54 router violations,,R18_route_repair.rst
 X1,2026-12-31,6f391b4 (RTL of 81cc401),24,"trial: the router run again to convergence on R18's detailed route, every wire kept, three threads: 22 markers to 0 after pass 6 (13 min of routing)",,,,,,,0 router markers,,R18_route_repair.rst
 X2,2026-12-31,6f391b4 (RTL of 81cc401),24,"trial: the same on R18's ECO database: 22 markers after pass 0, still 16 after 34 passes; stopped",,,,,,,16 router markers (stopped),,R18_route_repair.rst
-X4,2026-12-31,"dda83ed with clock nets kept (trial change, not committed)",24,"trial: route repair on R18's fix database with the clock nets' wires kept, eight threads: 21 nets routed again, 0 markers after pass 5 and after the antenna round, 1 antenna net (20 min); signoff run --only slack: setup -3.487 ns (1,273 endpoints), hold -0.096 ns at slow (30), -0.050 at fast (43); routing, drc and lvs not judged",,,-3.487,-890.0,"-0.096 at slow (30 endpoints), -0.050 at fast (43)",,0 router markers,,R18_route_repair.rst
+X3,2026-12-31,6f391b4 (RTL of 81cc401) with the route repair of dda83ed,24,"trial: route repair of dda83ed on R18's fix database (eleven threads): 24 nets at the markers, three clock nets among them, routed again with no global-route room over the macros, 0 markers, 1 antenna net (14 min); full signoff run: SIGNOFF OPEN, 25 checks pass, routing, drc and lvs clean; open slack (setup -3.549 ns on 1,508 endpoints, hold -0.308 ns at slow on 134), electrical, antenna (1 net), clocks (skew 0.636 ns)",74048,2179862,-3.549,-984.2,"-0.308 at slow (134 endpoints), -0.173 at fast (326)",197 (routing stage),0,,R18_route_repair.rst
+X4,2026-12-31,80458eb (route repair with clock wires kept),24,"trial: the route repair of 80458eb on R18's fix database, eight threads; its database is R18's route repair (see R18)",,,-3.487,-890.0,"-0.096 at slow (30 endpoints), -0.050 at fast (43)",,0 router markers,,R18_route_repair.rst
