@@ -145,6 +145,10 @@ export CTS_LOCAL_GATED_TREES := 1
 # -1,506 to -1,316 ns (run record T3)
 export CTS_REBALANCE := 1
 export HOLD_MARGIN          := 0.05
+# A delay cell that a hold repair adds farther than this from the centre of its loads moves there
+# (flow/load.tcl, move_hold_cells). In trial F9 the fix round moved 303 cells, and in trial T7 the
+# tree stage 1,684 of its 1,903.
+export HOLD_CELL_REACH      := 20
 
 # Global routing
 # Capacity given up to the estimate on each layer. Metal2 carries the cells' pin access, but at 0.65
@@ -250,8 +254,22 @@ export FIX2_CLEAR_REACH     := 5
 export FIX_REPAIR_ENDPOINTS := 0
 export FIX_REPAIR_PASSES    := 3
 export FIX_CHAIN_LENGTH     := 0
-# Buffer between each switching port and its logic; empty inserts none
-export FIX_PORT_BUFFER      := sg13g2_buf_2
+# Buffer between each switching port and its logic; empty inserts none. An input with more logic loads
+# than the fanout limit, and an output whose driver stands more than FIX_PORT_BUFFER_REACH um from its
+# pin, get the wide buffer (flow/port_buffers.tcl).
+export FIX_PORT_BUFFER       := sg13g2_buf_2
+export FIX_PORT_WIDE_BUFFER  := sg13g2_buf_8
+export FIX_PORT_BUFFER_REACH := 200
+# The kit's fanout limit, which sign-off counts without antenna diodes (flow/eco_lib.tcl, split_fanout)
+export FIX_FANOUT_LIMIT     := 8
+# 1: the port, SRAM and clock nets keep their wires unless the round changes their pins or moves one
+# of their cells; 0: every port and SRAM net is routed again. On R18's ECO database the round routed
+# the clk_core port net again, which feeds both the gated trees and the register tree, and the skew
+# from u_ctx.mask_data to u_mem_issue.stream_mask moved by 0.21 ns: hold at slow went from +0.060 ns
+# after the repairs to -0.157 ns after the route. With the wires kept (trial F9) the round routed
+# 1,238 nets again instead of 4,960 and ended at +0.064 ns at slow and +0.005 ns at fast (run
+# record F9).
+export FIX_KEEP_PIN_WIRES   := 1
 # Last pass of the fix round's detailed route. On R11's ECO database passes 0 to 4 left 27,143, 2,913,
 # 2,425, 173 and 154 markers, and pass 5 then ran on one clip on one thread, as R9's routing did (run
 # record F1), so the router stops after pass 4.

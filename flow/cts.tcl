@@ -541,7 +541,7 @@ foreach scene {slow fast} {
 # Hold is repaired even where setup fails, because the netlist still misses setup by far and the
 # hold delay at the SRAM inputs must be in place whatever the logic becomes.
 repair_setup_capped cts $::env(CTS_REPAIR_ENDPOINTS) $::env(CTS_REPAIR_PASSES)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -verbose
+repair_hold_beside_loads cts -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 legalize
 check_placement
 

@@ -176,6 +176,60 @@ proc buffer_nets {report sections prefix side macros_only} {
     return $count
 }
 
+# Nets over the fanout limit
+# Sign-off counts a net's loads without its antenna diodes. repair_design left one such net at 9 loads
+# on R18's layout (wire6538, which its long-wire repair at placement put in front of nine SRAM hold
+# cells) through every later stage. The loads farthest from the driver move behind a buffer, so that
+# the driver keeps the limit less one of its own loads. Returns the number of buffers.
+proc split_fanout {limit cell prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] <= $limit} {
+            continue
+        }
+        set pin [sta_pin $driver]
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        set ranked [lsort -integer -index 0 [lmap iterm $loads {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            list [expr {abs($load_x - $x) + abs($load_y - $y)}] $iterm
+        }]]
+        set moved [lmap entry [lrange $ranked [expr {$limit - 1}] end] {lindex $entry 1}]
+        if {[llength $moved] > $limit} {
+            error "eco: [$net getName] has [llength $loads] loads, more than one buffer can take"
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $moved {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr sum_x $load_x
+            incr sum_y $load_y
+        }
+        set location [list [expr {double($sum_x) / [llength $moved] / $dbu}] [expr {double($sum_y) / [llength $moved] / $dbu}]]
+        insert_buffer -buffer_cell $cell -load_pins [lmap iterm $moved {sta_pin $iterm}] -location $location \
+            -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+        puts "eco: [$net getName] has [llength $loads] loads, [llength $moved] of them behind ${prefix}_$count"
+        incr count
+    }
+    return $count
+}
+
 # Antenna diodes off and back on their nets
 proc detach_diodes {} {
     set detached {}
@@ -261,7 +315,7 @@ proc repair_routed {stage endpoints passes chain_length {setup_options {}}} {
     # Hold repair weighs setup slack against the delay that hold needs at the fast corner, while the
     # delay cell costs about twice that at the slow corner (sg13g2_dlygate4sd3_1, 0.24 against 0.54 ns
     # unloaded). ECO_HOLD_SETUP_MARGIN can reserve the difference.
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -verbose
+    repair_hold_beside_loads $stage -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
     set repaired [timing_reports repaired]
     set instances_repaired [llength [$block getInsts]]
     report_design_area
@@ -313,7 +367,9 @@ proc legalize_changed {cell_state} {
 }
 
 # Nets whose wires are stale against the kept state
-proc stale_nets {cell_state net_pins} {
+# With pin_nets 1 every port and SRAM net is routed again as well (below). With 0 such a net keeps its
+# wires unless its pins changed or one of its cells moved.
+proc stale_nets {cell_state net_pins {pin_nets 1}} {
     set block [ord::get_db_block]
     set changed {}
     foreach inst [$block getInsts] {
@@ -332,13 +388,14 @@ proc stale_nets {cell_state net_pins} {
     }
     # The detailed router reads back its own wires to block ports and SRAM pins as diagonal pieces and
     # stops (DRT-1010 on 50 such nets in run R7, and again with every net that the repairs made cleared).
-    # Those nets are routed again from their guides.
+    # Those nets are routed again from their guides. The route repair later kept the wires of every such
+    # net and its router read them back without that stop (run record R18).
     foreach net [$block getNets] {
         set id [$net getId]
         if {[dict exists $net_pins $id]
             && [dict get $net_pins $id] ne [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]} {
             lappend changed $net
-        } elseif {[$net getSigType] ni {POWER GROUND} && ([llength [$net getBTerms]] > 0
+        } elseif {$pin_nets && [$net getSigType] ni {POWER GROUND} && ([llength [$net getBTerms]] > 0
                   || [llength [lsearch -all -inline -exact [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] isBlock}] 1]] > 0)} {
             lappend changed $net
         }

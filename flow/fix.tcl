@@ -84,8 +84,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # Port buffers, ahead of the repairs so that they time and repair them
 set port_buffers {}
 if {$::env(FIX_PORT_BUFFER) ne ""} {
-    set port_buffers [add_port_buffers $::env(FIX_PORT_BUFFER)]
+    set port_buffers [add_port_buffers $::env(FIX_PORT_BUFFER) $::env(FIX_PORT_WIDE_BUFFER) $::env(FIX_FANOUT_LIMIT) \
+        $::env(FIX_PORT_BUFFER_REACH)]
 }
+
+# Nets over the fanout limit
+set fanout_buffers [split_fanout $::env(FIX_FANOUT_LIMIT) $::env(ECO_DRIVER_BUFFER) ${stage}_fanout]
 
 # Output hold requirement for the repairs
 # The flow's sessions load the slow and fast corners together, and sign-off picks the register at the
@@ -124,7 +128,7 @@ set locked [legalize_changed $cell_state]
 # The repairs run outside an incremental global route, since the setup repair's moves stopped one with
 # GRT-0703 (run V13). Every net gets a new global route, and the detailed router keeps the wires of the
 # nets that have them.
-set rerouted [remove_wires [stale_nets $cell_state $net_pins]]
+set rerouted [remove_wires [stale_nets $cell_state $net_pins [expr {!$::env(FIX_KEEP_PIN_WIRES)}]]]
 puts "$stage: wires removed from $rerouted nets"
 global_route -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -verbose \
     -congestion_report_file $report_dir/congestion.rpt
@@ -170,11 +174,12 @@ set instances [list $instances_before $instances_design $instances_setup $instan
 write_summary $report_dir/$stage.txt $columns $instances
 set summary [open $report_dir/$stage.txt a]
 puts $summary "Port buffers: [llength $port_buffers]"
+puts $summary "Buffers on nets over the fanout limit: $fanout_buffers"
 puts $summary "Output hold raised for the repairs and the figures after them: $output_hold ns"
 puts $summary "Buffers beside SRAM inputs: $sram_buffers"
 puts $summary "Buffers at drivers that repair_design left over the limits: $leftover_buffers"
 puts $summary "Cells locked during legalisation: [llength $locked]"
-puts $summary "Nets rerouted: $rerouted (changed nets, port and SRAM nets)"
+puts $summary "Nets rerouted: $rerouted ([expr {$::env(FIX_KEEP_PIN_WIRES) ? "changed nets" : "changed nets, port and SRAM nets"}])"
 puts $summary "Router markers after each route: [join $markers {, }]\
     ([expr {$::env(FIX_DRT_END_ITERATION) eq "" ? "to convergence" : "passes capped at $::env(FIX_DRT_END_ITERATION)"}])"
 puts $summary "Antenna nets after each route: [join $antennas {, }] ($round repair rounds, $clears routes of the nets at markers)"

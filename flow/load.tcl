@@ -49,6 +49,55 @@ proc repair_setup_capped {stage endpoints passes {last_gasp 0}} {
     close $report
 }
 
+# Hold repair with the delay cells beside their loads
+# repair_timing puts each delay cell midway between the driver and its loads, so on a long net the weak
+# cell drives half the wire. On R18's layout three such cells on the input rn1_rxdat_flit[85] drove
+# 0.13 to 0.26 pF of routed wire, 5.8 ns at the slow corner, where the placement estimate gave each a
+# fraction of that (run record F9). Each new delay cell that stands farther than HOLD_CELL_REACH um
+# from the centre of its loads moves there, and the repair runs once more for what the moves took
+# back. The legalisation after the repair finds each cell a site.
+proc move_hold_cells {old_cells} {
+    set block [ord::get_db_block]
+    set reach [expr {$::env(HOLD_CELL_REACH) * [$block getDbUnitsPerMicron]}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $old_cells [$inst getId]] || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                lappend loads [[$iterm getInst] getLocation]
+            }
+        }
+        if {[llength $loads] == 0} {
+            continue
+        }
+        set x [expr {round([tcl::mathop::+ {*}[lmap point $loads {lindex $point 0}]] / double([llength $loads]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap point $loads {lindex $point 1}]] / double([llength $loads]))}]
+        lassign [$inst getLocation] old_x old_y
+        if {abs($x - $old_x) + abs($y - $old_y) > $reach} {
+            $inst setLocation $x $y
+            incr moved
+        }
+    }
+    return $moved
+}
+
+proc repair_hold_beside_loads {stage args} {
+    set old_cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set old_cells [$inst getId] 1
+    }
+    repair_timing -hold {*}$args -verbose
+    set moved [move_hold_cells $old_cells]
+    if {$moved > 0} {
+        repair_timing -hold {*}$args -verbose
+        incr moved [move_hold_cells $old_cells]
+    }
+    puts "$stage: $moved delay cells moved beside their loads"
+}
+
 # Channel groups of new cells
 # Repair, tree and hold buffers join no group, so a buffer in a pin channel would be pushed out of it
 # by legalisation. Before each legalisation every new cell that stands in a channel and whose loads all
