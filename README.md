@@ -46,8 +46,23 @@ included, and the router then ends with 0 markers. Routing the three clock nets 
 (trial X3, commit dda83ed) also routed clean but took hold at slow to -0.308 ns on 134 endpoints.
 
 R18's timing is worse than R14's, of e828572's RTL (setup -2.254 ns on 852 endpoints, hold met
-inside the block): the mended RTL asks for more wire on the frozen outline (Open items,
-Congestion), and its ECO stage's whole-block reroute loses 0.95 ns of setup (R14: 0.63 ns).
+inside the block). Run record F9 traces each loss. Its worst path runs through delay cells that
+the hold repairs put midway along the long input nets of port 1, whose registers lie far from their
+pins. Hold was lost when the fix round routed the `clk_core` port net again, and most slew pins lie
+on `test_mode`'s port buffer, which drove 20 reset bypass gates across the die. The port skew and
+clock-pin slew come from the clock tree's long nets around the macro column.
+
+The flow has changed since R18 (commit 8eb894e), and no layout of the present RTL has been built
+with it from a clean checkout, so every layout figure in this file is still R18's. The tree stage
+and the routed repairs now move each new hold delay cell beside its loads. The fix round keeps the
+wires of the port, SRAM and clock nets that it does not change, splits nets over the fanout limit,
+and gives a wide buffer to an input port with many loads and to an output port whose register is
+far from its pin. On R18's ECO database the present fix round (trial F12, partial sign-off of
+slack, routing, antenna, electrical and clocks) met setup at typ, hold at every corner and output
+setup and hold, with setup at slow -2.934 ns on 1,064 endpoints, no slew or fanout pin, 2
+capacitance pins at slow, no antenna net and routing clean. On R18's placement the moved delay
+cells took the routing stage from -3.58 to -3.23 ns (trial T7). Trials of the clock tree and of
+port placement that lost setup are recorded there too.
 
 Because the mended logic asks for 8.7% more wire on the frozen outline, the flow puts placement
 blockages above the strips beside the macro column (run record R16). The fix round asks each
@@ -230,7 +245,9 @@ judges it.
   `port_buffers` item passes. Inserted after routing, a buffer at the pin leaves its port
   register driving the wire across the port strip (R14: 9 capacitance pins at slow, up to 360 fF).
   The insertion belongs at placement (trial PB, run record R14), where the port registers could be
-  placed with it.
+  placed with it. Since commit 8eb894e an output whose register stands more than 200 um from its
+  pin gets a sg13g2_buf_8 beside the register instead (286 of 1,121 on R18's ECO database, trial
+  F12), and that trial's final layout had 2 capacitance pins at slow and none over its slew limit.
 - ECO detailed route: in R13 the ECO's whole-block route spent 1 hour 57 minutes of its pass 3 on
   one thread, so the stage took 272 minutes (R11: 161). The reroute took setup from -1.99 to
   -3.00 ns, against -2.35 to -2.16 ns in R11.
@@ -278,10 +295,17 @@ judges it.
 - Clock tree: R18 has 0.626 ns of port-register skew at slow, with 869 of 6,137 port registers
   beyond 0.5 ns and the furthest, `u_port2.u_rxdat.g_slot[2].stored[104]$_DFF_PN0_`, at 4.112 ns against a mean of 3.486 ns (R14:
   0.594 ns), and 0.527 ns at typ on 34 port registers (R14: 0.361 ns). Clock-pin slew is 459.98 ps at typ on 25 pins, worst `u_databuf.bypass_data[56]$_DFF_PN0_` (R14:
-  209.6 ps on 20 pins).
+  209.6 ps on 20 pins). The tree builder pushes its buffers out of the macro column to its east
+  edge, clusters the clock gates up to four across 1,569 um, and its register tree's top buffer
+  lands in a pin channel, so long clock nets run back round the column (run record F9). Trial T4
+  mended the skew at the tree stage but lost 1.2 ns of setup at the routing stage, and trials T5
+  and T6 mended the bypass data's clock-pin slew but not the skew.
 - Electrical: R18 has 38 slew pins at slow (2.683 ns), 1 at typ and fast at an SRAM data input
   of the context store, 3 capacitance pins at slow and 1 at typ at port registers that drive
-  their port buffers, and 1 fanout pin (R14: 4 slew, 9 and 5 capacitance pins).
+  their port buffers, and 1 fanout pin (R14: 4 slew, 9 and 5 capacitance pins). Port 0's and port
+  1's registers lie far from their pins, drawn towards the data buffer from global placement on
+  (run record F9). One placement region for each port (trial P20) held them in their quarters but
+  lost setup at every stage.
 - Layer RC and stage margins (not run on R18): on R14 every layer of the table lies within 5% of extraction (Metal5
   capacitance +3.8%). The estimated delay of the 1,000 longest nets misses on average by 66.2% at
   placement and 15.8% at global route. Of the 500 worst routed endpoints, 486, 359 and 180 fall
